@@ -1,0 +1,142 @@
+// -----------------------------------------------------------------------------
+// emtf_pkg.sv : shared sizes, word layouts and helpers
+// -----------------------------------------------------------------------------
+package emtf_pkg;
+
+  // ---------------------------------------------------------------------------
+  // Geometry
+  // ---------------------------------------------------------------------------
+  localparam int STATIONS        = 4;
+  localparam int ZONES           = 4;
+  localparam int ROWS_PER_ZONE   = 7;
+  localparam int ROWS            = 28;
+  localparam int TILES           = 8;
+  localparam int COLUMNS         = 48;
+  localparam int ROW_STRIPS      = 384;
+  localparam int ZONE_STRIPS     = 2688;
+  localparam int HALO            = 15;
+  localparam int EXT_COLUMNS     = COLUMNS + 2 * HALO;
+  localparam int HALO_BITS       = STATIONS * HALO;
+  localparam int SLOTS           = 15;
+  localparam int NUM_PATTERNS    = 8;
+  localparam int TILE_CHAINS     = 5;
+
+  localparam int STRIP_W         = 12;
+  localparam int ROW_W           = 5;
+  localparam int TILE_W          = 3;
+  localparam int COL_W           = 6;
+  localparam int QUAL_W          = 6;
+  localparam int PATT_W          = 4;
+  localparam int OFFS_W          = 5;
+
+  // ---------------------------------------------------------------------------
+  // Lane word
+  // ---------------------------------------------------------------------------
+  localparam logic [1:0] KIND_IDLE   = 2'b00;
+  localparam logic [1:0] KIND_HIT    = 2'b01;
+  localparam logic [1:0] KIND_CONFIG = 2'b10;
+  localparam logic [1:0] KIND_RESVD  = 2'b11;
+
+  localparam int LW_KIND_HI    = 63;
+  localparam int LW_KIND_LO    = 62;
+  localparam int LW_STATION_HI = 61;
+  localparam int LW_STATION_LO = 60;
+  localparam int LW_ZONE_HI    = 59;
+  localparam int LW_ZONE_LO    = 58;
+  localparam int LW_STRIP_HI   = 57;
+  localparam int LW_STRIP_LO   = 46;
+  localparam int LW_BEND_HI    = 45;
+  localparam int LW_BEND_LO    = 42;
+  localparam int LW_THETA_HI   = 41;
+  localparam int LW_THETA_LO   = 34;
+  localparam int LW_FINE_HI    = 33;
+  localparam int LW_FINE_LO    = 30;
+  localparam int LW_ADDR_HI    = 59;
+  localparam int LW_ADDR_LO    = 48;
+  localparam int LW_DATA_HI    = 31;
+  localparam int LW_DATA_LO    = 0;
+
+  // ---------------------------------------------------------------------------
+  // Configuration addresses
+  // ---------------------------------------------------------------------------
+  localparam logic [11:0] CFG_WEIGHT_LAST = 12'h0FF;
+  localparam logic [11:0] CFG_WEIGHT_SET  = 12'h100;
+  localparam logic [11:0] CFG_THRESHOLD   = 12'h110;
+  localparam logic [11:0] CFG_MASK        = 12'h200;
+  localparam logic [11:0] CFG_STATUS      = 12'hFFF;
+  localparam logic [5:0]  THRESHOLD_RESET = 6'd16;
+
+  // ---------------------------------------------------------------------------
+  // Candidate word
+  // ---------------------------------------------------------------------------
+  localparam int CAND_W        = 49;
+  localparam int CD_ZONE_HI    = 48;
+  localparam int CD_ZONE_LO    = 47;
+  localparam int CD_STRIP_HI   = 46;
+  localparam int CD_STRIP_LO   = 35;
+  localparam int CD_QUAL_HI    = 34;
+  localparam int CD_QUAL_LO    = 29;
+  localparam int CD_PATT_HI    = 28;
+  localparam int CD_PATT_LO    = 25;
+
+  // ---------------------------------------------------------------------------
+  // Output words
+  // ---------------------------------------------------------------------------
+  localparam logic [1:0] OUT_TRACK  = 2'b01;
+  localparam logic [1:0] OUT_STATUS = 2'b10;
+
+  localparam int TW_KIND_HI    = 63;
+  localparam int TW_KIND_LO    = 62;
+  localparam int TW_RANK_HI    = 61;
+  localparam int TW_RANK_LO    = 60;
+  localparam int TW_XING_HI    = 59;
+  localparam int TW_XING_LO    = 48;
+  localparam int TW_ZONE_HI    = 47;
+  localparam int TW_ZONE_LO    = 46;
+  localparam int TW_STRIP_HI   = 45;
+  localparam int TW_STRIP_LO   = 34;
+  localparam int TW_QUAL_HI    = 33;
+  localparam int TW_QUAL_LO    = 28;
+  localparam int TW_PATT_HI    = 27;
+  localparam int TW_PATT_LO    = 24;
+  localparam int TW_MASK_HI    = 23;
+  localparam int TW_MASK_LO    = 20;
+  localparam int TW_PT_HI      = 19;
+  localparam int TW_PT_LO      = 12;
+
+  // ---------------------------------------------------------------------------
+  // Pattern bank
+  // ---------------------------------------------------------------------------
+  function automatic int pattern_class(input int pattern);
+    return pattern / 2;
+  endfunction
+
+  function automatic int pattern_sign(input int pattern);
+    return (pattern % 2 == 0) ? 1 : -1;
+  endfunction
+
+  function automatic int station_lever(input int station);
+    return station - 1;
+  endfunction
+
+  function automatic int window_low(input int pattern, input int station);
+    int centre;
+    int half;
+    centre = pattern_sign(pattern) * (pattern_class(pattern) + 1) * station_lever(station);
+    half   = (station == 1) ? 0 : pattern_class(pattern) + 1;
+    return centre - half;
+  endfunction
+
+  function automatic int window_high(input int pattern, input int station);
+    int centre;
+    int half;
+    centre = pattern_sign(pattern) * (pattern_class(pattern) + 1) * station_lever(station);
+    half   = (station == 1) ? 0 : pattern_class(pattern) + 1;
+    return centre + half;
+  endfunction
+
+  function automatic int pattern_straightness(input int pattern, input int patterns);
+    return (patterns - 1) / 2 - pattern_class(pattern);
+  endfunction
+
+endpackage
