@@ -139,4 +139,128 @@ package emtf_pkg;
     return (patterns - 1) / 2 - pattern_class(pattern);
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // Tile timing
+  // ---------------------------------------------------------------------------
+  // Cycles are counted from the cycle in which a token is at the tile pins.
+  localparam int TILE_DECODE_DEPTH  = 2;
+  localparam int TILE_CAND_DEPTH    = 10;
+  localparam int TILE_CAND_WORDS    = 4;
+  localparam int TILE_DRAIN         = 13;
+  localparam int TILE_WRITE_DRAIN   = 1;
+  localparam int TILE_RESET_CYCLES  = 2;
+
+  // ---------------------------------------------------------------------------
+  // Top timing
+  // ---------------------------------------------------------------------------
+  localparam int TOP_CHAINS       = 2;
+  localparam int SCAN_CHAINS      = TILES * TILE_CHAINS + TOP_CHAINS;
+
+  localparam int XING_W           = 12;
+  localparam int XING_SLOTS       = 4;
+  localparam int COUNT_W          = 3;
+  localparam int RING_WORDS       = 64;
+  localparam int RING_ADDR_W      = 6;
+  localparam int RING_PTR_W       = 7;
+  localparam int KEY_ENTRIES      = 15;
+  localparam int KEY_W            = ROW_W + TILE_W + COL_W;
+  localparam int ENABLE_BITS      = ROWS * TILES;
+
+  localparam int CFG_FIFO_DEPTH   = 8;
+  localparam int CFG_PTR_W        = 4;
+  localparam int TRACK_FIFO_DEPTH = 8;
+  localparam int TRACK_PTR_W      = 3;
+
+  localparam int RB_LATENCY       = 3;
+
+  localparam int LAST_SLOT        = SLOTS - 1;
+  localparam int EDGE_LOW_LAST    = HALO - 1;
+  localparam int EDGE_HIGH_FIRST  = COLUMNS - HALO;
+
+  function automatic logic [RING_PTR_W-1:0] ring_gray(input logic [RING_PTR_W-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [RING_PTR_W-1:0] ring_binary(input logic [RING_PTR_W-1:0] gray);
+    logic [RING_PTR_W-1:0] value;
+    value[RING_PTR_W-1] = gray[RING_PTR_W-1];
+    for (int i = RING_PTR_W - 2; i >= 0; i--) begin
+      value[i] = value[i+1] ^ gray[i];
+    end
+    return value;
+  endfunction
+
+  function automatic logic [COUNT_W-1:0] count_gray(input logic [COUNT_W-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [COUNT_W-1:0] count_binary(input logic [COUNT_W-1:0] gray);
+    logic [COUNT_W-1:0] value;
+    value[COUNT_W-1] = gray[COUNT_W-1];
+    for (int i = COUNT_W - 2; i >= 0; i--) begin
+      value[i] = value[i+1] ^ gray[i];
+    end
+    return value;
+  endfunction
+
+  function automatic logic [CFG_PTR_W-1:0] cfg_gray(input logic [CFG_PTR_W-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [CFG_PTR_W-1:0] cfg_binary(input logic [CFG_PTR_W-1:0] gray);
+    logic [CFG_PTR_W-1:0] value;
+    value[CFG_PTR_W-1] = gray[CFG_PTR_W-1];
+    for (int i = CFG_PTR_W - 2; i >= 0; i--) begin
+      value[i] = value[i+1] ^ gray[i];
+    end
+    return value;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Back-end timing
+  // ---------------------------------------------------------------------------
+  // Cycles are core cycles. The merge depth counts from the first cand_ word
+  // at the tile pins to the best three in the merge registers.
+  localparam int SWEEP_SPACING  = 29;
+  localparam int BACKEND_DEPTH  = 3;
+  localparam int MERGE_DEPTH    = 9;
+  localparam int TRACKS         = 3;
+  localparam int FEATURES       = 12;
+  localparam int HIDDEN         = 8;
+  localparam int NET_WORDS      = 29;
+  localparam int NET_SET_WORDS  = 32;
+  localparam int NET_STEPS      = 30;
+  localparam int NET_ACC_W      = 19;
+
+  // track records
+  typedef struct packed {
+    logic                             valid;
+    logic [STRIP_W-1:0]               strip;
+    logic [QUAL_W-1:0]                quality;
+    logic [PATT_W-1:0]                pattern;
+    logic [STATIONS-1:0]              hit;
+    logic [STATIONS-1:0][STRIP_W-1:0] hit_strip;
+  } candidate_t;
+
+  typedef struct packed {
+    logic [1:0]  zone;
+    candidate_t  candidate;
+  } track_t;
+
+  typedef struct packed {
+    logic [1:0]          zone;
+    logic [STRIP_W-1:0]  strip;
+    logic [QUAL_W-1:0]   quality;
+    logic [PATT_W-1:0]   pattern;
+    logic [STATIONS-1:0] hit;
+  } track_info_t;
+
+  function automatic logic [2:0] third(input logic [4:0] value);
+    return 3'(value / 5'd3);
+  endfunction
+
+  function automatic logic [1:0] third_rest(input logic [4:0] value);
+    return 2'(value % 5'd3);
+  endfunction
+
 endpackage
