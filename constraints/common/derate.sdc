@@ -1,0 +1,11 @@
+# -----------------------------------------------------------------------------
+# derate.sdc : on-chip variation on cells and nets
+# -----------------------------------------------------------------------------
+
+# Cells
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+
+# Nets
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay

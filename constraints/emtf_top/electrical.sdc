@@ -1,0 +1,5 @@
+# -----------------------------------------------------------------------------
+# electrical.sdc : emtf_top port drivers and loads
+# -----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]

@@ -1,0 +1,13 @@
+# -----------------------------------------------------------------------------
+# link.sdc : emtf_top lane inputs and track outputs
+# -----------------------------------------------------------------------------
+
+# Lane words and frame marker
+set lane_inputs [get_ports {link_lane* link_frame}]
+set_input_delay {*}$link_outside -max 750 $lane_inputs
+set_input_delay {*}$link_outside -min 0   $lane_inputs
+
+# Track words to the serializer
+set track_outputs [get_ports {trk_data* trk_valid}]
+set_output_delay {*}$link_outside -max 665 $track_outputs
+set_output_delay {*}$link_outside -min 0   $track_outputs

@@ -1,0 +1,25 @@
+# -----------------------------------------------------------------------------
+# scan.sdc : emtf_top scan chain ports
+# -----------------------------------------------------------------------------
+
+# The last chain holds the link flops and every other chain core flops.
+set chains     [llength [get_ports scan_in*]]
+set link_chain [expr {$chains - 1}]
+set core_scan_inputs  {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < $link_chain} {incr chain} {
+  lappend core_scan_inputs  "scan_in\[$chain\]"
+  lappend core_scan_outputs "scan_out\[$chain\]"
+}
+
+# Core chains
+set_input_delay  {*}$core_outside -max [expr {0.60 * $core_period}] [get_ports $core_scan_inputs]
+set_input_delay  {*}$core_outside -min 0                            [get_ports $core_scan_inputs]
+set_output_delay {*}$core_outside -max [expr {0.60 * $core_period}] [get_ports $core_scan_outputs]
+set_output_delay {*}$core_outside -min 0                            [get_ports $core_scan_outputs]
+
+# Link chain
+set_input_delay  {*}$link_outside -max [expr {0.60 * $link_period}] [get_ports "scan_in\[$link_chain\]"]
+set_input_delay  {*}$link_outside -min 0                            [get_ports "scan_in\[$link_chain\]"]
+set_output_delay {*}$link_outside -max [expr {0.60 * $link_period}] [get_ports "scan_out\[$link_chain\]"]
+set_output_delay {*}$link_outside -min 0                            [get_ports "scan_out\[$link_chain\]"]

@@ -1,0 +1,26 @@
+# -----------------------------------------------------------------------------
+# shift.sdc : emtf_top scan shift at 100 MHz on both clocks
+# -----------------------------------------------------------------------------
+
+# Clocks
+set core_period 10000.0
+set link_period 10000.0
+source constraints/emtf_top/clocks.sdc
+
+# Scan enable is high for the whole shift.
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers, loads and derates
+source constraints/emtf_top/electrical.sdc
+source constraints/common/derate.sdc
+source constraints/emtf_top/macros.sdc
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set link_outside [at_mean_arrival link_clk]
+source constraints/emtf_top/link.sdc
+source constraints/emtf_top/scan.sdc
+
+# Clock domain crossings and resets
+source constraints/emtf_top/crossings.sdc
