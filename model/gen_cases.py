@@ -89,6 +89,11 @@ SET_1 = weight_set(100, 5, 5)
 SET_2 = weight_set(102, 5, 5)
 
 
+# Weight writes during network runs come one per six link cycles, so that the
+# configuration FIFO never fills while the weight SRAM is busy.
+WRITE_SPACING = 6
+
+
 def weight_writes(weight_set_index, words):
     return [(SET_WORDS * weight_set_index + w, words[w]) for w in range(NETWORK_WORDS)]
 
@@ -299,10 +304,10 @@ def config_case():
 
     # set 1 written while the network reads set 0
     writes = weight_writes(1, SET_1)
-    for _ in range(4):
+    for _ in range(13):
         stream.crossing()
     for k, (a, d) in enumerate(writes):
-        stream.put(first + 24 + k, 0, config_word(0, a, d))
+        stream.put(first + 24 + WRITE_SPACING * k, 0, config_word(0, a, d))
     parts["config.weights_during_network"] = [first]
 
     # active set switched when no run is in flight
@@ -501,13 +506,11 @@ def review_case():
                            for k in range(15 - 1)]
     late_first = part("review.r8_late_early", late)
     part("review.r8_late_early", traffic(rng), slots=SLOTS)
-    for _ in range(3):
+    for _ in range(12):
         stream.crossing()
     for k, (a, d) in enumerate(weight_writes(2, SET_2)):
-        stream.put(late_first + 14 + 22 + k, 3, config_word(3, a, d))
+        stream.put(late_first + 14 + 22 + WRITE_SPACING * k, 3, config_word(3, a, d))
     parts["review.r8_weight_write"] = [late_first]
-    for _ in range(2):
-        stream.crossing()
     stream.crossing(configs=[(0, 0, ADDR_WEIGHT_SET, 2)])
     part("review.r8_weight_write", traffic(rng))
     for _ in range(5):

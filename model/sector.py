@@ -21,6 +21,7 @@ from model.words import (ADDR_MASK, ADDR_MASK_LAST, ADDR_STATUS, ADDR_THRESHOLD,
 SWEEP_SPACING  = 15     # sweeps at least 29 core cycles apart
 SWEEP_BEFORE   = 8      # sweep write ambiguity before the sweep line
 SWEEP_AFTER    = 6      # and after it
+NETWORK_FROM   = 20     # first network read after the sweep line
 NETWORK_AFTER  = 75     # last network read and last track word after the sweep line
 OUTPUT_AFTER   = 75     # last track word after completion
 STATUS_BEFORE  = 15     # status word leaves within this many lines of its request
@@ -28,6 +29,8 @@ STATUS_QUIET   = 4      # no error this close before a status request
 RELEASE_AFTER  = 40     # ring entries of a crossing may be held this long after completion
 HANDSHAKE      = 45     # restart after a reset may take this long
 RING_WORDS     = 64
+FIFO_WORDS     = 6      # configuration FIFO of 8, less 2 for the late read pointer
+FIFO_WINDOW    = 32     # two network runs back to back and one free SRAM cycle
 
 
 # -----------------------------------------------------------------------------
@@ -214,6 +217,7 @@ def run(lines, events=(), faults=frozenset(), fifo_overflow_lines=(), bank=None,
             entries.append(Entry(crossing.complete_line + 40, result.words, crossing))
 
     check_writes(parsed, core_resets, sweep_log, complain)
+    check_fifo(parsed, sweep_log, fifo_overflow_lines, complain)
     entries += status_entries(parsed, fifo_overflow_lines, sweep_log, complain)
 
     # reset marks
@@ -298,6 +302,28 @@ def check_writes(parsed, core_resets, sweep_log, complain):
                     complain(f"network write at line {write.line} near crossing "
                              f"{crossing.number} swept at line {line}")
         config.apply(write.address, write.data)
+
+
+def check_fifo(parsed, sweep_log, fifo_overflow_lines, complain):
+    """No configuration word may meet a full FIFO unless the case marks the overflow.
+
+    Weight writes stop while the network reads, so every run can hold the FIFO
+    for up to FIFO_WINDOW link cycles somewhere in its network window.
+    """
+    busy = [(line + NETWORK_FROM, line + NETWORK_AFTER) for _, line, weight_set in sweep_log if weight_set is not None]
+    marked = [line for line, _ in fifo_overflow_lines]
+    lines = sorted(w.line for w in parsed.writes)
+    for index, first in enumerate(lines):
+        last = first + FIFO_WINDOW - 1
+        count = sum(1 for line in lines[index:] if line <= last)
+        if count <= FIFO_WORDS:
+            continue
+        if not any(overlaps(first, last, low, high) for low, high in busy):
+            continue
+        if any(overlaps(first, last, line - FIFO_WINDOW, line + FIFO_WINDOW) for line in marked):
+            continue
+        complain(f"{count} configuration words in lines {first} to {last} can overflow the FIFO "
+                 f"during a network run")
 
 
 def status_entries(parsed, fifo_overflow_lines, sweep_log, complain):

@@ -708,7 +708,8 @@ module emtf_top_tb;
       report_latency();
     if (test_name == "workload" || test_name == "partial" || test_name == "idle")
       report_window();
-    $display("BENCH PASS");
+    if (!failed)
+      $display("BENCH PASS");
     $finish;
   end
 

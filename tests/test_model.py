@@ -425,3 +425,17 @@ def test_reset_marks():
     stream.reset(first + 200, link.CORE_RESET, 40)
     entries = sector.run(stream.frozen(), stream.events).entries
     assert len(entries) == 1 and not entries[0].may_drop
+
+
+def test_fifo_burst_during_network_run():
+    stream, first = sparse_stream()
+    stream.finish(12)
+    for k in range(29):
+        stream.put(first + 24 + 6 * k, 0, config_word(0, 32 + k, k))
+    assert len(sector.run(stream.frozen()).words()) == 1
+    stream, first = sparse_stream()
+    stream.finish(12)
+    for k in range(29):
+        stream.put(first + 24 + k, 0, config_word(0, 32 + k, k))
+    with pytest.raises(link.StimulusError, match="overflow the FIFO"):
+        sector.run(stream.frozen())
