@@ -36,19 +36,38 @@ TILE_FLOORPLAN_TCL = flow/emtf_tile/setup.tcl flow/emtf_tile/floorplan.tcl flow/
 TILE_PLACE_TCL     = flow/emtf_tile/stitch.tcl flow/common/scan_stitch.tcl flow/emtf_tile/pins.tcl \
                      flow/common/checks.tcl
 TILE_CTS_TCL       = flow/emtf_tile/clock.tcl
+TILE_ROUTE_TCL     = flow/emtf_tile/keepout_check.tcl
+TILE_FINAL_TCL     = flow/emtf_tile/keepout_check.tcl
+
+# Each stage is keyed on its own sections of config.mk, so that a routing
+# setting does not send the tile back to synthesis.
+# $(1) section titles
+tile_settings = awk -v titles='$(1)' 'BEGIN { split(titles, t, "|") } \
+	previous ~ /^\# -+$$/ && /^\# / { on = 0; for (i in t) if (substr($$0, 3) == t[i]) on = 1 } \
+	{ previous = $$0 } on' flow/emtf_tile/config.mk > $@.mk
 
 $(TILE)/keys/synth: FORCE
-	$(call digest,$(TILE_RTL) $(TILE_SDC) flow/emtf_tile/config.mk,$(DONT_USE) $(ORFS_ARGS))
+	@mkdir -p $(@D)
+	@$(call tile_settings,Design|Corners and setup|Synthesis)
+	$(call digest,$(TILE_RTL) $(TILE_SDC) $@.mk,$(DONT_USE) $(ORFS_ARGS))
 $(TILE)/keys/floorplan: $(TILE)/keys/synth FORCE
-	$(call digest,$< $(TILE_FLOORPLAN_TCL),)
+	@$(call tile_settings,Floorplan)
+	$(call digest,$< $@.mk $(TILE_FLOORPLAN_TCL),)
 $(TILE)/keys/place: $(TILE)/keys/floorplan FORCE
-	$(call digest,$< $(TILE_PLACE_TCL),)
+	@$(call tile_settings,Placement)
+	$(call digest,$< $@.mk $(TILE_PLACE_TCL),)
 $(TILE)/keys/cts: $(TILE)/keys/place FORCE
-	$(call digest,$< $(TILE_CTS_TCL),)
-$(TILE)/keys/route: $(TILE)/keys/cts FORCE
-	$(call digest,$<,)
+	@$(call tile_settings,Clock tree and repair)
+	$(call digest,$< $@.mk $(TILE_CTS_TCL),)
+$(TILE)/keys/grt: $(TILE)/keys/cts FORCE
+	@$(call tile_settings,Global route)
+	$(call digest,$< $@.mk,)
+$(TILE)/keys/route: $(TILE)/keys/grt FORCE
+	@$(call tile_settings,Detailed route)
+	$(call digest,$< $@.mk $(TILE_ROUTE_TCL),)
 $(TILE)/keys/final: $(TILE)/keys/route FORCE
-	$(call digest,$<,)
+	@$(call tile_settings,Finish)
+	$(call digest,$< $@.mk $(TILE_FINAL_TCL),)
 
 $(TILE)/synth.done: $(TILE)/keys/synth
 	$(TILE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -62,20 +81,57 @@ $(TILE)/place.done: $(TILE)/keys/place $(TILE)/floorplan.done
 $(TILE)/cts.done: $(TILE)/keys/cts $(TILE)/place.done
 	$(TILE_ORFS) do-cts
 	touch $@
-$(TILE)/route.done: $(TILE)/keys/route $(TILE)/cts.done
-	$(TILE_ORFS) do-grt do-route
+$(TILE)/grt.done: $(TILE)/keys/grt $(TILE)/cts.done
+	$(TILE_ORFS) do-grt
+	touch $@
+$(TILE)/route.done: $(TILE)/keys/route $(TILE)/grt.done
+	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 $(TILE)/final.done: $(TILE)/keys/final $(TILE)/route.done
-	$(TILE_ORFS) do-finish
+	$(TILE_ORFS) do-finish do-gds
 	touch $@
 
-.PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile final-tile
-synth-tile:     $(TILE)/synth.done
-floorplan-tile: $(TILE)/floorplan.done
-place-tile:     $(TILE)/place.done
-cts-tile:       $(TILE)/cts.done
-route-tile:     $(TILE)/route.done
-final-tile:     $(TILE)/final.done
+# ECO on the routed database, finished as the variant eco
+$(TILE)/eco.done: $(TILE)/final.done flow/emtf_tile/eco.tcl
+	$(TILE_ORFS) run RUN_SCRIPT=flow/emtf_tile/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(TILE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	touch $@
+
+# Hand-off views, one session per corner
+# $(1) stage, $(2) folder
+define tile_views
+	$(TILE_ORFS) run RUN_SCRIPT=flow/emtf_tile/views.tcl RUN_LOG_NAME_STEM=views_$(1)_slow \
+	  CORNERS=slow EMTF_VIEW_MODE=func EMTF_VIEW_STAGE=$(1) EMTF_VIEW_DIR=$(2)
+	$(TILE_ORFS) run RUN_SCRIPT=flow/emtf_tile/views.tcl RUN_LOG_NAME_STEM=views_$(1)_typical \
+	  CORNERS=typical EMTF_VIEW_MODE=func EMTF_VIEW_STAGE=$(1) EMTF_VIEW_DIR=$(2)
+	$(TILE_ORFS) run RUN_SCRIPT=flow/emtf_tile/views.tcl RUN_LOG_NAME_STEM=views_$(1)_fast \
+	  CORNERS=fast EMTF_VIEW_MODE=func EMTF_VIEW_STAGE=$(1) EMTF_VIEW_DIR=$(2)
+	$(TILE_ORFS) run RUN_SCRIPT=flow/emtf_tile/views.tcl RUN_LOG_NAME_STEM=views_$(1)_shift \
+	  CORNERS=slow EMTF_VIEW_MODE=shift EMTF_VIEW_STAGE=$(1) EMTF_VIEW_DIR=$(2)
+endef
+TILE_RESULTS = $(TILE)/results/asap7/emtf_tile/base
+
+$(TILE)/views.done: $(TILE)/final.done flow/emtf_tile/views.tcl
+	$(call tile_views,6_final,$(TILE)/views)
+	cp $(TILE_RESULTS)/6_final.gds $(TILE)/views/emtf_tile.gds
+	cp $(TILE)/views/emtf_tile.lef $(TILE_RESULTS)/emtf_tile.lef
+	touch $@
+$(TILE)/views-early.done: $(TILE)/place.done flow/emtf_tile/views.tcl
+	$(call tile_views,3_place,$(TILE)/views/early)
+	touch $@
+
+.PHONY: synth-tile floorplan-tile place-tile cts-tile grt-tile route-tile final-tile eco-tile \
+        tile-views tile-views-early
+synth-tile:       $(TILE)/synth.done
+floorplan-tile:   $(TILE)/floorplan.done
+place-tile:       $(TILE)/place.done
+cts-tile:         $(TILE)/cts.done
+grt-tile:         $(TILE)/grt.done
+route-tile:       $(TILE)/route.done
+final-tile:       $(TILE)/final.done
+eco-tile:         $(TILE)/eco.done
+tile-views:       $(TILE)/views.done
+tile-views-early: $(TILE)/views-early.done
 
 # -----------------------------------------------------------------------------
 # Top
@@ -92,12 +148,17 @@ place-top: synth-top
 # -----------------------------------------------------------------------------
 # Model, bench and checks
 # -----------------------------------------------------------------------------
-.PHONY: model bench ci signoff
+.PHONY: model bench test ci checks signoff
 model:
 	$(MAKE) -C model/murphi
 
 bench:
 	signoff run signoff/emtf_top.toml --only design,bench --out $(SIGNOFF)/emtf_top.bench
+
+# Landing checks up to placement. Set TEST_MUTANTS = yes once the bench passes.
+TEST_MUTANTS ?= no
+test:
+	TEST_MUTANTS=$(TEST_MUTANTS) NUM_CORES=$(NUM_CORES) bash scripts/test.sh
 
 ci:
 	bash .ci/run

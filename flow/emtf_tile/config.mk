@@ -21,6 +21,7 @@ export ASAP7_USE_VT         = LVT RVT SLVT
 export CORNERS              = slow fast
 export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES)
+export TYPICAL_LIB_FILES    = $(TC_NLDM_LIB_FILES)
 export LAYER_PARASITICS_FILE = flow/emtf_tile/setup.tcl
 
 # -----------------------------------------------------------------------------
@@ -61,6 +62,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/emtf_tile/clock.tcl
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+export POST_DETAIL_ROUTE_TCL = flow/emtf_tile/keepout_check.tcl
+
+# -----------------------------------------------------------------------------
+# Finish
+# -----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = flow/emtf_tile/keepout_check.tcl
 
 # -----------------------------------------------------------------------------
 # Reports
