@@ -913,12 +913,14 @@ The main storage sizes and their derivation are the following.
      - One bit per row and tile of a crossing (bit 8r + k).
    * - Configuration FIFO
      - 8 x 44 bits
-     - Address and data. Eight words absorb a burst at the link rate while a
-       weight write waits up to 29 core cycles (section 6.7).
+     - Address and data. Eight words take a burst of eight at the link rate
+       while a weight write waits. A longer burst during network runs
+       overflows it (section 6.7).
    * - Track FIFO
-     - (set in the RTL) x 64 bits
+     - 8 x 64 bits
      - It needs at least the three words of one crossing. Groups are 15 link
-       cycles apart and each leaves in three.
+       cycles apart and each leaves in three, so eight words leave room for
+       two groups and the pointer synchronizer's delay.
    * - Weight SRAM
      - 8 sets x 32 words
      - 29 words per set are used.
