@@ -138,12 +138,59 @@ tile-views-early: $(TILE)/views-early.done
 # -----------------------------------------------------------------------------
 TOP      := $(FLOW)/emtf_top
 TOP_ORFS  = $(ORFS) DESIGN_CONFIG=flow/emtf_top/config.mk
+TOP_RTL   = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/emtf_top.json"))["files"]))')
+TOP_SDC   = $(wildcard constraints/common/*.sdc constraints/emtf_top/*.sdc)
+TOP_FLOORPLAN_TCL = flow/emtf_top/setup.tcl flow/emtf_top/floorplan.tcl flow/common/scan_swap.tcl \
+                    flow/emtf_top/macros.tcl flow/emtf_top/pdn.tcl
+TOP_PLACE_TCL     = flow/emtf_top/stitch.tcl flow/common/scan_stitch.tcl flow/emtf_top/pins.tcl \
+                    flow/emtf_top/gates.tcl flow/common/checks.tcl
+TOP_CTS_TCL       = flow/emtf_top/clock_pre.tcl flow/emtf_top/clock.tcl
 
-.PHONY: synth-top place-top
-synth-top:
-	$(TOP_ORFS) do-yosys-canonicalize do-yosys
-place-top: synth-top
-	$(TOP_ORFS) do-floorplan do-place
+# The tile's hand-off views; the early ones serve until the tile is routed.
+export EMTF_TILE_VIEWS ?= $(TILE)/views
+export EMTF_TILE_LEF   ?= $(EMTF_TILE_VIEWS)/emtf_tile.lef
+export EMTF_TILE_GDS   ?= $(TILE)/views/emtf_tile.gds
+TOP_TILE_VIEWS = $(EMTF_TILE_LEF) $(EMTF_TILE_VIEWS)/emtf_tile_slow.lib $(EMTF_TILE_VIEWS)/emtf_tile_fast.lib
+
+$(TOP)/keys/synth: FORCE
+	$(call digest,$(TOP_RTL) $(TOP_SDC) flow/emtf_top/config.mk flow/emtf_top/synth.tcl,$(DONT_USE) $(ORFS_ARGS))
+$(TOP)/keys/floorplan: $(TOP)/keys/synth FORCE
+	$(call digest,$< $(TOP_FLOORPLAN_TCL) $(TOP_TILE_VIEWS),)
+$(TOP)/keys/place: $(TOP)/keys/floorplan FORCE
+	$(call digest,$< $(TOP_PLACE_TCL),)
+$(TOP)/keys/cts: $(TOP)/keys/place FORCE
+	$(call digest,$< $(TOP_CTS_TCL),)
+$(TOP)/keys/route: $(TOP)/keys/cts FORCE
+	$(call digest,$<,)
+$(TOP)/keys/final: $(TOP)/keys/route FORCE
+	$(call digest,$< $(EMTF_TILE_GDS),)
+
+$(TOP)/synth.done: $(TOP)/keys/synth
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+$(TOP)/floorplan.done: $(TOP)/keys/floorplan $(TOP)/synth.done
+	$(TOP_ORFS) do-floorplan
+	touch $@
+$(TOP)/place.done: $(TOP)/keys/place $(TOP)/floorplan.done
+	$(TOP_ORFS) do-place
+	touch $@
+$(TOP)/cts.done: $(TOP)/keys/cts $(TOP)/place.done
+	$(TOP_ORFS) do-cts
+	touch $@
+$(TOP)/route.done: $(TOP)/keys/route $(TOP)/cts.done
+	$(TOP_ORFS) do-route
+	touch $@
+$(TOP)/final.done: $(TOP)/keys/final $(TOP)/route.done
+	$(TOP_ORFS) do-finish do-gds
+	touch $@
+
+.PHONY: synth-top floorplan-top place-top cts-top route-top final-top
+synth-top:     $(TOP)/synth.done
+floorplan-top: $(TOP)/floorplan.done
+place-top:     $(TOP)/place.done
+cts-top:       $(TOP)/cts.done
+route-top:     $(TOP)/route.done
+final-top:     $(TOP)/final.done
 
 # -----------------------------------------------------------------------------
 # Model, bench and checks

@@ -16,10 +16,18 @@ export EMTF_SDC        = constraints/emtf_top/flow.sdc
 # -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
-                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
-                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+# The tile's views come from its own run; a different set can be named on
+# the command line.
+export EMTF_TILE_VIEWS ?= build/flow/emtf_tile/views
+export EMTF_TILE_LEF   ?= $(EMTF_TILE_VIEWS)/emtf_tile.lef
+export EMTF_TILE_GDS   ?= build/flow/emtf_tile/views/emtf_tile.gds
+
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+                          $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                          $(EMTF_TILE_LEF)
+export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export ADDITIONAL_GDS   = $(EMTF_TILE_GDS)
 export SYNTH_BLACKBOXES = emtf_tile
 export GDS_ALLOW_EMPTY  = fake.*
 
@@ -29,8 +37,8 @@ export GDS_ALLOW_EMPTY  = fake.*
 export CORNER                = WC
 export ASAP7_USE_VT          = LVT RVT SLVT
 export CORNERS               = slow fast
-export SLOW_LIB_FILES        = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SLOW_LIB_FILES        = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(EMTF_TILE_VIEWS)/emtf_tile_slow.lib
+export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(EMTF_TILE_VIEWS)/emtf_tile_fast.lib
 export LAYER_PARASITICS_FILE = flow/emtf_top/setup.tcl
 
 # -----------------------------------------------------------------------------
@@ -43,3 +51,39 @@ export SYNTH_ARGS              = -noabc
 export ADDER_MAP_FILE          =
 export ABC_CLOCK_PERIOD_IN_PS  = 831.6
 export SYNTH_CANONICALIZE_TCL  = flow/emtf_top/synth.tcl
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+export EMTF_EDGE           = 10
+export EMTF_CHANNEL        = 10
+export EMTF_SPINE          = 54
+export EMTF_BUMP_PITCH     = 50
+export PRE_FLOORPLAN_TCL   = flow/emtf_top/floorplan.tcl
+export MACRO_PLACEMENT_TCL = flow/emtf_top/macros.tcl
+export PDN_TCL             = flow/emtf_top/pdn.tcl
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/emtf_top/stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = flow/emtf_top/gates.tcl
+export PRE_IO_PLACEMENT_TCL          = flow/emtf_top/pins.tcl
+export PLACE_DENSITY                 = 0.60
+export POST_DETAIL_PLACE_TCL         = flow/common/checks.tcl
+
+# -----------------------------------------------------------------------------
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = flow/emtf_top/clock_pre.tcl
+export POST_CTS_TCL           = flow/emtf_top/clock.tcl
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+export SKIP_REPORT_METRICS = 0
