@@ -77,6 +77,58 @@ proc scan_order {flops band} {
   return $order
 }
 
+# Keep the flops of one clock gate together along an ordered chain
+# A hop between flops on different gates sees the skew between their
+# branches as a hold requirement, which costs delay buffers. The groups
+# follow each other by their mean position in the given order.
+proc scan_group {order} {
+  set position 0
+  set groups [dict create]
+  set places [dict create]
+  foreach inst $order {
+    set clock [[[$inst findITerm CLK] getNet] getName]
+    dict lappend groups $clock $inst
+    dict lappend places $clock $position
+    incr position
+  }
+  set keyed {}
+  dict for {clock members} $groups {
+    set places_of [dict get $places $clock]
+    set mean [expr {double([tcl::mathop::+ {*}$places_of]) / [llength $places_of]}]
+    lappend keyed [list $mean $clock]
+  }
+  # Within a group, always the nearest flop next
+  set grouped {}
+  foreach item [lsort -real -index 0 $keyed] {
+    set left {}
+    foreach inst [dict get $groups [lindex $item 1]] {
+      lappend left [list {*}[flop_centre $inst] $inst]
+    }
+    if {[llength $grouped] == 0} {
+      lassign [lindex $left 0] x y
+    } else {
+      lassign [flop_centre [lindex $grouped end]] x y
+    }
+    while {[llength $left]} {
+      set best 0
+      set best_distance inf
+      set index 0
+      foreach candidate $left {
+        set distance [expr {abs([lindex $candidate 0] - $x) + abs([lindex $candidate 1] - $y)}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      lassign [lindex $left $best] x y inst
+      lappend grouped $inst
+      set left [lreplace $left $best $best]
+    }
+  }
+  return $grouped
+}
+
 # Net on an instance pin, created if the pin is unconnected
 proc pin_net {inst pin} {
   set iterm [$inst findITerm $pin]

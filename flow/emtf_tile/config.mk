@@ -60,7 +60,9 @@ export POST_DETAIL_PLACE_TCL         = flow/common/checks.tcl
 # -----------------------------------------------------------------------------
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/emtf_tile/clock.tcl
-export HOLD_SLACK_MARGIN      = 15
+# Hold is repaired 10 ps beyond the SDC's uncertainty, which covers the 4 to
+# 6 ps that hold inside a block loses in flat timing at the top.
+export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # -----------------------------------------------------------------------------

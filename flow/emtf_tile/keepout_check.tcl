@@ -23,18 +23,48 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Layers a via joins
+proc via_layers {via} {
+  return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+
 # Signal and clock wires on M1 to M4
 set low_layers {M1 M2 M3 M4}
+set paths      [odb::dbWirePathItr]
+set path       [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    set layer [[$shape getTechLayer] getName]
-    if {$layer in $low_layers && [in_keepout $shape $x1 $y1 $x2 $y2]} {
-      lappend problems "wire of [$net getName] on $layer"
-      break
+  $paths begin $wire
+  set found 0
+  while {!$found && [$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![in_keepout $shape $x1 $y1 $x2 $y2]} {
+        continue
+      }
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layers [via_layers $via]
+      } else {
+        set layers [list [[$shape getTechLayer] getName]]
+      }
+      foreach layer $layers {
+        if {$layer in $low_layers} {
+          lappend problems "wire of [$net getName] on $layer"
+          set found 1
+          break
+        }
+      }
+      if {$found} {
+        break
+      }
     }
   }
 }
@@ -43,13 +73,20 @@ foreach net [$block getNets] {
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
-      if {[$sbox isVia]} {
-        set layer [[[$sbox getTechVia] getBottomLayer] getName]
-      } else {
-        set layer [[$sbox getTechLayer] getName]
+      if {![in_keepout $sbox $x1 $y1 $x2 $y2]} {
+        continue
       }
-      if {$layer in $low_layers && [in_keepout $sbox $x1 $y1 $x2 $y2]} {
-        lappend problems "supply wire of [$net getName] on $layer"
+      if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        set layers [via_layers $via]
+      } else {
+        set layers [list [[$sbox getTechLayer] getName]]
+      }
+      if {[lindex $layers 0] in $low_layers} {
+        lappend problems "supply wire of [$net getName] on [lindex $layers 0]"
         break
       }
     }

@@ -1,0 +1,78 @@
+# -----------------------------------------------------------------------------
+# eco.tcl : emtf_tile timing repair on the routed database
+# -----------------------------------------------------------------------------
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set block [ord::get_db_block]
+
+# Constraints after the tree, extracted parasitics at each corner
+set ::clock_tree_built 1
+source $::env(EMTF_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Pin positions of every signal net, to find the nets that an edit touches
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set points {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend points [$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]
+    }
+    dict set pins [$net getName] [lsort $points]
+  }
+  return $pins
+}
+
+# Repair with the fillers out of the way
+remove_fillers
+set before [net_pins]
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+set after [net_pins]
+
+# Nets whose pins were added, removed or moved lose their wires
+set changed 0
+dict for {name points} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $points} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+}
+global_route -end_incremental
+utl::info FLW 911 "eco: $changed nets rerouted"
+
+# Detailed route of the changed nets, fill and supplies
+if {$changed} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+source flow/emtf_tile/keepout_check.tcl
+check_placement
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Written as the fill stage of its own variant, which the final report takes up
+set outdir [file dirname $::env(RESULTS_DIR)]/eco
+file mkdir $outdir
+write_db $outdir/6_1_fill.odb
+write_sdc -no_timestamp $outdir/6_1_fill.sdc
