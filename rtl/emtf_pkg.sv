@@ -19,6 +19,7 @@ package emtf_pkg;
   localparam int HALO_BITS       = STATIONS * HALO;
   localparam int SLOTS           = 15;
   localparam int NUM_PATTERNS    = 8;
+  localparam int WINDOW_STATIONS = 3;
   localparam int TILE_CHAINS     = 5;
 
   localparam int STRIP_W         = 12;
@@ -137,6 +138,15 @@ package emtf_pkg;
 
   function automatic int pattern_straightness(input int pattern, input int patterns);
     return (patterns - 1) / 2 - pattern_class(pattern);
+  endfunction
+
+  // Stations 0, 2 and 3 have windows, station 1 only the key strip
+  function automatic int window_station(input int index);
+    return (index == 0) ? 0 : index + 1;
+  endfunction
+
+  function automatic int class_width(input int bend_class);
+    return 2 * bend_class + 3;
   endfunction
 
   // ---------------------------------------------------------------------------

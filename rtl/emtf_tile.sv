@@ -233,17 +233,17 @@ module emtf_tile
   // ---------------------------------------------------------------------------
   // Match, rank and suppression
   // ---------------------------------------------------------------------------
-  logic [STATIONS-1:0] window_hit [COLUMNS][PATTERNS];
-  logic [QUAL_W-1:0]   quality    [COLUMNS];
-  logic [COLUMNS-1:0]  valid;
-  logic [PATT_W-1:0]   pattern    [COLUMNS];
-  logic [COLUMNS-1:0]  key_hit;
+  logic [EXT_COLUMNS-1:0] window_or [WINDOW_STATIONS][(PATTERNS+1)/2];
+  logic [QUAL_W-1:0]      quality   [COLUMNS];
+  logic [COLUMNS-1:0]     valid;
+  logic [PATT_W-1:0]      pattern   [COLUMNS];
+  logic [COLUMNS-1:0]     key_hit;
 
   pattern_match #(
     .PATTERNS (PATTERNS)
   ) u_match (
-    .extended   (extended),
-    .window_hit (window_hit)
+    .extended  (extended),
+    .window_or (window_or)
   );
 
   rank #(
@@ -254,7 +254,7 @@ module emtf_tile
     .test_enable (scan_en),
     .load        (active[5] & has_hits_5),
     .extended    (extended),
-    .window_hit  (window_hit),
+    .window_or   (window_or),
     .threshold   (threshold),
     .quality     (quality),
     .valid       (valid),

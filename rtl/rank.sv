@@ -11,7 +11,7 @@ module rank
   input  logic                   test_enable,
   input  logic                   load,
   input  logic [EXT_COLUMNS-1:0] extended   [STATIONS],
-  input  logic [STATIONS-1:0]    window_hit [COLUMNS][PATTERNS],
+  input  logic [EXT_COLUMNS-1:0] window_or  [WINDOW_STATIONS][(PATTERNS+1)/2],
   input  logic [QUAL_W-1:0]      threshold,
   output logic [QUAL_W-1:0]      quality    [COLUMNS],
   output logic [COLUMNS-1:0]     valid,
@@ -64,22 +64,28 @@ module rank
   // Station 1 is hit in every pattern alike, so the best pattern is the first
   // one with the most of stations 0, 2 and 3. The first pattern at each count
   // is found in parallel and the highest count present picks among them.
-  always_comb begin
-    for (int k = 0; k < COLUMNS; k++) begin
-      logic [PADDED-1:0]  at_least [1:3];
-      logic [3:1]         any;
-      logic [INDEX_W-1:0] first    [1:3];
+  for (genvar k = 0; k < COLUMNS; k++) begin : g_key
+    logic [WINDOW_STATIONS-1:0] hit      [PADDED];
+    logic [PADDED-1:0]          at_least [1:3];
+    logic [3:1]                 any;
+    logic [INDEX_W-1:0]         first    [1:3];
 
-      for (int n = 1; n <= 3; n++) begin
-        at_least[n] = '0;
+    always_comb begin
+      for (int p = 0; p < PADDED; p++) begin
+        hit[p] = '0;
       end
       for (int p = 0; p < PATTERNS; p++) begin
-        at_least[1][p] = window_hit[k][p][0] | window_hit[k][p][2] | window_hit[k][p][3];
-        at_least[2][p] = (window_hit[k][p][0] & window_hit[k][p][2])
-                       | (window_hit[k][p][0] & window_hit[k][p][3])
-                       | (window_hit[k][p][2] & window_hit[k][p][3]);
-        at_least[3][p] = window_hit[k][p][0] & window_hit[k][p][2] & window_hit[k][p][3];
+        for (int w = 0; w < WINDOW_STATIONS; w++) begin
+          hit[p][w] = window_or[w][pattern_class(p)][HALO+k+window_low(p, window_station(w))];
+        end
       end
+
+      for (int p = 0; p < PADDED; p++) begin
+        at_least[1][p] = |hit[p];
+        at_least[2][p] = (hit[p][0] & hit[p][1]) | (hit[p][0] & hit[p][2]) | (hit[p][1] & hit[p][2]);
+        at_least[3][p] = &hit[p];
+      end
+
       for (int n = 1; n <= 3; n++) begin
         any[n]   = |at_least[n];
         first[n] = lowest_set(at_least[n]);
