@@ -291,7 +291,7 @@ module pt_net
   // Lanes: one track each, four multiply-accumulators
   // ---------------------------------------------------------------------------
   // Steps 0 to 23 multiply first-layer words, 24 and 25 add the hidden biases,
-  // 27 applies the hidden shift, 28 and 29 multiply the second layer.
+  // 27 and 28 apply the hidden shift, 28 and 29 multiply the second layer.
   logic [TRACKS-1:0]        finish;
   logic [TRACKS-1:0][63:0]  lane_word;
 
@@ -306,7 +306,6 @@ module pt_net
     logic                             first_layer;
     logic                             multiply;
     logic                             biasing;
-    logic                             squashing;
     logic [1:0]                       group;
     logic [3:0][7:0]                  operand_x;
     logic [3:0][7:0]                  operand_w;
@@ -317,7 +316,6 @@ module pt_net
     assign first_layer = (step <= STEP_W'(LAST_W1_STEP));
     assign multiply    = go & (first_layer | (step == STEP_W'(28)) | (step == STEP_W'(29)));
     assign biasing     = go & ((step == STEP_W'(24)) | (step == STEP_W'(25)));
-    assign squashing   = go & (step == STEP_W'(27));
     assign group       = third_rest(5'(step));
 
     clock_gate u_lane_gate (
@@ -406,12 +404,14 @@ module pt_net
     logic [2:0]                        product_unit;
     logic                              fresh;
     logic                              to_hidden;
+    logic [NET_ACC_W-1:0]              start_value;
 
     assign product_group = third_rest(5'(product_step));
     assign product_unit  = third(5'(product_step));
     assign fresh         = (product_step == STEP_W'(28))
                          | ((product_step <= STEP_W'(LAST_W1_STEP)) & (product_group == 2'd0));
     assign to_hidden     = (product_step <= STEP_W'(LAST_W1_STEP)) & (product_group == 2'd2);
+    assign start_value   = (product_step == STEP_W'(28)) ? {{(NET_ACC_W-14){output_bias[7]}}, output_bias, 6'd0} : '0;
 
     always_comb begin
       sum = '0;
@@ -419,10 +419,7 @@ module pt_net
         sum = sum + {{(NET_ACC_W-16){product_high[b][11]}}, product_high[b], 4'd0}
                   + {{(NET_ACC_W-12){product_low[b][11]}}, product_low[b]};
       end
-      total = (fresh ? '0 : acc) + sum;
-      if (product_step == STEP_W'(29)) begin
-        total = total + {{(NET_ACC_W-14){output_bias[7]}}, output_bias, 6'd0};
-      end
+      total = (fresh ? start_value : acc) + sum;
     end
 
     clock_gate u_acc_gate (
@@ -441,24 +438,46 @@ module pt_net
     end
 
     // hidden units: sum, then bias and ReLU, then shift and limit
+    // Unit j and unit j+4 share one bias adder and one shifter, because
+    // their bias words (24, 25) and their shift steps (27, 28) follow each
+    // other. The shift amount is byte 1 of word 28, which is the early view
+    // in step 27 and the own view in step 28.
+    logic                             second_half;
+    logic [3:0]                       shift_amount;
+    logic [3:0][NET_ACC_W-1:0]        post_in;
+    logic [3:0][NET_ACC_W-1:0]        post_biased;
+    logic [3:0][NET_ACC_W-1:0]        post_limited;
+
+    assign second_half  = (step == STEP_W'(25)) | (step == STEP_W'(28));
+    assign shift_amount = second_half ? own_view[k][11:8] : early_view[k][11:8];
+
+    for (genvar b = 0; b < 4; b++) begin : g_post
+      logic [7:0]           bias;
+      logic [NET_ACC_W-1:0] with_bias;
+      logic [NET_ACC_W-1:0] shifted;
+
+      assign post_in[b]      = second_half ? hidden[4+b] : hidden[b];
+      assign bias            = own_view[k][8*b +: 8];
+      assign with_bias       = post_in[b] + {{(NET_ACC_W-14){bias[7]}}, bias, 6'd0};
+      assign shifted         = post_in[b] >> shift_amount;
+      assign post_biased[b]  = with_bias[NET_ACC_W-1] ? '0 : with_bias;
+      assign post_limited[b] = (|shifted[NET_ACC_W-1:7]) ? NET_ACC_W'(127) : NET_ACC_W'(shifted[6:0]);
+    end
+
     for (genvar j = 0; j < HIDDEN; j++) begin : g_hidden
       logic                 hidden_clk;
       logic                 summed;
       logic                 biased;
-      logic [7:0]           bias;
-      logic [NET_ACC_W-1:0] with_bias;
-      logic [NET_ACC_W-1:0] shifted;
+      logic                 limited;
       logic [NET_ACC_W-1:0] hidden_q;
 
-      assign summed    = product_valid & to_hidden & (product_unit == 3'(j));
-      assign biased    = biasing & (step == STEP_W'(24 + j / 4));
-      assign bias      = own_view[k][8*(j%4) +: 8];
-      assign with_bias = hidden[j] + {{(NET_ACC_W-14){bias[7]}}, bias, 6'd0};
-      assign shifted   = hidden[j] >> early_view[k][11:8];
+      assign summed  = product_valid & to_hidden & (product_unit == 3'(j));
+      assign biased  = biasing & (step == STEP_W'(24 + j / 4));
+      assign limited = go & (step == STEP_W'(27 + j / 4));
 
       clock_gate u_hidden_gate (
         .clk         (core_clk),
-        .enable      (summed | biased | squashing | clear),
+        .enable      (summed | biased | limited | clear),
         .test_enable (scan_en),
         .gated_clk   (hidden_clk)
       );
@@ -469,9 +488,9 @@ module pt_net
         end else if (summed) begin
           hidden_q <= total;
         end else if (biased) begin
-          hidden_q <= with_bias[NET_ACC_W-1] ? '0 : with_bias;
+          hidden_q <= post_biased[j%4];
         end else begin
-          hidden_q <= (|shifted[NET_ACC_W-1:7]) ? NET_ACC_W'(127) : NET_ACC_W'(shifted[6:0]);
+          hidden_q <= post_limited[j%4];
         end
       end
 
