@@ -1,0 +1,186 @@
+#!/usr/bin/env bash
+# -----------------------------------------------------------------------------
+# test.sh : landing checks of both levels up to placement
+# -----------------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+logs=build/checks/test
+mkdir -p "$logs"
+rm -f "$logs"/*.log "$logs"/times.txt
+
+# Mutants join the bench runs once the bench passes on the RTL.
+function_checks=lock,design,bench
+if [ "${TEST_MUTANTS:-no}" = yes ]; then
+  function_checks+=,mutants
+fi
+
+tile=build/flow/emtf_tile/results/asap7/emtf_tile/base
+top=build/flow/emtf_top/results/asap7/emtf_top/base
+
+# -----------------------------------------------------------------------------
+# Step bookkeeping
+# -----------------------------------------------------------------------------
+passed=0
+failed=0
+declare -A started job
+
+record() {
+  local name="$1" result="$2" seconds="$3"
+  if [ "$result" = pass ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+  printf '%-24s %-6s %5d s\n' "$name" "$result" "$seconds" >>"$logs/times.txt"
+  echo "=== $name: $result ($seconds s)"
+}
+
+# A signoff run passes on PASS, OPEN or PARTIAL and fails on anything else.
+verdict_ok() {
+  tail -n 1 "$1" | grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+# Step run in the foreground, output to the console
+step() {
+  local name="$1"
+  shift
+  local start=$SECONDS
+  echo "=== $name"
+  if "$@" 2>&1 | tee "$logs/$name.log"; then
+    record "$name" pass $((SECONDS - start))
+  else
+    record "$name" FAIL $((SECONDS - start))
+  fi
+}
+
+# Sign-off step, which also needs an accepted verdict
+signoff_step() {
+  local name="$1"
+  shift
+  local start=$SECONDS
+  echo "=== $name"
+  if signoff "$@" 2>&1 | tee "$logs/$name.log" && verdict_ok "$logs/$name.log"; then
+    record "$name" pass $((SECONDS - start))
+  else
+    record "$name" FAIL $((SECONDS - start))
+  fi
+}
+
+# Step started in the background and collected by finish; TEST_PARALLEL=no
+# runs it at once, for trial runs on a share of the machine.
+declare -A status ended
+start() {
+  local name="$1"
+  shift
+  started[$name]=$SECONDS
+  if [ "${TEST_PARALLEL:-yes}" = no ]; then
+    status[$name]=0
+    "$@" >"$logs/$name.log" 2>&1 || status[$name]=$?
+    ended[$name]=$SECONDS
+    return
+  fi
+  "$@" >"$logs/$name.log" 2>&1 &
+  job[$name]=$!
+}
+
+finish() {
+  local name="$1" check="${2:-}"
+  if [ -n "${job[$name]:-}" ]; then
+    status[$name]=0
+    wait "${job[$name]}" || status[$name]=$?
+    ended[$name]=$SECONDS
+  fi
+  echo "=== $name"
+  cat "$logs/$name.log"
+  local seconds=$((ended[$name] - started[$name]))
+  if [ "${status[$name]}" -eq 0 ] && { [ -z "$check" ] || "$check" "$logs/$name.log"; }; then
+    record "$name" pass "$seconds"
+  else
+    record "$name" FAIL "$seconds"
+  fi
+}
+
+# Step on a bad input, which must fail and print every given line
+step_fails() {
+  local name="$1"
+  shift
+  local texts=()
+  while [ "$1" != "--" ]; do
+    texts+=("$1")
+    shift
+  done
+  shift
+  local start=$SECONDS
+  echo "=== $name"
+  if "$@" >"$logs/$name.log" 2>&1; then
+    echo "passed on a bad input, see $logs/$name.log"
+    record "$name" FAIL $((SECONDS - start))
+    return
+  fi
+  for text in "${texts[@]}"; do
+    if ! grep -qF -- "$text" "$logs/$name.log"; then
+      echo "no '$text' in $logs/$name.log"
+      record "$name" FAIL $((SECONDS - start))
+      return
+    fi
+    echo "seen: $text"
+  done
+  record "$name" pass $((SECONDS - start))
+}
+
+# -----------------------------------------------------------------------------
+# Model
+# -----------------------------------------------------------------------------
+step model-tests /usr/bin/python3 -m pytest -q tests/test_model.py
+step model-cases bash -c '/usr/bin/python3 model/gen_cases.py && git diff --exit-code --stat -- tests/cases'
+
+# -----------------------------------------------------------------------------
+# Bench on both levels, tile placement and top synthesis beside it
+# -----------------------------------------------------------------------------
+start function-tile signoff run signoff/emtf_tile.toml --only "$function_checks" \
+  --out build/signoff/test.emtf_tile.function
+start function-top signoff run signoff/emtf_top.toml --only "$function_checks" \
+  --out build/signoff/test.emtf_top.function
+start synth-top make synth-top
+step place-tile make place-tile
+finish synth-top
+finish function-tile verdict_ok
+finish function-top verdict_ok
+
+# -----------------------------------------------------------------------------
+# Placement checks on a spoiled database
+# -----------------------------------------------------------------------------
+step_fails placement-spoiled \
+  "port 'no_such_port' not found" "check_setup: Warning" \
+  "macro spoiled_macro lies outside the core" "macro spoiled_macro is turned R90" \
+  "spoiled_buffer/VDD" -- \
+  env RESULTS="$tile" SPOILED="$logs/spoiled_placement" openroad -exit tests/cases/spoil_placement.tcl
+
+# -----------------------------------------------------------------------------
+# Early sign-off on every level
+# -----------------------------------------------------------------------------
+signoff_step early-tile run signoff/emtf_tile.toml --early "$tile/3_place.odb" \
+  --out build/signoff/test.emtf_tile.early
+signoff_step early-top run signoff/emtf_top.toml --early "$top/1_2_yosys.v" \
+  --out build/signoff/test.emtf_top.early
+
+# -----------------------------------------------------------------------------
+# Floorplan and scan targets
+# -----------------------------------------------------------------------------
+step floorplan-tile openroad -python -exit scripts/check_floorplan.py "$tile"
+step spoil-floorplan openroad -python -exit tests/cases/spoil_floorplan.py "$tile" "$logs/spoiled_floorplan"
+step_fails floorplan-spoiled \
+  "FAIL: no cell in the keep-out" "FAIL: every signal pin on its edge" \
+  "FAIL: every scan flop on one chain" -- \
+  openroad -python -exit scripts/check_floorplan.py "$logs/spoiled_floorplan"
+
+# -----------------------------------------------------------------------------
+# Summary
+# -----------------------------------------------------------------------------
+echo
+echo "Step times (also in $logs/times.txt)"
+cat "$logs/times.txt"
+echo "total $SECONDS s"
+echo "test: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
