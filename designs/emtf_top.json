@@ -57,7 +57,8 @@
       "+test=reset_core",
       "+test=reset_both",
       "+test=protocol",
-      "+test=review"
+      "+test=review",
+      "+test=stress +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/spec.rst",

@@ -11,8 +11,8 @@ if __package__ in (None, ""):
     sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 from model import sector, tile
-from model.link import (BOTH_RESET, CORE_RESET, CORE_RESET_MAX, FRAME_AFTER_RESET, LINK_RESET,
-                        LINK_RESET_MAX)
+from model.link import (BOTH_RESET, CORE_RESET, CORE_RESET_MAX, CORE_RESET_MIN, FRAME_AFTER_RESET,
+                        LINK_RESET, LINK_RESET_MAX, LINK_RESET_MIN)
 from model.stream import FIRST_FRAME, HitSpec, Stream, muon
 from model.words import (ADDR_MASK, ADDR_STATUS, ADDR_THRESHOLD, ADDR_WEIGHT_SET, COLUMNS,
                          NETWORK_WORDS, ROW_STRIPS, ROWS, ROWS_PER_ZONE, SET_WORDS, SLOTS, STATIONS,
@@ -583,10 +583,100 @@ def check_parts(case, fault_map):
 
 
 # -----------------------------------------------------------------------------
+# Random case
+# -----------------------------------------------------------------------------
+STRESS_BLOCKS    = 32
+STRESS_CROSSINGS = 3
+MASK_WORDS       = [(t, s, w) for t in range(TILES) for s in range(STATIONS) for w in range(3)]
+
+
+def scattered_muon(rng, zone, key, pattern, stations):
+    """Hits anywhere inside each station window of one pattern."""
+    hits = []
+    for s in stations:
+        low, high = BANK.windows[pattern][s]
+        hits.append(HitSpec(s, zone, key + rng.randint(low, high), *details(rng, 1)[0]))
+    return hits
+
+
+def random_crossing(rng, probe):
+    """A probe muon whose masked hit must show, other muons, a crowded tile and singles."""
+    tile_index, station, word = probe
+    pattern = rng.randrange(BANK.patterns)
+    zone, row_in_zone = rng.randrange(4), rng.randrange(7)
+    low, high = BANK.windows[pattern][station]
+    column = 16 * word + rng.randrange(16)
+    key = zone_strip(row_in_zone, tile_index, column) - (low + high) // 2
+    key = min(max(key, 12), 2687 - 12)
+    hits = muon(zone, key, pattern, range(STATIONS), details(rng, 4), BANK)
+    probe_strip = [h.strip for h in hits if h.station == station][0]
+    for _ in range(rng.randint(2, 4)):
+        used = sorted(rng.sample(range(STATIONS), rng.randint(2, 4)))
+        hits += scattered_muon(rng, rng.randrange(4), rng.randint(12, 2687 - 12),
+                               rng.randrange(BANK.patterns), used)
+    crowded_station, crowded_zone = rng.randrange(STATIONS), rng.randrange(4)
+    crowded_tile = rng.randrange(TILES)
+    counts = [sum(1 for h in hits if h.station == s) for s in range(STATIONS)]
+    for s in range(STATIONS):
+        for _ in range(SLOTS - counts[s] - rng.randint(0, 3)):
+            if s == crowded_station:
+                strip = zone_strip(rng.randrange(7), crowded_tile, rng.randrange(COLUMNS))
+                hits.append(HitSpec(s, crowded_zone, strip, *details(rng, 1)[0]))
+            else:
+                hits.append(HitSpec(s, rng.randrange(4), rng.randrange(2688), *details(rng, 1)[0]))
+    return hits, (zone, probe_strip)
+
+
+def stress_case():
+    """Random crossings with masks that hide one hit of a probe muon, over every mask word.
+
+    Every fourth block writes a zone threshold in place of its last mask word.
+    """
+    rng = random.Random(41)
+    stream = Stream()
+    preamble(stream)
+    words = list(MASK_WORDS)
+    rng.shuffle(words)
+    masked = []
+    parts = {"stress.masks": [], "stress.thresholds": []}
+    for block in range(STRESS_BLOCKS):
+        probes = [words[(STRESS_CROSSINGS * block + k) % len(words)] for k in range(STRESS_CROSSINGS)]
+        crossings = [random_crossing(rng, probe) for probe in probes]
+        writes = [(address, 0) for address in masked]
+        masked = []
+        for _, (zone, strip) in crossings:
+            address, data = mask_address((strip % ROW_STRIPS) // COLUMNS, probes[len(masked)][1],
+                                         strip % COLUMNS)
+            writes.append((address, data | (1 << rng.randrange(16))))
+            masked.append(address)
+        if block % 4 == 3:
+            writes[-1] = (ADDR_THRESHOLD + rng.randrange(4), rng.choice((16, 17, 18, 19, 20, 24, 26)))
+            masked.pop()
+            parts["stress.thresholds"].append(stream.line + 2 * SLOTS)
+        stream.crossing(configs=[(8 + k, 0, a, d) for k, (a, d) in enumerate(writes)])
+        stream.crossing()
+        for hits, _ in crossings:
+            parts["stress.masks"].append(stream.crossing(hits))
+    stream.finish()
+    return Case("stress", stream, parts=parts)
+
+
+# -----------------------------------------------------------------------------
 # Reset cases
 # -----------------------------------------------------------------------------
 LINK_LENGTH = 16
 CORE_LENGTH = 40
+
+# A threshold that removes every two-station track
+RESET_THRESHOLD = 20
+
+# Core resets step through eight core cycles of the completed-crossing count
+# and configuration pointer transfers, and twelve around the track FIFO
+# transfer, where the latency run puts the last track word 105 core cycles
+# after the last hit. Link resets assert at a different phase each time.
+CORE_TRANSFERS = [k for k in range(4) for _ in range(2)] + [k for k in range(46, 52) for _ in range(2)]
+LINK_TRANSFERS = list(range(4)) + list(range(47, 53))
+BOTH_TRANSFERS = [0, 1, 2, 49, 50, 51]
 
 
 def clear_frames(stream, first, last):
@@ -594,10 +684,21 @@ def clear_frames(stream, first, last):
         stream.frame(line, 0)
 
 
-def reset_case(name, plans, seed):
-    """plans: (kind, length, place) with place 'slot N', 'sweep', 'network', 'output' or 'next'.
+def completion_slot(hits):
+    """Slot in which every lane has shown a non-hit word."""
+    return max(sum(1 for h in hits if h.station == s) for s in range(STATIONS))
 
-    'next' puts the reset so that a crossing starts in the first link cycle after it ends.
+
+def reset_case(name, plans, seed):
+    """plans: (kind, length, place), place one of the following.
+
+    'slot N'      the reset asserts in slot N of a crossing
+    'sweep', 'network', 'output'   during that step of the previous crossing
+    'next'        a crossing starts in the first link cycle after the reset ends
+    'quiet N'     slot N of an empty crossing, with a changing write 9 link
+                  cycles before the reset and a same-value write 1 cycle before
+    'transfer K'  K link cycles after the previous crossing completes; short
+                  traffic around it, for sweeps over the cycles of a transfer
     """
     rng = random.Random(seed)
     stream = Stream()
@@ -606,14 +707,25 @@ def reset_case(name, plans, seed):
     access_hits = lambda: traffic(rng, stations=((0, 1, 2), (0, 1), (1, 2)))
     access_configs = [(0, 3, ADDR_THRESHOLD, 16)]
     for kind, length, place in plans:
-        for _ in range(8):
-            last = stream.crossing(traffic(rng))
+        quick = place.startswith("transfer")
+        for _ in range(2 if quick else 8):
+            hits = traffic(rng)
+            last = stream.crossing(hits)
         if kind == CORE_RESET:
             span = (length + 1) // 2 + 1 if length else CORE_RESET_MAX // 2 + 1
         else:
             span = length + FRAME_AFTER_RESET if length else LINK_RESET_MAX + FRAME_AFTER_RESET + 2
         if place.startswith("slot"):
             line = stream.line + int(place.split()[1])
+        elif place.startswith("quiet"):
+            stream.crossing()
+            line = stream.line + int(place.split()[1])
+            stream.crossing()
+            stream.put(line - 9, 0, config_word(0, ADDR_THRESHOLD + 1, RESET_THRESHOLD))
+            stream.put(line - 1, 1, config_word(1, 0, SET_0[0]))
+        elif quick:
+            line = last + completion_slot(hits) + int(place.split()[1])
+            stream.put(last + completion_slot(hits), 3, config_word(3, ADDR_THRESHOLD, 16))
         elif place == "next":
             line = stream.line + 2 * SLOTS - span
         else:
@@ -631,9 +743,15 @@ def reset_case(name, plans, seed):
                 stream.idle(1)
             del stream.lines[resume:]
         access = stream.crossing(access_hits(), configs=access_configs)
-        parts.setdefault(f"{name}.{place.replace(' ', '_')}", []).append(access)
+        label = place.split()[0] if quick or place.startswith("quiet") else place.replace(" ", "_")
+        parts.setdefault(f"{name}.{label}", []).append(access)
+        if quick:
+            stream.crossing(traffic(rng))
+            continue
         for _ in range(3):
             stream.crossing(traffic(rng))
+        if place.startswith("quiet"):
+            stream.crossing(configs=[(7, 0, ADDR_THRESHOLD + 1, 16)])
         full = full_load(rng, track_shapes(rng), range(ROWS))
         check_full_load(full, range(ROWS))
         parts.setdefault(f"{name}.full_after_reset", []).append(stream.crossing(full))
@@ -649,21 +767,39 @@ def reset_case(name, plans, seed):
 # -----------------------------------------------------------------------------
 def build_cases():
     cases = [load_case("workload", range(ROWS)), latency_case(), load_case("partial", range(7)),
-             idle_case(), config_case(), protocol_case(), review_case(),
+             idle_case(), config_case(), protocol_case(), review_case(), stress_case(),
              reset_case("reset_link", [(LINK_RESET, 0, "slot 5"), (LINK_RESET, LINK_LENGTH, "slot 10"),
-                                       (LINK_RESET, 0, "output")], 31),
+                                       (LINK_RESET, 0, "output"), (LINK_RESET, 0, "quiet 6"),
+                                       (LINK_RESET, LINK_RESET_MIN, "slot 7")]
+                        + [(LINK_RESET, 0, f"transfer {k}") for k in LINK_TRANSFERS], 31),
              reset_case("reset_core", [(CORE_RESET, 0, "sweep"), (CORE_RESET, CORE_LENGTH, "next"),
-                                       (CORE_RESET, 0, "network"), (CORE_RESET, 64, "output")], 32),
+                                       (CORE_RESET, 0, "network"), (CORE_RESET, 64, "output"),
+                                       (CORE_RESET, CORE_RESET_MIN, "next")]
+                        + [(CORE_RESET, 0, f"transfer {k}") for k in CORE_TRANSFERS], 32),
              reset_case("reset_both", [(BOTH_RESET, 0, "slot 3"), (BOTH_RESET, LINK_LENGTH, "next"),
-                                       (BOTH_RESET, 0, "network")], 33)]
+                                       (BOTH_RESET, 0, "network"), (BOTH_RESET, LINK_RESET_MIN, "next")]
+                        + [(BOTH_RESET, 0, f"transfer {k}") for k in BOTH_TRANSFERS], 33)]
     return cases
 
 
-CHECKS = {"config": CONFIG_FAULTS, "protocol": PROTOCOL_FAULTS, "review": REVIEW_FAULTS}
+STRESS_FAULTS = {
+    "stress.masks":      {"mask_any_tile"},
+    "stress.thresholds": {"threshold_wrong_zone"},
+}
+
+RESET_LINK_FAULTS = {
+    "reset_link.quiet": {"writes_lost_at_link_reset"},
+}
+
+CHECKS = {"config": CONFIG_FAULTS, "protocol": PROTOCOL_FAULTS, "review": REVIEW_FAULTS,
+          "stress": STRESS_FAULTS, "reset_link": RESET_LINK_FAULTS}
 TRACKS = {"workload": (3,), "partial": (3,), "latency": (2, 3)}
 
 
 def main():
+    global CASES
+    if len(sys.argv) > 1:
+        CASES = Path(sys.argv[1])
     CASES.mkdir(parents=True, exist_ok=True)
     for case in build_cases():
         write_case(case)

@@ -12,6 +12,10 @@ CORE_RESET        = 2
 BOTH_RESET        = 3
 LINK_RESET_MAX    = 48
 CORE_RESET_MAX    = 96
+
+# The testbench's minimum lengths, in link and core cycles
+LINK_RESET_MIN    = 8
+CORE_RESET_MIN    = 16
 FRAME_AFTER_RESET = 4
 
 
@@ -220,4 +224,6 @@ def parse(lines, events=(), faults=frozenset()):
             crossing.last_line = line
 
     side.close(len(lines) - 1)
+    if "writes_lost_at_link_reset" in faults:
+        writes = [w for w in writes if not any(0 < e.line - w.line <= 12 for e in link_resets)]
     return LinkResult(crossings, writes, errors, link_resets)

@@ -28,6 +28,7 @@ STATUS_BEFORE  = 15     # status word leaves within this many lines of its reque
 STATUS_QUIET   = 4      # no error this close before a status request
 RELEASE_AFTER  = 40     # ring entries of a crossing may be held this long after completion
 HANDSHAKE      = 45     # restart after a reset may take this long
+LINK_RESET_BEFORE = 8   # a write this close before a link reset may still be in the FIFO
 RING_WORDS     = 64
 FIFO_WORDS     = 6      # configuration FIFO of 8, less 2 for the late read pointer
 FIFO_WINDOW    = 32     # two network runs back to back and one free SRAM cycle
@@ -59,7 +60,8 @@ class Config:
             self.weight_set = data & 7
             return "set"
         if ADDR_THRESHOLD <= address <= ADDR_THRESHOLD + 3:
-            self.thresholds[address & 3] = data & 0x3F
+            zone = address & 3 ^ (1 if "threshold_wrong_zone" in faults else 0)
+            self.thresholds[zone] = data & 0x3F
             return "sweep"
         if ADDR_MASK <= address <= ADDR_MASK_LAST:
             word = address & 3
@@ -284,6 +286,9 @@ def check_writes(parsed, core_resets, sweep_log, complain):
             continue
         changes = write_changes(config, write)
         touched = Config().apply(write.address, write.data)
+        for event in parsed.link_resets:
+            if event.line - LINK_RESET_BEFORE <= write.line < event.line and changes:
+                complain(f"write at line {write.line} may be dropped by the link reset at line {event.line}")
         for event in core_resets:
             if event.line - SWEEP_BEFORE <= write.line <= event.line + event.link_cycles_max + HANDSHAKE:
                 after = Config()
