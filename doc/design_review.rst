@@ -9,7 +9,8 @@ The architecture was reviewed against the requirements before design work
 began, by readers who had no part in it. They worked concrete cases through it
 and recomputed its budgets. Each finding below gives the failing case, its
 severity, the fix that the specification now carries and the test or run that
-fails without the fix. Bench runs are named by their ``+test`` argument.
+fails without the fix. Bench runs are named by their ``+test`` argument, and a
+part of a run by the run's name and the part's (``review.masked_row``).
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +29,9 @@ fails without the fix. Bench runs are named by their ``+test`` argument.
      - Ungated control pipe in the tile (row valid, stage enable, zone end,
        halo valid). ``zone_best`` and ``cand_`` enabled on row valid or zone
        end. A zone-end token for every zone with an enabled row.
-     - ``review``, sparse crossings with hits only in the first rows of a zone
-       and at row ends. ``partial``.
+     - ``review.r1_early_rows``, ``review.r1_row_ends`` and
+       ``review.r1_zone_boundary``, sparse crossings with hits only in early
+       rows of a zone, at row ends and across a zone boundary. ``partial``.
    * - R2
      - Crossing 0 has a muon in tile 5, bank 0. Crossing 2 has no hit in tile
        5, so its gate stays closed and sweep 2 reports the old muon again. A
@@ -38,8 +40,9 @@ fails without the fix. Bench runs are named by their ``+test`` argument.
      - Slot valid bits. A clear token for the bank before each crossing's
        first hit, and for both banks after a restart. The root gate opens for
        it.
-     - ``review``, full and empty crossings alternating per tile.
-       ``reset_link``, link reset in mid-crossing followed by a full crossing.
+     - ``review.r2_alternate``, full and empty crossings alternating per
+       tile. ``reset_link.slot_5`` and ``reset_link.full_after_reset``, link
+       reset in mid-crossing followed by a full crossing.
    * - R3
      - Station 3 writes crossing n+1's first hit on the link edge that
        advances the completed-crossing count. The core sees the pointer first
@@ -48,8 +51,8 @@ fails without the fix. Bench runs are named by their ``+test`` argument.
      - Every ring word carries its crossing number, and the replay routes by
        it. A sweep starts only when the count shows completion and the replay
        has passed the end pointer in every station.
-     - ``review``, hits in the last slot of one crossing and the first slot of
-       the next, over drifting clock phases. Murphi models
+     - ``review.r3_slot_edges``, hits in the last slot of one crossing and
+       the first slot of the next, over drifting clock phases. Murphi models
        ``model/murphi/ring_messages.m`` and ``model/murphi/ring_pipeline.m``.
    * - R4
      - At full load crossing n's readback meets crossing n+2's replay reads
@@ -57,15 +60,16 @@ fails without the fix. Bench runs are named by their ``+test`` argument.
      - medium
      - Readback has fixed priority and the replay waits at most three cycles.
        The latency budget is 116 cycles.
-     - ``workload``, sustained full load with three tracks per crossing,
-       checked against the reference model. ``latency``.
-       ``model/murphi/ring_pipeline.m``.
+     - ``workload`` and ``review.r4_full_load``, sustained full load with
+       three tracks per crossing, checked against the reference model.
+       ``latency``. ``model/murphi/ring_pipeline.m``.
    * - R5
      - Strips 400 and 448 of zone 1 both key as row 8, column 16, so a track
        can read back the wrong hit.
      - medium
      - The key table keys on row, tile and column.
-     - ``review``, equal columns in adjacent tiles of one row.
+     - ``review.r5_adjacent_tiles``, equal columns in adjacent tiles of one
+       row.
    * - R6
      - While ``core_rst_n`` is low all root enables are 0, so tile flops keep
        their power-up state, and a gated SRAM enable can stay 1 through the
@@ -73,9 +77,9 @@ fails without the fix. Bench runs are named by their ``+test`` argument.
      - high
      - A registered copy of each domain's reset forces every gate of that
        domain open. The minimum reset length counts it.
-     - Four-state reset simulation. ``reset_core`` and ``reset_both`` at the
-       minimum length in mid-sweep, on RTL and netlist from a random start
-       state.
+     - Four-state reset simulation. ``reset_core.sweep`` and
+       ``reset_both.network`` at the minimum length in mid-traffic, on RTL and
+       netlist. ``stress`` from a random start state.
    * - R7
      - A core reset alone sets the track FIFO's pointers to 0, and the link
        side can resolve a value that sends old tracks again. A link reset
@@ -86,8 +90,9 @@ fails without the fix. Bench runs are named by their ``+test`` argument.
        the other side stops reading them, both clear and restart together.
        The minimum reset length covers the round trip.
      - ``reset_link``, ``reset_core`` and ``reset_both``, each reset alone in
-       mid-traffic and in each cycle of a transfer between the clocks, and
-       both together. ``model/murphi/ring_messages.m``.
+       mid-traffic and both together. Their ``transfer`` parts step the reset
+       through each cycle of the crossing-count, configuration and track FIFO
+       transfers between the clocks. ``model/murphi/ring_messages.m``.
    * - R8
      - After contention, sweeps 28 cycles apart start network runs 28 cycles
        apart, each needing 29 weight reads.
@@ -95,8 +100,9 @@ fails without the fix. Bench runs are named by their ``+test`` argument.
      - Sweeps at least 29 cycles apart, a one-crossing feature buffer, and a
        run starts after the previous run's last read. The longest wait of a
        weight write is specified.
-     - ``review``, a late-ending crossing followed by an early-ending one
-       with a weight write pending. ``config``.
+     - ``review.r8_late_early`` and ``review.r8_weight_write``, a
+       late-ending crossing followed by an early-ending one with weight
+       writes pending. ``config.weights_during_network``.
        ``model/murphi/ring_pipeline.m``.
    * - R9
      - Releasing a whole crossing moves the release pointer from 15 to 30 in
@@ -105,7 +111,8 @@ fails without the fix. Bench runs are named by their ``+test`` argument.
      - medium
      - Released crossings return as a 3-bit Gray count, converted by the link
        side's end-pointer table.
-     - ``workload``, no hit dropped over sustained full load.
+     - ``workload`` and ``review.r4_full_load``, no hit dropped over
+       sustained full load.
        ``model/murphi/ring_messages.m``.
    * - R10
      - With the 60 hits in 7 rows, row-end dilation sweeps about 10.5 rows in
@@ -148,8 +155,8 @@ workloads found six more cases, listed below with their fixes.
      - high
      - A row-has-hits bit in the ungated control pipe. A row result enters
        ``zone_best`` only when that bit and the stage enable are set.
-     - ``review``, a row whose only hit is masked between two rows with
-       candidates.
+     - ``review.masked_row``, a row whose only hit is masked between two rows
+       with candidates.
    * - S2
      - A link reset alone clears the configuration FIFO while the core is
        reading a word whose pointer it has already seen, so the core applies
@@ -158,8 +165,10 @@ workloads found six more cases, listed below with their fixes.
      - high
      - FIFO storage has no reset and its gate is not forced open. The side in
        reset holds its pointer until the other side acknowledges.
-     - ``reset_link`` and ``reset_core`` with configuration words and tracks
-       in flight. ``model/murphi/ring_messages.m``.
+     - ``reset_link.quiet``, a changing word 9 link cycles and a same-value
+       word 1 cycle before a link reset. ``reset_core.output`` and
+       ``reset_core.transfer`` with tracks in flight.
+       ``model/murphi/ring_messages.m``.
    * - S3
      - Candidate B shares a hit with A and another with C, and ranks between
        them. If all candidates cancel those below them, B removes C before A
@@ -167,8 +176,8 @@ workloads found six more cases, listed below with their fixes.
      - high
      - Only kept candidates cancel. Each round keeps the best remaining
        candidate and removes those that share a hit with it.
-     - ``review``, the ghost case, which gives two tracks by this rule and one
-       by the naive rule.
+     - ``review.ghost_chain``, which gives two tracks by this rule and one by
+       the naive rule.
    * - S4
      - Spread over all tiles of rows 0 to 6, the 60 partial-load hits enable
        as many tile-rows as full load does, so the partial-load ratio shows
@@ -186,7 +195,7 @@ workloads found six more cases, listed below with their fixes.
      - medium
      - The first hit to arrive represents the strip. The key table returns the
        first match in arrival order.
-     - ``review``, two hits on one strip with different bends.
+     - ``review.same_strip``, two hits on one strip with different bends.
    * - S6
      - One tile holds two muons in zone 0 and the rest of the crossing is
        empty. The root gate closes after the zone-end token, and ``cand_``
@@ -195,5 +204,5 @@ workloads found six more cases, listed below with their fixes.
      - Exactly four ``cand_`` cycles per zone end. The root gate stays open
        for ``TILE_DRAIN`` cycles after the last row or zone-end token, until
        ``cand_valid`` has fallen and the halo outputs show invalid.
-     - ``review``, two muons in one tile and zone with the rest of the
-       crossing empty.
+     - ``review.two_muons``, two muons in one tile and zone with the rest of
+       the crossing empty.
