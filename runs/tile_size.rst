@@ -1,0 +1,154 @@
+======================
+Tile size and patterns
+======================
+
+1 Result
+========
+
+The tile was synthesized with the project flow (flow/emtf_tile/config.mk,
+hierarchical synthesis, before the scan swap) at three sizes of the pattern
+bank. The RTL is commit 13f0ba4, with ``NUM_PATTERNS`` set through the top
+parameter ``PATTERNS`` for each run. Cells and area are the totals of
+synth_stat.txt in each run folder under build/tile_rtl/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 26 16
+
+   * - ``NUM_PATTERNS``
+     - Cells
+     - Area (um2)
+     - Flops
+     - Run folder
+     - Commit
+   * - 6
+     - 35,984
+     - 4,417
+     - 5,172
+     - build/tile_rtl/size_p6
+     - 13f0ba4
+   * - 8
+     - 38,154
+     - 4,646
+     - 5,200
+     - build/tile_rtl/size_p8
+     - 13f0ba4
+   * - 10
+     - 41,955
+     - 5,028
+     - 5,324
+     - build/tile_rtl/size_p10
+     - 13f0ba4
+
+Going from six to eight patterns adds 2,170 cells and from eight to ten
+3,801, mostly in ``rank`` and in the matched-hit search of ``row_best``. Six patterns give the count nearest the
+26,000-cell estimate and are the chosen bank size. The count then stays 38%
+above the estimate, within the 52,000-cell ceiling. The package, the
+reference model and the bench cases move to six patterns together. Until
+they do, the RTL and the model both run with eight.
+
+2 Where the cells are
+=====================
+
+The units at eight patterns are listed below (build/tile_rtl/size_p8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20
+
+   * - Unit
+     - Cells
+     - Flops
+   * - ``row_best``
+     - 12,959
+     - 1,240
+   * - ``row_decode``
+     - 6,713
+     - 252
+   * - ``rank``
+     - 5,598
+     - 384
+   * - ``hit_store``
+     - 3,139
+     - 1,352
+   * - ``zone_best``
+     - 2,987
+     - 376
+   * - ``nms``
+     - 2,039
+     - 288
+   * - ``halo_xchg``
+     - 1,786
+     - 688
+   * - ``pattern_match``
+     - 1,356
+     - 0
+   * - ``tile_cfg``
+     - 1,057
+     - 462
+   * - pin registers and control pipe
+     - 363
+     - 158
+
+The estimate of 21,000 cells besides the flops does not hold, since the
+measured count is 32,954. About 6,400 of the cells are inverters and 2,700
+are buffers. The kit's plain flop
+(``DFFHQNx1``) has only an inverted output, and synthesis keeps every unit
+apart, so each flop whose output leaves its unit or feeds another flop gets
+an inverter (``hit_store`` has 1,360 inverters for its 1,352 flops). The
+same flow with ``SYNTH_HIERARCHICAL=0``, which flattens the tile before
+mapping, gives 33,600 cells and
+4,273 um2 at eight patterns (build/tile_rtl/flat_p8) and 30,972 cells and
+4,033 um2 at six (build/tile_rtl/flat_p6).
+
+3 Changes
+=========
+
+The restructured pipeline (threshold and suppression in parallel, groups of
+six in ``row_best``, a three-list merge in ``zone_best``) was already in the
+RTL at the start of these runs. One further change was made. ``pattern_match``
+sent one bit per key strip, pattern and station, so most of its port bits
+repeated a window of a neighbouring key strip and synthesis gave each a
+buffer. It now sends one window vector per station and class, and ``rank``
+picks its bits. The same rewrite let the tile elaborate at ten patterns,
+where the loop over key strips had run past the front end's unroll limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - RTL at eight patterns
+     - Cells
+     - Area (um2)
+     - Run folder
+   * - before (commit 752d6fc)
+     - 38,484
+     - 4,665
+     - build/tile_rtl/flow
+   * - after (commit 13f0ba4)
+     - 38,154
+     - 4,646
+     - build/tile_rtl/size_p8
+
+Two other rewrites were synthesized and dropped. A read multiplexer of the
+bank in ``hit_store`` saved 311 cells but added 43 um2, and an explicit
+column predecode in ``row_decode`` alone added 732 cells.
+
+4 Timing at placement
+=====================
+
+The tile at commit 13f0ba4 and eight patterns was placed with the project
+flow (build/tile_rtl/flow1) and timed in the functional mode at SS, with scan
+flops, 5% derates, 25 ps setup uncertainty and an ideal clock. The worst
+setup slack is +61.7 ps and the total negative slack is 0.
+
+.. code-block:: text
+
+   tns max 0.00
+   worst slack max 61.74
+   halo_hi_out[31] (output)              307.64  245.90   61.74 (MET)
+   u_row_best/g_group[2].g_entry[2].g_station[2].field[4]$_DFF_P_/D  782.95  708.39   74.57 (MET)
+
+In the same run the clock gate enables have at least 140.8 ps of slack, and
+5,038 of the 5,200 flops (96.9%) are behind clock gates. The tree's insertion delay and skew are not yet in
+these figures, and the six-pattern tile was not placed.
