@@ -130,9 +130,13 @@ where the loop over key strips had run past the front end's unroll limit.
      - 4,646
      - build/tile_rtl/size_p8
 
-Two other rewrites were synthesized and dropped. A read multiplexer of the
-bank in ``hit_store`` saved 311 cells but added 43 um2, and an explicit
-column predecode in ``row_decode`` alone added 732 cells.
+Three other rewrites were synthesized and dropped. A read multiplexer of the
+bank in ``hit_store`` saved 311 cells but added 43 um2 (build/tile_rtl/varA).
+An explicit column predecode in ``row_decode`` alone added 732 cells
+(build/tile_rtl/varB). Selecting the best pattern's window strips in
+``row_best`` before the lowest-hit search, so that the search spans one
+window instead of the reach of all patterns, grew that unit from 12,959 to
+16,810 cells (build/tile_rtl/varC).
 
 4 Timing at placement
 =====================
