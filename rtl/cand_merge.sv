@@ -26,7 +26,7 @@ module cand_merge
   localparam int DEPTH   = TILE_CAND_DEPTH;
   localparam int MARKS   = DEPTH + 8;
   localparam int WORDS   = TILE_CAND_WORDS;
-  localparam int ORDER_W = QUAL_W + STRIP_W;
+  localparam int ORDER_W = QUAL_W + 3;
 
   logic clear;
 
@@ -99,17 +99,18 @@ module cand_merge
     end
   end
 
-  // absolute hit strips
+  // row in the zone and low bits of the hit strips
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
       incoming[t].valid   = in_valid[t];
       incoming[t].strip   = in_data[t][CD_STRIP_HI:CD_STRIP_LO];
+      incoming[t].row     = third(in_data[t][CD_STRIP_HI -: 5]);
       incoming[t].quality = in_data[t][CD_QUAL_HI:CD_QUAL_LO];
       incoming[t].pattern = in_data[t][CD_PATT_HI:CD_PATT_LO];
       for (int s = 0; s < STATIONS; s++) begin
-        incoming[t].hit[s]       = in_data[t][6*s+5];
-        incoming[t].hit_strip[s] = in_data[t][CD_STRIP_HI:CD_STRIP_LO]
-                                 + {{(STRIP_W-OFFS_W){in_data[t][6*s+4]}}, in_data[t][6*s +: OFFS_W]};
+        incoming[t].hit[s]     = in_data[t][6*s+5];
+        incoming[t].hit_low[s] = in_data[t][CD_STRIP_LO +: HIT_LOW_W]
+                               + {{(HIT_LOW_W-OFFS_W){in_data[t][6*s+4]}}, in_data[t][6*s +: OFFS_W]};
       end
     end
   end
@@ -171,16 +172,17 @@ module cand_merge
   logic [TILES-1:0][WORDS-1:0] winner_slot;
   candidate_t                  chosen;
 
-  // Valid keys of one zone differ in their strip, so no two valid picks tie.
+  // The key is quality and inverted row. Within one row a lower tile holds
+  // the lower strips, so a full tie goes to the lower tile.
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
       for (int u = 0; u < TILES; u++) begin
         if (u == t) begin
           ahead[t][u] = 1'b1;
         end else if (t < u) begin
-          ahead[t][u] = ~pick_valid[u] | (pick_key[t] > pick_key[u]);
-        end else begin
           ahead[t][u] = ~pick_valid[u] | ~(pick_key[u] > pick_key[t]);
+        end else begin
+          ahead[t][u] = ~pick_valid[u] | (pick_key[t] > pick_key[u]);
         end
       end
       winner_tile[t] = pick_valid[t] & (&ahead[t]);
@@ -200,6 +202,7 @@ module cand_merge
   logic                        best_clk;
   candidate_t                  best;
   logic [TILES-1:0][WORDS-1:0] best_slot;
+  logic [TILES-1:0]            best_tile;
 
   clock_gate u_best_gate (
     .clk         (core_clk),
@@ -212,9 +215,11 @@ module cand_merge
     if (clear) begin
       best      <= '0;
       best_slot <= '0;
+      best_tile <= '0;
     end else begin
       best      <= chosen;
       best_slot <= winner_slot;
+      best_tile <= winner_tile;
     end
   end
 
@@ -228,16 +233,45 @@ module cand_merge
   logic [TILES-1:0][WORDS-1:0] left;
   logic [TILES-1:0][WORDS-1:0] next_slot;
   logic [TILES-1:0][ORDER_W-1:0] next_key;
+  logic [TILES-1:0]            tile_near;
+  logic [2:0]                  row_above;
+  logic [2:0]                  row_below;
+
+  // Neighbours of the kept candidate's 48-strip block: the same row in the
+  // tiles beside it, and across the ring seam the next or previous row.
+  assign row_above = best.row + 3'd1;
+  assign row_below = best.row - 3'd1;
+
+  always_comb begin
+    for (int t = 0; t < TILES; t++) begin
+      tile_near[t] = best_tile[t];
+      if (t > 0) begin
+        tile_near[t] = tile_near[t] | best_tile[t-1];
+      end
+      if (t < TILES - 1) begin
+        tile_near[t] = tile_near[t] | best_tile[t+1];
+      end
+    end
+  end
 
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
       for (int j = 0; j < WORDS; j++) begin
+        logic near;
+        near = tile_near[t] & (view[t][j].row == best.row);
+        if (t == 0) begin
+          near = near | (best_tile[TILES-1] & (view[t][j].row == row_above));
+        end
+        if (t == TILES - 1) begin
+          near = near | (best_tile[0] & (view[t][j].row == row_below));
+        end
         view_remaining[t][j] = remaining[t][j];
         shared[t][j]         = 1'b0;
         for (int s = 0; s < STATIONS; s++) begin
           shared[t][j] = shared[t][j] | (best.hit[s] & view[t][j].hit[s]
-                                         & (best.hit_strip[s] == view[t][j].hit_strip[s]));
+                                         & (best.hit_low[s] == view[t][j].hit_low[s]));
         end
+        shared[t][j] = shared[t][j] & near;
       end
       if (cancel_phase[0]) begin
         view_remaining[t][WORDS-1] = in_valid[t];
@@ -257,7 +291,7 @@ module cand_merge
         end
       end
       for (int j = 0; j < WORDS; j++) begin
-        next_key[t] = next_key[t] | ({ORDER_W{next_slot[t][j]}} & {view[t][j].quality, ~view[t][j].strip});
+        next_key[t] = next_key[t] | ({ORDER_W{next_slot[t][j]}} & {view[t][j].quality, ~view[t][j].row});
       end
     end
   end
@@ -301,7 +335,7 @@ module cand_merge
       for (int t = 0; t < TILES; t++) begin
         pick_valid[t] <= in_valid[t];
         pick_slot[t]  <= WORDS'(1);
-        pick_key[t]   <= {incoming[t].quality, ~incoming[t].strip};
+        pick_key[t]   <= {incoming[t].quality, ~incoming[t].row};
       end
     end else begin
       for (int t = 0; t < TILES; t++) begin

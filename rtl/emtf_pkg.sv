@@ -243,13 +243,20 @@ package emtf_pkg;
   localparam int NET_ACC_W      = 19;
 
   // track records
+  // A candidate keeps the low bits of each matched hit's zone strip. Two
+  // candidates whose key strips lie in the same or in adjacent 48-strip
+  // blocks have hits less than 128 strips apart, so these bits tell their
+  // hits apart, and candidates further apart can share no hit.
+  localparam int HIT_LOW_W = 7;
+
   typedef struct packed {
-    logic                             valid;
-    logic [STRIP_W-1:0]               strip;
-    logic [QUAL_W-1:0]                quality;
-    logic [PATT_W-1:0]                pattern;
-    logic [STATIONS-1:0]              hit;
-    logic [STATIONS-1:0][STRIP_W-1:0] hit_strip;
+    logic                               valid;
+    logic [STRIP_W-1:0]                 strip;
+    logic [2:0]                         row;
+    logic [QUAL_W-1:0]                  quality;
+    logic [PATT_W-1:0]                  pattern;
+    logic [STATIONS-1:0]                hit;
+    logic [STATIONS-1:0][HIT_LOW_W-1:0] hit_low;
   } candidate_t;
 
   typedef struct packed {

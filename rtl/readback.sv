@@ -150,9 +150,11 @@ module readback
 
   always_comb begin
     for (int s = 0; s < STATIONS; s++) begin
+      logic [OFFS_W-1:0]  offset;
       logic [STRIP_W-1:0] strip;
       logic [4:0]         middle;
-      strip       = issue_track.candidate.hit_strip[s];
+      offset      = OFFS_W'(issue_track.candidate.hit_low[s] - issue_track.candidate.strip[HIT_LOW_W-1:0]);
+      strip       = issue_track.candidate.strip + {{(STRIP_W-OFFS_W){offset[OFFS_W-1]}}, offset};
       middle      = {third_rest(strip[11:7]), strip[6:4]};
       key_row[s]  = ROW_W'(ROWS_PER_ZONE) * ROW_W'(issue_track.zone) + ROW_W'(third(strip[11:7]));
       key_tile[s] = third(middle);
@@ -242,7 +244,7 @@ module readback
       logic [3:0]         bend;
       logic [7:0]         theta;
       present = return_record.candidate.hit[s] & rb_found[s];
-      offset  = OFFS_W'(return_record.candidate.hit_strip[s] - return_record.candidate.strip);
+      offset  = OFFS_W'(return_record.candidate.hit_low[s] - return_record.candidate.strip[HIT_LOW_W-1:0]);
       fine    = rb_word[s][LW_FINE_HI:LW_FINE_LO+1];
       bend    = rb_word[s][LW_BEND_HI:LW_BEND_LO];
       theta   = rb_word[s][LW_THETA_HI:LW_THETA_LO];
