@@ -120,8 +120,12 @@ $(TILE)/views-early.done: $(TILE)/place.done flow/emtf_tile/views.tcl
 	$(call tile_views,3_place,$(TILE)/views/early)
 	touch $@
 
+# Layout picture for the records
+runs/emtf_tile.png: $(TILE)/final.done flow/emtf_tile/picture.py
+	$(PYTHON_EXE) flow/emtf_tile/picture.py $(TILE_RESULTS)/6_final.gds $@
+
 .PHONY: synth-tile floorplan-tile place-tile cts-tile grt-tile route-tile final-tile eco-tile \
-        tile-views tile-views-early
+        tile-views tile-views-early tile-picture
 synth-tile:       $(TILE)/synth.done
 floorplan-tile:   $(TILE)/floorplan.done
 place-tile:       $(TILE)/place.done
@@ -132,6 +136,7 @@ final-tile:       $(TILE)/final.done
 eco-tile:         $(TILE)/eco.done
 tile-views:       $(TILE)/views.done
 tile-views-early: $(TILE)/views-early.done
+tile-picture:     runs/emtf_tile.png
 
 # -----------------------------------------------------------------------------
 # Top
@@ -152,18 +157,31 @@ export EMTF_TILE_LEF   ?= $(EMTF_TILE_VIEWS)/emtf_tile.lef
 export EMTF_TILE_GDS   ?= $(TILE)/views/emtf_tile.gds
 TOP_TILE_VIEWS = $(EMTF_TILE_LEF) $(EMTF_TILE_VIEWS)/emtf_tile_slow.lib $(EMTF_TILE_VIEWS)/emtf_tile_fast.lib
 
+# Each stage is keyed on its own sections of config.mk, as for the tile.
+# $(1) section titles
+top_settings = awk -v titles='$(1)' 'BEGIN { split(titles, t, "|") } \
+	previous ~ /^\# -+$$/ && /^\# / { on = 0; for (i in t) if (substr($$0, 3) == t[i]) on = 1 } \
+	{ previous = $$0 } on' flow/emtf_top/config.mk > $@.mk
+
 $(TOP)/keys/synth: FORCE
-	$(call digest,$(TOP_RTL) $(TOP_SDC) flow/emtf_top/config.mk flow/emtf_top/synth.tcl,$(DONT_USE) $(ORFS_ARGS))
+	@mkdir -p $(@D)
+	@$(call top_settings,Design|Macros|Corners and setup|Synthesis)
+	$(call digest,$(TOP_RTL) $(TOP_SDC) $@.mk flow/emtf_top/synth.tcl,$(DONT_USE) $(ORFS_ARGS))
 $(TOP)/keys/floorplan: $(TOP)/keys/synth FORCE
-	$(call digest,$< $(TOP_FLOORPLAN_TCL) $(TOP_TILE_VIEWS),)
+	@$(call top_settings,Floorplan)
+	$(call digest,$< $@.mk $(TOP_FLOORPLAN_TCL) $(TOP_TILE_VIEWS),)
 $(TOP)/keys/place: $(TOP)/keys/floorplan FORCE
-	$(call digest,$< $(TOP_PLACE_TCL),)
+	@$(call top_settings,Placement)
+	$(call digest,$< $@.mk $(TOP_PLACE_TCL),)
 $(TOP)/keys/cts: $(TOP)/keys/place FORCE
-	$(call digest,$< $(TOP_CTS_TCL),)
+	@$(call top_settings,Clock tree and repair)
+	$(call digest,$< $@.mk $(TOP_CTS_TCL),)
 $(TOP)/keys/route: $(TOP)/keys/cts FORCE
-	$(call digest,$<,)
+	@$(call top_settings,Routing)
+	$(call digest,$< $@.mk,)
 $(TOP)/keys/final: $(TOP)/keys/route FORCE
-	$(call digest,$< $(EMTF_TILE_GDS),)
+	@$(call top_settings,Finish)
+	$(call digest,$< $@.mk $(EMTF_TILE_GDS),)
 
 $(TOP)/synth.done: $(TOP)/keys/synth
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -210,5 +228,16 @@ test:
 ci:
 	bash .ci/run
 
-signoff: final-tile
-	signoff run signoff/emtf_tile.toml
+# The project's own checks on the sign-off runs' netlists and parasitics
+checks:
+	bash scripts/checks.sh
+
+# Every level rebuilt to GDS and signed off, then the project's own checks.
+# A failing level does not stop the rest, so that one run shows every miss.
+signoff:
+	$(MAKE) final-tile tile-views final-top
+	status=0; \
+	signoff run signoff/emtf_tile.toml || status=1; \
+	signoff run signoff/emtf_top.toml || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
