@@ -154,5 +154,33 @@ setup slack is +61.7 ps and the total negative slack is 0.
    u_row_best/g_group[2].g_entry[2].g_station[2].field[4]$_DFF_P_/D  782.95  708.39   74.57 (MET)
 
 In the same run the clock gate enables have at least 140.8 ps of slack, and
-5,038 of the 5,200 flops (96.9%) are behind clock gates. The tree's insertion delay and skew are not yet in
-these figures, and the six-pattern tile was not placed.
+5,038 of the 5,200 flops (96.9%) are behind clock gates.
+
+The same RTL at six patterns was placed in the same way (build/tile_rtl/flow_p6).
+The following table compares the two placements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 14 14 18 18
+
+   * - ``NUM_PATTERNS``
+     - Die (um)
+     - WNS (ps)
+     - TNS (ps)
+     - Gated flops
+     - Run folder
+   * - 6
+     - 100.764 x 93.690
+     - +71.5
+     - 0
+     - 5,010 of 5,172
+     - build/tile_rtl/flow_p6
+   * - 8
+     - 103.032 x 95.850
+     - +61.7
+     - 0
+     - 5,038 of 5,200
+     - build/tile_rtl/flow1
+
+The clock tree's insertion delay and skew are not in these figures, since
+neither run went past placement.
