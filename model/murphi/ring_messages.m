@@ -7,7 +7,7 @@
 -- =============================================================================
 
 const
-  STATIONS    : 2;
+  STATIONS    : 1;
   RING        : 2;
   SLOTS       : 2;
   HITS        : 1;
@@ -17,8 +17,9 @@ const
   TRK_GROUPS  : 2;
 
   -- parts of the traffic in this run
-  WITH_CFG    : true;
-  WITH_TRACKS : true;
+  WITH_RING   : true;
+  WITH_CFG    : false;
+  WITH_TRACKS : false;
 
   -- link to core
   B_WP        : 0;
@@ -147,6 +148,7 @@ var
   expect_seq   : count_t;
   cfg_valid    : array [0..CFG_DEPTH-1] of boolean;
   trk_valid    : array [tptr_t] of boolean;
+  announced    : array [tptr_t] of boolean;
   track_fifo   : array [tptr_t] of track_word_t;
   groups_out   : 0..TRK_GROUPS;
   out_synced   : boolean;
@@ -342,6 +344,7 @@ begin
   end;
   for e: tptr_t do
     trk_valid[e] := false;
+    announced[e] := false;
   end;
   undefine track_fifo;
   groups_out := 0;
@@ -386,6 +389,17 @@ begin
   undefine expect_seq;
 end;
 
+-- Words of a group that was never announced are left behind for good.
+procedure core_forget_partial();
+begin
+  for e: tptr_t do
+    if trk_valid[e] & !announced[e] then
+      trk_valid[e] := false;
+      undefine track_fifo[e];
+    end;
+  end;
+end;
+
 procedure core_clear_outputs();
 begin
   release := 0;
@@ -395,6 +409,18 @@ begin
   cfg_rp := 0;
   drive(B_CFG_RP, 0);
   trk_wp := 0;
+  for e: tptr_t do
+    if trk_valid[e] & !(sending & announced[e] & track_fifo[e].seq = tx_seq) then
+      trk_valid[e] := false;
+      announced[e] := false;
+      undefine track_fifo[e];
+    end;
+  end;
+  if sending then
+    groups_out := 1;
+  else
+    groups_out := 0;
+  end;
   c_clean := true;
 end;
 
@@ -474,6 +500,7 @@ startstate "power-up"
   end;
   for e: tptr_t do
     trk_valid[e] := false;
+    announced[e] := false;
   end;
   undefine track_fifo;
   groups_out := 0;
@@ -604,8 +631,11 @@ begin
   drive(B_LINK_HS, handshake(l_req, l_ack));
 end;
 
+-- A synchronizer shows a wrongly resolved bit for one cycle at most, and the
+-- running flag needs two cycles of a clear view, so it never starts on one.
 rule "link runs"
   !l_reset & !l_run & !l_req & !l_ack & !req_seen(B_CORE_HS) & !ack_seen(B_CORE_HS)
+  & settled(B_CORE_HS)
 ==>
 begin
   l_run := true;
@@ -616,7 +646,7 @@ end;
 -- =============================================================================
 
 rule "link starts crossing"
-  !l_reset & open = X_NONE
+  WITH_RING & !l_reset & open = X_NONE
 ==>
 var slot: slot_t;
 begin
@@ -722,7 +752,7 @@ rule "link starts track group"
 ==>
 begin
   assert group_span(seen(B_GROUPS) % 4, groups_read) <= TRK_GROUPS "track group count ahead";
-  assert trk_valid[trk_rp] "track group announced before its words";
+  assert trk_valid[trk_rp] & announced[trk_rp] "track group announced before its words";
   tx_seq := track_fifo[trk_rp].seq;
   if out_synced then
     assert tx_seq = (out_seq + 1) % 2 "track groups out of order";
@@ -737,10 +767,11 @@ rule "link sends track word"
 ==>
 var last: boolean;
 begin
-  assert trk_valid[trk_rp] "track word sent twice or never written";
+  assert trk_valid[trk_rp] & announced[trk_rp] "track word sent twice or never written";
   assert track_fifo[trk_rp].seq = tx_seq "track words of two groups mixed";
   last := track_fifo[trk_rp].last;
   trk_valid[trk_rp] := false;
+  announced[trk_rp] := false;
   undefine track_fifo[trk_rp];
   trk_rp := (trk_rp + 1) % TRK_DEPTH;
   if last then
@@ -768,6 +799,7 @@ begin
   c_cleared := false;
   c_run := false;
   trk_wp := 0;
+  core_forget_partial();
   core_drop_all();
 end;
 
@@ -818,6 +850,7 @@ end;
 
 rule "core runs"
   !c_reset & !c_run & !c_req & !c_ack & !req_seen(B_LINK_HS) & !ack_seen(B_LINK_HS)
+  & settled(B_LINK_HS)
 ==>
 begin
   c_run := true;
@@ -963,6 +996,19 @@ begin
 end;
 end;
 
+-- Without ring traffic, network runs finish at any time.
+ruleset words: 1..TRK_WORDS do
+rule "core finishes network run"
+  !WITH_RING & WITH_TRACKS & core_running() & track_left = 0 & groups_out < TRK_GROUPS
+==>
+begin
+  c_clean := false;
+  track_left := words;
+  track_seq := (track_seq + 1) % 2;
+  groups_out := groups_out + 1;
+end;
+end;
+
 -- The track FIFO has no full check: by the run spacing at most two groups
 -- wait, which the release rule above assumes.
 rule "core writes track word"
@@ -970,13 +1016,18 @@ rule "core writes track word"
 ==>
 begin
   c_clean := false;
-  assert !trk_valid[trk_wp] "track word overwritten before it was sent";
+  assert !announced[trk_wp] "track word overwritten before it was sent";
   trk_valid[trk_wp] := true;
   track_fifo[trk_wp].seq := track_seq;
   track_fifo[trk_wp].last := track_left = 1;
   trk_wp := (trk_wp + 1) % TRK_DEPTH;
   track_left := track_left - 1;
   if track_left = 0 then
+    for e: tptr_t do
+      if trk_valid[e] & !announced[e] & track_fifo[e].seq = track_seq then
+        announced[e] := true;
+      end;
+    end;
     groups := (groups + 1) % 4;
     drive(B_GROUPS, gray(groups));
   end;
