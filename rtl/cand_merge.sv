@@ -92,11 +92,10 @@ module cand_merge
   always_ff @(posedge input_clk) begin
     if (clear) begin
       in_valid <= '0;
-      in_data  <= '0;
     end else begin
       in_valid <= cand_valid;
-      in_data  <= cand_data;
     end
+    in_data <= cand_data;
   end
 
   // row in the zone and low bits of the hit strips
@@ -118,6 +117,7 @@ module cand_merge
   // ---------------------------------------------------------------------------
   // Zone buffer
   // ---------------------------------------------------------------------------
+  // Slots have no reset: the remaining and pick flags guard them.
   candidate_t buffer [TILES][WORDS];
   candidate_t view   [TILES][WORDS];
 
@@ -134,11 +134,7 @@ module cand_merge
 
     always_ff @(posedge slot_clk) begin
       for (int t = 0; t < TILES; t++) begin
-        if (clear) begin
-          slot_q[t] <= '0;
-        end else begin
-          slot_q[t] <= incoming[t];
-        end
+        slot_q[t] <= incoming[t];
       end
     end
 
@@ -211,16 +207,11 @@ module cand_merge
     .gated_clk   (best_clk)
   );
 
+  // Read only in the cancel step that follows each select step.
   always_ff @(posedge best_clk) begin
-    if (clear) begin
-      best      <= '0;
-      best_slot <= '0;
-      best_tile <= '0;
-    end else begin
-      best      <= chosen;
-      best_slot <= winner_slot;
-      best_tile <= winner_tile;
-    end
+    best      <= chosen;
+    best_slot <= winner_slot;
+    best_tile <= winner_tile;
   end
 
   // ---------------------------------------------------------------------------
@@ -329,19 +320,24 @@ module cand_merge
   always_ff @(posedge pick_clk) begin
     if (clear) begin
       pick_valid <= '0;
-      pick_slot  <= '0;
-      pick_key   <= '0;
     end else if (slot_write[0]) begin
       for (int t = 0; t < TILES; t++) begin
         pick_valid[t] <= in_valid[t];
-        pick_slot[t]  <= WORDS'(1);
-        pick_key[t]   <= {incoming[t].quality, ~incoming[t].row};
       end
     end else begin
       for (int t = 0; t < TILES; t++) begin
         pick_valid[t] <= |left[t];
-        pick_slot[t]  <= next_slot[t];
-        pick_key[t]   <= next_key[t];
+      end
+    end
+    if (slot_write[0]) begin
+      for (int t = 0; t < TILES; t++) begin
+        pick_slot[t] <= WORDS'(1);
+        pick_key[t]  <= {incoming[t].quality, ~incoming[t].row};
+      end
+    end else begin
+      for (int t = 0; t < TILES; t++) begin
+        pick_slot[t] <= next_slot[t];
+        pick_key[t]  <= next_key[t];
       end
     end
   end
@@ -449,13 +445,15 @@ module cand_merge
     .gated_clk   (list_clk)
   );
 
+  // Only the valid flags clear; an invalid entry's fields are never used.
   always_ff @(posedge list_clk) begin
+    result_track[0] <= beats[0] ? newcomer : result_track[0];
+    result_track[1] <= beats[0] ? result_track[0] : beats[1] ? newcomer : result_track[1];
+    result_track[2] <= beats[1] ? result_track[1] : beats[2] ? newcomer : result_track[2];
     if (clear | result_taken) begin
-      result_track <= '0;
-    end else begin
-      result_track[0] <= beats[0] ? newcomer : result_track[0];
-      result_track[1] <= beats[0] ? result_track[0] : beats[1] ? newcomer : result_track[1];
-      result_track[2] <= beats[1] ? result_track[1] : beats[2] ? newcomer : result_track[2];
+      for (int i = 0; i < TRACKS; i++) begin
+        result_track[i].candidate.valid <= 1'b0;
+      end
     end
   end
 

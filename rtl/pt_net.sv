@@ -95,11 +95,7 @@ module pt_net
   );
 
   always_ff @(posedge data_clk) begin
-    if (clear) begin
-      ram_write_data <= '0;
-    end else begin
-      ram_write_data <= weight_write_data;
-    end
+    ram_write_data <= weight_write_data;
   end
 
   // ---------------------------------------------------------------------------
@@ -151,9 +147,7 @@ module pt_net
     );
 
     always_ff @(posedge word_clk) begin
-      if (clear) begin
-        word_q <= '0;
-      end else if (k == 0) begin
+      if (k == 0) begin
         word_q <= ram_read_data;
       end else begin
         word_q <= weight_word[k-1];
@@ -268,22 +262,15 @@ module pt_net
   );
 
   always_ff @(posedge layer_clk) begin
-    if (clear) begin
-      second_low   <= '0;
-      second_high  <= '0;
-      output_bias  <= '0;
-      output_shift <= '0;
-    end else begin
-      if (step_at[0][26]) begin
-        second_low <= own_view[0];
-      end
-      if (step_at[0][27]) begin
-        second_high <= own_view[0];
-      end
-      if (step_at[0][28]) begin
-        output_bias  <= own_view[0][7:0];
-        output_shift <= own_view[0][19:16];
-      end
+    if (step_at[0][26]) begin
+      second_low <= own_view[0];
+    end
+    if (step_at[0][27]) begin
+      second_high <= own_view[0];
+    end
+    if (step_at[0][28]) begin
+      output_bias  <= own_view[0][7:0];
+      output_shift <= own_view[0][19:16];
     end
   end
 
@@ -327,21 +314,16 @@ module pt_net
 
     always_ff @(posedge lane_clk) begin
       if (clear) begin
-        lane_on   <= 1'b0;
-        lane_x    <= '0;
-        lane_info <= '0;
-        out_info  <= '0;
-      end else begin
-        if (launch[1+k]) begin
-          lane_on <= feature_take[k];
-        end
-        if (feature_take[k]) begin
-          lane_x    <= feature_value[k];
-          lane_info <= feature_info[k];
-        end
-        if (step_at[k][NET_STEPS-1]) begin
-          out_info <= lane_info;
-        end
+        lane_on <= 1'b0;
+      end else if (launch[1+k]) begin
+        lane_on <= feature_take[k];
+      end
+      if (feature_take[k]) begin
+        lane_x    <= feature_value[k];
+        lane_info <= feature_info[k];
+      end
+      if (step_at[k][NET_STEPS-1]) begin
+        out_info <= lane_info;
       end
     end
 
@@ -377,20 +359,17 @@ module pt_net
 
     always_ff @(posedge product_clk) begin
       if (clear) begin
-        product_low   <= '0;
-        product_high  <= '0;
         product_valid <= 1'b0;
-        product_step  <= '0;
         finish_q      <= 1'b0;
       end else begin
-        for (int b = 0; b < 4; b++) begin
-          product_low[b]  <= 12'($signed(operand_x[b]) * $signed({1'b0, operand_w[b][3:0]}));
-          product_high[b] <= 12'($signed(operand_x[b]) * $signed(operand_w[b][7:4]));
-        end
         product_valid <= multiply;
-        product_step  <= step;
         finish_q      <= product_valid & (product_step == STEP_W'(29));
       end
+      for (int b = 0; b < 4; b++) begin
+        product_low[b]  <= 12'($signed(operand_x[b]) * $signed({1'b0, operand_w[b][3:0]}));
+        product_high[b] <= 12'($signed(operand_x[b]) * $signed(operand_w[b][7:4]));
+      end
+      product_step <= step;
     end
 
     assign finish[k] = finish_q;
@@ -430,11 +409,7 @@ module pt_net
     );
 
     always_ff @(posedge acc_clk) begin
-      if (clear) begin
-        acc <= '0;
-      end else begin
-        acc <= total;
-      end
+      acc <= total;
     end
 
     // hidden units: sum, then bias and ReLU, then shift and limit
@@ -483,9 +458,7 @@ module pt_net
       );
 
       always_ff @(posedge hidden_clk) begin
-        if (clear) begin
-          hidden_q <= '0;
-        end else if (summed) begin
+        if (summed) begin
           hidden_q <= total;
         end else if (biased) begin
           hidden_q <= post_biased[j%4];

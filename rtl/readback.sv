@@ -97,16 +97,11 @@ module readback
     .gated_clk   (hold_clk)
   );
 
+  // Read only while hold_valid is set.
   always_ff @(posedge hold_clk) begin
-    if (clear) begin
-      hold_number <= '0;
-      hold_count  <= '0;
-      hold_track  <= '0;
-    end else begin
-      hold_number <= result_number;
-      hold_count  <= result_count;
-      hold_track  <= result_track;
-    end
+    hold_number <= result_number;
+    hold_count  <= result_count;
+    hold_track  <= result_track;
   end
 
   clock_gate u_control_gate (
@@ -172,16 +167,14 @@ module readback
   always_ff @(posedge request_clk) begin
     if (clear | ~issue_now) begin
       rb_request <= '0;
-      rb_slot    <= '0;
-      rb_row     <= '0;
-      rb_tile    <= '0;
-      rb_col     <= '0;
     end else begin
       rb_request <= issue_track.candidate.hit;
-      rb_slot    <= issue_number[1:0];
-      rb_row     <= key_row;
-      rb_tile    <= key_tile;
-      rb_col     <= key_col;
+    end
+    if (issue_now) begin
+      rb_slot <= issue_number[1:0];
+      rb_row  <= key_row;
+      rb_tile <= key_tile;
+      rb_col  <= key_col;
     end
   end
 
@@ -286,14 +279,10 @@ module readback
       .gated_clk   (track_clk)
     );
 
+    // Read by the network only after the track is written.
     always_ff @(posedge track_clk) begin
-      if (clear) begin
-        info_q  <= '0;
-        value_q <= '0;
-      end else begin
-        info_q  <= return_info;
-        value_q <= return_value;
-      end
+      info_q  <= return_info;
+      value_q <= return_value;
     end
 
     assign feature_info[k]  = info_q;

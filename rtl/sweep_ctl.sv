@@ -77,21 +77,14 @@ module sweep_ctl
     .gated_clk   (copy_clk)
   );
 
+  // Read only while a sweep is active; a flushed sweep sends bubbles.
   always_ff @(posedge copy_clk) begin
-    if (clear) begin
-      descriptor_number <= '0;
-      descriptor_zones  <= '0;
-      for (int r = 0; r < ROWS; r++) begin
-        enable_matrix[r] <= '0;
-      end
-    end else begin
-      for (int z = 0; z < ZONES; z++) begin
-        descriptor_zones[z] <= |xing_enable[z*ROWS_PER_ZONE*TILES +: ROWS_PER_ZONE*TILES];
-      end
-      descriptor_number <= xing_number;
-      for (int r = 0; r < ROWS; r++) begin
-        enable_matrix[r] <= xing_enable[r*TILES +: TILES];
-      end
+    for (int z = 0; z < ZONES; z++) begin
+      descriptor_zones[z] <= |xing_enable[z*ROWS_PER_ZONE*TILES +: ROWS_PER_ZONE*TILES];
+    end
+    descriptor_number <= xing_number;
+    for (int r = 0; r < ROWS; r++) begin
+      enable_matrix[r] <= xing_enable[r*TILES +: TILES];
     end
   end
 
