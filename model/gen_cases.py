@@ -10,13 +10,15 @@ from pathlib import Path
 if __package__ in (None, ""):
     sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
-from model import sector, tile
+import numpy as np
+
+from model import sector, select, tile
 from model.link import (BOTH_RESET, CORE_RESET, CORE_RESET_MAX, CORE_RESET_MIN, FRAME_AFTER_RESET,
                         LINK_RESET, LINK_RESET_MAX, LINK_RESET_MIN)
 from model.stream import FIRST_FRAME, HitSpec, Stream, muon
 from model.words import (ADDR_MASK, ADDR_STATUS, ADDR_THRESHOLD, ADDR_WEIGHT_SET, COLUMNS,
                          NETWORK_WORDS, ROW_STRIPS, ROWS, ROWS_PER_ZONE, SET_WORDS, SLOTS, STATIONS,
-                         TILES, config_word, hit_word, reserved_word)
+                         TILES, config_word, hit_word, reserved_word, strip_key)
 
 ROOT   = Path(__file__).resolve().parent.parent
 CASES  = ROOT / "tests" / "cases"
@@ -326,8 +328,33 @@ def config_case():
                              (8, 0, ADDR_THRESHOLD + 0, 0xFFC0 | 16)])
     parts["config.status"] = [stream.line - SLOTS]
     probe_crossing("config.active_set_write")
+    threshold_scan(stream, parts)
     stream.finish()
     return Case("config", stream, parts=parts)
+
+
+def threshold_scan(stream, parts):
+    """Each zone's threshold raised in turn, with two-station muons in every zone of one tile.
+
+    The raised zone's muon has the straightest pattern, so a tile that misses
+    the write shows it among the best three, and a tile that writes another
+    zone loses that zone's muon.
+    """
+    rng = random.Random(51)
+    stream.crossing()
+    stream.crossing(configs=[(k, 0, ADDR_THRESHOLD + k, 16) for k in range(4)])
+    for zone in range(4):
+        writes = [(0, 0, ADDR_THRESHOLD + zone, RESET_THRESHOLD)]
+        if zone > 0:
+            writes.append((1, 0, ADDR_THRESHOLD + zone - 1, 16))
+        stream.crossing(configs=writes)
+        for tile_index in range(TILES):
+            hits = []
+            for other in range(4):
+                key = zone_strip(rng.randrange(7), tile_index, 24)
+                hits += muon(other, key, 0 if other == zone else BANK.patterns - 2, (2, 3), details(rng, 2), BANK)
+            parts.setdefault("config.threshold_scan", []).append(stream.crossing(hits))
+    stream.crossing(configs=[(0, 0, ADDR_THRESHOLD + 3, 16)])
 
 
 # -----------------------------------------------------------------------------
@@ -366,12 +393,14 @@ def protocol_case():
     t1 = muon(1, zone_strip(2, 3, 20), 0, (0, 1, 2, 3), details(rng, 4), BANK)
     t2 = muon(2, zone_strip(4, 5, 24), 2, (2, 3), details(rng, 2), BANK)
     t2_key = zone_strip(4, 5, 24)
-    first = stream.crossing(t1 + t2[:1])
-    lane = [[h.word() for h in t1 if h.station == s] for s in range(STATIONS)]
+    t3_key = zone_strip(5, 6, 30)
+    t3 = muon(0, t3_key, 0, (0, 1, 3), details(rng, 3), BANK)
+    first = stream.crossing(t1 + t2[:1] + t3)
+    lane = [[h.word() for h in t1 + t3 if h.station == s] for s in range(STATIONS)]
     lane[0] += [0, hit_word(0, 2, t2_key - 2, 1, 77, 3)]
     lane[1] += [hit_word(1, 2, 10, -3, 21, 4), hit_word(2, 2, t2_key, 2, 66, 5)]
     lane[2] += [t2[0].word(), reserved_word(2, hit_word(2, 2, t2_key + 2, 0, 0, 0)),
-                hit_word(2, 2, t2_key + 3, 3, 55, 1)]
+                hit_word(2, 0, t3_key + 1, 3, 55, 1)]
     lane[3] += [hit_word(3, 1, 2700, -2, 44, 9), t2[1].word()]
     for s in range(STATIONS):
         for slot, word in enumerate(lane[s]):
@@ -445,6 +474,24 @@ REVIEW_FAULTS = {
 }
 
 
+def isolated_tracks(hits, faults=frozenset()):
+    """Tracks of one crossing swept alone with reset thresholds and no masks."""
+    keys = [[strip_key(h.zone, h.strip) for h in hits if h.station == s] for s in range(STATIONS)]
+    candidates = tile.sweep(BANK, keys, 0, np.zeros((TILES, STATIONS, COLUMNS), dtype=bool),
+                            [16] * 4, faults)
+    kept = {zone: select.ghost_cancel(candidates[zone], faults) for zone in candidates}
+    return [(t.zone, t.strip, t.quality, t.pattern) for t in select.best_three(kept)]
+
+
+def first_showing(options, faults, counts=None):
+    """The first hit set whose tracks change under the faults, so a part follows NUM_PATTERNS."""
+    for hits in options:
+        good, bad = isolated_tracks(hits), isolated_tracks(hits, faults)
+        if good != bad and (counts is None or (len(good), len(bad)) == counts):
+            return hits
+    raise ValueError(f"no placement shows {sorted(faults)} with {BANK.patterns} patterns")
+
+
 def review_case():
     rng = random.Random(21)
     stream = Stream()
@@ -460,9 +507,13 @@ def review_case():
     part("review.r1_early_rows", muon(0, zone_strip(2, 3, 20), 0, (0, 1, 2, 3), details(rng, 4), BANK)
          + muon(2, zone_strip(1, 5, 30), 3, (1, 2, 3), details(rng, 3), BANK))
     seam_key = zone_strip(3, 7, 46)
-    part("review.r1_row_ends", muon(0, seam_key, 0, (0, 1, 2, 3), details(rng, 4), BANK)
-         + [HitSpec(3, 0, zone_strip(5, 0, 16), *details(rng, 1)[0])]
-         + muon(1, zone_strip(3, 3, 47), 1, (0, 1, 2, 3), details(rng, 4), BANK))
+    seam, single, edge = details(rng, 4), details(rng, 1)[0], details(rng, 4)
+    part("review.r1_row_ends", first_showing(
+        (muon(0, seam_key, pattern, (0, 1, 2, 3), seam, BANK)
+         + [HitSpec(3, 0, zone_strip(row_in_zone, 0, column), *single)]
+         + muon(1, zone_strip(3, 3, 47), 1, (0, 1, 2, 3), edge, BANK)
+         for pattern in range(BANK.patterns) for row_in_zone in (5, 4, 6) for column in range(16, -1, -1)),
+        {"stale_halo"}))
     part("review.r1_zone_boundary",
          [HitSpec(0, 0, 2686, *details(rng, 1)[0]), HitSpec(1, 0, 2687, *details(rng, 1)[0]),
           HitSpec(2, 1, 0, *details(rng, 1)[0]), HitSpec(3, 1, 1, *details(rng, 1)[0])])
@@ -527,9 +578,14 @@ def review_case():
 
     # ghost chain: only kept candidates cancel
     key = zone_strip(2, 3, 20)
-    part("review.ghost_chain", muon(1, key, 0, (0, 1, 2, 3), details(rng, 4), BANK)
-         + [HitSpec(3, 1, key + 8, *details(rng, 1)[0]), HitSpec(2, 1, key - 6, *details(rng, 1)[0]),
-            HitSpec(0, 1, key - 14, *details(rng, 1)[0])])
+    chain = details(rng, 4)
+    singles = [details(rng, 1)[0] for _ in range(3)]
+    part("review.ghost_chain", first_showing(
+        (muon(1, key, 0, (0, 1, 2, 3), chain, BANK)
+         + [HitSpec(3, 1, key + d3, *singles[0]), HitSpec(2, 1, key + d2, *singles[1]),
+            HitSpec(0, 1, key + d0, *singles[2])]
+         for d3 in range(8, 16) for d2 in range(-6, -13, -1) for d0 in range(-14, -21, -1)),
+        {"naive_ghost"}, counts=(2, 1)))
     stream.crossing()
 
     # two hits on one strip, the first to arrive is read back
@@ -537,6 +593,10 @@ def review_case():
     same = muon(2, key, 2, (0, 1, 2, 3), [(3, 10, 6), (-2, 190, 1), (7, 35, 13), (0, 240, 5)], BANK)
     same.insert(3, HitSpec(2, 2, same[2].strip, -8, 220, 2))
     part("review.same_strip", same)
+    stream.crossing()
+
+    # one muon in the last rows, every earlier row a bubble
+    part("review.late_rows", muon(3, zone_strip(3, 2, 24), 1, (0, 1, 2, 3), details(rng, 4), BANK))
     stream.crossing()
 
     # two muons in one tile zone, nothing else
@@ -547,6 +607,7 @@ def review_case():
 
 
 CONFIG_FAULTS = {
+    "config.threshold_scan":         {"threshold_wrong_zone"},
     "config.baseline":               {"config_mid_sweep"},
     "config.threshold_mid_sweep":    {"config_mid_sweep"},
     "config.mask_mid_sweep":         {"mask_any_tile"},
@@ -627,6 +688,68 @@ def random_crossing(rng, probe):
     return hits, (zone, probe_strip)
 
 
+def edge_muon(rng, zone, key, pattern):
+    """Hits of two to four stations at an end of each window, so no straighter pattern holds them."""
+    hits = []
+    for s in sorted(rng.sample(range(STATIONS), rng.randint(2, 4))):
+        low, high = BANK.windows[pattern][s]
+        hits.append(HitSpec(s, zone, key + rng.choice((low, high)), *details(rng, 1)[0]))
+    return hits
+
+
+def key_scan(rng, stream, parts, strays, edges=False):
+    """Three four-station muons per crossing, in three zones, until every tile column was a key.
+
+    With strays, stations 0, 2 and 3 of each muon get one more hit within 12
+    strips of the key, inside or outside the windows, so that the matched hit
+    is not always the only one. With edges, the hits sit at window ends, so
+    that each key is seen with its pattern as the best one.
+    """
+    keys = [(tile_index, column) for tile_index in range(TILES) for column in range(COLUMNS)]
+    rng.shuffle(keys)
+    for first in range(0, len(keys), 3):
+        hits = []
+        for (tile_index, column), zone in zip(keys[first:first + 3], rng.sample(range(4), 3)):
+            key = zone_strip(rng.randint(1, 5), tile_index, column)
+            pattern = rng.randrange(BANK.patterns)
+            if edges:
+                hits += edge_muon(rng, zone, key, pattern)
+            else:
+                hits += scattered_muon(rng, zone, key, pattern, range(STATIONS))
+            for s in (0, 2, 3) if strays else ():
+                hits.append(HitSpec(s, zone, key + rng.randint(-12, 12), *details(rng, 1)[0]))
+        parts["stress.key_scan"].append(stream.crossing(hits))
+
+
+def slot_scan(rng, stream, parts):
+    """Three muons in one tile behind 0 to 12 singles per lane, so they fill every hit slot.
+
+    The singles sit three to a row, one station per row, at columns 15 to 32,
+    so they form no candidate and enable no neighbour.
+    """
+    for tile_index in range(TILES):
+        for before in range(0, 13, 3):
+            for _ in range(2):
+                rows = iter(range(ROWS))
+                hits = []
+                for count in (before, None, SLOTS - 3 - before):
+                    if count is None:
+                        for _ in range(3):
+                            row = next(rows)
+                            zone, row_in_zone = divmod(row, ROWS_PER_ZONE)
+                            hits += scattered_muon(rng, zone, zone_strip(row_in_zone, tile_index, 24),
+                                                   rng.randrange(BANK.patterns), range(STATIONS))
+                        continue
+                    for s in range(STATIONS):
+                        for start in range(0, count, 3):
+                            row = next(rows)
+                            zone, row_in_zone = divmod(row, ROWS_PER_ZONE)
+                            for column in rng.sample(range(15, 33), min(3, count - start)):
+                                hits.append(HitSpec(s, zone, zone_strip(row_in_zone, tile_index, column),
+                                                    *details(rng, 1)[0]))
+                parts["stress.slot_scan"].append(stream.crossing(hits))
+
+
 def stress_case():
     """Random crossings with masks that hide one hit of a probe muon, over every mask word.
 
@@ -638,7 +761,12 @@ def stress_case():
     words = list(MASK_WORDS)
     rng.shuffle(words)
     masked = []
-    parts = {"stress.masks": [], "stress.thresholds": []}
+    parts = {"stress.key_scan": [], "stress.slot_scan": [], "stress.masks": [], "stress.thresholds": []}
+    key_scan(rng, stream, parts, strays=False)
+    key_scan(rng, stream, parts, strays=True)
+    key_scan(rng, stream, parts, strays=False, edges=True)
+    key_scan(rng, stream, parts, strays=True, edges=True)
+    slot_scan(rng, stream, parts)
     for block in range(STRESS_BLOCKS):
         probes = [words[(STRESS_CROSSINGS * block + k) % len(words)] for k in range(STRESS_CROSSINGS)]
         crossings = [random_crossing(rng, probe) for probe in probes]
@@ -667,8 +795,8 @@ def stress_case():
 LINK_LENGTH = 16
 CORE_LENGTH = 40
 
-# A threshold that removes every two-station track
-RESET_THRESHOLD = 20
+# A threshold that removes every two-station track for any NUM_PATTERNS
+RESET_THRESHOLD = 24
 
 # Core resets step through eight core cycles of the completed-crossing count
 # and configuration pointer transfers, and twelve around the track FIFO
@@ -784,7 +912,6 @@ def build_cases():
 
 STRESS_FAULTS = {
     "stress.masks":      {"mask_any_tile"},
-    "stress.thresholds": {"threshold_wrong_zone"},
 }
 
 RESET_LINK_FAULTS = {

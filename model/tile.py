@@ -1,13 +1,26 @@
 # -----------------------------------------------------------------------------
 # tile.py : pattern bank, tile row function and zone sweep
 # -----------------------------------------------------------------------------
+import re
 from dataclasses import dataclass, field as dataclass_field
+from pathlib import Path
 
 import numpy as np
 
 from model.words import COLUMNS, HALO, ROWS, ROWS_PER_ZONE, ROW_STRIPS, STATIONS, TILES, ZONES
 
-NUM_PATTERNS  = 8
+PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "emtf_pkg.sv"
+
+
+def package_patterns():
+    """NUM_PATTERNS of the RTL package, so that the cases follow the tile's sizing."""
+    found = re.search(r"localparam\s+int\s+NUM_PATTERNS\s*=\s*(\d+)\s*;", PACKAGE.read_text())
+    if found is None:
+        raise RuntimeError(f"NUM_PATTERNS not found in {PACKAGE}")
+    return int(found.group(1))
+
+
+NUM_PATTERNS  = package_patterns()
 STATION_LEVER = (-1, 0, 1, 2)
 EXT_COLUMNS   = COLUMNS + 2 * HALO
 
