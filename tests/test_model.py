@@ -1,6 +1,7 @@
 # -----------------------------------------------------------------------------
 # test_model.py : hand-worked checks of the reference model
 # -----------------------------------------------------------------------------
+import subprocess
 import sys
 from pathlib import Path
 
@@ -439,3 +440,29 @@ def test_fifo_burst_during_network_run():
         stream.put(first + 24 + k, 0, config_word(0, 32 + k, k))
     with pytest.raises(link.StimulusError, match="overflow the FIFO"):
         sector.run(stream.frozen())
+
+
+def test_write_before_link_reset():
+    stream, first = sparse_stream()
+    stream.finish(8)
+    stream.put(first + 60, 0, config_word(0, 0x111, 30))
+    stream.reset(first + 70, link.LINK_RESET, 8)
+    sector.run(stream.frozen(), stream.events)
+    stream, first = sparse_stream()
+    stream.finish(8)
+    stream.put(first + 65, 0, config_word(0, 0x111, 30))
+    stream.reset(first + 70, link.LINK_RESET, 8)
+    with pytest.raises(link.StimulusError, match="dropped by the link reset"):
+        sector.run(stream.frozen(), stream.events)
+
+
+def test_cases_are_current(tmp_path):
+    """The committed case files are what the generator writes for the RTL's NUM_PATTERNS."""
+    root = Path(__file__).resolve().parent.parent
+    subprocess.run([sys.executable, str(root / "model" / "gen_cases.py"), str(tmp_path)], check=True,
+                   capture_output=True)
+    written = sorted(p.name for p in tmp_path.glob("*.hex"))
+    committed = sorted(p.name for p in (root / "tests" / "cases").glob("*.hex"))
+    assert written == committed
+    for name in written:
+        assert (tmp_path / name).read_bytes() == (root / "tests" / "cases" / name).read_bytes(), name
