@@ -640,17 +640,35 @@ resets can overlap in any way.
 6.3 First transfer after a reset
 --------------------------------
 
+Each reset must be held low for at least the following number of cycles of
+its own clock, with both clocks running. The lengths are derived in the
+specification, section 8.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Reset
+     - Minimum length
+     - First crossing processed in full
+   * - ``link_rst_n`` alone
+     - 8 link cycles
+     - the first whose ``link_frame`` comes 13 or more link cycles after
+       ``link_rst_n`` rises
+   * - ``core_rst_n`` alone
+     - 12 core cycles
+     - the first whose ``link_frame`` comes 12 or more link cycles after
+       ``core_rst_n`` rises
+   * - both, overlapping in any way
+     - each as alone
+     - the first whose ``link_frame`` comes 14 or more link cycles after the
+       later of the two rises
+
 After a link reset the link side takes the first ``link_frame`` presented 4 or
-more link cycles after ``link_rst_n`` rises. An earlier frame may be missed.
-That frame starts crossing 0, which is processed in full, and configuration
-words are taken from it on.
-
-After a core reset alone, the first crossing processed in full is the first
-whose ``link_frame`` comes (derived from the ring protocol model) or more link
-cycles after ``core_rst_n`` rises. Crossings before it are counted but produce
-no output, and configuration words are taken again from its frame.
-
-After both resets, both conditions hold.
+more link cycles after ``link_rst_n`` rises, and an earlier frame may be
+missed. That frame starts crossing 0. Crossings that start before the
+handshake has completed are counted but produce no output, and configuration
+words are taken from the first crossing processed in full.
 
 7 Conflicts and errors
 ======================

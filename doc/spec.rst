@@ -969,12 +969,34 @@ no word. Tracks leave only for crossings whose slots all came after both
 domains ran again and the handshake completed. The Murphi model of the ring
 messages covers this sequence together with the ring pointers.
 
+Each side sends its request and acknowledge as two bits of one synchronized
+pair, and it moves either bit only after the values it cleared have been
+stable for two cycles. A side starts running only after two cycles in which
+it sees neither bit of the other side, so a bit that resolves wrongly for one
+cycle never starts it. The protocol models found the following rules, which
+the design keeps.
+
+- A reset must last until the other side has seen its request and the other
+  side's answer has crossed back. A shorter core reset that falls just after
+  an earlier handshake ends lets the core act on the link's old acknowledge,
+  restart, and read a crossing-table entry that the link has just cleared.
+- The replay routes each ring entry by the crossing number it carries. An
+  entry of the next crossing can arrive before the completed-crossing count,
+  and the replay leaves it at the head until the count and the end pointer
+  of the current crossing are both seen.
+- The released-crossing count must cross as a Gray code. A binary count can
+  be seen ahead of the crossings completed.
+- Readback has priority on the ring read port, and the replay never reads in
+  the same cycle.
+
 8.3 Minimum reset lengths
 -------------------------
 
-A reset must be held long enough to clear the pipelines it owns and to finish
-the handshake. The terms are the following, each counted in cycles of the
-reset's clock.
+A reset must be held long enough to clear the pipelines it owns and to let the
+other side see its request and answer it. The local terms are the following,
+counted in edges of the reset's clock at which the synchronized reset is
+asserted. The first edge after the asynchronous assertion can be lost to
+setup, and the reset synchronizer adds two edges after the port rises.
 
 .. list-table::
    :header-rows: 1
@@ -983,30 +1005,66 @@ reset's clock.
    * - Term
      - ``core_rst_n``
      - ``link_rst_n``
-   * - Registered reset copy after the asynchronous assertion
+   * - First edge, possibly lost to setup
      - 1
      - 1
-   * - Clock gates open (enable latched in the low phase)
+   * - Registered reset copy and tile root enables
      - 1
      - 1
-   * - Tile reset register in the top and at the tile pin
-     - 2
-     - none
-   * - Tile forced-open copy and its gates
-     - 2
-     - none
-   * - Flops take the synchronous reset
+   * - Forced-open gates, tile pin reset register, flops take the reset
      - 1
      - 1
-   * - Request, clearing of the other side and acknowledge
-     - (derived from the ring protocol model)
-     - (derived from the ring protocol model)
-   * - **Minimum length**
-     - **(derived from the ring protocol model)**
-     - **(derived from the ring protocol model)**
+   * - Edges from the synchronizer after the port rises
+     - -2
+     - -2
+   * - **Local minimum, cycles with the port low**
+     - **1**
+     - **1**
 
-The local terms and the handshake run at the same time, so the minimum length
-is the longer of the two with one cycle of margin.
+The tile's gates and flops take their reset one edge after the tile pin
+register, from that register, so they need no further edge of the top's reset.
+
+The handshake term is a round trip through two synchronizers. A
+synchronizer shows a level change within three edges of its clock. The
+request is registered within two edges of the assertion, the other side sees
+it within three of its own edges and answers at most on that edge, and the
+answer is seen within three more edges of the reset's clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Reset
+     - Handshake round trip
+     - Minimum length
+   * - ``core_rst_n`` alone
+     - 2 + 6 + 3 = 11 core cycles
+     - 12 core cycles
+   * - ``link_rst_n`` alone
+     - 2 + 1.5 + 3 = 6.5 link cycles
+     - 8 link cycles
+   * - both
+     - each as alone
+     - 12 core cycles and 8 link cycles
+
+The handshake term is the longer one in every case, so each minimum is the
+round trip rounded up, with one cycle of margin. The clocks must run while a
+reset is low. A reset that overlaps the other in any way needs each length on
+its own port.
+
+The restart after a reset is not part of the reset. It ends when the link
+side runs again, and the first crossing processed in full is given in the
+interface specification, section 6.3. The worst case is a reset at its
+minimum length, when the answer of the other side arrives just after the
+release. For a core reset the request falls three core cycles after the
+answer is seen, it crosses in three link cycles, and the link drops its
+acknowledge and sets its running flag in two more, 11 link cycles after
+``core_rst_n`` rises. For a link reset the request falls six link cycles after
+the release, the core drops its acknowledge within two more, and the link
+sees it and runs within four more, 12 link cycles after ``link_rst_n`` rises.
+With both resets the last of these steps follows the later release, within
+13 link cycles. The interface specification adds one link cycle of margin to
+each of these figures.
 
 9 Floorplan
 ===========
