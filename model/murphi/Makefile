@@ -60,6 +60,5 @@ seeds:
 	$(call seed,seed_short_reset,ring_messages.m,SEED_SHORT_RESET,)
 	sed $(FIFOS_EDIT) ring_messages.m > $(BUILD)/messages_fifos.m
 	$(call seed,seed_no_hold,$(BUILD)/messages_fifos.m,SEED_NO_HOLD,)
-	$(call seed,seed_no_bank_wait,ring_pipeline.m,SEED_NO_BANK_WAIT,--deadlock-detection off)
 	$(call seed,seed_no_priority,ring_pipeline.m,SEED_NO_PRIORITY,--deadlock-detection off)
 	$(call seed,seed_early_done,ring_pipeline.m,SEED_EARLY_DONE,--deadlock-detection off)
