@@ -214,7 +214,7 @@ module replay
   assign restart_clear  = core_running && (|restart_pending_q);
   assign restart_bank   = !restart_pending_q[0];
   assign crossing_clear = core_running && !(|restart_pending_q) && current_started_q && !current_cleared_q
-                       && (|head_match) && !bank_busy_q[current_bank];
+                       && (|head_match) && !bank_busy_q[current_bank] && !matrix_held_q;
 
   clock_gate u_number_gate (
     .clk         (core_clk),
@@ -451,85 +451,85 @@ module replay
   end
 
   // ---------------------------------------------------------------------------
-  // Enable matrices, one per bank
+  // Enable matrix
   // ---------------------------------------------------------------------------
-  // Bit 8r+k is tile k of row r, so the upper neighbour of a tile is the next
-  // bit and the lower neighbour the previous one, across the ring seam too.
-  // Only the zone boundaries are masked.
-  logic [ENABLE_BITS-1:0] own       [STATIONS];
+  // Bit 8r+k is tile k of row r. A hit enables its own tile, the tile above
+  // it when it lies in the top 15 columns and the tile below it when it lies
+  // in the bottom 15. Across the ring seam, tile 7 of row r and tile 0 of row
+  // r+1 are neighbours within a zone.
+  logic [ROWS-1:0]        row_hot   [STATIONS];
+  logic [TILES-1:0]       near      [STATIONS];
+  logic [STATIONS-1:0]    seam_up;
+  logic [STATIONS-1:0]    seam_down;
   logic [ENABLE_BITS-1:0] set_bits;
-  logic [ENABLE_BITS-1:0] matrix    [2];
-  logic [ENABLE_BITS-1:0] seam_low;
-  logic [ENABLE_BITS-1:0] seam_high;
+  logic [ENABLE_BITS-1:0] matrix_q;
+  logic                   matrix_clk;
+  logic                   matrix_held_q;
 
-  always_comb begin
-    seam_low  = '0;
-    seam_high = '0;
-    for (int r = 0; r < ROWS; r++) begin
-      if (r % ROWS_PER_ZONE == 0) begin
-        seam_low[r*TILES] = 1'b1;
-      end
-      if (r % ROWS_PER_ZONE == ROWS_PER_ZONE - 1) begin
-        seam_high[r*TILES+TILES-1] = 1'b1;
-      end
-    end
-  end
+  for (genvar s = 0; s < STATIONS; s++) begin : g_near
+    logic high_edge;
+    logic low_edge;
+    logic zone_first;
+    logic zone_last;
 
-  for (genvar s = 0; s < STATIONS; s++) begin : g_own
-    logic [ROWS-1:0]  row_hot;
-    logic [TILES-1:0] tile_hot;
+    assign high_edge  = (stage_col_q[s] >= COL_W'(EDGE_HIGH_FIRST));
+    assign low_edge   = (stage_col_q[s] <= COL_W'(EDGE_LOW_LAST));
+    assign zone_first = (stage_row_q[s] == 5'd0) || (stage_row_q[s] == 5'd7)
+                     || (stage_row_q[s] == 5'd14) || (stage_row_q[s] == 5'd21);
+    assign zone_last  = (stage_row_q[s] == 5'd6) || (stage_row_q[s] == 5'd13)
+                     || (stage_row_q[s] == 5'd20) || (stage_row_q[s] == 5'd27);
 
     for (genvar r = 0; r < ROWS; r++) begin : g_row
-      assign row_hot[r] = stage_valid_q[s] && (stage_row_q[s] == ROW_W'(r));
+      assign row_hot[s][r] = stage_valid_q[s] && (stage_row_q[s] == ROW_W'(r));
     end
 
     for (genvar k = 0; k < TILES; k++) begin : g_tile
-      assign tile_hot[k] = (stage_tile_q[s] == TILE_W'(k));
+      logic own;
+      logic from_below;
+      logic from_above;
+
+      assign own        = (stage_tile_q[s] == TILE_W'(k));
+      assign from_below = (k > 0) && high_edge && (stage_tile_q[s] == TILE_W'(k - 1));
+      assign from_above = (k < TILES - 1) && low_edge && (stage_tile_q[s] == TILE_W'(k + 1));
+      assign near[s][k] = own || from_below || from_above;
     end
 
-    for (genvar i = 0; i < ENABLE_BITS; i++) begin : g_bit
-      assign own[s][i] = row_hot[i / TILES] && tile_hot[i % TILES];
-    end
+    assign seam_up[s]   = high_edge && (stage_tile_q[s] == TILE_W'(TILES - 1)) && !zone_last;
+    assign seam_down[s] = low_edge && (stage_tile_q[s] == TILE_W'(0)) && !zone_first;
   end
 
   always_comb begin
     set_bits = '0;
-    for (int s = 0; s < STATIONS; s++) begin
-      set_bits = set_bits | own[s];
-      if (stage_col_q[s] >= COL_W'(EDGE_HIGH_FIRST)) begin
-        set_bits = set_bits | ((own[s] << 1) & ~seam_low);
-      end
-      if (stage_col_q[s] <= COL_W'(EDGE_LOW_LAST)) begin
-        set_bits = set_bits | ((own[s] >> 1) & ~seam_high);
+    for (int r = 0; r < ROWS; r++) begin
+      for (int k = 0; k < TILES; k++) begin
+        for (int s = 0; s < STATIONS; s++) begin
+          set_bits[r*TILES+k] = set_bits[r*TILES+k] | (row_hot[s][r] & near[s][k]);
+          if (k == 0 && r > 0) begin
+            set_bits[r*TILES+k] = set_bits[r*TILES+k] | (row_hot[s][r-1] & seam_up[s]);
+          end
+          if (k == TILES - 1 && r < ROWS - 1) begin
+            set_bits[r*TILES+k] = set_bits[r*TILES+k] | (row_hot[s][r+1] & seam_down[s]);
+          end
+        end
       end
     end
   end
 
-  for (genvar b = 0; b < 2; b++) begin : g_matrix
-    logic                   matrix_clk;
-    logic                   matrix_clear;
-    logic                   matrix_set;
-    logic [ENABLE_BITS-1:0] matrix_q;
+  // One matrix serves both banks: the sweep copies it when it takes the
+  // crossing, and the next crossing with hits clears it only after that.
+  clock_gate u_matrix_gate (
+    .clk         (core_clk),
+    .enable      (crossing_clear || (|stage_valid_q) || gate_open),
+    .test_enable (scan_en),
+    .gated_clk   (matrix_clk)
+  );
 
-    assign matrix_clear = crossing_clear && (current_bank == 1'(b));
-    assign matrix_set   = (|stage_valid_q) && (stage_bank_q == 1'(b));
-
-    clock_gate u_matrix_gate (
-      .clk         (core_clk),
-      .enable      (matrix_clear || matrix_set || gate_open),
-      .test_enable (scan_en),
-      .gated_clk   (matrix_clk)
-    );
-
-    always_ff @(posedge matrix_clk) begin
-      if (matrix_clear) begin
-        matrix_q <= '0;
-      end else begin
-        matrix_q <= matrix_q | set_bits;
-      end
+  always_ff @(posedge matrix_clk) begin
+    if (crossing_clear) begin
+      matrix_q <= '0;
+    end else begin
+      matrix_q <= matrix_q | set_bits;
     end
-
-    assign matrix[b] = matrix_q;
   end
 
   // ---------------------------------------------------------------------------
@@ -590,10 +590,21 @@ module replay
     end
   end
 
+  // The matrix holds a crossing with hits from its clear token until the sweep takes it.
+  always_ff @(posedge core_clk) begin
+    if (core_reset || !core_running) begin
+      matrix_held_q <= 1'b0;
+    end else if (crossing_clear) begin
+      matrix_held_q <= 1'b1;
+    end else if (ready_pop && ready_hits_q[0]) begin
+      matrix_held_q <= 1'b0;
+    end
+  end
+
   assign xing_ready    = ready_valid_q[0];
   assign xing_number   = ready_number_q[0];
   assign xing_has_hits = ready_hits_q[0];
-  assign xing_enable   = ready_hits_q[0] ? matrix[ready_number_q[0][0]] : '0;
+  assign xing_enable   = ready_hits_q[0] ? matrix_q : '0;
 
   // ---------------------------------------------------------------------------
   // Key table
