@@ -1077,9 +1077,9 @@ low because the match array is bound by its wiring. Its size comes from its
 cell area. About 4,600 scan flops of 0.365 um2 take about 1,680 um2, and
 about 21,000 other cells of about 0.11 um2 take about 2,300 um2. At 54% the
 resulting 4,000 um2 need about 7,400 um2, or about 90 x 83 um. Synthesis
-with eight patterns gives 38,154 cells and 4,646 um2 before the scan swap, of
-which 5,200 flops take 1,516 um2. With six patterns it gives 35,984 cells and
-4,417 um2 (run record *Tile size and patterns*, section 1). The measured area
+with eight patterns gives 38,347 cells and 4,667 um2 before the scan swap, of
+which 5,200 flops take 1,516 um2. With six patterns it gives 35,727 cells and
+4,389 um2 (run record *Tile size and patterns*, section 1). The measured area
 sets the final size. The tile routes on M1 to M6.
 
 The keep-out for the thermal diode and the process monitor is a 12 x 12 um

@@ -7,7 +7,7 @@ Tile size and patterns
 
 The tile was synthesized with the project flow (flow/emtf_tile/config.mk,
 hierarchical synthesis, before the scan swap) at three sizes of the pattern
-bank. The RTL is commit 13f0ba4, with ``NUM_PATTERNS`` set through the top
+bank. The RTL is commit fd022e2, with ``NUM_PATTERNS`` set through the top
 parameter ``PATTERNS`` for each run. Cells and area are the totals of
 synth_stat.txt in each run folder under build/tile_rtl/.
 
@@ -22,27 +22,27 @@ synth_stat.txt in each run folder under build/tile_rtl/.
      - Run folder
      - Commit
    * - 6
-     - 35,984
-     - 4,417
+     - 35,727
+     - 4,389
      - 5,172
-     - build/tile_rtl/size_p6
-     - 13f0ba4
+     - build/tile_rtl/final_p6
+     - fd022e2
    * - 8
-     - 38,154
-     - 4,646
+     - 38,347
+     - 4,667
      - 5,200
-     - build/tile_rtl/size_p8
-     - 13f0ba4
+     - build/tile_rtl/final_p8
+     - fd022e2
    * - 10
-     - 41,955
-     - 5,028
+     - 41,825
+     - 5,009
      - 5,324
-     - build/tile_rtl/size_p10
-     - 13f0ba4
+     - build/tile_rtl/final_p10
+     - fd022e2
 
-Going from six to eight patterns adds 2,170 cells and from eight to ten
-3,801, mostly in ``rank`` and in the matched-hit search of ``row_best``. Six patterns give the count nearest the
-26,000-cell estimate and are the chosen bank size. The count then stays 38%
+Going from six to eight patterns adds 2,620 cells and from eight to ten
+3,478, mostly in ``rank`` and in the matched-hit search of ``row_best``. Six patterns give the count nearest the
+26,000-cell estimate and are the chosen bank size. The count then stays 37%
 above the estimate, within the 52,000-cell ceiling. The package, the
 reference model and the bench cases move to six patterns together. Until
 they do, the RTL and the model both run with eight.
@@ -50,7 +50,7 @@ they do, the RTL and the model both run with eight.
 2 Where the cells are
 =====================
 
-The units at eight patterns are listed below (build/tile_rtl/size_p8).
+The units at eight patterns are listed below (build/tile_rtl/final_p8).
 
 .. list-table::
    :header-rows: 1
@@ -60,13 +60,13 @@ The units at eight patterns are listed below (build/tile_rtl/size_p8).
      - Cells
      - Flops
    * - ``row_best``
-     - 12,959
+     - 13,392
      - 1,240
    * - ``row_decode``
      - 6,713
      - 252
    * - ``rank``
-     - 5,598
+     - 5,496
      - 384
    * - ``hit_store``
      - 3,139
@@ -81,7 +81,7 @@ The units at eight patterns are listed below (build/tile_rtl/size_p8).
      - 1,786
      - 688
    * - ``pattern_match``
-     - 1,356
+     - 1,218
      - 0
    * - ``tile_cfg``
      - 1,057
@@ -91,7 +91,7 @@ The units at eight patterns are listed below (build/tile_rtl/size_p8).
      - 158
 
 The estimate of 21,000 cells besides the flops does not hold, since the
-measured count is 32,954. About 6,400 of the cells are inverters and 2,700
+measured count is 33,147. About 6,400 of the cells are inverters and 2,900
 are buffers. The kit's plain flop
 (``DFFHQNx1``) has only an inverted output, and synthesis keeps every unit
 apart, so each flop whose output leaves its unit or feeds another flop gets
@@ -106,12 +106,13 @@ mapping, gives 33,600 cells and
 
 The restructured pipeline (threshold and suppression in parallel, groups of
 six in ``row_best``, a three-list merge in ``zone_best``) was already in the
-RTL at the start of these runs. One further change was made. ``pattern_match``
+RTL at the start of these runs. Two further changes were made. ``pattern_match``
 sent one bit per key strip, pattern and station, so most of its port bits
 repeated a window of a neighbouring key strip and synthesis gave each a
 buffer. It now sends one window vector per station and class, and ``rank``
 picks its bits. The same rewrite let the tile elaborate at ten patterns,
 where the loop over key strips had run past the front end's unroll limit.
+Then the vectors were cut to the window starts that some pattern uses.
 
 .. list-table::
    :header-rows: 1
@@ -125,10 +126,14 @@ where the loop over key strips had run past the front end's unroll limit.
      - 38,484
      - 4,665
      - build/tile_rtl/flow
-   * - after (commit 13f0ba4)
+   * - class vectors (commit 13f0ba4)
      - 38,154
      - 4,646
      - build/tile_rtl/size_p8
+   * - used starts only (commit fd022e2)
+     - 38,347
+     - 4,667
+     - build/tile_rtl/final_p8
 
 Three other rewrites were synthesized and dropped. A read multiplexer of the
 bank in ``hit_store`` saved 311 cells but added 43 um2 (build/tile_rtl/varA).
@@ -137,6 +142,12 @@ An explicit column predecode in ``row_decode`` alone added 732 cells
 ``row_best`` before the lowest-hit search, so that the search spans one
 window instead of the reach of all patterns, grew that unit from 12,959 to
 16,810 cells (build/tile_rtl/varC).
+
+The mapping of a unit whose RTL is unchanged moves by up to about 430 cells
+between runs of otherwise different RTL (``row_best`` maps to 12,959 cells at
+13f0ba4 and to 13,392 at fd022e2), so smaller differences in the totals are
+not significant. The last change took 138 cells from ``pattern_match`` and
+102 from ``rank``.
 
 4 Timing at placement
 =====================
