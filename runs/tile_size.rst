@@ -40,12 +40,12 @@ synth_stat.txt in each run folder under build/tile_rtl/.
      - build/tile_rtl/final_p10
      - fd022e2
 
-Going from six to eight patterns adds 2,620 cells and from eight to ten
-3,478, mostly in ``rank`` and in the matched-hit search of ``row_best``. Six patterns give the count nearest the
-26,000-cell estimate and are the chosen bank size. The count then stays 37%
-above the estimate, within the 52,000-cell ceiling. The package, the
-reference model and the bench cases move to six patterns together. Until
-they do, the RTL and the model both run with eight.
+Going from six to eight patterns adds 2,620 cells and from eight to ten 3,478,
+mostly in ``rank`` and in the matched-hit search of ``row_best``. Six patterns
+give the count nearest the 26,000-cell estimate and are the chosen bank size.
+The count then stays 37% above the estimate, within the 52,000-cell ceiling.
+The package, the reference model and the bench cases move to six patterns
+together. Until they do, the RTL and the model both run with eight.
 
 2 Where the cells are
 =====================
@@ -106,13 +106,13 @@ mapping, gives 33,600 cells and
 
 The restructured pipeline (threshold and suppression in parallel, groups of
 six in ``row_best``, a three-list merge in ``zone_best``) was already in the
-RTL at the start of these runs. Two further changes were made. ``pattern_match``
-sent one bit per key strip, pattern and station, so most of its port bits
-repeated a window of a neighbouring key strip and synthesis gave each a
-buffer. It now sends one window vector per station and class, and ``rank``
-picks its bits. The same rewrite let the tile elaborate at ten patterns,
-where the loop over key strips had run past the front end's unroll limit.
-Then the vectors were cut to the window starts that some pattern uses.
+RTL at the start of these runs. Two further changes were made.
+``pattern_match`` sent one bit per key strip, pattern and station, so most of
+its port bits repeated a window of a neighbouring key strip and synthesis gave
+each a buffer. It now sends one window vector per station and class, and
+``rank`` picks its bits. The same rewrite let the tile elaborate at ten
+patterns, where the loop over key strips had run past the front end's unroll
+limit. Then the vectors were cut to the window starts that some pattern uses.
 
 .. list-table::
    :header-rows: 1
@@ -159,16 +159,16 @@ setup slack is +61.7 ps and the total negative slack is 0.
 
 .. code-block:: text
 
-   tns max 0.00
-   worst slack max 61.74
-   halo_hi_out[31] (output)              307.64  245.90   61.74 (MET)
-   u_row_best/g_group[2].g_entry[2].g_station[2].field[4]$_DFF_P_/D  782.95  708.39   74.57 (MET)
+tns max 0.00 worst slack max 61.74 halo_hi_out[31] (output)
+307.64  245.90   61.74 (MET)
+u_row_best/g_group[2].g_entry[2].g_station[2].field[4]$_DFF_P_/D  782.95
+708.39   74.57 (MET)
 
 In the same run the clock gate enables have at least 140.8 ps of slack, and
 5,038 of the 5,200 flops (96.9%) are behind clock gates.
 
-The same RTL at six patterns was placed in the same way (build/tile_rtl/flow_p6).
-The following table compares the two placements.
+The same RTL at six patterns was placed in the same way
+(build/tile_rtl/flow_p6). The following table compares the two placements.
 
 .. list-table::
    :header-rows: 1
