@@ -163,11 +163,14 @@ module pt_net
   // Run sequence
   // ---------------------------------------------------------------------------
   // Lane k copies its track from the feature buffer in the cycle before its
-  // first step, which is three cycles after the start plus k.
+  // first step, which is three cycles after the start plus k. The group of
+  // a step (step mod 3) runs as a one-hot count beside the step number, so
+  // that no divider sits in front of the multipliers.
   logic                    launch_clk;
   logic [3:0]              launch;
   logic [TRACKS-1:0]       issue_valid;
   logic [STEP_W-1:0]       issue_step [TRACKS];
+  logic [2:0]              issue_group [TRACKS];
   logic [1:0]              run_count;
   logic [XING_W-1:0]       run_number;
   logic [1:0]              out_count;
@@ -200,22 +203,27 @@ module pt_net
       launch      <= '0;
       issue_valid <= '0;
       for (int k = 0; k < TRACKS; k++) begin
-        issue_step[k] <= '0;
+        issue_step[k]  <= '0;
+        issue_group[k] <= '0;
       end
     end else begin
       launch <= {launch[2:0], start};
       if (launch[1]) begin
         issue_valid[0] <= 1'b1;
         issue_step[0]  <= '0;
+        issue_group[0] <= 3'b001;
       end else if (issue_valid[0] & (issue_step[0] != STEP_W'(NET_STEPS - 1))) begin
         issue_step[0]  <= issue_step[0] + 1'b1;
+        issue_group[0] <= {issue_group[0][1:0], issue_group[0][2]};
       end else begin
         issue_valid[0] <= 1'b0;
         issue_step[0]  <= '0;
+        issue_group[0] <= '0;
       end
       for (int k = 1; k < TRACKS; k++) begin
         issue_valid[k] <= issue_valid[k-1];
         issue_step[k]  <= issue_step[k-1];
+        issue_group[k] <= issue_group[k-1];
       end
     end
   end
@@ -293,7 +301,7 @@ module pt_net
     logic                             first_layer;
     logic                             multiply;
     logic                             biasing;
-    logic [1:0]                       group;
+    logic [2:0]                       group;
     logic [3:0][7:0]                  operand_x;
     logic [3:0][7:0]                  operand_w;
     logic [NET_ACC_W-1:0]             hidden [HIDDEN];
@@ -303,7 +311,7 @@ module pt_net
     assign first_layer = (step <= STEP_W'(LAST_W1_STEP));
     assign multiply    = go & (first_layer | (step == STEP_W'(28)) | (step == STEP_W'(29)));
     assign biasing     = go & ((step == STEP_W'(24)) | (step == STEP_W'(25)));
-    assign group       = third_rest(5'(step));
+    assign group       = issue_group[k];
 
     clock_gate u_lane_gate (
       .clk         (core_clk),
@@ -333,6 +341,10 @@ module pt_net
     logic [3:0][11:0]       product_high;
     logic                   product_valid;
     logic [STEP_W-1:0]      product_step;
+    logic                   product_fresh;
+    logic                   product_to_hidden;
+    logic                   product_bias;
+    logic                   product_last;
     logic                   finish_q;
 
     always_comb begin
@@ -344,7 +356,9 @@ module pt_net
           operand_x[b] = {1'b0, hidden[4+b][6:0]};
           operand_w[b] = second_high[8*b +: 8];
         end else begin
-          operand_x[b] = lane_x[4*group + b];
+          operand_x[b] = ({8{group[0]}} & lane_x[b])
+                       | ({8{group[1]}} & lane_x[4+b])
+                       | ({8{group[2]}} & lane_x[8+b]);
           operand_w[b] = own_view[k][8*b +: 8];
         end
       end
@@ -363,13 +377,17 @@ module pt_net
         finish_q      <= 1'b0;
       end else begin
         product_valid <= multiply;
-        finish_q      <= product_valid & (product_step == STEP_W'(29));
+        finish_q      <= product_valid & product_last;
       end
       for (int b = 0; b < 4; b++) begin
         product_low[b]  <= 12'($signed(operand_x[b]) * $signed({1'b0, operand_w[b][3:0]}));
         product_high[b] <= 12'($signed(operand_x[b]) * $signed(operand_w[b][7:4]));
       end
-      product_step <= step;
+      product_step      <= step;
+      product_fresh     <= (first_layer & group[0]) | (step == STEP_W'(28));
+      product_to_hidden <= first_layer & group[2];
+      product_bias      <= (step == STEP_W'(28));
+      product_last      <= (step == STEP_W'(29));
     end
 
     assign finish[k] = finish_q;
@@ -379,18 +397,13 @@ module pt_net
     logic [NET_ACC_W-1:0]              acc;
     logic [NET_ACC_W-1:0]              sum;
     logic [NET_ACC_W-1:0]              total;
-    logic [1:0]                        product_group;
-    logic [2:0]                        product_unit;
     logic                              fresh;
     logic                              to_hidden;
     logic [NET_ACC_W-1:0]              start_value;
 
-    assign product_group = third_rest(5'(product_step));
-    assign product_unit  = third(5'(product_step));
-    assign fresh         = (product_step == STEP_W'(28))
-                         | ((product_step <= STEP_W'(LAST_W1_STEP)) & (product_group == 2'd0));
-    assign to_hidden     = (product_step <= STEP_W'(LAST_W1_STEP)) & (product_group == 2'd2);
-    assign start_value   = (product_step == STEP_W'(28)) ? {{(NET_ACC_W-14){output_bias[7]}}, output_bias, 6'd0} : '0;
+    assign fresh       = product_fresh;
+    assign to_hidden   = product_to_hidden;
+    assign start_value = product_bias ? {{(NET_ACC_W-14){output_bias[7]}}, output_bias, 6'd0} : '0;
 
     always_comb begin
       sum = '0;
@@ -446,7 +459,7 @@ module pt_net
       logic                 limited;
       logic [NET_ACC_W-1:0] hidden_q;
 
-      assign summed  = product_valid & to_hidden & (product_unit == 3'(j));
+      assign summed  = product_valid & (product_step == STEP_W'(3 * j + 2));
       assign biased  = biasing & (step == STEP_W'(24 + j / 4));
       assign limited = go & (step == STEP_W'(27 + j / 4));
 
