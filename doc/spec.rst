@@ -60,8 +60,8 @@ The geometry and rates below are used throughout this document.
      - 15 link cycles
      - 30 core cycles
    * - Patterns (``NUM_PATTERNS``)
-     - 8
-     - 6 to 10 accepted
+     - 6
+     - 8 planned, 6 to 10 accepted
    * - Tracks per crossing
      - at most 3
      -
@@ -439,8 +439,10 @@ strips relative to the key strip, is
    window = centre-half .. centre+half
 
 The widest reach is 3(c+1) strips in station 3, which is 15 at c = 4, so all
-windows of a bank of up to ten patterns lie within the halo. For N = 8 the
-windows are the following.
+windows of a bank of up to ten patterns lie within the halo. The design uses
+N = 6, the value that came nearest the tile's 26,000-cell estimate in trial
+synthesis (section 9.1). For N = 8, the planned bank, the windows are the
+following.
 
 .. list-table::
    :header-rows: 1
@@ -519,7 +521,7 @@ windows are the following.
      - -8..0
      - -12..-4
 
-With N = 6, patterns 6 and 7 are dropped and the straightness of the others
+With N = 6, the design's value, patterns 6 and 7 are dropped and the straightness of the others
 falls by one (2, 2, 1, 1, 0, 0). With N = 10, pattern 8 (station 0 -10..0,
 station 2 0..10, station 3 5..15) and pattern 9 (station 0 0..10, station 2
 -10..0, station 3 -15..-5) are added and the straightness of the other
@@ -1079,8 +1081,11 @@ about 21,000 other cells of about 0.11 um2 take about 2,300 um2. At 54% the
 resulting 4,000 um2 need about 7,400 um2, or about 90 x 83 um. Synthesis
 with eight patterns gives 38,347 cells and 4,667 um2 before the scan swap, of
 which 5,200 flops take 1,516 um2. With six patterns it gives 35,727 cells and
-4,389 um2 (run record *Tile size and patterns*, section 1). The measured area
-sets the final size. The tile routes on M1 to M6.
+4,389 um2 (run record *Tile size and patterns*, section 1), and ten patterns
+give 41,825 cells. Six patterns come nearest the estimate of 26,000 cells and
+are used. The tile stays about 37% above the estimate, because the estimate
+counted too few cells per key strip for the match and rank logic. The
+measured area sets the final size. The tile routes on M1 to M6.
 
 The keep-out for the thermal diode and the process monitor is a 12 x 12 um
 block in the tile's north-east corner in R0, away from the spine edge. It has
@@ -1304,7 +1309,7 @@ on the final netlist.
 
 Scan is full throughout. The two flops of each domain's reset synchronizer are
 the only flops left off the chains. Each tile has five chains
-(``TILE_CHAINS``) of about 920 flops. The top has separate chains for each
+(``TILE_CHAINS``) of about 1,030 flops. The top has separate chains for each
 domain, and their number is (fixed at first synthesis of the top). The 40 tile
 chains reach top ports directly. Chains are stitched in placement order within
 a domain. The scan shift simulation shifts through all chains.

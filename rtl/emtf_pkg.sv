@@ -18,7 +18,7 @@ package emtf_pkg;
   localparam int EXT_COLUMNS     = COLUMNS + 2 * HALO;
   localparam int HALO_BITS       = STATIONS * HALO;
   localparam int SLOTS           = 15;
-  localparam int NUM_PATTERNS    = 8;
+  localparam int NUM_PATTERNS    = 6;
   localparam int WINDOW_STATIONS = 3;
   localparam int TILE_CHAINS     = 5;
 

@@ -16,7 +16,8 @@ from model.tile import Candidate, PatternBank
 from model.words import (COLUMNS, HALO, STATIONS, TILES, Hit, config_word, field, hit_word,
                          idle_word, marker_word, reserved_word, status_word, strip_key, track_word)
 
-BANK = PatternBank()
+# Unit tests use the eight-pattern bank of the window table in the specification
+BANK = PatternBank(8)
 NO_MASKS = np.zeros((TILES, STATIONS, COLUMNS), dtype=bool)
 
 
