@@ -38,8 +38,9 @@ proc net_pins {} {
 # Repair with the fillers out of the way
 remove_fillers
 set before [net_pins]
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 set after [net_pins]

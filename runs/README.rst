@@ -1,0 +1,61 @@
+=========
+Flow runs
+=========
+
+1 Runs
+======
+
+Each flow run of a level is listed below with the commit it was started from
+and the last stage it reached. Setup and hold slack are the worst at that
+stage, setup at SS and hold at SS and FF, with the stage's own parasitics
+(placement estimates up to the clock tree, global-route estimates at global
+route, extracted parasitics after detailed route). Overflow is the global
+router's total, the DRC count is the detailed router's markers, and the area is
+the cell area with its utilization of the core. A run that decided something
+has a record of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 10 10 10 9 8 15
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``emtf_tile_1``
+     - 752d6fc
+     - clock tree
+     - +51.5 (placement)
+     - 0
+     - -0.3 (placement)
+     - not run
+     - not run
+     - 4,908 (51.7%) placed
+   * - ``emtf_tile_2``
+     - d07646b
+     - global route
+     - +1.5
+     - 0
+     - +10.0
+     - 0
+     - not run
+     - 5,452 (57.5%)
+
+2 Records
+=========
+
+The following records give the cause and fix of each run that changed the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Record
+     - Subject
+   * - ``emtf_tile_1.rst``
+     - 5,492 hold buffers on scan hops between clock gates; chains kept by gate
