@@ -36,11 +36,13 @@ module cand_merge
   // Zone schedule
   // ---------------------------------------------------------------------------
   // marks[i] is high P+1+i cycles after a zone end at the tile pins (cycle P),
-  // so word j of the zone is at the pins when marks[DEPTH-1+j] is high. Zone
-  // ends are at least seven cycles apart, and every step below fits in that.
+  // so word j of the zone is at the pins when marks[DEPTH-1+j] is high, and
+  // the slots take it from there; the tiles' output registers are the only
+  // stage on the way. Zone ends are at least seven cycles apart, and every
+  // step below fits in that: the next zone's first word lands in the cycle
+  // of the last select.
   logic             marks_clk;
   logic [MARKS-1:0] marks;
-  logic             capture;
   logic [WORDS-1:0] slot_write;
   logic [2:0]       select_phase;
   logic [2:0]       cancel_phase;
@@ -61,10 +63,8 @@ module cand_merge
     end
   end
 
-  assign capture = |marks[DEPTH-1 +: WORDS];
-
   for (genvar j = 0; j < WORDS; j++) begin : g_slot_write
-    assign slot_write[j] = marks[DEPTH+j];
+    assign slot_write[j] = marks[DEPTH-1+j];
   end
 
   for (genvar k = 0; k < 3; k++) begin : g_phase
@@ -75,41 +75,22 @@ module cand_merge
   assign cancel_update = cancel_phase[0] | cancel_phase[1];
 
   // ---------------------------------------------------------------------------
-  // Input registers
+  // Incoming candidates
   // ---------------------------------------------------------------------------
-  logic                         input_clk;
-  logic [TILES-1:0]             in_valid;
-  logic [TILES-1:0][CAND_W-1:0] in_data;
-  candidate_t [TILES-1:0]       incoming;
-
-  clock_gate u_input_gate (
-    .clk         (core_clk),
-    .enable      (capture | clear),
-    .test_enable (scan_en),
-    .gated_clk   (input_clk)
-  );
-
-  always_ff @(posedge input_clk) begin
-    if (clear) begin
-      in_valid <= '0;
-    end else begin
-      in_valid <= cand_valid;
-    end
-    in_data <= cand_data;
-  end
+  candidate_t [TILES-1:0] incoming;
 
   // row in the zone and low bits of the hit strips
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
-      incoming[t].valid   = in_valid[t];
-      incoming[t].strip   = in_data[t][CD_STRIP_HI:CD_STRIP_LO];
-      incoming[t].row     = third(in_data[t][CD_STRIP_HI -: 5]);
-      incoming[t].quality = in_data[t][CD_QUAL_HI:CD_QUAL_LO];
-      incoming[t].pattern = in_data[t][CD_PATT_HI:CD_PATT_LO];
+      incoming[t].valid   = cand_valid[t];
+      incoming[t].strip   = cand_data[t][CD_STRIP_HI:CD_STRIP_LO];
+      incoming[t].row     = third(cand_data[t][CD_STRIP_HI -: 5]);
+      incoming[t].quality = cand_data[t][CD_QUAL_HI:CD_QUAL_LO];
+      incoming[t].pattern = cand_data[t][CD_PATT_HI:CD_PATT_LO];
       for (int s = 0; s < STATIONS; s++) begin
-        incoming[t].hit[s]     = in_data[t][6*s+5];
-        incoming[t].hit_low[s] = in_data[t][CD_STRIP_LO +: HIT_LOW_W]
-                               + {{(HIT_LOW_W-OFFS_W){in_data[t][6*s+4]}}, in_data[t][6*s +: OFFS_W]};
+        incoming[t].hit[s]     = cand_data[t][6*s+5];
+        incoming[t].hit_low[s] = cand_data[t][CD_STRIP_LO +: HIT_LOW_W]
+                               + {{(HIT_LOW_W-OFFS_W){cand_data[t][6*s+4]}}, cand_data[t][6*s +: OFFS_W]};
       end
     end
   end
@@ -119,7 +100,6 @@ module cand_merge
   // ---------------------------------------------------------------------------
   // Slots have no reset: the remaining and pick flags guard them.
   candidate_t buffer [TILES][WORDS];
-  candidate_t view   [TILES][WORDS];
 
   for (genvar j = 0; j < WORDS; j++) begin : g_buffer
     logic       slot_clk;
@@ -140,19 +120,6 @@ module cand_merge
 
     for (genvar t = 0; t < TILES; t++) begin : g_tile
       assign buffer[t][j] = slot_q[t];
-    end
-  end
-
-  // The first cancel step runs in the cycle that writes the last slot, so it
-  // sees that slot on its way into the buffer.
-  always_comb begin
-    for (int t = 0; t < TILES; t++) begin
-      for (int j = 0; j < WORDS; j++) begin
-        view[t][j] = buffer[t][j];
-      end
-      if (cancel_phase[0]) begin
-        view[t][WORDS-1] = incoming[t];
-      end
     end
   end
 
@@ -219,7 +186,6 @@ module cand_merge
   // ---------------------------------------------------------------------------
   logic                        remain_clk;
   logic [TILES-1:0][WORDS-1:0] remaining;
-  logic [TILES-1:0][WORDS-1:0] view_remaining;
   logic [TILES-1:0][WORDS-1:0] shared;
   logic [TILES-1:0][WORDS-1:0] left;
   logic [TILES-1:0][WORDS-1:0] next_slot;
@@ -249,25 +215,21 @@ module cand_merge
     for (int t = 0; t < TILES; t++) begin
       for (int j = 0; j < WORDS; j++) begin
         logic near;
-        near = tile_near[t] & (view[t][j].row == best.row);
+        near = tile_near[t] & (buffer[t][j].row == best.row);
         if (t == 0) begin
-          near = near | (best_tile[TILES-1] & (view[t][j].row == row_above));
+          near = near | (best_tile[TILES-1] & (buffer[t][j].row == row_above));
         end
         if (t == TILES - 1) begin
-          near = near | (best_tile[0] & (view[t][j].row == row_below));
+          near = near | (best_tile[0] & (buffer[t][j].row == row_below));
         end
-        view_remaining[t][j] = remaining[t][j];
-        shared[t][j]         = 1'b0;
+        shared[t][j] = 1'b0;
         for (int s = 0; s < STATIONS; s++) begin
-          shared[t][j] = shared[t][j] | (best.hit[s] & view[t][j].hit[s]
-                                         & (best.hit_low[s] == view[t][j].hit_low[s]));
+          shared[t][j] = shared[t][j] | (best.hit[s] & buffer[t][j].hit[s]
+                                         & (best.hit_low[s] == buffer[t][j].hit_low[s]));
         end
         shared[t][j] = shared[t][j] & near;
       end
-      if (cancel_phase[0]) begin
-        view_remaining[t][WORDS-1] = in_valid[t];
-      end
-      left[t] = view_remaining[t] & ~shared[t] & ~best_slot[t];
+      left[t] = remaining[t] & ~shared[t] & ~best_slot[t];
     end
   end
 
@@ -282,14 +244,14 @@ module cand_merge
         end
       end
       for (int j = 0; j < WORDS; j++) begin
-        next_key[t] = next_key[t] | ({ORDER_W{next_slot[t][j]}} & {view[t][j].quality, ~view[t][j].row});
+        next_key[t] = next_key[t] | ({ORDER_W{next_slot[t][j]}} & {buffer[t][j].quality, ~buffer[t][j].row});
       end
     end
   end
 
   clock_gate u_remain_gate (
     .clk         (core_clk),
-    .enable      ((|slot_write[WORDS-2:0]) | cancel_update | clear),
+    .enable      ((|slot_write) | cancel_update | clear),
     .test_enable (scan_en),
     .gated_clk   (remain_clk)
   );
@@ -300,10 +262,10 @@ module cand_merge
     end else if (cancel_update) begin
       remaining <= left;
     end else begin
-      for (int j = 0; j < WORDS - 1; j++) begin
+      for (int j = 0; j < WORDS; j++) begin
         if (slot_write[j]) begin
           for (int t = 0; t < TILES; t++) begin
-            remaining[t][j] <= in_valid[t];
+            remaining[t][j] <= cand_valid[t];
           end
         end
       end
@@ -322,7 +284,7 @@ module cand_merge
       pick_valid <= '0;
     end else if (slot_write[0]) begin
       for (int t = 0; t < TILES; t++) begin
-        pick_valid[t] <= in_valid[t];
+        pick_valid[t] <= cand_valid[t];
       end
     end else begin
       for (int t = 0; t < TILES; t++) begin

@@ -612,6 +612,23 @@ module replay
   logic [KEY_W-1:0]       key         [XING_SLOTS][STATIONS][KEY_ENTRIES];
   logic [3:0]             key_count_q [XING_SLOTS][STATIONS];
   logic [RING_ADDR_W-1:0] key_start   [XING_SLOTS][STATIONS];
+  logic [XING_SLOTS-1:0]  write_slot;
+  logic [KEY_ENTRIES-1:0] write_entry [STATIONS];
+
+  // entry decode, shared by the four slots
+  for (genvar j = 0; j < XING_SLOTS; j++) begin : g_write_slot
+    assign write_slot[j] = (stage_slot_q == 2'(j));
+  end
+
+  for (genvar s = 0; s < STATIONS; s++) begin : g_write_entry
+    logic [3:0] write_count;
+
+    assign write_count = key_count_q[stage_slot_q][s];
+
+    for (genvar i = 0; i < KEY_ENTRIES; i++) begin : g_entry
+      assign write_entry[s][i] = stage_valid_q[s] && (write_count == 4'(i));
+    end
+  end
 
   for (genvar j = 0; j < XING_SLOTS; j++) begin : g_key_slot
     for (genvar s = 0; s < STATIONS; s++) begin : g_key_station
@@ -631,7 +648,7 @@ module replay
 
       clock_gate u_start_gate (
         .clk         (core_clk),
-        .enable      ((key_write && (key_count_q[j][s] == 4'd0)) || gate_open),
+        .enable      ((write_slot[j] && write_entry[s][0]) || gate_open),
         .test_enable (scan_en),
         .gated_clk   (start_clk)
       );
@@ -648,7 +665,7 @@ module replay
 
         clock_gate u_entry_gate (
           .clk         (core_clk),
-          .enable      ((key_write && (key_count_q[j][s] == 4'(i))) || gate_open),
+          .enable      ((write_slot[j] && write_entry[s][i]) || gate_open),
           .test_enable (scan_en),
           .gated_clk   (entry_clk)
         );

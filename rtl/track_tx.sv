@@ -28,7 +28,11 @@ module track_tx
   output logic               trk_valid
 );
 
-  localparam int ENTRY_W = 65;
+  // A track word's kind and its twelve low bits are constant, so an entry
+  // keeps bits 61:12 and the group's last-word flag.
+  localparam int STORED_LO = TW_PT_LO;
+  localparam int STORED_HI = TW_RANK_HI;
+  localparam int ENTRY_W   = STORED_HI - STORED_LO + 2;
 
   logic [ENTRY_W-1:0]     entry   [TRACK_FIFO_DEPTH];
   logic [TRACK_PTR_W-1:0] write_q;
@@ -67,7 +71,7 @@ module track_tx
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_q <= {track_last, track_word};
+      entry_q <= {track_last, track_word[STORED_HI:STORED_LO]};
     end
 
     assign entry[e] = entry_q;
@@ -133,7 +137,7 @@ module track_tx
   assign status_sent = send_status;
 
   assign status_word = {OUT_STATUS, 2'b00, status_number, 44'd0, status_flags};
-  assign out_word    = send_status ? status_word : head[63:0];
+  assign out_word    = send_status ? status_word : {OUT_TRACK, head[ENTRY_W-2:0], STORED_LO'(0)};
 
   always_ff @(posedge link_clk) begin
     if (link_reset) begin
