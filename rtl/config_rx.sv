@@ -85,7 +85,7 @@ module config_rx
   assign is_mask       = (select_address[11:7] == CFG_MASK[11:7]) && (select_address[1:0] != 2'd3);
   assign accepted      = select_valid && (is_weight || is_weight_set || is_threshold || is_mask);
 
-  assign status_request  = select_valid && (select_address == CFG_STATUS);
+  assign status_request  = select_valid && (select_address == CFG_STATUS) && link_running;
   assign fifo_write      = accepted && link_running && !full;
   assign config_overflow = accepted && link_running && full;
 

@@ -551,7 +551,10 @@ module emtf_top
   logic [TILES-1:0]     halo_lo_valid;
   logic [TILES-1:0]     halo_hi_valid;
 
-  assign tile_rst_n = !core_reset;
+  // One register drives the reset along the spine to all eight tile pins.
+  always_ff @(posedge core_clk) begin
+    tile_rst_n <= !core_reset;
+  end
 
   emtf_tile u_tile_0 (
     .core_clk          (tile_clk[0]),
