@@ -67,6 +67,11 @@ signoff_step() {
   fi
 }
 
+# A spoiled chain must come out short
+chain_short() {
+  grep -qF "FAIL: the chains shift through" "$1"
+}
+
 # Step started in the background and collected by finish; TEST_PARALLEL=no
 # runs it at once, for trial runs on a share of the machine.
 declare -A status ended
@@ -84,8 +89,9 @@ start() {
   job[$name]=$!
 }
 
+# finish NAME [CHECK [fails]]: with "fails" the step must exit non-zero
 finish() {
-  local name="$1" check="${2:-}"
+  local name="$1" check="${2:-}" outcome="${3:-passes}"
   if [ -n "${job[$name]:-}" ]; then
     status[$name]=0
     wait "${job[$name]}" || status[$name]=$?
@@ -94,7 +100,11 @@ finish() {
   echo "=== $name"
   cat "$logs/$name.log"
   local seconds=$((ended[$name] - started[$name]))
-  if [ "${status[$name]}" -eq 0 ] && { [ -z "$check" ] || "$check" "$logs/$name.log"; }; then
+  local exited=passes
+  if [ "${status[$name]}" -ne 0 ]; then
+    exited=fails
+  fi
+  if [ "$exited" = "$outcome" ] && { [ -z "$check" ] || "$check" "$logs/$name.log"; }; then
     record "$name" pass "$seconds"
   else
     record "$name" FAIL "$seconds"
@@ -136,17 +146,20 @@ step model-tests /usr/bin/python3 -m pytest -q tests/test_model.py
 step model-cases bash -c '/usr/bin/python3 model/gen_cases.py && git diff --exit-code --stat -- tests/cases'
 
 # -----------------------------------------------------------------------------
-# Bench on both levels, tile placement and top synthesis beside it
+# Bench on both levels beside the tile's placement
 # -----------------------------------------------------------------------------
 start function-tile signoff run signoff/emtf_tile.toml --only "$function_checks" \
   --out build/signoff/test.emtf_tile.function
 start function-top signoff run signoff/emtf_top.toml --only "$function_checks" \
   --out build/signoff/test.emtf_top.function
-start synth-top make synth-top
 step place-tile make place-tile
-finish synth-top
-finish function-tile verdict_ok
-finish function-top verdict_ok
+
+# The top's synthesis reads the tile's Liberty, so it waits for the views of
+# the placed tile. Both names are given, because make test has already
+# exported the final views' LEF path.
+early_views=build/flow/emtf_tile/views/early
+step tile-views-early make tile-views-early
+start synth-top make synth-top EMTF_TILE_VIEWS=$early_views EMTF_TILE_LEF=$early_views/emtf_tile.lef
 
 # -----------------------------------------------------------------------------
 # Placement checks on a spoiled database
@@ -158,12 +171,39 @@ step_fails placement-spoiled \
   env RESULTS="$tile" SPOILED="$logs/spoiled_placement" openroad -exit tests/cases/spoil_placement.tcl
 
 # -----------------------------------------------------------------------------
+# Scan shift and four-state reset on the tile and top netlists so far
+# -----------------------------------------------------------------------------
+# Each check also runs once on a spoiled copy of its input, which must fail.
+checks=build/checks/test
+mkdir -p "$checks"
+step tile-netlist env ODB="$tile/3_place.odb" NETLIST="$checks/tile_place.v" \
+  openroad -exit -no_init scripts/write_netlist.tcl
+start scan-tile python3 scripts/scan_shift.py --top emtf_tile --out "$checks/scan_tile" "$checks/tile_place.v"
+step spoil-scan python3 tests/cases/spoil_scan.py "$checks/tile_place.v" "$checks/tile_spoiled_scan.v"
+start scan-spoiled python3 scripts/scan_shift.py --top emtf_tile --out "$checks/scan_spoiled" \
+  "$checks/tile_spoiled_scan.v"
+start reset-tile python3 scripts/reset_xsim.py --top emtf_tile --out "$checks/reset_tile" "$tile/1_2_yosys.v"
+
+# -----------------------------------------------------------------------------
 # Early sign-off on every level
 # -----------------------------------------------------------------------------
 signoff_step early-tile run signoff/emtf_tile.toml --early "$tile/3_place.odb" \
   --out build/signoff/test.emtf_tile.early
+finish synth-top
+finish function-tile verdict_ok
+finish function-top verdict_ok
+start reset-top python3 scripts/reset_xsim.py --top emtf_top --out "$checks/reset_top" \
+  "$top/1_2_yosys.v" "$tile/1_2_yosys.v"
 signoff_step early-top run signoff/emtf_top.toml --early "$top/1_2_yosys.v" \
   --out build/signoff/test.emtf_top.early
+
+finish scan-tile
+finish scan-spoiled chain_short fails
+finish reset-tile
+finish reset-top
+step spoil-reset python3 tests/cases/spoil_reset.py "$tile/1_2_yosys.v" core_rst_n "$checks/tile_spoiled_reset.v"
+step_fails reset-spoiled "FAIL: " "unknown values on control outputs after reset" -- \
+  python3 scripts/reset_xsim.py --top emtf_tile --out "$checks/reset_spoiled" "$checks/tile_spoiled_reset.v"
 
 # -----------------------------------------------------------------------------
 # Floorplan and scan targets
