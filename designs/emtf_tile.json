@@ -54,7 +54,7 @@
       "+test=reset_core",
       "+test=reset_both",
       "+test=protocol",
-      "+test=review",
+      "+test=review +link_step_ps=50",
       "+test=stress +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },

@@ -13,8 +13,8 @@ if __package__ in (None, ""):
 import numpy as np
 
 from model import sector, select, tile
-from model.link import (BOTH_RESET, CORE_RESET, CORE_RESET_MAX, CORE_RESET_MIN, FRAME_AFTER_RESET,
-                        LINK_RESET, LINK_RESET_MAX, LINK_RESET_MIN)
+from model.link import (BOTH_RESET, CORE_RESET, CORE_RESET_MIN, FRAME_AFTER_RESET, LINK_RESET,
+                        LINK_RESET_MIN)
 from model.stream import FIRST_FRAME, HitSpec, Stream, muon
 from model.words import (ADDR_MASK, ADDR_STATUS, ADDR_THRESHOLD, ADDR_WEIGHT_SET, COLUMNS,
                          NETWORK_WORDS, ROW_STRIPS, ROWS, ROWS_PER_ZONE, SET_WORDS, SLOTS, STATIONS,
@@ -213,10 +213,11 @@ def tracks_per_crossing(case, counts, singles_quiet=False):
 # -----------------------------------------------------------------------------
 # Load cases
 # -----------------------------------------------------------------------------
-LOAD_CROSSINGS = 24
+LOAD_CROSSINGS = 64
 
 
 def load_case(name, rows, seed=1):
+    """Sustained load, then a status request that must show no flag, ring overflow included."""
     rng = random.Random(seed)
     stream = Stream()
     preamble(stream, thresholds={0: 16, 1: 16, 2: 16, 3: 16})
@@ -225,6 +226,8 @@ def load_case(name, rows, seed=1):
         hits = full_load(rng, track_shapes(shapes_rng), rows)
         check_full_load(hits, rows)
         stream.crossing(hits)
+    stream.finish()
+    stream.crossing(configs=[(0, 0, ADDR_STATUS, 0)])
     stream.finish()
     return Case(name, stream)
 
@@ -463,6 +466,7 @@ REVIEW_FAULTS = {
     "review.r1_zone_boundary": {"halo_across_zone"},
     "review.r2_alternate":     {"clear_only_with_hits"},
     "review.r3_slot_edges":    {"route_by_pointer"},
+    "review.r3_phases":        {"route_by_pointer"},
     "review.r4_full_load":     {"readback_previous"},
     "review.r5_adjacent_tiles": {"key_without_tile"},
     "review.r8_late_early":    {"feature_buffer_overwrite"},
@@ -602,8 +606,40 @@ def review_case():
     # two muons in one tile zone, nothing else
     part("review.two_muons", muon(2, zone_strip(1, 3, 10), 0, (0, 1, 2, 3), details(rng, 4), BANK)
          + muon(2, zone_strip(4, 3, 30), 3, (0, 1, 2, 3), details(rng, 4), BANK))
+    stream.crossing()
+
+    # bank wait: three late crossings with a weight write pending, then an
+    # early one with hits in the last rows whose sweep waits for the spacing,
+    # followed at once by two more that reuse and clear the banks
+    bank_first = stream.line
+    for _ in range(3):
+        late = traffic(rng) + [HitSpec(0, 2, zone_strip(k % 7, 4 + k // 7, 30), *details(rng, 1)[0])
+                               for k in range(SLOTS - 1)]
+        part("review.bank_wait", late)
+    part("review.bank_wait", muon(3, zone_strip(5, 4, 24), 0, (0, 1, 2, 3), details(rng, 4), BANK)
+         + muon(3, zone_strip(6, 1, 20), 2, (1, 2, 3), details(rng, 3), BANK))
+    part("review.bank_wait", traffic(rng))
+    part("review.bank_wait", traffic(rng))
+    for _ in range(10):
+        stream.crossing()
+    for k, (a, d) in enumerate(weight_writes(5, SET_2)):
+        stream.put(bank_first + 10 + WRITE_SPACING * k, 3, config_word(3, a, d))
+
+    # crossing edges again, one pair per step of the link clock phase
+    for _ in range(R3_PAIRS):
+        late = muon(3, zone_strip(6, rng.randrange(TILES), 40), 0, (2, 3), details(rng, 2), BANK)
+        singles = [HitSpec(3, k // 5, zone_strip(k % 5, 1 + k % 4, 20), *details(rng, 1)[0])
+                   for k in range(14)]
+        part("review.r3_phases", late + singles)
+        early = muon(0, zone_strip(0, rng.randrange(TILES), 20), 1, (2, 3), details(rng, 2), BANK)
+        part("review.r3_phases", early + muon(2, zone_strip(2, 4, 20), 0, (0, 1), details(rng, 2), BANK))
     stream.finish()
     return Case("review", stream, parts=parts)
+
+
+# The review run steps the link clock by 50 ps per crossing, so 33 pairs meet
+# every phase of the core clock at least once.
+R3_PAIRS = 33
 
 
 CONFIG_FAULTS = {
@@ -827,6 +863,10 @@ def reset_case(name, plans, seed):
                   cycles before the reset and a same-value write 1 cycle before
     'transfer K'  K link cycles after the previous crossing completes; short
                   traffic around it, for sweeps over the cycles of a transfer
+    'lane K'      slot K of a crossing, with short traffic around it
+    'chain K'     a link reset in slot 5 and a core reset K link cycles after
+                  the link reset rises, where the handshake ends
+    'overlap D'   a link reset in slot 5 and a core reset D link cycles later
     """
     rng = random.Random(seed)
     stream = Stream()
@@ -835,16 +875,22 @@ def reset_case(name, plans, seed):
     access_hits = lambda: traffic(rng, stations=((0, 1, 2), (0, 1), (1, 2)))
     access_configs = [(0, 3, ADDR_THRESHOLD, 16)]
     for kind, length, place in plans:
-        quick = place.startswith("transfer")
+        quick = place.split()[0] in ("transfer", "lane", "chain", "overlap")
         for _ in range(2 if quick else 8):
             hits = traffic(rng)
             last = stream.crossing(hits)
         if kind == CORE_RESET:
-            span = (length + 1) // 2 + 1 if length else CORE_RESET_MAX // 2 + 1
+            span = ((length or CORE_RESET_MIN) + 1) // 2 + 1
         else:
-            span = length + FRAME_AFTER_RESET if length else LINK_RESET_MAX + FRAME_AFTER_RESET + 2
-        if place.startswith("slot"):
+            span = (length or LINK_RESET_MIN) + FRAME_AFTER_RESET
+        second = None
+        if place.startswith("slot") or place.startswith("lane"):
             line = stream.line + int(place.split()[1])
+        elif place.split()[0] in ("chain", "overlap"):
+            line = stream.line + 5
+            offset = int(place.split()[1]) + (LINK_RESET_MIN if place.startswith("chain") else 0)
+            second = line + offset
+            span = max(span, offset + (CORE_RESET_MIN + 1) // 2 + 1)
         elif place.startswith("quiet"):
             stream.crossing()
             line = stream.line + int(place.split()[1])
@@ -859,6 +905,8 @@ def reset_case(name, plans, seed):
         else:
             line = last + 2 + {"sweep": 8, "network": 35, "output": 55}[place]
         stream.reset(line, kind, length)
+        if second is not None:
+            stream.reset(second, CORE_RESET, 0)
         resume = line + span
         if kind == CORE_RESET:
             while stream.line < resume:
@@ -874,10 +922,10 @@ def reset_case(name, plans, seed):
         label = place.split()[0] if quick or place.startswith("quiet") else place.replace(" ", "_")
         parts.setdefault(f"{name}.{label}", []).append(access)
         if quick:
-            stream.crossing(traffic(rng))
+            parts[f"{name}.{label}"].append(stream.crossing(traffic(rng)))
             continue
         for _ in range(3):
-            stream.crossing(traffic(rng))
+            parts[f"{name}.{label}"].append(stream.crossing(traffic(rng)))
         if place.startswith("quiet"):
             stream.crossing(configs=[(7, 0, ADDR_THRESHOLD + 1, 16)])
         full = full_load(rng, track_shapes(rng), range(ROWS))
@@ -886,6 +934,7 @@ def reset_case(name, plans, seed):
         for _ in range(6):
             stream.crossing(traffic(rng))
     stream.finish()
+    stream.events.sort(key=lambda event: event.line)
     return Case(name, stream, parts=parts)
 
 
@@ -899,14 +948,17 @@ def build_cases():
              reset_case("reset_link", [(LINK_RESET, 0, "slot 5"), (LINK_RESET, LINK_LENGTH, "slot 10"),
                                        (LINK_RESET, 0, "output"), (LINK_RESET, 0, "quiet 6"),
                                        (LINK_RESET, LINK_RESET_MIN, "slot 7")]
-                        + [(LINK_RESET, 0, f"transfer {k}") for k in LINK_TRANSFERS], 31),
+                        + [(LINK_RESET, 0, f"transfer {k}") for k in LINK_TRANSFERS]
+                        + [(LINK_RESET, 0, f"lane {k}") for k in range(SLOTS)]
+                        + [(LINK_RESET, 0, f"chain {k}") for k in range(9, 17)], 31),
              reset_case("reset_core", [(CORE_RESET, 0, "sweep"), (CORE_RESET, CORE_LENGTH, "next"),
                                        (CORE_RESET, 0, "network"), (CORE_RESET, 64, "output"),
                                        (CORE_RESET, CORE_RESET_MIN, "next")]
                         + [(CORE_RESET, 0, f"transfer {k}") for k in CORE_TRANSFERS], 32),
              reset_case("reset_both", [(BOTH_RESET, 0, "slot 3"), (BOTH_RESET, LINK_LENGTH, "next"),
                                        (BOTH_RESET, 0, "network"), (BOTH_RESET, LINK_RESET_MIN, "next")]
-                        + [(BOTH_RESET, 0, f"transfer {k}") for k in BOTH_TRANSFERS], 33)]
+                        + [(BOTH_RESET, 0, f"transfer {k}") for k in BOTH_TRANSFERS]
+                        + [(LINK_RESET, 0, f"overlap {d}") for d in range(-8, 9, 2)], 33)]
     return cases
 
 

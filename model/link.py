@@ -6,17 +6,19 @@ from dataclasses import dataclass, field
 from model.words import (FLAG_FRAME, FLAG_PROTOCOL, KIND_CONFIG, KIND_HIT, KIND_RESERVED, MAX_HITS,
                          SLOTS, STATIONS, ZONE_STRIPS, Hit, field as word_field)
 
-# Reset event kinds and the lengths assumed when an event gives length 0
+# Reset event kinds
 LINK_RESET        = 1
 CORE_RESET        = 2
 BOTH_RESET        = 3
-LINK_RESET_MAX    = 48
-CORE_RESET_MAX    = 96
 
-# The testbench's minimum lengths, in link and core cycles
+# Minimum lengths, in link and core cycles, which an event of length 0 uses
 LINK_RESET_MIN    = 8
-CORE_RESET_MIN    = 16
+CORE_RESET_MIN    = 12
+
+# First frame taken after a link reset, and first crossing processed in full,
+# in link cycles after the reset rises (the later of the two for both)
 FRAME_AFTER_RESET = 4
+RESTART           = {1: 13, 2: 12, 3: 14}
 
 
 @dataclass
@@ -59,17 +61,39 @@ class ResetEvent:
     length: int
 
     @property
+    def cycles(self):
+        """Length in cycles of the reset's own clock."""
+        if self.length:
+            return self.length
+        return CORE_RESET_MIN if self.kind == CORE_RESET else LINK_RESET_MIN
+
+    @property
     def link_cycles_max(self):
         """Longest time in link cycles that the reset can be asserted."""
         if self.kind == CORE_RESET:
-            return (self.length + 1) // 2 + 1 if self.length else CORE_RESET_MAX // 2 + 1
-        return self.length if self.length else LINK_RESET_MAX
+            return (self.cycles + 1) // 2 + 1
+        return self.cycles
 
     @property
     def link_cycles_min(self):
         if self.kind == CORE_RESET:
-            return max(1, self.length // 2)
-        return max(1, self.length)
+            return max(1, self.cycles // 2)
+        return self.cycles
+
+    @property
+    def restart(self):
+        """Frame line from which every crossing is processed in full.
+
+        The figures are bounds, so a crossing before it may leave or not. A
+        core reset asserts up to one link cycle after its line and rises half a
+        core cycle after its last core edge. A link reset rises within the link
+        cycle of line + length.
+        """
+        if self.kind == CORE_RESET:
+            rise = self.line + 1 + (self.cycles + 2) // 2
+        else:
+            rise = self.line + self.cycles
+        return rise + RESTART[self.kind] + 2
 
     @property
     def resets_link(self):
@@ -139,7 +163,7 @@ def parse(lines, events=(), faults=frozenset()):
             epoch += 1
             side = LinkSide(epoch)
             blocked_until = line + event.link_cycles_max + FRAME_AFTER_RESET
-            release = line + (event.length if event.length else 1)
+            release = line + event.cycles
             for later in range(release, min(blocked_until, len(lines))):
                 if lines[later][0]:
                     raise StimulusError(f"frame at line {later} too close to the link reset at {line}")

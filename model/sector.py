@@ -27,7 +27,6 @@ OUTPUT_AFTER   = 75     # last track word after completion
 STATUS_BEFORE  = 15     # status word leaves within this many lines of its request
 STATUS_QUIET   = 4      # no error this close before a status request
 RELEASE_AFTER  = 40     # ring entries of a crossing may be held this long after completion
-HANDSHAKE      = 45     # restart after a reset may take this long
 LINK_RESET_BEFORE = 8   # a write this close before a link reset may still be in the FIFO
 RING_WORDS     = 64
 FIFO_WORDS     = 6      # configuration FIFO of 8, less 2 for the late read pointer
@@ -227,12 +226,9 @@ def run(lines, events=(), faults=frozenset(), fifo_overflow_lines=(), bank=None,
     for entry in sorted(entries, key=lambda e: e.time):
         crossing = entry.crossing
         if crossing is not None and events:
-            if crossing.truncated or any(overlaps(crossing.frame_line, crossing.last_line, e.line,
-                                                  e.line + e.link_cycles_min - 1) for e in events):
+            if crossing.truncated or any(dropped(crossing, e) for e in events):
                 continue
-            entry.may_drop = any(overlaps(crossing.frame_line, crossing.complete_line + OUTPUT_AFTER,
-                                          e.line - 1, e.line + e.link_cycles_max + HANDSHAKE)
-                                 for e in events)
+            entry.may_drop = any(in_doubt(crossing, e) for e in events)
         marked.append(entry)
 
     check_ring(crossings, complain)
@@ -261,6 +257,18 @@ def overlaps(first, last, low, high):
     return first <= high and low <= last
 
 
+def dropped(crossing, event):
+    """A crossing whose word slots overlap the reset has no output."""
+    return overlaps(crossing.frame_line, crossing.last_line, event.line, event.line + event.link_cycles_min - 1)
+
+
+def in_doubt(crossing, event):
+    """A crossing in flight at the reset, or starting near the restart, may or may not leave."""
+    if crossing.frame_line >= event.line:
+        return crossing.frame_line < event.restart
+    return crossing.complete_line + OUTPUT_AFTER >= event.line - 1
+
+
 def reroute(crossings):
     """Fault: the first hit of a crossing follows the previous crossing's pointer."""
     for earlier, later in zip(crossings, crossings[1:]):
@@ -287,10 +295,10 @@ def check_writes(parsed, core_resets, sweep_log, complain):
         changes = write_changes(config, write)
         touched = Config().apply(write.address, write.data)
         for event in parsed.link_resets:
-            if event.line - LINK_RESET_BEFORE <= write.line < event.line and changes:
+            if event.line - LINK_RESET_BEFORE <= write.line <= event.restart and changes:
                 complain(f"write at line {write.line} may be dropped by the link reset at line {event.line}")
         for event in core_resets:
-            if event.line - SWEEP_BEFORE <= write.line <= event.line + event.link_cycles_max + HANDSHAKE:
+            if event.line - SWEEP_BEFORE <= write.line <= event.restart:
                 after = Config()
                 after.sram = config.sram
                 if changes or write_changes(after, write):

@@ -10,7 +10,7 @@ module emtf_top_tb;
   // ---------------------------------------------------------------------------
   localparam real LINK_PERIOD_NS      = 1.6633;
   localparam int  LINK_RESET_CYCLES   = 8;
-  localparam int  CORE_RESET_CYCLES   = 16;
+  localparam int  CORE_RESET_CYCLES   = 12;
   localparam int  BOTH_RESET_CYCLES   = 8;
   localparam int  SLOTS               = 15;
   localparam int  ZONE_STRIPS         = 2688;
@@ -71,6 +71,7 @@ module emtf_top_tb;
   string       case_dir;
   real         core_period_ns;
   real         link_phase_ns;
+  longint      link_step_ps;
   real         run_fraction;
   bit          settings_ready = 1'b0;
   bit          reset_run;
@@ -174,6 +175,8 @@ module emtf_top_tb;
     end
   end
 
+  // +link_step_ps=N delays the link clock by N ps once per crossing, so that
+  // one run meets every phase of the core clock in turn.
   initial begin : link_clock
     longint edge_ps;
     longint half;
@@ -182,7 +185,8 @@ module emtf_top_tb;
     half = 0;
     forever begin
       half++;
-      edge_ps = longint'($floor((link_phase_ns + half * LINK_PERIOD_NS * 0.5) * 1000.0 + 0.5));
+      edge_ps = longint'($floor((link_phase_ns + half * LINK_PERIOD_NS * 0.5) * 1000.0 + 0.5))
+              + link_step_ps * (half / (2 * SLOTS));
       #((edge_ps - now_ps()) / 1000.0);
       link_clk = ~link_clk;
     end
@@ -568,16 +572,22 @@ module emtf_top_tb;
     $display("FIGURE cycles_per_crossing %0d", (2 * link_cycles + intervals - 1) / intervals);
   endtask
 
+  function automatic bit status_request(input int line, input int lane);
+    return stimulus(line)[64 * lane + 48 +: 12] == 12'hFFF;
+  endfunction
+
   // The power window opens at the first frame after the last configuration
-  // word and closes with the last stimulus line.
+  // word of the preamble and closes before the first status request after it,
+  // or with the last stimulus line.
   task automatic report_window();
     int first;
+    int last;
     int last_config;
 
     last_config = -1;
     for (int i = 0; i < line_count; i++)
       for (int s = 0; s < 4; s++)
-        if (stimulus(i)[64 * s + 62 +: 2] == 2'b10)
+        if (stimulus(i)[64 * s + 62 +: 2] == 2'b10 && !status_request(i, s))
           last_config = i;
     first = last_config + 1;
     while (first < line_count && !stimulus(first)[256])
@@ -586,8 +596,13 @@ module emtf_top_tb;
       first = last_config + 1;
     if (first >= line_count)
       fail("no stimulus after the configuration preamble");
+    last = line_count - 1;
+    for (int i = line_count - 1; i > first; i--)
+      for (int s = 0; s < 4; s++)
+        if (stimulus(i)[64 * s + 62 +: 2] == 2'b10 && status_request(i, s))
+          last = i - 1;
     $display("FIGURE window_start_ns %0d", $rtoi(line_time[first]));
-    $display("FIGURE window_end_ns %0d", $rtoi(line_time[line_count - 1]));
+    $display("FIGURE window_end_ns %0d", $rtoi(line_time[last]));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -644,6 +659,10 @@ module emtf_top_tb;
     for (int i = 0; i < test_name.len(); i++)
       hash = (hash * 31 + int'(test_name[i])) % 9973;
     run_fraction = hash / 9973.0;
+    if (!$value$plusargs("link_step_ps=%d", link_step_ps))
+      link_step_ps = 0;
+    if (link_step_ps < 0 || link_step_ps > 200)
+      fail("+link_step_ps must be 0 to 200");
     if (!$value$plusargs("link_phase_ns=%f", link_phase_ns))
       link_phase_ns = 0.1 + $rtoi(run_fraction * 1000.0) * LINK_PERIOD_NS / 1000.0;
     reset_run = test_name.len() > 6 && test_name.substr(0, 5) == "reset_";
