@@ -81,10 +81,10 @@ step_fails reset-spoiled "unknown values on control outputs after reset" \
 # Flat timing, clock gating, threshold mix and workload power
 # -----------------------------------------------------------------------------
 step flat-timing python3 scripts/flat_timing.py --out "$out/flat_timing" \
-  --top-netlist "$top_netlist" --tile-netlist "$tile_netlist" "${parasitics[@]}"
+  --top-netlist "$top_netlist" --tile-netlist "$tile_netlist" "${parasitics[@]}" --jobs "${CHECK_JOBS:-2}"
 step_fails flat-spoiled "FAIL: hold" \
   python3 scripts/flat_timing.py --out "$out/flat_spoiled" --extra-sdc tests/cases/spoil_timing.sdc \
-  --top-netlist "$top_netlist" --tile-netlist "$tile_netlist" "${parasitics[@]}"
+  --top-netlist "$top_netlist" --tile-netlist "$tile_netlist" "${parasitics[@]}" --jobs "${CHECK_JOBS:-2}"
 
 step power python3 scripts/power_checks.py --out "$out/power" \
   --top-netlist "$top_netlist" --tile-netlist "$tile_netlist" "${parasitics[@]}" \
