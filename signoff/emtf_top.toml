@@ -69,6 +69,342 @@ gds  = "build/flow/emtf_tile/results/asap7/emtf_tile/base/6_final.gds"
 lib  = { slow = "build/flow/emtf_tile/views/emtf_tile_slow.lib", typical = "build/flow/emtf_tile/views/emtf_tile_typical.lib", fast = "build/flow/emtf_tile/views/emtf_tile_fast.lib" }
 
 # -----------------------------------------------------------------------------
+# Supply
+# -----------------------------------------------------------------------------
+# Each rail is fed at points on its own M9 straps under each of its bumps,
+# within a 16 um pad, on the 50 um bump array. The lists below are printed by
+# flow/emtf_top/sources.tcl from the floorplan database.
+[power]
+sources.VDD = [
+  ["M9", 35.970, 2.245],
+  ["M9", 35.970, 8.245],
+  ["M9", 35.970, 14.245],
+  ["M9", 29.720, 2.245],
+  ["M9", 29.720, 8.245],
+  ["M9", 29.720, 14.245],
+  ["M9", 35.970, 102.245],
+  ["M9", 35.970, 108.245],
+  ["M9", 35.970, 114.245],
+  ["M9", 29.720, 102.245],
+  ["M9", 29.720, 108.245],
+  ["M9", 29.720, 114.245],
+  ["M9", 35.970, 202.245],
+  ["M9", 35.970, 208.245],
+  ["M9", 35.970, 214.245],
+  ["M9", 29.720, 202.245],
+  ["M9", 29.720, 208.245],
+  ["M9", 29.720, 214.245],
+  ["M9", 85.970, 52.245],
+  ["M9", 85.970, 58.245],
+  ["M9", 85.970, 64.245],
+  ["M9", 79.720, 52.245],
+  ["M9", 79.720, 58.245],
+  ["M9", 79.720, 64.245],
+  ["M9", 85.970, 152.245],
+  ["M9", 85.970, 158.245],
+  ["M9", 85.970, 164.245],
+  ["M9", 79.720, 152.245],
+  ["M9", 79.720, 158.245],
+  ["M9", 79.720, 164.245],
+  ["M9", 85.970, 252.245],
+  ["M9", 85.970, 258.245],
+  ["M9", 85.970, 264.245],
+  ["M9", 79.720, 252.245],
+  ["M9", 79.720, 258.245],
+  ["M9", 79.720, 264.245],
+  ["M9", 135.970, 2.245],
+  ["M9", 135.970, 8.245],
+  ["M9", 135.970, 14.245],
+  ["M9", 129.720, 2.245],
+  ["M9", 129.720, 8.245],
+  ["M9", 129.720, 14.245],
+  ["M9", 135.970, 102.245],
+  ["M9", 135.970, 108.245],
+  ["M9", 135.970, 114.245],
+  ["M9", 129.720, 102.245],
+  ["M9", 129.720, 108.245],
+  ["M9", 129.720, 114.245],
+  ["M9", 135.970, 202.245],
+  ["M9", 135.970, 208.245],
+  ["M9", 135.970, 214.245],
+  ["M9", 129.720, 202.245],
+  ["M9", 129.720, 208.245],
+  ["M9", 129.720, 214.245],
+  ["M9", 185.970, 52.245],
+  ["M9", 185.970, 58.245],
+  ["M9", 185.970, 64.245],
+  ["M9", 179.720, 52.245],
+  ["M9", 179.720, 58.245],
+  ["M9", 179.720, 64.245],
+  ["M9", 185.970, 152.245],
+  ["M9", 185.970, 158.245],
+  ["M9", 185.970, 164.245],
+  ["M9", 179.720, 152.245],
+  ["M9", 179.720, 158.245],
+  ["M9", 179.720, 164.245],
+  ["M9", 185.970, 252.245],
+  ["M9", 185.970, 258.245],
+  ["M9", 185.970, 264.245],
+  ["M9", 179.720, 252.245],
+  ["M9", 179.720, 258.245],
+  ["M9", 179.720, 264.245],
+  ["M9", 235.970, 2.245],
+  ["M9", 235.970, 8.245],
+  ["M9", 235.970, 14.245],
+  ["M9", 229.720, 2.245],
+  ["M9", 229.720, 8.245],
+  ["M9", 229.720, 14.245],
+  ["M9", 235.970, 102.245],
+  ["M9", 235.970, 108.245],
+  ["M9", 235.970, 114.245],
+  ["M9", 229.720, 102.245],
+  ["M9", 229.720, 108.245],
+  ["M9", 229.720, 114.245],
+  ["M9", 235.970, 202.245],
+  ["M9", 235.970, 208.245],
+  ["M9", 235.970, 214.245],
+  ["M9", 229.720, 202.245],
+  ["M9", 229.720, 208.245],
+  ["M9", 229.720, 214.245],
+  ["M9", 285.970, 52.245],
+  ["M9", 285.970, 58.245],
+  ["M9", 285.970, 64.245],
+  ["M9", 279.720, 52.245],
+  ["M9", 279.720, 58.245],
+  ["M9", 279.720, 64.245],
+  ["M9", 285.970, 152.245],
+  ["M9", 285.970, 158.245],
+  ["M9", 285.970, 164.245],
+  ["M9", 279.720, 152.245],
+  ["M9", 279.720, 158.245],
+  ["M9", 279.720, 164.245],
+  ["M9", 285.970, 252.245],
+  ["M9", 285.970, 258.245],
+  ["M9", 285.970, 264.245],
+  ["M9", 279.720, 252.245],
+  ["M9", 279.720, 258.245],
+  ["M9", 279.720, 264.245],
+  ["M9", 335.970, 2.245],
+  ["M9", 335.970, 8.245],
+  ["M9", 335.970, 14.245],
+  ["M9", 329.720, 2.245],
+  ["M9", 329.720, 8.245],
+  ["M9", 329.720, 14.245],
+  ["M9", 335.970, 102.245],
+  ["M9", 335.970, 108.245],
+  ["M9", 335.970, 114.245],
+  ["M9", 329.720, 102.245],
+  ["M9", 329.720, 108.245],
+  ["M9", 329.720, 114.245],
+  ["M9", 335.970, 202.245],
+  ["M9", 335.970, 208.245],
+  ["M9", 335.970, 214.245],
+  ["M9", 329.720, 202.245],
+  ["M9", 329.720, 208.245],
+  ["M9", 329.720, 214.245],
+  ["M9", 385.970, 52.245],
+  ["M9", 385.970, 58.245],
+  ["M9", 385.970, 64.245],
+  ["M9", 379.720, 52.245],
+  ["M9", 379.720, 58.245],
+  ["M9", 379.720, 64.245],
+  ["M9", 385.970, 152.245],
+  ["M9", 385.970, 158.245],
+  ["M9", 385.970, 164.245],
+  ["M9", 379.720, 152.245],
+  ["M9", 379.720, 158.245],
+  ["M9", 379.720, 164.245],
+  ["M9", 385.970, 252.245],
+  ["M9", 385.970, 258.245],
+  ["M9", 385.970, 264.245],
+  ["M9", 379.720, 252.245],
+  ["M9", 379.720, 258.245],
+  ["M9", 379.720, 264.245],
+  ["M9", 435.970, 2.245],
+  ["M9", 435.970, 8.245],
+  ["M9", 435.970, 14.245],
+  ["M9", 429.720, 2.245],
+  ["M9", 429.720, 8.245],
+  ["M9", 429.720, 14.245],
+  ["M9", 435.970, 102.245],
+  ["M9", 435.970, 108.245],
+  ["M9", 435.970, 114.245],
+  ["M9", 429.720, 102.245],
+  ["M9", 429.720, 108.245],
+  ["M9", 429.720, 114.245],
+  ["M9", 435.970, 202.245],
+  ["M9", 435.970, 208.245],
+  ["M9", 435.970, 214.245],
+  ["M9", 429.720, 202.245],
+  ["M9", 429.720, 208.245],
+  ["M9", 429.720, 214.245],
+]
+sources.VSS = [
+  ["M9", 32.845, 52.245],
+  ["M9", 32.845, 58.245],
+  ["M9", 32.845, 64.245],
+  ["M9", 26.595, 52.245],
+  ["M9", 26.595, 58.245],
+  ["M9", 26.595, 64.245],
+  ["M9", 32.845, 152.245],
+  ["M9", 32.845, 158.245],
+  ["M9", 32.845, 164.245],
+  ["M9", 26.595, 152.245],
+  ["M9", 26.595, 158.245],
+  ["M9", 26.595, 164.245],
+  ["M9", 32.845, 252.245],
+  ["M9", 32.845, 258.245],
+  ["M9", 32.845, 264.245],
+  ["M9", 26.595, 252.245],
+  ["M9", 26.595, 258.245],
+  ["M9", 26.595, 264.245],
+  ["M9", 82.845, 2.245],
+  ["M9", 82.845, 8.245],
+  ["M9", 82.845, 14.245],
+  ["M9", 76.595, 2.245],
+  ["M9", 76.595, 8.245],
+  ["M9", 76.595, 14.245],
+  ["M9", 82.845, 102.245],
+  ["M9", 82.845, 108.245],
+  ["M9", 82.845, 114.245],
+  ["M9", 76.595, 102.245],
+  ["M9", 76.595, 108.245],
+  ["M9", 76.595, 114.245],
+  ["M9", 82.845, 202.245],
+  ["M9", 82.845, 208.245],
+  ["M9", 82.845, 214.245],
+  ["M9", 76.595, 202.245],
+  ["M9", 76.595, 208.245],
+  ["M9", 76.595, 214.245],
+  ["M9", 132.845, 52.245],
+  ["M9", 132.845, 58.245],
+  ["M9", 132.845, 64.245],
+  ["M9", 126.595, 52.245],
+  ["M9", 126.595, 58.245],
+  ["M9", 126.595, 64.245],
+  ["M9", 132.845, 152.245],
+  ["M9", 132.845, 158.245],
+  ["M9", 132.845, 164.245],
+  ["M9", 126.595, 152.245],
+  ["M9", 126.595, 158.245],
+  ["M9", 126.595, 164.245],
+  ["M9", 132.845, 252.245],
+  ["M9", 132.845, 258.245],
+  ["M9", 132.845, 264.245],
+  ["M9", 126.595, 252.245],
+  ["M9", 126.595, 258.245],
+  ["M9", 126.595, 264.245],
+  ["M9", 182.845, 2.245],
+  ["M9", 182.845, 8.245],
+  ["M9", 182.845, 14.245],
+  ["M9", 176.595, 2.245],
+  ["M9", 176.595, 8.245],
+  ["M9", 176.595, 14.245],
+  ["M9", 182.845, 102.245],
+  ["M9", 182.845, 108.245],
+  ["M9", 182.845, 114.245],
+  ["M9", 176.595, 102.245],
+  ["M9", 176.595, 108.245],
+  ["M9", 176.595, 114.245],
+  ["M9", 182.845, 202.245],
+  ["M9", 182.845, 208.245],
+  ["M9", 182.845, 214.245],
+  ["M9", 176.595, 202.245],
+  ["M9", 176.595, 208.245],
+  ["M9", 176.595, 214.245],
+  ["M9", 232.845, 52.245],
+  ["M9", 232.845, 58.245],
+  ["M9", 232.845, 64.245],
+  ["M9", 226.595, 52.245],
+  ["M9", 226.595, 58.245],
+  ["M9", 226.595, 64.245],
+  ["M9", 232.845, 152.245],
+  ["M9", 232.845, 158.245],
+  ["M9", 232.845, 164.245],
+  ["M9", 226.595, 152.245],
+  ["M9", 226.595, 158.245],
+  ["M9", 226.595, 164.245],
+  ["M9", 232.845, 252.245],
+  ["M9", 232.845, 258.245],
+  ["M9", 232.845, 264.245],
+  ["M9", 226.595, 252.245],
+  ["M9", 226.595, 258.245],
+  ["M9", 226.595, 264.245],
+  ["M9", 282.845, 2.245],
+  ["M9", 282.845, 8.245],
+  ["M9", 282.845, 14.245],
+  ["M9", 276.595, 2.245],
+  ["M9", 276.595, 8.245],
+  ["M9", 276.595, 14.245],
+  ["M9", 282.845, 102.245],
+  ["M9", 282.845, 108.245],
+  ["M9", 282.845, 114.245],
+  ["M9", 276.595, 102.245],
+  ["M9", 276.595, 108.245],
+  ["M9", 276.595, 114.245],
+  ["M9", 282.845, 202.245],
+  ["M9", 282.845, 208.245],
+  ["M9", 282.845, 214.245],
+  ["M9", 276.595, 202.245],
+  ["M9", 276.595, 208.245],
+  ["M9", 276.595, 214.245],
+  ["M9", 332.845, 52.245],
+  ["M9", 332.845, 58.245],
+  ["M9", 332.845, 64.245],
+  ["M9", 326.595, 52.245],
+  ["M9", 326.595, 58.245],
+  ["M9", 326.595, 64.245],
+  ["M9", 332.845, 152.245],
+  ["M9", 332.845, 158.245],
+  ["M9", 332.845, 164.245],
+  ["M9", 326.595, 152.245],
+  ["M9", 326.595, 158.245],
+  ["M9", 326.595, 164.245],
+  ["M9", 332.845, 252.245],
+  ["M9", 332.845, 258.245],
+  ["M9", 332.845, 264.245],
+  ["M9", 326.595, 252.245],
+  ["M9", 326.595, 258.245],
+  ["M9", 326.595, 264.245],
+  ["M9", 382.845, 2.245],
+  ["M9", 382.845, 8.245],
+  ["M9", 382.845, 14.245],
+  ["M9", 376.595, 2.245],
+  ["M9", 376.595, 8.245],
+  ["M9", 376.595, 14.245],
+  ["M9", 382.845, 102.245],
+  ["M9", 382.845, 108.245],
+  ["M9", 382.845, 114.245],
+  ["M9", 376.595, 102.245],
+  ["M9", 376.595, 108.245],
+  ["M9", 376.595, 114.245],
+  ["M9", 382.845, 202.245],
+  ["M9", 382.845, 208.245],
+  ["M9", 382.845, 214.245],
+  ["M9", 376.595, 202.245],
+  ["M9", 376.595, 208.245],
+  ["M9", 376.595, 214.245],
+  ["M9", 432.845, 52.245],
+  ["M9", 432.845, 58.245],
+  ["M9", 432.845, 64.245],
+  ["M9", 426.595, 52.245],
+  ["M9", 426.595, 58.245],
+  ["M9", 426.595, 64.245],
+  ["M9", 432.845, 152.245],
+  ["M9", 432.845, 158.245],
+  ["M9", 432.845, 164.245],
+  ["M9", 426.595, 152.245],
+  ["M9", 426.595, 158.245],
+  ["M9", 426.595, 164.245],
+  ["M9", 432.845, 252.245],
+  ["M9", 432.845, 258.245],
+  ["M9", 432.845, 264.245],
+  ["M9", 426.595, 252.245],
+  ["M9", 426.595, 258.245],
+  ["M9", 426.595, 264.245],
+]
+
+# -----------------------------------------------------------------------------
 # Resets
 # -----------------------------------------------------------------------------
 [[crossing]]

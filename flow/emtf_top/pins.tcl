@@ -69,7 +69,7 @@ foreach inst [$block getInsts] {
   }
   set side [expr {[$inst getOrient] eq "R0" ? "top" : "bottom"}]
   foreach iterm [$inst getITerms] {
-    if {![string match scan_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+    if {![regexp {^scan_(in|out)} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
       continue
     }
     foreach term [[$iterm getNet] getBTerms] {

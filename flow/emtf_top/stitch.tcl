@@ -5,13 +5,10 @@ source flow/common/scan_stitch.tcl
 
 # Scan flops of one clock domain
 proc domain_flops {clock} {
-  set names [dict create]
-  foreach register [all_registers -clock [get_clocks $clock] -cells] {
-    dict set names [get_full_name $register] 1
-  }
   set flops {}
-  foreach inst [scan_flops] {
-    if {[dict exists $names [$inst getName]]} {
+  foreach register [all_registers -clock [get_clocks $clock] -cells] {
+    set inst [sta::sta_to_db_inst $register]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
       lappend flops $inst
     }
   }
