@@ -911,6 +911,8 @@ def reset_case(name, plans, seed):
         if kind == CORE_RESET:
             while stream.line < resume:
                 stream.crossing(traffic(rng))
+            if place == "sweep":
+                stream.put(line + 4, 0, config_word(0, ADDR_STATUS, 0))
         else:
             while stream.line < line:
                 stream.crossing(traffic(rng))

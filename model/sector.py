@@ -28,6 +28,7 @@ STATUS_BEFORE  = 15     # status word leaves within this many lines of its reque
 STATUS_QUIET   = 4      # no error this close before a status request
 RELEASE_AFTER  = 40     # ring entries of a crossing may be held this long after completion
 LINK_RESET_BEFORE = 8   # a write this close before a link reset may still be in the FIFO
+CORE_RESET_SEEN = 4     # the link side has stopped this long after a core reset asserts
 RING_WORDS     = 64
 FIFO_WORDS     = 6      # configuration FIFO of 8, less 2 for the late read pointer
 FIFO_WINDOW    = 32     # two network runs back to back and one free SRAM cycle
@@ -219,7 +220,7 @@ def run(lines, events=(), faults=frozenset(), fifo_overflow_lines=(), bank=None,
 
     check_writes(parsed, core_resets, sweep_log, complain)
     check_fifo(parsed, sweep_log, fifo_overflow_lines, complain)
-    entries += status_entries(parsed, fifo_overflow_lines, sweep_log, complain)
+    entries += status_entries(parsed, fifo_overflow_lines, sweep_log, core_resets, complain)
 
     # reset marks
     marked = []
@@ -339,7 +340,7 @@ def check_fifo(parsed, sweep_log, fifo_overflow_lines, complain):
                  f"during a network run")
 
 
-def status_entries(parsed, fifo_overflow_lines, sweep_log, complain):
+def status_entries(parsed, fifo_overflow_lines, sweep_log, core_resets, complain):
     errors = [(e.line, e.epoch, e.flag) for e in parsed.errors]
     errors += [(line, epoch, FLAG_FIFO) for line, epoch in fifo_overflow_lines]
     errors.sort()
@@ -349,6 +350,10 @@ def status_entries(parsed, fifo_overflow_lines, sweep_log, complain):
         if write.address != ADDR_STATUS:
             continue
         t = write.line
+        if any(e.line + CORE_RESET_SEEN <= t < e.line + e.link_cycles_min for e in core_resets):
+            continue
+        if any(e.line - 2 <= t <= e.restart for e in core_resets):
+            complain(f"status request at line {t} may or may not be taken near a core reset")
         crossing = next(c for c in reversed(parsed.crossings)
                         if c.epoch == write.epoch and c.frame_line <= t)
         if t - crossing.frame_line > 2 or crossing.last_line - t < STATUS_BEFORE - 3:

@@ -467,3 +467,17 @@ def test_cases_are_current(tmp_path):
     assert written == committed
     for name in written:
         assert (tmp_path / name).read_bytes() == (root / "tests" / "cases" / name).read_bytes(), name
+
+
+def test_status_request_during_core_reset():
+    stream, first = sparse_stream()
+    stream.finish(8)
+    stream.reset(first + 60, link.CORE_RESET, 0)
+    stream.put(first + 64, 0, config_word(0, 0xFFF, 0))
+    assert all(field(w, 63, 62) != 2 for w in sector.run(stream.frozen(), stream.events).words())
+    stream, first = sparse_stream()
+    stream.finish(8)
+    stream.reset(first + 60, link.CORE_RESET, 0)
+    stream.put(first + 61, 0, config_word(0, 0xFFF, 0))
+    with pytest.raises(link.StimulusError, match="near a core reset"):
+        sector.run(stream.frozen(), stream.events)
