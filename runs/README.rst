@@ -38,7 +38,7 @@ has a record of its own.
      - 4,908 (51.7%) placed
    * - ``emtf_tile_2``
      - d07646b
-     - global route
+     - detailed route, stopped
      - +1.5
      - 0
      - +10.0
@@ -59,3 +59,5 @@ The following records give the cause and fix of each run that changed the flow.
      - Subject
    * - ``emtf_tile_1.rst``
      - 5,492 hold buffers on scan hops between clock gates; chains kept by gate
+   * - ``emtf_tile_2.rst``
+     - global route met with 1,737 hold buffers; detailed route lost to memory
