@@ -294,6 +294,9 @@ module pt_net
     logic                             lane_clk;
     logic                             lane_on;
     logic [FEATURES-1:0][7:0]         lane_x;
+    logic [STATIONS-1:0][7:0]         lane_place;
+    logic [STATIONS-1:0][3:0]         lane_bend;
+    logic [STATIONS-1:0][7:0]         lane_theta;
     track_info_t                      lane_info;
     track_info_t                      out_info;
     logic                             go;
@@ -327,12 +330,23 @@ module pt_net
         lane_on <= feature_take[k];
       end
       if (feature_take[k]) begin
-        lane_x    <= feature_value[k];
+        for (int s = 0; s < STATIONS; s++) begin
+          lane_place[s] <= feature_value[k][3*s];
+          lane_bend[s]  <= feature_value[k][3*s+1][3:0];
+          lane_theta[s] <= feature_value[k][3*s+2];
+        end
         lane_info <= feature_info[k];
       end
       if (step_at[k][NET_STEPS-1]) begin
         out_info <= lane_info;
       end
+    end
+
+    // features, bends kept as four bits
+    for (genvar s = 0; s < STATIONS; s++) begin : g_feature
+      assign lane_x[3*s]   = lane_place[s];
+      assign lane_x[3*s+1] = {{4{lane_bend[s][3]}}, lane_bend[s]};
+      assign lane_x[3*s+2] = lane_theta[s];
     end
 
     // multiply stage: each product as two 8 x 4 halves

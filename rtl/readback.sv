@@ -264,11 +264,14 @@ module readback
     end
   end
 
+  // A bend feature is a sign-extended four-bit value, so four bits are kept.
   for (genvar k = 0; k < TRACKS; k++) begin : g_track
     logic                     track_clk;
     logic                     track_write;
     track_info_t              info_q;
-    logic [FEATURES-1:0][7:0] value_q;
+    logic [STATIONS-1:0][7:0] place_q;
+    logic [STATIONS-1:0][3:0] bend_q;
+    logic [STATIONS-1:0][7:0] theta_q;
 
     assign track_write = return_now & (return_track == 2'(k));
 
@@ -281,12 +284,21 @@ module readback
 
     // Read by the network only after the track is written.
     always_ff @(posedge track_clk) begin
-      info_q  <= return_info;
-      value_q <= return_value;
+      info_q <= return_info;
+      for (int s = 0; s < STATIONS; s++) begin
+        place_q[s] <= return_value[3*s];
+        bend_q[s]  <= return_value[3*s+1][3:0];
+        theta_q[s] <= return_value[3*s+2];
+      end
     end
 
-    assign feature_info[k]  = info_q;
-    assign feature_value[k] = value_q;
+    assign feature_info[k] = info_q;
+
+    for (genvar s = 0; s < STATIONS; s++) begin : g_value
+      assign feature_value[k][3*s]   = place_q[s];
+      assign feature_value[k][3*s+1] = {{4{bend_q[s][3]}}, bend_q[s]};
+      assign feature_value[k][3*s+2] = theta_q[s];
+    end
   end
 
   // Buffer use: a track stays until the network has copied it. The network
