@@ -45,6 +45,15 @@ has a record of its own.
      - 0
      - not run
      - 5,452 (57.5%)
+   * - ``emtf_top_1``
+     - 00b4264
+     - clock tree, stopped
+     - -96.6 (placement)
+     - -26,904 (placement)
+     - -102.8 (clock tree, before repair)
+     - not run
+     - not run
+     - 10,768 placed cells
 
 2 Records
 =========
@@ -61,3 +70,5 @@ The following records give the cause and fix of each run that changed the flow.
      - 5,492 hold buffers on scan hops between clock gates; chains kept by gate
    * - ``emtf_tile_2.rst``
      - global route met with 1,737 hold buffers; detailed route lost to memory
+   * - ``emtf_top_1.rst``
+     - tile and SRAM clock pins held off the tree builder; root gates hung by arrival
