@@ -743,12 +743,20 @@ module replay
     end
   end
 
+  // Only the bend, theta and fine phi fields of a read-back word are kept,
+  // since the features use no other field; the rest of the word reads 0.
+  localparam int FIELDS_W = LW_BEND_HI - LW_FINE_LO + 1;
+
   for (genvar s = 0; s < STATIONS; s++) begin : g_rb_word
+    logic [FIELDS_W-1:0] fields_q;
+
     always_ff @(posedge rb_clk) begin
       if (rb_pending_q[s]) begin
-        rb_word[s*64 +: 64] <= read_data[s*64 +: 64];
+        fields_q <= read_data[s*64+LW_FINE_LO +: FIELDS_W];
       end
     end
+
+    assign rb_word[s*64 +: 64] = {(63-LW_BEND_HI)'(0), fields_q, LW_FINE_LO'(0)};
   end
 
 endmodule
