@@ -453,6 +453,14 @@ def protocol_case():
         stream.crossing()
     status_crossing(stream, parts, "protocol.status_fifo")
     status_crossing(stream, parts, "protocol.status_clear")
+
+    # link_frame in slot 5 while lane 0 is still sending hits
+    stream.crossing()
+    cut = muon(0, zone_strip(2, 1, 24), 0, (0, 1, 2, 3), details(rng, 4), BANK)
+    cut += [HitSpec(0, 2, zone_strip(k, 2, 30), *details(rng, 1)[0]) for k in range(4)]
+    after = muon(1, zone_strip(4, 6, 24), 2, (0, 1, 2, 3), details(rng, 4), BANK)
+    after += [HitSpec(0, 3, zone_strip(k, 5, 30), *details(rng, 1)[0]) for k in range(4)]
+    parts["protocol.frame_in_hits"] = [stream.crossing(cut, slots=5), stream.crossing(after)]
     stream.finish()
     return Case("protocol", stream, fifo_overflow_lines=[(overflow_line, 0)], parts=parts)
 
@@ -658,6 +666,7 @@ PROTOCOL_FAULTS = {
     "protocol.lane_kind_rule": {"dropped_hit_ends_lane"},
     "protocol.two_config":     {"config_highest_lane"},
     "protocol.frame_slot_7":   {"frame_off_slot_ignored"},
+    "protocol.frame_in_hits":  {"frame_off_slot_ignored"},
 }
 
 
