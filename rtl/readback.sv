@@ -44,8 +44,7 @@ module readback
   // ---------------------------------------------------------------------------
   // Crossing intake
   // ---------------------------------------------------------------------------
-  // A crossing waits here while the feature buffer is in use. Its first
-  // lookup goes out in the cycle it is taken when the buffer is free.
+  // A crossing waits here while the feature buffer is in use.
   logic                 hold_clk;
   logic                 control_clk;
   logic                 hold_valid;
@@ -60,7 +59,7 @@ module readback
   logic [TRACKS-1:0]    buffer_left;
   logic                 buffer_free;
   logic                 begin_now;
-  logic                 begin_fast;
+  logic                 held_pick;
   logic                 issue_active;
   logic [1:0]           issue_index;
   logic                 issue_now;
@@ -80,15 +79,19 @@ module readback
   assign accept_tracks = accept & result_track[0].candidate.valid;
   assign result_taken  = accept;
 
-  assign buffer_free = ~(|buffer_left);
-  assign begin_fast  = accept_tracks & buffer_free;
-  assign begin_now   = begin_fast | (hold_valid & ~hold_started & buffer_free & ~clear);
-  assign issue_now   = begin_now | issue_active;
-  assign issue_which = begin_now ? 2'd0 : issue_index;
-  assign issue_count = begin_fast ? result_count : hold_count;
-  assign issue_last  = (issue_which == issue_count - 1'b1);
-  assign issue_track = begin_fast ? result_track[0] : hold_track[issue_which];
-  assign issue_number = begin_fast ? result_number : hold_number;
+  // Lookups start from the hold registers, one cycle after the take, so
+  // that the wires from the merge stay out of the key arithmetic. The
+  // request selects leave out the reset, which reaches the control registers
+  // below.
+  assign buffer_free  = ~(|buffer_left);
+  assign held_pick    = hold_valid & ~hold_started & buffer_free;
+  assign begin_now    = held_pick & ~clear;
+  assign issue_now    = begin_now | issue_active;
+  assign issue_which  = held_pick ? 2'd0 : issue_index;
+  assign issue_count  = hold_count;
+  assign issue_last   = (issue_which == issue_count - 1'b1);
+  assign issue_track  = hold_track[issue_which];
+  assign issue_number = hold_number;
 
   clock_gate u_hold_gate (
     .clk         (core_clk),
