@@ -23,10 +23,10 @@ the size check counts them. The size check allows 1.5 times the planned
      - 60,571
      - 12,469
      - build/top_rtl/synth_stat_before.txt
-   * - after (commit 01b0718)
-     - 49,683
-     - 11,012
-     - build/top_rtl/orfs
+   * - after (commit 0850dfd)
+     - 49,309
+     - 10,772
+     - build/top_rtl/orfs_0850dfd
 
 The count per unit is given below. Each unit's count includes its clock gates
 and synchronizers.
@@ -42,14 +42,14 @@ and synchronizers.
      - Flops after
    * - ``replay``
      - 18,883
-     - 17,206
+     - 16,955
      - 4,805
-     - 4,582
+     - 4,390
    * - ``pt_net``
      - 16,244
-     - 14,716
+     - 14,747
      - 1,600
-     - 1,621
+     - 1,573
    * - ``cand_merge``
      - 16,236
      - 9,214
@@ -57,7 +57,7 @@ and synchronizers.
      - 2,369
    * - ``readback``
      - 2,772
-     - 2,676
+     - 2,522
      - 684
      - 600
    * - ``track_tx``
@@ -86,8 +86,11 @@ and synchronizers.
      - 276
      - 276
 
-The same RTL synthesized flat (``SYNTH_HIERARCHICAL=0`` on the command line,
-build/top_rtl/orfs_flat) gives 45,559 cells. Most of the difference is
+Units whose RTL did not change (``config_rx``, ``ring_ctl``) move by up to
+about 300 cells between runs, so smaller differences are not significant. The
+RTL of commit 01b0718 synthesized flat (``SYNTH_HIERARCHICAL=0`` on the
+command line, build/top_rtl/orfs_flat) gives 45,559 cells against 49,683
+hierarchical. Most of the difference is
 inverters (5,775 hierarchical, 4,290 flat). The kit's plain flop has only an
 inverted output, and in the key table 2,142 of these inverters sit between a
 flop and the slot multiplexer.
@@ -102,8 +105,9 @@ scripts), leaving out the lookup and the table took 10,433 of the unit's
 2 Changes
 =========
 
-Every change below keeps the specified function and the measured latency of
-105 cycles (bench run folder build/signoff/toprtl.bench).
+Every change below keeps the specified function. The measured latency stays
+at 105 cycles up to commit 998c9c7 and is 107 cycles from commit 0850dfd
+(bench run folder build/signoff/toprtl.bench).
 
 .. list-table::
    :header-rows: 1
@@ -139,6 +143,17 @@ Every change below keeps the specified function and the measured latency of
        input stage and the last-slot bypass go. ``track_tx`` keeps 51 bits per
        FIFO entry, since a track word's kind and low twelve bits are constant.
        The key table shares one entry decoder per station.
+   * - 24c1f35
+     - The feature buffer and the network lanes keep each bend feature as
+       its four significant bits.
+   * - 998c9c7
+     - ``replay`` holds only the bend, theta and fine phi fields of a
+       read-back word, the only fields that the features use.
+   * - 0850dfd
+     - ``readback`` starts its lookups from the hold registers, one cycle
+       after the take, and the reset no longer reaches the request selects.
+       This is the timing fix of section 3, and it costs two cycles of
+       latency, since the track group then starts one link cycle later.
 
 One change was tried and dropped. Gating the lane body registers on a
 non-idle kind at the port saves their clock in the idle workload, but the
@@ -150,18 +165,22 @@ was not tried, because it hides the stored value from a reader of the RTL.
 3 Timing after synthesis
 ========================
 
-The netlist of build/top_rtl/orfs was timed in OpenSTA with the functional
-constraints (constraints/emtf_top/func.sdc) at SS for all three threshold
-voltages, with ideal clocks and no wire load. No path fails. The worst setup
-slack is +71.8 ps, on the readback's key registers.
+The netlist of build/top_rtl/orfs_0850dfd was timed in OpenSTA with the
+functional constraints (constraints/emtf_top/func.sdc) at SS for all three
+threshold voltages, with ideal clocks and no wire load. No path fails. The
+worst setup slack is +56.7 ps, into the clock gate of the tile root enables.
 
 .. code-block:: text
 
-   u_readback/rb_col[16]$_DFFE_PP_/D  790.74  718.92  71.83 (MET)
-   u_sweep_ctl/u_root_gate/u_icg/ENA  754.32  680.75  73.57 (MET)
-   u_pt_net/g_lane[2].product_high[9]$_DFF_P_/D  790.49  716.12  74.38 (MET)
+   u_sweep_ctl/u_root_gate/u_icg/ENA                     56.65
+   u_pt_net/g_lane[1].product_high[34]$_DFF_P_/D         84.19
+   u_pt_net/g_lane[2].product_high[10]$_DFF_P_/D         87.24
 
-Before the one-hot step count the same check gave -50.9 ps into the
-product registers and -45.8 ps into the hidden units (netlist of commit
-247e833). Timing at placement, with wires and the clock tree, was not run
-here.
+Two earlier states of the RTL failed or came close in the same check. At
+commit 247e833 the step dividers of ``pt_net`` gave -50.9 ps into the product
+registers and -45.8 ps into the hidden units, fixed by the one-hot step count
+(d5f284d). At commit 998c9c7 the readback's key arithmetic had +30 to +50 ps,
+starting from the core reset and from the merge's result registers, fixed by
+0850dfd. Timing at placement, with wires and the clock tree, was not run
+here; the last placement of the top in the flow's own folder predates these
+changes.
