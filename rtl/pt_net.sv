@@ -164,13 +164,16 @@ module pt_net
   // ---------------------------------------------------------------------------
   // Lane k copies its track from the feature buffer in the cycle before its
   // first step, which is three cycles after the start plus k. The group of
-  // a step (step mod 3) runs as a one-hot count beside the step number, so
-  // that no divider sits in front of the multipliers.
+  // a step (step mod 3) runs as a one-hot count beside the step number, and
+  // flags mark the first-layer steps and steps 28 and 29, so that no decoder
+  // sits in front of the multipliers.
   logic                    launch_clk;
   logic [3:0]              launch;
   logic [TRACKS-1:0]       issue_valid;
   logic [STEP_W-1:0]       issue_step [TRACKS];
   logic [2:0]              issue_group [TRACKS];
+  logic                    issue_first [TRACKS];
+  logic [1:0]              issue_second [TRACKS];
   logic [1:0]              run_count;
   logic [XING_W-1:0]       run_number;
   logic [1:0]              out_count;
@@ -203,27 +206,37 @@ module pt_net
       launch      <= '0;
       issue_valid <= '0;
       for (int k = 0; k < TRACKS; k++) begin
-        issue_step[k]  <= '0;
-        issue_group[k] <= '0;
+        issue_step[k]   <= '0;
+        issue_group[k]  <= '0;
+        issue_first[k]  <= 1'b0;
+        issue_second[k] <= '0;
       end
     end else begin
       launch <= {launch[2:0], start};
       if (launch[1]) begin
         issue_valid[0] <= 1'b1;
-        issue_step[0]  <= '0;
-        issue_group[0] <= 3'b001;
+        issue_step[0]   <= '0;
+        issue_group[0]  <= 3'b001;
+        issue_first[0]  <= 1'b1;
+        issue_second[0] <= '0;
       end else if (issue_valid[0] & (issue_step[0] != STEP_W'(NET_STEPS - 1))) begin
-        issue_step[0]  <= issue_step[0] + 1'b1;
-        issue_group[0] <= {issue_group[0][1:0], issue_group[0][2]};
+        issue_step[0]   <= issue_step[0] + 1'b1;
+        issue_group[0]  <= {issue_group[0][1:0], issue_group[0][2]};
+        issue_first[0]  <= (issue_step[0] < STEP_W'(LAST_W1_STEP));
+        issue_second[0] <= {issue_step[0] == STEP_W'(28), issue_step[0] == STEP_W'(27)};
       end else begin
-        issue_valid[0] <= 1'b0;
-        issue_step[0]  <= '0;
-        issue_group[0] <= '0;
+        issue_valid[0]  <= 1'b0;
+        issue_step[0]   <= '0;
+        issue_group[0]  <= '0;
+        issue_first[0]  <= 1'b0;
+        issue_second[0] <= '0;
       end
       for (int k = 1; k < TRACKS; k++) begin
-        issue_valid[k] <= issue_valid[k-1];
-        issue_step[k]  <= issue_step[k-1];
-        issue_group[k] <= issue_group[k-1];
+        issue_valid[k]  <= issue_valid[k-1];
+        issue_step[k]   <= issue_step[k-1];
+        issue_group[k]  <= issue_group[k-1];
+        issue_first[k]  <= issue_first[k-1];
+        issue_second[k] <= issue_second[k-1];
       end
     end
   end
@@ -302,6 +315,8 @@ module pt_net
     logic                             go;
     logic [STEP_W-1:0]                step;
     logic                             first_layer;
+    logic                             step_28;
+    logic                             step_29;
     logic                             multiply;
     logic                             biasing;
     logic [2:0]                       group;
@@ -311,8 +326,10 @@ module pt_net
 
     assign go          = issue_valid[k] & lane_on;
     assign step        = issue_step[k];
-    assign first_layer = (step <= STEP_W'(LAST_W1_STEP));
-    assign multiply    = go & (first_layer | (step == STEP_W'(28)) | (step == STEP_W'(29)));
+    assign first_layer = issue_first[k];
+    assign step_28     = issue_second[k][0];
+    assign step_29     = issue_second[k][1];
+    assign multiply    = go & (first_layer | step_28 | step_29);
     assign biasing     = go & ((step == STEP_W'(24)) | (step == STEP_W'(25)));
     assign group       = issue_group[k];
 
@@ -363,10 +380,10 @@ module pt_net
 
     always_comb begin
       for (int b = 0; b < 4; b++) begin
-        if (step == STEP_W'(28)) begin
+        if (step_28) begin
           operand_x[b] = {1'b0, hidden[b][6:0]};
           operand_w[b] = second_low[8*b +: 8];
-        end else if (step == STEP_W'(29)) begin
+        end else if (step_29) begin
           operand_x[b] = {1'b0, hidden[4+b][6:0]};
           operand_w[b] = second_high[8*b +: 8];
         end else begin
@@ -398,10 +415,10 @@ module pt_net
         product_high[b] <= 12'($signed(operand_x[b]) * $signed(operand_w[b][7:4]));
       end
       product_step      <= step;
-      product_fresh     <= (first_layer & group[0]) | (step == STEP_W'(28));
+      product_fresh     <= (first_layer & group[0]) | step_28;
       product_to_hidden <= first_layer & group[2];
-      product_bias      <= (step == STEP_W'(28));
-      product_last      <= (step == STEP_W'(29));
+      product_bias      <= step_28;
+      product_last      <= step_29;
     end
 
     assign finish[k] = finish_q;
@@ -450,7 +467,7 @@ module pt_net
     logic [3:0][NET_ACC_W-1:0]        post_biased;
     logic [3:0][NET_ACC_W-1:0]        post_limited;
 
-    assign second_half  = (step == STEP_W'(25)) | (step == STEP_W'(28));
+    assign second_half  = (step == STEP_W'(25)) | step_28;
     assign shift_amount = second_half ? own_view[k][11:8] : early_view[k][11:8];
 
     for (genvar b = 0; b < 4; b++) begin : g_post
