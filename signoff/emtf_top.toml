@@ -4,6 +4,10 @@
 include = "signoff/emtf_top.limits.toml"
 design  = "designs/emtf_top.json"
 
+# The tile's views; an early run can name the placed tile's instead.
+[vars]
+tile_views = "build/flow/emtf_tile/views"
+
 [files]
 synth = "build/flow/emtf_top/results/asap7/emtf_top/base/1_2_yosys.v"
 odb   = "build/flow/emtf_top/results/asap7/emtf_top/base/6_final.odb"
@@ -66,7 +70,7 @@ model = ["macros/fakeram7_256x32.sv"]
 name = "emtf_tile"
 lef  = "build/flow/emtf_tile/results/asap7/emtf_tile/base/emtf_tile.lef"
 gds  = "build/flow/emtf_tile/results/asap7/emtf_tile/base/6_final.gds"
-lib  = { slow = "build/flow/emtf_tile/views/emtf_tile_slow.lib", typical = "build/flow/emtf_tile/views/emtf_tile_typical.lib", fast = "build/flow/emtf_tile/views/emtf_tile_fast.lib" }
+lib  = { slow = "$tile_views/emtf_tile_slow.lib", typical = "$tile_views/emtf_tile_typical.lib", fast = "$tile_views/emtf_tile_fast.lib" }
 
 # -----------------------------------------------------------------------------
 # Supply

@@ -23,9 +23,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A macro's pins must land on the routing tracks, so place_macro moves each one
+# from the given corner to the nearest on-track location for its orientation.
 proc put {inst x y orient} {
-  $inst setOrient $orient
-  $inst setLocation $x $y
+  place_macro -macro_name [$inst getName] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -orientation $orient
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   utl::info FLW 911 [format "%-24s %-6s %9.3f %9.3f" [$inst getName] $orient \
