@@ -253,7 +253,8 @@ def sta(args, name, body, corner):
 # Workload simulation
 # -----------------------------------------------------------------------------
 # The measured window runs from the first frame after the last configuration
-# word to the last stimulus line, as in the testbench.
+# word of the preamble to the line before the first status request after it,
+# or to the last stimulus line, as in the testbench.
 def window(lanes):
     words = []
     for line in open(lanes).read().splitlines():
@@ -261,9 +262,19 @@ def window(lanes):
         if line:
             words.append(int(line, 16))
     count, stimulus = words[0], words[1:]
+
+    def requests(index):
+        """Configuration words on the line, as (status request, lane)."""
+        found = []
+        for lane in range(4):
+            word = (stimulus[index] >> (64 * lane)) & ((1 << 64) - 1)
+            if (word >> 62) & 3 == 2:
+                found.append(((word >> 48) & 0xFFF) == 0xFFF)
+        return found
+
     last_config = -1
-    for index, word in enumerate(stimulus[:count]):
-        if any((word >> (64 * lane + 62)) & 3 == 2 for lane in range(4)):
+    for index in range(count):
+        if any(not status for status in requests(index)):
             last_config = index
     first = last_config + 1
     while first < count and not (stimulus[first] >> 256) & 1:
@@ -272,7 +283,12 @@ def window(lanes):
         first = last_config + 1
     if first >= count:
         raise CheckError(f"no stimulus after the configuration preamble in {lanes}")
-    return first, count - 1
+    last = count - 1
+    for index in range(first + 1, count):
+        if any(requests(index)):
+            last = index - 1
+            break
+    return first, last
 
 
 # Dump and enable counting added to the reset bench. Line L of the bench
