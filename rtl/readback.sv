@@ -174,12 +174,14 @@ module readback
       rb_request <= issue_track.candidate.hit;
     end
     if (issue_now) begin
-      rb_slot <= issue_number[1:0];
       rb_row  <= key_row;
       rb_tile <= key_tile;
       rb_col  <= key_col;
     end
   end
+
+  // The slot is held for the whole crossing, from the cycle before its first request.
+  assign rb_slot = hold_number[1:0];
 
   // request tags, stage m in the cycle m after the request
   logic              tag_clk;

@@ -682,11 +682,24 @@ module replay
   // ---------------------------------------------------------------------------
   // Readback lookup and read
   // ---------------------------------------------------------------------------
-  logic [STATIONS-1:0] rb_pending_q;
-  logic                rb_clk;
+  logic [STATIONS-1:0]   rb_pending_q;
+  logic                  rb_clk;
+  logic [XING_SLOTS-1:0] lookup_slot_q;
+
+  // The readback names its crossing's slot from the cycle before the first
+  // request, so a one-hot copy made here selects the key table, away from
+  // the wires that bring the keys.
+  always_ff @(posedge core_clk) begin
+    for (int j = 0; j < XING_SLOTS; j++) begin
+      lookup_slot_q[j] <= (rb_slot == 2'(j));
+    end
+  end
 
   for (genvar s = 0; s < STATIONS; s++) begin : g_lookup
     logic [KEY_W-1:0]       wanted;
+    logic [KEY_W-1:0]       entry [KEY_ENTRIES];
+    logic [3:0]             count;
+    logic [RING_ADDR_W-1:0] start;
     logic [KEY_ENTRIES-1:0] match;
     logic [3:0]             first;
     logic                   found;
@@ -694,8 +707,23 @@ module replay
     assign wanted = {rb_row[s*ROW_W +: ROW_W], rb_tile[s*TILE_W +: TILE_W], rb_col[s*COL_W +: COL_W]};
 
     always_comb begin
+      count = '0;
+      start = '0;
       for (int i = 0; i < KEY_ENTRIES; i++) begin
-        match[i] = (4'(i) < key_count_q[rb_slot][s]) && (key[rb_slot][s][i] == wanted);
+        entry[i] = '0;
+      end
+      for (int j = 0; j < XING_SLOTS; j++) begin
+        count = count | ({4{lookup_slot_q[j]}} & key_count_q[j][s]);
+        start = start | ({RING_ADDR_W{lookup_slot_q[j]}} & key_start[j][s]);
+        for (int i = 0; i < KEY_ENTRIES; i++) begin
+          entry[i] = entry[i] | ({KEY_W{lookup_slot_q[j]}} & key[j][s][i]);
+        end
+      end
+    end
+
+    always_comb begin
+      for (int i = 0; i < KEY_ENTRIES; i++) begin
+        match[i] = (4'(i) < count) && (entry[i] == wanted);
       end
     end
 
@@ -721,7 +749,7 @@ module replay
 
     always_ff @(posedge core_clk) begin
       if (found) begin
-        rb_address_q[s] <= key_start[rb_slot][s] + RING_ADDR_W'(first);
+        rb_address_q[s] <= start + RING_ADDR_W'(first);
       end
     end
   end
