@@ -73,22 +73,86 @@ module emtf_tile
     reset            <= !core_rst_n;
     tile_index       <= tile_id;
     hit_valid_pin    <= hit_valid;
-    for (int s = 0; s < STATIONS; s++) begin
-      hit_row_pin[s]  <= hit_row[ROW_W*s +: ROW_W];
-      hit_tile_pin[s] <= hit_tile[TILE_W*s +: TILE_W];
-      hit_col_pin[s]  <= hit_col[COL_W*s +: COL_W];
-    end
-    hit_bank_pin     <= hit_bank;
     swp_valid_pin    <= swp_valid;
-    swp_row_pin      <= swp_row;
-    swp_bank_pin     <= swp_bank;
     swp_enable_pin   <= swp_enable;
     swp_zone_end_pin <= swp_zone_end;
     swp_start_pin    <= swp_start;
     swp_clear_pin    <= swp_clear;
     cfg_valid_pin    <= cfg_valid;
-    cfg_addr_pin     <= cfg_addr;
-    cfg_data_pin     <= cfg_data;
+  end
+
+  // Hit payload
+  // The row and column of a station are taken only for this tile's hits, so
+  // the broadcast of other tiles' hits leaves them still. The tile field and
+  // the bank are taken with every hit and clear, since they decide the store.
+  logic                hit_clk;
+  logic [STATIONS-1:0] own_hit;
+  logic [STATIONS-1:0] own_hit_clk;
+
+  clock_gate u_hit_pin_gate (
+    .clk         (core_clk),
+    .enable      ((|hit_valid) | swp_clear | reset),
+    .test_enable (scan_en),
+    .gated_clk   (hit_clk)
+  );
+
+  always_ff @(posedge hit_clk) begin
+    for (int s = 0; s < STATIONS; s++) begin
+      hit_tile_pin[s] <= hit_tile[TILE_W*s +: TILE_W];
+    end
+    hit_bank_pin <= hit_bank;
+  end
+
+  for (genvar s = 0; s < STATIONS; s++) begin : g_hit_pin
+    logic [ROW_W-1:0] row;
+    logic [COL_W-1:0] column;
+
+    assign own_hit[s] = hit_valid[s] & (hit_tile[TILE_W*s +: TILE_W] == tile_index);
+
+    clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (own_hit[s] | reset),
+      .test_enable (scan_en),
+      .gated_clk   (own_hit_clk[s])
+    );
+
+    always_ff @(posedge own_hit_clk[s]) begin
+      row    <= hit_row[ROW_W*s +: ROW_W];
+      column <= hit_col[COL_W*s +: COL_W];
+    end
+
+    assign hit_row_pin[s] = row;
+    assign hit_col_pin[s] = column;
+  end
+
+  // Row token payload
+  logic token_clk;
+
+  clock_gate u_token_pin_gate (
+    .clk         (core_clk),
+    .enable      ((swp_valid & swp_enable) | swp_zone_end | swp_start | reset),
+    .test_enable (scan_en),
+    .gated_clk   (token_clk)
+  );
+
+  always_ff @(posedge token_clk) begin
+    swp_row_pin  <= swp_row;
+    swp_bank_pin <= swp_bank;
+  end
+
+  // Configuration payload
+  logic cfg_clk;
+
+  clock_gate u_cfg_pin_gate (
+    .clk         (core_clk),
+    .enable      (cfg_valid | reset),
+    .test_enable (scan_en),
+    .gated_clk   (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
+    cfg_addr_pin <= cfg_addr;
+    cfg_data_pin <= cfg_data;
   end
 
   assign scan_out = '0;
@@ -132,7 +196,19 @@ module emtf_tile
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // Row index stages
+  // The zone, row and bank of a token are read only at stages that hold a
+  // token, so these stages shift only while some token is in flight.
+  logic index_clk;
+
+  clock_gate u_index_gate (
+    .clk         (core_clk),
+    .enable      ((|active) | (|work[8:6]) | (|zone_end[8:1]) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
     bank_2 <= swp_bank_pin;
     for (int n = 2; n <= 9; n++) begin
       zone[n]        <= zone[n-1];

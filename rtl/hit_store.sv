@@ -47,6 +47,7 @@ module hit_store
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic count_clk;
+    logic bank_clk;
 
     // -------------------------------------------------------------------------
     // Fill counts
@@ -75,6 +76,15 @@ module hit_store
     // -------------------------------------------------------------------------
     // Slots
     // -------------------------------------------------------------------------
+    // The slot gates of a bank sit behind one bank gate, so that they draw no
+    // clock power in cycles without a hit for this tile.
+    clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      ((|bank_write[b]) | reset),
+      .test_enable (test_enable),
+      .gated_clk   (bank_clk)
+    );
+
     for (genvar s = 0; s < STATIONS; s++) begin : g_station
       for (genvar i = 0; i < SLOTS; i++) begin : g_slot
         logic             slot_clk;
@@ -82,7 +92,7 @@ module hit_store
         logic [COL_W-1:0] column;
 
         clock_gate u_gate (
-          .clk         (clk),
+          .clk         (bank_clk),
           .enable      ((store[b][s] & (base[b][s] == 4'(i))) | reset),
           .test_enable (test_enable),
           .gated_clk   (slot_clk)

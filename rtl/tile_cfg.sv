@@ -54,13 +54,23 @@ module tile_cfg
   // ---------------------------------------------------------------------------
   // Pending registers
   // ---------------------------------------------------------------------------
+  // The word gates sit behind one gate opened by a configuration word.
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (cfg_valid | reset),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
   for (genvar s = 0; s < STATIONS; s++) begin : g_mask_station
     for (genvar w = 0; w < MASK_WORDS; w++) begin : g_mask_word
       logic        word_clk;
       logic [15:0] word;
 
       clock_gate u_gate (
-        .clk         (clk),
+        .clk         (write_clk),
         .enable      (mask_write[s][w] | reset),
         .test_enable (test_enable),
         .gated_clk   (word_clk)
@@ -83,7 +93,7 @@ module tile_cfg
     logic [QUAL_W-1:0] value;
 
     clock_gate u_gate (
-      .clk         (clk),
+      .clk         (write_clk),
       .enable      (threshold_write[z] | reset),
       .test_enable (test_enable),
       .gated_clk   (zone_clk)
