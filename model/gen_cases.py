@@ -641,6 +641,12 @@ def review_case():
         part("review.r3_phases", late + singles)
         early = muon(0, zone_strip(0, rng.randrange(TILES), 20), 1, (2, 3), details(rng, 2), BANK)
         part("review.r3_phases", early + muon(2, zone_strip(2, 4, 20), 0, (0, 1), details(rng, 2), BANK))
+
+    # one muon in the last rows of every other tile, every earlier row a bubble
+    for tile_index in (0, 1, 3, 4, 5, 6, 7):
+        stream.crossing()
+        part("review.late_rows", muon(3, zone_strip(3 + tile_index % 3, tile_index, 24), 1, (0, 1, 2, 3),
+                                      details(rng, 4), BANK))
     stream.finish()
     return Case("review", stream, parts=parts)
 
