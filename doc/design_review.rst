@@ -29,9 +29,10 @@ part of a run by the run's name and the part's (``review.masked_row``).
      - Ungated control pipe in the tile (row valid, stage enable, zone end,
        halo valid). ``zone_best`` and ``cand_`` enabled on row valid or zone
        end. A zone-end token for every zone with an enabled row.
-     - ``review.r1_early_rows``, ``review.r1_row_ends`` and
-       ``review.r1_zone_boundary``, sparse crossings with hits only in early
-       rows of a zone, at row ends and across a zone boundary. ``partial``.
+     - ``review.r1_early_rows``, ``review.r1_row_ends``,
+       ``review.r1_zone_boundary`` and ``review.late_rows``, sparse crossings
+       with hits only in early rows of a zone, only in late rows, at row ends
+       and across a zone boundary. ``partial``.
    * - R2
      - Crossing 0 has a muon in tile 5, bank 0. Crossing 2 has no hit in tile
        5, so its gate stays closed and sweep 2 reports the old muon again. A
@@ -41,7 +42,8 @@ part of a run by the run's name and the part's (``review.masked_row``).
        first hit, and for both banks after a restart. The root gate opens for
        it.
      - ``review.r2_alternate``, full and empty crossings alternating per
-       tile. ``reset_link.slot_5`` and ``reset_link.full_after_reset``, link
+       tile. ``review.bank_wait``, a bank reused right behind a delayed
+       sweep. ``reset_link.slot_5`` and ``reset_link.full_after_reset``, link
        reset in mid-crossing followed by a full crossing.
    * - R3
      - Station 3 writes crossing n+1's first hit on the link edge that
@@ -51,8 +53,9 @@ part of a run by the run's name and the part's (``review.masked_row``).
      - Every ring word carries its crossing number, and the replay routes by
        it. A sweep starts only when the count shows completion and the replay
        has passed the end pointer in every station.
-     - ``review.r3_slot_edges``, hits in the last slot of one crossing and
-       the first slot of the next, over drifting clock phases. Murphi models
+     - ``review.r3_slot_edges`` and ``review.r3_phases``, hits in the last
+       slot of one crossing and the first slot of the next, with the link
+       clock stepped through the core clock's phases. Murphi models
        ``model/murphi/ring_messages.m`` and ``model/murphi/ring_pipeline.m``.
    * - R4
      - At full load crossing n's readback meets crossing n+2's replay reads
