@@ -373,7 +373,6 @@ module pt_net
     logic                   product_valid;
     logic [STEP_W-1:0]      product_step;
     logic                   product_fresh;
-    logic                   product_to_hidden;
     logic                   product_bias;
     logic                   product_last;
     logic                   finish_q;
@@ -416,7 +415,6 @@ module pt_net
       end
       product_step      <= step;
       product_fresh     <= (first_layer & group[0]) | step_28;
-      product_to_hidden <= first_layer & group[2];
       product_bias      <= step_28;
       product_last      <= step_29;
     end
@@ -429,11 +427,9 @@ module pt_net
     logic [NET_ACC_W-1:0]              sum;
     logic [NET_ACC_W-1:0]              total;
     logic                              fresh;
-    logic                              to_hidden;
     logic [NET_ACC_W-1:0]              start_value;
 
     assign fresh       = product_fresh;
-    assign to_hidden   = product_to_hidden;
     assign start_value = product_bias ? {{(NET_ACC_W-14){output_bias[7]}}, output_bias, 6'd0} : '0;
 
     always_comb begin
@@ -445,9 +441,11 @@ module pt_net
       total = (fresh ? start_value : acc) + sum;
     end
 
+    // Every sum goes to the accumulator. A hidden unit copies its sum from
+    // there one cycle later, which keeps the adder off the hidden registers.
     clock_gate u_acc_gate (
       .clk         (core_clk),
-      .enable      ((product_valid & ~to_hidden) | clear),
+      .enable      (product_valid | clear),
       .test_enable (scan_en),
       .gated_clk   (acc_clk)
     );
@@ -460,7 +458,8 @@ module pt_net
     // Unit j and unit j+4 share one bias adder and one shifter, because
     // their bias words (24, 25) and their shift steps (27, 28) follow each
     // other. The shift amount is byte 1 of word 28, which is the early view
-    // in step 27 and the own view in step 28.
+    // in step 27 and the own view in step 28. Unit 7's sum is still in the
+    // accumulator in step 25, its bias step, so the bias is added there.
     logic                             second_half;
     logic [3:0]                       shift_amount;
     logic [3:0][NET_ACC_W-1:0]        post_in;
@@ -475,7 +474,11 @@ module pt_net
       logic [NET_ACC_W-1:0] with_bias;
       logic [NET_ACC_W-1:0] shifted;
 
-      assign post_in[b]      = second_half ? hidden[4+b] : hidden[b];
+      if (b == 3) begin : g_last
+        assign post_in[b] = (step == STEP_W'(25)) ? acc : second_half ? hidden[4+b] : hidden[b];
+      end else begin : g_other
+        assign post_in[b] = second_half ? hidden[4+b] : hidden[b];
+      end
       assign bias            = own_view[k][8*b +: 8];
       assign with_bias       = post_in[b] + {{(NET_ACC_W-14){bias[7]}}, bias, 6'd0};
       assign shifted         = post_in[b] >> shift_amount;
@@ -490,7 +493,7 @@ module pt_net
       logic                 limited;
       logic [NET_ACC_W-1:0] hidden_q;
 
-      assign summed  = product_valid & (product_step == STEP_W'(3 * j + 2));
+      assign summed  = go & (step == STEP_W'(3 * j + 4));
       assign biased  = biasing & (step == STEP_W'(24 + j / 4));
       assign limited = go & (step == STEP_W'(27 + j / 4));
 
@@ -502,10 +505,10 @@ module pt_net
       );
 
       always_ff @(posedge hidden_clk) begin
-        if (summed) begin
-          hidden_q <= total;
-        end else if (biased) begin
+        if (biased) begin
           hidden_q <= post_biased[j%4];
+        end else if (summed) begin
+          hidden_q <= acc;
         end else begin
           hidden_q <= post_limited[j%4];
         end
