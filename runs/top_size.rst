@@ -23,10 +23,10 @@ the size check counts them. The size check allows 1.5 times the planned
      - 60,571
      - 12,469
      - build/top_rtl/synth_stat_before.txt
-   * - after (commit 0850dfd)
-     - 49,309
-     - 10,772
-     - build/top_rtl/orfs_0850dfd
+   * - after (commit 11bb905)
+     - 46,306
+     - 10,765
+     - build/top_rtl/orfs_final
 
 The count per unit is given below. Each unit's count includes its clock gates
 and synchronizers.
@@ -42,14 +42,14 @@ and synchronizers.
      - Flops after
    * - ``replay``
      - 18,883
-     - 16,955
+     - 13,945
      - 4,805
-     - 4,390
+     - 4,394
    * - ``pt_net``
      - 16,244
-     - 14,747
+     - 14,768
      - 1,600
-     - 1,573
+     - 1,564
    * - ``cand_merge``
      - 16,236
      - 9,214
@@ -57,9 +57,9 @@ and synchronizers.
      - 2,369
    * - ``readback``
      - 2,772
-     - 2,522
+     - 2,508
      - 684
-     - 600
+     - 598
    * - ``track_tx``
      - 1,795
      - 1,429
@@ -86,21 +86,19 @@ and synchronizers.
      - 276
      - 276
 
-Units whose RTL did not change (``config_rx``, ``ring_ctl``) move by up to
-about 300 cells between runs, so smaller differences are not significant. The
-RTL of commit 01b0718 synthesized flat (``SYNTH_HIERARCHICAL=0`` on the
-command line, build/top_rtl/orfs_flat) gives 45,559 cells against 49,683
-hierarchical. Most of the difference is
-inverters (5,775 hierarchical, 4,290 flat). The kit's plain flop has only an
-inverted output, and in the key table 2,142 of these inverters sit between a
-flop and the slot multiplexer.
+A unit whose RTL did not change moves by up to about 700 cells between runs
+(``replay`` gave 13,186 and 13,945 cells for the same RTL at commits 45adfdf
+and 11bb905), so smaller differences are not significant. The RTL of commit
+01b0718 synthesized flat (``SYNTH_HIERARCHICAL=0`` on the command line,
+build/top_rtl/orfs_flat) gives 45,559 cells against 49,683 hierarchical. Most
+of that difference is inverters. The kit's plain flop has only an inverted
+output, and a flop whose output feeds a multiplexer or leaves its unit keeps
+an inverter behind it (4,520 inverters in the netlist of build/top_rtl/orfs_final).
 
 The aim of about 34,000 cells is not reached. The key table holds 3,360
-flops, and its lookup multiplexes four crossing slots into 60 comparators. In
-a private synthesis of ``replay`` alone (Yosys and ABC, without the flow's
-scripts), leaving out the lookup and the table took 10,433 of the unit's
-17,858 cells. The twelve multiply-accumulators of ``pt_net`` took 4,150 of its
-12,875 cells in the same kind of run.
+flops and 240 clock gates, and the twelve multiply-accumulators of ``pt_net``
+took 4,150 of its 12,875 cells in a private synthesis of that unit alone
+(Yosys and ABC, without the flow's scripts).
 
 2 Changes
 =========
@@ -152,35 +150,47 @@ at 105 cycles up to commit 998c9c7 and is 107 cycles from commit 0850dfd
    * - 0850dfd
      - ``readback`` starts its lookups from the hold registers, one cycle
        after the take, and the reset no longer reaches the request selects.
-       This is the timing fix of section 3, and it costs two cycles of
-       latency, since the track group then starts one link cycle later.
+       It costs two cycles of latency, since the track group then starts one
+       link cycle later.
+   * - c4da206
+     - ``pt_net`` flags the first-layer steps and steps 28 and 29 in its
+       issue registers.
+   * - 45adfdf
+     - The readback names the crossing's slot from its hold register, a
+       cycle before the first request, and ``replay`` selects the key table
+       with a one-hot copy of it as an AND-OR. This form also maps far
+       smaller than the indexed read (``replay`` 17,045 to 13,186 cells).
+   * - 11bb905
+     - ``pt_net`` writes every sum to the accumulator, and a hidden unit
+       copies it a cycle later.
 
 One change was tried and dropped. Gating the lane body registers on a
 non-idle kind at the port saves their clock in the idle workload, but the
 gated flops then sample the lanes in the same simulation step as the bench
 drives them, and ten of the fifteen bench items failed on their first track
-word. Storing the key table inverted would remove most of its inverters; it
-was not tried, because it hides the stored value from a reader of the RTL.
+word.
 
-3 Timing after synthesis
-========================
+3 Timing
+========
 
-The netlist of build/top_rtl/orfs_0850dfd was timed in OpenSTA with the
+The netlist of build/top_rtl/orfs_final was timed in OpenSTA with the
 functional constraints (constraints/emtf_top/func.sdc) at SS for all three
-threshold voltages, with ideal clocks and no wire load. No path fails. The
-worst setup slack is +56.7 ps, into the clock gate of the tile root enables.
+threshold voltages, with ideal clocks and no wire load. No path fails, and
+the worst setup slack is +94.2 ps.
 
 .. code-block:: text
 
-   u_sweep_ctl/u_root_gate/u_icg/ENA                     56.65
-   u_pt_net/g_lane[1].product_high[34]$_DFF_P_/D         84.19
-   u_pt_net/g_lane[2].product_high[10]$_DFF_P_/D         87.24
+   u_sweep_ctl/u_root_gate/u_icg/ENA            94.21
+   u_replay/matrix_q[127]$_SDFF_PP0_/D         102.81
+   u_pt_net/g_lane[2].acc[18]$_DFF_P_/D        112.85
 
-Two earlier states of the RTL failed or came close in the same check. At
-commit 247e833 the step dividers of ``pt_net`` gave -50.9 ps into the product
-registers and -45.8 ps into the hidden units, fixed by the one-hot step count
-(d5f284d). At commit 998c9c7 the readback's key arithmetic had +30 to +50 ps,
-starting from the core reset and from the merge's result registers, fixed by
-0850dfd. Timing at placement, with wires and the clock tree, was not run
-here; the last placement of the top in the flow's own folder predates these
-changes.
+The flow's own placement of the top, from RTL of about commit 01b0718 (its
+run folder build/flow/emtf_top, read in OpenROAD with placement parasitics),
+had a worst setup slack of -35.3 ps. The two worst paths were the readback's
+slot register through its fanout tree into the key table's slot multiplexer
+(-35.3 ps) and the step compares of ``pt_net`` into its operand selects
+(-34.7 ps). Commits 45adfdf and c4da206 take both apart. The same check after
+synthesis gave -50.9 ps at commit 247e833 (step dividers of ``pt_net``),
++30 ps at commit 998c9c7 (the readback's key arithmetic) and -23 ps at
+commit 45adfdf (the adder into the hidden registers), each fixed by the next
+change in the table. A placement of the final RTL was not run here.
