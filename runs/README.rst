@@ -53,7 +53,15 @@ has a record of its own.
      - -102.8 (clock tree, before repair)
      - not run
      - not run
-     - 10,768 placed cells
+     - 10,768 placed cells   * - ``emtf_tile_3``
+     - d7bb708
+     - global route; detailed route stopped
+     - +2.0
+     - 0
+     - +9.8
+     - 0
+     - not run
+     - 5,208 (58.0%)
 
 2 Records
 =========
@@ -70,5 +78,7 @@ The following records give the cause and fix of each run that changed the flow.
      - 5,492 hold buffers on scan hops between clock gates; chains kept by gate
    * - ``emtf_tile_2.rst``
      - global route met with 1,737 hold buffers; detailed route lost to memory
+   * - ``emtf_tile_3.rst``
+     - six-pattern tile to global route; detailed route lost to memory again
    * - ``emtf_top_1.rst``
      - tile and SRAM clock pins held off the tree builder; root gates hung by arrival
