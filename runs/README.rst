@@ -53,7 +53,8 @@ has a record of its own.
      - -102.8 (clock tree, before repair)
      - not run
      - not run
-     - 10,768 placed cells   * - ``emtf_tile_3``
+     - 10,768 placed cells
+   * - ``emtf_tile_3``
      - d7bb708
      - global route; detailed route stopped
      - +2.0
