@@ -300,8 +300,9 @@ module pt_net
   // ---------------------------------------------------------------------------
   // Steps 0 to 23 multiply first-layer words, 24 and 25 add the hidden biases,
   // 27 and 28 apply the hidden shift, 28 and 29 multiply the second layer.
-  logic [TRACKS-1:0]        finish;
-  logic [TRACKS-1:0][63:0]  lane_word;
+  logic [TRACKS-1:0]                  finish;
+  logic [TRACKS-1:0][NET_ACC_W-1:0]   lane_acc;
+  track_info_t [TRACKS-1:0]           lane_out;
 
   for (genvar k = 0; k < TRACKS; k++) begin : g_lane
     logic                             lane_clk;
@@ -517,34 +518,43 @@ module pt_net
       assign hidden[j] = hidden_q;
     end
 
-    // output stage
-    logic [NET_ACC_W-1:0] positive;
-    logic [NET_ACC_W-1:0] scaled;
-    logic [7:0]           pt;
-
-    assign positive = acc[NET_ACC_W-1] ? '0 : acc;
-    assign scaled   = positive >> output_shift;
-    assign pt       = (|scaled[NET_ACC_W-1:8]) ? 8'd255 : scaled[7:0];
-
-    assign lane_word[k] = {OUT_TRACK, 2'(k), out_number, out_info.zone, out_info.strip,
-                           out_info.quality, out_info.pattern, out_info.hit, pt, 12'd0};
+    assign lane_acc[k]  = acc;
+    assign lane_out[k]  = out_info;
   end
 
   // ---------------------------------------------------------------------------
   // Track words
   // ---------------------------------------------------------------------------
-  logic        out_clk;
-  logic [63:0] word_next;
-  logic        last_next;
+  // The lanes finish on consecutive cycles, so one output stage serves all three.
+  logic                 out_clk;
+  logic [63:0]          word_next;
+  logic                 last_next;
+  logic [NET_ACC_W-1:0] final_acc;
+  track_info_t          final_info;
+  logic [1:0]           final_rank;
+  logic [NET_ACC_W-1:0] positive;
+  logic [NET_ACC_W-1:0] scaled;
+  logic [7:0]           pt;
 
   always_comb begin
-    word_next = '0;
-    last_next = 1'b0;
+    final_acc  = '0;
+    final_info = '0;
+    final_rank = '0;
+    last_next  = 1'b0;
     for (int k = 0; k < TRACKS; k++) begin
-      word_next = word_next | ({64{finish[k]}} & lane_word[k]);
-      last_next = last_next | (finish[k] & (out_count == 2'(k + 1)));
+      final_acc  = final_acc | ({NET_ACC_W{finish[k]}} & lane_acc[k]);
+      final_info = final_info | ({$bits(track_info_t){finish[k]}} & lane_out[k]);
+      final_rank = final_rank | ({2{finish[k]}} & 2'(k));
+      last_next  = last_next | (finish[k] & (out_count == 2'(k + 1)));
     end
   end
+
+  assign positive  = final_acc[NET_ACC_W-1] ? '0 : final_acc;
+  assign scaled    = positive >> output_shift;
+  assign pt        = (|scaled[NET_ACC_W-1:8]) ? 8'd255 : scaled[7:0];
+  assign word_next = (|finish) ? {OUT_TRACK, final_rank, out_number, final_info.zone, final_info.strip,
+                                  final_info.quality, final_info.pattern, final_info.hit, pt, 12'd0}
+                               : '0;
 
   clock_gate u_out_gate (
     .clk         (core_clk),
