@@ -168,7 +168,12 @@ module config_rx
 
   assign write_at_core   = cfg_binary(write_sync);
   assign empty           = (read_q == write_at_core);
-  assign head            = entry[read_q[CFG_PTR_W-2:0]];
+  always_comb begin
+    head = '0;
+    for (int e = 0; e < CFG_FIFO_DEPTH; e++) begin
+      head = head | ({ENTRY_W{read_q[CFG_PTR_W-2:0] == (CFG_PTR_W-1)'(e)}} & entry[e]);
+    end
+  end
   assign head_address    = head[ENTRY_W-1 -: 12];
   assign head_data       = head[31:0];
   assign head_weight     = (head_address[11:8] == 4'h0);

@@ -90,7 +90,12 @@ module readback
   assign issue_which  = held_pick ? 2'd0 : issue_index;
   assign issue_count  = hold_count;
   assign issue_last   = (issue_which == issue_count - 1'b1);
-  assign issue_track  = hold_track[issue_which];
+  always_comb begin
+    issue_track = '0;
+    for (int i = 0; i < TRACKS; i++) begin
+      issue_track = issue_track | ({$bits(track_t){issue_which == 2'(i)}} & hold_track[i]);
+    end
+  end
   assign issue_number = hold_number;
 
   clock_gate u_hold_gate (
@@ -227,7 +232,12 @@ module readback
   track_info_t                    return_info;
   logic [FEATURES-1:0][7:0]       return_value;
 
-  assign return_record = hold_track[return_track];
+  always_comb begin
+    return_record = '0;
+    for (int i = 0; i < TRACKS; i++) begin
+      return_record = return_record | ({$bits(track_t){return_track == 2'(i)}} & hold_track[i]);
+    end
+  end
 
   always_comb begin
     return_info.zone    = return_record.zone;

@@ -127,7 +127,12 @@ module track_tx
 
   assign groups_seen = count_binary(groups_sync);
   assign available   = link_running && (groups_seen != groups_read_q);
-  assign head        = entry[read_q];
+  always_comb begin
+    head = '0;
+    for (int e = 0; e < TRACK_FIFO_DEPTH; e++) begin
+      head = head | ({ENTRY_W{read_q == TRACK_PTR_W'(e)}} & entry[e]);
+    end
+  end
   assign head_last   = head[ENTRY_W-1];
 
   // A pending status word goes out between groups, and yields once to a waiting group after each status word.
