@@ -801,6 +801,27 @@ def slot_scan(rng, stream, parts):
                 parts["stress.slot_scan"].append(stream.crossing(hits))
 
 
+def tile_filter(rng, stream, parts):
+    """Muons lacking one station, whose missing hit sits at the same row and column of another tile.
+
+    A tile that stores a hit of another tile gains a station, so for every
+    tile and station the track's quality would change.
+    """
+    probes = [(tile_index, s) for tile_index in range(TILES) for s in range(STATIONS)]
+    for first in range(0, len(probes), 3):
+        hits = []
+        for (tile_index, s), zone in zip(probes[first:first + 3], rng.sample(range(4), 3)):
+            pattern = rng.randrange(BANK.patterns)
+            key = zone_strip(rng.randint(1, 5), tile_index, 24)
+            low, high = BANK.windows[pattern][s]
+            others = [t for t in range(STATIONS) if t != s]
+            hits += muon(zone, key, pattern, others, details(rng, 3), BANK)
+            other_tile = (tile_index + rng.randint(2, 6)) % TILES
+            decoy = key + (other_tile - tile_index) * COLUMNS + (low + high) // 2
+            hits.append(HitSpec(s, zone, decoy, *details(rng, 1)[0]))
+        parts["stress.tile_filter"].append(stream.crossing(hits))
+
+
 def stress_case():
     """Random crossings with masks that hide one hit of a probe muon, over every mask word.
 
@@ -812,12 +833,14 @@ def stress_case():
     words = list(MASK_WORDS)
     rng.shuffle(words)
     masked = []
-    parts = {"stress.key_scan": [], "stress.slot_scan": [], "stress.masks": [], "stress.thresholds": []}
+    parts = {"stress.key_scan": [], "stress.slot_scan": [], "stress.masks": [], "stress.thresholds": [],
+             "stress.tile_filter": []}
     key_scan(rng, stream, parts, strays=False)
     key_scan(rng, stream, parts, strays=True)
     key_scan(rng, stream, parts, strays=False, edges=True)
     key_scan(rng, stream, parts, strays=True, edges=True)
     slot_scan(rng, stream, parts)
+    tile_filter(rng, stream, parts)
     for block in range(STRESS_BLOCKS):
         probes = [words[(STRESS_CROSSINGS * block + k) % len(words)] for k in range(STRESS_CROSSINGS)]
         crossings = [random_crossing(rng, probe) for probe in probes]
@@ -980,7 +1003,8 @@ def build_cases():
 
 
 STRESS_FAULTS = {
-    "stress.masks":      {"mask_any_tile"},
+    "stress.masks":       {"mask_any_tile"},
+    "stress.tile_filter": {"hits_to_every_tile"},
 }
 
 RESET_LINK_FAULTS = {

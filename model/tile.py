@@ -182,6 +182,9 @@ def sweep(bank, hits, bank_index, masks, thresholds, faults=frozenset(), state=N
     for s, station_hits in enumerate(hits):
         for row, tile, column in station_hits:
             state.banks[(tile, bank_index)][row, s, column] = True
+            if "hits_to_every_tile" in faults:
+                for other in range(TILES):
+                    state.banks[(other, bank_index)][row, s, column] = True
 
     def decoded(tile, row):
         stored = state.banks.get((tile, bank_index))
