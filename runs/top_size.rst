@@ -23,8 +23,8 @@ the size check counts them. The size check allows 1.5 times the planned
      - 60,571
      - 12,469
      - build/top_rtl/synth_stat_before.txt
-   * - after (commit 11bb905)
-     - 46,306
+   * - after (commit 2392b41)
+     - 44,294
      - 10,765
      - build/top_rtl/orfs_final
 
@@ -42,12 +42,12 @@ and synchronizers.
      - Flops after
    * - ``replay``
      - 18,883
-     - 13,945
+     - 13,411
      - 4,805
      - 4,394
    * - ``pt_net``
      - 16,244
-     - 14,768
+     - 13,868
      - 1,600
      - 1,564
    * - ``cand_merge``
@@ -57,22 +57,22 @@ and synchronizers.
      - 2,369
    * - ``readback``
      - 2,772
-     - 2,508
+     - 2,515
      - 684
      - 598
    * - ``track_tx``
      - 1,795
-     - 1,429
+     - 1,073
      - 609
      - 489
    * - ``config_rx``
      - 1,565
-     - 1,606
+     - 1,387
      - 477
      - 477
    * - ``sweep_ctl``
      - 1,407
-     - 1,168
+     - 1,158
      - 325
      - 325
    * - ``ring_ctl``
@@ -87,13 +87,14 @@ and synchronizers.
      - 276
 
 A unit whose RTL did not change moves by up to about 700 cells between runs
-(``replay`` gave 13,186 and 13,945 cells for the same RTL at commits 45adfdf
-and 11bb905), so smaller differences are not significant. The RTL of commit
-01b0718 synthesized flat (``SYNTH_HIERARCHICAL=0`` on the command line,
-build/top_rtl/orfs_flat) gives 45,559 cells against 49,683 hierarchical. Most
-of that difference is inverters. The kit's plain flop has only an inverted
-output, and a flop whose output feeds a multiplexer or leaves its unit keeps
-an inverter behind it (4,520 inverters in the netlist of build/top_rtl/orfs_final).
+(``replay`` gave 13,186, 13,945 and 13,411 cells for the same RTL at commits
+45adfdf, 11bb905 and 2392b41), so smaller differences are not significant. The
+RTL of commit 01b0718 synthesized flat (``SYNTH_HIERARCHICAL=0`` on the
+command line, build/top_rtl/orfs_flat) gives 45,559 cells against 49,683
+hierarchical. Most of that difference is inverters. The kit's plain flop has
+only an inverted output, and a flop whose output feeds a multiplexer or leaves
+its unit keeps an inverter behind it (4,276 inverters in the netlist of
+build/top_rtl/orfs_final).
 
 The aim of about 34,000 cells is not reached. The key table holds 3,360
 flops and 240 clock gates, and the twelve multiply-accumulators of ``pt_net``
@@ -163,6 +164,12 @@ at 105 cycles up to commit 998c9c7 and is 107 cycles from commit 0850dfd
    * - 11bb905
      - ``pt_net`` writes every sum to the accumulator, and a hidden unit
        copies it a cycle later.
+   * - 2f93c0a
+     - ``pt_net`` forms the ReLU, output shift and track word once, from the
+       lane that finishes, since the lanes finish on consecutive cycles.
+   * - 2392b41
+     - The FIFO heads of ``track_tx`` and ``config_rx`` and the readback's
+       reads of its held tracks are one-hot AND-OR selects.
 
 One change was tried and dropped. Gating the lane body registers on a
 non-idle kind at the port saves their clock in the idle workload, but the
@@ -176,13 +183,13 @@ word.
 The netlist of build/top_rtl/orfs_final was timed in OpenSTA with the
 functional constraints (constraints/emtf_top/func.sdc) at SS for all three
 threshold voltages, with ideal clocks and no wire load. No path fails, and
-the worst setup slack is +94.2 ps.
+the worst setup slack is +88.1 ps.
 
 .. code-block:: text
 
-   u_sweep_ctl/u_root_gate/u_icg/ENA            94.21
-   u_replay/matrix_q[127]$_SDFF_PP0_/D         102.81
-   u_pt_net/g_lane[2].acc[18]$_DFF_P_/D        112.85
+   u_pt_net/g_lane[0].acc[18]$_DFF_P_/D         88.08
+   u_replay/matrix_q[151]$_SDFF_PP0_/D          95.24
+   u_sweep_ctl/u_root_gate/u_icg/ENA           100.81
 
 The flow's own placement of the top, from RTL of about commit 01b0718 (its
 run folder build/flow/emtf_top, read in OpenROAD with placement parasitics),
