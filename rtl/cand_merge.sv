@@ -407,7 +407,7 @@ module cand_merge
     .gated_clk   (list_clk)
   );
 
-  // Only the valid flags clear; an invalid entry's fields are never used.
+  // Only the valid flags clear, because an invalid entry's fields are never used.
   always_ff @(posedge list_clk) begin
     result_track[0] <= beats[0] ? newcomer : result_track[0];
     result_track[1] <= beats[0] ? result_track[0] : beats[1] ? newcomer : result_track[1];

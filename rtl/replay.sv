@@ -772,7 +772,7 @@ module replay
   end
 
   // Only the bend, theta and fine phi fields of a read-back word are kept,
-  // since the features use no other field; the rest of the word reads 0.
+  // since the features use no other field. The rest of the word reads 0.
   localparam int FIELDS_W = LW_BEND_HI - LW_FINE_LO + 1;
 
   for (genvar s = 0; s < STATIONS; s++) begin : g_rb_word

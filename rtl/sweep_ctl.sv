@@ -77,7 +77,7 @@ module sweep_ctl
     .gated_clk   (copy_clk)
   );
 
-  // Read only while a sweep is active; a flushed sweep sends bubbles.
+  // Read only while a sweep is active, and a flushed sweep sends bubbles.
   always_ff @(posedge copy_clk) begin
     for (int z = 0; z < ZONES; z++) begin
       descriptor_zones[z] <= |xing_enable[z*ROWS_PER_ZONE*TILES +: ROWS_PER_ZONE*TILES];
