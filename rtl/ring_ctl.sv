@@ -272,7 +272,7 @@ module ring_ctl
   // Sticky flags
   // ---------------------------------------------------------------------------
   assign flag_events[0] = blocked_now && (|hit_good);
-  assign flag_events[1] = (|lane_error) || config_error;
+  assign flag_events[1] = ((|lane_error) || config_error) && link_running;
   assign flag_events[2] = frame_error;
   assign flag_events[3] = config_overflow;
 
