@@ -70,8 +70,50 @@ module emtf_tile
   logic [15:0]          cfg_data_pin;
 
   always_ff @(posedge core_clk) begin
-    reset            <= !core_rst_n;
-    tile_index       <= tile_id;
+    reset <= !core_rst_n;
+  end
+
+  // Static index, taken during reset
+  logic index_pin_clk;
+
+  clock_gate u_index_pin_gate (
+    .clk         (core_clk),
+    .enable      (reset),
+    .test_enable (scan_en),
+    .gated_clk   (index_pin_clk)
+  );
+
+  always_ff @(posedge index_pin_clk) begin
+    tile_index <= tile_id;
+  end
+
+  // Valid pins
+  // They load while a valid is presented or still held, which leaves them
+  // unclocked between transfers.
+  logic valid_clk;
+  logic valid_seen;
+
+  assign valid_seen = (|hit_valid)
+                    | swp_valid
+                    | swp_zone_end
+                    | swp_start
+                    | swp_clear
+                    | cfg_valid
+                    | (|hit_valid_pin)
+                    | swp_valid_pin
+                    | swp_zone_end_pin
+                    | swp_start_pin
+                    | swp_clear_pin
+                    | cfg_valid_pin;
+
+  clock_gate u_valid_pin_gate (
+    .clk         (core_clk),
+    .enable      (valid_seen | reset),
+    .test_enable (scan_en),
+    .gated_clk   (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk) begin
     hit_valid_pin    <= hit_valid;
     swp_valid_pin    <= swp_valid;
     swp_enable_pin   <= swp_enable;
