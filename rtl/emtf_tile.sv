@@ -124,12 +124,18 @@ module emtf_tile
   end
 
   // Hit payload
-  // The row and column of a station are taken only for this tile's hits, so
-  // the broadcast of other tiles' hits leaves them still. The tile field and
-  // the bank are taken with every hit and clear, since they decide the store.
+  // Row and column are taken only with a hit for this tile, so the broadcast
+  // of other tiles' hits leaves them still. The tile field and the bank are
+  // taken with every hit and clear, since they decide the store.
   logic                hit_clk;
+  logic                own_hit_clk;
   logic [STATIONS-1:0] own_hit;
-  logic [STATIONS-1:0] own_hit_clk;
+
+  always_comb begin
+    for (int s = 0; s < STATIONS; s++) begin
+      own_hit[s] = hit_valid[s] & (hit_tile[TILE_W*s +: TILE_W] == tile_index);
+    end
+  end
 
   clock_gate u_hit_pin_gate (
     .clk         (core_clk),
@@ -145,26 +151,18 @@ module emtf_tile
     hit_bank_pin <= hit_bank;
   end
 
-  for (genvar s = 0; s < STATIONS; s++) begin : g_hit_pin
-    logic [ROW_W-1:0] row;
-    logic [COL_W-1:0] column;
+  clock_gate u_own_hit_gate (
+    .clk         (core_clk),
+    .enable      ((|own_hit) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (own_hit_clk)
+  );
 
-    assign own_hit[s] = hit_valid[s] & (hit_tile[TILE_W*s +: TILE_W] == tile_index);
-
-    clock_gate u_gate (
-      .clk         (core_clk),
-      .enable      (own_hit[s] | reset),
-      .test_enable (scan_en),
-      .gated_clk   (own_hit_clk[s])
-    );
-
-    always_ff @(posedge own_hit_clk[s]) begin
-      row    <= hit_row[ROW_W*s +: ROW_W];
-      column <= hit_col[COL_W*s +: COL_W];
+  always_ff @(posedge own_hit_clk) begin
+    for (int s = 0; s < STATIONS; s++) begin
+      hit_row_pin[s] <= hit_row[ROW_W*s +: ROW_W];
+      hit_col_pin[s] <= hit_col[COL_W*s +: COL_W];
     end
-
-    assign hit_row_pin[s] = row;
-    assign hit_col_pin[s] = column;
   end
 
   // Row token payload
