@@ -84,6 +84,14 @@ export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
 
 # -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+# Repair at global route is skipped. In run 2 it spent 20 minutes on the
+# scan enable, which the flow constraints time at the core period, and then
+# inserted buffers for 700 passes without moving the one hold endpoint left.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# -----------------------------------------------------------------------------
 # Reports
 # -----------------------------------------------------------------------------
 export SKIP_REPORT_METRICS = 1
