@@ -801,6 +801,25 @@ def slot_scan(rng, stream, parts):
                 parts["stress.slot_scan"].append(stream.crossing(hits))
 
 
+def halo_scan(rng, stream, parts):
+    """Three-station muons (1, 2, 3) at the three keys next to each tile edge, for every pattern.
+
+    Their windows reach into the halo, and with station 0 absent the rank
+    stage must find the two outer stations on their own.
+    """
+    probes = [(tile_index, column, pattern) for tile_index in range(TILES) for column in (0, 1, 2, 45, 46, 47)
+              for pattern in range(BANK.patterns)]
+    rng.shuffle(probes)
+    for first in range(0, len(probes), 3):
+        hits = []
+        for (tile_index, column, pattern), zone in zip(probes[first:first + 3], rng.sample(range(4), 3)):
+            key = zone_strip(rng.randint(1, 5), tile_index, column)
+            for s in (1, 2, 3):
+                low, high = BANK.windows[pattern][s]
+                hits.append(HitSpec(s, zone, key + rng.choice((low, high)), *details(rng, 1)[0]))
+        parts["stress.halo_scan"].append(stream.crossing(hits))
+
+
 def tile_filter(rng, stream, parts):
     """Muons lacking one station, whose missing hit sits at the same row and column of another tile.
 
@@ -834,13 +853,14 @@ def stress_case():
     rng.shuffle(words)
     masked = []
     parts = {"stress.key_scan": [], "stress.slot_scan": [], "stress.masks": [], "stress.thresholds": [],
-             "stress.tile_filter": []}
+             "stress.tile_filter": [], "stress.halo_scan": []}
     key_scan(rng, stream, parts, strays=False)
     key_scan(rng, stream, parts, strays=True)
     key_scan(rng, stream, parts, strays=False, edges=True)
     key_scan(rng, stream, parts, strays=True, edges=True)
     slot_scan(rng, stream, parts)
     tile_filter(rng, stream, parts)
+    halo_scan(rng, stream, parts)
     for block in range(STRESS_BLOCKS):
         probes = [words[(STRESS_CROSSINGS * block + k) % len(words)] for k in range(STRESS_CROSSINGS)]
         crossings = [random_crossing(rng, probe) for probe in probes]
