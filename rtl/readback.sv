@@ -87,7 +87,7 @@ module readback
   assign held_pick    = hold_valid & ~hold_started & buffer_free;
   assign begin_now    = held_pick & ~clear;
   assign issue_now    = begin_now | issue_active;
-  assign issue_which  = held_pick ? 2'd0 : issue_index;
+  assign issue_which  = issue_active ? issue_index : 2'd0;
   assign issue_count  = hold_count;
   assign issue_last   = (issue_which == issue_count - 1'b1);
   always_comb begin
