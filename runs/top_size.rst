@@ -200,4 +200,26 @@ slot register through its fanout tree into the key table's slot multiplexer
 synthesis gave -50.9 ps at commit 247e833 (step dividers of ``pt_net``),
 +30 ps at commit 998c9c7 (the readback's key arithmetic) and -23 ps at
 commit 45adfdf (the adder into the hidden registers), each fixed by the next
-change in the table. A placement of the final RTL was not run here.
+change in the table.
+
+A trial placement of commit 9415338 was run with the project flow and
+NUM_CORES=2 (build/top_rtl/orfs, tile views from the flow's provisional
+set), after removing from the synthesized netlist a parameter that the front
+end had written on the tile instances and that the netlist reader refuses.
+Its global placement with resizing, timed at SS with placement
+parasitics and ideal clocks, has no failing path. The worst setup slack is
++7.1 ps and the total negative slack is 0.
+
+.. code-block:: text
+
+   worst slack max 7.14
+   tns max 0.00
+   u_readback/rb_tile[6]$_DFFE_PP_/D                     782.56  775.42   7.14 (MET)
+   u_pt_net/g_lane[0].g_hidden[1].hidden_q[4]$_DFF_P_/D  777.67  764.19  13.48 (MET)
+
+Its worst path ran from the feature-buffer state through the take decision
+into the held-track select, which commit 12e6099 removes; that commit was
+not placed again. The run stopped after detailed placement, when the flow's
+own placement checks reported two input ports without an input delay, so no
+detailed-placement database was written. Clock tree and routing were not run
+here.
