@@ -63,6 +63,15 @@ has a record of its own.
      - 0
      - not run
      - 5,208 (58.0%)
+   * - ``emtf_top_2``
+     - 3a5a751
+     - detailed route, running
+     - -108.1 (global route, placement parasitics)
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
 
 2 Records
 =========
@@ -83,3 +92,5 @@ The following records give the cause and fix of each run that changed the flow.
      - six-pattern tile to global route; detailed route lost to memory again
    * - ``emtf_top_1.rst``
      - tile and SRAM clock pins held off the tree builder; root gates hung by arrival
+   * - ``emtf_top_2.rst``
+     - reduced RTL to detailed route; macros on their pin tracks; no repair at global route
