@@ -117,7 +117,16 @@ the tree, against -35.3 ps before it. The replay's broadcast and key-table
 paths and tile 7's candidates, which cross from the west end to the centre of
 the spine in one cycle, lost the most.
 
-6 Not checked
+6 Picture
+=========
+
+The picture runs/emtf_top_layout.png shows the global-route database of this
+run on M1 to M7, drawn by flow/emtf_top/picture.py from a DEF with the
+tiles and SRAMs as their LEF abstracts: the eight tiles in two rows, the four
+image SRAMs at the west end of the spine and the weight SRAM at the east end,
+under the M7 straps.
+
+7 Not checked
 =============
 
 Detailed route, the final report, the GDS and the sign-off run had not

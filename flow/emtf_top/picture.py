@@ -7,7 +7,7 @@ import klayout.lay as lay
 
 gds, layers, png = sys.argv[1:4]
 width = int(sys.argv[4]) if len(sys.argv) > 4 else 900
-shown = ("M1 ", "M2 ", "M3 ", "M4 ", "M5 ", "M6 ", "M7 ", "M8 ")
+shown = ("M1 ", "M2 ", "M3 ", "M4 ", "M5 ", "M6 ", "M7 ")
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -16,7 +16,7 @@ view.set_config("text-visible", "false")
 view.load_layout(gds, 0)
 view.load_layer_props(layers)
 
-# Drawn metal only, up to M8, so that the M9 straps do not hide the floorplan
+# Drawn metal up to M7, so that the bump straps do not hide the floorplan
 entry = view.begin_layers()
 while not entry.at_end():
     props = entry.current()
@@ -27,6 +27,7 @@ while not entry.at_end():
 view.max_hier()
 view.zoom_fit()
 
-box = view.box()
+box = view.active_cellview().layout().top_cell().dbbox()
+view.zoom_box(box)
 height = int(width * box.height() / box.width())
 view.save_image(png, width, height)
