@@ -23,7 +23,8 @@ source constraints/emtf_top/scan.sdc
 source constraints/emtf_top/crossings.sdc
 
 # Scan enable
-# Left without case analysis, so that repair sees the functional and the
-# shift paths together; it then has the full core period to reach every flop.
+# It is held at 0 in func and changes only in shift, so the flow bounds its
+# paths by the shift period rather than the core period; hold stays checked.
 set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_max_delay 10000.0 -from [get_ports scan_en]
