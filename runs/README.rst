@@ -66,9 +66,9 @@ has a record of its own.
    * - ``emtf_top_2``
      - 3a5a751
      - detailed route, running
-     - -108.1 (global route, placement parasitics)
-     - not read
-     - not read
+     - -111.3 (global route, placement parasitics)
+     - -98,308 (same)
+     - -31.4 (same)
      - 0
      - not run
      - not read
