@@ -82,7 +82,8 @@ not need the patch.
 
 The following worst setup slacks were read at SS on the global-route
 database with placement parasitics (build/flow/emtf_top/paths_grt.log).
-The worst path of all, -111.3 ps, and every miss into the root gates and the
+Over all paths the worst setup slack was -111.3 ps, the total -98.3 ns
+and the worst hold slack -31.4 ps. The worst path of all and every miss into the root gates and the
 ring control start at the port scan_en, which the flow constraints time at
 the core period while sign-off holds it at 0 in func and times it at 10 ns
 in shift. The misses into the tile pins (-76.4 ps) are the tile chains'
