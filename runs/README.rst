@@ -65,7 +65,7 @@ has a record of its own.
      - 5,208 (58.0%)
    * - ``emtf_top_2``
      - 3a5a751
-     - detailed route, running
+     - detailed route, stopped
      - -111.3 (global route, placement parasitics)
      - -98,308 (same)
      - -31.4 (same)
@@ -93,4 +93,4 @@ The following records give the cause and fix of each run that changed the flow.
    * - ``emtf_top_1.rst``
      - tile and SRAM clock pins held off the tree builder; root gates hung by arrival
    * - ``emtf_top_2.rst``
-     - reduced RTL to detailed route; macros on their pin tracks; no repair at global route
+     - reduced RTL to detailed route; macros on their pin tracks; no repair at global route; route stopped for memory

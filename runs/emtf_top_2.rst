@@ -1,6 +1,6 @@
-=============================================
-emtf_top run 2: reduced RTL to detailed route
-=============================================
+======================================================
+emtf_top run 2: reduced RTL, stopped in detailed route
+======================================================
 
 1 Run
 =====
@@ -127,9 +127,24 @@ tiles and SRAMs as their LEF abstracts: the eight tiles in two rows, the four
 image SRAMs at the west end of the spine and the weight SRAM at the east end,
 under the M7 straps.
 
-7 Not checked
+7 Detailed route
+================
+
+Detailed route was stopped in its first pass, at 20% with 3,753 markers
+after 23 minutes, when it held 14.4 GB beside the tile's own route of
+13.3 GB and the machine had 7 GB left. At that rate the pass alone would
+have taken about two hours.
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 0 violations.
+       Completing 20% with 3753 violations.
+
+8 Not checked
 =============
 
-Detailed route, the final report, the GDS and the sign-off run had not
-finished when this record was written. The GDS needs the routed tile's GDS,
-which did not exist yet.
+No routed database exists, so nothing was extracted, the final report, the
+GDS and the full sign-off run of the top were not run, and neither were the
+IR drop with the bump sources, DRC and LVS. The GDS would also need the
+routed tile's GDS, which did not exist yet.
