@@ -74,7 +74,8 @@ and SRAMs left their M4 and M5 pins off the routing tracks. For this run the
 clock-tree database was patched: each macro was moved onto its tracks with
 place_macro (at most 42 nm) and the grid was built again, after which
 check_placement and both rails' connectivity passed. The floorplan script
-now places the macros with place_macro from the start, so a fresh run does
+now places the macros with place_macro from the start. Run once more on this
+run's floorplan, it put every macro where the patch had, so a fresh run does
 not need the patch.
 
 5 Timing before detailed route
