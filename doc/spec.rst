@@ -649,8 +649,11 @@ first hit of each crossing that has hits, the replay sends a clear token for
 that crossing's bank, and after a restart it clears both banks. A crossing
 without hits sends nothing to the tiles. The replay of crossing n+2 waits until
 the sweep of crossing n, which uses the same bank, has decoded its last row in
-every tile. The replay reads one entry per station per core cycle, twice the
-rate at which the lanes write, so it catches up after such a wait.
+every tile. The replay of a crossing with hits also starts, with its clear
+token, only after the sweep has taken the previous crossing with hits, because
+one enable matrix serves both. The replay reads one entry per station per core
+cycle, twice the rate at which the lanes write, so it catches up after such a
+wait.
 
 Readback has priority on the SRAM read ports, and the replay waits at most
 three cycles behind it.
@@ -912,15 +915,17 @@ The main storage sizes and their derivation are the following.
        for the start pointers and 64 for the entry counts.
    * - Enable matrix
      - 224 bits
-     - One bit per row and tile of a crossing (bit 8r + k).
+     - One bit per row and tile of a crossing (bit 8r + k), in the replay,
+       and a copy in the sweep.
    * - Configuration FIFO
      - 8 x 44 bits
      - Address and data. Eight words take a burst of eight at the link rate
        while a weight write waits. A longer burst during network runs
        overflows it (section 6.7).
    * - Track FIFO
-     - 8 x 64 bits
-     - It needs at least the three words of one crossing. Groups are 15 link
+     - 8 x 51 bits
+     - Bits 61:12 of the track word and a last-word flag. The kind and bits
+       11:0 are constant and are not stored. It needs at least the three words of one crossing. Groups are 15 link
        cycles apart and each leaves in three, so eight words leave room for
        two groups and the pointer synchronizer's delay.
    * - Weight SRAM
