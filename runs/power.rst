@@ -1,0 +1,281 @@
+=====================================
+Idle and partial-load power ratios
+=====================================
+
+1 Runs
+======
+
+The figures in this record come from the power-ratio script
+(scripts/power_checks.py) on synthesized netlists of both levels, taken from
+the project flow's synthesis step (1_2_yosys.v, hierarchical, before the scan
+swap). They are at TT, without a clock tree and without parasitics
+(``--no-parasitics``), so they serve to compare RTL changes and are not
+sign-off figures. Activity comes from the script's gate-level simulation of
+the three workloads over the testbench's power window, which is 2,130 core
+cycles for full and partial load and 810 for idle. The IR maps of the script
+were not run in these runs. The power of each unit was read with
+``report_power -instances`` in the same STA session as the script's own
+report.
+
+Each run is named by its folder under build/power/. The tile and the top
+netlists of a run can come from different commits, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 20 42
+
+   * - Run
+     - Tile RTL
+     - Top RTL
+     - Change
+   * - ``base``
+     - bf7dab4
+     - bf7dab4
+     - starting point
+   * - ``v1``
+     - 231e9f5
+     - bf7dab4
+     - pin payloads, row index stages, hit-slot and configuration gates
+   * - ``v2``
+     - 36a2268
+     - bf7dab4
+     - valid pins and tile index
+
+2 Results
+=========
+
+The standard-cell power of each workload and the two ratios are given below.
+The specification's limits are 15% for idle and 40% for partial load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 16 14 14
+
+   * - Run
+     - Full (mW)
+     - Partial (mW)
+     - Idle (mW)
+     - Partial / full
+     - Idle / full
+   * - ``base``
+     - 72.377
+     - 39.414
+     - 11.050
+     - 54.5%
+     - 15.3%
+   * - ``v1``
+     - 66.217
+     - 33.519
+     - 11.068
+     - 50.6%
+     - 16.7%
+   * - ``v2``
+     - 65.897
+     - 33.258
+     - 10.997
+     - 50.5%
+     - 16.7%
+
+Both ratios still miss their limits. The idle ratio rose, because full load
+fell while idle power, which is almost all in the top, stayed the same. In
+every run the weight SRAM is enabled in 2 of the 810 idle cycles.
+
+The power of the eight tiles together and of the top's own units follows for
+runs ``base`` and ``v2``, which share the top netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Unit
+     - Full, base
+     - Full, v2
+     - Partial, base
+     - Partial, v2
+     - Idle, base
+     - Idle, v2
+   * - ``row_best``
+     - 17.552
+     - 17.601
+     - 5.044
+     - 5.001
+     - 0.611
+     - 0.547
+   * - ``zone_best``
+     - 6.584
+     - 6.414
+     - 2.053
+     - 1.827
+     - 0.160
+     - 0.175
+   * - ``rank``
+     - 5.913
+     - 5.954
+     - 1.687
+     - 1.700
+     - 0.210
+     - 0.208
+   * - ``halo_xchg``
+     - 4.618
+     - 4.520
+     - 1.316
+     - 1.281
+     - 0.042
+     - 0.042
+   * - ``nms``
+     - 3.275
+     - 3.293
+     - 0.902
+     - 0.906
+     - 0.085
+     - 0.085
+   * - ``row_decode``
+     - 3.020
+     - 2.708
+     - 1.756
+     - 1.230
+     - 0.374
+     - 0.371
+   * - ``hit_store``
+     - 2.848
+     - 0.866
+     - 2.097
+     - 0.718
+     - 0.062
+     - 0.064
+   * - ``tile_cfg``
+     - 0.841
+     - 0.695
+     - 0.569
+     - 0.411
+     - 0.018
+     - 0.020
+   * - tile pins, control and pin gates
+     - 6.030
+     - 2.116
+     - 4.985
+     - 1.236
+     - 0.006
+     - 0.008
+   * - ``pattern_match``
+     - 0.158
+     - 0.149
+     - 0.123
+     - 0.118
+     - 0.088
+     - 0.085
+   * - eight tiles
+     - 50.838
+     - 44.317
+     - 20.535
+     - 14.427
+     - 1.657
+     - 1.604
+   * - ``replay``
+     - 9.410
+     - 9.425
+     - 8.760
+     - 8.770
+     - 7.092
+     - 7.092
+   * - ``pt_net``
+     - 6.007
+     - 6.007
+     - 6.007
+     - 6.007
+     - 0.354
+     - 0.354
+   * - ``cand_merge``
+     - 2.945
+     - 2.945
+     - 1.015
+     - 1.015
+     - 0.110
+     - 0.110
+   * - ``lane_rx`` (four)
+     - 1.045
+     - 1.045
+     - 1.008
+     - 1.008
+     - 0.919
+     - 0.919
+   * - other top units and root gates
+     - 2.159
+     - 2.182
+     - 2.111
+     - 2.049
+     - 0.920
+     - 0.920
+   * - top's own cells
+     - 21.566
+     - 21.604
+     - 18.901
+     - 18.849
+     - 9.395
+     - 9.395
+
+3 Cause and fix in the tile
+===========================
+
+An ungated flop that holds its value draws about 19 uW and a clock gate
+whose clock runs about 7 uW at these settings (in idle the 64 key-count flops
+of ``replay`` draw 1.234 mW and its 240 key-entry gates 1.671 mW). Before the
+change, every tile clocked about 158 flops and all 157 of its clock gates in
+every cycle in which its root gate was open, whether or not it had work. The
+hit row, column and tile pins took every hit broadcast to any tile, and the
+hit-slot flops saw those values toggle on their inputs. In partial load the
+root gates are open for about two thirds of each crossing in every tile,
+because sweep-start and zone-end tokens open all of them, so this clocking
+did not scale with the enabled tile-rows.
+
+The fix keeps the tile's function and its pipeline as they were. The hit row
+and column pins load only with a hit for this tile, the tile field and bank
+with any hit or clear, and the token and configuration payloads only with
+their valids. The zone, row and bank stages of the control pipe shift only
+while a token is in flight, and the valid pins load only while a valid is
+presented or still held. The 120 hit-slot gates sit behind one gate per bank
+and the 16 configuration word gates behind one gate opened by a configuration
+word. The tiles' share of partial-load power went from 40.4% to 32.6% of
+their full-load power, against the 25% of the enabled tile-rows. With the
+estimate of the specification fitted to the two loads, the tiles' power that
+does not follow the tile-rows fell from 10.4 mW to 4.5 mW, and the whole
+chip's from 28.4 mW (39% of full load) to 22.4 mW (34%). The estimate needs
+at most 20%.
+
+4 What remains
+==============
+
+The top's own cells draw 18.8 mW in partial load and 9.4 mW in idle, which
+alone is 29% and 14% of full load. With the tiles as they are, partial load
+meets 40% only if the top's own power in partial load falls to about 6.6 mW.
+The largest causes found are the following.
+
+- ``replay`` draws 7.1 mW in idle: 240 key-entry and 16 key-start gates that
+  are clocked in every cycle (1.78 mW), the 64 ungated key-count flops
+  (1.23 mW), the ungated fetch and consume counters of the prefetch queues
+  (76 flops, about 1.47 mW), the pointer synchronizers (1.26 mW) and 24
+  read-back address flops held by a multiplexer (0.22 mW).
+- ``pt_net`` draws 6.0 mW in both loads, since it does the same work in
+  each.
+- ``lane_rx`` captures the 62-bit body of every link word, idle words
+  included (1.0 mW in every workload).
+- Every sweep-start and zone-end token opens all eight root gates for the
+  tile drain, also in tiles without an enabled row in that zone and without a
+  new configuration word.
+
+These are all in the top's RTL, and the last one changes the clock gating
+that the specification describes, so it needs a change there and its review.
+Inside the tile, the row decode still draws 45% of its full-load power in
+partial load, from the comparators and the input pins of its gated
+registers, which follow each hit stored and each row token.
+
+5 Not checked
+=============
+
+The gate enables added to the tile were not timed after placement. The new
+enables come from input pins through at most a 3-bit compare and an OR of
+twelve terms, within the tile's input budget of 40% of the period, but no
+private placement was run. The tile's hit-slot flops now sit behind two
+gates, which adds the delay of one gate to their clock before a clock tree
+balances it. The figures have no clock tree, so the tree's own power and the
+root gates' load are not in them, and the IR maps were not run.
