@@ -380,6 +380,14 @@ module cand_merge
     end
   end
 
+  // The readback takes a result about 23 cycles before the next crossing's
+  // first zone can finish, and the state update above relies on that margin.
+  always_ff @(posedge core_clk) begin
+    if (!clear) begin
+      assert (!(zone_finish && result_valid && !result_taken));
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Best three of the crossing
   // ---------------------------------------------------------------------------
