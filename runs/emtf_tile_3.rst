@@ -71,7 +71,18 @@ lock, placement taps, sdc, constrained and exceptions in both modes.
 The detailed router ended its first pass with 18,612 markers and was down to
 7,075 at 80% of its second pass when the kernel's out-of-memory killer stopped
 it after 48 minutes, at 13.5 GB, for the second time in two runs. The route
-was started once more with the passes capped at two
-(DETAILED_ROUTE_END_ITERATION=2 in the environment, not in the committed
-settings), so that a routed database exists for the views. That cap leaves
-markers that a full route would have removed.
+was started once more at 06:05 with DETAILED_ROUTE_END_ITERATION=2 in the
+environment, not in the committed settings, so that a routed database could
+exist for the views. The router reads the cap as its last pass index, so it
+runs three passes. The first two ended as follows.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 18612.
+       Completing 100% with 3705 violations.
+   [INFO DRT-0199]   Number of violations = 3988.
+
+The third pass, fill, GDS and the hand-off views of this run had not finished
+when this record was written, and the full sign-off run of the tile has not
+run. The cap leaves markers that a full route would have removed, so this
+database is not a sign-off candidate.
