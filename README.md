@@ -14,18 +14,77 @@ The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the design review table is `doc/design_review.rst` and the
 notes for chip integration are in `doc/integration.rst`.
 
-LAYOUT_PICTURE
+![Top at global route: eight tile abstracts in two rows, the image SRAMs at the west end of the spine and the weight SRAM at the east end](runs/emtf_top_layout.png)
+
+The picture is the top of run `emtf_top_2` (commit 3a5a751) at global route,
+drawn by `flow/emtf_tile/picture.py` from its DEF.
 
 ## Status
 
-STATUS_TEXT
+Neither level is signed off. The RTL, the reference model, the Murphi protocol
+models and the top-level bench are complete, and every bench run passes. Both
+levels have been placed at the specification's clock. The tile has reached
+global route with timing met, and the top has reached detailed route. No level
+has reached GDS yet, so the sign-off runs of either level have not been run in
+full. Open items stand in `signoff/pending`, each with its figure.
 
 ## Targets
 
 Each figure below names the run and the commit that produced it. Runs are
 listed in `runs/README.rst`.
 
-TARGETS_TABLE
+The targets below are the requirements' and the specification's. The power
+and IR figures are estimates: they come from synthesized or placed netlists
+without a clock tree or extracted parasitics, and the SRAMs have only typical
+views.
+
+| Target | Limit | Measured | Run | Commit | Status |
+|---|---|---|---|---|---|
+| Throughput | 30 core cycles a crossing | 30 | bench, `test=workload` | 2773f0b | met |
+| Latency after the last hit word | 120 core cycles | 107 | bench, `test=latency` | 2773f0b | met |
+| Tile setup at SS, 0.8316 ns | WNS 0 at sign-off, -42 ps at placement | +2.0 ps at global route | `emtf_tile_3` | d7bb708 | open, not routed |
+| Tile hold at SS and FF | 0 | +9.8 ps at global route | `emtf_tile_3` | d7bb708 | open, not routed |
+| Top setup at SS | WNS 0 at sign-off, -42 ps at placement | -35.3 ps at placement, -108.1 ps after the clock tree | `emtf_top_2` | 3a5a751 | open |
+| Top hold | 0 | -31.4 ps at global route | `emtf_top_2` | 3a5a751 | open |
+| Link clock, 601.2 MHz | met at sign-off | not yet measured on a routed top | | | open |
+| Tile cells | about 26,000 (ceiling 52,000) | 35,727 at six patterns | `runs/tile_size.rst` | fd022e2 | above the estimate, below the ceiling |
+| Top's own cells | about 17,000 (size check 51,000) | 48,101 by the size check | size check | 2773f0b | above the estimate, size check passes |
+| Static IR drop at 1.25 times full load | 3% per rail (tile 0.6%, top 1.8% at full load) | tile 0.38% / 0.41%, top 2.05% / 2.34% (VDD / VSS, placed) | `scripts/power_checks.py` | 5f7382b | top share missed |
+| Idle standard-cell power | 15% of full load | 16.7% | `runs/power.rst`, run `v2` | 36a2268 | missed |
+| Partial-load standard-cell power | 40% of full load | 50.5% | `runs/power.rst`, run `v2` | 36a2268 | missed |
+| Flops behind clock gates | at least 92% | 98.8% | `scripts/power_checks.py` | 5f7382b | met on the netlist |
+| SRAM enabled in the idle workload | none | weight SRAM in 2 of 810 cycles | `scripts/power_checks.py` | 5f7382b | missed |
+| SLVT share of cells | at most 35% | 34.1% | `scripts/power_checks.py` | 5f7382b | met on the netlist |
+| Tile floorplan (aspect 1.0 to 1.2, 54%, keep-out, pin sides, M1 to M6) | as specified | 100.8 x 93.7 um | `scripts/check_floorplan.py` in `make test` | 2773f0b | met at placement |
+| Line and branch coverage | 90% each | 100% and 100% | bench coverage | 7e0656c | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 | bench mutants | 7e97737 | met |
+| Sign-off | SIGNOFF PASS on each level | not run in full | | | open |
+
+The tile is above the 26,000-cell estimate at every pattern count tried
+(35,727 at six, 38,347 at eight and 41,825 at ten patterns), and six patterns,
+the count nearest the estimate, are used.
+
+## Known weaknesses
+
+The following are known and not yet answered. RTL freeze has not been
+declared.
+
+- The track FIFO is written without a full check and sends no read pointer
+  back to the core. It holds at most two crossings because network runs are at
+  least 30 core cycles apart, and no assertion guards that margin yet.
+- No RTL assertion yet checks that the readback takes priority over the replay
+  on an image SRAM read port. The pipeline model checks it, and the bench sees
+  it only through the track words.
+- The bench's checks on `trk_valid` during a reset, on unknown values and its
+  watchdog have not been seen to fail on a faulty design.
+- Four drawn mutants survive (listed in `tb/README.rst`). The draw follows the
+  RTL text, so the count can move with any RTL change.
+- The ring overflow flag cannot be raised by legal lane traffic, so no run
+  shows it set.
+- The top's core scan chain holds about 9,800 flops, against about 1,040 in each
+  tile chain, so it sets the top's shift time.
+- The idle workload's measured window opens while the last weight writes of
+  its configuration preamble still reach the weight SRAM.
 
 ## Repository
 
