@@ -269,13 +269,42 @@ Inside the tile, the row decode still draws 45% of its full-load power in
 partial load, from the comparators and the input pins of its gated
 registers, which follow each hit stored and each row token.
 
-5 Not checked
-=============
+5 Timing and what was not checked
+=================================
 
-The gate enables added to the tile were not timed after placement. The new
-enables come from input pins through at most a 3-bit compare and an OR of
-twelve terms, within the tile's input budget of 40% of the period, but no
-private placement was run. The tile's hit-slot flops now sit behind two
+The tile of commit bd94d86 was placed privately with the project flow
+(floorplan and placement, build/power/v3/tile). The die is 100.548 x
+93.690 um at 52% utilization, and the worst setup slack at SS with an ideal
+clock is +83.4 ps with no negative slack. The worst path runs from the tile
+index register through the halo exchange to ``rank``, as before the change.
+The enables of the new gates, timed in the same setup with placement
+parasitics (build/power/ena.tcl), have the slacks listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Gate
+     - Setup slack of the enable (ps)
+   * - ``u_valid_pin_gate``
+     - +84.6
+   * - ``u_own_hit_gate``
+     - +121.9
+   * - ``u_hit_pin_gate``
+     - +134.1
+   * - ``u_token_pin_gate``
+     - +146.6
+   * - ``u_cfg_pin_gate``
+     - +195.4
+   * - ``u_hit_store`` bank gate
+     - +219.9
+   * - ``u_index_gate``
+     - +346.5
+   * - ``tile_cfg`` write gate
+     - +469.2
+
+The slack has an ideal clock. The tile's hit-slot flops now sit behind two
 gates, which adds the delay of one gate to their clock before a clock tree
-balances it. The figures have no clock tree, so the tree's own power and the
-root gates' load are not in them, and the IR maps were not run.
+balances it, and no clock tree or hold repair was run. The power figures have
+no clock tree, so the tree's own power and the root gates' load are not in
+them, and the IR maps of the script were not run.
