@@ -72,6 +72,15 @@ has a record of its own.
      - 0
      - not run
      - not read
+   * - ``emtf_top_3``
+     - 6b65ce1
+     - placement
+     - +14.1 (placement)
+     - 0 (placement)
+     - -12.0 (placement)
+     - not run
+     - not run
+     - not read
 
 2 Records
 =========
@@ -94,3 +103,5 @@ The following records give the cause and fix of each run that changed the flow.
      - tile and SRAM clock pins held off the tree builder; root gates hung by arrival
    * - ``emtf_top_2.rst``
      - reduced RTL to detailed route; macros on their pin tracks; no repair at global route; route stopped for memory
+   * - ``emtf_top_3.rst``
+     - placement of the fixed flow meets setup with ideal clocks
