@@ -40,6 +40,10 @@ netlists of a run can come from different commits, as listed below.
      - 36a2268
      - bf7dab4
      - valid pins and tile index
+   * - ``v3``
+     - bd94d86
+     - 9415338
+     - one gate for the hit row and column pins, current top
 
 2 Results
 =========
@@ -75,10 +79,20 @@ The specification's limits are 15% for idle and 40% for partial load.
      - 10.997
      - 50.5%
      - 16.7%
+   * - ``v3``
+     - 66.085
+     - 33.294
+     - 11.096
+     - 50.4%
+     - 16.8%
 
 Both ratios still miss their limits. The idle ratio rose, because full load
 fell while idle power, which is almost all in the top, stayed the same. In
-every run the weight SRAM is enabled in 2 of the 810 idle cycles.
+every run the weight SRAM is enabled in 2 of the 810 idle cycles. In run
+``v3`` the eight tiles draw 44.868 mW in full and 14.804 mW in partial load,
+against 44.317 and 14.427 mW in run ``v2``, because the hit row and column
+pins of all four stations now load together on any hit for the tile. Its top
+draws 21.242 and 18.508 mW of its own.
 
 The power of the eight tiles together and of the top's own units follows for
 runs ``base`` and ``v2``, which share the top netlist.
@@ -256,12 +270,16 @@ The largest causes found are the following.
   (76 flops, about 1.47 mW), the pointer synchronizers (1.26 mW) and 24
   read-back address flops held by a multiplexer (0.22 mW).
 - ``pt_net`` draws 6.0 mW in both loads, since it does the same work in
-  each.
+  each. In run ``v3`` 3.8 of its 5.8 mW is in combinational cells, mostly the
+  multiply-accumulators, which work in 29 of every 30 cycles.
 - ``lane_rx`` captures the 62-bit body of every link word, idle words
   included (1.0 mW in every workload).
 - Every sweep-start and zone-end token opens all eight root gates for the
   tile drain, also in tiles without an enabled row in that zone and without a
-  new configuration word.
+  new configuration word. In run ``v3`` each root gate is open in 72% to 75%
+  of the cycles of partial load and 91% of full load (transition density of
+  the gated clock against that of ``core_clk``), although a tile is enabled in
+  only 1.75 rows of each crossing in partial load.
 
 These are all in the top's RTL, and the last one changes the clock gating
 that the specification describes, so it needs a change there and its review.
