@@ -261,7 +261,7 @@ at most 20%.
 
 The top's own cells draw 18.8 mW in partial load and 9.4 mW in idle, which
 alone is 29% and 14% of full load. With the tiles as they are, partial load
-meets 40% only if the top's own power in partial load falls to about 6.6 mW.
+meets 40% only if the top's own power in partial load falls to about 7 mW.
 The largest causes found are the following.
 
 - ``replay`` draws 7.1 mW in idle: 240 key-entry and 16 key-start gates that
@@ -271,7 +271,8 @@ The largest causes found are the following.
   read-back address flops held by a multiplexer (0.22 mW).
 - ``pt_net`` draws 6.0 mW in both loads, since it does the same work in
   each. In run ``v3`` 3.8 of its 5.8 mW is in combinational cells, mostly the
-  multiply-accumulators, which work in 29 of every 30 cycles.
+  multiply-accumulators, which step through 29 weight words in every
+  crossing.
 - ``lane_rx`` captures the 62-bit body of every link word, idle words
   included (1.0 mW in every workload).
 - Every sweep-start and zone-end token opens all eight root gates for the
@@ -279,7 +280,7 @@ The largest causes found are the following.
   new configuration word. In run ``v3`` each root gate is open in 72% to 75%
   of the cycles of partial load and 91% of full load (transition density of
   the gated clock against that of ``core_clk``), although a tile is enabled in
-  only 1.75 rows of each crossing in partial load.
+  1.75 rows of each crossing on average in partial load.
 
 These are all in the top's RTL, and the last one changes the clock gating
 that the specification describes, so it needs a change there and its review.
