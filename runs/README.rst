@@ -56,12 +56,12 @@ has a record of its own.
      - 10,768 placed cells
    * - ``emtf_tile_3``
      - d7bb708
-     - global route; detailed route stopped
-     - +2.0
+     - GDS, detailed route capped at three passes
+     - -2.9
+     - -9.9
+     - +1.2
      - 0
-     - +9.8
-     - 0
-     - not run
+     - 3,295
      - 5,208 (58.0%)
    * - ``emtf_top_2``
      - 3a5a751
@@ -98,7 +98,7 @@ The following records give the cause and fix of each run that changed the flow.
    * - ``emtf_tile_2.rst``
      - global route met with 1,737 hold buffers; detailed route lost to memory
    * - ``emtf_tile_3.rst``
-     - six-pattern tile to global route; detailed route lost to memory again
+     - six-pattern tile to GDS; full routes lost to memory, capped route left 3,295 markers
    * - ``emtf_top_1.rst``
      - tile and SRAM clock pins held off the tree builder; root gates hung by arrival
    * - ``emtf_top_2.rst``

@@ -1,6 +1,6 @@
-===================================================
-emtf_tile run 3: six-pattern tile to detailed route
-===================================================
+======================================================
+emtf_tile run 3: six-pattern tile to GDS, capped route
+======================================================
 
 1 Run
 =====
@@ -82,7 +82,31 @@ runs three passes. The first two ended as follows.
        Completing 100% with 3705 violations.
    [INFO DRT-0199]   Number of violations = 3988.
 
-The third pass, fill, GDS and the hand-off views of this run had not finished
-when this record was written, and the full sign-off run of the tile has not
-run. The cap leaves markers that a full route would have removed, so this
-database is not a sign-off candidate.
+The third pass ended at 3,295 markers. The keep-out check passed after
+detailed route and again before the final report. Fill, the final report and
+the GDS then completed. The final report, with parasitics extracted by OpenRCX,
+gave the following figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Final (capped route)
+   * - Worst setup slack, SS
+     - -2.9 ps
+   * - Total negative setup slack
+     - -9.9 ps
+   * - Worst hold slack
+     - +1.2 ps
+   * - Cell area
+     - 5,208 um2 (58.0%)
+   * - Signal wire
+     - 215.5 mm
+   * - Router markers
+     - 3,295
+
+The picture runs/emtf_tile.png was made from this GDS by make tile-picture.
+The full sign-off run of the tile and the ECO target have not run. The cap
+leaves markers that a full route would have removed, so this database is not
+a sign-off candidate.
