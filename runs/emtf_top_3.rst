@@ -41,4 +41,6 @@ Placement met setup at SS with ideal clocks over all paths
 =============
 
 The run stopped at placement by intent. The clock tree, routing, GDS and
-sign-off were not run on it.
+sign-off were not run on it. A clock-tree run started afterwards rebuilt from
+synthesis, because the RTL had changed, and was stopped in global placement,
+so run 3's placed database no longer exists; its timing report does.
