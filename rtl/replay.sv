@@ -631,6 +631,17 @@ module replay
   end
 
   for (genvar j = 0; j < XING_SLOTS; j++) begin : g_key_slot
+    logic slot_clk;
+
+    // Entry and start gates sit behind this one, so they see a clock only
+    // in cycles that write this slot.
+    clock_gate u_slot_gate (
+      .clk         (core_clk),
+      .enable      ((write_slot[j] && (|stage_valid_q)) || gate_open),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
     for (genvar s = 0; s < STATIONS; s++) begin : g_key_station
       logic                   key_write;
       logic                   start_clk;
@@ -647,7 +658,7 @@ module replay
       end
 
       clock_gate u_start_gate (
-        .clk         (core_clk),
+        .clk         (slot_clk),
         .enable      ((write_slot[j] && write_entry[s][0]) || gate_open),
         .test_enable (scan_en),
         .gated_clk   (start_clk)
@@ -664,7 +675,7 @@ module replay
         logic [KEY_W-1:0] key_q;
 
         clock_gate u_entry_gate (
-          .clk         (core_clk),
+          .clk         (slot_clk),
           .enable      ((write_slot[j] && write_entry[s][i]) || gate_open),
           .test_enable (scan_en),
           .gated_clk   (entry_clk)
