@@ -632,12 +632,15 @@ module replay
 
   for (genvar j = 0; j < XING_SLOTS; j++) begin : g_key_slot
     logic slot_clk;
+    logic slot_clear;
+
+    assign slot_clear = crossing_clear && (current_slot == 2'(j));
 
     // Entry and start gates sit behind this one, so they see a clock only
-    // in cycles that write this slot.
+    // in cycles that write or clear this slot.
     clock_gate u_slot_gate (
       .clk         (core_clk),
-      .enable      ((write_slot[j] && (|stage_valid_q)) || gate_open),
+      .enable      ((write_slot[j] && (|stage_valid_q)) || slot_clear || core_reset || gate_open),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
@@ -649,8 +652,8 @@ module replay
 
       assign key_write = stage_valid_q[s] && (stage_slot_q == 2'(j));
 
-      always_ff @(posedge core_clk) begin
-        if (core_reset || (crossing_clear && (current_slot == 2'(j)))) begin
+      always_ff @(posedge slot_clk) begin
+        if (core_reset || slot_clear) begin
           key_count_q[j][s] <= 4'd0;
         end else if (key_write) begin
           key_count_q[j][s] <= key_count_q[j][s] + 4'd1;
