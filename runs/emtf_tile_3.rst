@@ -107,6 +107,11 @@ gave the following figures.
      - 3,295
 
 The picture runs/emtf_tile.png was made from this GDS by make tile-picture.
-The full sign-off run of the tile and the ECO target have not run. The cap
+The timing group of the sign-off (build/signoff/flowtile.timing) read -2.9 ps
+worst setup at SS in func (8 of 10,437 endpoints), +5.4 ps hold, and passed
+clocks, sdc, constrained, exceptions, corners and parasitics. Its electrical
+check failed on 48 pins in ``u_halo`` over the 320 ps slew limit (worst 393 ps
+at FF), a net that the flow repaired on estimated parasitics only. The full
+sign-off run of the tile and the ECO target have not run. The cap
 leaves markers that a full route would have removed, so this database is not
 a sign-off candidate.
