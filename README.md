@@ -23,10 +23,12 @@ drawn by `flow/emtf_tile/picture.py` from its DEF.
 
 Neither level is signed off. The RTL, the reference model, the Murphi protocol
 models and the top-level bench are complete, and every bench run passes. Both
-levels have been placed at the specification's clock. The tile has reached
-global route with timing met, and the top has reached detailed route. No level
-has reached GDS yet, so the sign-off runs of either level have not been run in
-full. Open items stand in `signoff/pending`, each with its figure.
+levels have been placed at the specification's clock. The tile has reached GDS
+and its hand-off views, but only through a detailed route that was stopped
+after three passes with 3,295 router markers left (run `emtf_tile_3`, picture
+`runs/emtf_tile.png`), so it is not a sign-off candidate. The top has reached
+global route. Its detailed route, GDS and sign-off run have not been run. Open
+items stand in `signoff/pending`, each with its figure.
 
 ## Targets
 
@@ -42,9 +44,9 @@ views.
 |---|---|---|---|---|---|
 | Throughput | 30 core cycles a crossing | 30 | bench, `test=workload` | 2773f0b | met |
 | Latency after the last hit word | 120 core cycles | 107 | bench, `test=latency` | 2773f0b | met |
-| Tile setup at SS, 0.8316 ns | WNS 0 at sign-off, -42 ps at placement | +2.0 ps at global route | `emtf_tile_3` | d7bb708 | open, not routed |
-| Tile hold at SS and FF | 0 | +9.8 ps at global route | `emtf_tile_3` | d7bb708 | open, not routed |
-| Top setup at SS | WNS 0 at sign-off, -42 ps at placement | -35.3 ps at placement, -108.1 ps after the clock tree | `emtf_top_2` | 3a5a751 | open |
+| Tile setup at SS, 0.8316 ns | WNS 0 at sign-off, -42 ps at placement | +57 ps at placement, +2.0 ps at global route, -2.9 ps after a detailed route capped at three passes | `emtf_tile_3` | d7bb708 | open |
+| Tile hold at SS and FF | 0 | +5.4 ps after the capped route | `emtf_tile_3` | d7bb708 | met on an unfinished route |
+| Top setup at SS | WNS 0 at sign-off, -42 ps at placement | +14.1 ps at placement (`emtf_top_3`); -108.1 ps after the clock tree (`emtf_top_2`) | `emtf_top_3`, `emtf_top_2` | see `runs/README.rst` | open |
 | Top hold | 0 | -31.4 ps at global route | `emtf_top_2` | 3a5a751 | open |
 | Link clock, 601.2 MHz | met at sign-off | not yet measured on a routed top | | | open |
 | Tile cells | about 26,000 (ceiling 52,000) | 35,727 at six patterns | `runs/tile_size.rst` | fd022e2 | above the estimate, below the ceiling |
