@@ -26,7 +26,9 @@ models and the top-level bench are complete, and every bench run passes. Both
 levels have been placed at the specification's clock. The tile has reached GDS
 and its hand-off views, but only through a detailed route that was stopped
 after three passes with 3,295 router markers left (run `emtf_tile_3`, picture
-`runs/emtf_tile.png`), so it is not a sign-off candidate. The top has reached
+`runs/emtf_tile.png`), so it is not a sign-off candidate. That route is of the tile RTL before the
+clock-gating changes of commits 231e9f5 to bd94d86, and the current tile RTL
+has only been placed (+83.4 ps at SS, `runs/power.rst`). The top has reached
 global route. Its detailed route, GDS and sign-off run have not been run. Open
 items stand in `signoff/pending`, each with its figure.
 
