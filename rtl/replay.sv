@@ -292,6 +292,7 @@ module replay
     logic                  fetch;
     logic [1:0]            occupancy;
     logic [QUEUE_W-1:0]    word_fields;
+    logic                  fetch_clk;
 
     // Readback owns the port in any cycle it reads this station.
     assign occupancy = count_q + 2'(inflight_q) - 2'(consume[s]);
@@ -307,7 +308,15 @@ module replay
     assign head_match[s] = (count_q != 2'd0) && (head[s][QUEUE_W-1 -: 2] == current_slot);
     assign consume[s]    = current_cleared_q && core_running && head_match[s];
 
-    always_ff @(posedge core_clk) begin
+    // queue control, clocked while a word moves or the core is held
+    clock_gate u_fetch_gate (
+      .clk         (core_clk),
+      .enable      (core_reset || !core_running || fetch || inflight_q || consume[s]),
+      .test_enable (scan_en),
+      .gated_clk   (fetch_clk)
+    );
+
+    always_ff @(posedge fetch_clk) begin
       if (core_reset || !core_running) begin
         fetch_q       <= '0;
         consumed_q[s] <= '0;
