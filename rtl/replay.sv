@@ -726,6 +726,7 @@ module replay
     logic [KEY_ENTRIES-1:0] match;
     logic [3:0]             first;
     logic                   found;
+    logic                   address_clk;
 
     assign wanted = {rb_row[s*ROW_W +: ROW_W], rb_tile[s*TILE_W +: TILE_W], rb_col[s*COL_W +: COL_W]};
 
@@ -770,10 +771,15 @@ module replay
       end
     end
 
-    always_ff @(posedge core_clk) begin
-      if (found) begin
-        rb_address_q[s] <= start + RING_ADDR_W'(first);
-      end
+    clock_gate u_address_gate (
+      .clk         (core_clk),
+      .enable      (found),
+      .test_enable (scan_en),
+      .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
+      rb_address_q[s] <= start + RING_ADDR_W'(first);
     end
   end
 
