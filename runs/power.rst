@@ -327,3 +327,50 @@ gates, which adds the delay of one gate to their clock before a clock tree
 balances it, and no clock tree or hold repair was run. The power figures have
 no clock tree, so the tree's own power and the root gates' load are not in
 them, and the IR maps of the script were not run.
+
+6 Clock gating in the top's replay unit
+=======================================
+
+Four changes to the replay unit stop registers that held their value from
+being clocked in every core cycle. Each was committed on its own after the
+top testbench passed 15 of 15 items with a latency of 107 cycles and 30
+cycles per crossing (build/signoff/powertop.bench). The function is
+unchanged, and every new gate takes ``scan_en`` on its test enable.
+
+The savings in the table below are estimates from the per-instance power of
+the replay unit in run ``base`` (idle), where one ungated flop draws about
+19 uW and one clocked gate about 7 uW. They were not re-measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 18
+
+   * - Commit
+     - Change
+     - Estimated saving (mW)
+   * - f4241b1
+     - one gate per key-table slot in front of its 60 entry gates and four
+       start gates, opened in cycles that write the slot
+     - 1.7, every workload
+   * - 3968ad8
+     - the 64 key-count flops are clocked by the slot gate, which also opens
+       on reset and on the slot's clear
+     - 1.2, idle
+   * - ac21996
+     - one gate per station for the fetch and consume queue control (76
+       flops), opened while a word is fetched, in flight or consumed, and
+       while the core is held in reset or restart
+     - 1.4 idle, about half under load
+   * - b16c010
+     - one gate per station on the 24 read-back address flops, opened by a
+       found key, in place of the hold multiplexer
+     - 0.2
+
+The key-table entry and start flops now sit behind two gates in series. This
+adds the delay of one gate to their clock before a clock tree balances it.
+The top was not synthesized or timed after these changes, so neither the
+power script nor the enable slacks of the new gates have been run on them.
+
+The idle-word gate for the 62 body flops of each link lane (about 0.8 mW
+in idle) is not made. The lane capture has no test-enable input, so the gate
+needs a ``scan_en`` port on it and its connection in the top level.
