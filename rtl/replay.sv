@@ -284,6 +284,7 @@ module replay
 
   for (genvar s = 0; s < STATIONS; s++) begin : g_fetch
     logic [RING_PTR_W-1:0] fetch_q;
+    logic [RING_PTR_W-1:0] consumed_count_q;
     logic                  inflight_q;
     logic [1:0]            count_q;
     logic                  write_index_q;
@@ -318,21 +319,23 @@ module replay
 
     always_ff @(posedge fetch_clk) begin
       if (core_reset || !core_running) begin
-        fetch_q       <= '0;
-        consumed_q[s] <= '0;
-        inflight_q    <= 1'b0;
-        count_q       <= 2'd0;
-        write_index_q <= 1'b0;
-        read_index_q  <= 1'b0;
+        fetch_q          <= '0;
+        consumed_count_q <= '0;
+        inflight_q       <= 1'b0;
+        count_q          <= 2'd0;
+        write_index_q    <= 1'b0;
+        read_index_q     <= 1'b0;
       end else begin
-        fetch_q       <= fetch_q + RING_PTR_W'(fetch);
-        consumed_q[s] <= consumed_q[s] + RING_PTR_W'(consume[s]);
-        inflight_q    <= fetch;
-        count_q       <= count_q + 2'(inflight_q) - 2'(consume[s]);
-        write_index_q <= write_index_q ^ inflight_q;
-        read_index_q  <= read_index_q ^ consume[s];
+        fetch_q          <= fetch_q + RING_PTR_W'(fetch);
+        consumed_count_q <= consumed_count_q + RING_PTR_W'(consume[s]);
+        inflight_q       <= fetch;
+        count_q          <= count_q + 2'(inflight_q) - 2'(consume[s]);
+        write_index_q    <= write_index_q ^ inflight_q;
+        read_index_q     <= read_index_q ^ consume[s];
       end
     end
+
+    assign consumed_q[s] = consumed_count_q;
 
     for (genvar e = 0; e < 2; e++) begin : g_queue
       logic               queue_clk;
@@ -656,6 +659,7 @@ module replay
 
     for (genvar s = 0; s < STATIONS; s++) begin : g_key_station
       logic                   key_write;
+      logic [3:0]             count_q;
       logic                   start_clk;
       logic [RING_ADDR_W-1:0] start_q;
 
@@ -663,11 +667,13 @@ module replay
 
       always_ff @(posedge slot_clk) begin
         if (core_reset || slot_clear) begin
-          key_count_q[j][s] <= 4'd0;
+          count_q <= 4'd0;
         end else if (key_write) begin
-          key_count_q[j][s] <= key_count_q[j][s] + 4'd1;
+          count_q <= count_q + 4'd1;
         end
       end
+
+      assign key_count_q[j][s] = count_q;
 
       clock_gate u_start_gate (
         .clk         (slot_clk),
@@ -727,6 +733,7 @@ module replay
     logic [3:0]             first;
     logic                   found;
     logic                   address_clk;
+    logic [RING_ADDR_W-1:0] address_q;
 
     assign wanted = {rb_row[s*ROW_W +: ROW_W], rb_tile[s*TILE_W +: TILE_W], rb_col[s*COL_W +: COL_W]};
 
@@ -779,8 +786,10 @@ module replay
     );
 
     always_ff @(posedge address_clk) begin
-      rb_address_q[s] <= start + RING_ADDR_W'(first);
+      address_q <= start + RING_ADDR_W'(first);
     end
+
+    assign rb_address_q[s] = address_q;
   end
 
   clock_gate u_rb_gate (
