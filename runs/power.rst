@@ -331,7 +331,8 @@ them, and the IR maps of the script were not run.
 6 Clock gating in the top's replay unit
 =======================================
 
-Four changes to the replay unit stop registers that held their value from
+Four changes to the replay unit, and a fix of the synthesis that three of
+them broke, stop registers that held their value from
 being clocked in every core cycle. Each was committed on its own after the
 top testbench passed 15 of 15 items with a latency of 107 cycles and 30
 cycles per crossing (build/signoff/powertop.bench). The function is
@@ -366,10 +367,19 @@ the replay unit in run ``base`` (idle), where one ungated flop draws about
        found key, in place of the hold multiplexer
      - 0.2
 
+Commits 3968ad8, ac21996 and b16c010 wrote the arrays ``key_count_q``,
+``consumed_q`` and ``rb_address_q`` under a separate gated clock per
+element, which the synthesis took for memories. The top synthesis then
+stopped at its final check (``Found 3 problems in 'check -assert'``). Commit
+5998d79 keeps each of these in its own register inside the generate block,
+and the top synthesizes again (build/power_top/synth, 395 clock gates in the
+netlist). The top bench passed 15 of 15 items on it as well. None of the
+three commits should be synthesized on its own.
+
 The key-table entry and start flops now sit behind two gates in series. This
 adds the delay of one gate to their clock before a clock tree balances it.
-The top was not synthesized or timed after these changes, so neither the
-power script nor the enable slacks of the new gates have been run on them.
+The power script was not run on the new top, and the enable slacks of the
+new gates were not timed.
 
 The idle-word gate for the 62 body flops of each link lane (about 0.8 mW
 in idle) is not made. The lane capture has no test-enable input, so the gate
