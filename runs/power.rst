@@ -331,12 +331,11 @@ them, and the IR maps of the script were not run.
 6 Clock gating in the top's replay unit
 =======================================
 
-Four changes to the replay unit, and a fix of the synthesis that three of
-them broke, stop registers that held their value from
+Four changes to the replay unit stop registers that held their value from
 being clocked in every core cycle. Each was committed on its own after the
 top testbench passed 15 of 15 items with a latency of 107 cycles and 30
-cycles per crossing (build/signoff/powertop.bench). The function is
-unchanged, and every new gate takes ``scan_en`` on its test enable.
+cycles per crossing (build/signoff/powertop.bench), as before. No equivalence
+check was run. Every new gate takes ``scan_en`` on its test enable.
 
 The savings in the table below are estimates from the per-instance power of
 the replay unit in run ``base`` (idle), where one ungated flop draws about
