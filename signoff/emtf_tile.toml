@@ -40,3 +40,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched into chains after synthesis"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["cand_data[24]"]
+reason = "bit 24 of the candidate word is 0 by the interface specification's candidate word layout"
