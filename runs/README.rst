@@ -105,3 +105,5 @@ The following records give the cause and fix of each run that changed the flow.
      - reduced RTL to detailed route; macros on their pin tracks; no repair at global route; route stopped for memory
    * - ``emtf_top_3.rst``
      - placement of the fixed flow meets setup with ideal clocks
+   * - ``emtf_tile_signoff_1.rst``
+     - first full sign-off run of the tile on the capped route: 19 checks pass
