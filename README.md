@@ -29,7 +29,11 @@ after three passes with 3,295 router markers left (run `emtf_tile_3`, picture
 `runs/emtf_tile.png`), so it is not a sign-off candidate. That route is of the tile RTL before the
 clock-gating changes of commits 231e9f5 to bd94d86, and the current tile RTL
 has only been placed (+83.4 ps at SS, `runs/power.rst`). The top has reached
-global route. Its detailed route, GDS and sign-off run have not been run. Open
+global route. Its detailed route, GDS and sign-off run have not been run.
+The tile's whole sign-off configuration was run once on the capped route
+(`runs/emtf_tile_signoff_1.rst`): 19 checks pass, among them the gate-level
+simulations, equivalence, crossings, IR drop and power, and routing, DRC, LVS,
+slack (-2.9 ps), slew and the record fail. Open
 items stand in `signoff/pending`, each with its figure.
 
 ## Targets
@@ -53,7 +57,7 @@ views.
 | Link clock, 601.2 MHz | met at sign-off | not yet measured on a routed top | | | open |
 | Tile cells | about 26,000 (ceiling 52,000) | 35,727 at six patterns | `runs/tile_size.rst` | fd022e2 | above the estimate, below the ceiling |
 | Top's own cells | about 17,000 (size check 51,000) | 48,101 by the size check | size check | 2773f0b | above the estimate, size check passes |
-| Static IR drop at 1.25 times full load | 3% per rail (tile 0.6%, top 1.8% at full load) | tile 0.38% / 0.41%, top 2.05% / 2.34% (VDD / VSS, placed) | `scripts/power_checks.py` | 5f7382b | top share missed |
+| Static IR drop at 1.25 times full load | 3% per rail (tile 0.6%, top 1.8% at full load) | tile 0.21% / 0.24% (VDD / VSS) by sign-off on the capped route; top 2.05% / 2.34% by `scripts/power_checks.py` on the placed top | `emtf_tile_signoff_1`; `scripts/power_checks.py` | d7bb708; 5f7382b | tile met, top share missed |
 | Idle standard-cell power | 15% of full load | 16.7% | `runs/power.rst`, run `v2` | 36a2268 | missed |
 | Partial-load standard-cell power | 40% of full load | 50.5% | `runs/power.rst`, run `v2` | 36a2268 | missed |
 | Flops behind clock gates | at least 92% | 98.8% | `scripts/power_checks.py` | 5f7382b | met on the netlist |
@@ -62,7 +66,7 @@ views.
 | Tile floorplan (aspect 1.0 to 1.2, 54%, keep-out, pin sides, M1 to M6) | as specified | 100.8 x 93.7 um | `scripts/check_floorplan.py` in `make test` | 2773f0b | met at placement |
 | Line and branch coverage | 90% each | 100% and 100% | bench coverage | 7e0656c | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 | bench mutants | 7e97737 | met |
-| Sign-off | SIGNOFF PASS on each level | not run in full | | | open |
+| Sign-off | SIGNOFF PASS on each level | tile: 19 checks pass, 7 fail on the capped route; top: not run in full | `emtf_tile_signoff_1` | d7bb708 | open |
 
 The tile is above the 26,000-cell estimate at every pattern count tried
 (35,727 at six, 38,347 at eight and 41,825 at ten patterns), and six patterns,
