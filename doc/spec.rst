@@ -607,13 +607,17 @@ from the sweep after.
 5.7 Pipeline and control pipe
 -----------------------------
 
-Row valid, the stage enable, zone end, halo valid, the row-has-hits bit, the
-sweep start and the row index travel in a small control pipe. It is clocked
-whenever the tile's root clock gate is open. Data stage groups are gated by
-the stage enable, and the stages after the halo exchange also by the
-row-has-hits bit. ``zone_best`` and the ``cand_`` registers are enabled on row
-valid or zone end. A tile's outgoing halo is valid when its row token is valid
-and its stage enable is set.
+Row valid, the stage enable, zone end, halo valid, the row-has-hits bit and
+the sweep start travel in a small control pipe. It is clocked whenever the
+tile's root clock gate is open. The zone, row and bank stages that travel with
+it shift only while a token is in flight. Data stage groups are gated by the
+stage enable, and the stages after the halo exchange also by the row-has-hits
+bit. The pin registers of a transfer load only with that transfer's valid, so
+a tile takes the row and column of its own hits only. ``zone_best`` and the
+``cand_`` registers are enabled on row valid or zone end, and stay enabled
+until the four candidates of a zone have been sent and ``cand_valid`` has
+fallen. A tile's outgoing halo is valid when its row token is valid and its
+stage enable is set. None of this gating changes what is seen at the ports.
 
 Tile inputs are registered at the pins and outputs leave registers. The tile
 port budgets leave 60% of the core period to the top, so a tile input reaches
