@@ -722,7 +722,6 @@ module top_back_unit_tb;
 
   always @(posedge core_clk) begin
     if (debug && cyc < 240) begin
-      if (u_merge.capture) $display("DEBUG cycle %0d capture valid %b tile0 strip %0d", cyc, cand_valid, cand_data[0][46:35]);
       if (|u_merge.select_phase) $display("DEBUG cycle %0d select picks %b keys %h %h winner %b", cyc, u_merge.pick_valid,
           u_merge.pick_key[0], u_merge.pick_key[1], u_merge.winner_tile);
       if (|u_merge.cancel_phase) $display("DEBUG cycle %0d cancel best strip %0d q %0d valid %b zone %0d", cyc,
