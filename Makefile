@@ -220,8 +220,8 @@ model:
 bench:
 	signoff run signoff/emtf_top.toml --only design,bench --out $(SIGNOFF)/emtf_top.bench
 
-# Landing checks up to placement. Set TEST_MUTANTS = yes once the bench passes.
-TEST_MUTANTS ?= no
+# Landing checks up to placement, with mutants since the bench passes.
+TEST_MUTANTS ?= yes
 test:
 	TEST_MUTANTS=$(TEST_MUTANTS) NUM_CORES=$(NUM_CORES) bash scripts/test.sh
 
