@@ -48,8 +48,8 @@ views.
 
 | Target | Limit | Measured | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Throughput | 30 core cycles a crossing | 30 | bench, `test=workload` | 2773f0b | met |
-| Latency after the last hit word | 120 core cycles | 107 | bench, `test=latency` | 2773f0b | met |
+| Throughput | 30 core cycles a crossing | 30 | bench, `test=workload` | 5998d79 | met |
+| Latency after the last hit word | 120 core cycles | 107 | bench, `test=latency` | 5998d79 | met |
 | Tile setup at SS, 0.8316 ns | WNS 0 at sign-off, -42 ps at placement | +57 ps at placement, +2.0 ps at global route, -2.9 ps after a detailed route capped at three passes | `emtf_tile_3` | d7bb708 | open |
 | Tile hold at SS and FF | 0 | +5.4 ps after the capped route | `emtf_tile_3` | d7bb708 | met on an unfinished route |
 | Top setup at SS | WNS 0 at sign-off, -42 ps at placement | +14.1 ps at placement (`emtf_top_3`); -108.1 ps after the clock tree (`emtf_top_2`) | `emtf_top_3`, `emtf_top_2` | see `runs/README.rst` | open |
@@ -64,8 +64,8 @@ views.
 | SRAM enabled in the idle workload | none | weight SRAM in 2 of 810 cycles | `scripts/power_checks.py` | 5f7382b | missed |
 | SLVT share of cells | at most 35% | 34.1% | `scripts/power_checks.py` | 5f7382b | met on the netlist |
 | Tile floorplan (aspect 1.0 to 1.2, 54%, keep-out, pin sides, M1 to M6) | as specified | 100.8 x 93.7 um | `scripts/check_floorplan.py` in `make test` | 2773f0b | met at placement |
-| Line and branch coverage | 90% each | 100% and 100% | bench coverage | 7e0656c | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 | bench mutants | 7e97737 | met |
+| Line and branch coverage | 90% each | 100% of 1,363 lines and 388 branches | bench coverage | 5998d79 | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30 and 20 of 20; tile 28 of 30 and 17 of 20 | mutants of each level | 5998d79 | met, with no margin at the top |
 | Sign-off | SIGNOFF PASS on each level | tile: 19 checks pass, 7 fail on the capped route; top: not run in full | `emtf_tile_signoff_1` | d7bb708 | open |
 
 The tile is above the 26,000-cell estimate at every pattern count tried
@@ -75,7 +75,9 @@ the count nearest the estimate, are used.
 ## Known weaknesses
 
 The following are known and not yet answered. RTL freeze has not been
-declared.
+declared. The replay's clock gates of the last RTL commits were checked by the
+bench only: their power saving is estimated, not measured, and their timing
+has not been placed.
 
 - The track FIFO is written without a full check and sends no read pointer
   back to the core. It holds at most two crossings because network runs are at
@@ -85,8 +87,9 @@ declared.
   it only through the track words.
 - The bench's checks on `trk_valid` during a reset, on unknown values and its
   watchdog have not been seen to fail on a faulty design.
-- Four drawn mutants survive (listed in `tb/README.rst`). The draw follows the
-  RTL text, so the count can move with any RTL change.
+- Four drawn mutants survive at the top and five at the tile, among them one
+  that holds the tile's candidate send gate open only on `cand_valid`. The
+  draw follows the RTL text, so the count can move with any RTL change.
 - The ring overflow flag cannot be raised by legal lane traffic, so no run
   shows it set.
 - The top's core scan chain holds about 9,800 flops, against about 1,040 in each
