@@ -121,8 +121,9 @@ $(TILE)/views-early.done: $(TILE)/place.done flow/emtf_tile/views.tcl
 	touch $@
 
 # Layout picture for the records
-runs/emtf_tile.png: $(TILE)/final.done flow/emtf_tile/picture.py
-	$(PYTHON_EXE) flow/emtf_tile/picture.py $(TILE_RESULTS)/6_final.gds $@
+runs/emtf_tile.png: $(TILE)/final.done flow/common/picture.py
+	$(PYTHON_EXE) flow/common/picture.py $(TILE_RESULTS)/6_final.gds \
+	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $@ 640
 
 .PHONY: synth-tile floorplan-tile place-tile cts-tile grt-tile route-tile final-tile eco-tile \
         tile-views tile-views-early tile-picture

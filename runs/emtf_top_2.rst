@@ -123,7 +123,7 @@ the spine in one cycle, lost the most.
 =========
 
 The picture runs/emtf_top_layout.png shows the global-route database of this
-run on M1 to M7, drawn by flow/emtf_top/picture.py from a DEF with the
+run on M1 to M7, drawn by flow/common/picture.py from a DEF with the
 tiles and SRAMs as their LEF abstracts: the eight tiles in two rows, the four
 image SRAMs at the west end of the spine and the weight SRAM at the east end,
 under the M7 straps.

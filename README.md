@@ -17,7 +17,7 @@ notes for chip integration are in `doc/integration.rst`.
 ![Top at global route: eight tile abstracts in two rows, the image SRAMs at the west end of the spine and the weight SRAM at the east end](runs/emtf_top_layout.png)
 
 The picture is the top of run `emtf_top_2` (commit 3a5a751) at global route,
-drawn by `flow/emtf_tile/picture.py` from its DEF.
+drawn by `flow/common/picture.py` from its DEF.
 
 ## Status
 
