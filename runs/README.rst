@@ -13,6 +13,9 @@ route, extracted parasitics after detailed route). Overflow is the global
 router's total, the DRC count is the detailed router's markers, and the area is
 the cell area with its utilization of the core. A run that decided something
 has a record of its own.
+The sign-off run of the tile and the trial placements made while the RTL was
+reworked follow the flow's own runs, each with the record that holds it. Runs
+of CI, which start from an empty build folder at every landing, are not listed.
 
 .. list-table::
    :header-rows: 1
@@ -78,6 +81,51 @@ has a record of its own.
      - +14.1 (placement)
      - 0 (placement)
      - -12.0 (placement)
+     - not run
+     - not run
+     - not read
+   * - ``emtf_tile_signoff_1`` (record of that name)
+     - d7bb708
+     - whole sign-off configuration on the database of ``emtf_tile_3``
+     - -2.9
+     - -9.9
+     - +5.4
+     - not run
+     - 68 rule markers, 149 shorts
+     - 5,173 cells
+   * - ``tile_p8`` (record *Tile size and patterns*)
+     - 13f0ba4
+     - placement, eight patterns, ideal clock
+     - +61.7
+     - 0
+     - not read
+     - not run
+     - not run
+     - not read
+   * - ``tile_p6`` (record *Tile size and patterns*)
+     - 13f0ba4
+     - placement, six patterns, ideal clock
+     - +71.5
+     - 0
+     - not read
+     - not run
+     - not run
+     - not read
+   * - ``power_v3_tile`` (record *Idle and partial-load power ratios*)
+     - bd94d86
+     - placement, ideal clock
+     - +83.4
+     - 0
+     - not read
+     - not run
+     - not run
+     - not read
+   * - ``top_trial`` (record *Top size of own cells*)
+     - 9415338
+     - global placement and resizing, ideal clocks
+     - +7.1
+     - 0
+     - not read
      - not run
      - not run
      - not read
