@@ -48,24 +48,24 @@ views.
 
 | Target | Limit | Measured | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Throughput | 30 core cycles a crossing | 30 | bench, `test=workload` | 5998d79 | met |
-| Latency after the last hit word | 120 core cycles | 107 | bench, `test=latency` | 5998d79 | met |
+| Throughput | 30 core cycles a crossing | 30 | function sign-off run `final` (design, bench, coverage, mutants), `test=workload` | 5998d79 | met |
+| Latency after the last hit word | 120 core cycles | 107 | function sign-off run `final`, `test=latency` | 5998d79 | met |
 | Tile setup at SS, 0.8316 ns | WNS 0 at sign-off, -42 ps at placement | +57 ps at placement, +2.0 ps at global route, -2.9 ps after a detailed route capped at three passes | `emtf_tile_3` | d7bb708 | open |
 | Tile hold at SS and FF | 0 | +5.4 ps after the capped route | `emtf_tile_3` | d7bb708 | met on an unfinished route |
-| Top setup at SS | WNS 0 at sign-off, -42 ps at placement | +14.1 ps at placement (`emtf_top_3`); -108.1 ps after the clock tree (`emtf_top_2`) | `emtf_top_3`, `emtf_top_2` | see `runs/README.rst` | open |
+| Top setup at SS | WNS 0 at sign-off, -42 ps at placement | +14.1 ps at placement (`emtf_top_3`); -108.1 ps after the clock tree (`emtf_top_2`) | `emtf_top_3`, `emtf_top_2` | 6b65ce1, 3a5a751 | open |
 | Top hold | 0 | -31.4 ps at global route | `emtf_top_2` | 3a5a751 | open |
 | Link clock, 601.2 MHz | met at sign-off | not yet measured on a routed top | | | open |
 | Tile cells | about 26,000 (ceiling 52,000) | 35,727 at six patterns | `runs/tile_size.rst` | fd022e2 | above the estimate, below the ceiling |
-| Top's own cells | about 17,000 (size check 51,000) | 48,101 by the size check | size check | 2773f0b | above the estimate, size check passes |
+| Top's own cells | about 17,000 (size check 51,000) | 48,101 by the size check, before the replay clock gates | size check run `size` | 2773f0b | above the estimate, size check passes |
 | Static IR drop at 1.25 times full load | 3% per rail (tile 0.6%, top 1.8% at full load) | tile 0.21% / 0.24% (VDD / VSS) by sign-off on the capped route; top 2.05% / 2.34% by `scripts/power_checks.py` on the placed top | `emtf_tile_signoff_1`; `scripts/power_checks.py` | d7bb708; 5f7382b | tile met, top share missed |
-| Idle standard-cell power | 15% of full load | 16.7% | `runs/power.rst`, run `v2` | 36a2268 | missed |
-| Partial-load standard-cell power | 40% of full load | 50.5% | `runs/power.rst`, run `v2` | 36a2268 | missed |
-| Flops behind clock gates | at least 92% | 98.8% | `scripts/power_checks.py` | 5f7382b | met on the netlist |
-| SRAM enabled in the idle workload | none | weight SRAM in 2 of 810 cycles | `scripts/power_checks.py` | 5f7382b | missed |
-| SLVT share of cells | at most 35% | 34.1% | `scripts/power_checks.py` | 5f7382b | met on the netlist |
-| Tile floorplan (aspect 1.0 to 1.2, 54%, keep-out, pin sides, M1 to M6) | as specified | 100.8 x 93.7 um | `scripts/check_floorplan.py` in `make test` | 2773f0b | met at placement |
-| Line and branch coverage | 90% each | 100% of 1,363 lines and 388 branches | bench coverage | 5998d79 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30 and 20 of 20; tile 28 of 30 and 17 of 20 | mutants of each level | 5998d79 | met, with no margin at the top |
+| Idle standard-cell power | 15% of full load | 16.8% | `runs/power.rst`, run `v3` | bd94d86 (tile), 9415338 (top) | missed |
+| Partial-load standard-cell power | 40% of full load | 50.4% | `runs/power.rst`, run `v3` | bd94d86 (tile), 9415338 (top) | missed |
+| Flops behind clock gates | at least 92% | 98.8% | `scripts/power_checks.py`, run `dev2` | 5f7382b | met on the netlist |
+| SRAM enabled in the idle workload | none | weight SRAM in 2 of 810 cycles | `scripts/power_checks.py`, runs `dev2` and `v3` | 5f7382b, 9415338 | missed |
+| SLVT share of cells | at most 35% | 34.1% | `scripts/power_checks.py`, run `dev2` | 5f7382b | met on the netlist |
+| Tile floorplan (aspect 1.0 to 1.2, 54%, keep-out, pin sides, M1 to M6) | as specified | 100.5 x 93.4 um die; the floorplan check passes | `emtf_tile_3`; `make test` step `floorplan-tile` | d7bb708; af71bed | met at placement |
+| Line and branch coverage | 90% each | 100% of 1,363 lines and 388 branches | function sign-off run `final` | 5998d79 | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30 and 20 of 20; tile 28 of 30 and 17 of 20 | runs `final` and `tilemut`, and `make test` at af71bed | 5998d79 | met, with no margin at the top |
 | Sign-off | SIGNOFF PASS on each level | tile: 19 checks pass, 7 fail on the capped route; top: not run in full | `emtf_tile_signoff_1` | d7bb708 | open |
 
 The tile is above the 26,000-cell estimate at every pattern count tried
