@@ -54,6 +54,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/emtf_tile/stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = flow/emtf_tile/pins.tcl
 export PLACE_DENSITY                 = 0.62
 export POST_DETAIL_PLACE_TCL         = flow/common/checks.tcl
+# Slew is repaired 20% inside the limits: the halo nets of run 3 were repaired
+# on estimates and reached 376 to 393 ps against 320 ps once extracted.
+export SLEW_MARGIN                   = 20
 
 # -----------------------------------------------------------------------------
 # Clock tree and repair
@@ -63,7 +66,9 @@ export POST_CTS_TCL           = flow/emtf_tile/clock.tcl
 # Hold is repaired 10 ps beyond the SDC's uncertainty, which covers the 4 to
 # 6 ps that hold inside a block loses in flat timing at the top.
 export HOLD_SLACK_MARGIN      = 10
-export SETUP_SLACK_MARGIN     = 0
+# Setup is repaired 10 ps beyond zero: run 3 lost 5 ps from global route to
+# the extracted route.
+export SETUP_SLACK_MARGIN     = 10
 
 # -----------------------------------------------------------------------------
 # Detailed route
