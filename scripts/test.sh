@@ -9,8 +9,8 @@ logs=build/checks/test
 mkdir -p "$logs"
 rm -f "$logs"/*.log "$logs"/times.txt
 
-# Mutants join the bench runs once the bench passes on the RTL.
-function_checks=lock,design,bench
+# Coverage joins at RTL freeze, mutants once the bench passes on the RTL.
+function_checks=lock,design,bench,coverage
 if [ "${TEST_MUTANTS:-no}" = yes ]; then
   function_checks+=,mutants
 fi
