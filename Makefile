@@ -177,8 +177,11 @@ $(TOP)/keys/place: $(TOP)/keys/floorplan FORCE
 $(TOP)/keys/cts: $(TOP)/keys/place FORCE
 	@$(call top_settings,Clock tree and repair)
 	$(call digest,$< $@.mk $(TOP_CTS_TCL),)
-$(TOP)/keys/route: $(TOP)/keys/cts FORCE
-	@$(call top_settings,Routing)
+$(TOP)/keys/grt: $(TOP)/keys/cts FORCE
+	@$(call top_settings,Global route)
+	$(call digest,$< $@.mk,)
+$(TOP)/keys/route: $(TOP)/keys/grt FORCE
+	@$(call top_settings,Detailed route)
 	$(call digest,$< $@.mk,)
 $(TOP)/keys/final: $(TOP)/keys/route FORCE
 	@$(call top_settings,Finish)
@@ -196,18 +199,22 @@ $(TOP)/place.done: $(TOP)/keys/place $(TOP)/floorplan.done
 $(TOP)/cts.done: $(TOP)/keys/cts $(TOP)/place.done
 	$(TOP_ORFS) do-cts
 	touch $@
-$(TOP)/route.done: $(TOP)/keys/route $(TOP)/cts.done
-	$(TOP_ORFS) do-route
+$(TOP)/grt.done: $(TOP)/keys/grt $(TOP)/cts.done
+	$(TOP_ORFS) do-grt
+	touch $@
+$(TOP)/route.done: $(TOP)/keys/route $(TOP)/grt.done
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 $(TOP)/final.done: $(TOP)/keys/final $(TOP)/route.done
 	$(TOP_ORFS) do-finish do-gds
 	touch $@
 
-.PHONY: synth-top floorplan-top place-top cts-top route-top final-top
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top
 synth-top:     $(TOP)/synth.done
 floorplan-top: $(TOP)/floorplan.done
 place-top:     $(TOP)/place.done
 cts-top:       $(TOP)/cts.done
+grt-top:       $(TOP)/grt.done
 route-top:     $(TOP)/route.done
 final-top:     $(TOP)/final.done
 

@@ -68,8 +68,8 @@ model = ["macros/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "emtf_tile"
-lef  = "build/flow/emtf_tile/results/asap7/emtf_tile/base/emtf_tile.lef"
-gds  = "build/flow/emtf_tile/results/asap7/emtf_tile/base/6_final.gds"
+lef  = "$tile_views/emtf_tile.lef"
+gds  = "$tile_views/emtf_tile.gds"
 lib  = { slow = "$tile_views/emtf_tile_slow.lib", typical = "$tile_views/emtf_tile_typical.lib", fast = "$tile_views/emtf_tile_fast.lib" }
 
 # -----------------------------------------------------------------------------

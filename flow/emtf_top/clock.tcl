@@ -93,12 +93,21 @@ foreach entry $::held_clock_pins {
 # gate therefore moves up to the net of the core tree whose arrival is the
 # gates' mean arrival less the tile's insertion delay, so that the tile's
 # flops are clocked with the top's. The insertion delay is the slow view's
-# max_clock_tree_path on the tile clock pin.
-set view [open $::env(EMTF_TILE_VIEWS)/emtf_tile_slow.lib]
-regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} [read $view] -> tile_latency
-close $view
-if {![info exists tile_latency]} {
-  utl::error FLW 917 "no max_clock_tree_path in the tile's slow view"
+# max_clock_tree_path on the tile clock pin, unless EMTF_TILE_LATENCY gives it.
+if {$::env(EMTF_TILE_LATENCY) ne ""} {
+  set tile_latency $::env(EMTF_TILE_LATENCY)
+} else {
+  set view [open $::env(EMTF_TILE_VIEWS)/emtf_tile_slow.lib]
+  regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} [read $view] -> tile_latency
+  close $view
+  if {![info exists tile_latency]} {
+    utl::error FLW 917 "no max_clock_tree_path in the tile's slow view"
+  }
+}
+
+# A view of the placed tile gives its clock period here in place of a tree.
+if {$tile_latency <= 0 || $tile_latency >= 831.6} {
+  utl::error FLW 920 "tile insertion delay of $tile_latency ps is no tree's"
 }
 
 set_propagated_clock [all_clocks]

@@ -83,13 +83,26 @@ export POST_CTS_TCL           = flow/emtf_top/clock.tcl
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
 
+# Strong buffers on the M5 wire estimate keep the insertion delay short;
+# the stock list let the tree reach about 380 ps at the unit gates.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+
+# The tile's insertion delay at SS, in ps. Empty takes the slow view's
+# max_clock_tree_path, which a view of the placed tile does not have.
+export EMTF_TILE_LATENCY     ?=
+
 # -----------------------------------------------------------------------------
-# Routing
+# Global route
 # -----------------------------------------------------------------------------
 # Repair at global route is skipped. In run 2 it spent 20 minutes on the
 # scan enable, which the flow constraints time at the core period, and then
 # inserted buffers for 700 passes without moving the one hold endpoint left.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+export DETAILED_ROUTE_END_ITERATION ?= 64
 
 # -----------------------------------------------------------------------------
 # Reports
