@@ -622,7 +622,12 @@ stage enable is set. None of this gating changes what is seen at the ports.
 Tile inputs are registered at the pins and outputs leave registers. The tile
 port budgets leave 60% of the core period to the top, so a tile input reaches
 its first register and a tile output leaves its last register within the
-remaining 40%.
+remaining 40%. The transfer strobes (``hit_valid``, ``hit_tile``,
+``swp_valid``, ``swp_zone_end``, ``swp_start``, ``swp_clear`` and
+``cfg_valid``) are an exception. They also enable the pin registers' clock
+gates, whose clock arrives about 150 ps ahead of the tile's registers, so the
+top gets 35% of the core period for them. The top drives each of them straight
+from a register.
 
 6 Top function
 ==============

@@ -23,12 +23,21 @@ sdc  = ["constraints/emtf_tile/shift.sdc"]
 # -----------------------------------------------------------------------------
 # Port budgets
 # -----------------------------------------------------------------------------
-# Every tile input is registered at the pin and every output leaves a
-# register, so the outside share of each port path is 60% of the period.
+# The transfer strobes also enable the pin clock gates, which are clocked
+# ahead of the registers, so the top keeps 35% of the period for them. Every
+# other input is registered at the pin and every output leaves a register,
+# with 60% outside.
 [[timing.port]]
 name       = ["*"]
-input_pct  = [0, 60]
+input_pct  = [0, 35]
 output_pct = [0, 60]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 10
+
+[[timing.port]]
+name       = ["hit_row*", "hit_col*", "hit_bank", "swp_row*", "swp_bank", "swp_enable",
+              "cfg_addr*", "cfg_data*", "tile_id*", "core_rst_n", "halo_*", "scan_*"]
+input_pct  = [0, 60]
 driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 10
 

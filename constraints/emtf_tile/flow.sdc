@@ -12,8 +12,9 @@ source constraints/common/derate.sdc
 
 # Port budgets
 source /opt/signoff/sdc.tcl
-set outside    [at_mean_arrival core_clk]
-set port_delay [expr {0.60 * $core_period}]
+set outside      [at_mean_arrival core_clk]
+set port_delay   [expr {0.60 * $core_period}]
+set strobe_delay [expr {0.35 * $core_period}]
 source constraints/emtf_tile/spine.sdc
 source constraints/emtf_tile/halo.sdc
 source constraints/emtf_tile/scan.sdc

@@ -35,14 +35,40 @@ proc net_pins {} {
   return $pins
 }
 
+# Master of every placed cell, to find new and resized cells
+proc inst_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
 # Repair with the fillers out of the way
 remove_fillers
 set before [net_pins]
+set masters [inst_masters]
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Only new and resized cells move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+utl::info FLW 912 "eco: [expr {[llength [$block getInsts]] - [llength $locked]}] cells new or resized"
 set after [net_pins]
 
 # Nets whose pins were added, removed or moved lose their wires
@@ -62,6 +88,11 @@ utl::info FLW 911 "eco: $changed nets rerouted"
 # Detailed route of the changed nets, fill and supplies
 if {$changed} {
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  if {[check_antennas] > 0} {
+    repair_antennas
+    detailed_placement
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  }
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
