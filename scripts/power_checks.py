@@ -252,9 +252,18 @@ def sta(args, name, body, corner):
 # -----------------------------------------------------------------------------
 # Workload simulation
 # -----------------------------------------------------------------------------
-# The measured window runs from the first frame after the last configuration
-# word of the preamble to the line before the first status request after it,
-# or to the last stimulus line, as in the testbench.
+# The measured window runs from the first frame after the configuration
+# preamble has taken effect to the line before the first status request after
+# it, or to the last stimulus line. A word takes effect within
+# CONFIG_SETTLE_LINK_CYCLES of the link cycle that presents it, when no
+# weight write waits ahead of it (interface specification, section 3.2). The
+# testbench opens its window at the first frame after the last word instead,
+# which in the idle case leaves the last two weight writes of the preamble
+# inside the window, against the idle workload's definition (specification,
+# section 10.4).
+CONFIG_SETTLE_LINK_CYCLES = 8
+
+
 def window(lanes):
     words = []
     for line in open(lanes).read().splitlines():
@@ -276,11 +285,12 @@ def window(lanes):
     for index in range(count):
         if any(not status for status in requests(index)):
             last_config = index
-    first = last_config + 1
+    settled = last_config + CONFIG_SETTLE_LINK_CYCLES
+    first = settled
     while first < count and not (stimulus[first] >> 256) & 1:
         first += 1
     if first >= count:
-        first = last_config + 1
+        first = settled
     if first >= count:
         raise CheckError(f"no stimulus after the configuration preamble in {lanes}")
     last = count - 1
@@ -318,7 +328,10 @@ def workload_bench(top_ports, watched, lanes, first, last, vcd, enables):
              "  end",
              "  always @(posedge core_clk) if (in_window) begin",
              "    window_cycles = window_cycles + 1;",
-             f"    if ({' | '.join(f'({signal} === 1)' for signal in enables)}) enabled = enabled + 1;",
+             f"    if ({' | '.join(f'({signal} === 1)' for signal in enables)}) begin",
+             "      enabled = enabled + 1;",
+             "      if (enabled <= 8) $display(\"ENABLED AT %0d\", window_cycles);",
+             "    end",
              *[f"    if ({signal} === 1) enabled_pin[{index}] = enabled_pin[{index}] + 1;"
                for index, signal in enumerate(enables)],
              "  end",
@@ -367,6 +380,10 @@ def workload_result(name, folder, output, vcd, watched):
         instance, pin = label.rsplit("/", 1)
         share = per_pin.get(index, 0) / cycles if cycles else 0.0
         shares[instance.lstrip("\\")] = max(shares.get(instance.lstrip("\\"), 0.0), share)
+    at = re.findall(r"^ENABLED AT (\d+)", output, re.M)
+    if at:
+        print(f"figure: {name} load SRAM enabled in window cycles {', '.join(at)}"
+              + (" and later" if int(enabled.group(1)) > len(at) else ""))
     return vcd, int(enabled.group(1)), cycles, shares
 
 
@@ -392,6 +409,7 @@ def main():
     parser.add_argument("--tile-odb", help="tile layout for the IR maps")
     parser.add_argument("--top-odb", help="top layout for the IR maps")
     parser.add_argument("--skip-power", action="store_true", help="structure only, for development")
+    parser.add_argument("--skip-ir", action="store_true", help="no IR maps, for development; fails")
     parser.add_argument("--reuse", action="store_true", help="keep finished workload simulations")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -446,7 +464,7 @@ def main():
         models.append(physical_stubs(all_modules, models + MACRO_MODELS,
                                      os.path.join(args.out, "stubs.v")))
         for path in (args.tile_odb, args.top_odb):
-            if not path or not os.path.exists(path):
+            if not args.skip_ir and (not path or not os.path.exists(path)):
                 raise CheckError(f"missing layout {path} for the IR maps")
         maps = os.path.abspath(os.path.join(args.out, "ir"))
         os.makedirs(maps, exist_ok=True)
@@ -473,6 +491,9 @@ def main():
 
             # IR maps of both levels
             tiles = tile_powers(text, log)
+            if args.skip_ir:
+                judge(False, f"{name} load IR maps not run (--skip-ir)")
+                continue
             busiest = max(tiles, key=tiles.get)
             drops, ir_log = openroad(args, f"ir_tile_{name}", IR_TILE.format(
                 odb=args.tile_odb, libraries=" ".join(liberty_files(POWER_CORNER)),
