@@ -84,6 +84,15 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - not run
      - not run
      - not read
+   * - ``emtf_top_4``
+     - 2d0ddb5
+     - clock tree, stopped by hold repair (RSZ-0060)
+     - -75.0 (clock tree, placement parasitics)
+     - -1,173 (same)
+     - -56.5 (same, after 12,665 buffers)
+     - not run
+     - not run
+     - 84,810 placed (73%)
    * - ``emtf_tile_signoff_1`` (record of that name)
      - d7bb708
      - whole sign-off configuration on the database of ``emtf_tile_3``
@@ -153,5 +162,7 @@ The following records give the cause and fix of each run that changed the flow.
      - reduced RTL to detailed route; macros on their pin tracks; no repair at global route; route stopped for memory
    * - ``emtf_top_3.rst``
      - placement of the fixed flow meets setup with ideal clocks
+   * - ``emtf_top_4.rst``
+     - views of the tile's clock-tree database; hold repair at the tree stops at the buffer limit
    * - ``emtf_tile_signoff_1.rst``
      - first full sign-off run of the tile on the capped route: 19 checks pass
