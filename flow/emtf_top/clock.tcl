@@ -213,8 +213,13 @@ repair_clock_nets
 set ::clock_tree_built 1
 source $::env(EMTF_SDC)
 
+# Hold repair on the scan hops can reach the buffer ceiling (RSZ-0060, run 4
+# at 12,665 buffers and -56 ps). The remaining misses are left to sign-off
+# rather than stopping the stage.
 estimate_parasitics -placement
-repair_timing_helper
+if {[catch {repair_timing_helper -max_buffer_percent 30} message]} {
+  utl::warn FLW 921 "repair after the tree stopped: $message"
+}
 detailed_placement
 check_placement
 
