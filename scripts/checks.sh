@@ -8,6 +8,14 @@ cd "$(dirname "$0")/.."
 # Inputs are the sign-off runs' netlists and parasitics. Other databases can
 # be given for development (CHECKS_TILE_NETLIST and so on); a missing input
 # fails its check.
+# The level is tile, top or both (default). The tile's checks can run as
+# soon as its final layout exists.
+level=${1:-both}
+case "$level" in
+  tile|top|both) ;;
+  *) echo "usage: checks.sh [tile|top|both]"; exit 2 ;;
+esac
+
 tile_run=build/signoff/emtf_tile
 top_run=build/signoff/emtf_top
 tile_netlist=${CHECKS_TILE_NETLIST:-$tile_run/layout/final.v}
@@ -16,12 +24,15 @@ tile_odb=${CHECKS_TILE_ODB:-$tile_run/layout/final.odb}
 top_odb=${CHECKS_TOP_ODB:-$top_run/layout/final.odb}
 tile_spef=${CHECKS_TILE_SPEF:-$tile_run/parasitics}
 top_spef=${CHECKS_TOP_SPEF:-$top_run/parasitics}
+tile_results=${CHECKS_TILE_RESULTS:-build/flow/emtf_tile/results/asap7/emtf_tile/base}
+top_results=${CHECKS_TOP_RESULTS:-build/flow/emtf_top/results/asap7/emtf_top/base}
+tile_view=${CHECKS_TILE_VIEW:-build/flow/emtf_tile/views/emtf_tile_slow.lib}
 parasitics=(--tile-spef "$tile_spef" --top-spef "$top_spef")
 if [ "${CHECKS_NO_PARASITICS:-no}" = yes ]; then
   parasitics=(--no-parasitics)
 fi
 
-out=${CHECKS_OUT:-build/checks/signoff}
+out=${CHECKS_OUT:-build/signoff/checks.$level}
 mkdir -p "$out"
 rm -f "$out"/*.log
 
@@ -60,22 +71,51 @@ step_fails() {
 }
 
 # -----------------------------------------------------------------------------
-# Scan shift through every chain
+# Tile: scan shift, four-state reset, utilization, insertion delay
 # -----------------------------------------------------------------------------
+if [ "$level" != top ]; then
 step scan-tile python3 scripts/scan_shift.py --top emtf_tile --out "$out/scan_tile" "$tile_netlist"
-step scan-top python3 scripts/scan_shift.py --top emtf_top --out "$out/scan_top" "$top_netlist" "$tile_netlist"
 step spoil-scan python3 tests/cases/spoil_scan.py "$tile_netlist" "$out/tile_spoiled_scan.v"
 step_fails scan-spoiled "FAIL: the chains shift through" \
   python3 scripts/scan_shift.py --top emtf_tile --out "$out/scan_spoiled" "$out/tile_spoiled_scan.v"
 
-# -----------------------------------------------------------------------------
-# Four-state reset
-# -----------------------------------------------------------------------------
 step reset-tile python3 scripts/reset_xsim.py --top emtf_tile --out "$out/reset_tile" "$tile_netlist"
-step reset-top python3 scripts/reset_xsim.py --top emtf_top --out "$out/reset_top" "$top_netlist" "$tile_netlist"
 step spoil-reset python3 tests/cases/spoil_reset.py "$tile_netlist" core_rst_n "$out/tile_spoiled_reset.v"
 step_fails reset-spoiled "unknown values on control outputs after reset" \
   python3 scripts/reset_xsim.py --top emtf_tile --out "$out/reset_spoiled" "$out/tile_spoiled_reset.v"
+
+step utilization-tile openroad -python -exit scripts/utilization.py emtf_tile \
+  "$tile_results/2_1_floorplan.odb" "$tile_odb"
+step spoil-utilization openroad -python -exit tests/cases/spoil_utilization.py \
+  "$tile_results/2_1_floorplan.odb" "$out/tile_spoiled_floorplan.odb"
+step_fails utilization-spoiled "FAIL: starting utilization" \
+  openroad -python -exit scripts/utilization.py emtf_tile "$out/tile_spoiled_floorplan.odb" "$tile_odb"
+
+step insertion-tile python3 scripts/flat_timing.py --out "$out/insertion" --tile-only \
+  --top-netlist "$top_netlist" --tile-netlist "$tile_netlist" "${parasitics[@]}" --tile-view "$tile_view"
+# Timing model whose insertion delay is ten times its own
+step spoil-view python3 -c 'import re, sys
+text = open(sys.argv[1]).read()
+spoiled = re.sub(r"(max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\(\")([0-9.]+)",
+                 lambda found: found.group(1) + str(10 * float(found.group(2))), text)
+open(sys.argv[2], "w").write(spoiled)' "$tile_view" "$out/tile_spoiled_view.lib"
+step_fails insertion-spoiled "FAIL: tile insertion delay" \
+  python3 scripts/flat_timing.py --out "$out/insertion_spoiled" --tile-only \
+  --top-netlist "$top_netlist" --tile-netlist "$tile_netlist" "${parasitics[@]}" --tile-view "$out/tile_spoiled_view.lib"
+fi
+if [ "$level" = tile ]; then
+  echo "checks: $passed passed, $failed failed"
+  [ "$failed" -eq 0 ]
+  exit
+fi
+
+# -----------------------------------------------------------------------------
+# Top: scan shift and four-state reset
+# -----------------------------------------------------------------------------
+step scan-top python3 scripts/scan_shift.py --top emtf_top --out "$out/scan_top" "$top_netlist" "$tile_netlist"
+step reset-top python3 scripts/reset_xsim.py --top emtf_top --out "$out/reset_top" "$top_netlist" "$tile_netlist"
+step utilization-top openroad -python -exit scripts/utilization.py emtf_top \
+  "$top_results/2_1_floorplan.odb" "$top_odb"
 
 # -----------------------------------------------------------------------------
 # Flat timing, clock gating, threshold mix and workload power

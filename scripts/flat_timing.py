@@ -43,6 +43,33 @@ report_clock_latency -digits 1
 """
 
 
+# The tile's insertion delay in its own session, as its timing model was
+# written: slow corner, no driving cell on the clock port, no source latency
+# and no derate, which write_timing_model leaves out
+INSERTION = """\
+foreach path {{{libraries}}} {{
+  read_liberty $path
+}}
+read_verilog {tile_netlist}
+link_design emtf_tile
+{parasitics}
+set clock_tree_built 1
+set emtf_views 1
+source constraints/emtf_tile/func.sdc
+unset_timing_derate
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+report_clock_latency -clock core_clk -digits 1
+"""
+
+# The top's tree aligns the tiles' flops with its own through the model's
+# figure, so a model further off than the OCV derate that both levels carry
+# moves the tile's flops outside the margins the budgets were made with.
+INSERTION_TOLERANCE = 0.05
+
+CLOCKS = {"func": ["core_clk", "link_clk"], "shift": ["core_clk", "link_clk"]}
+
+
 def spef_file(folder, corner):
     found = [path for path in sorted(os.listdir(folder)) if path.endswith(".spef")
              and re.search(rf"(^|[^A-Za-z]){corner}([^A-Za-z]|$)", path, re.I)]
@@ -78,6 +105,45 @@ def run(args, corner, mode):
     return name, slacks, clocks, log
 
 
+def model_insertion(view):
+    text = open(view).read()
+    unit = re.search(r'time_unit\s*:\s*"1(ps|ns)"', text)
+    found = re.search(r"timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\(\"([0-9.]+)\"",
+                      text)
+    if not unit or not found:
+        raise CheckError(f"no time unit or max_clock_tree_path in {view}")
+    return float(found.group(1)) * {"ps": 1.0, "ns": 1000.0}[unit.group(1)]
+
+
+def tile_insertion(args):
+    """Judge the tile's insertion delay against its slow timing model."""
+    libraries = liberty_files("SS") + [f"{PLATFORM}/lib/NLDM/{path}" for path in MACRO_LIBERTY]
+    if args.no_parasitics:
+        parasitics = "# no parasitics: development run on netlists before layout"
+    else:
+        parasitics = f"read_spef {spef_file(args.tile_spef, 'SS')}"
+    script = os.path.join(args.out, "tile_insertion.tcl")
+    with open(script, "w") as out:
+        out.write(INSERTION.format(libraries=" ".join(libraries), tile_netlist=args.tile_netlist,
+                                   parasitics=parasitics))
+    log = os.path.join(args.out, "tile_insertion.log")
+    with open(log, "w") as output:
+        subprocess.run(["sta", "-no_init", "-no_splash", "-exit", script], stdout=output,
+                       stderr=subprocess.STDOUT)
+    found = re.search(r"^Clock core_clk\nrise -> rise\n.*?^\s*(\S+)\s+(\S+) latency\n\s*(\S+) skew",
+                      open(log).read(), re.M | re.S)
+    if not found:
+        raise CheckError(f"no clock latency of core_clk in {log}")
+    earliest, latest, skew = map(float, found.groups())
+    model = model_insertion(args.tile_view)
+    print(f"figure: tile core_clk func SS insertion delay {earliest:.1f} to {latest:.1f} ps, "
+          f"skew {skew:.1f} ps; model {model:.1f} ps")
+    error = abs(latest - model) / model if model > 0 else float("inf")
+    text = (f"tile insertion delay {latest:.1f} ps against {model:.1f} ps in its timing model "
+            f"({100 * error:.1f}%, at most {100 * INSERTION_TOLERANCE:.0f}%)")
+    return error <= INSERTION_TOLERANCE, text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
@@ -88,22 +154,33 @@ def main():
     parser.add_argument("--no-parasitics", action="store_true")
     parser.add_argument("--extra-sdc", help="constraints read after the mode's own")
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--tile-view", help="the tile's slow timing model, for its insertion delay")
+    parser.add_argument("--tile-only", action="store_true", help="the tile's insertion delay alone")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
-    for path in (args.top_netlist, args.tile_netlist):
+    for path in (args.tile_netlist,) if args.tile_only else (args.top_netlist, args.tile_netlist):
         if not os.path.exists(path):
             raise CheckError(f"missing netlist {path}")
     if not args.no_parasitics:
-        for path in (args.top_spef, args.tile_spef):
+        for path in (args.tile_spef,) if args.tile_only else (args.top_spef, args.tile_spef):
             if not path or not os.path.isdir(path):
                 raise CheckError(f"missing SPEF folder {path}")
 
-    runs = [(corner, mode) for corner in CHECKS for mode in MODES]
+    passed = failed = 0
+    if args.tile_view:
+        if not os.path.exists(args.tile_view):
+            raise CheckError(f"missing timing model {args.tile_view}")
+        good, text = tile_insertion(args)
+        passed += good
+        failed += not good
+        print(f"{'pass' if good else 'FAIL'}: {text}")
+    elif args.tile_only:
+        raise CheckError("--tile-only needs --tile-view")
+    runs = [] if args.tile_only else [(corner, mode) for corner in CHECKS for mode in MODES]
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(lambda item: run(args, *item), runs))
 
-    passed = failed = 0
     if args.no_parasitics:
         print("note: no parasitics were read, so the slacks are for development only")
     for (corner, mode), (name, slacks, clocks, log) in zip(runs, results):
@@ -111,6 +188,13 @@ def main():
         for clock, earliest, latest, skew in clocks:
             print(f"figure: {clock} {mode} {corner} insertion delay {earliest} to {latest} {unit}, "
                   f"skew {skew} {unit}")
+        missing = set(CLOCKS[mode]) - {clock for clock, *_ in clocks}
+        if missing:
+            failed += 1
+            print(f"FAIL: no insertion delay or skew of {', '.join(sorted(missing))} in {mode} {corner}, see {log}")
+        else:
+            passed += 1
+            print(f"pass: insertion delay and skew of every clock read in {mode} {corner}")
         for delay in CHECKS[corner]:
             kind = "setup" if delay == "max" else "hold"
             value, unit = slacks.get(delay, (None, None))
