@@ -236,9 +236,11 @@ test:
 ci:
 	bash .ci/run
 
-# The project's own checks on the sign-off runs' netlists and parasitics
+# The project's own checks on the sign-off runs' netlists and parasitics,
+# for one level (CHECKS_LEVEL=tile or top) or both
+CHECKS_LEVEL ?= both
 checks:
-	bash scripts/checks.sh
+	bash scripts/checks.sh $(CHECKS_LEVEL)
 
 # Every level rebuilt to GDS and signed off, then the project's own checks.
 # A failing level does not stop the rest, so that one run shows every miss.

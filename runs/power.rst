@@ -44,6 +44,10 @@ netlists of a run can come from different commits, as listed below.
      - bd94d86
      - 9415338
      - one gate for the hit row and column pins, current top
+   * - ``v4``
+     - 5998d79
+     - 5998d79
+     - replay clock gates of the top, frozen RTL (folder build/power_s3/v4)
 
 2 Results
 =========
@@ -85,6 +89,12 @@ The specification's limits are 15% for idle and 40% for partial load.
      - 11.096
      - 50.4%
      - 16.8%
+   * - ``v4``
+     - 59.981
+     - 27.145
+     - 4.596
+     - 45.3%
+     - 7.7%
 
 Both ratios still miss their limits. The idle ratio rose, because full load
 fell while idle power, which is almost all in the top, stayed the same. In
@@ -383,3 +393,128 @@ new gates were not timed.
 The idle-word gate for the 62 body flops of each link lane (about 0.8 mW
 in idle) is not made. The lane capture has no test-enable input, so the gate
 needs a ``scan_en`` port on it and its connection in the top level.
+
+7 Run v4 on the frozen RTL
+=========================
+
+Run ``v4`` synthesized both levels of the frozen RTL (tile and top at
+5998d79) with the project flow's synthesis settings and ran the power-ratio
+script on them at TT, without a clock tree or parasitics and without the IR
+maps. The tile netlist is identical to that of run ``v3``, so the change
+against ``v3`` is the top's replay gates of section 6. The idle ratio now
+meets its limit. The partial-load ratio still misses.
+
+.. code-block:: text
+
+   figure: full load standard-cell power 59.981 mW, SRAMs enabled in 2007 of 2130 core cycles
+   figure: partial load standard-cell power 27.145 mW, SRAMs enabled in 1986 of 2130 core cycles
+   figure: idle load standard-cell power 4.596 mW, SRAMs enabled in 0 of 780 core cycles
+   pass: idle standard-cell power 7.7% of full load, at most 15%
+   FAIL: partial standard-cell power 45.3% of full load, at most 40%
+   pass: flops behind clock gates 99.1% (51653 of 52141), at least 92%
+   pass: SLVT cells 32.0% (106906 of 334525), at most 35%
+
+7.1 Idle window and the weight SRAM
+-----------------------------------
+
+The specification defines the idle workload as link idle words only, with a
+configuration preamble of weights that ends before the measured window
+(section 10.4). The script used to open the window at the first frame after
+the last configuration word, as the testbench does. In the idle case that
+frame comes two link cycles after the last weight word, while a configuration
+word takes up to 8 link cycles to take effect (interface specification,
+section 3.2). The last two weight writes of the preamble therefore reached the
+weight SRAM in cycles 2 and 4 of the window, as a run of the old rule on the
+``v4`` netlists shows (``u_weight/u_macro``, 2 of 810 cycles). These writes
+belong to the preamble, not to the workload.
+
+The script now opens the window at the first frame at least 8 link cycles
+after the last configuration word. The idle window moves from stimulus line
+53 to line 68 and holds 780 core cycles, with no SRAM enabled in any of them.
+The full and partial windows are unchanged (line 68), since their preambles
+end 13 link cycles before it. The testbench keeps its own rule.
+
+7.2 Where the power goes
+------------------------
+
+The power of each unit in run ``v4`` is listed below in mW, from
+``report_power -instances`` on the same activity. The SRAM macros are shown
+for completeness and are not part of the ratios.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Unit
+     - Full
+     - Partial
+     - Idle
+   * - eight tiles
+     - 44.865
+     - 14.803
+     - 1.595
+   * - ``pt_net``
+     - 5.471
+     - 5.469
+     - 0.189
+   * - ``replay``
+     - 3.955
+     - 3.295
+     - 1.230
+   * - ``cand_merge``
+     - 2.931
+     - 0.984
+     - 0.073
+   * - ``sweep_ctl`` and root gates
+     - 0.839
+     - 0.714
+     - 0.057
+   * - other top units and ``lane_rx``
+     - 1.920
+     - 1.880
+     - 1.452
+   * - standard cells
+     - 59.981
+     - 27.145
+     - 4.596
+   * - SRAM macros
+     - 23.335
+     - 23.337
+     - 23.287
+
+By group, sequential cells draw 45.6, 17.1 and 2.5 mW of the whole, the
+clock gates and the nets they drive 4.0, 2.3 and 0.4 mW, and combinational
+cells 10.4, 7.8 and 1.7 mW (full, partial, idle). The netlists have no clock
+tree, so the tree's own power is not in these figures and will add to every
+workload on the final layout. The replay gates cut the top's own power from
+21.2 to 15.1 mW in full load and from 9.5 to 3.0 mW in idle.
+
+7.3 What would close the partial-load ratio
+-------------------------------------------
+
+Partial load meets 40% at 23.99 mW, so 3.2 mW must go at the same full-load
+power. The following RTL changes would close it. They are findings for after
+the freeze, and none was made.
+
+- The root gates. Every sweep-start and zone-end token opens all eight root
+  gates for the tile drain, so each gated tile clock toggles in 72% of the
+  cycles of partial load (91% in full) although a tile has an enabled row in
+  1.75 rows of each crossing. The tiles draw 33% of their full-load power in
+  partial load against the 25% of their enabled tile-rows. Opening a root
+  gate on a zone-end token only for a tile with an enabled row in that zone,
+  and on a sweep-start token only for a tile with new configuration, would
+  bring the tiles near 25%, or about 11.2 mW, a saving of about 3.6 mW. This
+  changes the opening conditions in section 10.1 of the specification and
+  needs its review.
+- ``pt_net`` draws 5.5 mW in both loads, mostly in the multiply-accumulators,
+  which step through all 29 weight words for every crossing. Holding the
+  operands of the unused track slots, and gating the product registers of a
+  slot whose track is invalid, would remove the part of this that does not
+  carry a track. No figure was measured for it.
+- ``replay`` still draws 3.3 mW in partial load, of which the pointer
+  synchronizers and the prefetch queues are the largest part. The idle-word
+  gate of the ``lane_rx`` body flops (about 0.8 mW) needs a test-enable input
+  on the lane receiver.
+
+The first change alone would give about 39% by this estimate, which leaves
+little margin once the clock tree is added, so the second is needed as well.
