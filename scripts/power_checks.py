@@ -8,6 +8,7 @@ import os
 import re
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import reset_xsim
@@ -232,7 +233,10 @@ def parasitics(args, corner):
     if args.no_parasitics:
         return "# no parasitics: development run on netlists before layout"
     lines = [f"read_spef -path {tile} {spef_file(args.tile_spef, corner)}" for tile in TILES]
-    lines.append(f"read_spef {spef_file(args.top_spef, corner)}")
+    if args.top_spef:
+        lines.append(f"read_spef {spef_file(args.top_spef, corner)}")
+    else:
+        lines.append("# no parasitics of the top: development run before its layout")
     return "\n".join(lines)
 
 
@@ -411,6 +415,7 @@ def main():
     parser.add_argument("--skip-power", action="store_true", help="structure only, for development")
     parser.add_argument("--skip-ir", action="store_true", help="no IR maps, for development; fails")
     parser.add_argument("--reuse", action="store_true", help="keep finished workload simulations")
+    parser.add_argument("--jobs", type=int, default=3, help="simulations at once")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     for path in (args.top_netlist, args.tile_netlist):
@@ -469,8 +474,12 @@ def main():
         maps = os.path.abspath(os.path.join(args.out, "ir"))
         os.makedirs(maps, exist_ok=True)
         standard = {}
+        # The three simulations are independent, so they run side by side.
+        with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+            simulations = dict(zip(WORKLOADS, pool.map(
+                lambda item: simulate(args, *item, top_ports, watched, models), WORKLOADS.items())))
         for name, lanes in WORKLOADS.items():
-            vcd, enabled, cycles, shares = simulate(args, name, lanes, top_ports, watched, models)
+            vcd, enabled, cycles, shares = simulations[name]
             text, log = sta(args, f"power_{name}", POWER.format(vcd=vcd, tiles=" ".join(TILES)),
                             POWER_CORNER)
             annotated = re.search(r"^vcd\s+(\d+)\nunannotated\s+(\d+)", text, re.M)
@@ -514,8 +523,8 @@ def main():
         for name, limit in (("idle", IDLE_RATIO_MAX), ("partial", PARTIAL_RATIO_MAX)):
             ratio = 100.0 * standard[name] / standard["full"]
             judge(ratio <= limit, f"{name} standard-cell power {ratio:.1f}% of full load, at most {limit:.0f}%")
-        if args.no_parasitics:
-            print("note: no parasitics were read, so the power figures are for development only")
+        if args.no_parasitics or not args.top_spef:
+            print("note: parasitics were not read for every level, so the power figures are for development only")
 
     print(f"power_checks: {passed} passed, {failed} failed")
     return 1 if failed else 0
