@@ -47,7 +47,35 @@ synchronizer. Over the last thousand passes the worst slack and the total did
 not move while buffers were still added. A second try with the same inputs
 stopped the same way, with the same figures.
 
-3 Result
+3 Diagnosis
+===========
+
+The tree was built once more in a scratch folder and stopped before repair,
+to read the hold paths (SS, placement parasitics). The tree builder sorts the
+clock gates among the macro sinks and delays the register tree to match them,
+by twelve delay cells on the trunk of ``core_clk_regs`` (delaybuf_96 to
+delaybuf_107). Ungated flops are therefore clocked at about 664 ps and flops
+behind unit gates at about 497 ps, so every scan hop and data path from a
+gated flop into an ungated one misses hold by up to that skew.
+
+.. code-block:: text
+
+   Startpoint: u_replay/g_fetch[0].fetch_q[6]$_SDFF_PP0_
+   Endpoint: u_replay/u_pointer_sync/q[13]$_DFF_P_
+     496.6 ^ u_replay/g_fetch[0].fetch_q[6]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+     426.3 ^ delaybuf_107_core_clk/Y (BUFx12_ASAP7_75t_L)
+     664.5 ^ u_replay/u_pointer_sync/q[13]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    -129.3   slack (VIOLATED)
+
+A second scratch tree with ``-no_insertion_delay`` left out those delay cells
+but missed hold by more (-301.6 ps, total -57.3 ns before repair). There the
+ungated flops are clocked at about 306 to 324 ps and the key-table flops of
+the replay, behind a slot gate and an entry gate, at about 586 to 605 ps.
+The tree builder thus balances neither way across the unit gates, and the
+skew between gated and ungated branches (170 to 280 ps) is what hold repair
+spent its buffers on. The fix is in the tree, not in hold repair.
+
+4 Result
 ========
 
 The table compares this run with run 2 at the clock tree.
@@ -75,7 +103,7 @@ The table compares this run with run 2 at the clock tree.
      - not read
      - -75.0 ps (a tile scan_in pin)
 
-4 Open
+5 Open
 ======
 
 No clock-tree database was written, so global and detailed route, fill, the
@@ -84,10 +112,11 @@ run. The routed tile views (tile run 4, no router markers) were ready for the
 merge but were not used. The layout picture was not redrawn and still shows
 run 2.
 
-The next run must keep the hold repair within the buffer limit. The scan
-hops into the pointer synchronizer and the other scan-in misses are the first
-to study, since hold repair could not move them, and the tile chains' scan_in
-ports need a budget that holds in func as well as in shift. The RTL causes of
+The next run must balance the gated branches against the ungated ones
+within the tree (for example by building the trees below the unit gates
+first and hanging each gate by its arrival, as the root gates already are),
+and the tile chains' scan_in ports need a budget that holds in func as well
+as in shift. The RTL causes of
 the setup misses listed for run 2 stand: tile 7's candidates reach the
 candidate merge at the centre of the spine in one cycle, and the replay's
 broadcast and key-table paths.
