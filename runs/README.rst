@@ -93,6 +93,15 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - not run
      - not run
      - 84,810 placed (73%)
+   * - ``emtf_tile_4``
+     - bfce430
+     - GDS and views, full detailed route; whole sign-off at 7422a1d
+     - +19.8 (sign-off)
+     - 0
+     - +4.9 (sign-off)
+     - 0
+     - 0
+     - 5,228 (58%)
    * - ``emtf_tile_signoff_1`` (record of that name)
      - d7bb708
      - whole sign-off configuration on the database of ``emtf_tile_3``
@@ -164,5 +173,7 @@ The following records give the cause and fix of each run that changed the flow.
      - placement of the fixed flow meets setup with ideal clocks
    * - ``emtf_top_4.rst``
      - views of the tile's clock-tree database; hold repair at the tree stops at the buffer limit
+   * - ``emtf_tile_4.rst``
+     - frozen RTL to GDS with a full route in 56 minutes; strobe budget of 35%; whole sign-off passes
    * - ``emtf_tile_signoff_1.rst``
      - first full sign-off run of the tile on the capped route: 19 checks pass

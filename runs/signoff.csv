@@ -1,0 +1,17 @@
+name,figure,value
+emtf_tile,bench_cycles_per_crossing,30
+emtf_tile,bench_latency_cycles,107
+emtf_tile,bench_window_end_ns,1898
+emtf_tile,bench_window_start_ns,128
+emtf_tile,cell_area_um2,5228.24
+emtf_tile,core_area_um2,9005.45
+emtf_tile,die_area_um2,9420.34
+emtf_tile,excepted_endpoints,0
+emtf_tile,exceptions,2
+emtf_tile,hold_slack_ns,0.004901
+emtf_tile,period_ns,0.8316
+emtf_tile,power_mw,4.13676
+emtf_tile,setup_slack_ns,0.019837
+emtf_tile,synth_cells,35794
+emtf_tile,timed_endpoints,21246
+emtf_tile,wire_length_um,216910
