@@ -21,20 +21,19 @@ drawn by `flow/common/picture.py` from its DEF.
 
 ## Status
 
-Neither level is signed off. The RTL, the reference model, the Murphi protocol
-models and the top-level bench are complete, and every bench run passes. Both
-levels have been placed at the specification's clock. The tile has reached GDS
-and its hand-off views, but only through a detailed route that was stopped
-after three passes with 3,295 router markers left (run `emtf_tile_3`, picture
-`runs/emtf_tile.png`), so it is not a sign-off candidate. That route is of the tile RTL before the
-clock-gating changes of commits 231e9f5 to bd94d86, and the current tile RTL
-has only been placed (+83.4 ps at SS, `runs/power.rst`). The top has reached
-global route. Its detailed route, GDS and sign-off run have not been run.
-The tile's whole sign-off configuration was run once on the capped route
-(`runs/emtf_tile_signoff_1.rst`): 19 checks pass, among them the gate-level
-simulations, equivalence, crossings, IR drop and power, and routing, DRC, LVS,
-slack (-2.9 ps), slew and the record fail. Open
-items stand in `signoff/pending`, each with its figure.
+The tile is signed off. Run `emtf_tile_4` took the frozen RTL through a full
+detailed route with no router marker to GDS and its hand-off views, and the
+whole sign-off configuration of the tile gives SIGNOFF PASS on it (27 checks,
+`runs/emtf_tile_4.rst`, picture `runs/emtf_tile.png`). The project's own
+checks pass on the tile's final layout (`runs/checks.rst`).
+
+The top is not signed off. It has been placed at the specification's clock,
+and its clock-tree stage misses hold on the scan hops by up to 56 ps after
+12,665 hold buffers, because gated and ungated branches of the tree are
+clocked 170 to 280 ps apart (`runs/emtf_top_4.rst`). Its detailed route, GDS
+and sign-off run are listed in `signoff/pending` with the figures that exist.
+The power ratios of the idle and partial-load workloads are missed on
+synthesized netlists (`runs/power.rst`).
 
 ## RTL freeze
 
@@ -58,23 +57,23 @@ views.
 |---|---|---|---|---|---|
 | Throughput | 30 core cycles a crossing | 30 | function sign-off run `final` (design, bench, coverage, mutants), `test=workload` | 5998d79 | met |
 | Latency after the last hit word | 120 core cycles | 107 | function sign-off run `final`, `test=latency` | 5998d79 | met |
-| Tile setup at SS, 0.8316 ns | WNS 0 at sign-off, -42 ps at placement | +57 ps at placement, +2.0 ps at global route, -2.9 ps after a detailed route capped at three passes | `emtf_tile_3` | d7bb708 | open |
-| Tile hold at SS and FF | 0 | +5.4 ps after the capped route | `emtf_tile_3` | d7bb708 | met on an unfinished route |
+| Tile setup at SS, 0.8316 ns | WNS 0 at sign-off, -42 ps at placement | +19.8 ps at sign-off | `emtf_tile_4`, sign-off run `tile.full2` | bfce430 (layout), 7422a1d (sign-off) | met |
+| Tile hold at SS and FF | 0 | +4.9 ps at sign-off | same | same | met |
 | Top setup at SS | WNS 0 at sign-off, -42 ps at placement | +14.1 ps at placement (`emtf_top_3`); -108.1 ps after the clock tree (`emtf_top_2`) | `emtf_top_3`, `emtf_top_2` | 6b65ce1, 3a5a751 | open |
 | Top hold | 0 | -31.4 ps at global route | `emtf_top_2` | 3a5a751 | open |
 | Link clock, 601.2 MHz | met at sign-off | not yet measured on a routed top | | | open |
 | Tile cells | about 26,000 (ceiling 52,000) | 35,727 at six patterns | `runs/tile_size.rst` | fd022e2 | above the estimate, below the ceiling |
 | Top's own cells | about 17,000 (size check 51,000) | 48,101 by the size check, before the replay clock gates | size check run `size` | 2773f0b | above the estimate, size check passes |
-| Static IR drop at 1.25 times full load | 3% per rail (tile 0.6%, top 1.8% at full load) | tile 0.21% / 0.24% (VDD / VSS) by sign-off on the capped route; top 2.05% / 2.34% by `scripts/power_checks.py` on the placed top | `emtf_tile_signoff_1`; `scripts/power_checks.py` | d7bb708; 5f7382b | tile met, top share missed |
+| Static IR drop at 1.25 times full load | 3% per rail (tile 0.6%, top 1.8% at full load) | tile 0.28% / 0.27% (VDD / VSS) by sign-off on the routed tile; top 2.05% / 2.34% by `scripts/power_checks.py` on the placed top | `emtf_tile_4`, run `tile.full2`; `scripts/power_checks.py` | 7422a1d; 5f7382b | tile met, top share missed |
 | Idle standard-cell power | 15% of full load | 16.8% | `runs/power.rst`, run `v3` | bd94d86 (tile), 9415338 (top) | missed |
 | Partial-load standard-cell power | 40% of full load | 50.4% | `runs/power.rst`, run `v3` | bd94d86 (tile), 9415338 (top) | missed |
 | Flops behind clock gates | at least 92% | 98.8% | `scripts/power_checks.py`, run `dev2` | 5f7382b | met on the netlist |
 | SRAM enabled in the idle workload | none | weight SRAM in 2 of 810 cycles | `scripts/power_checks.py`, runs `dev2` and `v3` | 5f7382b, 9415338 | missed |
 | SLVT share of cells | at most 35% | 34.1% | `scripts/power_checks.py`, run `dev2` | 5f7382b | met on the netlist |
-| Tile floorplan (aspect 1.0 to 1.2, 54%, keep-out, pin sides, M1 to M6) | as specified | 100.5 x 93.4 um die; the floorplan check passes | `emtf_tile_3`; `make test` step `floorplan-tile` | d7bb708; af71bed | met at placement |
+| Tile floorplan (aspect 1.0 to 1.2, 54%, keep-out, pin sides, M1 to M6) | as specified | 100.5 x 93.7 um die, 53.9% at the start and 59.0% routed; the floorplan check passes | `emtf_tile_4`; `runs/checks.rst` | bfce430 | met |
 | Line and branch coverage | 90% each | 100% of 1,363 lines and 388 branches | function sign-off run `final` | 5998d79 | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30 and 20 of 20; tile 28 of 30 and 17 of 20 | runs `final` and `tilemut`, and `make test` at af71bed | 5998d79 | met, with no margin at the top |
-| Sign-off | SIGNOFF PASS on each level | tile: 19 checks pass, 7 fail on the capped route; top: not run in full | `emtf_tile_signoff_1` | d7bb708 | open |
+| Sign-off | SIGNOFF PASS on each level | tile: SIGNOFF PASS, 27 checks; top: not run in full | `emtf_tile_4`, run `tile.full2` | 7422a1d | tile met, top open |
 
 The tile is above the 26,000-cell estimate at every pattern count tried
 (35,727 at six, 38,347 at eight and 41,825 at ten patterns), and six patterns,
