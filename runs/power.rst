@@ -487,7 +487,7 @@ clock gates and the nets they drive 4.0, 2.3 and 0.4 mW, and combinational
 cells 10.4, 7.8 and 1.7 mW (full, partial, idle). The netlists have no clock
 tree, so the tree's own power is not in these figures and will add to every
 workload on the final layout. The replay gates cut the top's own power from
-21.2 to 15.1 mW in full load and from 9.5 to 3.0 mW in idle.
+21.2 to 15.1 mW in full load and from about 9.5 to 3.0 mW in idle.
 
 7.3 What would close the partial-load ratio
 -------------------------------------------
