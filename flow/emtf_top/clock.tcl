@@ -217,8 +217,12 @@ source $::env(EMTF_SDC)
 # at 12,665 buffers and -56 ps). The remaining misses are left to sign-off
 # rather than stopping the stage.
 estimate_parasitics -placement
-if {[catch {repair_timing_helper -max_buffer_percent 30} message]} {
-  utl::warn FLW 921 "repair after the tree stopped: $message"
+if {$::env(EMTF_CTS_REPAIR)} {
+  if {[catch {repair_timing_helper -max_buffer_percent 30} message]} {
+    utl::warn FLW 921 "repair after the tree stopped: $message"
+  }
+} else {
+  utl::warn FLW 922 "no timing repair after the tree (EMTF_CTS_REPAIR = 0)"
 }
 detailed_placement
 check_placement

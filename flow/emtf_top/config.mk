@@ -91,6 +91,10 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 # max_clock_tree_path, which a view of the placed tile does not have.
 export EMTF_TILE_LATENCY     ?=
 
+# Timing repair after the tree. 0 builds the tree alone, for a first layout
+# whose repair is left to a later stage.
+export EMTF_CTS_REPAIR       ?= 1
+
 # -----------------------------------------------------------------------------
 # Global route
 # -----------------------------------------------------------------------------
