@@ -102,6 +102,15 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - 0
      - 0
      - 5,228 (58%)
+   * - ``emtf_top_5``
+     - 62ce53c
+     - GDS, tree without repair, detailed route capped at one pass
+     - see record
+     - see record
+     - see record
+     - 0
+     - 23,225
+     - not read
    * - ``emtf_tile_signoff_1`` (record of that name)
      - d7bb708
      - whole sign-off configuration on the database of ``emtf_tile_3``
@@ -175,5 +184,7 @@ The following records give the cause and fix of each run that changed the flow.
      - views of the tile's clock-tree database; hold repair at the tree stops at the buffer limit
    * - ``emtf_tile_4.rst``
      - frozen RTL to GDS with a full route in 56 minutes; strobe budget of 35%; whole sign-off passes
+   * - ``emtf_top_5.rst``
+     - first top layout to GDS with the tree unrepaired and one routing pass; whole sign-off run
    * - ``emtf_tile_signoff_1.rst``
      - first full sign-off run of the tile on the capped route: 19 checks pass
