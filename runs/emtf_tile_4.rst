@@ -114,10 +114,36 @@ zone_best send gate, nms gate, halo has-hits). The equivalence and RTL checks
 compared with ``scan_en`` at 0, and 52 of 15,534 compare points of the RTL
 check rest on random simulation.
 
-5 Not run
+5 ECO stage
+===========
+
+The ECO stage (flow/emtf_tile/eco.tcl) was run on this routed database, as a
+test of the script, into the variant ``eco`` (the signed-off base results
+were not touched). With the committed constraints and extracted parasitics it
+read the same slack as sign-off before any change.
+
+.. code-block:: text
+
+   worst slack max 19.8
+   worst slack min 4.9
+   tns max 0.0
+
+Repair then added 3 slew buffers and 71 hold buffers (to the flow's 10 ps
+hold margin), and legalization moved only those 74 cells. The first route of
+the changed nets stopped after four minutes with ``DRT-1231`` on the scan
+enable pin of an untouched flop next to a new cell, as the sign-off manual's
+closing notes describe. The script now removes the wires of every net within
+2 um of a new cell before the route (7,459 nets here), and falls back to
+rerouting every signal net on its guides if the router stops again. That
+route reached 14,811 and then 2,424 markers in its first two passes and was
+stopped at 16:15, to free its 13.5 GB for the top's sign-off run. The ECO
+stage therefore has not yet written a routed result, and the 2 um rule
+reroutes more nets than the stop called for.
+
+6 Not run
+
 =========
 
-The ECO stage (flow/emtf_tile/eco.tcl) was not run on this database, because
-sign-off passed without it. The flow's own constraints still carry the
+The flow's own constraints still carry the
 strobe budget of the run, so a rebuild from the current commit will repair
 against 35% on the strobes.

@@ -35,6 +35,63 @@ proc net_pins {} {
   return $pins
 }
 
+# The router can stop on a pin of an untouched net that lost its access point
+# next to a new cell (DRT-1231, which names no net to the script). Nets of the
+# new cells' neighbours therefore lose their wires before the route, and a
+# second stop reroutes every signal net on the kept guides.
+proc neighbour_nets {cells} {
+  set block  [ord::get_db_block]
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set bin    [expr {10 * [$block getDbUnitsPerMicron]}]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
+  }
+  set nets [dict create]
+  foreach cell $cells {
+    set box [$cell getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+        if {![dict exists $bins $bx,$by]} {
+          continue
+        }
+        foreach inst [dict get $bins $bx,$by] {
+          set other [$inst getBBox]
+          if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} {
+            continue
+          }
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+              dict set nets [$net getName] $net
+            }
+          }
+        }
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+proc eco_route {} {
+  set report $::env(REPORTS_DIR)/eco_route_drc.rpt
+  if {![catch {detailed_route -output_drc $report -verbose 1} message]} {
+    return
+  }
+  utl::warn FLW 914 "eco route stopped ($message), every signal net is routed again on its guides"
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $report -verbose 1
+}
+
 # Master of every placed cell, to find new and resized cells
 proc inst_masters {} {
   set masters [dict create]
@@ -68,7 +125,13 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-utl::info FLW 912 "eco: [expr {[llength [$block getInsts]] - [llength $locked]}] cells new or resized"
+set free 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    incr free
+  }
+}
+utl::info FLW 912 "eco: [expr {$free - [llength $locked]}] cells new or resized"
 set after [net_pins]
 
 # Nets whose pins were added, removed or moved lose their wires
@@ -82,16 +145,29 @@ dict for {name points} $after {
     incr changed
   }
 }
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend moved $inst
+  }
+}
+foreach net [neighbour_nets $moved] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr changed
+  }
+}
 global_route -end_incremental
 utl::info FLW 911 "eco: $changed nets rerouted"
 
 # Detailed route of the changed nets, fill and supplies
 if {$changed} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  eco_route
   if {[check_antennas] > 0} {
     repair_antennas
     detailed_placement
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+    eco_route
   }
 }
 filler_placement $::env(FILL_CELLS)

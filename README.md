@@ -14,10 +14,10 @@ The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the design review table is `doc/design_review.rst` and the
 notes for chip integration are in `doc/integration.rst`.
 
-![Top at global route: eight tile abstracts in two rows, the image SRAMs at the west end of the spine and the weight SRAM at the east end](runs/emtf_top_layout.png)
+![Top of run emtf_top_5: eight tiles in two rows and the spine between them, metal M1 to M7](runs/emtf_top_layout.png)
 
-The picture is the top of run `emtf_top_2` (commit 3a5a751) at global route,
-drawn by `flow/common/picture.py` from its DEF.
+The picture is the GDS of the top of run `emtf_top_5` (commit 62ce53c),
+after a detailed route capped at one pass, drawn by `flow/common/picture.py`.
 
 ## Status
 
