@@ -140,10 +140,9 @@ stopped at 16:15, to free its 13.5 GB for the top's sign-off run. The ECO
 stage therefore has not yet written a routed result, and the 2 um rule
 reroutes more nets than the stop called for.
 
-6 Not run
+6 Differences from a rebuild
+============================
 
-=========
-
-The flow's own constraints still carry the
-strobe budget of the run, so a rebuild from the current commit will repair
-against 35% on the strobes.
+The run's flow constraints still gave the transfer strobes the 60% budget, so
+a rebuild from the current commit will repair against 35% on the strobes and
+can differ slightly from this layout.
