@@ -412,6 +412,33 @@ sources.VSS = [
 # Resets
 # -----------------------------------------------------------------------------
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_rx.read_gray_q", "u_config_rx.read_q[3]", "u_config_rx.write_gray_q",
+          "u_config_rx.write_q[3]", "u_replay.core_ack", "u_replay.core_req", "u_replay.release_gray",
+          "u_replay.release_q[2]", "u_ring_ctl.completed_gray", "u_ring_ctl.completed_q[2]",
+          "u_ring_ctl.link_ack", "u_ring_ctl.link_req", "u_ring_ctl.pointer_gray_q", "u_ring_ctl.pointer_q",
+          "u_ring_ctl.started_gray", "u_ring_ctl.started_q[2]", "u_track_tx.groups_gray_q",
+          "u_track_tx.groups_q[2]"]
+reason = "Gray counts and a request and acknowledge pair into sync_2ff; the top bit of each Gray count is its binary count's top bit, which synthesis merges"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_track_tx.g_entry[*].entry_q"]
+to     = ["u_track_tx.groups_read_q", "u_track_tx.track_sending", "u_track_tx.trk_data"]
+reason = "track FIFO words, read on link_clk once the synchronized group count shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_ctl.g_entry[*].entry_number_q", "u_ring_ctl.g_entry[*].entry_end_q"]
+to     = ["u_replay.current_number_q", "u_replay.current_end_q"]
+reason = "end-pointer table entries, read on core_clk once the synchronized completed count shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_rx.g_entry[*].entry_q"]
+reason = "configuration FIFO words, read on core_clk once the synchronized write pointer shows them written"
+
+[[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "link_rst_n"]
 modes  = ["func"]
