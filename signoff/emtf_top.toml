@@ -411,6 +411,12 @@ sources.VSS = [
 # -----------------------------------------------------------------------------
 # Resets
 # -----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["trk_data[4]", "trk_data[5]", "trk_data[6]", "trk_data[7]", "trk_data[8]", "trk_data[9]",
+          "trk_data[10]", "trk_data[11]"]
+reason = "bits 11:4 are 0 in both the track word and the status word of the interface specification's output words"
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_config_rx.read_gray_q", "u_config_rx.read_q[3]", "u_config_rx.write_gray_q",
