@@ -44,3 +44,67 @@ The flow's final report read a static drop of 6.85% on VDD with its own
 source model, which is not the sign-off's bump model. The picture
 runs/emtf_top_layout.png was drawn from this GDS by flow/common/picture.py
 (M1 to M7): the eight tiles in two rows with the spine between them.
+
+3 Sign-off
+==========
+
+The whole sign-off configuration of the top ran on this layout with
+``--record`` (build/signoff/top.full of the sign-off folder
+/var/cache/milo-emtf/runs/topso, commit 62ce53c, with the tile's passing run
+``emtf_tile_4`` beside it). It passed lock, placement, size, design, equiv,
+grid, parasitics, corners, macros, bench, constrained, exceptions, sdc,
+coverage and mutants. The following failed or stayed open.
+
+.. code-block:: text
+
+   FAIL  structure    8 constant outputs not listed: trk_data[10], trk_data[11], trk_data[4] ...
+   FAIL  crossings    3180 crossings with no [[crossing]] entry
+   FAIL  electrical   slew/func/SS: 22 pins over; worst place13124/A 0.3784 ns (at most 0.32)
+   OPEN  slack        setup/func/SS: -0.26502 ns, 474 of 23996 endpoints miss
+                      hold/func/SS: -0.16561 ns, scan_in[40] to u_replay/u_pointer_sync/meta[2]$_DFF_P_/SI
+   ERROR power        the workload test=workload fails on the final netlist
+   OPEN  ir           (same)
+   FAIL  gatesim      11 of 22 items passed (every run on the final netlist but one seed of idle)
+   FAIL  clocks       slew/func/TT: 137.21 ps (at most 60); port_skew/func/SS/core_clk: 0.091782 ns
+   OPEN  lvs          1389 shorts
+   OPEN  routing      4 of 39 items passed
+   FAIL  rtl          1487 of 10404 registers' next states differ from the RTL
+
+Two of the failures were in the sign-off configuration and were mended after
+the run. Bits 11:4 of ``trk_data`` are 0 in both output words of the
+interface specification, and are now listed as constant outputs. The clock
+crossings, the Gray counts and request and acknowledge pair into
+``sync_2ff`` and the FIFO and table words that those counts qualify, are now
+listed. On the same netlist, ``--only structure`` then passed 7 of 7 and
+``--only crossings`` 7 of 7 (commits 26423dc and 6c10664, folder
+/var/cache/milo-emtf/runs/topx).
+
+The slack, slew, clock and routing failures follow from the tree without
+repair and the one routing pass. The gate-level and RTL failures were not
+explained in the session. The synthesized netlist passes every bench run
+without delays and equivalence between the synthesized and the final netlist
+passes with ``scan_en`` at 0, yet the final netlist fails 11 runs and the RTL
+check finds 1,487 registers and 12 SRAM write-address pins whose next state
+differs from the RTL. One reading, not tested, is that the clock stage's
+edits (root gates and SRAM clock pins moved between nets of the tree) change
+which gate clocks a register. Power and IR could not be computed, because
+the sign-off takes their activity from the failing workload run.
+
+4 Own checks
+============
+
+``scripts/checks.sh top`` ran on the sign-off run's final netlists and
+parasitics (build/signoff/checks.top). The scan shift passed through all 42
+chains and 52,100 scan flops, and the four-state reset simulation passed.
+Flat timing across both levels, with each tile's SPEF by instance, read the
+following.
+
+.. code-block:: text
+
+   figure: core_clk func SS insertion delay 427.7 to 631.0 ps, skew 203.3 ps
+   figure: link_clk func SS insertion delay 341.4 to 493.0 ps, skew 151.6 ps
+   FAIL: setup func SS: worst slack -0.265 ns
+   FAIL: hold func SS: worst slack -0.161 ns
+   pass: setup shift SS: worst slack 3.905 ns
+   FAIL: hold shift SS: worst slack -0.119 ns
+   FAIL: hold func FF: worst slack -0.106 ns
