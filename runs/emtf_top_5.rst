@@ -53,7 +53,9 @@ The whole sign-off configuration of the top ran on this layout with
 /var/cache/milo-emtf/runs/topso, commit 62ce53c, with the tile's passing run
 ``emtf_tile_4`` beside it). It passed lock, placement, size, design, equiv,
 grid, parasitics, corners, macros, bench, constrained, exceptions, sdc,
-coverage and mutants. The following failed or stayed open.
+coverage, mutants and goals, and took 36 minutes. The tile's run satisfied the
+levels check, whose pending row was then removed. The figures went to
+runs/signoff.csv. The following failed or stayed open.
 
 .. code-block:: text
 
@@ -69,6 +71,10 @@ coverage and mutants. The following failed or stayed open.
    OPEN  lvs          1389 shorts
    OPEN  routing      4 of 39 items passed
    FAIL  rtl          1487 of 10404 registers' next states differ from the RTL
+   OPEN  drc          641 markers in 12 rules on 249 of the die's 1242 windows
+   FAIL  levels       nothing fails under the pending row emtf_top:levels: remove the row
+   SIGNOFF FAIL emtf_top (not signed off): 16 passed; failed: gatesim, rtl, structure,
+     crossings, power, clocks, electrical, levels; open: routing, ir, drc, lvs, slack
 
 Two of the failures were in the sign-off configuration and were mended after
 the run. Bits 11:4 of ``trk_data`` are 0 in both output words of the
