@@ -27,13 +27,19 @@ whole sign-off configuration of the tile gives SIGNOFF PASS on it (27 checks,
 `runs/emtf_tile_4.rst`, picture `runs/emtf_tile.png`). The project's own
 checks pass on the tile's final layout (`runs/checks.rst`).
 
-The top is not signed off. It has been placed at the specification's clock,
-and its clock-tree stage misses hold on the scan hops by up to 56 ps after
-12,665 hold buffers, because gated and ungated branches of the tree are
-clocked 170 to 280 ps apart (`runs/emtf_top_4.rst`). Its detailed route, GDS
-and sign-off run are listed in `signoff/pending` with the figures that exist.
-The power ratios of the idle and partial-load workloads are missed on
-synthesized netlists (`runs/power.rst`).
+The top is not signed off. Run `emtf_top_5` took it to GDS at full size with
+a clock tree built without timing repair and a detailed route capped at one
+pass (23,225 router markers), because repair after the tree looped on a scan
+hop that misses setup and hold together (170 to 280 ps of skew between gated
+and ungated branches, `runs/emtf_top_4.rst`). The whole sign-off run on it
+gives SIGNOFF FAIL: 16 checks pass, among them the bench, equivalence,
+coverage, mutants, grid and macros, and slack (-265 ps setup, -166 ps hold),
+routing, DRC, LVS, electrical, clocks, the gate-level runs of the final
+netlist and the RTL check fail or stay open (`runs/emtf_top_5.rst`). The
+gate-level and RTL failures of the final top netlist are not explained yet.
+The project's own checks pass the top's scan shift and reset simulation and
+fail its flat timing. The partial-load power ratio is missed on synthesized
+netlists (`runs/power.rst`). Every open item stands in `signoff/pending`.
 
 ## RTL freeze
 
@@ -49,9 +55,9 @@ Each figure below names the run and the commit that produced it. Runs are
 listed in `runs/README.rst`.
 
 The targets below are the requirements' and the specification's. The power
-and IR figures are estimates: they come from synthesized or placed netlists
-without a clock tree or extracted parasitics, and the SRAMs have only typical
-views.
+figures come from synthesized netlists without a clock tree or extracted
+parasitics, and the SRAMs have only typical views. The final top netlist's
+workload run fails, so no power figure of a final layout exists yet.
 
 | Target | Limit | Measured | Run | Commit | Status |
 |---|---|---|---|---|---|
@@ -59,21 +65,21 @@ views.
 | Latency after the last hit word | 120 core cycles | 107 | function sign-off run `final`, `test=latency` | 5998d79 | met |
 | Tile setup at SS, 0.8316 ns | WNS 0 at sign-off, -42 ps at placement | +19.8 ps at sign-off | `emtf_tile_4`, sign-off run `tile.full2` | bfce430 (layout), 7422a1d (sign-off) | met |
 | Tile hold at SS and FF | 0 | +4.9 ps at sign-off | same | same | met |
-| Top setup at SS | WNS 0 at sign-off, -42 ps at placement | +14.1 ps at placement (`emtf_top_3`); -108.1 ps after the clock tree (`emtf_top_2`) | `emtf_top_3`, `emtf_top_2` | 6b65ce1, 3a5a751 | open |
-| Top hold | 0 | -31.4 ps at global route | `emtf_top_2` | 3a5a751 | open |
-| Link clock, 601.2 MHz | met at sign-off | not yet measured on a routed top | | | open |
+| Top setup at SS | WNS 0 at sign-off, -42 ps at placement | +14.1 ps at placement (`emtf_top_3`); -265.0 ps at sign-off, 474 endpoints, tree without repair (`emtf_top_5`) | `emtf_top_3`, `emtf_top_5` run `top.full` | 6b65ce1, 62ce53c | missed |
+| Top hold | 0 | -165.6 ps at sign-off (SS), 2,355 to 3,931 endpoints by corner | `emtf_top_5` run `top.full` | 62ce53c | missed |
+| Link clock, 601.2 MHz | met at sign-off | setup met; skew 152 ps at SS in flat timing | `emtf_top_5` run `top.full`, `scripts/checks.sh top` | 62ce53c | setup met, hold open |
 | Tile cells | about 26,000 (ceiling 52,000) | 35,727 at six patterns | `runs/tile_size.rst` | fd022e2 | above the estimate, below the ceiling |
 | Top's own cells | about 17,000 (size check 51,000) | 48,101 by the size check, before the replay clock gates | size check run `size` | 2773f0b | above the estimate, size check passes |
 | Static IR drop at 1.25 times full load | 3% per rail (tile 0.6%, top 1.8% at full load) | tile 0.28% / 0.27% (VDD / VSS) by sign-off on the routed tile; top 2.05% / 2.34% by `scripts/power_checks.py` on the placed top | `emtf_tile_4`, run `tile.full2`; `scripts/power_checks.py` | 7422a1d; 5f7382b | tile met, top share missed |
-| Idle standard-cell power | 15% of full load | 16.8% | `runs/power.rst`, run `v3` | bd94d86 (tile), 9415338 (top) | missed |
-| Partial-load standard-cell power | 40% of full load | 50.4% | `runs/power.rst`, run `v3` | bd94d86 (tile), 9415338 (top) | missed |
-| Flops behind clock gates | at least 92% | 98.8% | `scripts/power_checks.py`, run `dev2` | 5f7382b | met on the netlist |
-| SRAM enabled in the idle workload | none | weight SRAM in 2 of 810 cycles | `scripts/power_checks.py`, runs `dev2` and `v3` | 5f7382b, 9415338 | missed |
-| SLVT share of cells | at most 35% | 34.1% | `scripts/power_checks.py`, run `dev2` | 5f7382b | met on the netlist |
+| Idle standard-cell power | 15% of full load | 7.7% on synthesized netlists | `runs/power.rst`, run `v4` | 5998d79 | met on the netlists |
+| Partial-load standard-cell power | 40% of full load | 45.3% on synthesized netlists | `runs/power.rst`, run `v4` | 5998d79 | missed |
+| Flops behind clock gates | at least 92% | 99.1%, one root gate per tile | `runs/power.rst`, run `v4` | 5998d79 | met on the netlists |
+| SRAM enabled in the idle workload | none | none in 780 cycles of the idle window | `runs/power.rst`, run `v4` | 5998d79 | met on the netlists |
+| SLVT share of cells | at most 35% | 32.0% | `runs/power.rst`, run `v4` | 5998d79 | met on the netlists |
 | Tile floorplan (aspect 1.0 to 1.2, 54%, keep-out, pin sides, M1 to M6) | as specified | 100.5 x 93.7 um die, 53.9% at the start and 59.0% routed; the floorplan check passes | `emtf_tile_4`; `runs/checks.rst` | bfce430 | met |
 | Line and branch coverage | 90% each | 100% of 1,363 lines and 388 branches | function sign-off run `final` | 5998d79 | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30 and 20 of 20; tile 28 of 30 and 17 of 20 | runs `final` and `tilemut`, and `make test` at af71bed | 5998d79 | met, with no margin at the top |
-| Sign-off | SIGNOFF PASS on each level | tile: SIGNOFF PASS, 27 checks; top: not run in full | `emtf_tile_4`, run `tile.full2` | 7422a1d | tile met, top open |
+| Sign-off | SIGNOFF PASS on each level | tile: SIGNOFF PASS, 27 checks; top: SIGNOFF FAIL, 16 checks pass | `emtf_tile_4` run `tile.full2`; `emtf_top_5` run `top.full` | 7422a1d; 62ce53c | tile met, top missed |
 
 The tile is above the 26,000-cell estimate at every pattern count tried
 (35,727 at six, 38,347 at eight and 41,825 at ten patterns), and six patterns,
@@ -81,9 +87,22 @@ the count nearest the estimate, are used.
 
 ## Known weaknesses
 
-The following are known and not yet answered. The replay's clock gates of the last RTL commits were checked by the
-bench only: their power saving is estimated, not measured, and their timing
-has not been placed.
+The following are known and not yet answered.
+
+- The top's clock tree clocks flops behind unit gates 170 to 280 ps away from
+  ungated ones, so hold repair at the top cannot converge. The tree builder
+  balances neither way across the unit gates (`runs/emtf_top_4.rst`).
+- The final top netlist fails the bench without delays and the RTL check,
+  while the synthesized netlist passes both and the two netlists are
+  equivalent with `scan_en` at 0. The cause has not been found.
+- The top's far tiles send their candidates to the centre of the spine in one
+  cycle, and the replay's broadcast and key-table paths are long. These are
+  RTL causes of the top's setup misses, left for a change after the freeze.
+- The partial-load ratio needs about 3.2 mW less. Opening a tile's root gate
+  on zone-end and sweep-start tokens only where the tile needs them is
+  estimated at 3.6 mW (`runs/power.rst`).
+- The ECO stage of the tile has not yet written a routed result
+  (`runs/emtf_tile_4.rst`).
 
 - The track FIFO is written without a full check and sends no read pointer
   back to the core. It holds at most two crossings because network runs are at
@@ -100,8 +119,6 @@ has not been placed.
   shows it set.
 - The top's core scan chain holds about 9,800 flops, against about 1,040 in each
   tile chain, so it sets the top's shift time.
-- The idle workload's measured window opens while the last weight writes of
-  its configuration preamble still reach the weight SRAM.
 
 ## Repository
 
