@@ -104,13 +104,13 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - 5,228 (58%)
    * - ``emtf_top_5``
      - 62ce53c
-     - GDS, tree without repair, detailed route capped at one pass
-     - see record
-     - see record
-     - see record
+     - GDS, tree without repair, detailed route capped at one pass; whole sign-off
+     - -265.0 (sign-off)
+     - -15,440 (sign-off)
+     - -165.6 (sign-off)
      - 0
      - 23,225
-     - not read
+     - 8,530 (top's own cells)
    * - ``emtf_tile_signoff_1`` (record of that name)
      - d7bb708
      - whole sign-off configuration on the database of ``emtf_tile_3``

@@ -67,3 +67,38 @@ utilization for the top, so its check gives figures only. The skew across
 both levels is read by the flat timing run, which fails when it cannot read a
 clock's latency. No limit on that skew exists in the specification, so it is
 reported rather than judged.
+
+4 Top
+=====
+
+``scripts/checks.sh top`` was run on the final results of run ``emtf_top_5``
+(the sign-off run's netlists and parasitics, build/signoff/checks.top of the
+sign-off folder /var/cache/milo-emtf/runs/topso), with the tile of run
+``emtf_tile_4`` in each tile instance. The results are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Check
+     - Figure
+     - Result
+   * - scan shift
+     - 42 chains, all 52,100 scan flops, 10,852 shift cycles
+     - pass
+   * - four-state reset (Icarus)
+     - control outputs known after reset
+     - pass
+   * - utilization
+     - reported only, as the specification sets none for the top
+     - pass
+   * - flat timing
+     - setup -265 ps and hold -161 ps in func at SS, hold -119 ps in shift at
+       SS, -106 ps in func and -87 ps in shift at FF; core_clk skew 203 ps
+       at SS
+     - fail
+
+The top's tree of this run had no timing repair, so the flat-timing misses
+are expected (runs/emtf_top_5.rst). The power, IR-map, gating and SLVT
+checks of the top on this layout had not finished when this record was
+written.
