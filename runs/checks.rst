@@ -92,6 +92,13 @@ sign-off folder /var/cache/milo-emtf/runs/topso), with the tile of run
    * - utilization
      - reported only, as the specification sets none for the top
      - pass
+   * - clock gating
+     - 99.1% of flops behind clock gates (51,616 of 52,104), 85.7% behind two
+       or more, one root gate per tile
+     - pass
+   * - SLVT share
+     - 24.8% of cells (87,676 of 353,459)
+     - pass
    * - flat timing
      - setup -265 ps and hold -161 ps in func at SS, hold -119 ps in shift at
        SS, -106 ps in func and -87 ps in shift at FF; core_clk skew 203 ps
@@ -99,6 +106,6 @@ sign-off folder /var/cache/milo-emtf/runs/topso), with the tile of run
      - fail
 
 The top's tree of this run had no timing repair, so the flat-timing misses
-are expected (runs/emtf_top_5.rst). The power, IR-map, gating and SLVT
-checks of the top on this layout had not finished when this record was
+are expected (runs/emtf_top_5.rst). The power ratios, the idle SRAM enables and the IR
+maps of the top on this layout had not finished when this record was
 written.
