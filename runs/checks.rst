@@ -106,6 +106,10 @@ sign-off folder /var/cache/milo-emtf/runs/topso), with the tile of run
      - fail
 
 The top's tree of this run had no timing repair, so the flat-timing misses
-are expected (runs/emtf_top_5.rst). The power ratios, the idle SRAM enables and the IR
-maps of the top on this layout had not finished when this record was
-written.
+are expected (runs/emtf_top_5.rst). The full-load run of the power script read 57.1 mW of standard-cell
+power and IR maps of 2.06% (VDD) and 2.38% (VSS) for the top, against its
+1.8% share, and 0.38% and 0.37% for ``u_tile_7``. Its activity comes from the
+final netlist, whose bench runs fail in sign-off's gate-level check
+(runs/emtf_top_5.rst), so these figures are not trusted. The partial and idle
+runs, and with them the power ratios and the idle SRAM enables, had not
+finished when this record was written.
