@@ -83,6 +83,9 @@ proc eco_route {} {
   if {![catch {detailed_route -output_drc $report -verbose 1} message]} {
     return
   }
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
   utl::warn FLW 914 "eco route stopped ($message), every signal net is routed again on its guides"
   foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {

@@ -219,6 +219,9 @@ source $::env(EMTF_SDC)
 estimate_parasitics -placement
 if {$::env(EMTF_CTS_REPAIR)} {
   if {[catch {repair_timing_helper -max_buffer_percent 30} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
     utl::warn FLW 921 "repair after the tree stopped: $message"
   }
 } else {
