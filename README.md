@@ -68,9 +68,9 @@ workload run fails, so no power figure of a final layout exists yet.
 | Top setup at SS | WNS 0 at sign-off, -42 ps at placement | +14.1 ps at placement (`emtf_top_3`); -265.0 ps at sign-off, 474 endpoints, tree without repair (`emtf_top_5`) | `emtf_top_3`, `emtf_top_5` run `top.full` | 6b65ce1, 62ce53c | missed |
 | Top hold | 0 | -165.6 ps at sign-off (SS), 2,355 to 3,931 endpoints by corner | `emtf_top_5` run `top.full` | 62ce53c | missed |
 | Link clock, 601.2 MHz | met at sign-off | setup met; skew 152 ps at SS in flat timing | `emtf_top_5` run `top.full`, `scripts/checks.sh top` | 62ce53c | setup met, hold open |
-| Tile cells | about 26,000 (ceiling 52,000) | 35,727 at six patterns | `runs/tile_size.rst` | fd022e2 | above the estimate, below the ceiling |
-| Top's own cells | about 17,000 (size check 51,000) | 48,101 by the size check, before the replay clock gates | size check run `size` | 2773f0b | above the estimate, size check passes |
-| Static IR drop at 1.25 times full load | 3% per rail (tile 0.6%, top 1.8% at full load) | tile 0.28% / 0.27% (VDD / VSS) by sign-off on the routed tile; top 2.05% / 2.34% by `scripts/power_checks.py` on the placed top | `emtf_tile_4`, run `tile.full2`; `scripts/power_checks.py` | 7422a1d; 5f7382b | tile met, top share missed |
+| Tile cells | about 26,000 (ceiling 52,000) | 35,727 at six patterns (`runs/tile_size.rst`); 35,794 synthesized in the signed-off run | `runs/tile_size.rst`; `emtf_tile_4` run `tile.full2` | fd022e2; bfce430 | above the estimate, below the ceiling |
+| Top's own cells | about 17,000 (size check 51,000) | 48,173 synthesized; the size check passes | `emtf_top_5` run `top.full` | 62ce53c | above the estimate, size check passes |
+| Static IR drop at 1.25 times full load | 3% per rail (tile 0.6%, top 1.8% at full load) | tile 0.28% / 0.27% (VDD / VSS) by sign-off on the routed tile; top 2.06% / 2.38% at full load by `scripts/checks.sh top` on the final top, with activity from a final netlist that fails the bench | `emtf_tile_4` run `tile.full2`; `emtf_top_5`, `runs/checks.rst` | 7422a1d; 62ce53c | tile met, top share missed |
 | Idle standard-cell power | 15% of full load | 7.7% on synthesized netlists | `runs/power.rst`, run `v4` | 5998d79 | met on the netlists |
 | Partial-load standard-cell power | 40% of full load | 45.3% on synthesized netlists | `runs/power.rst`, run `v4` | 5998d79 | missed |
 | Flops behind clock gates | at least 92% | 99.1%, one root gate per tile | `runs/power.rst`, run `v4` | 5998d79 | met on the netlists |
