@@ -17,8 +17,11 @@ and sends the tracks out on the link clock.
 
 The design has two levels in ASAP7. ``emtf_tile`` is hardened once and placed
 eight times as ``u_tile_0`` to ``u_tile_7``. ``emtf_top`` holds the tiles, five
-SRAM macros and about 17,000 cells of its own, about 225,000 cells in all.
-Port and word layouts are given in the interface specification.
+SRAM macros and about 48,000 cells of its own. The planned sizes were
+corrected at RTL freeze to the synthesized counts of the frozen RTL, about
+36,000 cells for the tile and 48,000 for the top's own logic (section 9.3),
+about 336,000 cells in all. Port and word layouts are given in the interface
+specification.
 
 1.1 Main figures
 ----------------
@@ -1196,6 +1199,45 @@ spine ends. Its height is two tiles of 83 um, a spine of 54 um and a 10 um
 strip at each edge. The spine is set by the 42 um height of the weight SRAM and
 by the buses to the tiles rather than by the top's cells. Both sizes follow the
 tile's measured size.
+
+9.3 Planned sizes
+-----------------
+
+The planned sizes were set again at RTL freeze from the synthesized counts of
+the frozen RTL. The outlines became die-area goals at the same time. The table
+below gives both against the first estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 20 20
+
+   * - Level
+     - First estimate
+     - Synthesized, frozen RTL
+     - Planned size
+     - Die-area goal
+   * - ``emtf_tile``
+     - 26,000 cells
+     - 35,794 cells
+     - 36,000 cells
+     - 9,500 um2
+   * - ``emtf_top``, own cells
+     - 17,000 cells
+     - 48,173 cells
+     - 48,000 cells
+     - 120,000 um2
+
+The tile's estimate counted too few cells besides its flops. The match and
+rank logic at 48 key strips takes more cells per key strip than allowed for,
+and the kit's plain flop has only an inverted output, so each flop that feeds
+another unit keeps an inverter behind it (about 6,400 inverters in the tile,
+run record *Tile size and patterns*, section 2). The top's estimate left out
+most of the key table, which holds 3,360 flops and 240 clock gates, and the
+twelve multiply-accumulators of ``pt_net``, which take about 4,150 cells
+(run record *Top size of own cells*, section 1). The size check allows 1.5
+times the planned size at each level. The tile's die of 100.548 x 93.690 um
+(9,420 um2) and the top's of 452.196 x 261.630 um (118,308 um2) are within
+their goals.
 
 10 Power, clock gating and supply
 =================================

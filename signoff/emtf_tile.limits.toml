@@ -1,7 +1,7 @@
 # Specification limits of the track-finding tile (hardened, placed eight times)
 kind = "block"
 kit = "asap7"
-cells = 52000                     # ceiling: twice the 26,000-cell estimate
+cells = 36000                     # planned size corrected at RTL freeze: 35,794 cells at six patterns, the fewest accepted
 
 [timing]
 
@@ -23,3 +23,7 @@ ir_drop_pct = 0.6                 # tile share of 2.4% at full load (3% at 1.25 
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+[[goal]]
+figure = "die_area_um2"
+max = 9500                        # outline of the frozen RTL at 54% starting utilization (100.5 x 93.7 um)

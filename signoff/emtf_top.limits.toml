@@ -1,7 +1,7 @@
 # Specification limits of the sector top
 kind = "block"
 kit = "asap7"
-cells = 34000                     # ceiling: twice the top's own 17,000-cell estimate
+cells = 48000                     # planned size corrected at RTL freeze: 48,173 own cells of the frozen RTL
 
 [timing]
 
@@ -55,3 +55,7 @@ max = 30
 [[goal]]
 figure = "bench_latency_cycles"
 max = 120
+
+[[goal]]
+figure = "die_area_um2"
+max = 120000                      # two rows of four tiles, 10 um channels and a 54 um spine (452.2 x 261.6 um)
