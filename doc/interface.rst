@@ -86,7 +86,10 @@ ignored when received.
 Inputs on ``link_clk`` are sampled on its rising edge, and outputs on
 ``link_clk`` leave registers clocked on its rising edge. Chain 5k + i of the
 scan ports is chain i of tile k, for k = 0 to 7 and i = 0 to 4. The top's
-chains follow from index 40. ``scan_out`` carries meaning only in ``shift``.
+chains follow from index 40: chains 40 to 49 hold core flops, west to east
+along the spine, and chain 50 holds the link flops. ``SCAN_CHAINS`` is 51.
+``scan_out`` carries meaning only in ``shift``. Each scan port keeps 40% of
+its chain's clock period outside the top, in both modes.
 
 1.2 Port timing
 ---------------

@@ -1365,10 +1365,14 @@ on the final netlist.
 
 Scan is full throughout. The two flops of each domain's reset synchronizer are
 the only flops left off the chains. Each tile has five chains
-(``TILE_CHAINS``) of about 1,030 flops. The top has separate chains for each
-domain, and their number is (fixed at first synthesis of the top). The 40 tile
-chains reach top ports directly. Chains are stitched in placement order within
-a domain. The scan shift simulation shifts through all chains.
+(``TILE_CHAINS``) of about 1,030 flops. The top's own flops are split into
+chains of about the tile's length, so that no chain sets the shift time
+alone. Its core flops (about 10,000) form ten chains and its link flops
+(about 980) one (``TOP_CHAINS`` = 11), which gives 51 chains in all
+(``SCAN_CHAINS``). Chains never mix clock domains. The core flops are ordered
+west to east along the spine in columns and cut into ten runs of equal count,
+so each chain covers one stretch of the spine. The 40 tile chains reach top
+ports directly. The scan shift simulation shifts through all chains.
 
 12 Levels and sign-off figures
 ==============================

@@ -163,7 +163,7 @@ package emtf_pkg;
   // ---------------------------------------------------------------------------
   // Top timing
   // ---------------------------------------------------------------------------
-  localparam int TOP_CHAINS       = 2;
+  localparam int TOP_CHAINS       = 11;
   localparam int SCAN_CHAINS      = TILES * TILE_CHAINS + TOP_CHAINS;
 
   localparam int XING_W           = 12;

@@ -42,11 +42,13 @@ output_ns = [0.0, 0.665]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
 
-# Each chain port has 60% of the period of its chain's clock outside.
+# Each chain port has 40% of the period of its chain's clock outside. The
+# tile chains run from these ports straight to the tiles' own chain ports,
+# which keep 60% outside for the wire across the top, so 40% holds in func.
 [[timing.port]]
 name       = ["scan_in", "scan_out"]
-input_pct  = [0, 60]
-output_pct = [0, 60]
+input_pct  = [0, 40]
+output_pct = [0, 40]
 driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 10
 

@@ -35,8 +35,12 @@ proc spine_order {flops band} {
     }
   }
 
-  # A chain must not end on the first stage of a synchronizer, so such a
-  # flop trades places with the one before it.
+  return $order
+}
+
+# A chain must not end on the first stage of a synchronizer, so such a flop
+# trades places with the one before it.
+proc chain_end {order} {
   set last [lindex $order end]
   if {[regexp {_sync\y.*meta} [$last getName]]} {
     set order [lreplace $order end-1 end $last [lindex $order end-1]]
@@ -46,16 +50,40 @@ proc spine_order {flops band} {
 
 set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
 set band  [expr {round(4.32 * $dbu)}]
-set chains 0
+
+# The top's own chain ports are those that reach no tile, in index order.
+set top_chains {}
 foreach term [[ord::get_db_block] getBTerms] {
-  if {[string match scan_in* [$term getName]]} {
-    incr chains
+  if {![regexp {^scan_in\[(\d+)\]$} [$term getName] -> index]} {
+    continue
+  }
+  set to_tile 0
+  foreach iterm [[$term getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "emtf_tile"} {
+      set to_tile 1
+    }
+  }
+  if {!$to_tile} {
+    lappend top_chains $index
   }
 }
+set top_chains [lsort -integer $top_chains]
+if {[llength $top_chains] < 2} {
+  utl::error FLW 940 "the top has [llength $top_chains] chains of its own, at least 2 needed"
+}
 
-# The last chain holds the link flops and the one before it the core flops.
-set link_chain [expr {$chains - 1}]
-set core_chain [expr {$chains - 2}]
-
-scan_stitch [spine_order [domain_flops core_clk] $band] "scan_in\[$core_chain\]" "scan_out\[$core_chain\]"
-scan_stitch [spine_order [domain_flops link_clk] $band] "scan_in\[$link_chain\]" "scan_out\[$link_chain\]"
+# The last chain holds the link flops, and the others the core flops in
+# runs of equal count along the spine.
+set link_chain  [lindex $top_chains end]
+set core_chains [lrange $top_chains 0 end-1]
+set order [spine_order [domain_flops core_clk] $band]
+set total [llength $order]
+set count [llength $core_chains]
+for {set k 0} {$k < $count} {incr k} {
+  set chain [lindex $core_chains $k]
+  set first [expr {$k * $total / $count}]
+  set last  [expr {($k + 1) * $total / $count - 1}]
+  scan_stitch [chain_end [lrange $order $first $last]] "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+scan_stitch [chain_end [spine_order [domain_flops link_clk] $band]] "scan_in\[$link_chain\]" "scan_out\[$link_chain\]"
+utl::info FLW 941 "$count core chains of about [expr {$total / $count}] flops and one link chain"
