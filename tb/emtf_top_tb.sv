@@ -625,6 +625,7 @@ module emtf_top_tb;
   initial begin : run
     int next_event;
     int hash;
+    int quiet;
 
     core_rst_n = 1'b0;
     link_rst_n = 1'b0;
@@ -709,13 +710,20 @@ module emtf_top_tb;
     end
 
     // Drain
+    // The run ends once trk_valid has been low for DRAIN_CYCLES link cycles,
+    // so a late word is still recorded and an output that never falls quiet
+    // is ended by the watchdog.
     @(posedge link_clk);
     link_lane0 <= '0;
     link_lane1 <= '0;
     link_lane2 <= '0;
     link_lane3 <= '0;
     link_frame <= 1'b0;
-    repeat (DRAIN_CYCLES) @(posedge link_clk);
+    quiet = 0;
+    while (quiet < DRAIN_CYCLES) begin
+      @(posedge link_clk);
+      quiet = (trk_valid === 1'b0) ? quiet + 1 : 0;
+    end
     wait (events_active == 0);
     repeat (4) @(posedge link_clk);
 
