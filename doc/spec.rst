@@ -1262,6 +1262,16 @@ enabled by row validity, so bubbles cost no clock power. The top's units gate
 their register groups in the same way. All gates take ``scan_en`` on their
 test enables. In the idle workload no hit is written, so no SRAM is enabled.
 
+A clock gate's enable must arrive before the gate's clock, which is taken
+nearer the root than the clock of the flops that compute the enable. Where an
+enable would otherwise pass through the replay's queue compare or the reset
+handshake, it is therefore computed a cycle ahead and held in a register. This
+applies to the key-table slot gates, the enable-matrix gate, the readback
+address gates (opened by the request register, not by the key match) and the
+track FIFO's entry gates. A track FIFO entry is also written in the cycle in
+which the handshake stops the FIFO, but the write pointer does not pass it, so
+the word is never read.
+
 10.2 Targets
 ------------
 

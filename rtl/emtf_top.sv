@@ -341,6 +341,7 @@ module emtf_top
   logic [7:0]                           weight_address;
   logic [31:0]                          weight_write_word;
   logic [31:0]                          weight_read_word;
+  logic                                 track_soon;
   logic                                 track_valid;
   logic [63:0]                          track_word;
   logic                                 track_last;
@@ -440,6 +441,7 @@ module emtf_top
     .ram_address        (weight_address),
     .ram_write_data     (weight_write_word),
     .ram_read_data      (weight_read_word),
+    .track_soon         (track_soon),
     .track_valid        (track_valid),
     .track_word         (track_word),
     .track_last         (track_last)
@@ -463,6 +465,7 @@ module emtf_top
     .link_clk       (link_clk),
     .link_reset     (link_reset),
     .scan_en        (scan_en),
+    .track_soon     (track_soon),
     .track_valid    (track_valid),
     .track_word     (track_word),
     .track_last     (track_last),

@@ -28,6 +28,7 @@ module pt_net
   output logic [31:0]                           ram_write_data,
   input  logic [31:0]                           ram_read_data,
 
+  output logic                                  track_soon,
   output logic                                  track_valid,
   output logic [63:0]                           track_word,
   output logic                                  track_last
@@ -555,6 +556,9 @@ module pt_net
   assign word_next = (|finish) ? {OUT_TRACK, final_rank, out_number, final_info.zone, final_info.strip,
                                   final_info.quality, final_info.pattern, final_info.hit, pt, 12'd0}
                                : '0;
+
+  // track_valid of the next cycle, for the track FIFO's registered entry enables
+  assign track_soon = (|finish) & ~clear;
 
   clock_gate u_out_gate (
     .clk         (core_clk),

@@ -529,15 +529,23 @@ module replay
 
   // One matrix serves both banks: the sweep copies it when it takes the
   // crossing, and the next crossing with hits clears it only after that.
+  // The clear is taken from a register one cycle after the clear token,
+  // which is still a cycle before the crossing's first hit can set a bit.
+  logic matrix_clear_q;
+
+  always_ff @(posedge core_clk) begin
+    matrix_clear_q <= crossing_clear;
+  end
+
   clock_gate u_matrix_gate (
     .clk         (core_clk),
-    .enable      (crossing_clear || (|stage_valid_q) || gate_open),
+    .enable      (matrix_clear_q || (|stage_valid_q) || gate_open),
     .test_enable (scan_en),
     .gated_clk   (matrix_clk)
   );
 
   always_ff @(posedge matrix_clk) begin
-    if (crossing_clear) begin
+    if (matrix_clear_q) begin
       matrix_q <= '0;
     end else begin
       matrix_q <= matrix_q | set_bits;
@@ -642,17 +650,28 @@ module replay
     end
   end
 
+  // Slot enables are registered from the consume and clear decisions, one
+  // cycle ahead of the write or clear, so no gate enable passes through the
+  // prefetch queue's head compare.
+  logic [XING_SLOTS-1:0] slot_open_q;
+
+  always_ff @(posedge core_clk) begin
+    for (int j = 0; j < XING_SLOTS; j++) begin
+      slot_open_q[j] <= core_reset || ((current_slot == 2'(j)) && ((|consume) || crossing_clear));
+    end
+  end
+
   for (genvar j = 0; j < XING_SLOTS; j++) begin : g_key_slot
     logic slot_clk;
-    logic slot_clear;
+    logic slot_written;
 
-    assign slot_clear = crossing_clear && (current_slot == 2'(j));
+    assign slot_written = write_slot[j] && (|stage_valid_q);
 
     // Entry and start gates sit behind this one, so they see a clock only
     // in cycles that write or clear this slot.
     clock_gate u_slot_gate (
       .clk         (core_clk),
-      .enable      ((write_slot[j] && (|stage_valid_q)) || slot_clear || core_reset || gate_open),
+      .enable      (slot_open_q[j]),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
@@ -665,8 +684,10 @@ module replay
 
       assign key_write = stage_valid_q[s] && (stage_slot_q == 2'(j));
 
+      // The slot clock runs only for a write, a clear or a reset of the
+      // slot, so a cycle without a write to the slot clears its counts.
       always_ff @(posedge slot_clk) begin
-        if (core_reset || slot_clear) begin
+        if (core_reset || !slot_written) begin
           count_q <= 4'd0;
         end else if (key_write) begin
           count_q <= count_q + 4'd1;
@@ -778,9 +799,12 @@ module replay
       end
     end
 
+    // Opened by the request flop, not by the match, so the enable comes
+    // straight from a register. A request without a match loads an address
+    // that rb_read_q never uses.
     clock_gate u_address_gate (
       .clk         (core_clk),
-      .enable      (found),
+      .enable      (rb_request[s]),
       .test_enable (scan_en),
       .gated_clk   (address_clk)
     );

@@ -10,6 +10,7 @@ module track_tx
   input  logic               link_reset,
   input  logic               scan_en,
 
+  input  logic               track_soon,
   input  logic               track_valid,
   input  logic [63:0]        track_word,
   input  logic               track_last,
@@ -46,16 +47,26 @@ module track_tx
   // cycles apart, the link drains a group in three link cycles), so the core
   // writes without a full check. Storage and the group count have no reset and
   // are not forced open by it: a group already on trk_data is read to its end.
-  logic fifo_write;
-  logic groups_clk;
+  logic                        fifo_write;
+  logic                        groups_clk;
+  logic [TRACK_PTR_W-1:0]      write_next;
+  logic [TRACK_FIFO_DEPTH-1:0] entry_open_q;
 
   assign fifo_write = track_valid && core_running;
+  assign write_next = (core_reset || core_clear) ? '0 : write_q + TRACK_PTR_W'(fifo_write);
 
   always_ff @(posedge core_clk) begin
-    if (core_reset || core_clear) begin
-      write_q <= '0;
-    end else begin
-      write_q <= write_q + TRACK_PTR_W'(fifo_write);
+    write_q <= write_next;
+  end
+
+  // Entry enables are registered a cycle ahead from track_soon, so they do
+  // not wait for core_running, which follows the handshake synchronizer. An
+  // entry is therefore also written in the cycle in which core_clear stops
+  // the FIFO, but write_q does not step over it and returns to 0, so the
+  // link side never reads that word.
+  always_ff @(posedge core_clk) begin
+    for (int e = 0; e < TRACK_FIFO_DEPTH; e++) begin
+      entry_open_q[e] <= track_soon && (write_next == TRACK_PTR_W'(e));
     end
   end
 
@@ -65,7 +76,7 @@ module track_tx
 
     clock_gate u_entry_gate (
       .clk         (core_clk),
-      .enable      (fifo_write && (write_q == TRACK_PTR_W'(e))),
+      .enable      (entry_open_q[e]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
