@@ -34,11 +34,13 @@ set core_y [expr {[$core yMin] / $dbu}]
 # -----------------------------------------------------------------------------
 # Core grid
 # -----------------------------------------------------------------------------
-# Rails and M5, M6 straps as in the tile; M7 over tiles and spine alike
+# Rails and M6 straps as in the tile; M7 over tiles and spine alike
+# M5 is at half the tile's pitch. The row pieces between the image SRAMs are
+# fed from one side only, and at 5.4 um their far cells dropped 8.7 mV.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.000
 add_pdn_stripe -grid top -layer M8 -width $bump_width -spacing $bump_spacing -pitch $bump_pair \
@@ -64,7 +66,11 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 # -----------------------------------------------------------------------------
 # SRAMs
 # -----------------------------------------------------------------------------
-# Their supply pins are M4 bars, reached from the M5 straps that cross them.
+# Their supply pins are M4 bars, reached from M5 straps of their own at
+# 1.08 um. One core strap per rail crossed an image SRAM, which then dropped
+# 14 to 17 mV. The core's M6 straps take the current up.
 define_pdn_grid -name srams -voltage_domains CORE -macro \
   -cells {fakeregfile_64x64 fakeram7_256x32} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
