@@ -8,6 +8,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set view_corner $::env(CORNERS)
 set outdir  $::env(EMTF_VIEW_DIR)
 set stage   $::env(EMTF_VIEW_STAGE)
+set design  $::env(DESIGN_NAME)
 file mkdir $outdir
 
 # Design and the corner's Liberty
@@ -21,7 +22,7 @@ source $::env(LAYER_PARASITICS_FILE)
 set mode $::env(EMTF_VIEW_MODE)
 if {$mode ne "func"} {
   source constraints/emtf_tile/$mode.sdc
-  write_sdc -no_timestamp $outdir/$::env(DESIGN_NAME)_$mode.sdc
+  write_sdc -no_timestamp $outdir/${design}_$mode.sdc
   exit
 }
 set emtf_views 1
@@ -42,17 +43,71 @@ if {[string index $stage 0] >= 4} {
 set_clock_latency -source 0 [all_clocks]
 
 # Timing model
-write_timing_model $outdir/$::env(DESIGN_NAME)_$view_corner.lib
+write_timing_model $outdir/${design}_$view_corner.lib
 utl::info FLW 910 "timing model of $stage at $view_corner written"
 
-# Abstract, netlist and constraints, written once with the slow corner
-if {$view_corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $outdir/$::env(DESIGN_NAME).lef
-  write_verilog -remove_cells [find_physical_only_masters] $outdir/$::env(DESIGN_NAME).v
-  unset emtf_views
-  source constraints/emtf_tile/electrical.sdc
-  write_sdc -no_timestamp $outdir/$::env(DESIGN_NAME)_func.sdc
-  if {[file exists $spef]} {
-    file copy -force $spef $outdir/$::env(DESIGN_NAME).spef
+if {$view_corner ne "slow"} {
+  exit
+}
+
+# -----------------------------------------------------------------------------
+# Abstract
+# -----------------------------------------------------------------------------
+# Every layer the tile uses is obstructed over its whole area, so the top never
+# routes M1 to M6 across a tile. The keep-out lies inside that obstruction. Its
+# own M1 to M4 rectangles are added to OBS as well, and its placement blockage,
+# which LEF cannot state inside a MACRO, goes in as a property, so that the
+# integrator finds both in the abstract.
+set lef $outdir/$design.lef
+write_abstract_lef -bloat_occupied_layers $lef
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set keepout_obs {}
+foreach obstruction [$block getObstructions] {
+  set box   [$obstruction getBBox]
+  set layer [[$box getTechLayer] getName]
+  if {$layer ni {M1 M2 M3 M4}} {
+    continue
+  }
+  append keepout_obs [format "    LAYER %s ;\n     RECT  %.3f %.3f %.3f %.3f ;\n" $layer \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+set blockages [$block getBlockages]
+if {[llength $blockages] != 1 || [string length $keepout_obs] == 0} {
+  utl::error FLW 911 "expected one placement blockage and M1 to M4 obstructions for the keep-out"
+}
+set box [[lindex $blockages 0] getBBox]
+set keepout_box [format "%.3f %.3f %.3f %.3f" \
+  [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+  [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+
+set channel [open $lef r]
+set text [read $channel]
+close $channel
+set definitions "PROPERTYDEFINITIONS\n  MACRO EMTF_KEEPOUT_PLACEMENT STRING ;\nEND PROPERTYDEFINITIONS\n\nMACRO $design"
+set property "  PROPERTY EMTF_KEEPOUT_PLACEMENT \"$keepout_box\" ;\n  OBS\n"
+if {[regsub "\nMACRO $design\n" $text "\n$definitions\n" text] != 1
+    || [regsub "\n  OBS\n" $text "\n$property" text] != 1
+    || [regsub "\n  END\nEND $design" $text "\n$keepout_obs  END\nEND $design" text] != 1} {
+  utl::error FLW 912 "unexpected layout of $lef"
+}
+set channel [open $lef w]
+puts -nonewline $channel $text
+close $channel
+
+# -----------------------------------------------------------------------------
+# Netlist, constraints and parasitics
+# -----------------------------------------------------------------------------
+write_verilog -remove_cells [find_physical_only_masters] $outdir/$design.v
+unset emtf_views
+source constraints/emtf_tile/electrical.sdc
+write_sdc -no_timestamp $outdir/${design}_func.sdc
+
+# ASAP7 has one extraction rule set, so every corner takes the same SPEF.
+if {[file exists $spef]} {
+  foreach corner {slow typical fast} {
+    file copy -force $spef $outdir/${design}_$corner.spef
   }
 }
