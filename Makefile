@@ -98,6 +98,8 @@ $(TILE)/eco.done: $(TILE)/final.done flow/emtf_tile/eco.tcl
 	touch $@
 
 # Hand-off views, one session per corner
+# The flow's run target pipes its log through tee, which hides a failed
+# session, so every view is looked for afterwards.
 # $(1) stage, $(2) folder
 define tile_views
 	$(TILE_ORFS) run RUN_SCRIPT=flow/emtf_tile/views.tcl RUN_LOG_NAME_STEM=views_$(1)_slow \
@@ -108,22 +110,29 @@ define tile_views
 	  CORNERS=fast EMTF_VIEW_MODE=func EMTF_VIEW_STAGE=$(1) EMTF_VIEW_DIR=$(2)
 	$(TILE_ORFS) run RUN_SCRIPT=flow/emtf_tile/views.tcl RUN_LOG_NAME_STEM=views_$(1)_shift \
 	  CORNERS=slow EMTF_VIEW_MODE=shift EMTF_VIEW_STAGE=$(1) EMTF_VIEW_DIR=$(2)
+	@for view in emtf_tile.lef emtf_tile.v emtf_tile_func.sdc emtf_tile_shift.sdc \
+	  emtf_tile_slow.lib emtf_tile_typical.lib emtf_tile_fast.lib; do \
+	  test -s $(2)/$$view || { echo "missing view $(2)/$$view"; exit 1; }; done
 endef
 TILE_RESULTS = $(TILE)/results/asap7/emtf_tile/base
+TILE_VIEW_FILES = $(foreach corner,slow typical fast,$(TILE)/views/emtf_tile_$(corner).spef) \
+                  $(TILE)/views/emtf_tile.gds
 
 $(TILE)/views.done: $(TILE)/final.done flow/emtf_tile/views.tcl
 	$(call tile_views,6_final,$(TILE)/views)
 	cp $(TILE_RESULTS)/6_final.gds $(TILE)/views/emtf_tile.gds
 	cp $(TILE)/views/emtf_tile.lef $(TILE_RESULTS)/emtf_tile.lef
+	@for view in $(TILE_VIEW_FILES); do test -s $$view || { echo "missing view $$view"; exit 1; }; done
 	touch $@
 $(TILE)/views-early.done: $(TILE)/place.done flow/emtf_tile/views.tcl
 	$(call tile_views,3_place,$(TILE)/views/early)
 	touch $@
 
 # Layout picture for the records
-runs/emtf_tile.png: $(TILE)/final.done flow/common/picture.py
+# The keep-out is read from the tile's abstract.
+runs/emtf_tile.png: $(TILE)/views.done flow/common/picture.py
 	$(PYTHON_EXE) flow/common/picture.py $(TILE_RESULTS)/6_final.gds \
-	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $@ 640
+	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $@ 900 --lef $(TILE)/views/emtf_tile.lef
 
 .PHONY: synth-tile floorplan-tile place-tile cts-tile grt-tile route-tile final-tile eco-tile \
         tile-views tile-views-early tile-picture
@@ -217,6 +226,43 @@ cts-top:       $(TOP)/cts.done
 grt-top:       $(TOP)/grt.done
 route-top:     $(TOP)/route.done
 final-top:     $(TOP)/final.done
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+# The top's GDS already holds the tile's, merged at its finish stage. Its
+# netlist, SPEF and SDC come from the final database, one session a mode.
+TOP_RESULTS = $(TOP)/results/asap7/emtf_top/base
+TOP_VIEW_FILES = $(TOP)/views/emtf_top.gds $(TOP)/views/emtf_top.v \
+                 $(TOP)/views/emtf_top_func.sdc $(TOP)/views/emtf_top_shift.sdc \
+                 $(foreach corner,slow typical fast,$(TOP)/views/emtf_top_$(corner).spef)
+
+$(TOP)/views.done: $(TOP)/final.done flow/emtf_top/views.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=flow/emtf_top/views.tcl RUN_LOG_NAME_STEM=views_func \
+	  CORNERS=slow EMTF_VIEW_MODE=func EMTF_VIEW_STAGE=6_final EMTF_VIEW_DIR=$(TOP)/views
+	$(TOP_ORFS) run RUN_SCRIPT=flow/emtf_top/views.tcl RUN_LOG_NAME_STEM=views_shift \
+	  CORNERS=slow EMTF_VIEW_MODE=shift EMTF_VIEW_STAGE=6_final EMTF_VIEW_DIR=$(TOP)/views
+	cp $(TOP_RESULTS)/6_final.gds $(TOP)/views/emtf_top.gds
+	@for view in $(TOP_VIEW_FILES); do test -s $$view || { echo "missing view $$view"; exit 1; }; done
+	touch $@
+
+# Tile timing model against the tile's own timing of its final layout
+$(TILE)/views/compare.txt: $(TILE)/views.done scripts/compare_views.py
+	python3 scripts/compare_views.py --out $(TILE)/views/compare --views $(TILE)/views > $@.new
+	mv $@.new $@
+
+# Layout picture of the top, with the tiles, SRAMs and keep-outs outlined
+runs/emtf_top_layout.png: $(TOP)/final.done $(TILE)/views.done flow/common/picture.py
+	$(PYTHON_EXE) flow/common/picture.py $(TOP_RESULTS)/6_final.gds \
+	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $@ 900 --lef $(EMTF_TILE_LEF) \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
+
+.PHONY: views top-views compare-views top-picture
+views:         tile-views top-views compare-views
+top-views:     $(TOP)/views.done
+compare-views: $(TILE)/views/compare.txt
+top-picture:   runs/emtf_top_layout.png
 
 # -----------------------------------------------------------------------------
 # Model, bench and checks
