@@ -1266,11 +1266,19 @@ A clock gate's enable must arrive before the gate's clock, which is taken
 nearer the root than the clock of the flops that compute the enable. Where an
 enable would otherwise pass through the replay's queue compare or the reset
 handshake, it is therefore computed a cycle ahead and held in a register. This
-applies to the key-table slot gates, the enable-matrix gate, the readback
+applies to the key-table gates, the enable-matrix gate, the readback
 address gates (opened by the request register, not by the key match) and the
 track FIFO's entry gates. A track FIFO entry is also written in the cycle in
 which the handshake stops the FIFO, but the write pointer does not pass it, so
 the word is never read.
+
+Every register group of the key table sits behind exactly one gate, so the
+clock tree can balance it against ungated flops. Each of the 240 entries has
+its own gate at the clock root, and entry 0 also holds the slot's start
+pointer. The gate's enable is the product of a registered slot select and a
+registered entry select, which are loaded when the hit is taken from the
+prefetch queue. Each slot's four counts have one further gate, opened a cycle
+ahead for a write, a clear or a reset of that slot.
 
 10.2 Targets
 ------------

@@ -371,7 +371,7 @@ module replay
 
   clock_gate u_stage_gate (
     .clk         (core_clk),
-    .enable      ((|consume) || restart_clear || crossing_clear || gate_open),
+    .enable      ((|consume) || (|stage_valid_q) || restart_clear || crossing_clear || gate_open),
     .test_enable (scan_en),
     .gated_clk   (stage_clk)
   );
@@ -629,65 +629,78 @@ module replay
   // ---------------------------------------------------------------------------
   // Key table
   // ---------------------------------------------------------------------------
-  logic [KEY_W-1:0]       key         [XING_SLOTS][STATIONS][KEY_ENTRIES];
-  logic [3:0]             key_count_q [XING_SLOTS][STATIONS];
-  logic [RING_ADDR_W-1:0] key_start   [XING_SLOTS][STATIONS];
-  logic [XING_SLOTS-1:0]  write_slot;
-  logic [KEY_ENTRIES-1:0] write_entry [STATIONS];
+  // Each entry, and in entry 0 the start pointer, sits behind one gate at the
+  // clock root. Its enable is the product of a slot select and an entry
+  // select, both registered with the consume a cycle ahead of the write.
+  logic [KEY_W-1:0]       key           [XING_SLOTS][STATIONS][KEY_ENTRIES];
+  logic [3:0]             key_count_q   [XING_SLOTS][STATIONS];
+  logic [RING_ADDR_W-1:0] key_start     [XING_SLOTS][STATIONS];
+  logic [XING_SLOTS-1:0]  slot_open_q;
+  logic [XING_SLOTS-1:0]  slot_written;
+  logic [XING_SLOTS-1:0]  slot_clearing;
+  logic [XING_SLOTS-1:0]  write_slot_q;
+  logic [KEY_ENTRIES-1:0] write_entry_q [STATIONS];
+  logic [3:0]             write_index   [STATIONS];
 
-  // entry decode, shared by the four slots
-  for (genvar j = 0; j < XING_SLOTS; j++) begin : g_write_slot
-    assign write_slot[j] = (stage_slot_q == 2'(j));
-  end
-
-  for (genvar s = 0; s < STATIONS; s++) begin : g_write_entry
-    logic [3:0] write_count;
-
-    assign write_count = key_count_q[stage_slot_q][s];
-
-    for (genvar i = 0; i < KEY_ENTRIES; i++) begin : g_entry
-      assign write_entry[s][i] = stage_valid_q[s] && (write_count == 4'(i));
-    end
-  end
-
-  // Slot enables are registered from the consume and clear decisions, one
-  // cycle ahead of the write or clear, so no gate enable passes through the
-  // prefetch queue's head compare.
-  logic [XING_SLOTS-1:0] slot_open_q;
-
+  // Count clocks run only for a write, a clear or a reset of the slot, so a
+  // cycle of the count clock without a write to the slot clears its counts.
   always_ff @(posedge core_clk) begin
     for (int j = 0; j < XING_SLOTS; j++) begin
       slot_open_q[j] <= core_reset || ((current_slot == 2'(j)) && ((|consume) || crossing_clear));
     end
   end
 
+  for (genvar j = 0; j < XING_SLOTS; j++) begin : g_slot_state
+    assign slot_written[j]  = (stage_slot_q == 2'(j)) && (|stage_valid_q);
+    assign slot_clearing[j] = slot_open_q[j] && !slot_written[j];
+  end
+
+  // Entry a consumed hit will take: its slot's count after this cycle's
+  // write or clear.
+  for (genvar s = 0; s < STATIONS; s++) begin : g_write_index
+    logic same_slot_write;
+
+    assign same_slot_write = stage_valid_q[s] && (stage_slot_q == current_slot);
+    assign write_index[s]  = slot_clearing[current_slot] ? 4'd0
+                           : key_count_q[current_slot][s] + 4'(same_slot_write);
+  end
+
+  // Slot and entry selects
+  // They load with the stage registers, whose clock also runs in the cycle
+  // after every consume, so an entry select falls back to 0 after its write.
+  always_ff @(posedge stage_clk) begin
+    for (int j = 0; j < XING_SLOTS; j++) begin
+      write_slot_q[j] <= core_reset || (current_slot == 2'(j));
+    end
+    for (int s = 0; s < STATIONS; s++) begin
+      if (core_reset) begin
+        write_entry_q[s] <= '1;
+      end else if (consume[s]) begin
+        write_entry_q[s] <= KEY_ENTRIES'(1) << write_index[s];
+      end else begin
+        write_entry_q[s] <= '0;
+      end
+    end
+  end
+
   for (genvar j = 0; j < XING_SLOTS; j++) begin : g_key_slot
-    logic slot_clk;
-    logic slot_written;
+    logic count_clk;
 
-    assign slot_written = write_slot[j] && (|stage_valid_q);
-
-    // Entry and start gates sit behind this one, so they see a clock only
-    // in cycles that write or clear this slot.
-    clock_gate u_slot_gate (
+    clock_gate u_count_gate (
       .clk         (core_clk),
       .enable      (slot_open_q[j]),
       .test_enable (scan_en),
-      .gated_clk   (slot_clk)
+      .gated_clk   (count_clk)
     );
 
     for (genvar s = 0; s < STATIONS; s++) begin : g_key_station
-      logic                   key_write;
-      logic [3:0]             count_q;
-      logic                   start_clk;
-      logic [RING_ADDR_W-1:0] start_q;
+      logic       key_write;
+      logic [3:0] count_q;
 
       assign key_write = stage_valid_q[s] && (stage_slot_q == 2'(j));
 
-      // The slot clock runs only for a write, a clear or a reset of the
-      // slot, so a cycle without a write to the slot clears its counts.
-      always_ff @(posedge slot_clk) begin
-        if (core_reset || !slot_written) begin
+      always_ff @(posedge count_clk) begin
+        if (core_reset || slot_clearing[j]) begin
           count_q <= 4'd0;
         end else if (key_write) begin
           count_q <= count_q + 4'd1;
@@ -696,26 +709,13 @@ module replay
 
       assign key_count_q[j][s] = count_q;
 
-      clock_gate u_start_gate (
-        .clk         (slot_clk),
-        .enable      ((write_slot[j] && write_entry[s][0]) || gate_open),
-        .test_enable (scan_en),
-        .gated_clk   (start_clk)
-      );
-
-      always_ff @(posedge start_clk) begin
-        start_q <= stage_address_q[s];
-      end
-
-      assign key_start[j][s] = start_q;
-
       for (genvar i = 0; i < KEY_ENTRIES; i++) begin : g_key_entry
         logic             entry_clk;
         logic [KEY_W-1:0] key_q;
 
         clock_gate u_entry_gate (
-          .clk         (slot_clk),
-          .enable      ((write_slot[j] && write_entry[s][i]) || gate_open),
+          .clk         (core_clk),
+          .enable      (write_slot_q[j] && write_entry_q[s][i]),
           .test_enable (scan_en),
           .gated_clk   (entry_clk)
         );
@@ -725,6 +725,16 @@ module replay
         end
 
         assign key[j][s][i] = key_q;
+
+        if (i == 0) begin : g_start
+          logic [RING_ADDR_W-1:0] start_q;
+
+          always_ff @(posedge entry_clk) begin
+            start_q <= stage_address_q[s];
+          end
+
+          assign key_start[j][s] = start_q;
+        end
       end
     end
   end
