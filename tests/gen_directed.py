@@ -63,6 +63,15 @@ def single_stations(stream, parts):
                 HitSpec(s, 1, zone_strip(4, 3, 7)),
                 HitSpec(s, 3, zone_strip(6, 6, 40))]
         parts[f"single.station_{s}"] = (stream.crossing(hits=hits), stream.line)
+
+    # Station 1 alone at every key column, three zones a crossing, so that
+    # each key's pattern and quality without a window hit reach a track
+    first = stream.line
+    for step in range(COLUMNS // 3):
+        hits = [HitSpec(1, zone, zone_strip((step + zone) % 7, (step + 3 * zone) % TILES, 3 * step + zone))
+                for zone in range(3)]
+        stream.crossing(hits=hits)
+    parts["single.station_1_keys"] = (first, stream.line)
     stream.crossing(configs=[(z, 0, ADDR_THRESHOLD + z, THRESHOLD_RESET) for z in range(ZONES)])
     stream.crossing()
 
