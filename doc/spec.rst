@@ -323,34 +323,41 @@ The limit is 120 cycles. The budget follows, with the running total.
      - 13
      - 54
      - tile
-   * - Candidate transfer to the top
-     - 6
-     - 60
-     - tile, ``cand_merge``
+   * - Candidate transfer to the top, with the spine's candidate register
+     - 7
+     - 61
+     - tile, spine, ``cand_merge``
    * - Ghost cancellation and best three
      - 5
-     - 65
+     - 66
      - ``cand_merge``
    * - Key lookup and readback of twelve hits
      - 7
-     - 72
+     - 73
      - ``readback``, ``replay``
    * - Feature extraction
      - 2
-     - 74
+     - 75
      - ``readback``
    * - Network, 29 weight words and pipeline
      - 32
-     - 106
+     - 107
      - ``pt_net``
    * - Crossing to the link clock, three track words
      - 10
-     - 116
+     - 117
      - ``track_tx``
 
 The tile's timing is given by the package constants ``TILE_DECODE_DEPTH``,
 ``TILE_CAND_DEPTH`` and ``TILE_DRAIN``, and the readback port's by
 ``RB_LATENCY``. The latency run measures the total.
+
+Every tile's ``cand_`` outputs pass one register in the spine beside the
+tile before they reach ``cand_merge`` at the centre of the spine, because the
+far tiles' candidates cannot cross half the spine in the cycle in which they
+leave the tile. This register adds one cycle to the candidate transfer, so the
+budget rose from 116 to 117 cycles. Its data flops are gated by the tile's
+``cand_valid``.
 
 3.3 Throughput
 --------------
@@ -367,7 +374,7 @@ slot 14. A network run that starts late passes its delay on to the next run,
 but by the budget no run starts later than it would for a crossing that ends
 in slot 14 and waits the full three cycles behind readback. The 120-cycle
 limit applies to a crossing that does not wait behind its predecessor. A crossing that ends early after one that ended late waits for
-the 29-cycle spacing, but by the budget its tracks still leave within 116
+the 29-cycle spacing, but by the budget its tracks still leave within 117
 cycles of the link edge that presents its 15th slot.
 
 4 Geometry

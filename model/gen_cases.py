@@ -894,7 +894,7 @@ RESET_THRESHOLD = 24
 
 # Core resets step through eight core cycles of the completed-crossing count
 # and configuration pointer transfers, and twelve around the track FIFO
-# transfer, where the latency run puts the last track word 105 core cycles
+# transfer, where the latency run puts the last track word 106 core cycles
 # after the last hit. Link resets assert at a different phase each time.
 CORE_TRANSFERS = [k for k in range(4) for _ in range(2)] + [k for k in range(46, 52) for _ in range(2)]
 LINK_TRANSFERS = list(range(4)) + list(range(47, 53))

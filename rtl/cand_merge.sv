@@ -23,7 +23,7 @@ module cand_merge
   input  logic                         result_taken
 );
 
-  localparam int DEPTH   = TILE_CAND_DEPTH;
+  localparam int DEPTH   = TILE_CAND_DEPTH + 1;
   localparam int MARKS   = DEPTH + 8;
   localparam int WORDS   = TILE_CAND_WORDS;
   localparam int ORDER_W = QUAL_W + 3;
@@ -36,11 +36,11 @@ module cand_merge
   // Zone schedule
   // ---------------------------------------------------------------------------
   // marks[i] is high P+1+i cycles after a zone end at the tile pins (cycle P),
-  // so word j of the zone is at the pins when marks[DEPTH-1+j] is high, and
-  // the slots take it from there; the tiles' output registers are the only
-  // stage on the way. Zone ends are at least seven cycles apart, and every
-  // step below fits in that: the next zone's first word lands in the cycle
-  // of the last select.
+  // so word j of the zone is at this unit's inputs when marks[DEPTH-1+j] is
+  // high, and the slots take it from there. DEPTH counts the tile's depth and
+  // the spine's candidate register beside each tile. Zone ends are at least
+  // seven cycles apart, and every step below fits in that: the next zone's
+  // first word lands in the cycle of the last select.
   logic             marks_clk;
   logic [MARKS-1:0] marks;
   logic [WORDS-1:0] slot_write;

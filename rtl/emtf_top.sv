@@ -483,6 +483,48 @@ module emtf_top
   );
 
   // ---------------------------------------------------------------------------
+  // Candidate registers
+  // ---------------------------------------------------------------------------
+  // One stage per tile, placed in the spine beside the tile, so that a far
+  // tile's candidate reaches the merge at the centre of the spine a cycle
+  // after it leaves the tile. The merge's schedule counts this stage.
+  logic [TILES-1:0]             tile_cand_valid;
+  logic [TILES-1:0][CAND_W-1:0] tile_cand_data;
+  logic                         cand_open;
+
+  always_ff @(posedge core_clk) begin
+    cand_open <= core_reset;
+  end
+
+  for (genvar t = 0; t < TILES; t++) begin : g_cand
+    logic              cand_clk;
+    logic              valid_q;
+    logic [CAND_W-1:0] data_q;
+
+    always_ff @(posedge core_clk) begin
+      if (core_reset) begin
+        valid_q <= 1'b0;
+      end else begin
+        valid_q <= tile_cand_valid[t];
+      end
+    end
+
+    clock_gate u_cand_gate (
+      .clk         (core_clk),
+      .enable      (tile_cand_valid[t] || cand_open),
+      .test_enable (scan_en),
+      .gated_clk   (cand_clk)
+    );
+
+    always_ff @(posedge cand_clk) begin
+      data_q <= tile_cand_data[t];
+    end
+
+    assign cand_valid[t] = valid_q;
+    assign cand_data[t]  = data_q;
+  end
+
+  // ---------------------------------------------------------------------------
   // Tile root clock gates
   // ---------------------------------------------------------------------------
   logic [TILES-1:0] tile_clk;
@@ -578,8 +620,8 @@ module emtf_top
     .cfg_valid         (cfg_valid),
     .cfg_addr          (cfg_addr),
     .cfg_data          (cfg_data),
-    .cand_valid        (cand_valid[0]),
-    .cand_data         (cand_data[0]),
+    .cand_valid        (tile_cand_valid[0]),
+    .cand_data         (tile_cand_data[0]),
     .halo_lo_in        (halo_hi[7]),
     .halo_lo_in_valid  (halo_hi_valid[7]),
     .halo_hi_in        (halo_lo[1]),
@@ -612,8 +654,8 @@ module emtf_top
     .cfg_valid         (cfg_valid),
     .cfg_addr          (cfg_addr),
     .cfg_data          (cfg_data),
-    .cand_valid        (cand_valid[1]),
-    .cand_data         (cand_data[1]),
+    .cand_valid        (tile_cand_valid[1]),
+    .cand_data         (tile_cand_data[1]),
     .halo_lo_in        (halo_hi[0]),
     .halo_lo_in_valid  (halo_hi_valid[0]),
     .halo_hi_in        (halo_lo[2]),
@@ -646,8 +688,8 @@ module emtf_top
     .cfg_valid         (cfg_valid),
     .cfg_addr          (cfg_addr),
     .cfg_data          (cfg_data),
-    .cand_valid        (cand_valid[2]),
-    .cand_data         (cand_data[2]),
+    .cand_valid        (tile_cand_valid[2]),
+    .cand_data         (tile_cand_data[2]),
     .halo_lo_in        (halo_hi[1]),
     .halo_lo_in_valid  (halo_hi_valid[1]),
     .halo_hi_in        (halo_lo[3]),
@@ -680,8 +722,8 @@ module emtf_top
     .cfg_valid         (cfg_valid),
     .cfg_addr          (cfg_addr),
     .cfg_data          (cfg_data),
-    .cand_valid        (cand_valid[3]),
-    .cand_data         (cand_data[3]),
+    .cand_valid        (tile_cand_valid[3]),
+    .cand_data         (tile_cand_data[3]),
     .halo_lo_in        (halo_hi[2]),
     .halo_lo_in_valid  (halo_hi_valid[2]),
     .halo_hi_in        (halo_lo[4]),
@@ -714,8 +756,8 @@ module emtf_top
     .cfg_valid         (cfg_valid),
     .cfg_addr          (cfg_addr),
     .cfg_data          (cfg_data),
-    .cand_valid        (cand_valid[4]),
-    .cand_data         (cand_data[4]),
+    .cand_valid        (tile_cand_valid[4]),
+    .cand_data         (tile_cand_data[4]),
     .halo_lo_in        (halo_hi[3]),
     .halo_lo_in_valid  (halo_hi_valid[3]),
     .halo_hi_in        (halo_lo[5]),
@@ -748,8 +790,8 @@ module emtf_top
     .cfg_valid         (cfg_valid),
     .cfg_addr          (cfg_addr),
     .cfg_data          (cfg_data),
-    .cand_valid        (cand_valid[5]),
-    .cand_data         (cand_data[5]),
+    .cand_valid        (tile_cand_valid[5]),
+    .cand_data         (tile_cand_data[5]),
     .halo_lo_in        (halo_hi[4]),
     .halo_lo_in_valid  (halo_hi_valid[4]),
     .halo_hi_in        (halo_lo[6]),
@@ -782,8 +824,8 @@ module emtf_top
     .cfg_valid         (cfg_valid),
     .cfg_addr          (cfg_addr),
     .cfg_data          (cfg_data),
-    .cand_valid        (cand_valid[6]),
-    .cand_data         (cand_data[6]),
+    .cand_valid        (tile_cand_valid[6]),
+    .cand_data         (tile_cand_data[6]),
     .halo_lo_in        (halo_hi[5]),
     .halo_lo_in_valid  (halo_hi_valid[5]),
     .halo_hi_in        (halo_lo[7]),
@@ -816,8 +858,8 @@ module emtf_top
     .cfg_valid         (cfg_valid),
     .cfg_addr          (cfg_addr),
     .cfg_data          (cfg_data),
-    .cand_valid        (cand_valid[7]),
-    .cand_data         (cand_data[7]),
+    .cand_valid        (tile_cand_valid[7]),
+    .cand_data         (tile_cand_data[7]),
     .halo_lo_in        (halo_hi[6]),
     .halo_lo_in_valid  (halo_hi_valid[6]),
     .halo_hi_in        (halo_lo[0]),
