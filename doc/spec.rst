@@ -1328,6 +1328,98 @@ at full-load power. The drops of the two levels add, so the limit is shared as
 it carries the current of all eight tiles from the bumps down to the tiles'
 straps, while a tile carries only its own current over a short distance.
 
+The top's drop does not build up in the mesh between the bumps. It builds up
+where current leaves the mesh through few connections, and the SRAMs are the
+worst case. An image SRAM draws up to 3.6 mA per rail and has 18 M4 bars per
+rail as supply pins, which the grid reaches only where M5 crosses them. At the
+tile's M5 pitch of 5.4 um one strap per rail crosses an 8.36 um SRAM, so the
+image SRAMs dropped 11 to 17 mV. The top therefore draws its own M5 straps
+over every SRAM at 1.08 um, eight per rail across an image SRAM, and joins
+them to the M6 straps above. The rows between two image SRAMs are 6 um long
+inside the SRAMs' 2 um halos. At a 5.4 um pitch such a row can be fed by one
+strap at one end only, up to 3.8 um along 0.018 um rails, so the top's own M5
+pitch is 2.7 um, which puts at least two straps per rail across each row. M7
+is unchanged, because the drop does not pass through it. The grid is given in
+the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 14 22 20
+
+   * - Layer
+     - Where
+     - Width (um)
+     - Pitch of a VDD and VSS pair (um)
+     - Level
+   * - M1, M2
+     - every row
+     - 0.018
+     - 0.54 (row rails)
+     - tile and top
+   * - M5
+     - tile
+     - 0.12
+     - 5.4
+     - tile
+   * - M5
+     - spine and edge strips
+     - 0.12
+     - 2.7
+     - top
+   * - M5
+     - over each SRAM
+     - 0.12
+     - 1.08
+     - top
+   * - M6
+     - tile, spine and edge strips
+     - 0.288
+     - 5.4
+     - tile and top
+   * - M7
+     - whole die
+     - 0.544
+     - 10.8
+     - top
+   * - M8, M9
+     - whole die, a pair centred under every bump row and column
+     - 1.6
+     - 6.25 (eight pairs per bump pitch)
+     - top
+
+The top's M5 straps take 7.7% of the M5 area outside the tiles (3.8% at
+5.4 um), and the M7 straps 10.1% of M7. The drop of each level at full load
+is given below. The top's figures come from the own check's method on the
+layout of run ``emtf_top_5`` with this grid, whose supply wiring equals that
+of a floorplan rebuilt with it (run record *Top power grid and IR drop*,
+section 3). They rest on activity from a final netlist whose bench fails, so
+they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Share at full load
+     - VDD
+     - VSS
+     - Worst place
+   * - ``emtf_tile``
+     - 0.6%
+     - 0.28%
+     - 0.27%
+     - tile array
+   * - ``emtf_top``
+     - 1.8%
+     - 1.13%
+     - 1.05%
+     - image SRAMs (7.9 and 7.4 mV)
+   * - both
+     - 2.4%
+     - 1.41%
+     - 1.32%
+     -
+
 10.4 Workloads and power ratios
 -------------------------------
 
