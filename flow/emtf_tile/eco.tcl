@@ -35,64 +35,37 @@ proc net_pins {} {
   return $pins
 }
 
-# The router can stop on a pin of an untouched net that lost its access point
-# next to a new cell (DRT-1231, which names no net to the script). Nets of the
-# new cells' neighbours therefore lose their wires before the route, and a
-# second stop reroutes every signal net on the kept guides.
-proc neighbour_nets {cells} {
+# The router keeps the wires of untouched nets and routes the nets without
+# them. A new cell can take away the access point that an untouched
+# neighbour's wire ends on (DRT-1231), so the nets of the cells beside each
+# new cell in its own row are routed again too. Cells in other rows keep
+# their wires, because a 2 um margin in both directions took 7,459 nets.
+proc row_neighbour_nets {cells} {
   set block  [ord::get_db_block]
-  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
-  set bin    [expr {10 * [$block getDbUnitsPerMicron]}]
-  set bins [dict create]
+  set margin [expr {1 * [$block getDbUnitsPerMicron]}]
+  set rows [dict create]
   foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
+    dict lappend rows [[$inst getBBox] yMin] $inst
   }
   set nets [dict create]
   foreach cell $cells {
     set box [$cell getBBox]
     set x0 [expr {[$box xMin] - $margin}]
     set x1 [expr {[$box xMax] + $margin}]
-    set y0 [expr {[$box yMin] - $margin}]
-    set y1 [expr {[$box yMax] + $margin}]
-    for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
-      for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
-        if {![dict exists $bins $bx,$by]} {
-          continue
-        }
-        foreach inst [dict get $bins $bx,$by] {
-          set other [$inst getBBox]
-          if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} {
-            continue
-          }
-          foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-              dict set nets [$net getName] $net
-            }
-          }
+    foreach inst [dict get $rows [$box yMin]] {
+      set other [$inst getBBox]
+      if {$inst eq $cell || [$other xMax] < $x0 || [$other xMin] > $x1} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
         }
       }
     }
   }
   return [dict values $nets]
-}
-
-proc eco_route {} {
-  set report $::env(REPORTS_DIR)/eco_route_drc.rpt
-  if {![catch {detailed_route -output_drc $report -verbose 1} message]} {
-    return
-  }
-  if {![string match *DRT-1231* $message]} {
-    error $message
-  }
-  utl::warn FLW 914 "eco route stopped ($message), every signal net is routed again on its guides"
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route -output_drc $report -verbose 1
 }
 
 # Master of every placed cell, to find new and resized cells
@@ -115,26 +88,31 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Only new and resized cells move in legalization.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc legalize_new {masters} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  return [llength $locked]
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+
+set locked [legalize_new $masters]
 set free 0
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     incr free
   }
 }
-utl::info FLW 912 "eco: [expr {$free - [llength $locked]}] cells new or resized"
+utl::info FLW 912 "eco: [expr {$free - $locked}] cells new or resized"
 set after [net_pins]
 
 # Nets whose pins were added, removed or moved lose their wires
@@ -148,6 +126,7 @@ dict for {name points} $after {
     incr changed
   }
 }
+utl::info FLW 913 "eco: $changed nets with changed pins"
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -155,7 +134,7 @@ foreach inst [$block getInsts] {
     lappend moved $inst
   }
 }
-foreach net [neighbour_nets $moved] {
+foreach net [row_neighbour_nets $moved] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr changed
@@ -165,11 +144,19 @@ global_route -end_incremental
 utl::info FLW 911 "eco: $changed nets rerouted"
 
 # Detailed route of the changed nets, fill and supplies
+proc eco_route {} {
+  set report $::env(REPORTS_DIR)/eco_route_drc.rpt
+  detailed_route -output_drc $report -verbose 1
+  if {[file size $report] > 0} {
+    utl::error FLW 916 "eco: router markers remain ($report)"
+  }
+}
+
 if {$changed} {
   eco_route
   if {[check_antennas] > 0} {
     repair_antennas
-    detailed_placement
+    legalize_new $masters
     eco_route
   }
 }
