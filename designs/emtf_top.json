@@ -5,6 +5,7 @@
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
+    "rtl/spine_reg.sv",
     "rtl/hit_image_ram.sv",
     "rtl/weight_ram.sv",
     "rtl/hit_store.sv",

@@ -639,6 +639,14 @@ gates, whose clock arrives about 150 ps ahead of the tile's registers, so the
 top gets 35% of the core period for them. The top drives each of them straight
 from a register.
 
+The last register of the ``hit_``, ``swp_`` and ``cfg_`` buses is held once for
+each row of tiles, so that no register drives eight tile pins across the die.
+Copy 0 drives the north row (tiles 0 to 3) and copy 1 the south row (tiles 4
+to 7). Both copies load in the same cycle, so every tile sees a transfer in
+the same cycle as before. Each copy is its own ``spine_reg`` instance, because
+synthesis merges equal registers within a module. The per-tile bits of
+``swp_enable`` and the ``cand_`` registers are single copies already.
+
 6 Top function
 ==============
 

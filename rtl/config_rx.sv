@@ -20,9 +20,9 @@ module config_rx
 
   input  logic                   core_running,
   input  logic                   core_clear,
-  output logic                   cfg_valid,
-  output logic [7:0]             cfg_addr,
-  output logic [15:0]            cfg_data,
+  output logic [1:0]             cfg_valid,
+  output logic [1:0][7:0]        cfg_addr,
+  output logic [1:0][15:0]       cfg_data,
   output logic [TILES-1:0]       cfg_busy,
   output logic                   weight_write_valid,
   output logic [7:0]             weight_write_addr,
@@ -272,10 +272,8 @@ module config_rx
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       stage_valid <= 1'b0;
-      cfg_valid   <= 1'b0;
     end else begin
       stage_valid <= load_stage;
-      cfg_valid   <= stage_valid;
     end
   end
 
@@ -284,9 +282,22 @@ module config_rx
     stage_data <= head_data[15:0];
   end
 
-  always_ff @(posedge bus_clk) begin
-    cfg_addr <= stage_addr;
-    cfg_data <= stage_data;
+  // One copy per row of tiles, copy 0 for the north row (tiles 0 to 3) and
+  // copy 1 for the south row (tiles 4 to 7).
+  for (genvar n = 0; n < 2; n++) begin : g_bus_copy
+    spine_reg #(.WIDTH(1), .RESET(1'b1)) u_valid_copy (
+      .clk   (core_clk),
+      .reset (core_reset),
+      .d     (stage_valid),
+      .q     (cfg_valid[n])
+    );
+
+    spine_reg #(.WIDTH(24)) u_word_copy (
+      .clk   (bus_clk),
+      .reset (1'b0),
+      .d     ({stage_addr, stage_data}),
+      .q     ({cfg_addr[n], cfg_data[n]})
+    );
   end
 
   for (genvar k = 0; k < TILES; k++) begin : g_busy

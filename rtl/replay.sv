@@ -27,12 +27,12 @@ module replay
   output logic [STATIONS*RING_ADDR_W-1:0]           read_address,
   input  logic [STATIONS*64-1:0]                    read_data,
 
-  output logic [STATIONS-1:0]                       hit_valid,
-  output logic [STATIONS*ROW_W-1:0]                 hit_row,
-  output logic [STATIONS*TILE_W-1:0]                hit_tile,
-  output logic [STATIONS*COL_W-1:0]                 hit_col,
-  output logic                                      hit_bank,
-  output logic                                      swp_clear,
+  output logic [1:0][STATIONS-1:0]                  hit_valid,
+  output logic [1:0][STATIONS*ROW_W-1:0]            hit_row,
+  output logic [1:0][STATIONS*TILE_W-1:0]           hit_tile,
+  output logic [1:0][STATIONS*COL_W-1:0]            hit_col,
+  output logic [1:0]                                hit_bank,
+  output logic [1:0]                                swp_clear,
   output logic [TILES-1:0]                          tile_busy,
 
   output logic                                      xing_ready,
@@ -431,26 +431,33 @@ module replay
     .gated_clk   (bus_clk)
   );
 
-  always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      hit_valid <= '0;
-      swp_clear <= 1'b0;
-    end else begin
-      hit_valid <= stage_valid_q;
-      swp_clear <= stage_clear_q;
-    end
-  end
+  // One copy per row of tiles, copy 0 for the north row (tiles 0 to 3) and
+  // copy 1 for the south row (tiles 4 to 7), so that no register drives all
+  // eight tile pins.
+  for (genvar n = 0; n < 2; n++) begin : g_bus_copy
+    logic [STATIONS*ROW_W-1:0]  row_d;
+    logic [STATIONS*TILE_W-1:0] tile_d;
+    logic [STATIONS*COL_W-1:0]  col_d;
 
-  always_ff @(posedge bus_clk) begin
-    hit_bank <= stage_bank_q;
-  end
-
-  for (genvar s = 0; s < STATIONS; s++) begin : g_bus
-    always_ff @(posedge bus_clk) begin
-      hit_row[s*ROW_W +: ROW_W]    <= stage_row_q[s];
-      hit_tile[s*TILE_W +: TILE_W] <= stage_tile_q[s];
-      hit_col[s*COL_W +: COL_W]    <= stage_col_q[s];
+    for (genvar s = 0; s < STATIONS; s++) begin : g_station
+      assign row_d[s*ROW_W +: ROW_W]    = stage_row_q[s];
+      assign tile_d[s*TILE_W +: TILE_W] = stage_tile_q[s];
+      assign col_d[s*COL_W +: COL_W]    = stage_col_q[s];
     end
+
+    spine_reg #(.WIDTH(STATIONS + 1), .RESET(1'b1)) u_valid_copy (
+      .clk   (core_clk),
+      .reset (core_reset),
+      .d     ({stage_clear_q, stage_valid_q}),
+      .q     ({swp_clear[n], hit_valid[n]})
+    );
+
+    spine_reg #(.WIDTH(1 + STATIONS * (ROW_W + TILE_W + COL_W))) u_hit_copy (
+      .clk   (bus_clk),
+      .reset (1'b0),
+      .d     ({stage_bank_q, row_d, tile_d, col_d}),
+      .q     ({hit_bank[n], hit_row[n], hit_tile[n], hit_col[n]})
+    );
   end
 
   always_comb begin

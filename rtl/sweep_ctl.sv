@@ -20,12 +20,12 @@ module sweep_ctl
   input  logic [TILES-1:0]       cfg_busy,
   output logic [TILES-1:0]       tile_clock_enable,
 
-  output logic                   swp_valid,
-  output logic [ROW_W-1:0]       swp_row,
-  output logic                   swp_bank,
+  output logic [1:0]             swp_valid,
+  output logic [1:0][ROW_W-1:0]  swp_row,
+  output logic [1:0]             swp_bank,
   output logic [TILES-1:0]       swp_enable,
-  output logic                   swp_zone_end,
-  output logic                   swp_start,
+  output logic [1:0]             swp_zone_end,
+  output logic [1:0]             swp_start,
 
   output logic                   descriptor_valid,
   output logic [XING_W-1:0]      descriptor_number,
@@ -178,12 +178,7 @@ module sweep_ctl
   always_ff @(posedge sweep_clk) begin
     if (core_reset) begin
       token_live       <= 1'b0;
-      swp_valid        <= 1'b0;
-      swp_row          <= '0;
-      swp_bank         <= 1'b0;
       swp_enable       <= '0;
-      swp_zone_end     <= 1'b0;
-      swp_start        <= 1'b0;
       zone_mark        <= 1'b0;
       descriptor_valid <= 1'b0;
       xing_taken       <= 1'b0;
@@ -191,18 +186,24 @@ module sweep_ctl
       take_hits        <= 1'b0;
     end else begin
       token_live       <= take | active;
-      swp_valid        <= next_valid;
-      swp_row          <= next_row;
-      swp_bank         <= next_bank;
       swp_enable       <= next_enable;
-      swp_zone_end     <= next_zone_end;
-      swp_start        <= next_start;
       zone_mark        <= next_mark;
       descriptor_valid <= start;
       xing_taken       <= take;
       take_valid       <= take;
       take_hits        <= start;
     end
+  end
+
+  // One copy of the shared token fields per row of tiles, copy 0 for the
+  // north row (tiles 0 to 3) and copy 1 for the south row (tiles 4 to 7).
+  for (genvar n = 0; n < 2; n++) begin : g_token_copy
+    spine_reg #(.WIDTH(ROW_W + 4), .RESET(1'b1)) u_token_copy (
+      .clk   (sweep_clk),
+      .reset (core_reset),
+      .d     ({next_valid, next_row, next_bank, next_zone_end, next_start}),
+      .q     ({swp_valid[n], swp_row[n], swp_bank[n], swp_zone_end[n], swp_start[n]})
+    );
   end
 
   // ---------------------------------------------------------------------------
