@@ -111,6 +111,15 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - 0
      - 23,225
      - 8,530 (top's own cells)
+   * - ``emtf_tile_eco``
+     - 3b0dd41
+     - ECO on the database of ``emtf_tile_4``, route stopped at 15 GB in its second pass
+     - +19.8 (before the ECO)
+     - 0
+     - +4.9 before, +10.0 after repair (repair's estimate)
+     - not run
+     - 2,260 at 60% of pass 2
+     - 5,228 and 74 new cells
    * - ``emtf_tile_signoff_1`` (record of that name)
      - d7bb708
      - whole sign-off configuration on the database of ``emtf_tile_3``
@@ -186,5 +195,7 @@ The following records give the cause and fix of each run that changed the flow.
      - frozen RTL to GDS with a full route in 56 minutes; strobe budget of 35%; whole sign-off passes
    * - ``emtf_top_5.rst``
      - first top layout to GDS with the tree unrepaired and one routing pass; whole sign-off run
+   * - ``emtf_tile_eco.rst``
+     - ECO stage on the signed-off tile: 74 cells, 819 nets rerouted, routes stopped at 15 GB; not applied
    * - ``emtf_tile_signoff_1.rst``
      - first full sign-off run of the tile on the capped route: 19 checks pass

@@ -36,10 +36,10 @@ proc net_pins {} {
 }
 
 # The router keeps the wires of untouched nets and routes the nets without
-# them. A new cell can take away the access point that an untouched
-# neighbour's wire ends on (DRT-1231), so the nets of the cells beside each
-# new cell in its own row are routed again too. Cells in other rows keep
-# their wires, because a 2 um margin in both directions took 7,459 nets.
+# them. A route of the changed nets alone stopped on DRT-1231 at an untouched
+# scan-enable pin beside a new cell, so the nets of the cells beside each new
+# cell in its own row are routed again too. The signed-off database routed
+# again unchanged also stops on DRT-1231, so the rule is no guarantee.
 proc row_neighbour_nets {cells} {
   set block  [ord::get_db_block]
   set margin [expr {1 * [$block getDbUnitsPerMicron]}]
