@@ -105,7 +105,10 @@ The trial's 2,424 markers were not a route that grew. Its passes fell from
 stopped in its third pass. The 2 um rule had left 7,459 nets, a fifth of the
 tile's 37,595, without wires. The margin reaches seven rows above and below
 every new cell, so the router had to rebuild the wiring of 74 whole
-neighbourhoods.
+neighbourhoods. Those nets had 38,243 pins, and 371 of them were clock nets
+and 272 had more than 20 pins. The row rule takes 706 nets beside the new
+cells, of which 62 are clock nets and 65 have more than 20 pins (both sets
+counted by a scratch session of the stage on the same repair).
 
 The router keeps the wires of untouched nets. A scratch route of the flow's
 small example design showed it: routed again unchanged, 435 of its 441 nets
@@ -123,8 +126,11 @@ corners' libraries and parasitics, 2.4 GB before the router starts against
 every net again, needs as much, so it was removed.
 
 ``DRT-1231`` does not come from the new cells. Route C met it on the
-unchanged database, so the rule that routes the neighbours of new cells again
-cannot rule it out.
+unchanged database. The pin's net (``net2964``, a scan-enable branch of 26
+pins) was among the nets routed again in routes A and B, which went past the
+point where route C stopped. A pin whose net keeps the router's own earlier
+wire can therefore stop a route, and the row rule avoids that only where the
+net happens to touch a new cell's row.
 
 5 Need for the ECO
 ==================
