@@ -8,16 +8,15 @@ emtf_tile ECO stage on the signed-off database
 The ECO stage (``flow/emtf_tile/eco.tcl``, make target ``eco-tile``) was run
 on the routed database of run ``emtf_tile_4`` in a copy of that run's build
 folder (/var/cache/milo-emtf/h_tile/eco), with the scripts of commit 59f4f7f
-and then 3b0dd41, on seven threads. The
-signed-off results were not touched. The stage loads ``6_final.odb`` with
+and then 3b0dd41, on seven threads. The signed-off results were not touched. The stage loads ``6_final.odb`` with
 extracted parasitics at both corners, repairs slew, setup and hold, legalizes
 the new cells with every other cell locked, removes the wires of the nets it
 changed and routes them again.
 
 The ECO stage has still not written a routed result. Each of its routes in
 this run was stopped at the 15 GB that the tile may take while the top's
-runs go on beside it, and no sign-off run could be made on an ECO result. The final tile
-does not need the ECO (section 5).
+runs go on beside it, and no sign-off run could be made on an ECO result.
+The final tile does not need the ECO (section 5).
 
 2 Repair
 ========
@@ -105,8 +104,8 @@ The trial's 2,424 markers were not a route that grew. Its passes fell from
 stopped in its third pass. The 2 um rule had left 7,459 nets, a fifth of the
 tile's 37,595, without wires. The margin reaches seven rows above and below
 every new cell, so the router had to rebuild the wiring of 74 whole
-neighbourhoods. Those nets had 38,243 pins, and 371 of them were clock nets
-and 272 had more than 20 pins. The row rule takes 706 nets beside the new
+neighbourhoods. Those nets had 38,243 pins in all. Of the nets, 371 were clock
+nets and 272 had more than 20 pins. The row rule takes 706 nets beside the new
 cells, of which 62 are clock nets and 65 have more than 20 pins (both sets
 counted by a scratch session of the stage on the same repair).
 
@@ -122,8 +121,8 @@ pass reached 14 GB in routes A and B alike. The ECO session also holds both
 corners' libraries and parasitics, 2.4 GB before the router starts against
 1.1 GB in the flow's route stage, and run 4's route stage alone peaked at
 13.8 GB. A route inside the ECO session on seven threads therefore comes to
-15 GB, however small the edit. The fallback of the trial's script, which routed
-every net again, needs as much, so it was removed.
+15 GB, however small the edit. The fallback of the trial's script, which
+routed every net again, needs as much, so it was removed.
 
 ``DRT-1231`` does not come from the new cells. Route C met it on the
 unchanged database. The pin's net (``net2964``, a scan-enable branch of 26
