@@ -1266,9 +1266,21 @@ any of the following is true:
 
 - the top presents a hit or a clear token to the tile,
 - the top presents a configuration word to the tile,
-- an enabled row token, a zone-end token or a sweep-start token is in flight,
-  followed by ``TILE_DRAIN`` cycles for the pipeline to empty,
+- a row token that enables the tile is in flight,
+- a zone-end token is in flight and the tile has an enabled row in that zone,
+- a sweep-start token is in flight and the tile has taken a configuration
+  word since the last sweep-start token that reached it,
 - the core domain is in reset.
+
+Each token keeps the gate open for ``TILE_DRAIN`` cycles after it for the
+pipeline to empty. A tile without an enabled row in a zone holds no candidate
+of that zone, so it needs no zone end, and its ``cand_valid`` stays 0. The
+sweep-start token only copies the pending masks and thresholds into the sweep
+copy, so a tile whose pending values equal its copy needs no start. A
+configuration word that reaches the tile pins in the cycle of the start is not
+in that copy, so it leaves the tile waiting for the next start. The zone-end
+token of a sweep cut by a flush opens every tile's gate, because the flush
+may change the sweep's copy of the enable matrix.
 
 The drain lasts until the candidates have been sent, ``cand_valid`` has
 fallen and the halo outputs show invalid. The gate closes during runs of

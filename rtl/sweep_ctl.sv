@@ -296,15 +296,36 @@ module sweep_ctl
   // ---------------------------------------------------------------------------
   // A token formed here is at the tile pins in the next cycle, together with
   // the enable, and the enable then stays high for the token's drain.
+  //
+  // A zone-end token opens a tile only if the tile has an enabled row in that
+  // zone, because only then can its zone registers hold candidates. A zone
+  // end of a drained sweep opens every tile, since the flush may have changed
+  // the matrix copy. A sweep-start token opens a tile only if it took a
+  // configuration word since the last sweep start it saw, because the start
+  // only copies the pending masks and thresholds. A word at the pins in the
+  // cycle of the start is not in that copy, so it keeps the flag set.
   logic               root_clk;
   logic [TILES-1:0]   token_open;
   logic [TILES-1:0]   write_open;
+  logic [TILES-1:0]   zone_rows;
+  logic [TILES-1:0]   config_new_q;
   logic [DRAIN_W-1:0] hold [TILES];
   logic [TILES-1:0]   holding;
 
   always_comb begin
+    zone_rows = '0;
+    for (int r = 0; r < ROWS; r++) begin
+      if (zone == 2'(r / ROWS_PER_ZONE)) begin
+        zone_rows = zone_rows | enable_matrix[r];
+      end
+    end
+  end
+
+  always_comb begin
     for (int k = 0; k < TILES; k++) begin
-      token_open[k] = (next_valid & next_enable[k]) | next_zone_end | next_start;
+      token_open[k] = next_enable[k]
+                    | (next_zone_end & (draining | zone_rows[k]))
+                    | (next_start & config_new_q[k]);
       write_open[k] = tile_busy[k] | cfg_busy[k];
       holding[k]    = (hold[k] != '0);
     end
@@ -322,7 +343,9 @@ module sweep_ctl
       if (core_reset) begin
         hold[k]              <= DRAIN_W'(TILE_DRAIN);
         tile_clock_enable[k] <= 1'b1;
+        config_new_q[k]      <= 1'b0;
       end else begin
+        config_new_q[k] <= cfg_busy[k] | (config_new_q[k] & ~next_start);
         if (token_open[k]) begin
           hold[k] <= DRAIN_W'(TILE_DRAIN);
         end else if (write_open[k] & (hold[k] <= DRAIN_W'(TILE_WRITE_DRAIN))) begin
