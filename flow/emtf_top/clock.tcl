@@ -1,120 +1,73 @@
 # -----------------------------------------------------------------------------
-# clock.tcl : emtf_top SRAM clocks onto the register tree, then repair
+# clock.tcl : emtf_top clock tree balanced to one insertion delay, then repair
 # -----------------------------------------------------------------------------
+# The tree builder runs with -no_insertion_delay and balances each net on its
+# own. Every sink class is then brought to one target arrival per clock: the
+# median arrival of the flops behind unit gates. Ungated flops get delay
+# buffers ahead of them, each unit gate moves to the tree net whose arrival is
+# the target less the gate's own subtree delay, each tile root gate to the net
+# that puts the tile's flops on the target, and each SRAM clock pin to an
+# ungated net at the target. Method and figures are in the specification's
+# clocking section.
 
-# Centre of a pin or an instance in database units
+set ::block [ord::get_db_block]
+set block $::block
+set ::dbu  [$block getDbUnitsPerMicron]
+set dbu $::dbu
+
+# Centre of a box in database units
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Leaf nets below a clock net: nets of the built tree that clock flops or
-# clock gates. Gates are not crossed, because an SRAM has its own enable.
-proc leaf_nets {root} {
-  set leaves {}
-  set pending [list $root]
-  set seen [dict create]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    set flops 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
-        foreach out [[$iterm getInst] getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend pending [$out getNet]
-          }
-        }
-      } elseif {[$master isSequential]} {
-        incr flops
-      }
-    }
-    if {$flops} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
+proc is_repeater {master} {
+  return [regexp {^(BUF|INV|CKINV)} [$master getName]]
 }
 
-# Driver location of a net
-proc driver_centre {net} {
+# Timer pin of a database pin. The database names carry escapes that a
+# pattern would not match, so cells are looked up through the timer's own list.
+proc timer_pin {iterm} {
+  set name [[$iterm getInst] getName]
+  if {![dict exists $::timer_cells $name]} {
+    dict set ::timer_cells $name [get_cells $name]
+  }
+  set cell [dict get $::timer_cells $name]
+  set pin_name [[$iterm getMTerm] getName]
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq $pin_name} {
+      return $pin
+    }
+  }
+  utl::error FLW 919 "no timer pin for $name/$pin_name"
+}
+
+proc arrival {iterm} {
+  set value [get_property [timer_pin $iterm] arrival_max_rise]
+  if {![string is double -strict $value]} {
+    utl::error FLW 923 "no arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return $value
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [centre [[$iterm getInst] getBBox]]
+      return $iterm
     }
   }
-  return {}
+  return ""
 }
 
-# -----------------------------------------------------------------------------
-# Macro clock pins
-# -----------------------------------------------------------------------------
-# A tile pin returns to its root gate. An SRAM clock pin joins the leaf net of
-# its own clock whose buffer is nearest, so the SRAM is clocked with the flops
-# and gates around it.
-foreach entry $::held_clock_pins {
-  lassign $entry iterm root
-  if {[[[$iterm getInst] getMaster] getName] eq "emtf_tile"} {
-    $iterm connect $root
-    continue
-  }
-  lassign [centre [$iterm getBBox]] pin_x pin_y
-  set best ""
-  foreach net [leaf_nets $root] {
-    set driver [driver_centre $net]
-    if {$driver eq ""} {
-      continue
-    }
-    set distance [expr {abs([lindex $driver 0] - $pin_x) + abs([lindex $driver 1] - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 914 "no leaf net of [$root getName] for [[$iterm getInst] getName]"
-  }
-  $iterm connect $best
-  utl::info FLW 915 [format "%s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
-}
-
-# -----------------------------------------------------------------------------
-# Tile root gates
-# -----------------------------------------------------------------------------
-# A tile's flops sit behind its root gate and the tile's own tree. Each root
-# gate therefore moves up to the net of the core tree whose arrival is the
-# gates' mean arrival less the tile's insertion delay, so that the tile's
-# flops are clocked with the top's. The insertion delay is the slow view's
-# max_clock_tree_path on the tile clock pin, unless EMTF_TILE_LATENCY gives it.
-if {$::env(EMTF_TILE_LATENCY) ne ""} {
-  set tile_latency $::env(EMTF_TILE_LATENCY)
-} else {
-  set view [open $::env(EMTF_TILE_VIEWS)/emtf_tile_slow.lib]
-  regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} [read $view] -> tile_latency
-  close $view
-  if {![info exists tile_latency]} {
-    utl::error FLW 917 "no max_clock_tree_path in the tile's slow view"
-  }
-}
-
-# A view of the placed tile gives its clock period here in place of a tree.
-if {$tile_latency <= 0 || $tile_latency >= 831.6} {
-  utl::error FLW 920 "tile insertion delay of $tile_latency ps is no tree's"
-}
-
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_worst_slack -max
-
-# Ungated nets of the core tree, with the arrival at their driver
+# Ungated nets of a clock's tree, from the port through buffers and inverters
 proc tree_nets {root} {
   set nets {}
   set pending [list $root]
@@ -123,7 +76,7 @@ proc tree_nets {root} {
     set pending [lrange $pending 1 end]
     lappend nets $net
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [is_repeater [[$iterm getInst] getMaster]]} {
         foreach out [[$iterm getInst] getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend pending [$out getNet]
@@ -135,76 +88,417 @@ proc tree_nets {root} {
   return $nets
 }
 
-# Arrival of an instance's pin, found through the timer's own cells, since
-# the database names carry escapes that a pattern would not match
-set ::timer_cells [dict create]
-foreach pattern {ICG* BUF* INV*} {
-  foreach cell [get_cells -filter "ref_name =~ $pattern"] {
-    dict set ::timer_cells [[sta::sta_to_db_inst $cell] getName] $cell
-  }
-}
-proc pin_arrival {iterm} {
-  set cell [dict get $::timer_cells [[$iterm getInst] getName]]
-  foreach pin [get_pins -of_objects $cell] {
-    if {[get_property $pin lib_pin_name] eq [[$iterm getMTerm] getName]} {
-      return [get_property $pin arrival_max_rise]
-    }
-  }
-  utl::error FLW 919 "no timer pin for [[$iterm getInst] getName]"
-}
-
-set block [ord::get_db_block]
-set gate_arrivals {}
-set root_gates {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  if {[regexp {^u_root_gate_\d} [$inst getName]]} {
-    lappend root_gates $inst
-  } else {
-    lappend gate_arrivals [pin_arrival [$inst findITerm CLK]]
-  }
-}
-set gate_median [lindex [lsort -real $gate_arrivals] [expr {[llength $gate_arrivals] / 2}]]
-set target [expr {$gate_median - $tile_latency}]
-utl::info FLW 918 [format "tile insertion %.1f ps, gate median %.1f ps, root gate target %.1f ps" \
-  $tile_latency $gate_median $target]
-
-set candidates {}
-foreach net [tree_nets [[$block findBTerm core_clk] getNet]] {
+# Flop clock pins below a net, through repeaters and gates
+proc flop_pins {net} {
+  set pins {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [dict exists $::timer_cells [[$iterm getInst] getName]]} {
-      lappend candidates [list $net [pin_arrival $iterm] [centre [[$iterm getInst] getBBox]]]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[is_repeater $master] || [string match ICG* [$master getName]]} {
+      foreach out [[$iterm getInst] getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend pins {*}[flop_pins [$out getNet]]
+        }
+      }
+    } elseif {[$master isSequential] && [$master getType] ne "BLOCK"} {
+      lappend pins $iterm
     }
   }
+  return $pins
 }
 
-# Nearest net within 30 ps of the target, else the closest in arrival
-foreach gate $root_gates {
-  lassign [centre [$gate getBBox]] gate_x gate_y
+# Unit gates, ungated flop groups and candidate nets of one clock
+proc survey {clock} {
+  set nets [tree_nets [[$::block findBTerm $clock] getNet]]
+  set gates {}
+  set groups {}
+  set candidates {}
+  foreach net $nets {
+    set flops {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match ICG* [$master getName]]} {
+        if {![regexp {^u_root_gate_\d} [$inst getName]]} {
+          lappend gates $inst
+        }
+      } elseif {([$master isSequential] && [$master getName] ne "emtf_tile") || [string match fake* [$master getName]]} {
+        lappend flops $iterm
+      }
+    }
+    if {[llength $flops]} {
+      lappend groups [list $net $flops]
+    }
+    set source [driver $net]
+    if {$source ne "" && [is_repeater [[$source getInst] getMaster]]
+        && ![string match emtf_clock_delay* [[$source getInst] getName]]} {
+      lappend candidates [list $net [arrival $source] [centre [[$source getInst] getBBox]]]
+    }
+  }
+  return [list $gates $groups $candidates]
+}
+
+# Subtree delay of a gate: mean arrival of its flops less its clock arrival
+proc gate_delay {gate} {
+  set arrivals {}
+  foreach pin [flop_pins [[$gate findITerm GCLK] getNet]] {
+    lappend arrivals [arrival $pin]
+  }
+  if {![llength $arrivals]} {
+    return ""
+  }
+  return [list [expr {[mean $arrivals] - [arrival [$gate findITerm CLK]]}] $arrivals]
+}
+
+# Net whose driver arrival is nearest the wanted one, the closest such net
+# within the tolerance first
+proc pick_net {candidates wanted location tolerance} {
+  lassign $location x y
   set best ""
   foreach candidate $candidates {
-    lassign $candidate net arrival driver
-    set distance [expr {abs([lindex $driver 0] - $gate_x) + abs([lindex $driver 1] - $gate_y)}]
-    set miss [expr {abs($arrival - $target)}]
-    set score [expr {$miss <= 30.0 ? $distance : 1e12 + $miss}]
+    lassign $candidate net time place
+    set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+    set miss [expr {abs($time - $wanted)}]
+    set score [expr {$miss <= $tolerance ? $distance : 1e12 + $miss}]
     if {$best eq "" || $score < $best_score} {
       set best $candidate
       set best_score $score
+    }
+  }
+  return $best
+}
+
+proc move_pin {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# -----------------------------------------------------------------------------
+# Tile insertion delay
+# -----------------------------------------------------------------------------
+# The tile's flops are clocked between the slow view's min and max
+# clock-tree paths; the root gate aims the middle of that range at the target.
+if {$::env(EMTF_TILE_LATENCY) ne ""} {
+  set tile_latency $::env(EMTF_TILE_LATENCY)
+} else {
+  set view [open $::env(EMTF_TILE_VIEWS)/emtf_tile_slow.lib]
+  set text [read $view]
+  close $view
+  set paths {}
+  if {[regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $text -> value]} {
+    lappend paths $value
+  }
+  if {[regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $text -> value]} {
+    lappend paths $value
+  }
+  if {[llength $paths] != 2} {
+    utl::error FLW 917 "no min and max clock-tree paths in the tile's slow view"
+  }
+  set tile_latency [mean $paths]
+}
+if {$tile_latency <= 0 || $tile_latency >= 831.6} {
+  utl::error FLW 920 "tile insertion delay of $tile_latency ps is no tree's"
+}
+
+# -----------------------------------------------------------------------------
+# Targets
+# -----------------------------------------------------------------------------
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::timer_cells [dict create]
+foreach cell [get_cells *] {
+  dict set ::timer_cells [[sta::sta_to_db_inst $cell] getName] $cell
+}
+
+set clocks {core_clk link_clk}
+set target [dict create]
+set ::delay_count 0
+foreach clock $clocks {
+  lassign [survey $clock] gates groups candidates
+  set gated {}
+  foreach gate $gates {
+    set measured [gate_delay $gate]
+    if {$measured ne ""} {
+      lappend gated {*}[lindex $measured 1]
+    }
+  }
+  dict set target $clock [median $gated]
+  utl::info FLW 930 [format "%s: %d unit gates, %d gated flops, target %.1f ps" \
+    $clock [llength $gates] [llength $gated] [dict get $target $clock]]
+}
+
+# -----------------------------------------------------------------------------
+# Unit gates
+# -----------------------------------------------------------------------------
+# A gate whose flops miss the target by more than 45 ps moves to a net whose
+# driver lies within 40 um and arrives at the target less the gate's subtree
+# delay, within 10 ps. Gates move once and only locally: a move onto a far
+# net of the trunk adds its wire and load to every branch below that net.
+proc place_gates {clocks target} {
+  set moved 0
+  foreach clock $clocks {
+    lassign [survey $clock] gates groups candidates
+    foreach gate $gates {
+      set measured [gate_delay $gate]
+      if {$measured eq ""} {
+        continue
+      }
+      set delay [lindex $measured 0]
+      set clock_pin [$gate findITerm CLK]
+      set wanted [expr {[dict get $target $clock] - $delay}]
+      if {abs([arrival $clock_pin] - $wanted) <= 45.0} {
+        continue
+      }
+      # A pin on a net arrives a few ps after the net's driver.
+      set location [centre [$gate getBBox]]
+      set near {}
+      foreach candidate $candidates {
+        set place [lindex $candidate 2]
+        if {abs([lindex $place 0] - [lindex $location 0]) + abs([lindex $place 1] - [lindex $location 1]) <= 40 * $::dbu} {
+          lappend near $candidate
+        }
+      }
+      set best [pick_net $near [expr {$wanted - 5.0}] $location 10.0]
+      if {$best eq "" || abs([lindex $best 1] + 5.0 - $wanted) > 10.0 || [lindex $best 0] eq [$clock_pin getNet]} {
+        continue
+      }
+      move_pin $clock_pin [lindex $best 0]
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# -----------------------------------------------------------------------------
+# Tile root gates and SRAM clock pins
+# -----------------------------------------------------------------------------
+# A tile pin returns to its root gate. The root gate's own delay is measured
+# once it drives the tile again. An ICGx1 takes about 85 ps to drive a tile's
+# clock pin, which puts the end tiles' root gates ahead of any net of the
+# trunk there, so root gates are four times stronger.
+set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_root_gate_\d} [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $strong_gate
+  }
+}
+foreach entry $::held_clock_pins {
+  lassign $entry iterm root
+  if {[[[$iterm getInst] getMaster] getName] eq "emtf_tile"} {
+    move_pin $iterm $root
+  }
+}
+estimate_parasitics -placement
+
+proc place_root_gates {target tile_latency} {
+  lassign [survey core_clk] gates groups candidates
+  set moved 0
+  foreach inst [$::block getInsts] {
+    if {![regexp {^u_root_gate_\d} [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set tile_pin ""
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "emtf_tile"} {
+        set tile_pin $iterm
+      }
+    }
+    if {$tile_pin eq ""} {
+      utl::error FLW 932 "[$inst getName] drives no tile"
+    }
+    set gate_delay [expr {[arrival $tile_pin] - [arrival $clock_pin]}]
+    set wanted [expr {[dict get $target core_clk] - $tile_latency - $gate_delay}]
+    set error [expr {[arrival $clock_pin] - $wanted}]
+    if {abs($error) <= 15.0} {
+      continue
+    }
+    # Only nets within 60 um serve: a far net of the trunk brings its wire
+    # and the buffers that repair puts on it, which slow every branch below.
+    set location [centre [$inst getBBox]]
+    set near {}
+    foreach candidate $candidates {
+      set place [lindex $candidate 2]
+      if {abs([lindex $place 0] - [lindex $location 0]) + abs([lindex $place 1] - [lindex $location 1]) <= 60 * $::dbu} {
+        lappend near $candidate
+      }
+    }
+    set name [$inst getName]
+    set best [pick_net $near [expr {$wanted - 5.0}] $location 10.0]
+    # Where every net nearby arrives too late, as at the ends of the spine,
+    # the gate takes the clock port's own net, which repair then buffers.
+    if {$best eq "" || [lindex $best 1] > $wanted + 20.0} {
+      set best [list [[$::block findBTerm core_clk] getNet] 0.0]
+    }
+    if {[lindex $best 0] ne [$clock_pin getNet]} {
+      move_pin $clock_pin [lindex $best 0]
+      incr moved
+      utl::info FLW 916 [format "%s at %.1f ps, wanted %.1f ps, to a net at %.1f ps" $name \
+        [expr {$wanted + $error}] $wanted [lindex $best 1]]
+    }
+  }
+  return $moved
+}
+
+# An SRAM has its own enable, so its clock pin joins the nearest ungated leaf
+# net of its clock, and is delayed to the target with the ungated flops.
+foreach entry $::held_clock_pins {
+  lassign $entry iterm root
+  if {[[[$iterm getInst] getMaster] getName] eq "emtf_tile"} {
+    continue
+  }
+  set clock [$root getName]
+  lassign [survey $clock] gates groups candidates
+  lassign [centre [$iterm getBBox]] x y
+  set best ""
+  foreach group $groups {
+    set source [driver [lindex $group 0]]
+    lassign [centre [[$source getInst] getBBox]] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [lindex $group 0]
       set best_distance $distance
     }
   }
-  set clock_pin [$gate findITerm CLK]
-  $clock_pin disconnect
-  $clock_pin connect [lindex $best 0]
-  utl::info FLW 916 [format "%s on %s at %.1f ps, %.1f um from its buffer" [$gate getName] \
-    [[lindex $best 0] getName] [lindex $best 1] [expr {$best_distance / 1000.0}]]
+  if {$best eq ""} {
+    utl::error FLW 914 "no leaf net of $clock for [[$iterm getInst] getName]"
+  }
+  move_pin $iterm $best
 }
 
-# The moved pins load the upper nets, which need buffering again.
+estimate_parasitics -placement
+set moved [place_root_gates $target $tile_latency]
+incr moved [place_gates $clocks $target]
+utl::info FLW 933 "$moved gate clock pins moved"
 estimate_parasitics -placement
 repair_clock_nets
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Ungated flops
+# -----------------------------------------------------------------------------
+# Each group of ungated flops on a leaf net gets buffers ahead of it, one a
+# round, until its mean arrival is within 12 ps of the target.
+proc delay_ungated {clocks target} {
+  set added 0
+  for {set round 0} {$round < 10} {incr round} {
+    set inserted 0
+    foreach clock $clocks {
+      lassign [survey $clock] gates groups candidates
+      foreach group $groups {
+        lassign $group net flops
+        set arrivals {}
+        set xs {}
+        set ys {}
+        foreach pin $flops {
+          lappend arrivals [arrival $pin]
+          lassign [centre [[$pin getInst] getBBox]] x y
+          lappend xs $x
+          lappend ys $y
+        }
+        if {[dict get $target $clock] - [mean $arrivals] <= 12.0} {
+          continue
+        }
+        set loads {}
+        foreach pin $flops {
+          lappend loads [timer_pin $pin]
+        }
+        if {[llength $loads] > 1} {
+          set net_option [list -net [get_nets -of_objects [lindex $loads 0]]]
+        } else {
+          set net_option {}
+        }
+        set location [list [expr {[mean $xs] / $::dbu}] [expr {[mean $ys] / $::dbu}]]
+        set index [incr ::delay_count]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L {*}$net_option -load_pins $loads -location $location \
+          -buffer_name emtf_clock_delay_$index -net_name emtf_clock_delay_net_$index
+        incr added
+        incr inserted
+      }
+    }
+    estimate_parasitics -placement
+    if {!$inserted} {
+      break
+    }
+  }
+  return $added
+}
+
+# Gated flops' median arrival, the target of a clock
+proc gated_median {clock} {
+  lassign [survey $clock] gates groups candidates
+  set gated {}
+  foreach gate $gates {
+    set measured [gate_delay $gate]
+    if {$measured ne ""} {
+      lappend gated {*}[lindex $measured 1]
+    }
+  }
+  return [median $gated]
+}
+
+# The delay buffers and moved root gates load the tree, which moves the gated
+# flops' median, so the target is measured again and both steps repeated.
+for {set round 0} {$round < 5} {incr round} {
+  foreach clock $clocks {
+    dict set target $clock [gated_median $clock]
+  }
+  set added [delay_ungated $clocks $target]
+  set moved [place_root_gates $target $tile_latency]
+  estimate_parasitics -placement
+  repair_clock_nets
+  estimate_parasitics -placement
+  utl::info FLW 931 [format "round %d: targets %.1f and %.1f ps, %d delay buffers, %d root gates moved" \
+    $round [dict get $target core_clk] [dict get $target link_clk] $added $moved]
+  if {!$added && !$moved} {
+    break
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Tree figures
+# -----------------------------------------------------------------------------
+estimate_parasitics -placement
+foreach clock $clocks {
+  lassign [survey $clock] gates groups candidates
+  set ungated {}
+  foreach group $groups {
+    foreach pin [lindex $group 1] {
+      lappend ungated [arrival $pin]
+    }
+  }
+  set gated {}
+  foreach gate $gates {
+    set measured [gate_delay $gate]
+    if {$measured ne ""} {
+      lappend gated {*}[lindex $measured 1]
+    }
+  }
+  foreach {name values} [list ungated $ungated gated $gated] {
+    if {[llength $values]} {
+      utl::info FLW 934 [format "%s %s flops: %d, %.1f to %.1f ps, median %.1f ps" $clock $name \
+        [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [median $values]]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "emtf_tile"} {
+    set iterm [$inst findITerm core_clk]
+    utl::info FLW 935 [format "%s flops at about %.1f ps" [$inst getName] [expr {[arrival $iterm] + $tile_latency}]]
+  } elseif {[string match fake* $master]} {
+    foreach iterm [$inst getITerms] {
+      if {[regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} {
+        utl::info FLW 936 [format "%s/%s at %.1f ps" [$inst getName] [[$iterm getMTerm] getName] [arrival $iterm]]
+      }
+    }
+  }
+}
 
 # -----------------------------------------------------------------------------
 # Repair
@@ -213,22 +507,15 @@ repair_clock_nets
 set ::clock_tree_built 1
 source $::env(EMTF_SDC)
 
-# Hold repair on the scan hops can reach the buffer ceiling (RSZ-0060, run 4
-# at 12,665 buffers and -56 ps). The remaining misses are left to sign-off
-# rather than stopping the stage.
 estimate_parasitics -placement
 if {$::env(EMTF_CTS_REPAIR)} {
-  if {[catch {repair_timing_helper -max_buffer_percent 30} message]} {
-    if {![string match *RSZ-0060* $message]} {
-      error $message
-    }
-    utl::warn FLW 921 "repair after the tree stopped: $message"
-  }
+  repair_design_helper
+  repair_timing_helper
 } else {
   utl::warn FLW 922 "no timing repair after the tree (EMTF_CTS_REPAIR = 0)"
 }
 detailed_placement
 check_placement
 
-# Supplies of the cells that repair added
+# Supplies of the cells that repair and the delay buffers added
 global_connect

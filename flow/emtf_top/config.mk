@@ -74,6 +74,10 @@ export PRE_IO_PLACEMENT_TCL          = flow/emtf_top/pins.tcl
 export PLACE_DENSITY                 = 0.60
 export POST_DETAIL_PLACE_TCL         = flow/common/checks.tcl
 
+# Slew and load repair keep 20% inside the sign-off limits, as in the tile.
+export SLEW_MARGIN                   = 20
+export CAP_MARGIN                    = 20
+
 # -----------------------------------------------------------------------------
 # Clock tree and repair
 # -----------------------------------------------------------------------------
@@ -84,11 +88,16 @@ export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
 
 # Strong buffers on the M5 wire estimate keep the insertion delay short;
-# the stock list let the tree reach about 380 ps at the unit gates.
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+# the stock list let the tree reach about 380 ps at the unit gates. The
+# builder balances each net alone (-no_insertion_delay): its own balancing
+# across gates left ungated flops 170 ps after gated ones in run 4, and the
+# clock stage brings every sink class to one target instead.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -buf_list BUFx12_ASAP7_75t_L -no_insertion_delay
 
-# The tile's insertion delay at SS, in ps. Empty takes the slow view's
-# max_clock_tree_path, which a view of the placed tile does not have.
+# The tile's insertion delay at SS, in ps. Empty takes the middle of the
+# slow view's min and max clock-tree paths, which a view of the placed tile
+# does not have.
 export EMTF_TILE_LATENCY     ?=
 
 # Timing repair after the tree. 0 builds the tree alone, for a first layout

@@ -73,7 +73,9 @@ if {[llength $top_chains] < 2} {
 }
 
 # The last chain holds the link flops, and the others the core flops in
-# runs of equal count along the spine.
+# runs of equal count along the spine. Within a chain the flops of one clock
+# gate stay together, so only the hops between gates see the skew between
+# their branches as a hold requirement.
 set link_chain  [lindex $top_chains end]
 set core_chains [lrange $top_chains 0 end-1]
 set order [spine_order [domain_flops core_clk] $band]
@@ -83,7 +85,8 @@ for {set k 0} {$k < $count} {incr k} {
   set chain [lindex $core_chains $k]
   set first [expr {$k * $total / $count}]
   set last  [expr {($k + 1) * $total / $count - 1}]
-  scan_stitch [chain_end [lrange $order $first $last]] "scan_in\[$chain\]" "scan_out\[$chain\]"
+  scan_stitch [chain_end [scan_group [lrange $order $first $last]]] "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-scan_stitch [chain_end [spine_order [domain_flops link_clk] $band]] "scan_in\[$link_chain\]" "scan_out\[$link_chain\]"
+scan_stitch [chain_end [scan_group [spine_order [domain_flops link_clk] $band]]] \
+  "scan_in\[$link_chain\]" "scan_out\[$link_chain\]"
 utl::info FLW 941 "$count core chains of about [expr {$total / $count}] flops and one link chain"
