@@ -82,332 +82,278 @@ lib  = { slow = "$tile_views/emtf_tile_slow.lib", typical = "$tile_views/emtf_ti
 # flow/emtf_top/sources.tcl from the floorplan database.
 [power]
 sources.VDD = [
-  ["M9", 35.970, 2.245],
-  ["M9", 35.970, 8.245],
-  ["M9", 35.970, 14.245],
-  ["M9", 29.720, 2.245],
-  ["M9", 29.720, 8.245],
-  ["M9", 29.720, 14.245],
-  ["M9", 35.970, 102.245],
-  ["M9", 35.970, 108.245],
-  ["M9", 35.970, 114.245],
-  ["M9", 29.720, 102.245],
-  ["M9", 29.720, 108.245],
-  ["M9", 29.720, 114.245],
-  ["M9", 35.970, 202.245],
-  ["M9", 35.970, 208.245],
-  ["M9", 35.970, 214.245],
-  ["M9", 29.720, 202.245],
-  ["M9", 29.720, 208.245],
-  ["M9", 29.720, 214.245],
-  ["M9", 85.970, 52.245],
-  ["M9", 85.970, 58.245],
-  ["M9", 85.970, 64.245],
-  ["M9", 79.720, 52.245],
-  ["M9", 79.720, 58.245],
-  ["M9", 79.720, 64.245],
-  ["M9", 85.970, 152.245],
-  ["M9", 85.970, 158.245],
-  ["M9", 85.970, 164.245],
-  ["M9", 79.720, 152.245],
-  ["M9", 79.720, 158.245],
-  ["M9", 79.720, 164.245],
-  ["M9", 85.970, 252.245],
-  ["M9", 85.970, 258.245],
-  ["M9", 85.970, 264.245],
-  ["M9", 79.720, 252.245],
-  ["M9", 79.720, 258.245],
-  ["M9", 79.720, 264.245],
-  ["M9", 135.970, 2.245],
-  ["M9", 135.970, 8.245],
-  ["M9", 135.970, 14.245],
-  ["M9", 129.720, 2.245],
-  ["M9", 129.720, 8.245],
-  ["M9", 129.720, 14.245],
-  ["M9", 135.970, 102.245],
-  ["M9", 135.970, 108.245],
-  ["M9", 135.970, 114.245],
-  ["M9", 129.720, 102.245],
-  ["M9", 129.720, 108.245],
-  ["M9", 129.720, 114.245],
-  ["M9", 135.970, 202.245],
-  ["M9", 135.970, 208.245],
-  ["M9", 135.970, 214.245],
-  ["M9", 129.720, 202.245],
-  ["M9", 129.720, 208.245],
-  ["M9", 129.720, 214.245],
-  ["M9", 185.970, 52.245],
-  ["M9", 185.970, 58.245],
-  ["M9", 185.970, 64.245],
-  ["M9", 179.720, 52.245],
-  ["M9", 179.720, 58.245],
-  ["M9", 179.720, 64.245],
-  ["M9", 185.970, 152.245],
-  ["M9", 185.970, 158.245],
-  ["M9", 185.970, 164.245],
-  ["M9", 179.720, 152.245],
-  ["M9", 179.720, 158.245],
-  ["M9", 179.720, 164.245],
-  ["M9", 185.970, 252.245],
-  ["M9", 185.970, 258.245],
-  ["M9", 185.970, 264.245],
-  ["M9", 179.720, 252.245],
-  ["M9", 179.720, 258.245],
-  ["M9", 179.720, 264.245],
-  ["M9", 235.970, 2.245],
-  ["M9", 235.970, 8.245],
-  ["M9", 235.970, 14.245],
-  ["M9", 229.720, 2.245],
-  ["M9", 229.720, 8.245],
-  ["M9", 229.720, 14.245],
-  ["M9", 235.970, 102.245],
-  ["M9", 235.970, 108.245],
-  ["M9", 235.970, 114.245],
-  ["M9", 229.720, 102.245],
-  ["M9", 229.720, 108.245],
-  ["M9", 229.720, 114.245],
-  ["M9", 235.970, 202.245],
-  ["M9", 235.970, 208.245],
-  ["M9", 235.970, 214.245],
-  ["M9", 229.720, 202.245],
-  ["M9", 229.720, 208.245],
-  ["M9", 229.720, 214.245],
-  ["M9", 285.970, 52.245],
-  ["M9", 285.970, 58.245],
-  ["M9", 285.970, 64.245],
-  ["M9", 279.720, 52.245],
-  ["M9", 279.720, 58.245],
-  ["M9", 279.720, 64.245],
-  ["M9", 285.970, 152.245],
-  ["M9", 285.970, 158.245],
-  ["M9", 285.970, 164.245],
-  ["M9", 279.720, 152.245],
-  ["M9", 279.720, 158.245],
-  ["M9", 279.720, 164.245],
-  ["M9", 285.970, 252.245],
-  ["M9", 285.970, 258.245],
-  ["M9", 285.970, 264.245],
-  ["M9", 279.720, 252.245],
-  ["M9", 279.720, 258.245],
-  ["M9", 279.720, 264.245],
-  ["M9", 335.970, 2.245],
-  ["M9", 335.970, 8.245],
-  ["M9", 335.970, 14.245],
-  ["M9", 329.720, 2.245],
-  ["M9", 329.720, 8.245],
-  ["M9", 329.720, 14.245],
-  ["M9", 335.970, 102.245],
-  ["M9", 335.970, 108.245],
-  ["M9", 335.970, 114.245],
-  ["M9", 329.720, 102.245],
-  ["M9", 329.720, 108.245],
-  ["M9", 329.720, 114.245],
-  ["M9", 335.970, 202.245],
-  ["M9", 335.970, 208.245],
-  ["M9", 335.970, 214.245],
-  ["M9", 329.720, 202.245],
-  ["M9", 329.720, 208.245],
-  ["M9", 329.720, 214.245],
-  ["M9", 385.970, 52.245],
-  ["M9", 385.970, 58.245],
-  ["M9", 385.970, 64.245],
-  ["M9", 379.720, 52.245],
-  ["M9", 379.720, 58.245],
-  ["M9", 379.720, 64.245],
-  ["M9", 385.970, 152.245],
-  ["M9", 385.970, 158.245],
-  ["M9", 385.970, 164.245],
-  ["M9", 379.720, 152.245],
-  ["M9", 379.720, 158.245],
-  ["M9", 379.720, 164.245],
-  ["M9", 385.970, 252.245],
-  ["M9", 385.970, 258.245],
-  ["M9", 385.970, 264.245],
-  ["M9", 379.720, 252.245],
-  ["M9", 379.720, 258.245],
-  ["M9", 379.720, 264.245],
-  ["M9", 435.970, 2.245],
-  ["M9", 435.970, 8.245],
-  ["M9", 435.970, 14.245],
-  ["M9", 429.720, 2.245],
-  ["M9", 429.720, 8.245],
-  ["M9", 429.720, 14.245],
-  ["M9", 435.970, 102.245],
-  ["M9", 435.970, 108.245],
-  ["M9", 435.970, 114.245],
-  ["M9", 429.720, 102.245],
-  ["M9", 429.720, 108.245],
-  ["M9", 429.720, 114.245],
-  ["M9", 435.970, 202.245],
-  ["M9", 435.970, 208.245],
-  ["M9", 435.970, 214.245],
-  ["M9", 429.720, 202.245],
-  ["M9", 429.720, 208.245],
-  ["M9", 429.720, 214.245],
+  ["M9", 30.786, 24.815],
+  ["M9", 30.786, 30.815],
+  ["M9", 30.786, 36.815],
+  ["M9", 24.536, 24.815],
+  ["M9", 24.536, 30.815],
+  ["M9", 24.536, 36.815],
+  ["M9", 30.786, 124.815],
+  ["M9", 30.786, 130.815],
+  ["M9", 30.786, 136.815],
+  ["M9", 24.536, 124.815],
+  ["M9", 24.536, 130.815],
+  ["M9", 24.536, 136.815],
+  ["M9", 30.786, 224.815],
+  ["M9", 30.786, 230.815],
+  ["M9", 30.786, 236.815],
+  ["M9", 24.536, 224.815],
+  ["M9", 24.536, 230.815],
+  ["M9", 24.536, 236.815],
+  ["M9", 80.786, 74.815],
+  ["M9", 80.786, 80.815],
+  ["M9", 80.786, 86.815],
+  ["M9", 74.536, 74.815],
+  ["M9", 74.536, 80.815],
+  ["M9", 74.536, 86.815],
+  ["M9", 80.786, 174.815],
+  ["M9", 80.786, 180.815],
+  ["M9", 80.786, 186.815],
+  ["M9", 74.536, 174.815],
+  ["M9", 74.536, 180.815],
+  ["M9", 74.536, 186.815],
+  ["M9", 130.786, 24.815],
+  ["M9", 130.786, 30.815],
+  ["M9", 130.786, 36.815],
+  ["M9", 124.536, 24.815],
+  ["M9", 124.536, 30.815],
+  ["M9", 124.536, 36.815],
+  ["M9", 130.786, 124.815],
+  ["M9", 130.786, 130.815],
+  ["M9", 130.786, 136.815],
+  ["M9", 124.536, 124.815],
+  ["M9", 124.536, 130.815],
+  ["M9", 124.536, 136.815],
+  ["M9", 130.786, 224.815],
+  ["M9", 130.786, 230.815],
+  ["M9", 130.786, 236.815],
+  ["M9", 124.536, 224.815],
+  ["M9", 124.536, 230.815],
+  ["M9", 124.536, 236.815],
+  ["M9", 180.786, 74.815],
+  ["M9", 180.786, 80.815],
+  ["M9", 180.786, 86.815],
+  ["M9", 174.536, 74.815],
+  ["M9", 174.536, 80.815],
+  ["M9", 174.536, 86.815],
+  ["M9", 180.786, 174.815],
+  ["M9", 180.786, 180.815],
+  ["M9", 180.786, 186.815],
+  ["M9", 174.536, 174.815],
+  ["M9", 174.536, 180.815],
+  ["M9", 174.536, 186.815],
+  ["M9", 230.786, 24.815],
+  ["M9", 230.786, 30.815],
+  ["M9", 230.786, 36.815],
+  ["M9", 224.536, 24.815],
+  ["M9", 224.536, 30.815],
+  ["M9", 224.536, 36.815],
+  ["M9", 230.786, 124.815],
+  ["M9", 230.786, 130.815],
+  ["M9", 230.786, 136.815],
+  ["M9", 224.536, 124.815],
+  ["M9", 224.536, 130.815],
+  ["M9", 224.536, 136.815],
+  ["M9", 230.786, 224.815],
+  ["M9", 230.786, 230.815],
+  ["M9", 230.786, 236.815],
+  ["M9", 224.536, 224.815],
+  ["M9", 224.536, 230.815],
+  ["M9", 224.536, 236.815],
+  ["M9", 280.786, 74.815],
+  ["M9", 280.786, 80.815],
+  ["M9", 280.786, 86.815],
+  ["M9", 274.536, 74.815],
+  ["M9", 274.536, 80.815],
+  ["M9", 274.536, 86.815],
+  ["M9", 280.786, 174.815],
+  ["M9", 280.786, 180.815],
+  ["M9", 280.786, 186.815],
+  ["M9", 274.536, 174.815],
+  ["M9", 274.536, 180.815],
+  ["M9", 274.536, 186.815],
+  ["M9", 330.786, 24.815],
+  ["M9", 330.786, 30.815],
+  ["M9", 330.786, 36.815],
+  ["M9", 324.536, 24.815],
+  ["M9", 324.536, 30.815],
+  ["M9", 324.536, 36.815],
+  ["M9", 330.786, 124.815],
+  ["M9", 330.786, 130.815],
+  ["M9", 330.786, 136.815],
+  ["M9", 324.536, 124.815],
+  ["M9", 324.536, 130.815],
+  ["M9", 324.536, 136.815],
+  ["M9", 330.786, 224.815],
+  ["M9", 330.786, 230.815],
+  ["M9", 330.786, 236.815],
+  ["M9", 324.536, 224.815],
+  ["M9", 324.536, 230.815],
+  ["M9", 324.536, 236.815],
+  ["M9", 380.786, 74.815],
+  ["M9", 380.786, 80.815],
+  ["M9", 380.786, 86.815],
+  ["M9", 374.536, 74.815],
+  ["M9", 374.536, 80.815],
+  ["M9", 374.536, 86.815],
+  ["M9", 380.786, 174.815],
+  ["M9", 380.786, 180.815],
+  ["M9", 380.786, 186.815],
+  ["M9", 374.536, 174.815],
+  ["M9", 374.536, 180.815],
+  ["M9", 374.536, 186.815],
+  ["M9", 430.786, 24.815],
+  ["M9", 430.786, 30.815],
+  ["M9", 430.786, 36.815],
+  ["M9", 424.536, 24.815],
+  ["M9", 424.536, 30.815],
+  ["M9", 424.536, 36.815],
+  ["M9", 430.786, 124.815],
+  ["M9", 430.786, 130.815],
+  ["M9", 430.786, 136.815],
+  ["M9", 424.536, 124.815],
+  ["M9", 424.536, 130.815],
+  ["M9", 424.536, 136.815],
+  ["M9", 430.786, 224.815],
+  ["M9", 430.786, 230.815],
+  ["M9", 430.786, 236.815],
+  ["M9", 424.536, 224.815],
+  ["M9", 424.536, 230.815],
+  ["M9", 424.536, 236.815],
 ]
 sources.VSS = [
-  ["M9", 32.845, 52.245],
-  ["M9", 32.845, 58.245],
-  ["M9", 32.845, 64.245],
-  ["M9", 26.595, 52.245],
-  ["M9", 26.595, 58.245],
-  ["M9", 26.595, 64.245],
-  ["M9", 32.845, 152.245],
-  ["M9", 32.845, 158.245],
-  ["M9", 32.845, 164.245],
-  ["M9", 26.595, 152.245],
-  ["M9", 26.595, 158.245],
-  ["M9", 26.595, 164.245],
-  ["M9", 32.845, 252.245],
-  ["M9", 32.845, 258.245],
-  ["M9", 32.845, 264.245],
-  ["M9", 26.595, 252.245],
-  ["M9", 26.595, 258.245],
-  ["M9", 26.595, 264.245],
-  ["M9", 82.845, 2.245],
-  ["M9", 82.845, 8.245],
-  ["M9", 82.845, 14.245],
-  ["M9", 76.595, 2.245],
-  ["M9", 76.595, 8.245],
-  ["M9", 76.595, 14.245],
-  ["M9", 82.845, 102.245],
-  ["M9", 82.845, 108.245],
-  ["M9", 82.845, 114.245],
-  ["M9", 76.595, 102.245],
-  ["M9", 76.595, 108.245],
-  ["M9", 76.595, 114.245],
-  ["M9", 82.845, 202.245],
-  ["M9", 82.845, 208.245],
-  ["M9", 82.845, 214.245],
-  ["M9", 76.595, 202.245],
-  ["M9", 76.595, 208.245],
-  ["M9", 76.595, 214.245],
-  ["M9", 132.845, 52.245],
-  ["M9", 132.845, 58.245],
-  ["M9", 132.845, 64.245],
-  ["M9", 126.595, 52.245],
-  ["M9", 126.595, 58.245],
-  ["M9", 126.595, 64.245],
-  ["M9", 132.845, 152.245],
-  ["M9", 132.845, 158.245],
-  ["M9", 132.845, 164.245],
-  ["M9", 126.595, 152.245],
-  ["M9", 126.595, 158.245],
-  ["M9", 126.595, 164.245],
-  ["M9", 132.845, 252.245],
-  ["M9", 132.845, 258.245],
-  ["M9", 132.845, 264.245],
-  ["M9", 126.595, 252.245],
-  ["M9", 126.595, 258.245],
-  ["M9", 126.595, 264.245],
-  ["M9", 182.845, 2.245],
-  ["M9", 182.845, 8.245],
-  ["M9", 182.845, 14.245],
-  ["M9", 176.595, 2.245],
-  ["M9", 176.595, 8.245],
-  ["M9", 176.595, 14.245],
-  ["M9", 182.845, 102.245],
-  ["M9", 182.845, 108.245],
-  ["M9", 182.845, 114.245],
-  ["M9", 176.595, 102.245],
-  ["M9", 176.595, 108.245],
-  ["M9", 176.595, 114.245],
-  ["M9", 182.845, 202.245],
-  ["M9", 182.845, 208.245],
-  ["M9", 182.845, 214.245],
-  ["M9", 176.595, 202.245],
-  ["M9", 176.595, 208.245],
-  ["M9", 176.595, 214.245],
-  ["M9", 232.845, 52.245],
-  ["M9", 232.845, 58.245],
-  ["M9", 232.845, 64.245],
-  ["M9", 226.595, 52.245],
-  ["M9", 226.595, 58.245],
-  ["M9", 226.595, 64.245],
-  ["M9", 232.845, 152.245],
-  ["M9", 232.845, 158.245],
-  ["M9", 232.845, 164.245],
-  ["M9", 226.595, 152.245],
-  ["M9", 226.595, 158.245],
-  ["M9", 226.595, 164.245],
-  ["M9", 232.845, 252.245],
-  ["M9", 232.845, 258.245],
-  ["M9", 232.845, 264.245],
-  ["M9", 226.595, 252.245],
-  ["M9", 226.595, 258.245],
-  ["M9", 226.595, 264.245],
-  ["M9", 282.845, 2.245],
-  ["M9", 282.845, 8.245],
-  ["M9", 282.845, 14.245],
-  ["M9", 276.595, 2.245],
-  ["M9", 276.595, 8.245],
-  ["M9", 276.595, 14.245],
-  ["M9", 282.845, 102.245],
-  ["M9", 282.845, 108.245],
-  ["M9", 282.845, 114.245],
-  ["M9", 276.595, 102.245],
-  ["M9", 276.595, 108.245],
-  ["M9", 276.595, 114.245],
-  ["M9", 282.845, 202.245],
-  ["M9", 282.845, 208.245],
-  ["M9", 282.845, 214.245],
-  ["M9", 276.595, 202.245],
-  ["M9", 276.595, 208.245],
-  ["M9", 276.595, 214.245],
-  ["M9", 332.845, 52.245],
-  ["M9", 332.845, 58.245],
-  ["M9", 332.845, 64.245],
-  ["M9", 326.595, 52.245],
-  ["M9", 326.595, 58.245],
-  ["M9", 326.595, 64.245],
-  ["M9", 332.845, 152.245],
-  ["M9", 332.845, 158.245],
-  ["M9", 332.845, 164.245],
-  ["M9", 326.595, 152.245],
-  ["M9", 326.595, 158.245],
-  ["M9", 326.595, 164.245],
-  ["M9", 332.845, 252.245],
-  ["M9", 332.845, 258.245],
-  ["M9", 332.845, 264.245],
-  ["M9", 326.595, 252.245],
-  ["M9", 326.595, 258.245],
-  ["M9", 326.595, 264.245],
-  ["M9", 382.845, 2.245],
-  ["M9", 382.845, 8.245],
-  ["M9", 382.845, 14.245],
-  ["M9", 376.595, 2.245],
-  ["M9", 376.595, 8.245],
-  ["M9", 376.595, 14.245],
-  ["M9", 382.845, 102.245],
-  ["M9", 382.845, 108.245],
-  ["M9", 382.845, 114.245],
-  ["M9", 376.595, 102.245],
-  ["M9", 376.595, 108.245],
-  ["M9", 376.595, 114.245],
-  ["M9", 382.845, 202.245],
-  ["M9", 382.845, 208.245],
-  ["M9", 382.845, 214.245],
-  ["M9", 376.595, 202.245],
-  ["M9", 376.595, 208.245],
-  ["M9", 376.595, 214.245],
-  ["M9", 432.845, 52.245],
-  ["M9", 432.845, 58.245],
-  ["M9", 432.845, 64.245],
-  ["M9", 426.595, 52.245],
-  ["M9", 426.595, 58.245],
-  ["M9", 426.595, 64.245],
-  ["M9", 432.845, 152.245],
-  ["M9", 432.845, 158.245],
-  ["M9", 432.845, 164.245],
-  ["M9", 426.595, 152.245],
-  ["M9", 426.595, 158.245],
-  ["M9", 426.595, 164.245],
-  ["M9", 432.845, 252.245],
-  ["M9", 432.845, 258.245],
-  ["M9", 432.845, 264.245],
-  ["M9", 426.595, 252.245],
-  ["M9", 426.595, 258.245],
-  ["M9", 426.595, 264.245],
+  ["M9", 27.661, 74.815],
+  ["M9", 27.661, 80.815],
+  ["M9", 27.661, 86.815],
+  ["M9", 21.411, 74.815],
+  ["M9", 21.411, 80.815],
+  ["M9", 21.411, 86.815],
+  ["M9", 27.661, 174.815],
+  ["M9", 27.661, 180.815],
+  ["M9", 27.661, 186.815],
+  ["M9", 21.411, 174.815],
+  ["M9", 21.411, 180.815],
+  ["M9", 21.411, 186.815],
+  ["M9", 77.661, 24.815],
+  ["M9", 77.661, 30.815],
+  ["M9", 77.661, 36.815],
+  ["M9", 71.411, 24.815],
+  ["M9", 71.411, 30.815],
+  ["M9", 71.411, 36.815],
+  ["M9", 77.661, 124.815],
+  ["M9", 77.661, 130.815],
+  ["M9", 77.661, 136.815],
+  ["M9", 71.411, 124.815],
+  ["M9", 71.411, 130.815],
+  ["M9", 71.411, 136.815],
+  ["M9", 77.661, 224.815],
+  ["M9", 77.661, 230.815],
+  ["M9", 77.661, 236.815],
+  ["M9", 71.411, 224.815],
+  ["M9", 71.411, 230.815],
+  ["M9", 71.411, 236.815],
+  ["M9", 127.661, 74.815],
+  ["M9", 127.661, 80.815],
+  ["M9", 127.661, 86.815],
+  ["M9", 121.411, 74.815],
+  ["M9", 121.411, 80.815],
+  ["M9", 121.411, 86.815],
+  ["M9", 127.661, 174.815],
+  ["M9", 127.661, 180.815],
+  ["M9", 127.661, 186.815],
+  ["M9", 121.411, 174.815],
+  ["M9", 121.411, 180.815],
+  ["M9", 121.411, 186.815],
+  ["M9", 177.661, 24.815],
+  ["M9", 177.661, 30.815],
+  ["M9", 177.661, 36.815],
+  ["M9", 171.411, 24.815],
+  ["M9", 171.411, 30.815],
+  ["M9", 171.411, 36.815],
+  ["M9", 177.661, 124.815],
+  ["M9", 177.661, 130.815],
+  ["M9", 177.661, 136.815],
+  ["M9", 171.411, 124.815],
+  ["M9", 171.411, 130.815],
+  ["M9", 171.411, 136.815],
+  ["M9", 177.661, 224.815],
+  ["M9", 177.661, 230.815],
+  ["M9", 177.661, 236.815],
+  ["M9", 171.411, 224.815],
+  ["M9", 171.411, 230.815],
+  ["M9", 171.411, 236.815],
+  ["M9", 227.661, 74.815],
+  ["M9", 227.661, 80.815],
+  ["M9", 227.661, 86.815],
+  ["M9", 221.411, 74.815],
+  ["M9", 221.411, 80.815],
+  ["M9", 221.411, 86.815],
+  ["M9", 227.661, 174.815],
+  ["M9", 227.661, 180.815],
+  ["M9", 227.661, 186.815],
+  ["M9", 221.411, 174.815],
+  ["M9", 221.411, 180.815],
+  ["M9", 221.411, 186.815],
+  ["M9", 277.661, 24.815],
+  ["M9", 277.661, 30.815],
+  ["M9", 277.661, 36.815],
+  ["M9", 271.411, 24.815],
+  ["M9", 271.411, 30.815],
+  ["M9", 271.411, 36.815],
+  ["M9", 277.661, 124.815],
+  ["M9", 277.661, 130.815],
+  ["M9", 277.661, 136.815],
+  ["M9", 271.411, 124.815],
+  ["M9", 271.411, 130.815],
+  ["M9", 271.411, 136.815],
+  ["M9", 277.661, 224.815],
+  ["M9", 277.661, 230.815],
+  ["M9", 277.661, 236.815],
+  ["M9", 271.411, 224.815],
+  ["M9", 271.411, 230.815],
+  ["M9", 271.411, 236.815],
+  ["M9", 327.661, 74.815],
+  ["M9", 327.661, 80.815],
+  ["M9", 327.661, 86.815],
+  ["M9", 321.411, 74.815],
+  ["M9", 321.411, 80.815],
+  ["M9", 321.411, 86.815],
+  ["M9", 327.661, 174.815],
+  ["M9", 327.661, 180.815],
+  ["M9", 327.661, 186.815],
+  ["M9", 321.411, 174.815],
+  ["M9", 321.411, 180.815],
+  ["M9", 321.411, 186.815],
+  ["M9", 377.661, 24.815],
+  ["M9", 377.661, 30.815],
+  ["M9", 377.661, 36.815],
+  ["M9", 371.411, 24.815],
+  ["M9", 371.411, 30.815],
+  ["M9", 371.411, 36.815],
+  ["M9", 377.661, 124.815],
+  ["M9", 377.661, 130.815],
+  ["M9", 377.661, 136.815],
+  ["M9", 371.411, 124.815],
+  ["M9", 371.411, 130.815],
+  ["M9", 371.411, 136.815],
+  ["M9", 377.661, 224.815],
+  ["M9", 377.661, 230.815],
+  ["M9", 377.661, 236.815],
+  ["M9", 371.411, 224.815],
+  ["M9", 371.411, 230.815],
+  ["M9", 371.411, 236.815],
+  ["M9", 427.661, 74.815],
+  ["M9", 427.661, 80.815],
+  ["M9", 427.661, 86.815],
+  ["M9", 421.411, 74.815],
+  ["M9", 421.411, 80.815],
+  ["M9", 421.411, 86.815],
+  ["M9", 427.661, 174.815],
+  ["M9", 427.661, 180.815],
+  ["M9", 427.661, 186.815],
+  ["M9", 421.411, 174.815],
+  ["M9", 421.411, 180.815],
+  ["M9", 421.411, 186.815],
 ]
 
 # -----------------------------------------------------------------------------
