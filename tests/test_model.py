@@ -458,10 +458,10 @@ def test_write_before_link_reset():
 
 
 def test_cases_are_current(tmp_path):
-    """The committed case files are what the generator writes for the RTL's NUM_PATTERNS."""
+    """The committed case files are what the generators write for the RTL's NUM_PATTERNS."""
     root = Path(__file__).resolve().parent.parent
-    subprocess.run([sys.executable, str(root / "model" / "gen_cases.py"), str(tmp_path)], check=True,
-                   capture_output=True)
+    for generator in (root / "model" / "gen_cases.py", root / "tests" / "gen_directed.py"):
+        subprocess.run([sys.executable, str(generator), str(tmp_path)], check=True, capture_output=True)
     written = sorted(p.name for p in tmp_path.glob("*.hex"))
     committed = sorted(p.name for p in (root / "tests" / "cases").glob("*.hex"))
     assert written == committed
