@@ -185,7 +185,7 @@ module track_tx
   // ---------------------------------------------------------------------------
   clock_gate u_out_gate (
     .clk         (link_clk),
-    .enable      (emit || trk_valid || link_gate_open),
+    .enable      (emit || trk_valid || link_gate_open || link_reset),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
