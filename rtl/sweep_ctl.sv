@@ -307,24 +307,42 @@ module sweep_ctl
   logic               root_clk;
   logic [TILES-1:0]   token_open;
   logic [TILES-1:0]   write_open;
-  logic [TILES-1:0]   zone_rows;
+  logic [TILES-1:0]   first_zone_rows;
+  logic [TILES-1:0]   next_zone_rows;
+  logic [TILES-1:0]   zone_rows_q;
   logic [TILES-1:0]   config_new_q;
   logic [DRAIN_W-1:0] hold [TILES];
   logic [TILES-1:0]   holding;
 
+  // Tiles with an enabled row in the sweep's current zone, loaded as the
+  // sweep enters each zone, so that no matrix read lies on the root enables.
   always_comb begin
-    zone_rows = '0;
+    first_zone_rows = '0;
+    next_zone_rows  = '0;
     for (int r = 0; r < ROWS; r++) begin
-      if (zone == 2'(r / ROWS_PER_ZONE)) begin
-        zone_rows = zone_rows | enable_matrix[r];
+      if (r < ROWS_PER_ZONE) begin
+        first_zone_rows = first_zone_rows | xing_enable[r*TILES +: TILES];
       end
+      if (3'(zone) + 3'd1 == 3'(r / ROWS_PER_ZONE)) begin
+        next_zone_rows = next_zone_rows | enable_matrix[r];
+      end
+    end
+  end
+
+  always_ff @(posedge sweep_clk) begin
+    if (core_reset) begin
+      zone_rows_q <= '0;
+    end else if (start) begin
+      zone_rows_q <= first_zone_rows;
+    end else if (active & zone_last) begin
+      zone_rows_q <= next_zone_rows;
     end
   end
 
   always_comb begin
     for (int k = 0; k < TILES; k++) begin
       token_open[k] = next_enable[k]
-                    | (next_zone_end & (draining | zone_rows[k]))
+                    | (next_zone_end & (draining | zone_rows_q[k]))
                     | (next_start & config_new_q[k]);
       write_open[k] = tile_busy[k] | cfg_busy[k];
       holding[k]    = (hold[k] != '0);
