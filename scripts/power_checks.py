@@ -4,10 +4,13 @@
 # Usage: python3 scripts/power_checks.py --out DIR --top-netlist V --tile-netlist V
 #            [--top-spef DIR --tile-spef DIR | --no-parasitics]
 import argparse
+import csv
 import os
 import re
+import struct
 import subprocess
 import sys
+import zlib
 from concurrent.futures import ThreadPoolExecutor
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -23,6 +26,9 @@ GATED_SHARE_MIN = 92.0
 SLVT_SHARE_MAX = 35.0
 IDLE_RATIO_MAX = 15.0
 PARTIAL_RATIO_MAX = 40.0
+IR_DROP_MAX = 3.0
+IR_SCALE = 1.25
+IR_SHARES = {"top": 1.8, "tile": 0.6}
 
 WORKLOADS = {
     "full": "tests/cases/workload.lanes.hex",
@@ -132,6 +138,31 @@ read_vcd -scope reset_xsim_tb/dut {vcd}
 report_activity_annotation
 report_power -digits 6
 report_power -instances [get_cells {{{tiles}}}] -digits 6
+
+# Clock tree of each level: every leaf cell that drives a clock, as in the
+# Clock group of report_power, summed for the top and for each tile
+set scene [sta::cmd_scene]
+set clock_watts(top) 0.0
+foreach tile {{{tiles}}} {{
+  set clock_watts($tile) 0.0
+}}
+foreach pin [get_pins -hierarchical -filter "direction==output"] {{
+  if {{![sta::is_clock $pin]}} {{
+    continue
+  }}
+  set cell [get_cells -of_objects $pin]
+  set name [get_full_name $cell]
+  if {{[info exists seen($name)] || [get_property $cell is_hierarchical]}} {{
+    continue
+  }}
+  set seen($name) 1
+  set level top
+  regexp {{^(u_tile_[0-9]+)/}} $name -> level
+  set clock_watts($level) [expr {{$clock_watts($level) + [lindex [sta::instance_power $cell $scene] 3]}}]
+}}
+foreach level [array names clock_watts] {{
+  puts "CLOCK $level $clock_watts($level)"
+}}
 """
 
 
@@ -334,9 +365,11 @@ def workload_bench(top_ports, watched, lanes, first, last, vcd, enables):
              "    window_cycles = window_cycles + 1;",
              f"    if ({' | '.join(f'({signal} === 1)' for signal in enables)}) begin",
              "      enabled = enabled + 1;",
-             "      if (enabled <= 8) $display(\"ENABLED AT %0d\", window_cycles);",
              "    end",
-             *[f"    if ({signal} === 1) enabled_pin[{index}] = enabled_pin[{index}] + 1;"
+             *[f"    if ({signal} === 1) begin\n"
+               f"      enabled_pin[{index}] = enabled_pin[{index}] + 1;\n"
+               f"      $display(\"ENABLED AT %0d PIN {index}\", window_cycles);\n"
+               "    end"
                for index, signal in enumerate(enables)],
              "  end",
              "  initial begin",
@@ -384,22 +417,117 @@ def workload_result(name, folder, output, vcd, watched):
         instance, pin = label.rsplit("/", 1)
         share = per_pin.get(index, 0) / cycles if cycles else 0.0
         shares[instance.lstrip("\\")] = max(shares.get(instance.lstrip("\\"), 0.0), share)
-    at = re.findall(r"^ENABLED AT (\d+)", output, re.M)
-    if at:
-        print(f"figure: {name} load SRAM enabled in window cycles {', '.join(at)}"
-              + (" and later" if int(enabled.group(1)) > len(at) else ""))
-    return vcd, int(enabled.group(1)), cycles, shares
+    labels = [label for _, label in watched if "/" in label]
+    by_cycle = {}
+    for cycle, index in re.findall(r"^ENABLED AT (\d+) PIN (\d+)", output, re.M):
+        by_cycle.setdefault(int(cycle), []).append(labels[int(index)])
+    if sum(len(pins) for pins in by_cycle.values()) != sum(per_pin.values()):
+        raise CheckError(f"workload {name}: enables by cycle and by pin disagree, see {folder}/run.log")
+    if by_cycle:
+        first = sorted(by_cycle)[:8]
+        print(f"figure: {name} load SRAM enabled in window cycles {', '.join(map(str, first))}"
+              + (" and later" if len(by_cycle) > len(first) else ""))
+    return vcd, int(enabled.group(1)), cycles, shares, by_cycle
 
 
 def power_groups(text, log):
     """Total and macro power in watts from report_power."""
     found = {}
-    for group in ("Macro", "Total"):
+    for group in ("Clock", "Macro", "Total"):
         match = re.search(rf"^{group}\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", text, re.M)
         if not match:
             raise CheckError(f"no {group} row in {log}")
         found[group] = float(match.group(4))
     return found
+
+
+def clock_powers(text, log):
+    """Clock-tree power of the top and of each tile, in watts."""
+    found = {level: float(watts) for level, watts in re.findall(r"^CLOCK (\S+) (\S+)", text, re.M)}
+    if set(found) != {"top", *TILES}:
+        raise CheckError(f"no clock-tree power of every level in {log}")
+    return found
+
+
+def level_rows(name, groups, tiles, clocks, sram_spec, log):
+    """(workload, level, standard cells, clock tree, SRAMs, SRAMs by Liberty) in watts."""
+    if abs(sum(clocks.values()) - groups["Clock"]) > 0.01 * groups["Clock"]:
+        raise CheckError(f"clock-tree cells of the levels give {sum(clocks.values()):.6g} W against the "
+                         f"Clock group's {groups['Clock']:.6g} W in {log}")
+    tile_clock = sum(clocks[tile] for tile in TILES)
+    tile_cells = sum(tiles.values()) - tile_clock
+    top_cells = groups["Total"] - groups["Macro"] - groups["Clock"] - tile_cells
+    return [(name, "eight tiles", tile_cells, tile_clock, 0.0, 0.0),
+            (name, "top's own", top_cells, clocks["top"], sram_spec, groups["Macro"]),
+            (name, "whole", top_cells + tile_cells, groups["Clock"], sram_spec, groups["Macro"])]
+
+
+# -----------------------------------------------------------------------------
+# IR maps
+# -----------------------------------------------------------------------------
+# Worst drop in each square of about 1/150 of the width, drawn three pixels a
+# square from white through yellow to red at 3% of the supply, and black above.
+MAP_SQUARES = 150
+MAP_ZOOM = 3
+
+
+def write_png(path, pixels):
+    height, width = len(pixels), len(pixels[0])
+    raw = b"".join(b"\x00" + bytes(value for colour in row for value in colour) for row in pixels)
+
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data))
+
+    with open(path, "wb") as out:
+        out.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))
+                  + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
+
+
+def shade(share):
+    if share is None:
+        return (235, 235, 235)
+    if share > 1.0:
+        return (0, 0, 0)
+    if share < 0.5:
+        return (255, 255, round(255 * (1 - 2 * share)))
+    return (255, round(255 * (2 - 2 * share)), 0)
+
+
+def draw_maps(maps, stem, log, scale=1.0):
+    """PNG map of each rail's drop; the worst drop per rail in percent of the supply."""
+    supply = re.search(r"^Net\s*:\s*VDD\n(?:.*\n)*?Supply voltage\s*:\s*(\S+) V", open(log).read(), re.M)
+    if not supply:
+        raise CheckError(f"no supply voltage of VDD in {log}")
+    supply = float(supply.group(1))
+    worst = {}
+    for net in ("VDD", "VSS"):
+        path = os.path.join(maps, f"{stem}_{net}.csv")
+        if not os.path.exists(path):
+            raise CheckError(f"missing voltage file {path}")
+        points = []
+        with open(path) as handle:
+            for row in csv.DictReader(handle):
+                voltage = float(row["Voltage"])
+                drop = supply - voltage if net == "VDD" else voltage
+                points.append((float(row["X location"]), float(row["Y location"]), 100.0 * scale * drop / supply))
+        if not points:
+            raise CheckError(f"no nodes in {path}")
+        left, right = min(x for x, _, _ in points), max(x for x, _, _ in points)
+        bottom, top = min(y for _, y, _ in points), max(y for _, y, _ in points)
+        square = max((right - left) / MAP_SQUARES, 1e-3)
+        columns = int((right - left) / square) + 1
+        rows = int((top - bottom) / square) + 1
+        grid = [[None] * columns for _ in range(rows)]
+        for x, y, drop in points:
+            row, column = rows - 1 - int((y - bottom) / square), int((x - left) / square)
+            if grid[row][column] is None or drop > grid[row][column]:
+                grid[row][column] = drop
+        pixels = [[shade(None if value is None else value / IR_DROP_MAX) for value in line
+                   for _ in range(MAP_ZOOM)] for line in grid for _ in range(MAP_ZOOM)]
+        suffix = "" if scale == 1.0 else f"_x{scale:g}".replace(".", "p")
+        write_png(os.path.join(maps, f"{stem}{suffix}_{net}.png"), pixels)
+        worst[net] = max(drop for _, _, drop in points)
+    return worst
 
 
 def main():
@@ -474,12 +602,14 @@ def main():
         maps = os.path.abspath(os.path.join(args.out, "ir"))
         os.makedirs(maps, exist_ok=True)
         standard = {}
+        rows = []
+        full_drops = {}
         # The three simulations are independent, so they run side by side.
         with ThreadPoolExecutor(max_workers=args.jobs) as pool:
             simulations = dict(zip(WORKLOADS, pool.map(
                 lambda item: simulate(args, *item, top_ports, watched, models), WORKLOADS.items())))
         for name, lanes in WORKLOADS.items():
-            vcd, enabled, cycles, shares = simulations[name]
+            vcd, enabled, cycles, shares, by_cycle = simulations[name]
             text, log = sta(args, f"power_{name}", POWER.format(vcd=vcd, tiles=" ".join(TILES)),
                             POWER_CORNER)
             annotated = re.search(r"^vcd\s+(\d+)\nunannotated\s+(\d+)", text, re.M)
@@ -492,24 +622,33 @@ def main():
             standard[name] = groups["Total"] - groups["Macro"]
             print(f"figure: {name} load standard-cell power {standard[name] * 1e3:.3f} mW, "
                   f"SRAMs enabled in {enabled} of {cycles} core cycles")
+
+            # Split by level into standard cells, clock tree and SRAMs
+            tiles = tile_powers(text, log)
+            sram_spec = sum(SRAM_WATTS[sram_master(instance, watched)] * share for instance, share in shares.items())
+            rows += level_rows(name, groups, tiles, clock_powers(text, log), sram_spec, log)
             if name == "idle":
-                busy = ", ".join(f"{instance} {share * cycles:.0f}" for instance, share in sorted(shares.items())
-                                 if share > 0)
+                listing = os.path.join(args.out, "idle_sram_enables.txt")
+                with open(listing, "w") as out:
+                    out.write("".join(f"{cycle} {' '.join(pins)}\n" for cycle, pins in sorted(by_cycle.items())))
+                busy = "; ".join(f"cycle {cycle}: {', '.join(pins)}" for cycle, pins in sorted(by_cycle.items())[:16])
                 judge(enabled == 0, f"no SRAM enabled in the idle workload ({enabled} of {cycles} cycles"
-                      + (f": {busy})" if busy else ")"))
+                      + (f", {busy}{' and later' if len(by_cycle) > 16 else ''}, all in {listing})"
+                         if busy else ")"))
 
             # IR maps of both levels
-            tiles = tile_powers(text, log)
             if args.skip_ir:
                 judge(False, f"{name} load IR maps not run (--skip-ir)")
                 continue
             busiest = max(tiles, key=tiles.get)
-            drops, ir_log = openroad(args, f"ir_tile_{name}", IR_TILE.format(
+            tile_drops, ir_log = openroad(args, f"ir_tile_{name}", IR_TILE.format(
                 odb=args.tile_odb, libraries=" ".join(liberty_files(POWER_CORNER)),
                 parasitics=tile_parasitics(args, POWER_CORNER), tile=busiest, vcd=vcd, maps=maps,
                 workload=name))
-            judge(drops is not None, f"{name} load IR maps of {busiest}: " + (
-                f"VDD {drops['VDD']:.2f}%, VSS {drops['VSS']:.2f}% in {maps}" if drops else f"none, see {ir_log}"))
+            judge(tile_drops is not None, f"{name} load IR maps of {busiest}: " + (
+                f"VDD {tile_drops['VDD']:.2f}%, VSS {tile_drops['VSS']:.2f}% (share {IR_SHARES['tile']}% at full "
+                f"load) in {maps}" if tile_drops else f"none, see {ir_log}"))
+            tile_maps = draw_maps(maps, f"tile_{name}", ir_log) if tile_drops else {}
             powers = [f"set_pdnsim_inst_power -inst {tile} -power {watts:.6g}" for tile, watts in tiles.items()]
             powers += [f"set_pdnsim_inst_power -inst {instance} -power "
                        f"{SRAM_WATTS[sram_master(instance, watched)] * share:.6g}"
@@ -518,8 +657,39 @@ def main():
                 odb=args.top_odb, libraries=" ".join(libraries(POWER_CORNER)),
                 parasitics=top_parasitics(args, POWER_CORNER), vcd=vcd, powers="\n".join(powers),
                 maps=maps, workload=name))
-            judge(drops is not None, f"{name} load IR maps of the top: " + (
-                f"VDD {drops['VDD']:.2f}%, VSS {drops['VSS']:.2f}% in {maps}" if drops else f"none, see {ir_log}"))
+            judge(drops is not None, f"{name} load IR maps of the top, tiles in place (estimate): " + (
+                f"VDD {drops['VDD']:.2f}%, VSS {drops['VSS']:.2f}% (share {IR_SHARES['top']}% at full load) "
+                f"in {maps}" if drops else f"none, see {ir_log}"))
+            top_maps = draw_maps(maps, f"top_{name}", ir_log) if drops else {}
+            if name == "full" and drops and tile_drops:
+                full_drops = {"top": top_maps, "tile": tile_maps}
+                draw_maps(maps, "top_full", ir_log, IR_SCALE)
+                draw_maps(maps, "tile_full", os.path.join(args.out, "ir_tile_full.log"), IR_SCALE)
+
+        # Static drop at 1.25 times full-load power. The grid is linear and
+        # each instance draws its power over the nominal supply, so every
+        # node's drop scales with the load.
+        if not args.skip_ir:
+            if not full_drops:
+                raise CheckError("no full-load IR maps, so the drop at 1.25 times full load cannot be computed")
+            for net in ("VDD", "VSS"):
+                top_drop = IR_SCALE * full_drops["top"][net]
+                tile_drop = IR_SCALE * full_drops["tile"][net]
+                judge(top_drop + tile_drop <= IR_DROP_MAX,
+                      f"{net} drop at {IR_SCALE} times full load {top_drop + tile_drop:.2f}% (top {top_drop:.2f}%, "
+                      f"tile {tile_drop:.2f}%), at most {IR_DROP_MAX:.0f}% (estimate: the top's map takes "
+                      f"the tiles' power at their abstracts)")
+
+        table = os.path.join(args.out, "power_levels.csv")
+        with open(table, "w", newline="") as out:
+            writer = csv.writer(out)
+            writer.writerow(["workload", "level", "standard_cells_mw", "clock_tree_mw", "sram_mw",
+                             "sram_liberty_mw"])
+            writer.writerows([row[0], row[1], *(f"{value * 1e3:.3f}" for value in row[2:])] for row in rows)
+        for workload, level, cells, clock, sram, sram_liberty in rows:
+            print(f"figure: {workload} load {level}: standard cells {cells * 1e3:.3f} mW, clock tree "
+                  f"{clock * 1e3:.3f} mW, SRAMs {sram * 1e3:.3f} mW (estimate from the specification's "
+                  f"figures; {sram_liberty * 1e3:.3f} mW by the typical-only Liberty)")
         for name, limit in (("idle", IDLE_RATIO_MAX), ("partial", PARTIAL_RATIO_MAX)):
             ratio = 100.0 * standard[name] / standard["full"]
             judge(ratio <= limit, f"{name} standard-cell power {ratio:.1f}% of full load, at most {limit:.0f}%")
