@@ -518,3 +518,91 @@ the freeze, and none was made.
 
 The first change alone would give about 39% by this estimate, which leaves
 little margin once the clock tree is added, so the second is needed as well.
+
+8 Run on the first top layout
+=============================
+
+The power script, extended to split each level into standard cells, clock
+tree and SRAMs and to draw the IR maps (commit f42c8df), was run on the final
+netlists and extracted parasitics of run ``emtf_top_5`` and of the tile of
+run ``emtf_tile_4``, with the three workload simulations one after the other.
+The final top netlist of run ``emtf_top_5`` fails the bench, so its activity
+is not trusted and none of these figures is final. They show what the clock
+tree adds to the ratios.
+
+.. code-block:: text
+
+   figure: full load standard-cell power 57.076 mW, SRAMs enabled in 2007 of 2130 core cycles
+   figure: partial load standard-cell power 32.512 mW, SRAMs enabled in 1986 of 2130 core cycles
+   figure: idle load standard-cell power 4.515 mW, SRAMs enabled in 0 of 780 core cycles
+   FAIL: VDD drop at 1.25 times full load 3.05% (top 2.58%, tile 0.47%), at most 3%
+   FAIL: VSS drop at 1.25 times full load 3.43% (top 2.97%, tile 0.46%), at most 3%
+   pass: idle standard-cell power 7.9% of full load, at most 15%
+   FAIL: partial standard-cell power 57.0% of full load, at most 40%
+   power_checks: 14 passed, 3 failed
+
+The run's figures against run ``v4`` on synthesized netlists are given below,
+in mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - ``v4``, synthesized
+     - ``emtf_top_5``, layout
+     - Limit
+   * - full load, standard cells
+     - 59.981
+     - 57.076
+     -
+   * - of which clock tree and gates
+     - no tree
+     - 26.110
+     -
+   * - partial load, standard cells
+     - 27.145
+     - 32.512
+     -
+   * - of which clock tree and gates
+     - no tree
+     - 14.432
+     -
+   * - idle, standard cells
+     - 4.596
+     - 4.515
+     -
+   * - partial against full
+     - 45.3%
+     - 57.0%
+     - 40%
+   * - idle against full
+     - 7.7%
+     - 7.9%
+     - 15%
+
+The clock tree draws 26.1 mW at full load, 21.2 mW of it in the tiles, and
+14.4 mW in partial load. It follows the root gates, which open for every
+sweep-start and zone-end token in all eight tiles (section 7.3), so it scales
+with the tile-rows even less than the tiles' registers do. Without the tree
+the layout gives 31.0 mW and 18.1 mW, or 58%, so the registers and logic of
+this netlist miss the ratio as well. The activity of a netlist that fails the
+bench can differ from the design's, so the root-gate change of section 7.3
+stays the finding to act on. The idle ratio is met, and no SRAM is enabled in
+the 780 cycles of the idle window.
+
+The IR maps of the same run read 2.06% (VDD) and 2.38% (VSS) for the top at
+full load, with the tiles' power at their abstracts, and 0.38% and 0.37% for
+the busiest tile on its own layout. At 1.25 times full-load power the sum is
+3.05% and 3.43%, over the 3% limit. The worst node of the top is the supply
+node of the image SRAM ``u_image_2`` in every workload. The map at 1.25 times
+full load is the full-load map scaled, since the static solution is linear
+in the load.
+
+Two figures of the maps are not explained. The tile's map reads 0.37% in
+idle as at full load, with its worst node at the root buffer of its tree,
+and the tile's session reads 1.07 mW in idle where the flat run gives a tile
+0.18 mW, so its clock activity probably follows the SDC's clock rather than
+the gated clock of the simulation. The top's map still reads 1.42% (VDD) at
+``u_image_2`` in idle, with no SRAM enabled. The peak memory of the run was
+7.1 GB, in the STA session of the full-load power.
