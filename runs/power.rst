@@ -395,7 +395,7 @@ in idle) is not made. The lane capture has no test-enable input, so the gate
 needs a ``scan_en`` port on it and its connection in the top level.
 
 7 Run v4 on the frozen RTL
-=========================
+==========================
 
 Run ``v4`` synthesized both levels of the frozen RTL (tile and top at
 5998d79) with the project flow's synthesis settings and ran the power-ratio
