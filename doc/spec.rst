@@ -249,6 +249,85 @@ Each of these paths is bounded to one core period with clock latency ignored
 and is left out of hold checks. The bound keeps the skew between the bits of a
 Gray count below one period of either clock.
 
+2.4 Clock trees
+---------------
+
+Every clock sink of a domain is brought to one target insertion delay at
+SS. The sinks of ``core_clk`` fall into five classes: flops behind unit
+clock gates, which are most of the top's flops, ungated flops, the read
+clocks of the image SRAMs and the weight SRAM's clock, and the flops of
+each tile, which sit behind the tile's root gate and the tile's own tree.
+``link_clk`` has the same classes without the tiles, and the image SRAMs'
+write clocks are its SRAM class.
+
+The target follows from the gated flops. The tree builder balances each net
+of the tree on its own, so the unit gates reach the leaf level of the trunk
+with the ungated flops, at about 345 ps at SS, and each gate's own subtree
+adds 85 to 165 ps, the most for the candidate merge's slot gates. The
+gated flops' median arrival, about 470 to 530 ps at SS, is therefore the
+target, and every other class is moved to it rather than the reverse:
+
+- ungated flops get delay buffers ahead of them on their leaf net, one at a
+  time, until their mean arrival is within 12 ps of the target,
+- an SRAM clock pin joins the nearest ungated leaf net and is delayed with it,
+- a unit gate whose flops miss the target by more than 45 ps moves to a tree
+  net within 40 um that arrives the gate's subtree delay before the target,
+- each tile's root gate moves to the tree net that puts the middle of the
+  tile's own insertion delay (265 to 330 ps at SS, 298 ps in the middle, from
+  its timing model) on the target, with its own delay to the tile pin
+  measured. The root gates are ICGx4, since an ICGx1 takes about 85 ps to
+  drive a tile's clock pin. Where no net nearby arrives early enough, as at
+  the ends of the spine, the root gate takes the clock port's own net.
+
+Moving pins loads the tree, so the target is measured again and the steps
+repeated until nothing moves. The clock stage writes the figures of each
+class into its log. The table below gives them for run ``emtf_top_6``
+(commit af0d263) at SS with placement parasitics, before timing repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Sinks
+     - Count
+     - Arrival
+     - Median
+   * - ``core_clk`` flops behind unit gates
+     - 10,135
+     - 442.6 to 558.0 ps
+     - 486.0 ps
+   * - ``core_clk`` ungated flops
+     - 172
+     - 474.2 to 594.8 ps
+     - 485.0 ps
+   * - tile flops, middle of each tile's range
+     - 8 tiles
+     - 472.4 to 570.5 ps
+     -
+   * - image SRAM read clocks, weight SRAM
+     - 5
+     - 505.7 to 594.8 ps
+     -
+   * - ``link_clk`` flops behind unit gates
+     - 637
+     - 365.9 to 502.5 ps
+     - 390.5 ps
+   * - ``link_clk`` ungated flops
+     - 353
+     - 387.5 to 531.4 ps
+     - 405.8 ps
+   * - image SRAM write clocks
+     - 4
+     - 415.3 to 531.4 ps
+     -
+
+The end tiles (``u_tile_0``, ``u_tile_3``, ``u_tile_4`` and ``u_tile_7``)
+land up to 85 ps after the target, because even the clock port's own net,
+buffered along the spine, reaches their root gates about 190 ps after the
+port. This skew is left to hold repair on the paths into those tiles. Scan chains keep the flops of one gate together, so
+only the hops between gates see the skew between branches as a hold
+requirement.
+
 3 Data flow of a crossing
 =========================
 
