@@ -40,12 +40,12 @@ module top_back_unit_tb;
   logic [TILES-1:0]                       tile_busy;
   logic [TILES-1:0]                       cfg_busy;
   logic [TILES-1:0]                       tile_clock_enable;
-  logic                                   swp_valid;
-  logic [ROW_W-1:0]                       swp_row;
-  logic                                   swp_bank;
+  logic [1:0]                             swp_valid;
+  logic [1:0][ROW_W-1:0]                  swp_row;
+  logic [1:0]                             swp_bank;
   logic [TILES-1:0]                       swp_enable;
-  logic                                   swp_zone_end;
-  logic                                   swp_start;
+  logic [1:0]                             swp_zone_end;
+  logic [1:0]                             swp_start;
   logic                                   descriptor_valid;
   logic [XING_W-1:0]                      descriptor_number;
   logic [ZONES-1:0]                       descriptor_zones;
@@ -83,6 +83,7 @@ module top_back_unit_tb;
   logic [7:0]                             ram_address;
   logic [31:0]                            ram_write_data;
   logic [31:0]                            ram_read_data;
+  logic                                   track_soon;
   logic                                   track_valid;
   logic [63:0]                            track_word;
   logic                                   track_last;
@@ -470,8 +471,12 @@ module top_back_unit_tb;
   end
 
   // ---------------------------------------------------------------------------
-  // Tile stand-in: four words per zone end, TILE_CAND_DEPTH after it
+  // Tile stand-in: four words per zone end, CAND_DELAY after it
   // ---------------------------------------------------------------------------
+  // The top registers each tile's candidate once more on the spine before
+  // the merge.
+  localparam int CAND_DELAY = TILE_CAND_DEPTH + 1;
+
   int sweep_number;
   int zone_at [$];
   int zone_xing [$];
@@ -486,13 +491,13 @@ module top_back_unit_tb;
     if (descriptor_valid) begin
       sweep_number = int'(descriptor_number);
     end
-    if (swp_zone_end) begin
+    if (swp_zone_end[0]) begin
       zone_at.push_back(cyc);
       zone_xing.push_back(sweep_number);
-      zone_index.push_back(int'(swp_row) / ROWS_PER_ZONE);
+      zone_index.push_back(int'(swp_row[0]) / ROWS_PER_ZONE);
       zone_garbage.push_back(!zone_mark);
     end
-    while (zone_at.size() > 0 && cyc + 1 - zone_at[0] - TILE_CAND_DEPTH >= 4) begin
+    while (zone_at.size() > 0 && cyc + 1 - zone_at[0] - CAND_DELAY >= 4) begin
       void'(zone_at.pop_front());
       void'(zone_xing.pop_front());
       void'(zone_index.pop_front());
@@ -500,7 +505,7 @@ module top_back_unit_tb;
     end
     if (zone_at.size() > 0) begin
       int j;
-      j = cyc + 1 - zone_at[0] - TILE_CAND_DEPTH;
+      j = cyc + 1 - zone_at[0] - CAND_DELAY;
       if (j >= 0) begin
         for (int t = 0; t < TILES; t++) begin
           int e;
@@ -581,9 +586,32 @@ module top_back_unit_tb;
   int   decode_bank [$];
   int   required [TILES];
   int   quiet_until;
+  bit   config_new [TILES];
+  bit   config_busy_before [TILES];
+  bit   soon_before = 1'b0;
 
   always @(posedge core_clk) begin
+    if (core_reset) begin
+      for (int k = 0; k < TILES; k++) begin
+        config_new[k]         = 1'b0;
+        config_busy_before[k] = 1'b0;
+      end
+    end
     if (!core_reset) begin
+      // both spine copies of each token
+      if (swp_valid[1] != swp_valid[0] || swp_row[1] != swp_row[0] || swp_bank[1] != swp_bank[0]
+          || swp_zone_end[1] != swp_zone_end[0] || swp_start[1] != swp_start[0]) begin
+        $display("ERROR token copies differ at cycle %0d", cyc);
+        errors++;
+      end
+
+      // track_soon one cycle ahead of track_valid
+      if (track_valid != soon_before) begin
+        $display("ERROR track_valid %b after track_soon %b at cycle %0d", track_valid, soon_before, cyc);
+        errors++;
+      end
+      soon_before = track_soon;
+
       // track words in order
       if (track_valid) begin
         if (expected.size() == 0) begin
@@ -649,7 +677,7 @@ module top_back_unit_tb;
         if (descriptor_valid) begin
           sweep_begin = cyc;
           sweep_xing  = int'(descriptor_number);
-          if (!swp_start) begin
+          if (!swp_start[0]) begin
             $display("ERROR descriptor without swp_start at cycle %0d", cyc);
             errors++;
           end
@@ -663,9 +691,9 @@ module top_back_unit_tb;
           want_enable = xing_matrix[e][r*TILES +: TILES];
           for (int z = 0; z < ZONES; z++) used[z] = |xing_matrix[e][z*ROWS_PER_ZONE*TILES +: ROWS_PER_ZONE*TILES];
           want_end = (r % ROWS_PER_ZONE == ROWS_PER_ZONE - 1) && used[r / ROWS_PER_ZONE];
-          if (swp_row != ROW_W'(r) || swp_enable != want_enable || swp_valid != (|want_enable)
-              || swp_zone_end != want_end || zone_mark != want_end || swp_start != (r == 0)
-              || swp_bank != 1'(sweep_xing)) begin
+          if (swp_row[0] != ROW_W'(r) || swp_enable != want_enable || swp_valid[0] != (|want_enable)
+              || swp_zone_end[0] != want_end || zone_mark != want_end || swp_start[0] != (r == 0)
+              || swp_bank[0] != 1'(sweep_xing)) begin
             $display("ERROR row token %0d of crossing %0d at cycle %0d", r, sweep_xing, cyc);
             errors++;
           end
@@ -673,7 +701,7 @@ module top_back_unit_tb;
             decode_due.push_back(cyc + TILE_DECODE_DEPTH);
             decode_bank.push_back(sweep_xing % 2);
           end
-        end else if (swp_valid || swp_zone_end || swp_start || swp_enable != '0 || swp_row != '0) begin
+        end else if (swp_valid[0] || swp_zone_end[0] || swp_start[0] || swp_enable != '0 || swp_row[0] != '0) begin
           $display("ERROR token outside a sweep at cycle %0d", cyc);
           errors++;
         end
@@ -691,10 +719,22 @@ module top_back_unit_tb;
       end
 
       // root enables: open exactly while a token or a write needs the tile
+      // A zone end needs the tiles with a row in its zone, or every tile when
+      // a flush drains the sweep (no zone mark). A sweep start needs the tiles
+      // that took a configuration word since the start before, the word
+      // beside that start's formation included.
       for (int k = 0; k < TILES; k++) begin
-        if ((swp_valid && swp_enable[k]) || swp_zone_end || swp_start) begin
+        bit zone_rows;
+        zone_rows = 1'b0;
+        for (int r = 0; r < ROWS_PER_ZONE; r++) begin
+          zone_rows |= xing_matrix[sweep_number % STORE][((int'(swp_row[0]) / ROWS_PER_ZONE) * ROWS_PER_ZONE + r) * TILES + k];
+        end
+        if ((swp_valid[0] && swp_enable[k]) || (swp_zone_end[0] && (!zone_mark || zone_rows))
+            || (swp_start[0] && config_new[k])) begin
           if (cyc + TILE_DRAIN > required[k]) required[k] = cyc + TILE_DRAIN;
         end
+        config_new[k]         = config_busy_before[k] | (config_new[k] & !swp_start[0]);
+        config_busy_before[k] = cfg_busy[k];
         if (cyc > quiet_until && tile_clock_enable[k] != (cyc <= required[k])) begin
           $display("ERROR tile_clock_enable[%0d] = %b at cycle %0d", k, tile_clock_enable[k], cyc);
           errors++;
