@@ -383,10 +383,12 @@ estimate_parasitics -placement
 # Ungated flops
 # -----------------------------------------------------------------------------
 # Each group of ungated flops on a leaf net gets buffers ahead of it, one a
-# round, until its mean arrival is within 12 ps of the target.
+# round, until its mean arrival is within 12 ps of the target. In run 6 a
+# single BUFx2 driving a lane receiver's 64 flops overshot the target by
+# 140 ps, so the steps are taken where one buffer drives one input.
 proc delay_ungated {clocks target} {
   set added 0
-  for {set round 0} {$round < 10} {incr round} {
+  for {set round 0} {$round < 12} {incr round} {
     set inserted 0
     foreach clock $clocks {
       lassign [survey $clock] gates groups candidates
@@ -404,19 +406,33 @@ proc delay_ungated {clocks target} {
         if {[dict get $target $clock] - [mean $arrivals] <= 12.0} {
           continue
         }
-        set loads {}
-        foreach pin $flops {
-          lappend loads [timer_pin $pin]
-        }
-        if {[llength $loads] > 1} {
-          set net_option [list -net [get_nets -of_objects [lindex $loads 0]]]
-        } else {
-          set net_option {}
-        }
-        set location [list [expr {[mean $xs] / $::dbu}] [expr {[mean $ys] / $::dbu}]]
         set index [incr ::delay_count]
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L {*}$net_option -load_pins $loads -location $location \
-          -buffer_name emtf_clock_delay_$index -net_name emtf_clock_delay_net_$index
+        set names [list -buffer_name emtf_clock_delay_$index -net_name emtf_clock_delay_net_$index]
+
+        # A net that clocks only this group is delayed ahead of its driver,
+        # where each delay buffer drives one input and adds a small, even step.
+        set source [driver $net]
+        set others [expr {[llength [$net getITerms]] - [llength $flops] - 1}]
+        if {$source ne "" && $others == 0 && [is_repeater [[$source getInst] getMaster]]} {
+          set input [[$source getInst] findITerm A]
+          lassign [centre [[$source getInst] getBBox]] x y
+          insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list [timer_pin $input]] \
+            -location [list [expr {$x / $::dbu}] [expr {$y / $::dbu}]] {*}$names
+        } else {
+          # Otherwise the group first gets a driver of its own, sized for its load.
+          set loads {}
+          foreach pin $flops {
+            lappend loads [timer_pin $pin]
+          }
+          if {[llength $loads] > 1} {
+            set net_option [list -net [get_nets -of_objects [lindex $loads 0]]]
+          } else {
+            set net_option {}
+          }
+          set cell [expr {[llength $loads] > 8 ? "BUFx6f_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+          set location [list [expr {[mean $xs] / $::dbu}] [expr {[mean $ys] / $::dbu}]]
+          insert_buffer -buffer_cell $cell {*}$net_option -load_pins $loads -location $location {*}$names
+        }
         incr added
         incr inserted
       }
