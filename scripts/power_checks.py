@@ -177,9 +177,9 @@ foreach path {{{libraries}}} {{
   read_liberty $path
 }}
 {parasitics}
-set clock_tree_built 1
-source constraints/emtf_tile/func.sdc
-set_propagated_clock [all_clocks]
+# A virtual clock, because a clock on the port takes its own waveform's
+# activity wherever the simulation holds the gated tile clock still.
+create_clock -name core_clk -period 831.6
 read_vcd -scope reset_xsim_tb/dut/{tile} {vcd}
 report_design_area
 foreach net {{VDD VSS}} {{
