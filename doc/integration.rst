@@ -639,7 +639,9 @@ against the specification's limits as follows.
 The clock tree is 46% of full-load standard-cell power and stays at 44% of
 it in partial load, since the root gates open for every sweep-start and
 zone-end token (``runs/power.rst``). The static drops of the same run at full
-load, with the tiles in place, follow in % of the supply.
+load, with the tiles in place, follow in % of the supply. The tile's maps were
+drawn again with commit 2b5e7f5 of the script, which fixed the tile's clock
+activity in its IR session, and the sums take those.
 
 .. list-table::
    :header-rows: 1
@@ -654,12 +656,12 @@ load, with the tiles in place, follow in % of the supply.
      - 2.38
      - 1.8 share
    * - busiest tile (``u_tile_7``), full load
-     - 0.38
-     - 0.37
+     - 0.35
+     - 0.34
      - 0.6 share
    * - sum at 1.25 times full load
-     - 3.05
-     - 3.43
+     - 3.01
+     - 3.40
      - 3.0
    * - final top
      - not yet measured
@@ -784,14 +786,6 @@ Further limitations of the hand-off follow.
 - The top's IR maps take each tile's power at its abstract, so they do not
   include the drop inside the tile, and are estimates. The tile's own drop
   is measured on its layout with the activity of the busiest tile.
-- The tile's map reads 0.37% in every workload, idle included, although the
-  tile's session reads 1.07 mW in idle against 4.98 mW at full load. Its
-  worst node is a buffer at the root of the tile's tree, and the tile's
-  session reads five times the idle power that the flat run gives a tile,
-  which points to the clock activity of that session following the SDC's
-  clock rather than the gated clock of the simulation. This was not
-  resolved, so the tile's partial and idle maps overstate its drop. Its
-  full-load power agrees with the flat run (4.98 against 5.06 mW).
 - The top's worst node in every workload is the supply node of
   ``u_image_2``, which still reads 1.42% (VDD) in idle, with no SRAM enabled
   and 4.5 mW drawn in all. The cause was not found.

@@ -593,16 +593,45 @@ the 780 cycles of the idle window.
 
 The IR maps of the same run read 2.06% (VDD) and 2.38% (VSS) for the top at
 full load, with the tiles' power at their abstracts, and 0.38% and 0.37% for
-the busiest tile on its own layout. At 1.25 times full-load power the sum is
-3.05% and 3.43%, over the 3% limit. The worst node of the top is the supply
+the busiest tile on its own layout. At 1.25 times full-load power the run's
+sum is 3.05% and 3.43%, over the 3% limit. The worst node of the top is the supply
 node of the image SRAM ``u_image_2`` in every workload. The map at 1.25 times
 full load is the full-load map scaled, since the static solution is linear
 in the load.
 
-Two figures of the maps are not explained. The tile's map reads 0.37% in
-idle as at full load, with its worst node at the root buffer of its tree,
-and the tile's session reads 1.07 mW in idle where the flat run gives a tile
-0.18 mW, so its clock activity probably follows the SDC's clock rather than
-the gated clock of the simulation. The top's map still reads 1.42% (VDD) at
-``u_image_2`` in idle, with no SRAM enabled. The peak memory of the run was
+The tile's map first read 0.37% in idle as at full load, with its worst node
+at the root buffer of its tree, and the tile's session read 1.07 mW in idle
+where the flat run gives the tile 0.18 mW. OpenSTA warned that the clock pin
+``core_clk`` had no transitions in the simulation and took the clock's own
+waveform for it instead, so the whole tile tree toggled at 1.2 GHz. The tile's
+session now defines a virtual clock (commit 2b5e7f5), and gives 0.181 mW in
+idle and 5.058 mW at full load against 5.065 mW flat. The tile's maps were
+drawn again on their own with the fixed session:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Tile map
+     - VDD before
+     - VDD after
+     - VSS after
+   * - full load (``u_tile_7``)
+     - 0.38%
+     - 0.35%
+     - 0.34%
+   * - partial load (``u_tile_2``)
+     - 0.37%
+     - 0.27%
+     - 0.26%
+   * - idle (``u_tile_7``)
+     - 0.37%
+     - 0.00%
+     - 0.00%
+
+With the fixed tile maps, the sum at 1.25 times full load is 3.01% (VDD, top
+2.58% and tile 0.43%) and 3.40% (VSS, top 2.97% and tile 0.42%), still over
+3%. The whole script was not run again after the fix. One figure is not
+explained: the top's map still reads 1.42% (VDD) at ``u_image_2`` in idle,
+with no SRAM enabled and 4.5 mW drawn in all. The peak memory of the run was
 7.1 GB, in the STA session of the full-load power.
