@@ -325,23 +325,11 @@ cycle in which ``trk_valid`` is 1.
 
 VDD and VSS bumps alternate on a 50 um array over the whole die, tiles
 included, so the nearest bumps of one rail are 70.7 um apart. Each rail is fed
-on the M9 straps under its bumps, taking a 16 um pad. The grid of each level
-is given below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - Layer
-     - Use
-   * - M1, M2
-     - cell rails of both levels
-   * - M5, M6
-     - tile straps; the M6 straps are the tile's supply pins
-   * - M7
-     - top straps over the tiles and the spine
-   * - M8, M9
-     - top straps beneath the bumps, power only
+on the M9 straps under its bumps, taking a 16 um pad. The tile has M1 and M2
+rails and M5 and M6 straps, and its M6 straps are its supply pins. The top adds
+its own M5 straps in the spine and over every SRAM, M7 straps over the whole
+die and M8 and M9 straps beneath the bumps, which carry power only. Widths and
+pitches are given in the specification, section 10.3.
 
 The static drop limit is 3% per rail at 1.25 times full-load power, which is
 2.4% at full-load power, shared as 0.6% for a tile and 1.8% for the top
@@ -361,18 +349,25 @@ are the following.
      - 0.28%
      - 0.27%
      - sign-off run ``tile.full2`` on ``emtf_tile_4``, tile fed at its pins
-   * - top, share 1.8%
+   * - top, share 1.8%, grid of run 5
      - 2.06%
      - 2.38%
      - ``scripts/power_checks.py`` on ``emtf_top_5``, tiles at their
-       abstracts (estimate, not final)
+       abstracts (estimate)
+   * - top, share 1.8%, current grid
+     - 1.13%
+     - 1.05%
+     - the same method on the layout of ``emtf_top_5`` with the current grid
+       (run record *Top power grid and IR drop*, estimate)
    * - top, final
      - not yet measured
      - not yet measured
      -
 
-The top's drop of run ``emtf_top_5`` misses its share. It peaks at the image
-SRAMs and along the spine. The maps are listed in section 8.
+On the grid of run ``emtf_top_5`` the top's drop misses its share. It builds
+up at the image SRAMs, whose M4 supply bars the grid reached only where an M5
+strap crossed them. The current grid adds M5 straps over every SRAM for that
+reason. The maps are described in section 8.
 
 4 Clocks
 ========
@@ -637,8 +632,8 @@ against the specification's limits as follows.
      - not yet measured
 
 The clock tree is 46% of full-load standard-cell power and stays at 44% of
-it in partial load, since the root gates open for every sweep-start and
-zone-end token (``runs/power.rst``). The static drops of the same run at full
+it in partial load, since the root gates of run ``emtf_top_5`` open for every
+sweep-start and zone-end token in all tiles (``runs/power.rst``, section 8). The static drops of the same run at full
 load, with the tiles in place, follow in % of the supply. The tile's maps were
 drawn again with commit 2b5e7f5 of the script, which fixed the tile's clock
 activity in its IR session, and the sums take those.
@@ -757,7 +752,10 @@ figures of run ``emtf_top_5`` unless named otherwise.
        1,389 shorts in the GDS
    * - ``emtf_top:gatesim``, ``emtf_top:rtl``
      - the final netlist fails 11 of 22 bench runs and differs from the RTL
-       in 1,487 registers, cause not found
+       in 1,487 registers; the causes (synthesis register names, a bench race
+       and the track output gate at the first reset edge) are found in the run
+       record *emtf_top run 5: gate-level and RTL mismatch of the netlist*,
+       with fixes from commit 49c821a, and a final run is still to show them
    * - ``emtf_top:power``, ``emtf_top:ir``
      - not computed by sign-off, because its workload run fails on the final
        netlist
@@ -770,8 +768,10 @@ figures of run ``emtf_top_5`` unless named otherwise.
    * - ``ir_maps``
      - top 2.06% (VDD) and 2.38% (VSS) at full load against its 1.8% share
    * - ``power_ratio_partial``
-     - 45.3% against 40% on synthesized netlists (run ``v4``), an RTL cause
-       in the root gates' opening conditions
+     - 45.3% against 40% on synthesized netlists (run ``v4``) and 57.0% with
+       the clock tree on run ``emtf_top_5`` (section 8); the root gates now
+       open for zone-end and sweep-start tokens only where the token concerns
+       the tile (commit 848928a), not yet measured
    * - ``power_ratio_idle``, ``sram_idle``
      - met on synthesized netlists (7.7%, no enable), not yet on final
        layouts

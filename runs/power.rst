@@ -587,8 +587,8 @@ sweep-start and zone-end token in all eight tiles (section 7.3), so it scales
 with the tile-rows even less than the tiles' registers do. Without the tree
 the layout gives 31.0 mW and 18.1 mW, or 58%, so the registers and logic of
 this netlist miss the ratio as well. The activity of a netlist that fails the
-bench can differ from the design's, so the root-gate change of section 7.3
-stays the finding to act on. The idle ratio is met, and no SRAM is enabled in
+bench can differ from the design's. The root-gate change of section 7.3 was
+made later, in commit 848928a, and has not been measured on a layout. The idle ratio is met, and no SRAM is enabled in
 the 780 cycles of the idle window.
 
 The IR maps of the same run read 2.06% (VDD) and 2.38% (VSS) for the top at
