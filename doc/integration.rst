@@ -788,7 +788,11 @@ Further limitations of the hand-off follow.
   is measured on its layout with the activity of the busiest tile.
 - The top's worst node in every workload is the supply node of
   ``u_image_2``, which still reads 1.42% (VDD) in idle, with no SRAM enabled
-  and 4.5 mW drawn in all. The cause was not found.
+  and 4.5 mW drawn in all. The SRAM's own figure is not the cause, since the
+  map is the same with 1e-12 W set for the SRAMs in place of 0 W. The run
+  record *Top power grid and IR drop* finds the rows between image SRAMs fed
+  from one end on that grid, which would explain it, but this was not checked
+  on the idle map.
 - The tile's abstract obstructs M1 to M6 over the whole tile. A top built
   with an earlier abstract of the same tile has the same blockages, but not
   the keep-out rectangles and property of section 2.2.

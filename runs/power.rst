@@ -633,5 +633,7 @@ With the fixed tile maps, the sum at 1.25 times full load is 3.01% (VDD, top
 2.58% and tile 0.43%) and 3.40% (VSS, top 2.97% and tile 0.42%), still over
 3%. The whole script was not run again after the fix. One figure is not
 explained: the top's map still reads 1.42% (VDD) at ``u_image_2`` in idle,
-with no SRAM enabled and 4.5 mW drawn in all. The peak memory of the run was
+with no SRAM enabled and 4.5 mW drawn in all. A second idle session with
+1e-12 W set for the SRAMs in place of 0 W gave the same 1.42%, so the SRAMs'
+own figure is not the cause. The peak memory of the run was
 7.1 GB, in the STA session of the full-load power.
