@@ -543,7 +543,9 @@ def main():
     parser.add_argument("--skip-power", action="store_true", help="structure only, for development")
     parser.add_argument("--skip-ir", action="store_true", help="no IR maps, for development; fails")
     parser.add_argument("--reuse", action="store_true", help="keep finished workload simulations")
-    parser.add_argument("--jobs", type=int, default=3, help="simulations at once")
+    # Icarus takes about 4.6 GB to build the top's final netlist, so the
+    # simulations run one at a time unless more are asked for.
+    parser.add_argument("--jobs", type=int, default=1, help="simulations at once")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     for path in (args.top_netlist, args.tile_netlist):
@@ -604,7 +606,7 @@ def main():
         standard = {}
         rows = []
         full_drops = {}
-        # The three simulations are independent, so they run side by side.
+        # The three simulations are independent, so they can run side by side.
         with ThreadPoolExecutor(max_workers=args.jobs) as pool:
             simulations = dict(zip(WORKLOADS, pool.map(
                 lambda item: simulate(args, *item, top_ports, watched, models), WORKLOADS.items())))
