@@ -526,17 +526,7 @@ source $::env(EMTF_SDC)
 estimate_parasitics -placement
 if {$::env(EMTF_CTS_REPAIR)} {
   repair_design_helper
-  repair_timing_helper -setup
-
-  # Hold repair in run 7 stopped improving at -51.4 ps on a scan hop into
-  # the key table after about 1,800 buffers and went on adding more, so it
-  # is capped at 6% of the cells. What it leaves is listed at sign-off.
-  if {[catch {repair_timing_helper -hold -max_buffer_percent 6} message]} {
-    if {![string match *RSZ-0060* $message]} {
-      error $message
-    }
-    utl::warn FLW 921 "hold repair stopped at its buffer cap: $message"
-  }
+  repair_timing_helper
 } else {
   utl::warn FLW 922 "no timing repair after the tree (EMTF_CTS_REPAIR = 0)"
 }
