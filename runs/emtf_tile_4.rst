@@ -146,3 +146,21 @@ reroutes more nets than the stop called for.
 The run's flow constraints still gave the transfer strobes the 60% budget, so
 a rebuild from the current commit will repair against 35% on the strobes and
 can differ slightly from this layout.
+
+7 Sign-off at the later RTL
+===========================
+
+The tile's RTL files did not change after the freeze, but the package that the
+tile shares with the top did (the top's chain count), so the whole sign-off
+configuration of the tile ran again on this layout from a clean export of
+commit fbd7c23 (``signoff run signoff/emtf_tile.toml --record``, run
+``tile.s4``, four jobs). It gave SIGNOFF PASS with 27 checks, the same slack
+(+19.8 ps setup, +4.9 ps hold), 4.13 mW, the die-area goal met (9,420.3 um2
+against 9,500 um2), and mutants at 28 of 30 and 17 of 20 by the design's own
+bench (30 of 30 and 18 of 20 with the directed case).
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1682 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS emtf_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record

@@ -10,7 +10,7 @@ emtf_tile,excepted_endpoints,0
 emtf_tile,exceptions,2
 emtf_tile,hold_slack_ns,0.004901
 emtf_tile,period_ns,0.8316
-emtf_tile,power_mw,4.13676
+emtf_tile,power_mw,4.13298
 emtf_tile,setup_slack_ns,0.019837
 emtf_tile,synth_cells,35794
 emtf_tile,timed_endpoints,21246
