@@ -267,12 +267,16 @@ top-picture:   runs/emtf_top_layout.png
 # -----------------------------------------------------------------------------
 # Model, bench and checks
 # -----------------------------------------------------------------------------
-.PHONY: model bench test ci checks signoff
+.PHONY: model bench bench-faults test ci checks signoff
 model:
 	$(MAKE) -C model/murphi
 
 bench:
 	signoff run signoff/emtf_top.toml --only design,bench --out $(SIGNOFF)/emtf_top.bench
+
+# Planted faults in a copy of the RTL, each of which the bench must catch
+bench-faults:
+	python3 scripts/bench_faults.py --out build/bench_faults -j 2
 
 # Landing checks up to placement, with mutants since the bench passes.
 TEST_MUTANTS ?= yes

@@ -151,6 +151,8 @@ with pytest, and rumur for the protocol models.
 | `make test`      | the test command: bench and sign-off checks of the sources, tile flow to placement, early sign-off of both levels, floorplan and scan checks |
 | `make model`     | the Murphi protocol models (outside CI)                               |
 | `make bench`     | the top-level bench under `signoff`                                   |
+| `make bench-faults` | planted faults in a copy of the RTL, each of which the bench's checks must catch (about 4 minutes) |
+| `make views`     | the hand-off views of both levels from their final databases          |
 | `make final-tile`| the tile from synthesis to GDS                                        |
 | `make signoff`   | both levels from a clean checkout to GDS, the sign-off runs and the project's own checks (hours) |
 
