@@ -691,15 +691,19 @@ module emtf_top_tb;
     join
 
     // Stimulus
+    // Each word is driven at the falling edge ahead of the rising edge that
+    // takes it. Driven at the rising edge itself, it would race the flops
+    // that sample it, and in a netlist some flops would take the old word.
     next_event = 0;
     for (int i = 0; i < line_count; i++) begin
-      @(posedge link_clk);
-      line_time[i] = $realtime;
+      @(negedge link_clk);
       link_lane0 <= stimulus(i)[63:0];
       link_lane1 <= stimulus(i)[127:64];
       link_lane2 <= stimulus(i)[191:128];
       link_lane3 <= stimulus(i)[255:192];
       link_frame <= stimulus(i)[256];
+      @(posedge link_clk);
+      line_time[i] = $realtime;
       while (next_event < event_count && event_line(next_event) == i) begin
         fork
           automatic int index = next_event;
@@ -713,12 +717,13 @@ module emtf_top_tb;
     // The run ends once trk_valid has been low for DRAIN_CYCLES link cycles,
     // so a late word is still recorded and an output that never falls quiet
     // is ended by the watchdog.
-    @(posedge link_clk);
+    @(negedge link_clk);
     link_lane0 <= '0;
     link_lane1 <= '0;
     link_lane2 <= '0;
     link_lane3 <= '0;
     link_frame <= 1'b0;
+    @(posedge link_clk);
     quiet = 0;
     while (quiet < DRAIN_CYCLES) begin
       @(posedge link_clk);
