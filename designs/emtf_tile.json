@@ -55,7 +55,8 @@
       "+test=reset_both",
       "+test=protocol",
       "+test=review +link_step_ps=50",
-      "+test=stress +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=stress +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=directed"
     ]
   },
   "spec": "doc/spec.rst",

@@ -57,29 +57,3 @@ reason = "scan flops are swapped in and stitched into chains after synthesis"
 what   = "constant_output"
 names  = ["cand_data[24]"]
 reason = "bit 24 of the candidate word is 0 by the interface specification's candidate word layout"
-
-# -----------------------------------------------------------------------------
-# Bench
-# -----------------------------------------------------------------------------
-# The directed case (ring overflow, single-station candidates, the fourth
-# candidate of each half of a tile row) joins the mutant and coverage runs.
-[[extra_bench]]
-top      = "emtf_top_tb"
-files    = ["rtl/sync_2ff.sv",
-            "rtl/reset_sync.sv",
-            "rtl/hit_image_ram.sv",
-            "rtl/weight_ram.sv",
-            "rtl/lane_rx.sv",
-            "rtl/ring_ctl.sv",
-            "rtl/config_rx.sv",
-            "rtl/replay.sv",
-            "rtl/sweep_ctl.sv",
-            "rtl/cand_merge.sv",
-            "rtl/readback.sv",
-            "rtl/pt_net.sv",
-            "rtl/track_tx.sv",
-            "rtl/emtf_top.sv",
-            "macros/fakeregfile_64x64.sv",
-            "macros/fakeram7_256x32.sv",
-            "tb/emtf_top_tb.sv"]
-plusargs = ["+test=directed"]

@@ -406,15 +406,3 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched into chains after synthesis"
-
-# -----------------------------------------------------------------------------
-# Bench
-# -----------------------------------------------------------------------------
-# The directed case (ring overflow, single-station candidates, the fourth
-# candidate of each half of a tile row) joins the mutant and coverage runs.
-[[extra_bench]]
-top      = "emtf_top_tb"
-files    = ["macros/fakeregfile_64x64.sv",
-            "macros/fakeram7_256x32.sv",
-            "tb/emtf_top_tb.sv"]
-plusargs = ["+test=directed"]
