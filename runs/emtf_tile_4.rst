@@ -151,16 +151,20 @@ can differ slightly from this layout.
 ===========================
 
 The tile's RTL files did not change after the freeze, but the package that the
-tile shares with the top did (the top's chain count), so the whole sign-off
-configuration of the tile ran again on this layout from a clean export of
-commit fbd7c23 (``signoff run signoff/emtf_tile.toml --record``, run
-``tile.s4``, four jobs). It gave SIGNOFF PASS with 27 checks, the same slack
-(+19.8 ps setup, +4.9 ps hold), 4.13 mW, the die-area goal met (9,420.3 um2
-against 9,500 um2), and mutants at 28 of 30 and 17 of 20 by the design's own
-bench (30 of 30 and 18 of 20 with the directed case).
+tile shares with the top did (the top's chain count), and the bench gained a
+twelfth run (the directed case), so the whole sign-off configuration of the
+tile ran again on this layout, first from a clean export of commit fbd7c23
+(run ``tile.s4``) and then of commit 7703508 (run ``tile.s5``, three jobs),
+each with ``signoff run signoff/emtf_tile.toml --record``. Both gave SIGNOFF
+PASS with 27 checks, the same slack (+19.8 ps setup, +4.9 ps hold), 4.13 mW
+and the die-area goal met (9,420.3 um2 against 9,500 um2). In ``tile.s5``
+the directed case counts as a bench run and mutants reach 30 of 30 and 18 of
+20 (survivors 97 and 101 in control logic).
 
 .. code-block:: text
 
-   PASS  mutants      2 of 2 items passed, 1682 s
+   PASS  mutants      2 of 2 items passed, 1984 s
+         note: survivor 97 (control): rtl/zone_best.sv:142: 'words_left != 2'd0' stuck at 0, in the logic of u_zone_best.u_send_gate.enable
+         note: survivor 101 (control): rtl/nms.sv:54: u_nms.u_gate.enable stuck at 1
    PASS  goals        1 of 1 items passed, 0 s
    SIGNOFF PASS emtf_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
