@@ -62,7 +62,7 @@ part of a run by the run's name and the part's (``review.masked_row``).
        on the same SRAM read ports.
      - medium
      - Readback has fixed priority and the replay waits at most three cycles.
-       The latency budget is 116 cycles.
+       The latency budget is 117 cycles, since the candidate register per tile added one.
      - ``workload`` and ``review.r4_full_load``, sustained full load with
        three tracks per crossing, checked against the reference model.
        ``latency``. ``model/murphi/ring_pipeline.m``.
