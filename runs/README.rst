@@ -111,6 +111,24 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - 0
      - 23,225
      - 8,530 (top's own cells)
+   * - ``emtf_top_6``
+     - af0d263
+     - clock tree, stopped in hold repair
+     - -51.8 (placement); -71.0 (clock tree)
+     - -541.5 (placement)
+     - -130.2 (clock tree, repair stalled)
+     - not run
+     - not run
+     - 8,554 (top's own cells, synthesized)
+   * - ``emtf_top_7``
+     - f42c8df with the clock stage of 33c68d9
+     - detailed route, stopped in pass 3
+     - -41.4 (clock tree)
+     - -1,240 (clock tree)
+     - +15.0 (clock tree, 4,993 hold buffers)
+     - 0
+     - 3,798 after pass 2 of 64, stopped in pass 3
+     - 8,593 (top's own cells, synthesized)
    * - ``emtf_tile_eco``
      - 3b0dd41
      - ECO on the database of ``emtf_tile_4``, route stopped at 15 GB in its second pass
@@ -195,6 +213,16 @@ The following records give the cause and fix of each run that changed the flow.
      - frozen RTL to GDS with a full route in 56 minutes; strobe budget of 35%; whole sign-off passes
    * - ``emtf_top_5.rst``
      - first top layout to GDS with the tree unrepaired and one routing pass; whole sign-off run
+   * - ``emtf_top_6.rst``
+     - clock stage brought to one target per clock, trials on run 4's placement and run 6; hold repair stalled on an overshot delay
+   * - ``emtf_top_7.rst``
+     - the designed tree and every closure change, to detailed route
+   * - ``emtf_top_gatesim.rst``
+     - cause of the gate-level and RTL mismatch of run 5's final netlist
+   * - ``emtf_top_grid.rst``
+     - the top's grid strengthened over the SRAMs and the spine
+   * - ``power_ratio.rst``
+     - partial-load and idle power ratios of run 7's netlists, causes and levers
    * - ``emtf_tile_eco.rst``
      - ECO stage on the signed-off tile: 74 cells, 819 nets rerouted, routes stopped at 15 GB; not applied
    * - ``emtf_tile_signoff_1.rst``

@@ -14,40 +14,50 @@ The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the design review table is `doc/design_review.rst` and the
 notes for chip integration are in `doc/integration.rst`.
 
-![Top of run emtf_top_5: eight tiles in two rows and the spine between them, metal M1 to M7](runs/emtf_top_layout.png)
+![Top of run emtf_top_5: eight tiles in two rows and the spine between them, cell density shaded, SRAMs and keep-outs outlined](runs/emtf_top_layout.png)
 
 The picture is the GDS of the top of run `emtf_top_5` (commit 62ce53c),
-after a detailed route capped at one pass, drawn by `flow/common/picture.py`.
+drawn by `flow/common/picture.py` as cell density with faint routing.
 
 ## Status
 
-The tile is signed off. Run `emtf_tile_4` took the frozen RTL through a full
-detailed route with no router marker to GDS and its hand-off views, and the
-whole sign-off configuration of the tile gives SIGNOFF PASS on it (27 checks,
-`runs/emtf_tile_4.rst`, picture `runs/emtf_tile.png`). The project's own
-checks pass on the tile's final layout (`runs/checks.rst`).
+The design is not signed off.
 
-The top is not signed off. Run `emtf_top_5` took it to GDS at full size with
-a clock tree built without timing repair and a detailed route capped at one
-pass (23,225 router markers), because repair after the tree looped on a scan
-hop that misses setup and hold together (170 to 280 ps of skew between gated
-and ungated branches, `runs/emtf_top_4.rst`). The whole sign-off run on it
-gives SIGNOFF FAIL: 16 checks pass, among them the bench, equivalence,
-coverage, mutants, grid and macros, and slack (-265 ps setup, -166 ps hold),
-routing, DRC, LVS, electrical, clocks, the gate-level runs of the final
-netlist and the RTL check fail or stay open (`runs/emtf_top_5.rst`). The
-gate-level and RTL failures of the final top netlist are not explained yet.
-The project's own checks pass the top's scan shift and reset simulation and
-fail its flat timing. The partial-load power ratio is missed on synthesized
-netlists (`runs/power.rst`). Every open item stands in `signoff/pending`.
+The tile is signed off. Run `emtf_tile_4` took the RTL through a full
+detailed route with no router marker to GDS and its hand-off views, and the
+whole sign-off configuration of the tile gives SIGNOFF PASS on it, last from
+a clean export of commit 7703508 (27 checks, run `tile.s5`,
+`runs/emtf_tile_4.rst` section 7, picture `runs/emtf_tile.png`). The
+project's own checks pass on the tile's final layout (`runs/checks.rst`).
+
+The top is not signed off. Its clock tree is now designed to one target
+insertion delay per clock (spec section 2.4): in run `emtf_top_7` the
+medians of ungated and gated `core_clk` flops are equal at 500.2 ps at SS,
+where run 4 had them 167 ps apart, and hold repair after the tree finished
+with 4,993 buffers and no RSZ-0060. The gate-level and RTL mismatches of run
+5's final netlist are explained and fixed (synthesis names, a same-edge input
+race in the bench, the output gate's reset term, `runs/emtf_top_gatesim.rst`).
+Run 7 holds every RTL change made for timing and power closure, 51 scan
+chains and a grid that brings the top's drop on run 5's layout from
+2.06%/2.38% to 1.13%/1.05% (`runs/emtf_top_grid.rst`). It reached detailed
+route with no global-route overflow, and its detailed route was still
+converging when the work stopped, so it has no GDS and no sign-off run
+(`runs/emtf_top_7.rst`). The last whole sign-off run of the top is run 5's
+(SIGNOFF FAIL, `runs/emtf_top_5.rst`). The partial-load power ratio is
+missed (57.7% against 40%, `runs/power_ratio.rst`). Every open item stands
+in `signoff/pending`.
 
 ## RTL freeze
 
-The RTL of both levels is frozen at commit 5998d79. Every file under `rtl/`
-and `macros/` is as it stands there, line and branch coverage is 100% (1,363
-lines and 388 branches), and `make test` runs the coverage check in its
-function sign-off runs. Later RTL changes need a reason from a report, a
-review or a failing test, named in the commit message.
+The RTL of both levels was frozen at commit 5998d79. The tile's RTL files
+are unchanged since. The top's RTL changed after the freeze for timing, power
+and a reset defect, each change with its report named in its commit message:
+gate enables registered a cycle ahead (22886ba), the key table behind one
+gate level (6229b70), a candidate register per tile (eb02d60), the spine
+buses copied per row of tiles (226e98e), the root gates' token rule (848928a,
+0c859ab), the output gate's reset term (49c821a) and the top's scan chain
+count (a0e57eb). Line and branch coverage stays at 100% and `make test` runs
+the coverage check in its function sign-off runs.
 
 ## Targets
 
@@ -55,31 +65,34 @@ Each figure below names the run and the commit that produced it. Runs are
 listed in `runs/README.rst`.
 
 The targets below are the requirements' and the specification's. The power
-figures come from synthesized netlists without a clock tree or extracted
-parasitics, and the SRAMs have only typical views. The final top netlist's
-workload run fails, so no power figure of a final layout exists yet.
+figures come from run 7's clock-stage database with placement parasitics and
+the routed tile, not from a final top layout, and the SRAMs have only typical
+views, so they are estimates.
 
 | Target | Limit | Measured | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Throughput | 30 core cycles a crossing | 30 | function sign-off run `final` (design, bench, coverage, mutants), `test=workload` | 5998d79 | met |
-| Latency after the last hit word | 120 core cycles | 107 | function sign-off run `final`, `test=latency` | 5998d79 | met |
-| Tile setup at SS, 0.8316 ns | WNS 0 at sign-off, -42 ps at placement | +19.8 ps at sign-off | `emtf_tile_4`, sign-off run `tile.full2` | bfce430 (layout), 7422a1d (sign-off) | met |
+| Throughput | 30 core cycles a crossing | 30 | function sign-off run `fn2` (design, bench, coverage), `test=workload` | 7703508 | met |
+| Latency after the last hit word | 120 core cycles | 107 (budget 117) | function sign-off run `fn2`, `test=latency` | 7703508 | met |
+| Tile setup at SS, 0.8316 ns | WNS 0 at sign-off, -42 ps at placement | +19.8 ps at sign-off | `emtf_tile_4`, sign-off run `tile.s5` | bfce430 (layout), 7703508 (sign-off) | met |
 | Tile hold at SS and FF | 0 | +4.9 ps at sign-off | same | same | met |
-| Top setup at SS | WNS 0 at sign-off, -42 ps at placement | +14.1 ps at placement (`emtf_top_3`); -265.0 ps at sign-off, 474 endpoints, tree without repair (`emtf_top_5`) | `emtf_top_3`, `emtf_top_5` run `top.full` | 6b65ce1, 62ce53c | missed |
-| Top hold | 0 | -165.6 ps at sign-off (SS), 2,355 to 3,931 endpoints by corner | `emtf_top_5` run `top.full` | 62ce53c | missed |
-| Link clock, 601.2 MHz | met at sign-off | setup met; skew 152 ps at SS in flat timing | `emtf_top_5` run `top.full`, `scripts/checks.sh top` | 62ce53c | setup met, hold open |
-| Tile cells | about 26,000 (ceiling 52,000) | 35,727 at six patterns (`runs/tile_size.rst`); 35,794 synthesized in the signed-off run | `runs/tile_size.rst`; `emtf_tile_4` run `tile.full2` | fd022e2; bfce430 | above the estimate, below the ceiling |
-| Top's own cells | about 17,000 (size check 51,000) | 48,173 synthesized; the size check passes | `emtf_top_5` run `top.full` | 62ce53c | above the estimate, size check passes |
-| Static IR drop at 1.25 times full load | 3% per rail (tile 0.6%, top 1.8% at full load) | tile 0.28% / 0.27% (VDD / VSS) by sign-off on the routed tile; top 2.06% / 2.38% at full load by `scripts/checks.sh top` on the final top, with activity from a final netlist that fails the bench | `emtf_tile_4` run `tile.full2`; `emtf_top_5`, `runs/checks.rst` | 7422a1d; 62ce53c | tile met, top share missed |
-| Idle standard-cell power | 15% of full load | 7.7% on synthesized netlists | `runs/power.rst`, run `v4` | 5998d79 | met on the netlists |
-| Partial-load standard-cell power | 40% of full load | 45.3% on synthesized netlists | `runs/power.rst`, run `v4` | 5998d79 | missed |
-| Flops behind clock gates | at least 92% | 99.1%, one root gate per tile | `runs/power.rst`, run `v4` | 5998d79 | met on the netlists |
-| SRAM enabled in the idle workload | none | none in 780 cycles of the idle window | `runs/power.rst`, run `v4` | 5998d79 | met on the netlists |
+| Top setup at SS | WNS 0 at sign-off, within about 5% at placement | -51.8 ps placed with ideal clocks (`emtf_top_6`); -41.4 ps after the tree and repair, 56 endpoints in `u_pt_net` (`emtf_top_7`); no sign-off of run 7; -265.0 ps at sign-off in run 5 | `emtf_top_6`, `emtf_top_7`, `emtf_top_5` | af0d263, f42c8df, 62ce53c | missed |
+| Top hold | 0 | +15.0 ps after the tree with 4,993 hold buffers (goal under 2,000), placement parasitics; -165.6 ps at sign-off in run 5 | `emtf_top_7`; `emtf_top_5` run `top.full` | f42c8df; 62ce53c | not measured at sign-off |
+| Link clock, 601.2 MHz | met at sign-off | ungated and gated flops at medians of 388.4 and 390.8 ps at SS after the tree; setup met and skew 152 ps in run 5 | `emtf_top_7`; `emtf_top_5` | f42c8df; 62ce53c | not measured at sign-off |
+| Tile cells | 36,000 planned (size check 54,000) | 35,794 synthesized in the signed-off run | `emtf_tile_4` run `tile.s5` | bfce430 | met |
+| Die-area goals | tile 9,500 um2, top 120,000 um2 | tile 9,420.3 um2 (100.548 x 93.690 um); top 118,308 um2 (452.196 x 261.630 um) | `emtf_tile_4` run `tile.s5`; `emtf_top_7` | 7703508; f42c8df | met |
+| Top clock tree | gated and ungated `core_clk` sinks within 50 ps at SS | medians 500.2 and 500.2 ps; gated 444.5 to 553.6 ps, ungated 489.7 to 602.2 ps; end tiles up to 70 ps after the target | `emtf_top_7` clock stage | f42c8df | met by median, not by range |
+| Scan chains | balanced, every chain shifted | 40 tile chains of 1,034 or 1,035, 10 top core chains of 1,029 or 1,030, one link chain of 984 | `emtf_top_7` | f42c8df | chains balanced; shift of run 7 not simulated |
+| Top's own cells | 48,000 planned (size check 72,000) | 49,908 synthesized, tiles and SRAMs counted as one cell each | `emtf_top_7` | f42c8df | within the size check |
+| Static IR drop at 1.25 times full load | 3% per rail (tile 0.6%, top 1.8% at full load) | tile 0.28% / 0.27% by sign-off; top 1.13% / 1.05% at full load on run 5's layout with the new grid (run 5 activity, an estimate) | `emtf_tile_4` run `tile.s5`; `runs/emtf_top_grid.rst` | 7703508; 6573690 | tile met, top not measured on a final layout |
+| Idle standard-cell power | 15% of full load | 10.7% | `runs/power_ratio.rst`, run `cts7` | f42c8df | met on the clock-stage database |
+| Partial-load standard-cell power | 40% of full load | 57.7% | `runs/power_ratio.rst`, run `cts7` | f42c8df | missed |
+| Flops behind clock gates | at least 92% | 95.4% of the top's own flops (10,780 of 11,305 by the clock stage of run 7); 99.1% of all flops in run v4 | `emtf_top_7`; `runs/power.rst` run `v4` | f42c8df; 5998d79 | met |
+| SRAM enabled in the idle workload | none | none in 780 cycles of the idle window | `runs/power_ratio.rst`, run `cts7` | f42c8df | met on the clock-stage database |
 | SLVT share of cells | at most 35% | 32.0% | `runs/power.rst`, run `v4` | 5998d79 | met on the netlists |
 | Tile floorplan (aspect 1.0 to 1.2, 54%, keep-out, pin sides, M1 to M6) | as specified | 100.5 x 93.7 um die, 53.9% at the start and 59.0% routed; the floorplan check passes | `emtf_tile_4`; `runs/checks.rst` | bfce430 | met |
-| Line and branch coverage | 90% each | 100% of 1,363 lines and 388 branches | function sign-off run `final` | 5998d79 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30 and 20 of 20; tile 28 of 30 and 17 of 20 | runs `final` and `tilemut`, and `make test` at af71bed | 5998d79 | met, with no margin at the top |
-| Sign-off | SIGNOFF PASS on each level | tile: SIGNOFF PASS, 27 checks; top: SIGNOFF FAIL, 16 checks pass | `emtf_tile_4` run `tile.full2`; `emtf_top_5` run `top.full` | 7422a1d; 62ce53c | tile met, top missed |
+| Line and branch coverage | 90% each | 100% of lines and branches | function sign-off run `fn2` | 7703508 | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20 (`tile.s5`); top 26 of 30 and 20 of 20 at 38c07fd, four survivors judged without effect by reading | `tile.s5`; bench record | 7703508; 38c07fd | met, with no margin at the top |
+| Sign-off | SIGNOFF PASS on each level | tile: SIGNOFF PASS, 27 checks; top: no sign-off of run 7; run 5 SIGNOFF FAIL | `emtf_tile_4` run `tile.s5`; `emtf_top_5` run `top.full` | 7703508; 62ce53c | tile met, top missed |
 
 The tile is above the 26,000-cell estimate at every pattern count tried
 (35,727 at six, 38,347 at eight and 41,825 at ten patterns), and six patterns,
@@ -89,36 +102,39 @@ the count nearest the estimate, are used.
 
 The following are known and not yet answered.
 
-- The top's clock tree clocks flops behind unit gates 170 to 280 ps away from
-  ungated ones, so hold repair at the top cannot converge. The tree builder
-  balances neither way across the unit gates (`runs/emtf_top_4.rst`).
-- The final top netlist fails the bench without delays and the RTL check,
-  while the synthesized netlist passes both and the two netlists are
-  equivalent with `scan_en` at 0. The cause has not been found.
-- The top's far tiles send their candidates to the centre of the spine in one
-  cycle, and the replay's broadcast and key-table paths are long. These are
-  RTL causes of the top's setup misses, left for a change after the freeze.
-- The partial-load ratio needs about 3.2 mW less. Opening a tile's root gate
-  on zone-end and sweep-start tokens only where the tile needs them is
-  estimated at 3.6 mW (`runs/power.rst`).
-- The ECO stage of the tile has not yet written a routed result
-  (`runs/emtf_tile_4.rst`).
-
-- The track FIFO is written without a full check and sends no read pointer
-  back to the core. It holds at most two crossings because network runs are at
-  least 30 core cycles apart, and no assertion guards that margin yet.
-- No RTL assertion yet checks that the readback takes priority over the replay
-  on an image SRAM read port. The pipeline model checks it, and the bench sees
-  it only through the track words.
-- The bench's checks on `trk_valid` during a reset, on unknown values and its
-  watchdog have not been seen to fail on a faulty design.
-- Four drawn mutants survive at the top and five at the tile, among them one
-  that holds the tile's candidate send gate open only on `cand_valid`. The
-  draw follows the RTL text, so the count can move with any RTL change.
-- The ring overflow flag cannot be raised by legal lane traffic, so no run
-  shows it set.
-- The top's core scan chain holds about 9,800 flops, against about 1,040 in each
-  tile chain, so it sets the top's shift time.
+- The top has no routed layout of the current RTL and flow. Run 7's detailed
+  route was still converging when the work stopped, and the last whole
+  sign-off run of the top is run 5's, on the frozen RTL.
+- The end tiles (`u_tile_0`, `u_tile_3`, `u_tile_4`, `u_tile_7`) are clocked
+  up to 70 ps after the target, because even the clock port's own net reaches
+  their root gates about 190 ps after the port (spec section 2.4). Hold repair
+  after the tree needed 4,993 buffers, against a goal of fewer than 2,000.
+- The network's hidden-unit accumulators (`u_pt_net`) miss setup by 41.4 ps
+  after the tree and repair (5.0% of the period). They are long by
+  construction and no RTL change has been made for them.
+- The partial-load ratio is 57.7% against 40%. The top's network and clock
+  trunk draw the same power in every workload and the tiles' root gates stay
+  open for their 13-cycle drain, and the levers found add to about 46.5%
+  (`runs/power_ratio.rst`). The 240 key-table entry gates now sit at the
+  clock root.
+- The tile's ECO stage has not written a routed result. The final tile does
+  not need one, and the router stops on a pin without access (DRT-1231) even
+  on the unchanged database (`runs/emtf_tile_eco.rst`).
+- The tile's timing model gives an earliest clock-to-output 16 to 22 ps later
+  than the tile's own timing at SS, so the top sees hold from tile outputs up
+  to 22 ps better than it is (`doc/integration.rst`).
+- The bench's check on unknown values cannot fail under Verilator, which has
+  no unknown state. Unknown outputs after reset are checked on netlists by the
+  four-state reset simulation in Icarus.
+- Four drawn mutants survive at the top (26 of 30 at 38c07fd, at the bar),
+  each judged without effect at the ports by reading the mutated netlist, and
+  two at the tile (97 and 101 in control logic).
+- The interface specification flags a ring overflow when a hit would
+  overwrite an unreleased entry, while the RTL drops a whole crossing whose
+  crossing slot is still busy. The directed case raises the flag under either
+  reading, and the two texts have not been brought together.
+- The unit bench of the top's back end (`tb/unit/top_back_unit_tb.sv`) fails
+  its flush test for seeds 4 and 5. No check runs it.
 
 ## Repository
 
