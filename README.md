@@ -14,10 +14,11 @@ The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the design review table is `doc/design_review.rst` and the
 notes for chip integration are in `doc/integration.rst`.
 
-![Top of run emtf_top_5: eight tiles in two rows and the spine between them, cell density shaded, SRAMs and keep-outs outlined](runs/emtf_top_layout.png)
+![Top of run emtf_top_7: eight tiles in two rows and the spine between them, cell density shaded, SRAMs and keep-outs outlined](runs/emtf_top_layout.png)
 
-The picture is the GDS of the top of run `emtf_top_5` (commit 62ce53c),
-drawn by `flow/common/picture.py` as cell density with faint routing.
+The picture is the final GDS of the top of run `emtf_top_7` (commit f42c8df
+with the clock stage of 33c68d9), drawn by `flow/common/picture.py` as cell
+density with faint routing, with the tile's keep-out from its abstract.
 
 ## Status
 
