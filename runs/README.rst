@@ -122,12 +122,12 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - 8,554 (top's own cells, synthesized)
    * - ``emtf_top_7``
      - f42c8df with the clock stage of 33c68d9
-     - detailed route, stopped in pass 3
-     - -41.4 (clock tree)
-     - -1,240 (clock tree)
-     - +15.0 (clock tree, 4,993 hold buffers)
+     - GDS; every sign-off check but mutants (``top.r7``)
+     - -70.6 (sign-off)
+     - -5,492 (sign-off)
+     - -22.3 (sign-off)
      - 0
-     - 3,798 after pass 2 of 64, stopped in pass 3
+     - 0
      - 8,593 (top's own cells, synthesized)
    * - ``emtf_tile_eco``
      - 3b0dd41
@@ -216,7 +216,7 @@ The following records give the cause and fix of each run that changed the flow.
    * - ``emtf_top_6.rst``
      - clock stage brought to one target per clock, trials on run 4's placement and run 6; hold repair stalled on an overshot delay
    * - ``emtf_top_7.rst``
-     - the designed tree and every closure change, to detailed route
+     - the designed tree and every closure change, routed clean to GDS, with its sign-off run
    * - ``emtf_top_gatesim.rst``
      - cause of the gate-level and RTL mismatch of run 5's final netlist
    * - ``emtf_top_grid.rst``

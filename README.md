@@ -35,18 +35,18 @@ The top is not signed off. Its clock tree is now designed to one target
 insertion delay per clock (spec section 2.4): in run `emtf_top_7` the
 medians of ungated and gated `core_clk` flops are equal at 500.2 ps at SS,
 where run 4 had them 167 ps apart, and hold repair after the tree finished
-with 4,993 buffers and no RSZ-0060. The gate-level and RTL mismatches of run
-5's final netlist are explained and fixed (synthesis names, a same-edge input
-race in the bench, the output gate's reset term, `runs/emtf_top_gatesim.rst`).
-Run 7 holds every RTL change made for timing and power closure, 51 scan
-chains and a grid that brings the top's drop on run 5's layout from
-2.06%/2.38% to 1.13%/1.05% (`runs/emtf_top_grid.rst`). It reached detailed
-route with no global-route overflow, and its detailed route was still
-converging when the work stopped, so it has no GDS and no sign-off run
-(`runs/emtf_top_7.rst`). The last whole sign-off run of the top is run 5's
-(SIGNOFF FAIL, `runs/emtf_top_5.rst`). The partial-load power ratio is
-missed (57.7% against 40%, `runs/power_ratio.rst`). Every open item stands
-in `signoff/pending`.
+with 4,993 buffers and no RSZ-0060. Run 7 holds every RTL change made for
+timing and power closure, 51 scan chains and a strengthened grid, and its
+detailed route with the committed settings ended with no marker. Every
+sign-off check but mutants ran on it (run `top.r7`, `runs/emtf_top_7.rst`):
+routing, DRC, LVS, the gate-level runs and the RTL check of the final
+netlist, power, equivalence, crossings, bench and coverage pass, and setup (-70.6 ps),
+hold (-22.3 ps on two scan-port paths), data slew, clock slew and link port
+skew, and the static drop at the image SRAMs (2.11% / 2.52%) stay open. The
+gate-level and RTL failures of run 5 are explained and fixed
+(`runs/emtf_top_gatesim.rst`). The partial-load power ratio is missed
+(57.7% against 40%, `runs/power_ratio.rst`). Every open item stands in
+`signoff/pending`.
 
 ## RTL freeze
 
@@ -76,15 +76,15 @@ views, so they are estimates.
 | Latency after the last hit word | 120 core cycles | 107 (budget 117) | function sign-off run `fn2`, `test=latency` | 7703508 | met |
 | Tile setup at SS, 0.8316 ns | WNS 0 at sign-off, -42 ps at placement | +19.8 ps at sign-off | `emtf_tile_4`, sign-off run `tile.s5` | bfce430 (layout), 7703508 (sign-off) | met |
 | Tile hold at SS and FF | 0 | +4.9 ps at sign-off | same | same | met |
-| Top setup at SS | WNS 0 at sign-off, within about 5% at placement | -51.8 ps placed with ideal clocks (`emtf_top_6`); -41.4 ps after the tree and repair, 56 endpoints in `u_pt_net` (`emtf_top_7`); no sign-off of run 7; -265.0 ps at sign-off in run 5 | `emtf_top_6`, `emtf_top_7`, `emtf_top_5` | af0d263, f42c8df, 62ce53c | missed |
-| Top hold | 0 | +15.0 ps after the tree with 4,993 hold buffers (goal under 2,000), placement parasitics; -165.6 ps at sign-off in run 5 | `emtf_top_7`; `emtf_top_5` run `top.full` | f42c8df; 62ce53c | not measured at sign-off |
-| Link clock, 601.2 MHz | met at sign-off | ungated and gated flops at medians of 388.4 and 390.8 ps at SS after the tree; setup met and skew 152 ps in run 5 | `emtf_top_7`; `emtf_top_5` | f42c8df; 62ce53c | not measured at sign-off |
+| Top setup at SS | WNS 0 at sign-off, within about 5% at placement | -70.6 ps at sign-off, 272 endpoints (replay lookup paths); -51.8 ps placed with ideal clocks (`emtf_top_6`), -41.4 ps after the tree | `emtf_top_7` sign-off run `top.r7`; `emtf_top_6` | b23c91b (sign-off), f42c8df (layout); af0d263 | missed |
+| Top hold | 0 | -22.3 ps at SS and -13.9 ps at FF at sign-off, 2 to 5 endpoints on scan ports; 4,993 hold buffers after the tree (goal under 2,000) | `emtf_top_7` run `top.r7` | b23c91b, f42c8df | missed |
+| Link clock, 601.2 MHz | met at sign-off | setup met; port register skew 109.1 ps against 83.2 ps at SS, clock slew 173 ps at TT on 37 pins | `emtf_top_7` run `top.r7` | b23c91b, f42c8df | missed |
 | Tile cells | 36,000 planned (size check 54,000) | 35,794 synthesized in the signed-off run | `emtf_tile_4` run `tile.s5` | bfce430 | met |
 | Die-area goals | tile 9,500 um2, top 120,000 um2 | tile 9,420.3 um2 (100.548 x 93.690 um); top 118,308 um2 (452.196 x 261.630 um) | `emtf_tile_4` run `tile.s5`; `emtf_top_7` | 7703508; f42c8df | met |
 | Top clock tree | gated and ungated `core_clk` sinks within 50 ps at SS | medians 500.2 and 500.2 ps; gated 444.5 to 553.6 ps, ungated 489.7 to 602.2 ps; end tiles up to 70 ps after the target | `emtf_top_7` clock stage | f42c8df | met by median, not by range |
 | Scan chains | balanced, every chain shifted | 40 tile chains of 1,034 or 1,035, 10 top core chains of 1,029 or 1,030, one link chain of 984 | `emtf_top_7` | f42c8df | chains balanced; shift of run 7 not simulated |
 | Top's own cells | 48,000 planned (size check 72,000) | 49,908 synthesized, tiles and SRAMs counted as one cell each | `emtf_top_7` | f42c8df | within the size check |
-| Static IR drop at 1.25 times full load | 3% per rail (tile 0.6%, top 1.8% at full load) | tile 0.28% / 0.27% by sign-off; top 1.13% / 1.05% at full load on run 5's layout with the new grid (run 5 activity, an estimate) | `emtf_tile_4` run `tile.s5`; `runs/emtf_top_grid.rst` | 7703508; 6573690 | tile met, top not measured on a final layout |
+| Static IR drop at 1.25 times full load | 3% per rail (tile 0.6%, top 1.8% at full load) | tile 0.28% / 0.27%; top 2.11% / 2.52% (VDD / VSS) at full load by sign-off, worst at the image SRAMs | `emtf_tile_4` run `tile.s5`; `emtf_top_7` run `top.r7` | 7703508; b23c91b | tile met, top share missed |
 | Idle standard-cell power | 15% of full load | 10.7% | `runs/power_ratio.rst`, run `cts7` | f42c8df | met on the clock-stage database |
 | Partial-load standard-cell power | 40% of full load | 57.7% | `runs/power_ratio.rst`, run `cts7` | f42c8df | missed |
 | Flops behind clock gates | at least 92% | 95.4% of the top's own flops (10,780 of 11,305 by the clock stage of run 7); 99.1% of all flops in run v4 | `emtf_top_7`; `runs/power.rst` run `v4` | f42c8df; 5998d79 | met |
@@ -92,8 +92,8 @@ views, so they are estimates.
 | SLVT share of cells | at most 35% | 32.0% | `runs/power.rst`, run `v4` | 5998d79 | met on the netlists |
 | Tile floorplan (aspect 1.0 to 1.2, 54%, keep-out, pin sides, M1 to M6) | as specified | 100.5 x 93.7 um die, 53.9% at the start and 59.0% routed; the floorplan check passes | `emtf_tile_4`; `runs/checks.rst` | bfce430 | met |
 | Line and branch coverage | 90% each | 100% of lines and branches | function sign-off run `fn2` | 7703508 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20 (`tile.s5`); top 26 of 30 and 20 of 20 at 38c07fd, four survivors judged without effect by reading | `tile.s5`; bench record | 7703508; 38c07fd | met, with no margin at the top |
-| Sign-off | SIGNOFF PASS on each level | tile: SIGNOFF PASS, 27 checks; top: no sign-off of run 7; run 5 SIGNOFF FAIL | `emtf_tile_4` run `tile.s5`; `emtf_top_5` run `top.full` | 7703508; 62ce53c | tile met, top missed |
+| Mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20 (`tile.s5`); top 26 of 30 and 20 of 20, four survivors judged without effect by reading | `tile.s5`; bench record | 7703508; 5264332 | met, with no margin at the top |
+| Sign-off | SIGNOFF PASS on each level | tile: SIGNOFF PASS, 27 checks; top: no whole run; every check but mutants on run 7, with slack, electrical, clocks and ir open | `emtf_tile_4` run `tile.s5`; `emtf_top_7` run `top.r7` | 7703508; b23c91b | tile met, top missed |
 
 The tile is above the 26,000-cell estimate at every pattern count tried
 (35,727 at six, 38,347 at eight and 41,825 at ten patterns), and six patterns,
@@ -103,16 +103,19 @@ the count nearest the estimate, are used.
 
 The following are known and not yet answered.
 
-- The top has no routed layout of the current RTL and flow. Run 7's detailed
-  route was still converging when the work stopped, and the last whole
-  sign-off run of the top is run 5's, on the frozen RTL.
+- The top misses setup by 70.6 ps at sign-off on the replay's lookup and
+  address paths, and hold by 22.3 ps on two scan-port paths; 28 data pins and
+  37 clock pins (around the link reset synchronizer) are over their slew
+  limits, and the link's port registers are 109 ps apart. No ECO stage of the
+  top exists yet for these.
 - The end tiles (`u_tile_0`, `u_tile_3`, `u_tile_4`, `u_tile_7`) are clocked
   up to 70 ps after the target, because even the clock port's own net reaches
   their root gates about 190 ps after the port (spec section 2.4). Hold repair
   after the tree needed 4,993 buffers, against a goal of fewer than 2,000.
-- The network's hidden-unit accumulators (`u_pt_net`) miss setup by 41.4 ps
-  after the tree and repair (5.0% of the period). They are long by
-  construction and no RTL change has been made for them.
+- Sign-off reads the top's static drop as 2.11% / 2.52% at the image SRAMs,
+  with their power from the typical Liberty views, while the requirements
+  give 2.5 mW per image SRAM for IR analysis; the own checks were not run on
+  run 7's final layout.
 - The partial-load ratio is 57.7% against 40%. The top's network and clock
   trunk draw the same power in every workload and the tiles' root gates stay
   open for their 13-cycle drain, and the levers found add to about 46.5%
