@@ -3,12 +3,11 @@
 # -----------------------------------------------------------------------------
 # The tree builder runs with -no_insertion_delay and balances each net on its
 # own. Every sink class is then brought to one target arrival per clock: the
-# median arrival of the flops behind unit gates. Ungated flops get delay
-# buffers ahead of them, each unit gate moves to the tree net whose arrival is
-# the target less the gate's own subtree delay, each tile root gate to the net
-# that puts the tile's flops on the target, and each SRAM clock pin to an
-# ungated net at the target. Method and figures are in the specification's
-# clocking section.
+# median arrival of the flops behind unit gates. Ungated flops and SRAM clock
+# pins get delay buffers ahead of them, a unit gate far off the target moves
+# to a nearby net that arrives its subtree delay before it, and each tile
+# root gate to the net that puts the tile's flops on the target. Method and
+# figures are in the specification's clocking section.
 
 set ::block [ord::get_db_block]
 set block $::block
@@ -155,6 +154,19 @@ proc gate_delay {gate} {
   return [list [expr {[mean $arrivals] - [arrival [$gate findITerm CLK]]}] $arrivals]
 }
 
+# Arrivals of every flop behind a unit gate of one clock
+proc gated_arrivals {clock} {
+  lassign [survey $clock] gates groups candidates
+  set arrivals {}
+  foreach gate $gates {
+    set measured [gate_delay $gate]
+    if {$measured ne ""} {
+      lappend arrivals {*}[lindex $measured 1]
+    }
+  }
+  return $arrivals
+}
+
 # Net whose driver arrival is nearest the wanted one, the closest such net
 # within the tolerance first
 proc pick_net {candidates wanted location tolerance} {
@@ -220,13 +232,7 @@ set target [dict create]
 set ::delay_count 0
 foreach clock $clocks {
   lassign [survey $clock] gates groups candidates
-  set gated {}
-  foreach gate $gates {
-    set measured [gate_delay $gate]
-    if {$measured ne ""} {
-      lappend gated {*}[lindex $measured 1]
-    }
-  }
+  set gated [gated_arrivals $clock]
   dict set target $clock [median $gated]
   utl::info FLW 930 [format "%s: %d unit gates, %d gated flops, target %.1f ps" \
     $clock [llength $gates] [llength $gated] [dict get $target $clock]]
@@ -445,24 +451,11 @@ proc delay_ungated {clocks target} {
   return $added
 }
 
-# Gated flops' median arrival, the target of a clock
-proc gated_median {clock} {
-  lassign [survey $clock] gates groups candidates
-  set gated {}
-  foreach gate $gates {
-    set measured [gate_delay $gate]
-    if {$measured ne ""} {
-      lappend gated {*}[lindex $measured 1]
-    }
-  }
-  return [median $gated]
-}
-
 # The delay buffers and moved root gates load the tree, which moves the gated
 # flops' median, so the target is measured again and both steps repeated.
 for {set round 0} {$round < 5} {incr round} {
   foreach clock $clocks {
-    dict set target $clock [gated_median $clock]
+    dict set target $clock [median [gated_arrivals $clock]]
   }
   set added [delay_ungated $clocks $target]
   set moved [place_root_gates $target $tile_latency]
@@ -488,13 +481,7 @@ foreach clock $clocks {
       lappend ungated [arrival $pin]
     }
   }
-  set gated {}
-  foreach gate $gates {
-    set measured [gate_delay $gate]
-    if {$measured ne ""} {
-      lappend gated {*}[lindex $measured 1]
-    }
-  }
+  set gated [gated_arrivals $clock]
   foreach {name values} [list ungated $ungated gated $gated] {
     if {[llength $values]} {
       utl::info FLW 934 [format "%s %s flops: %d, %.1f to %.1f ps, median %.1f ps" $clock $name \
