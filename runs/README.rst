@@ -147,6 +147,42 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - not run
      - 68 rule markers, 149 shorts
      - 5,173 cells
+   * - ``tile.s5`` (record ``emtf_tile_4.rst``, section 7)
+     - 7703508
+     - whole sign-off configuration on the database of ``emtf_tile_4``
+     - +19.8
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 5,228 cells
+   * - all three fixes, ``3_place`` (record ``emtf_top_gatesim.rst``)
+     - 59f4f7f with the three fixes
+     - placement of the frozen RTL rebuilt; sign-off's rtl (pass) and gatesim (22 of 22) only
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+   * - grid on run 5's layout (record ``emtf_top_grid.rst``)
+     - 6573690
+     - run 5's final database with its grid drawn again; own IR check only (1.13% / 1.05%)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+   * - ``cts7`` (record ``power_ratio.rst``)
+     - f42c8df
+     - run 7's clock-stage database; power script only (partial 57.7%, idle 10.7%)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
    * - ``tile_p8`` (record *Tile size and patterns*)
      - 13f0ba4
      - placement, eight patterns, ideal clock

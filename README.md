@@ -89,10 +89,10 @@ views, so they are estimates.
 | Partial-load standard-cell power | 40% of full load | 57.7% | `runs/power_ratio.rst`, run `cts7` | f42c8df | missed |
 | Flops behind clock gates | at least 92% | 95.4% of the top's own flops (10,780 of 11,305 by the clock stage of run 7); 99.1% of all flops in run v4 | `emtf_top_7`; `runs/power.rst` run `v4` | f42c8df; 5998d79 | met |
 | SRAM enabled in the idle workload | none | none in 780 cycles of the idle window | `runs/power_ratio.rst`, run `cts7` | f42c8df | met on the clock-stage database |
-| SLVT share of cells | at most 35% | 32.0% | `runs/power.rst`, run `v4` | 5998d79 | met on the netlists |
+| SLVT share of cells | at most 35% | 32.0% | `runs/power.rst`, run `v4` | 5998d79 | met on the frozen RTL's netlists; not measured on run 7 |
 | Tile floorplan (aspect 1.0 to 1.2, 54%, keep-out, pin sides, M1 to M6) | as specified | 100.5 x 93.7 um die, 53.9% at the start and 59.0% routed; the floorplan check passes | `emtf_tile_4`; `runs/checks.rst` | bfce430 | met |
 | Line and branch coverage | 90% each | 100% of lines and branches | function sign-off run `fn2` | 7703508 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20 (`tile.s5`); top 26 of 30 and 20 of 20, four survivors judged without effect by reading | `tile.s5`; bench record | 7703508; 5264332 | met, with no margin at the top |
+| Mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20 (`tile.s5`); top 26 of 30 and 20 of 20, four survivors judged without effect by reading | `tile.s5`; top mutant run at 5264332 (`tb/README.rst`) | 7703508; 5264332 | met, with no margin at the top |
 | Sign-off | SIGNOFF PASS on each level | tile: SIGNOFF PASS, 27 checks; top: no whole run; every check but mutants on run 7, with slack, electrical, clocks and ir open | `emtf_tile_4` run `tile.s5`; `emtf_top_7` run `top.r7` | 7703508; b23c91b | tile met, top missed |
 
 The tile is above the 26,000-cell estimate at every pattern count tried
@@ -137,6 +137,8 @@ The following are known and not yet answered.
   overwrite an unreleased entry, while the RTL drops a whole crossing whose
   crossing slot is still busy. The directed case raises the flag under either
   reading, and the two texts have not been brought together.
+- IR maps are drawn by two scripts: `scripts/power_checks.py` has its own
+  PNG writer beside `flow/common/ir_map.py`, which the grid record used.
 - The unit bench of the top's back end (`tb/unit/top_back_unit_tb.sv`) fails
   its flush test for seeds 4 and 5. No check runs it.
 
