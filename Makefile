@@ -218,7 +218,17 @@ $(TOP)/final.done: $(TOP)/keys/final $(TOP)/route.done
 	$(TOP_ORFS) do-finish do-gds
 	touch $@
 
-.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top
+# ECO on the routed database, finished as the variant eco
+$(TOP)/keys/eco: $(TOP)/keys/final FORCE
+	@$(call top_settings,ECO)
+	$(call digest,$< $@.mk flow/emtf_top/eco.tcl,)
+$(TOP)/eco.done: $(TOP)/keys/eco $(TOP)/final.done
+	$(TOP_ORFS) run RUN_SCRIPT=flow/emtf_top/eco.tcl RUN_LOG_NAME_STEM=eco
+	cp $(TOP)/results/asap7/emtf_top/eco/6_1_fill.sdc $(TOP)/results/asap7/emtf_top/eco/6_final.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	touch $@
+
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top eco-top
 synth-top:     $(TOP)/synth.done
 floorplan-top: $(TOP)/floorplan.done
 place-top:     $(TOP)/place.done
@@ -226,21 +236,22 @@ cts-top:       $(TOP)/cts.done
 grt-top:       $(TOP)/grt.done
 route-top:     $(TOP)/route.done
 final-top:     $(TOP)/final.done
+eco-top:       $(TOP)/eco.done
 
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
 # The top's GDS already holds the tile's, merged at its finish stage. Its
-# netlist, SPEF and SDC come from the final database, one session a mode.
-TOP_RESULTS = $(TOP)/results/asap7/emtf_top/base
+# netlist, SPEF and SDC come from the ECO's final database, one session a mode.
+TOP_RESULTS = $(TOP)/results/asap7/emtf_top/eco
 TOP_VIEW_FILES = $(TOP)/views/emtf_top.gds $(TOP)/views/emtf_top.v \
                  $(TOP)/views/emtf_top_func.sdc $(TOP)/views/emtf_top_shift.sdc \
                  $(foreach corner,slow typical fast,$(TOP)/views/emtf_top_$(corner).spef)
 
-$(TOP)/views.done: $(TOP)/final.done flow/emtf_top/views.tcl
-	$(TOP_ORFS) run RUN_SCRIPT=flow/emtf_top/views.tcl RUN_LOG_NAME_STEM=views_func \
+$(TOP)/views.done: $(TOP)/eco.done flow/emtf_top/views.tcl
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/emtf_top/views.tcl RUN_LOG_NAME_STEM=views_func \
 	  CORNERS=slow EMTF_VIEW_MODE=func EMTF_VIEW_STAGE=6_final EMTF_VIEW_DIR=$(TOP)/views
-	$(TOP_ORFS) run RUN_SCRIPT=flow/emtf_top/views.tcl RUN_LOG_NAME_STEM=views_shift \
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/emtf_top/views.tcl RUN_LOG_NAME_STEM=views_shift \
 	  CORNERS=slow EMTF_VIEW_MODE=shift EMTF_VIEW_STAGE=6_final EMTF_VIEW_DIR=$(TOP)/views
 	cp $(TOP_RESULTS)/6_final.gds $(TOP)/views/emtf_top.gds
 	@for view in $(TOP_VIEW_FILES); do test -s $$view || { echo "missing view $$view"; exit 1; }; done
@@ -252,7 +263,7 @@ $(TILE)/views/compare.txt: $(TILE)/views.done scripts/compare_views.py
 	mv $@.new $@
 
 # Layout picture of the top, with the tiles, SRAMs and keep-outs outlined
-runs/emtf_top_layout.png: $(TOP)/final.done $(TILE)/views.done flow/common/picture.py
+runs/emtf_top_layout.png: $(TOP)/eco.done $(TILE)/views.done flow/common/picture.py
 	$(PYTHON_EXE) flow/common/picture.py $(TOP_RESULTS)/6_final.gds \
 	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $@ 900 --lef $(EMTF_TILE_LEF) \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
@@ -295,7 +306,7 @@ checks:
 # Every level rebuilt to GDS and signed off, then the project's own checks.
 # A failing level does not stop the rest, so that one run shows every miss.
 signoff:
-	$(MAKE) final-tile tile-views final-top
+	$(MAKE) final-tile tile-views eco-top
 	status=0; \
 	signoff run signoff/emtf_tile.toml || status=1; \
 	signoff run signoff/emtf_top.toml || status=1; \

@@ -10,8 +10,8 @@ tile_views = "build/flow/emtf_tile/views"
 
 [files]
 synth = "build/flow/emtf_top/results/asap7/emtf_top/base/1_2_yosys.v"
-odb   = "build/flow/emtf_top/results/asap7/emtf_top/base/6_final.odb"
-gds   = "build/flow/emtf_top/results/asap7/emtf_top/base/6_final.gds"
+odb   = "build/flow/emtf_top/results/asap7/emtf_top/eco/6_final.odb"
+gds   = "build/flow/emtf_top/results/asap7/emtf_top/eco/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes

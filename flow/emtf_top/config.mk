@@ -118,6 +118,16 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION ?= 64
 
 # -----------------------------------------------------------------------------
+# ECO
+# -----------------------------------------------------------------------------
+# Repair on the routed database with its extracted parasitics. The setup
+# margin covers the gap between the stage's estimate of the changed nets and
+# the extraction; the hold margin is small, since every added buffer is a
+# net to route again.
+export EMTF_ECO_SETUP_MARGIN = 20
+export EMTF_ECO_HOLD_MARGIN  = 5
+
+# -----------------------------------------------------------------------------
 # Reports
 # -----------------------------------------------------------------------------
 export SKIP_REPORT_METRICS = 1

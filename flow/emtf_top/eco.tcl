@@ -1,0 +1,272 @@
+# -----------------------------------------------------------------------------
+# eco.tcl : emtf_top clock, slew and timing repair on the routed database
+# -----------------------------------------------------------------------------
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Constraints after the tree, extracted parasitics at each corner
+set ::clock_tree_built 1
+source $::env(EMTF_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc report_state {label} {
+  utl::info FLW 940 "eco $label: setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
+ hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps,\
+ setup TNS [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e12}]] ps"
+}
+report_state start
+
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Pin positions of every signal net, to find the nets that an edit touches
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set points {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend points [$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]
+    }
+    dict set pins [$net getName] [lsort $points]
+  }
+  return $pins
+}
+
+proc inst_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+remove_fillers
+set before  [net_pins]
+set masters [inst_masters]
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# -----------------------------------------------------------------------------
+# Clock sinks far from their delay buffer
+# -----------------------------------------------------------------------------
+# The clock stage hangs each ungated leaf group on a delay buffer of its own.
+# In run 7 one such BUFx2 also drove a reset synchronizer 148 um from the
+# group's other seven flops, and its eight pins reached 173 ps of slew at TT.
+# A sink that far from every other sink of its delay net moves to the nearest
+# leaf net of the same clock.
+set leaf_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_leaf_\d+_(core_clk|link_clk)$} [$inst getName] -> clock]} {
+    set output [$inst findITerm Y]
+    dict lappend leaf_nets $clock [list [$output getNet] [centre [$inst getBBox]]]
+  }
+}
+
+proc clock_of {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set source [driver $net]
+    if {$source eq ""} {
+      return ""
+    }
+    set name [[$source getInst] getName]
+    if {[regexp {^clkbuf_leaf_\d+_(core_clk|link_clk)$} $name -> clock]} {
+      return $clock
+    }
+    set net [[[$source getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+set far_limit [expr {40 * $dbu}]
+set moved_sinks 0
+foreach inst [$block getInsts] {
+  if {![string match emtf_clock_delay_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [list $iterm [centre [[$iterm getInst] getBBox]]]
+    }
+  }
+  if {[llength $sinks] < 3} {
+    continue
+  }
+  foreach sink $sinks {
+    lassign $sink iterm place
+    lassign $place sink_x sink_y
+    set nearest ""
+    foreach other $sinks {
+      lassign $other other_iterm other_place
+      if {$other_iterm eq $iterm} {
+        continue
+      }
+      set distance [expr {abs([lindex $other_place 0] - $sink_x) + abs([lindex $other_place 1] - $sink_y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest <= $far_limit} {
+      continue
+    }
+    set clock [clock_of $net]
+    if {$clock eq ""} {
+      utl::error FLW 941 "no clock found above [$net getName]"
+    }
+    set best ""
+    foreach candidate [dict get $leaf_nets $clock] {
+      lassign $candidate leaf leaf_place
+      set distance [expr {abs([lindex $leaf_place 0] - $sink_x) + abs([lindex $leaf_place 1] - $sink_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    utl::info FLW 942 [format "%s/%s moves from %s to %s, %.1f um from the next sink" \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] [$best getName] \
+      [expr {$nearest / double($dbu)}]]
+    $iterm disconnect
+    $iterm connect $best
+    incr moved_sinks
+  }
+}
+utl::info FLW 943 "$moved_sinks far clock sinks moved"
+
+# -----------------------------------------------------------------------------
+# Track output registers
+# -----------------------------------------------------------------------------
+# The trk_data registers sit behind the output gate and two buffer levels, so
+# at SS they were clocked 109 ps after the mean of the link port registers,
+# against a port skew bar of 5% of the link period. The gate moves one buffer
+# level up the link tree, beside the leaf buffer that fed it.
+set gate [$block findInst u_track_tx/u_out_gate/u_icg]
+if {$gate eq "NULL"} {
+  utl::error FLW 944 "no track output gate"
+}
+set clock_pin [$gate findITerm CLK]
+set leaf [driver [$clock_pin getNet]]
+if {$leaf eq "" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} {
+  utl::error FLW 945 "the track output gate is not fed by a clock buffer"
+}
+set upper [[[$leaf getInst] findITerm A] getNet]
+utl::info FLW 946 "u_track_tx/u_out_gate moves from [[$clock_pin getNet] getName] to [$upper getName]"
+$clock_pin disconnect
+$clock_pin connect $upper
+report_state "after clock edits"
+
+# -----------------------------------------------------------------------------
+# Slew, load and timing repair
+# -----------------------------------------------------------------------------
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+report_state "after repair_design"
+repair_timing -setup -setup_margin $::env(EMTF_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
+report_state "after setup repair"
+repair_timing -hold -hold_margin $::env(EMTF_ECO_HOLD_MARGIN) -verbose
+report_state "after hold repair"
+
+# -----------------------------------------------------------------------------
+# Legalization of new and resized cells
+# -----------------------------------------------------------------------------
+# Unchanged cells are locked, so only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+set changed_cells 0
+dict for {name master} [inst_masters] {
+  if {![dict exists $masters $name] || [dict get $masters $name] ne $master} {
+    incr changed_cells
+  }
+}
+utl::info FLW 947 "$changed_cells cells new or resized"
+
+# Nets whose pins were added, removed or moved lose their wires.
+set changed 0
+dict for {name points} [net_pins] {
+  if {![dict exists $before $name] || [dict get $before $name] ne $points} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+}
+global_route -end_incremental
+utl::info FLW 948 "$changed nets with changed pins"
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+# The router can stop on DRT-1231 (a pin without an access point) at a net that
+# the edits did not touch. That net loses its wires and the route runs again.
+set report $::env(REPORTS_DIR)/eco_route_drc.rpt
+set route_log $::env(LOG_DIR)/eco_route.log
+for {set attempt 1} {1} {incr attempt} {
+  set command [list detailed_route -output_drc $report \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+  if {![catch {tee -file $route_log $command}]} {
+    break
+  }
+  set file [open $route_log]
+  set text [read $file]
+  close $file
+  if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+    utl::error FLW 949 "eco route failed, see $route_log"
+  }
+  set split [string last / $pin_name]
+  set inst  [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+  set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+  set net   [$iterm getNet]
+  utl::warn FLW 950 "DRT-1231 at $pin_name, net [$net getName] routed again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+if {[file size $report] > 0} {
+  utl::error FLW 951 "eco: router markers remain ($report)"
+}
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Written as the fill stage of its own variant, which the final report takes up
+set outdir [file dirname $::env(RESULTS_DIR)]/eco
+file mkdir $outdir
+write_db $outdir/6_1_fill.odb
+write_sdc -no_timestamp $outdir/6_1_fill.sdc
