@@ -328,6 +328,17 @@ port. This skew is left to hold repair on the paths into those tiles. Scan chain
 only the hops between gates see the skew between branches as a hold
 requirement.
 
+The ECO stage on the routed database makes two more clock edits. A sink of a
+delay buffer's net that lies more than 40 um from every other sink of that net
+moves to the nearest leaf net of its clock. In run ``emtf_top_7`` this was the
+link reset synchronizer's first stage, 148 um from the seven flops that shared
+its buffer, and the eight clock pins of that net reached 173 ps of slew at TT.
+The track output registers sit behind the output gate and two buffer levels,
+so at SS they were clocked 109 ps after the mean of the link port registers,
+against a port skew bar of 5% of the link period (83.2 ps). The output gate
+therefore moves one level up the link tree, beside the leaf buffer that fed
+it.
+
 3 Data flow of a crossing
 =========================
 
@@ -1437,9 +1448,8 @@ over every SRAM at 1.08 um, eight per rail across an image SRAM, and joins
 them to the M6 straps above. The rows between two image SRAMs are 6 um long
 inside the SRAMs' 2 um halos. At a 5.4 um pitch such a row can be fed by one
 strap at one end only, up to 3.8 um along 0.018 um rails, so the top's own M5
-pitch is 2.7 um, which puts at least two straps per rail across each row. M7
-is unchanged, because the drop does not pass through it. The grid is given in
-the table below.
+pitch is 2.7 um, which puts at least two straps per rail across each row.
+The grid is given in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -1485,9 +1495,37 @@ the table below.
      - 1.6
      - 6.25 (eight pairs per bump pitch)
      - top
+   * - M8, M9
+     - within one bump pitch of the image SRAMs
+     - 2.0
+     - 6.25
+     - top, ECO stage
+   * - M7
+     - free tracks within one bump pitch of the image SRAMs
+     - 0.16 to 0.544
+     - as the tracks allow
+     - top, ECO stage
+
+Sign-off takes each SRAM's power from its Liberty view at the workload's
+activity, which gives 7.5 mW for an image SRAM and 5.4 mW for the weight
+SRAM, three times the figures above. At that power the top dropped 17.6 mV on
+VSS and 14.8 mV on VDD at the image SRAMs in run ``emtf_top_7``, and 8.1 and
+6.0 mV with the figures above. The image SRAMs sit at the west end of the
+spine between a VDD bump over ``u_image_0`` and ``u_image_1`` and a VSS bump
+beside ``u_image_3``, so each rail reaches half of them only across 50 to
+60 um of the mesh above M6. Analyses in which one layer was given almost no
+resistance showed that the drop builds up there. M7, M8 or M9 alone removed
+8.6 to 9.5 mV of the 17.6 mV, while the SRAMs' M4 pins and V4 accounted for
+2.8 mV and V6 for 0.4 mV. The ECO stage therefore reinforces the grid within
+one bump pitch of the image SRAMs on the routed database. The M8 and M9
+straps there are widened to 2.0 um, the layers' maximum width, and every free
+M7 track takes a strap of 0.16 to 0.544 um, clear of the signal wires and
+joined by V6 and V7 arrays at the grid's cut pitch. M7 coverage in that
+region rises from 10% to 72%. On run 7's layout the sign-off method then
+reads 10.4 mV (1.48%) on VSS and 8.2 mV (1.17%) on VDD at the Liberty power.
 
 The top's M5 straps take 7.7% of the M5 area outside the tiles (3.8% at
-5.4 um), and the M7 straps 10.1% of M7. The drop of each level at full load
+5.4 um), and the M7 straps 10.1% of M7 outside the reinforced region. The drop of each level at full load
 is given below. The top's figures come from the own check's method on the
 layout of run ``emtf_top_5`` with this grid, whose supply wiring equals that
 of a floorplan rebuilt with it (run record *Top power grid and IR drop*,

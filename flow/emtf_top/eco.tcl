@@ -225,8 +225,32 @@ dict for {name points} [net_pins] {
     incr changed
   }
 }
-global_route -end_incremental
 utl::info FLW 948 "$changed nets with changed pins"
+
+# Scan-enable nets are routed again whole. On run 7 the router stopped on
+# DRT-1231 at the SE pin of an untouched scan flop beside an edit twice in one
+# stage, each time after 15 minutes, on two different enable nets.
+set enable_nets [dict create]
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SE]
+  if {$iterm eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {$net ne "NULL" && ![dict exists $enable_nets [$net getName]]} {
+    dict set enable_nets [$net getName] $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental
+utl::info FLW 952 "[dict size $enable_nets] scan-enable nets routed again"
+
+# Checkpoint ahead of the router
+set outdir [file dirname $::env(RESULTS_DIR)]/eco
+file mkdir $outdir
+write_db $outdir/6_0_eco_placed.odb
 
 # -----------------------------------------------------------------------------
 # Detailed route
@@ -260,13 +284,12 @@ if {[file size $report] > 0} {
   utl::error FLW 951 "eco: router markers remain ($report)"
 }
 
-# Fill and supplies
+# Fill, supplies and the grid around the image SRAMs
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+source flow/emtf_top/eco_grid.tcl
 
 # Written as the fill stage of its own variant, which the final report takes up
-set outdir [file dirname $::env(RESULTS_DIR)]/eco
-file mkdir $outdir
 write_db $outdir/6_1_fill.odb
 write_sdc -no_timestamp $outdir/6_1_fill.sdc
