@@ -181,6 +181,7 @@ foreach path {{{libraries}}} {{
 # activity wherever the simulation holds the gated tile clock still.
 create_clock -name core_clk -period 831.6
 read_vcd -scope reset_xsim_tb/dut/{tile} {vcd}
+report_power -digits 6
 report_design_area
 foreach net {{VDD VSS}} {{
   analyze_power_grid -net $net -voltage_file {maps}/tile_{workload}_$net.csv
@@ -197,6 +198,7 @@ set clock_tree_built 1
 source constraints/emtf_top/func.sdc
 set_propagated_clock [all_clocks]
 read_vcd -scope reset_xsim_tb/dut {vcd}
+report_power -digits 6
 {powers}
 report_design_area
 set_pdnsim_source_settings -bump_dx 50 -bump_dy 50 -bump_size 16 -bump_interval 2
@@ -204,6 +206,11 @@ foreach net {{VDD VSS}} {{
   analyze_power_grid -net $net -source_type BUMPS -voltage_file {maps}/top_{workload}_$net.csv
 }}
 """
+
+# The power behind each map must agree with the flat report's figure for the
+# same cells, so that a wire or activity left out of the database session
+# fails the map.
+IR_POWER_AGREEMENT = 0.02
 
 # SRAM power when accessed every cycle, in watts
 SRAM_WATTS = {"fakeregfile_64x64": 2.5e-3, "fakeram7_256x32": 2.0e-3}
@@ -248,16 +255,74 @@ def libraries(corner):
     return liberty_files(corner) + [f"{PLATFORM}/lib/NLDM/{path}" for path in MACRO_LIBERTY]
 
 
+# Nets that clock tree synthesis named after a gated clock net below the top
+# module (clknet_0_u_halo/own_row_clk) hold a slash in their flat names, and
+# the SPEF reader of a database session drops them without their parasitics.
+# Every net with a slash therefore takes its extracted total capacitance as a
+# lumped wire load, which the power calculation uses only on a net that has
+# no parasitic network.
+LUMPED_LOADS = r"""
+set lumped 0
+foreach net [get_nets *] {
+  set key [string map {\\ {}} [get_full_name $net]]
+  if {[info exists lumped_wire($key)]} {
+    set_load $lumped_wire($key) $net
+    incr lumped
+  }
+}
+puts "LUMPED $lumped of [array size lumped_wire] nets with a slash in the SPEF"
+"""
+
+
+def lumped_loads(args, level, spef):
+    """Tcl that sets the SPEF's total capacitance, in fF, on nets with a slash in their flat name."""
+    text = open(spef).read()
+    unit = re.search(r"^\*C_UNIT\s+(\S+)\s+(PF|FF)", text, re.M)
+    names = re.search(r"^\*NAME_MAP\n(.*?)^\*(?:PORTS|D_NET)", text, re.M | re.S)
+    if not unit or not names:
+        raise CheckError(f"no capacitance unit or name map in {spef}")
+    scale = float(unit.group(1)) * {"PF": 1000.0, "FF": 1.0}[unit.group(2)]
+    index = dict(re.findall(r"^\*(\d+)\s+(\S+)$", names.group(1), re.M))
+    path = os.path.abspath(os.path.join(args.out, f"lumped_{level}_{os.path.basename(spef)}.tcl"))
+    with open(path, "w") as out:
+        out.write("array set lumped_wire {\n")
+        for net, total in re.findall(r"^\*D_NET\s+\*(\d+)\s+(\S+)", text, re.M):
+            name = index.get(net, "").replace("\\", "")
+            if "/" in name:
+                out.write(f"  {{{name}}} {float(total) * scale:.6g}\n")
+        out.write("}\n")
+    return f"read_spef {spef}\nsource {path}" + LUMPED_LOADS
+
+
 def tile_parasitics(args, corner):
     if args.no_parasitics:
         return "# no parasitics: development run before layout"
-    return f"read_spef {spef_file(args.tile_spef, corner)}"
+    return lumped_loads(args, "tile", spef_file(args.tile_spef, corner))
 
 
 def top_parasitics(args, corner):
     if args.no_parasitics:
         return "# no parasitics: development run before layout"
-    return f"read_spef {spef_file(args.top_spef, corner)}"
+    return lumped_loads(args, "top", spef_file(args.top_spef, corner))
+
+
+def power_agreement(what, session, flat, log):
+    """Whether a database session's power matches the flat report's, and the line that says so."""
+    error = abs(session - flat) / flat if flat > 0 else float("inf")
+    return error <= IR_POWER_AGREEMENT, (
+        f"{what} draws {session * 1e3:.3f} mW against {flat * 1e3:.3f} mW in the flat report "
+        f"({100 * error:.1f}%, at most {100 * IR_POWER_AGREEMENT:.0f}%), see {log}")
+
+
+def session_power(text, log):
+    """Standard-cell power of a database session's report_power, in watts."""
+    found = {}
+    for group in ("Macro", "Total"):
+        match = re.search(rf"^{group}\s+(?:\S+\s+){{3}}(\S+)", text, re.M)
+        if not match:
+            raise CheckError(f"no {group} row of report_power in {log}")
+        found[group] = float(match.group(1))
+    return found["Total"] - found["Macro"]
 
 
 def parasitics(args, corner):
@@ -563,6 +628,9 @@ def main():
             failed += 1
             print(f"FAIL: {text}")
 
+    def agree(*item):
+        judge(*power_agreement(*item))
+
     # Structure
     text, log = sta(args, "structure", STRUCTURE.replace("{{{tiles}}}", "{" + " ".join(TILES) + "}"),
                     "SS")
@@ -651,6 +719,9 @@ def main():
                 f"VDD {tile_drops['VDD']:.2f}%, VSS {tile_drops['VSS']:.2f}% (share {IR_SHARES['tile']}% at full "
                 f"load) in {maps}" if tile_drops else f"none, see {ir_log}"))
             tile_maps = draw_maps(maps, f"tile_{name}", ir_log) if tile_drops else {}
+            if tile_drops:
+                agree(f"{name} load IR map of {busiest}", session_power(open(ir_log).read(), ir_log),
+                      tiles[busiest], ir_log)
             powers = [f"set_pdnsim_inst_power -inst {tile} -power {watts:.6g}" for tile, watts in tiles.items()]
             powers += [f"set_pdnsim_inst_power -inst {instance} -power "
                        f"{SRAM_WATTS[sram_master(instance, watched)] * share:.6g}"
@@ -663,6 +734,9 @@ def main():
                 f"VDD {drops['VDD']:.2f}%, VSS {drops['VSS']:.2f}% (share {IR_SHARES['top']}% at full load) "
                 f"in {maps}" if drops else f"none, see {ir_log}"))
             top_maps = draw_maps(maps, f"top_{name}", ir_log) if drops else {}
+            if drops:
+                agree(f"{name} load IR map of the top's own cells", session_power(open(ir_log).read(), ir_log),
+                      groups["Total"] - groups["Macro"] - sum(tiles.values()), ir_log)
             if name == "full" and drops and tile_drops:
                 full_drops = {"top": top_maps, "tile": tile_maps}
                 draw_maps(maps, "top_full", ir_log, IR_SCALE)
