@@ -35,39 +35,6 @@ proc net_pins {} {
   return $pins
 }
 
-# The router keeps the wires of untouched nets and routes the nets without
-# them. A route of the changed nets alone stopped on DRT-1231 at an untouched
-# scan-enable pin beside a new cell, so the nets of the cells beside each new
-# cell in its own row are routed again too. The signed-off database routed
-# again unchanged also stops on DRT-1231, so the rule is no guarantee.
-proc row_neighbour_nets {cells} {
-  set block  [ord::get_db_block]
-  set margin [expr {1 * [$block getDbUnitsPerMicron]}]
-  set rows [dict create]
-  foreach inst [$block getInsts] {
-    dict lappend rows [[$inst getBBox] yMin] $inst
-  }
-  set nets [dict create]
-  foreach cell $cells {
-    set box [$cell getBBox]
-    set x0 [expr {[$box xMin] - $margin}]
-    set x1 [expr {[$box xMax] + $margin}]
-    foreach inst [dict get $rows [$box yMin]] {
-      set other [$inst getBBox]
-      if {$inst eq $cell || [$other xMax] < $x0 || [$other xMin] > $x1} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set nets [$net getName] $net
-        }
-      }
-    }
-  }
-  return [dict values $nets]
-}
-
 # Master of every placed cell, to find new and resized cells
 proc inst_masters {} {
   set masters [dict create]
@@ -126,32 +93,54 @@ dict for {name points} $after {
     incr changed
   }
 }
-utl::info FLW 913 "eco: $changed nets with changed pins"
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend moved $inst
-  }
-}
-foreach net [row_neighbour_nets $moved] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr changed
-  }
-}
 global_route -end_incremental
-utl::info FLW 911 "eco: $changed nets rerouted"
+utl::info FLW 913 "eco: $changed nets with changed pins rerouted"
 
 # Detailed route of the changed nets, fill and supplies
+# The router can stop on DRT-1231 at a pin that keeps its net's old wire, also
+# on an untouched net. That net loses its wire and the route starts again,
+# at most five times. A route started again in the same session keeps the
+# markers of the stopped one and never reaches zero, so a stop after the
+# first markers were counted ends the stage instead.
 proc eco_route {} {
+  set block  [ord::get_db_block]
   set report $::env(REPORTS_DIR)/eco_route_drc.rpt
-  detailed_route -output_drc $report -verbose 1
-  if {[file size $report] > 0} {
-    utl::error FLW 916 "eco: router markers remain ($report)"
+  for {set attempt 1} {$attempt <= 6} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      set markers [drt::detailed_route_num_drvs]
+      utl::info FLW 917 "eco: route $attempt ended with $markers router markers"
+      if {$markers > 0} {
+        utl::error FLW 916 "eco: router markers remain ($report)"
+      }
+      return
+    }
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
+      error $message
+    }
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 918 "eco: DRT-1231 names $pin, which is on no net"
+    }
+    set net [$iterm getNet]
+    if {[regexp {Number of violations = |with [1-9][0-9]* violations} $log]} {
+      utl::error FLW 920 "eco: DRT-1231 at $pin after the route had counted markers; route again in a new session with net [$net getName] unrouted"
+    }
+    if {[$net getWire] eq "NULL"} {
+      utl::error FLW 919 "eco: DRT-1231 again on $pin, whose net [$net getName] has no wire"
+    }
+    odb::dbWire_destroy [$net getWire]
+    utl::info FLW 914 "eco: route $attempt stopped on DRT-1231 at $pin, net [$net getName] routed again"
   }
+  utl::error FLW 915 "eco: route still stops on DRT-1231 after [expr {$attempt - 1}] attempts"
 }
 
+# The router's first pass holds about 9 GB on this tile, so the timing data
+# is dropped before it to keep the stage within 12 GB. Constraints are read
+# again for the SDC that the final report takes up.
+sta::clear_sta
 if {$changed} {
   eco_route
   if {[check_antennas] > 0} {
@@ -164,10 +153,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 source flow/emtf_tile/keepout_check.tcl
 check_placement
-
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+source $::env(EMTF_SDC)
+set_propagated_clock [all_clocks]
 
 # Written as the fill stage of its own variant, which the final report takes up
 set outdir [file dirname $::env(RESULTS_DIR)]/eco
