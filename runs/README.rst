@@ -138,6 +138,15 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - not run
      - 2,260 at 60% of pass 2
      - 5,228 and 74 new cells
+   * - ``emtf_tile_eco_2``
+     - 7f04883
+     - ECO on the database of ``emtf_tile_4`` (74 cells); every route stopped on DRT-1231, the last two in pass 2 at different nets; not routed
+     - +19.8 (before the ECO)
+     - 0
+     - +4.9 before, +10.0 after repair (repair's estimate)
+     - not run
+     - 873 after pass 1
+     - 5,228 and 74 new cells
    * - ``emtf_tile_signoff_1`` (record of that name)
      - d7bb708
      - whole sign-off configuration on the database of ``emtf_tile_3``

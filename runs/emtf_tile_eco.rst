@@ -5,24 +5,39 @@ emtf_tile ECO stage on the signed-off database
 1 Run
 =====
 
-The ECO stage (``flow/emtf_tile/eco.tcl``, make target ``eco-tile``) was run
-on the routed database of run ``emtf_tile_4`` in a copy of that run's build
-folder (/var/cache/milo-emtf/h_tile/eco), with the scripts of commit 59f4f7f
-and then 3b0dd41, on seven threads. The signed-off results were not touched. The stage loads ``6_final.odb`` with
-extracted parasitics at both corners, repairs slew, setup and hold, legalizes
-the new cells with every other cell locked, removes the wires of the nets it
-changed and routes them again.
+The ECO stage (``flow/emtf_tile/eco.tcl``, make target ``eco-tile``) loads
+the routed database with extracted parasitics at both corners, repairs slew,
+setup and hold, legalizes the new cells with every other cell locked, removes
+the wires of the nets whose pins changed and routes them again. It writes the
+variant ``eco``, which the final report and the GDS merge then take up.
 
-The ECO stage has still not written a routed result. Each of its routes in
-this run was stopped at the 15 GB that the tile may take while the top's
-runs go on beside it, and no sign-off run could be made on an ECO result.
-The final tile does not need the ECO (section 5).
+The final tile needs no ECO. Run ``emtf_tile_4`` is signed off with +19.8 ps
+of setup and +4.9 ps of hold slack (section 6), so the stage is tested on a
+deliberate hold miss. The flow's hold margin (``HOLD_SLACK_MARGIN``, 10 ps)
+lies above the tile's +4.9 ps, and the stage repairs the 71 endpoints below
+it, which gives it 74 cells to place and route.
+
+Run ``emtf_tile_eco_2`` took the stage of commit 7f04883, then still without
+its ``FLW-0920`` ending (section 4.2), on a copy of run
+``emtf_tile_4``'s build folder (/var/cache/milo-emtf/h_tile5/eco) with
+``make -o build/flow/emtf_tile/final.done eco-tile NUM_CORES=4``, so the
+signed-off results were not touched. OpenROAD ran with jemalloc preloaded
+(``OPENROAD_EXE`` pointing at a wrapper) and under a guard that stops the run
+above 12 GB. Routes 1 to 3 below are those of its second start (section
+4.3). Route 4 below was a scratch start of the committed stage in a
+new session, with the wires of the two nets that routes 1 and 2 stopped on
+removed before the route. The earlier run ``emtf_tile_eco`` (commit 3b0dd41, routes A to C
+below) ran on seven threads.
+
+The ECO stage has still not written a routed result, and no sign-off run
+could be made on one.
 
 2 Repair
 ========
 
 Before any change the stage read the sign-off figures of run 4, so its
-constraints and parasitics agree with sign-off.
+constraints and parasitics agree with sign-off. The repair was the same in
+every run.
 
 .. code-block:: text
 
@@ -33,25 +48,63 @@ constraints and parasitics agree with sign-off.
    [INFO RSZ-0098] No setup violations found
    [INFO RSZ-0046] Found 71 endpoints with hold violations.
    [INFO RSZ-0032] Inserted 71 hold buffers.
+   [INFO FLW-0912] eco: 74 cells new or resized
+   [INFO FLW-0913] eco: 148 nets with changed pins rerouted
 
-The hold endpoints are the 71 below the flow's 10 ps margin
-(``HOLD_SLACK_MARGIN``), the worst of them on scan inputs of the ``u_halo``
-delay lines. That margin already makes the stage repair a few dozen
-endpoints, so no raised margin was needed to test it. The repair's own
-estimate of the worst hold slack rose from 4.9 ps to 10.0 ps, on new nets
-that have no extracted parasitics yet. Legalization moved only the 74 new
-cells (7.2 um at most), and the repair was the same in every run.
+The worst hold endpoints are scan inputs of the ``u_halo`` delay lines. The
+repair's own estimate of the worst hold slack rose from 4.9 ps to 10.0 ps, on
+new nets that have no extracted parasitics yet. Legalization moved only the
+74 new cells, by 7.2 um at most.
 
 3 Route
 =======
 
-Three routes were run. Route A (59f4f7f) repeats the earlier trial with its rule that
-removes the wires of every net within 2 um of a new cell. Route B uses the
-rule of commit 3b0dd41, which removes the wires of the nets whose pins
-changed and of the nets of the cells beside each new cell in its own row.
-Route C routes the signed-off database again with no change, for one pass.
+Each route in ``emtf_tile_eco_2`` began with 3 min 27 s of pin access. Every
+pass of the router covered the whole die and took 18 to 19 minutes on four
+threads. Every route stopped, as the following table shows.
 
-The following table gives the figures of the three routes.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 33 33
+
+   * - Route
+     - Nets without wires
+     - Passes
+     - End
+   * - 1
+     - 148
+     - pass 0 to 20%
+     - ``DRT-1231`` on ``net2964`` (scan enable, 26 pins)
+   * - 2
+     - 149
+     - pass 0: 1,109 markers; pass 1: 873; pass 2 to 20%
+     - ``DRT-1231`` on ``u_row_best/g_station[2].g_window.row_strips[41]``
+   * - 3
+     - 150
+     - pass 0: 1,982 markers; pass 1 at 50%: 1,931
+     - stopped by hand, since the count could not reach zero
+   * - 4 (new session)
+     - 150
+     - pass 0: 1,109 markers; pass 1: 873; pass 2 to 35%
+     - ``DRT-1231`` on ``u_rank/_0224_``, ended by ``FLW-0920``
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_cfg/g_mask_station\[2\].g_mask_word\[0\].word\[13\]$_DFF_P_/SE does not have access point
+   [INFO FLW-0914] eco: route 1 stopped on DRT-1231 at ..., net net2964 routed again
+   [INFO DRT-0199]   Number of violations = 1109.
+   [INFO DRT-0199]   Number of violations = 873.
+   [ERROR DRT-1231] Pin u_row_best/g_station\[2\].g_window.pair_strips\[41\]$_DFF_P_/D does not have access point
+   [ERROR DRT-1231] Pin u_rank/level\[65\]$_DFF_P_/SI does not have access point
+   [ERROR FLW-0920] eco: DRT-1231 at u_rank/level\[65\]$_DFF_P_/SI after the route had counted markers; ...
+
+Each quarter of a pass rose to between 11.3 and 11.8 GB and fell back to
+about 3 GB when it ended. The highest figure was 11.8 GB (11,478,208 KiB
+resident) in pass 0 of route 3. Routes 1 to 3 took 1 h 27 min from the
+stage's start to the stop, and route 4 ended after 48 min.
+
+The earlier run ``emtf_tile_eco`` gave the following routes, all with the
+repair above.
 
 .. list-table::
    :header-rows: 1
@@ -65,90 +118,128 @@ The following table gives the figures of the three routes.
      - 7,459
      - 819 (148 changed, 671 beside)
      - 0
-   * - Pin access
-     - 2 min 25 s
-     - 2 min 43 s
-     - 5 min 33 s
-   * - Markers after pass 1
+   * - Markers after pass 0
      - 14,811 (19 min)
      - 3,704 (13 min)
-     - stopped in pass 1
-   * - Markers in pass 2
-     - not reached
-     - 2,260 at 60% (16 min)
-     - not reached
-   * - Memory at the stop
-     - 14.5 GB
-     - 15.0 GB
-     - 11.4 GB
+     - stopped in pass 0
    * - End
-     - stopped by the run's memory guard
-     - stopped at the memory limit
-     - ``DRT-1231`` after 4 min
+     - stopped by the run's memory guard at 14.5 GB
+     - stopped at the memory limit, 15.0 GB
+     - ``DRT-1231`` on ``net2964`` in pass 0
 
-Route C stopped on a pin of a flop far from any change.
+4 Causes
+========
 
-.. code-block:: text
-
-   [ERROR DRT-1231] Pin u_cfg/g_mask_station\[2\].g_mask_word\[0\].word\[13\]$_DFF_P_/SE does not have access point
-
-A first start of route B with the allocator held to two arenas spent 66
-minutes of processor time in pin access, against 19 minutes normally, and
-was stopped.
-
-4 Cause
-=======
-
-The trial's 2,424 markers were not a route that grew. Its passes fell from
-14,811 to 2,424, as run 4's full route fell from 18,385 to 3,613, and it was
-stopped in its third pass. The 2 um rule had left 7,459 nets, a fifth of the
-tile's 37,595, without wires. The margin reaches seven rows above and below
-every new cell, so the router had to rebuild the wiring of 74 whole
-neighbourhoods. Those nets had 38,243 pins in all. Of the nets, 371 were clock
-nets and 272 had more than 20 pins. The row rule takes 706 nets beside the new
-cells, of which 62 are clock nets and 65 have more than 20 pins (both sets
-counted by a scratch session of the stage on the same repair).
-
-The router keeps the wires of untouched nets. A scratch route of the flow's
-small example design showed it: routed again unchanged, 435 of its 441 nets
-kept their wires, and with the wires of every twentieth net removed the route
-ended with no marker, also when a second detailed route followed in the same
-session. On the tile the row rule cut the nets to route by nine tenths and
-the first-pass markers by three quarters.
-
-Memory does not fall with the number of nets to route. The router's first
-pass reached 14 GB in routes A and B alike. The ECO session also holds both
-corners' libraries and parasitics, 2.4 GB before the router starts against
-1.1 GB in the flow's route stage, and run 4's route stage alone peaked at
-13.8 GB. A route inside the ECO session on seven threads therefore comes to
-15 GB, however small the edit. The fallback of the trial's script, which
-routed every net again, needs as much, so it was removed.
+4.1 DRT-1231
+------------
 
 ``DRT-1231`` does not come from the new cells. Route C met it on the
-unchanged database. The pin's net (``net2964``, a scan-enable branch of 26
-pins) was among the nets routed again in routes A and B, which went past the
-point where route C stopped. A pin whose net keeps the router's own earlier
-wire can therefore stop a route, and the row rule avoids that only where the
-net happens to touch a new cell's row.
+unchanged database, and route 1 at the same pin of ``net2964``, which
+neither the repair nor legalization touched. Pin access reports no pin
+without an access point (``#stdCellPinNoAp = 0``), and the stops fall in
+different passes, whose workers are offset from one another. This suggests
+that a pin whose net keeps its old wire can lose its access point at the edge
+of a worker, which was not confirmed in the router's source. A net
+without a wire is routed from its guide and passed the same place, in routes
+A, B and 2. The stage therefore destroys the wire of the net that the message
+names and routes again, at most five times (``FLW-0914``, ``FLW-0915``).
 
-5 Need for the ECO
+Route 4 repeated route 2's passes exactly, with the same marker counts, and
+passed the pin that had stopped route 2, but met a third net in pass 2. The
+stops are therefore not confined to a few nets. Each of the router's passes
+over the whole die can meet a new one, and each stop costs every pass before
+it, so one net per stop does not bring the route to an end in useful time.
+
+The row rule of commit 3b0dd41, which unrouted the nets of the cells beside
+each new cell, was removed. It met ``net2964`` only by chance and unrouted
+671 more nets.
+
+4.2 Markers kept between routes
+-------------------------------
+
+A second ``detailed_route`` in the same session keeps the markers of the
+first. Route 3 began pass 0 with route 2's 873 markers, ended it at 1,982
+(1,109 new and 873 kept) and ran pass 1 at 873 above route 2's figures. The
+router never clears the kept markers, so the count cannot reach zero. The
+flow's small example design shows the same. After a capped first route that
+ended with 4 markers, a second route in the same session stayed at 4 markers
+for its last three passes, while the same database routed in a new session
+reached 0 in its fourth pass.
+
+A retry is therefore sound only if the stopped route had counted no marker,
+as in route 1. The stage now ends with ``FLW-0920`` when ``DRT-1231`` comes
+later, and names the net to unroute in a new session.
+
+4.3 Memory
+----------
+
+Each quarter of a pass holds about 9 GB above the session until it ends,
+nearly the same on four threads as on seven (route C). In a first start of
+the run, with the timing data loaded, the session stood at 2.7 GB when
+routing began. Its first route peaked at 11.9 GB, and its second was stopped
+above the 12 GB cap in pass 0. The stage now drops the timing data before the route
+(``sta::clear_sta``) and reads the constraints again afterwards for its SDC,
+which took the session to 1.9 GB at the start of routing and the peak to
+11.8 GB. Its post-route slack report was removed with the timing data, since
+the final report extracts the layout and reports slack itself. jemalloc
+returned each quarter's memory once the quarter ended. The C library's
+allocator keeps it, and the full route of run ``emtf_tile_4`` held 11 to
+13 GB after pass 0.
+
+5 Figures before and after
+==========================
+
+No routed ECO result exists, so only the repair's own figures follow the
+change. The following table gives them beside the signed-off figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Signed-off tile (run 4, ``tile.s5``)
+     - After the ECO repair
+   * - Worst setup slack, SS
+     - +19.8 ps
+     - no setup repair needed; not measured after routing
+   * - Worst hold slack
+     - +4.9 ps (FF)
+     - +10.0 ps (repair's estimate, unrouted)
+   * - Cells
+     - 37,659 placed
+     - 74 added
+   * - Pins over the slew limit
+     - 0
+     - not measured
+   * - Router markers
+     - 0
+     - 873 after pass 1 of route 2
+   * - DRC markers / LVS shorts
+     - 0 / 0
+     - not run
+
+6 Need for the ECO
 ==================
 
 The final tile is signed off (run 4) with +19.8 ps of setup slack and +4.9 ps
-of hold slack. The ECO would add 74 cells for hold margin alone, taking the
-repair's estimate of the worst hold slack to 10 ps, and gains nothing that a
-check or a target of the tile asks for. It is not applied, and the database
-of run 4 stays the hand-off. Hold inside the tile loses 4 to 6 ps in flat
-timing at the top, so the ECO may be wanted once the top's flat timing passes
-otherwise.
+of hold slack, and the ECO is not applied. The database of run 4 stays the
+hand-off. The repair above adds 74 cells for hold margin alone and gains
+nothing that a check or a target of the tile asks for. Hold inside the tile
+loses 4 to 6 ps in flat timing at the top, so the ECO may be wanted once the
+top's flat timing passes otherwise.
 
-6 Not checked
+7 Not checked
 =============
 
-No routed ECO result exists, so the whole sign-off configuration was not run
-on one and there are no sign-off figures after the ECO. The hold slack after
-repair is the repair's estimate, not an extracted figure. The stage's antenna
-repair and its second route were not reached. Route B was not run past its
-second pass, so it is not known whether the row rule meets ``DRT-1231`` or
-ends without markers. A route in a session of its own, without the timing
-data, and with fewer threads was not tried.
+No sign-off run was made on an ECO result, so slack, electrical, routing and
+DRC figures after the ECO are missing. The stage's antenna repair, fill and
+second route, and the final report and GDS of the variant, were not reached.
+A route with every wire removed and the guides kept, which would not meet
+``DRT-1231`` on an old wire, was not tried. The full route of run
+``emtf_tile_4`` took 56 min on eight threads and peaked at 13.8 GB with the C
+library's allocator, so it is not known whether such a route fits within
+12 GB. A route started in a new session for each stop was tried only by hand
+(route 4), because the make target runs the stage as one session. The retry
+and its ending messages (``FLW-0914`` to ``FLW-0920``) were exercised on
+stubbed routes in a scratch session of the small example design, and on the
+tile through route 1's stop and route 4's ending.
