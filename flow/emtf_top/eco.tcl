@@ -226,70 +226,10 @@ dict for {name points} [net_pins] {
   }
 }
 utl::info FLW 948 "$changed nets with changed pins"
-
-# Scan-enable nets are routed again whole. On run 7 the router stopped on
-# DRT-1231 at the SE pin of an untouched scan flop beside an edit twice in one
-# stage, each time after 15 minutes, on two different enable nets.
-set enable_nets [dict create]
-foreach inst [$block getInsts] {
-  set iterm [$inst findITerm SE]
-  if {$iterm eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [$iterm getNet]
-  if {$net ne "NULL" && ![dict exists $enable_nets [$net getName]]} {
-    dict set enable_nets [$net getName] $net
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
 global_route -end_incremental
-utl::info FLW 952 "[dict size $enable_nets] scan-enable nets routed again"
 
-# Checkpoint ahead of the router
+# Written for the route, which runs in a session of its own
 set outdir [file dirname $::env(RESULTS_DIR)]/eco
 file mkdir $outdir
 write_db $outdir/6_0_eco_placed.odb
-
-# -----------------------------------------------------------------------------
-# Detailed route
-# -----------------------------------------------------------------------------
-# The router can stop on DRT-1231 (a pin without an access point) at a net that
-# the edits did not touch. That net loses its wires and the route runs again.
-set report $::env(REPORTS_DIR)/eco_route_drc.rpt
-set route_log $::env(LOG_DIR)/eco_route.log
-for {set attempt 1} {1} {incr attempt} {
-  set command [list detailed_route -output_drc $report \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-  if {![catch {tee -file $route_log $command}]} {
-    break
-  }
-  set file [open $route_log]
-  set text [read $file]
-  close $file
-  if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
-    utl::error FLW 949 "eco route failed, see $route_log"
-  }
-  set split [string last / $pin_name]
-  set inst  [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-  set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
-  set net   [$iterm getNet]
-  utl::warn FLW 950 "DRT-1231 at $pin_name, net [$net getName] routed again"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-if {[file size $report] > 0} {
-  utl::error FLW 951 "eco: router markers remain ($report)"
-}
-
-# Fill, supplies and the grid around the image SRAMs
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-source flow/emtf_top/eco_grid.tcl
-
-# Written as the fill stage of its own variant, which the final report takes up
-write_db $outdir/6_1_fill.odb
-write_sdc -no_timestamp $outdir/6_1_fill.sdc
+write_sdc -no_timestamp $outdir/6_0_eco_placed.sdc
