@@ -269,6 +269,8 @@ The following records give the cause and fix of each run that changed the flow.
    * - ``power_ratio.rst``
      - partial-load and idle power ratios of run 7's netlists, causes and levers
    * - ``emtf_tile_eco.rst``
-     - ECO stage on the signed-off tile: 74 cells, 819 nets rerouted, routes stopped at 15 GB; not applied
+     - ECO stage on the signed-off tile, tested on a deliberate hold miss: 74 cells; every route stopped on DRT-1231 at an untouched net; not applied
+   * - ``emtf_top_eco.rst``
+     - ECO stage on run 7: clock edits, slew, setup and hold repair, grid around the image SRAMs; routes around old wires stopped on DRT-1231, the whole top routed again from guides
    * - ``emtf_tile_signoff_1.rst``
      - first full sign-off run of the tile on the capped route: 19 checks pass

@@ -1,0 +1,123 @@
+==============================================
+emtf_top ECO of run 7: timing, clocks and grid
+==============================================
+
+1 Run
+=====
+
+The ECO stage took the routed database of run ``emtf_top_7`` (commit
+f42c8df with the clock stage of 33c68d9) and repaired what its sign-off run
+``top.r7`` left open. Every session ran in a copy of run 7's build folder
+with the routed tile's views of ``emtf_tile_4``, on eight threads for the
+repair and eleven for the last route. The run is called ``emtf_top_7e``.
+
+Sign-off of run 7 had found the following.
+
+.. code-block:: text
+
+   setup/func/SS   -0.070584 ns, u_replay/lookup_slot_q[0] to u_replay/g_lookup[3].address_q[4]; 272 of 25124 endpoints miss
+   hold/func/SS    -0.022266 ns, scan_in[43] to u_sweep_ctl/descriptor_number[10]/SI; 2 of 25072 endpoints miss
+   port_skew/func/SS/link_clk  0.10906 ns (at most 0.083165), u_track_tx/trk_data[63]/CLK at 0.4555, mean 0.3465
+   slew/func/TT    172.95 ps (at most 60), u_link_reset_sync/stage[0]/CLK; 37 of 11296 pins over
+   slew/func/SS    28 pins over; worst input609/A 0.3557 ns (at most 0.32)
+   drop/VSS        2.5163 % (at most 1.8), 17.6 mV at u_image_1/u_macro
+
+2 Causes
+========
+
+The setup misses sat on four groups of paths: the replay's lookup slot to
+the key-table address registers (-70.6 ps), the candidate merge's pick key to
+its best-four registers (-70.2 ps), and the momentum network's issue and lane
+registers (-44.0 ps). On the worst path a BUFx10 drove 76 loads over 40 um,
+and the wire to the far OA22 took 150 ps. The slew misses were the same net
+at its far end and the port net of ``scan_in[46]``, whose input buffer lies
+29 fF of wire away from the pin.
+
+The clock slew came from the clock stage. It hangs each group of ungated flops
+on a delay buffer placed at the group's mean position, and one group held the
+link reset synchronizer's first stage, 148 um from the other seven flops of
+its leaf net. The BUFx2 drove 27 fF of wire, and all eight pins saw 130 to
+173 ps of slew at TT.
+
+The track output registers ``trk_data`` are clocked through the output gate,
+which hangs on a leaf buffer, and then two more buffer levels. They arrived
+about 110 ps after the lane input registers, which make up 251 of the 315
+link port registers.
+
+The hold misses were two scan ports whose input delay refers to a register
+clocked about 100 ps before the capture flop.
+
+3 Stage
+=======
+
+``flow/emtf_top/eco.tcl`` moves the far synchronizer flop to its nearest leaf
+net and the output gate one buffer level up the link tree, beside the leaf
+buffer that fed it. It then runs repair_design, setup repair with a 20 ps
+margin and hold repair with 5 ps, with the extracted parasitics of run 7 at
+both corners, and legalizes the new and resized cells with every other cell
+locked. ``flow/emtf_top/eco_route.tcl`` routes the result in a session of its
+own, and ``flow/emtf_top/eco_grid.tcl`` then reinforces the grid around the
+image SRAMs (spec section 10.3).
+
+.. code-block:: text
+
+   [INFO FLW-0940] eco start: setup -70.6 ps, hold -30.6 ps, setup TNS -5492.4 ps
+   [INFO FLW-0942] u_link_reset_sync/stage\[0\]$_DFF_PN0_/CLK moves from emtf_clock_delay_net_6114497 to clknet_leaf_27_link_clk, 148.2 um from the next sink
+   [INFO FLW-0946] u_track_tx/u_out_gate moves from clknet_leaf_27_link_clk to net14425
+   [INFO RSZ-0034] Found 68 slew violations.
+   [INFO RSZ-0038] Inserted 22 buffers in 61 nets.
+   [INFO RSZ-0051] Resized 1012 instances: 239 up, 0 up match, 0 down, 773 VT
+   [INFO RSZ-0043] Swapped pins on 157 instances.
+   [INFO RSZ-0049] Cloned 29 instances.
+   [INFO FLW-0940] eco after setup repair: setup 8.7 ps, hold -30.6 ps, setup TNS 0.0 ps
+   [INFO RSZ-0032] Inserted 48 hold buffers.
+   [INFO FLW-0940] eco after hold repair: setup 8.7 ps, hold 5.3 ps, setup TNS 0.0 ps
+   [INFO FLW-0947] 976 cells new or resized
+   [INFO FLW-0948] 720 nets with changed pins
+
+The figures of the stage are its own, with run 7's extraction on unchanged
+nets and estimates on changed ones. Setup repair stopped 11 ps short of its
+margin (RSZ-0062).
+
+4 Routes that failed
+====================
+
+The first three routes ran in the repair's own session, around run 7's
+wires, and none finished.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Route
+     - Setting
+     - End
+   * - 1
+     - changed nets unrouted
+     - the script passed the iteration limit unexpanded (STA-0574), at once
+   * - 2
+     - as 1, a new route after DRT-1231 with the named net unrouted
+     - DRT-1231 at ``u_pt_net/ram_write_data[22]/SE`` in pass 0, then at
+       ``u_cand_merge/g_buffer[0].slot_q[0][31]/SE`` in pass 0 of the next
+       route, 15 minutes each; stopped by hand
+   * - 3
+     - as 2, and every scan-enable net (318) unrouted
+     - passes 0 and 1 ended with 16,186 and 3,534 markers, then DRT-1231 at
+       ``u_replay/g_key_slot[3].g_key_station[3].g_key_entry[1].key_q[10]/SI``
+       in pass 2, after 87 minutes; stopped by hand
+
+Every stop was at a scan pin of a flop that no edit had touched. A route
+started again in the same session keeps the stopped route's markers, as the
+tile's ECO trials showed (run record *emtf_tile ECO stage*), so the third
+route could not have ended clean. The first route had also moved the weight
+SRAM's clock pin and one candidate flop, whose delay buffer sat at the mean
+of two sinks 100 um apart, so the rule was changed to measure from the nearest
+other sink of the net and to leave nets of fewer than three sinks alone.
+
+The fourth route reads the repaired database written ahead of route 3, whose
+guides are those of the repair's incremental global route, removes every
+signal wire, and routes the whole top from the guides, as the flow's own route
+does. Route 3 had also unrouted the scan-enable nets before that database was
+written, which the committed stage no longer does. The route removes every
+wire anyway, so a database made by the committed stage can differ only in
+those nets' guides, which was not checked.
