@@ -12,13 +12,36 @@ needs two clocks, two resets and one supply (VDD and VSS), and has no analog
 content, power switches or retention. Supply enters from bumps over the whole
 die, tiles included.
 
-Every figure below names the run and the commit that produced it. The tile is
-signed off on run ``emtf_tile_4`` (layout at commit bfce430, sign-off run
-``tile.full2`` at commit 7422a1d). The top is not signed off. Its newest
-layout is run ``emtf_top_5`` (commit 62ce53c), a first layout whose tree had
-no timing repair and whose detailed route stopped after one pass, so its
-figures serve for planning only. Figures of the final top are marked "not yet
-measured" until a run of the final database gives them.
+Every figure below names the run and the commit that produced it. The runs
+behind them are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Run
+     - Commit
+     - State
+   * - ``emtf_tile_4``, sign-off run ``tile.s5``
+     - bfce430 (layout), 7703508 (sign-off)
+     - tile signed off, SIGNOFF PASS with 27 checks
+   * - ``emtf_top_7``, sign-off run ``top.r7``
+     - f42c8df with the clock stage of 33c68d9 (layout), b23c91b (sign-off)
+     - newest routed top, with no router marker. Every sign-off check but
+       mutants ran, and slack, electrical, clocks and IR drop stay open.
+   * - checks run on ``emtf_top_7``
+     - d946726 (scripts), 000f802 (power step)
+     - the project's own checks on the final layout of run ``emtf_top_7``
+       (run record *Own checks on the final layouts*, section 2)
+   * - ``emtf_top_7e`` (ECO)
+     - stage of 0a12782, grid of cee1b51, route of b4cfd6d
+     - timing, clock and grid ECO on the routed database of run
+       ``emtf_top_7`` (run record *emtf_top ECO of run 7*), being routed
+
+The top is not signed off. Its figures come from the final layout of run
+``emtf_top_7``. The top's timing, clock, scan, power and IR tables keep a
+row for run ``emtf_top_7e``, whose sign-off figures are collected in section
+10.2 as they are measured.
 
 2 Tile
 ======
@@ -96,7 +119,8 @@ derates. The script ``scripts/compare_views.py`` times the same ports on the
 final netlist with its extracted parasitics and on the model, both from an
 ideal clock edge at ``core_clk`` with 10 fF loads, and compares the worst arc
 of each port group. The table below gives the run on the views of run
-``emtf_tile_4`` (build/flow/emtf_tile/views/compare.txt of that run), in ps.
+``emtf_tile_4`` (build/flow/emtf_tile/views/compare.txt of that run), the
+layout that sign-off run ``tile.s5`` signed off, in ps.
 Setup and hold are the requirements at the port against the edge at the clock
 port. Negative setup means that data may arrive after that edge.
 
@@ -254,7 +278,9 @@ at the top than flat timing reads it. The script judges each arc against the
 larger of 5 ps and 5% of the layout's figure, and fails at SS on the earliest
 ``cand_`` arc. The script does not compare ``scan_in``, which has no arc in
 ``func``. Flat timing across both levels (``scripts/checks.sh top``) is the
-check that covers these paths.
+check that covers these paths. On run ``emtf_top_7`` its worst hold in
+``func`` at FF is -6.4 ps, on a path from the top into a tile's pin register
+(section 10.1).
 
 3 Top
 =====
@@ -262,10 +288,11 @@ check that covers these paths.
 3.1 Outline and placement
 -------------------------
 
-The die is 452.196 x 261.630 um (run ``emtf_top_5``). The spine runs west to
+The die is 452.196 x 261.630 um (run ``emtf_top_7``). The spine runs west to
 east through the middle, with tiles 0 to 3 above it in R0 from west to east and
 tiles 4 to 7 below it in R180 from east to west. Channels between tiles are
-10 um. The macros of run ``emtf_top_5`` sit as follows, read from its GDS.
+10 um. The macros of run ``emtf_top_7`` sit as follows, read from its final
+database in sign-off run ``top.r7``.
 
 .. list-table::
    :header-rows: 1
@@ -317,8 +344,9 @@ The block's pins are grouped by edge as follows.
      - ``trk_data``, ``trk_valid``
      - ``link_clk``
 
-``trk_`` has no flow control, so the serializer must take a word in each link
-cycle in which ``trk_valid`` is 1.
+``scan_in`` and ``scan_out`` are 51 bits wide (``SCAN_CHAINS``). ``trk_`` has
+no flow control, so the serializer must take a word in each link cycle in
+which ``trk_valid`` is 1.
 
 3.3 Bumps, supply grid and IR drop
 ----------------------------------
@@ -328,14 +356,19 @@ included, so the nearest bumps of one rail are 70.7 um apart. Each rail is fed
 on the M9 straps under its bumps, taking a 16 um pad. The tile has M1 and M2
 rails and M5 and M6 straps, and its M6 straps are its supply pins. The top adds
 its own M5 straps in the spine and over every SRAM, M7 straps over the whole
-die and M8 and M9 straps beneath the bumps, which carry power only. Widths and
-pitches are given in the specification, section 10.3.
+die and M8 and M9 straps beneath the bumps, which carry power only. The ECO
+of run ``emtf_top_7e`` also widens the M8 and M9 straps within one bump pitch
+of the image SRAMs to 2.0 um and puts M7 straps on the free tracks there.
+Widths and pitches are given in the specification, section 10.3.
 
 The static drop limit is 3% per rail at 1.25 times full-load power, which is
 2.4% at full-load power, shared as 0.6% for a tile and 1.8% for the top
 (specification, section 10.3). The drops of the two levels add. The chip's
-bump and package drop is outside this limit. The measured drops at full load
-are the following.
+bump and package drop is outside this limit. Sign-off takes each SRAM's power
+from its typical Liberty view at the workload's activity, about three times
+the figures that the requirements give for IR analysis (2.5 mW per image SRAM
+and 2.0 mW for the weight SRAM), which the project's own maps use. The
+measured drops at full load are the following.
 
 .. list-table::
    :header-rows: 1
@@ -346,28 +379,32 @@ are the following.
      - VSS
      - Run
    * - tile, share 0.6%
-     - 0.28%
      - 0.27%
-     - sign-off run ``tile.full2`` on ``emtf_tile_4``, tile fed at its pins
-   * - top, share 1.8%, grid of run 5
-     - 2.06%
-     - 2.38%
-     - ``scripts/power_checks.py`` on ``emtf_top_5``, tiles at their
-       abstracts (estimate)
-   * - top, share 1.8%, current grid
+     - 0.27%
+     - sign-off run ``tile.s5`` (7703508) on ``emtf_tile_4``, tile fed at
+       its M6 pins
+   * - top, share 1.8%, sign-off
+     - 2.11%
+     - 2.52%
+     - sign-off run ``top.r7`` (b23c91b) on ``emtf_top_7``, SRAMs at their
+       Liberty power
+   * - top, share 1.8%, own maps
      - 1.13%
      - 1.05%
-     - the same method on the layout of ``emtf_top_5`` with the current grid
-       (run record *Top power grid and IR drop*, estimate)
-   * - top, final
-     - not yet measured
-     - not yet measured
+     - checks run on ``emtf_top_7`` (000f802), SRAMs at the requirements'
+       power, tiles drawn at their abstracts (estimate)
+   * - run ``emtf_top_7e`` (ECO)
+     - see section 10
+     - see section 10
      -
 
-On the grid of run ``emtf_top_5`` the top's drop misses its share. It builds
-up at the image SRAMs, whose M4 supply bars the grid reached only where an M5
-strap crossed them. The current grid adds M5 straps over every SRAM for that
-reason. The maps are described in section 8.
+By the requirements' SRAM power the top is within its share on run
+``emtf_top_7``, and by sign-off's it is not. Both put the worst node at the
+image SRAMs (``u_image_3`` on VDD and ``u_image_1`` on VSS at sign-off, 14.8
+and 17.6 mV). The image SRAMs sit between a VDD bump and a VSS bump at the
+west end of the spine, so each rail reaches half of them only across 50 to
+60 um of the mesh above M6 (specification, section 10.3). The grid ECO of run
+``emtf_top_7e`` reinforces that region. The maps are described in section 8.
 
 4 Clocks
 ========
@@ -387,9 +424,10 @@ clock as two unrelated clocks, with ``scan_en`` held at 1.
 ----------------------------
 
 The insertion delay and skew of each clock are given below, from the clock
-port to the register clock pins, with extracted parasitics and without
-derates for the tile, and from flat timing of both netlists with derates for
-the top.
+port to the register clock pins. The tile's figures are read with extracted
+parasitics and without derates. The top's come from flat timing of both
+levels' final netlists with derates, in ``func``, as the earliest and latest
+register and their difference.
 
 .. list-table::
    :header-rows: 1
@@ -405,23 +443,43 @@ the top.
      - ``emtf_tile_4``
    * - tile ``core_clk``, FF
      - 209.2 (latest)
-     - not read
+     - not measured
      - ``emtf_tile_4``
    * - top ``core_clk``, SS, flat
-     - 428 to 631
-     - 203
-     - ``emtf_top_5``, tree without repair
+     - 353.2 to 589.4
+     - 236.2
+     - checks run on ``emtf_top_7``
+   * - top ``core_clk``, FF, flat
+     - 210.1 to 369.4
+     - 159.3
+     - checks run on ``emtf_top_7``
    * - top ``link_clk``, SS, flat
-     - not read
-     - 152
-     - ``emtf_top_5``
-   * - top, final
-     - not yet measured
-     - not yet measured
+     - 294.1 to 486.2
+     - 192.2
+     - checks run on ``emtf_top_7``
+   * - top ``link_clk``, FF, flat
+     - 178.3 to 311.9
+     - 133.5
+     - checks run on ``emtf_top_7``
+   * - run ``emtf_top_7e`` (ECO)
+     - see section 10
+     - see section 10
      -
 
-The top's tree is built from the tile's insertion delay in its slow timing
-model, so a tile rebuilt with a different tree needs a new top tree.
+No limit applies to the insertion delay or the spread. The clock stage of
+run ``emtf_top_7`` brought the gated and ungated ``core_clk`` flops to one
+target, with medians of 500.2 ps each at SS and placement parasitics
+(specification, section 2.4). The end tiles (``u_tile_0``, ``u_tile_3``,
+``u_tile_4``, ``u_tile_7``) are clocked up to 70 ps after that target,
+because even the clock port's own net reaches their root gates about 185 to
+215 ps after the port. Hold repair after the tree inserted 4,993 buffers.
+
+Sign-off run ``top.r7`` measures the clock slew at every clock pin and the
+skew of the port registers. It reads a clock slew of 173.0 ps against 60 ps
+at TT on 37 of 11,296 clock pins, the worst at the first stage of the link
+reset synchronizer. The port register skew is given in section 5. The top's
+tree is built from the tile's insertion delay in its slow timing model, so a
+tile rebuilt with a different tree needs a new top tree.
 
 4.3 Root gates
 --------------
@@ -431,8 +489,9 @@ Each tile's clock passes one root gate in the spine (``u_root_gate_0`` to
 of its own tile and while the core domain is in reset (specification, section
 10.1), and takes ``scan_en`` on its test enable. Inside the tile each unit and
 stage register group has its own gate. On the final netlists of run
-``emtf_top_5``, 99.1% of the flops (51,616 of 52,104) sit behind a clock gate
-and 85.7% behind two or more, with exactly one root gate per tile.
+``emtf_top_7`` (checks run), 99.0% of the flops (52,156 of 52,672) sit behind
+a clock gate and 78.2% behind two or more, with exactly one root gate per
+tile.
 
 5 Port budgets and I/O timing
 =============================
@@ -470,10 +529,43 @@ clock arrival at its registers, as the following table gives.
      - 332.6 ps
 
 The strobes keep a smaller share outside because they also enable the tile's
-pin clock gates, which are clocked ahead of the registers. The tile met
-these budgets at sign-off of run ``emtf_tile_4`` with +19.8 ps setup and
-+4.9 ps hold. At the top, run ``emtf_top_5`` gives -265.0 ps setup and
--165.6 ps hold in its own sign-off, and the final top is not yet measured.
+pin clock gates, which are clocked ahead of the registers. Sign-off times the
+paths through the ports against these budgets. It also requires the clock of
+every port register to arrive within 5% of the period of the mean arrival
+(41.6 ps on ``core_clk``, 83.2 ps on ``link_clk``). The worst figures at the
+ports are the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 24 24
+
+   * - Level and run
+     - Inputs
+     - Outputs
+     - Port register skew at SS
+   * - tile, sign-off run ``tile.s5`` (7703508)
+     - met, within the +19.8 ps setup and +4.9 ps hold of all paths
+     - +63.2 ps setup at SS, +48.1 ps hold at FF
+     - 20.7 ps
+   * - top, run ``emtf_top_7``, sign-off run ``top.r7`` (b23c91b)
+     - hold -22.3 ps at SS (``scan_in[43]``, 2 endpoints) and -13.9 ps at
+       FF (``scan_in[20]``, 5 endpoints), setup not measured apart from the
+       inner paths
+     - +71.3 ps setup at SS, +57.6 ps hold at FF
+     - ``core_clk`` 38.2 ps, ``link_clk`` 109.1 ps (56 of 315 port
+       registers over)
+   * - run ``emtf_top_7e`` (ECO)
+     - see section 10
+     - see section 10
+     - see section 10
+
+The link skew of run ``emtf_top_7`` comes from the track output registers,
+which sit behind the output gate and two buffer levels and are clocked about
+110 ps after the lane input registers. At SS the two scan ports that miss
+hold have an input delay that refers to a register clocked about 100 ps before the
+capture flop (run record *emtf_top ECO of run 7*, section 2). At SS the mean
+arrival at the port registers is 431.2 ps on ``core_clk`` and 346.5 ps on
+``link_clk``.
 
 6 Resets
 ========
@@ -502,8 +594,9 @@ specification, section 6.
 
 Scan is full. The two flops of each domain's reset synchronizer are the only
 flops off the chains. Each chain stays within one clock domain and shifts on
-that domain's clock port at 100 MHz, with ``scan_en`` at 1. The chains are
-given below.
+that domain's clock port at 100 MHz, with ``scan_en`` at 1. The chains of run
+``emtf_top_7`` are given below, as its flow stitched them and as the shift
+simulation of the checks run measured them on its final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -516,41 +609,45 @@ given below.
    * - five per tile, 40 in all
      - 0 to 39
      - 1,034 or 1,035 each, 5,172 a tile
-     - ``emtf_top_5`` and ``emtf_tile_4``
+     - ``emtf_tile_4`` (``tile.s5``), in ``emtf_top_7``
    * - top core chains
      - 40 to 49
-     - about 974 each (9,740 in all)
-     - planned at commit a0e57eb
+     - 1,030 or 1,031 each, 10,308 in all
+     - ``emtf_top_7``
    * - top link chain
      - 50
      - 984
-     - ``emtf_top_5``
-   * - final top
+     - ``emtf_top_7``
+   * - run ``emtf_top_7e`` (ECO)
      - 0 to 50
-     - not yet measured
+     - see section 10
      -
 
-Chain 5k + i is chain i of tile k. The tile chains reach top ports directly.
-Run ``emtf_top_5`` predates the split of the top's core flops into ten chains
-and had one core chain of 9,740 flops. Its shift simulation passed through all
-42 of its chains (52,100 flops) in 10,852 shift cycles. With ten core chains
-the longest chain is a tile chain, so a full load takes about 1,035 shift
-cycles, or 10.4 us at 100 MHz.
+Chain 5k + i is chain i of tile k. The tile chains reach top ports directly,
+and chains 40 to 49 run west to east along the spine. The shift simulation
+(scripts at commit d946726) passed through all 51 chains and 52,668 scan
+flops. It shifted 11,420 cycles, more than any chain needs, and took each
+chain's length from its output. The tile chains are the longest, so a full
+load or unload takes 1,035 shift cycles, or 10.35 us at 100 MHz. The
+four-state reset simulation of the same run found ``trk_valid``, ``trk_data``
+and the ten SRAM enables known after reset.
 
 8 Power
 =======
 
 Power is read at TT from the final netlists of both levels with their
 extracted parasitics, and with each workload's activity from a gate-level
-simulation of the workload over the measured window (specification, section
-10.4). The standard-cell power of a level is its cells other than the SRAMs,
-clock tree included. The SRAM figures are estimates, because the SRAMs have
-typical-only Liberty views. The table below gives run ``emtf_top_5`` with the
-tile of run ``emtf_tile_4``, in mW (power folder of the run, commit f42c8df
-of the script). The SRAM column takes the specification's 2.5 mW per image
-SRAM and 2.0 mW for the weight SRAM, scaled by the share of cycles in which
-each is enabled. The final top netlist of run ``emtf_top_5`` fails the bench,
-so none of these figures is final.
+simulation of the workload on the same netlists (specification, section
+10.4). The measured windows are 2,130 core cycles for full and partial load
+and 780 for idle. The standard-cell power of a level is its cells other than
+the SRAMs. The clock tree is every cell that drives a clock, clock gates
+included, and it is part of the standard-cell power. The table below gives
+the final layout of run ``emtf_top_7`` with the tile of sign-off run
+``tile.s5``, in mW, from the power step of the checks run (commit 000f802 of
+the script). The SRAM column is an estimate, because the SRAMs have
+typical-only Liberty views. It takes the requirements' 2.5 mW per image SRAM
+and 2.0 mW for the weight SRAM, scaled by the share of cycles in which each
+is enabled.
 
 .. list-table::
    :header-rows: 1
@@ -564,28 +661,28 @@ so none of these figures is final.
      - Total
    * - full
      - eight tiles
-     - 18.757
-     - 21.177
+     - 18.749
+     - 21.097
      - 0
-     - 39.934
+     - 39.846
    * - full
      - top's own
-     - 12.209
-     - 4.933
+     - 13.395
+     - 6.567
      - 10.757
-     - 27.899
+     - 30.719
    * - partial
      - eight tiles
-     - 7.872
-     - 9.954
+     - 7.706
+     - 9.309
      - 0
-     - 17.826
+     - 17.015
    * - partial
      - top's own
-     - 10.208
-     - 4.478
+     - 11.335
+     - 6.141
      - 10.757
-     - 25.443
+     - 28.233
    * - idle
      - eight tiles
      - 1.332
@@ -594,49 +691,55 @@ so none of these figures is final.
      - 1.445
    * - idle
      - top's own
-     - 0.681
-     - 2.389
+     - 0.756
+     - 3.971
      - 0
-     - 3.070
+     - 4.727
    * - any
-     - final top
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - run ``emtf_top_7e`` (ECO)
+     - see section 10
+     - see section 10
+     - see section 10
+     - see section 10
 
-The SRAMs' typical-only Liberty gives 23.3 mW for the five SRAMs in every
-workload, idle included, against 10.8 mW by the specification's figures. The
-ratios compare standard-cell power, clock tree included and SRAMs left out,
-against the specification's limits as follows.
+The typical-only Liberty views give 23.3 mW for the five SRAMs in every
+workload, idle included, against 10.8 mW by the requirements' figures.
+Sign-off run ``top.r7`` reads 85.5 mW at TT in its workload run, 68.6 mW of
+it in macros, which counts each tile at the 4.133 mW of its own sign-off run
+and each SRAM at its Liberty power. The ratios compare standard-cell power,
+clock tree included and SRAMs left out, against the specification's limits
+as follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 20 24 22
+   :widths: 34 16 28 22
 
    * - Ratio
      - Limit
-     - Run ``emtf_top_5`` (not final)
-     - Final
+     - Run ``emtf_top_7``
+     - Run ``emtf_top_7e`` (ECO)
    * - partial load against full load
      - at most 40%
-     - 57.0% (32.512 of 57.076 mW)
-     - not yet measured
+     - 57.7% (34.490 of 59.808 mW), missed
+     - see section 10
    * - idle against full load
      - at most 15%
-     - 7.9% (4.515 mW)
-     - not yet measured
+     - 10.3% (6.172 mW), met
+     - see section 10
    * - SRAM enables in the idle window
      - none
-     - none in 780 core cycles
-     - not yet measured
+     - none in 780 core cycles, met
+     - see section 10
 
-The clock tree is 46% of full-load standard-cell power and stays at 44% of
-it in partial load, since the root gates of run ``emtf_top_5`` open for every
-sweep-start and zone-end token in all tiles (``runs/power.rst``, section 8). The static drops of the same run at full
-load, with the tiles in place, follow in % of the supply. The tile's maps were
-drawn again with commit 2b5e7f5 of the script, which fixed the tile's clock
-activity in its IR session, and the sums take those.
+The clock tree is 46% of full-load standard-cell power and 45% of
+partial-load power. The partial-load ratio is held up by power that does not
+follow the load. On the clock-stage database of the same run (run ``cts7``),
+``pt_net`` drew 5.7 mW in both loads and the top's clock trunk 4.0 mW in
+every workload. Each token held its tile's root gate open for 13 cycles
+after it, and a root gate was open in 65.7% of the partial-load cycles (run
+record *Partial-load and idle power ratios of top run 7*, sections 3 and 4).
+The static drops of run ``emtf_top_7`` at full load, with the tiles in
+place, follow in % of the supply.
 
 .. list-table::
    :header-rows: 1
@@ -647,21 +750,30 @@ activity in its IR session, and the sums take those.
      - VSS
      - Limit
    * - top, full load (estimate)
-     - 2.06
-     - 2.38
+     - 1.13
+     - 1.05
      - 1.8 share
    * - busiest tile (``u_tile_7``), full load
      - 0.35
      - 0.34
      - 0.6 share
    * - sum at 1.25 times full load
-     - 3.01
-     - 3.40
+     - 1.85
+     - 1.74
      - 3.0
-   * - final top
-     - not yet measured
-     - not yet measured
+   * - run ``emtf_top_7e`` (ECO)
+     - see section 10
+     - see section 10
      - 3.0
+
+The top's map takes its own cells' activity, each tile's power from the flat
+report drawn over the tile's abstract, and each SRAM at the requirements'
+power, so it is an estimate. The tile's map takes the activity of its
+busiest instance in the top's full-load workload, which draws 5.06 mW
+against the 4.13 mW of the tile's own sign-off workload, and it reads more
+than the tile's sign-off in section 3.3. In partial load the top reads the
+same 1.13% and 1.05%, and in idle 0.77% and 0.72%, with its worst node at
+the image SRAMs in every workload.
 
 ``scripts/power_checks.py`` writes these figures, the IR maps of both rails
 for the three workloads (the top with the tiles in place, and the busiest
@@ -669,13 +781,17 @@ tile on its own layout), the full-load maps at 1.25 times full-load power and
 the idle SRAM enables by cycle. Each map is a PNG of the worst drop in each
 square, from white through yellow to red at 3% of the supply, black above
 it. The static solution is linear in the load, so the maps at 1.25 times
-full-load power are the full-load maps with every drop scaled by 1.25.
+full-load power are the full-load maps with every drop scaled by 1.25. The
+power behind each map must agree within 2% with the flat report's figure for
+the same cells. On run ``emtf_top_7`` the worst difference is 0.8%, at
+``u_tile_7`` in full load.
 
 9 Hand-off views
 ================
 
-``make views`` builds the views of both levels from their final databases
-into build/. Nothing of them is committed. The views are listed below.
+``make views`` builds the views of both levels into build/, the tile's from
+its final database and the top's from the final database of its ECO (flow
+variant ``eco``). Nothing of them is committed. The views are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -720,24 +836,35 @@ following.
      - the tile's views from its routed database, one OpenROAD session a
        corner and one for ``shift``
    * - ``make top-views``
-     - the top's netlist, SPEF and SDC from its routed database, one session
-       a mode, and its GDS
+     - the top's netlist, SPEF and SDC from its ECO database, one session a
+       mode, and its GDS
    * - ``make compare-views``
      - the comparison of section 2.4 (build/flow/emtf_tile/views/compare.txt)
    * - ``make views``
      - all three
    * - ``make tile-picture``, ``make top-picture``
-     - the layout pictures in runs/ from the final GDS
+     - the layout pictures in runs/ from the final GDS (the top's from the
+       ECO's GDS)
 
-The tile's views were built on run ``emtf_tile_4`` in 1 min 49 s and the
-top's on run ``emtf_top_5`` in 1 min 37 s, each session under 1.4 GB.
+The tile's views were built on run ``emtf_tile_4`` in 1 min 49 s, each
+session under 1.4 GB. The top's views were last built on run ``emtf_top_5``
+in 1 min 37 s, and they were not built from run ``emtf_top_7`` or its ECO.
 
 10 Known limitations and open items
 ===================================
 
-The top is not signed off, and every figure of its final layout is still to
-be measured. The following items stand open in signoff/pending, each with the
-figures of run ``emtf_top_5`` unless named otherwise.
+The top is not signed off. Sign-off run ``top.r7`` ran every check but
+mutants on run ``emtf_top_7``. The gate-level runs, the RTL check, routing,
+DRC, LVS and power failed there only because their pending rows had nothing
+left under them, and those rows were removed. Slack, electrical, clocks and
+IR drop stayed open, and every other check that applies passed. Mutants ran
+apart on the sources (26 of 30 and 20 of 20 at commit 5264332).
+
+10.1 Open items
+---------------
+
+The following items stand in signoff/pending, each with the figures of the
+final layout of run ``emtf_top_7`` from the checks run.
 
 .. list-table::
    :header-rows: 1
@@ -745,54 +872,120 @@ figures of run ``emtf_top_5`` unless named otherwise.
 
    * - Item
      - State
-   * - ``emtf_top:slack``
-     - -265.0 ps setup and -165.6 ps hold at SS, tree without repair
-   * - ``emtf_top:routing``, ``drc``, ``lvs``
-     - 23,225 router markers after one routing pass, 641 DRC markers and
-       1,389 shorts in the GDS
-   * - ``emtf_top:gatesim``, ``emtf_top:rtl``
-     - the final netlist fails 11 of 22 bench runs and differs from the RTL
-       in 1,487 registers; the causes (synthesis register names, a bench race
-       and the track output gate at the first reset edge) are found in the run
-       record *emtf_top run 5: gate-level and RTL mismatch of the netlist*,
-       with fixes from commit 49c821a, and a final run is still to show them
-   * - ``emtf_top:power``, ``emtf_top:ir``
-     - not computed by sign-off, because its workload run fails on the final
-       netlist
-   * - ``emtf_top:electrical``, ``emtf_top:clocks``
-     - 22 data pins over the slew limit, clock slew 137 ps against 60 ps,
-       port register skew 92 ps against 42 ps
-   * - ``flat_timing``
-     - setup -265 ps and hold -161 ps in ``func`` at SS, core clock skew
-       203 ps
-   * - ``ir_maps``
-     - top 2.06% (VDD) and 2.38% (VSS) at full load against its 1.8% share
    * - ``power_ratio_partial``
-     - 45.3% against 40% on synthesized netlists (run ``v4``) and 57.0% with
-       the clock tree on run ``emtf_top_5`` (section 8); the root gates now
-       open for zone-end and sweep-start tokens only where the token concerns
-       the tile (commit 848928a), not yet measured
-   * - ``power_ratio_idle``, ``sram_idle``
-     - met on synthesized netlists (7.7%, no enable), not yet on final
-       layouts
+     - 57.7% of full load against 40% (34.49 of 59.81 mW at TT). The
+       root-gate token rule (848928a, 0c859ab) was the change made for it.
+       The top's same-work power (``pt_net`` 5.7 mW and the top's clock
+       trunk 4.0 mW) and the tiles' 13-cycle drain hold the ratio up, and
+       the levers found add to about 46.5% (run record *Partial-load and
+       idle power ratios of top run 7*, section 5).
+   * - ``flat_timing``
+     - Setup -70.6 ps in ``func`` at SS on the replay's lookup paths, as in
+       sign-off. Hold -6.4 ps in ``func`` at FF from the top's bus copy
+       registers into the pin registers of ``u_tile_0`` (``cfg_data_pin[0]``,
+       ``hit_row_pin``), which sign-off does not report because it times the
+       tiles through their models. Hold -5.7 ps in ``shift`` at FF
+       (``u_ring_ctl/status_number[2]`` to ``u_ring_ctl/release_q[1]``).
+
+The rows of the top's slack, electrical, clocks and IR drop checks were
+removed from signoff/pending ahead of the sign-off run of the ECO's layout,
+whose figures decide them. Until that run, the figures of run ``emtf_top_7``
+in section 10.2 stand.
+
+10.2 ECO of run emtf_top_7
+--------------------------
+
+Run ``emtf_top_7e`` repairs slew, setup and hold on the routed database of
+run ``emtf_top_7`` with its extracted parasitics, moves the far sink of the
+link reset synchronizer to its nearest leaf net and the track output gate one
+level up the link tree, and reinforces the grid around the image SRAMs
+(specification, sections 2.4 and 10.3). The stage's own figures rest on run
+7's extraction for unchanged nets and on estimates for changed ones. The
+grid figures are those of the sign-off drop method on run 7's routed layout
+with the reinforcement added. The figures are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 26 24
+
+   * - Check
+     - Run ``emtf_top_7`` (``top.r7``)
+     - ECO stage, own figures
+     - Run ``emtf_top_7e``, sign-off
+   * - setup, ``func`` SS
+     - -70.6 ps, 272 of 25,124 endpoints
+     - +8.7 ps (from -70.6 ps)
+     - not measured
+   * - hold
+     - -22.3 ps at SS, -13.9 ps at FF, on scan ports
+     - +5.3 ps (from -30.6 ps)
+     - not measured
+   * - data slew
+     - 28 pins over 320 ps at SS, worst 355.7 ps
+     - 68 violations found, 22 buffers inserted
+     - not measured
+   * - clock slew at TT
+     - 173.0 ps against 60 ps, 37 pins
+     - not measured
+     - not measured
+   * - ``link_clk`` port register skew at SS
+     - 109.1 ps against 83.2 ps
+     - not measured
+     - not measured
+   * - static drop, VDD / VSS
+     - 2.11% / 2.52%
+     - 1.17% / 1.48% with the grid reinforcement
+     - not measured
+   * - routing, DRC, LVS
+     - pass
+     - 976 cells new or resized, 720 nets with changed pins, whole top
+       routed again
+     - not measured
+   * - own checks (scan, reset, flat timing, power, IR maps)
+     - section 10.1 and sections 7 and 8
+     - not run
+     - not run
+
+Three routes of the changed nets around run 7's wires stopped on DRT-1231 at
+scan pins of flops that no edit had touched. The ECO therefore removes every
+signal wire and routes the whole top again from the repaired database's
+guides (run record *emtf_top ECO of run 7*, section 4). No routed result of
+the ECO has been signed off yet.
+
+10.3 Limitations
+----------------
 
 Further limitations of the hand-off follow.
 
 - The SRAMs have typical-only Liberty views and empty GDS cells. SRAM timing
   and power are estimates, and the SRAMs carry 10% derates in timing.
+- Sign-off and the project's IR maps take different SRAM power (section
+  3.3). The top's maps draw each tile's power over its abstract, so they do
+  not include the drop inside the tile and are estimates. The tile's own drop
+  is measured on its layout with the activity of the busiest tile.
+- The top's worst node is at the image SRAMs in every workload, idle
+  included, where the top's map reads 0.77% (VDD) and 0.72% (VSS) with no
+  SRAM enabled. The cause was not traced on the idle map.
 - The tile's model gives an earliest clock-to-output up to 22.4 ps later than
   the layout at SS (section 2.4), which makes hold into and between tiles
-  look better at the top than it is.
-- The top's IR maps take each tile's power at its abstract, so they do not
-  include the drop inside the tile, and are estimates. The tile's own drop
-  is measured on its layout with the activity of the busiest tile.
-- The top's worst node in every workload is the supply node of
-  ``u_image_2``, which still reads 1.42% (VDD) in idle, with no SRAM enabled
-  and 4.5 mW drawn in all. The SRAM's own figure is not the cause, since the
-  map is the same with 1e-12 W set for the SRAMs in place of 0 W. The run
-  record *Top power grid and IR drop* finds the rows between image SRAMs fed
-  from one end on that grid, which would explain it, but this was not checked
-  on the idle map.
+  look better at the top than it is. The flat hold miss into ``u_tile_0``
+  (section 10.1) is not seen by sign-off either, and its cause was not
+  traced. The scan-port hold misses of sign-off do not appear in flat
+  timing, and that difference was not traced.
+- The end tiles are clocked up to 70 ps after the top's target (section 4.2).
+  Hold repair after the tree needed 4,993 buffers.
+- The tile's ECO stage has written no routed result, since every route
+  stopped on DRT-1231 at an untouched net. The hand-off tile is the database
+  of run ``emtf_tile_4``, which needs no ECO. Hold inside the tile loses 4 to
+  6 ps in flat timing at the top (run record *emtf_tile ECO stage on the
+  signed-off database*, section 6).
+- The interface specification flags a ring overflow when a hit would
+  overwrite an unreleased ring entry (interface specification, section 7),
+  while the RTL drops a whole crossing whose crossing slot is still busy.
+  The directed case raises the flag under either reading, and the two texts
+  have not been brought together.
+- Each sign-off run's SPEF is one extraction, read for every corner, so the
+  FF figures carry the SS wire parasitics (section 9).
 - The tile's abstract obstructs M1 to M6 over the whole tile. A top built
   with an earlier abstract of the same tile has the same blockages, but not
   the keep-out rectangles and property of section 2.2.
