@@ -16,7 +16,7 @@ root gates' token rule, the output gate's reset term), the top's 51 scan
 chains, the new grid, and synthesis that maps register arrays per element.
 
 Synthesis gave 8,592.8 um2 of the top's own cells. The scan stitch gave ten
-core chains of 1,029 or 1,030 flops and a link chain of 984.
+core chains of 1,030 or 1,031 flops and a link chain of 984.
 
 2 Clock tree
 ============
