@@ -129,6 +129,15 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - 0
      - 0
      - 8,593 (top's own cells, synthesized)
+   * - ``emtf_top_7e`` (record ``emtf_top_eco.rst``)
+     - b4cfd6d (ECO) on ``emtf_top_7``
+     - ECO to GDS; sign-off without bench, coverage, mutants, DRC and LVS (``top.r8`` at 4a35557)
+     - -96.1 (sign-off)
+     - -1,689 (sign-off)
+     - +0.2 (sign-off, FF)
+     - 0
+     - 0
+     - 9,185 (cell area of the top's own cells)
    * - ``emtf_tile_eco``
      - 3b0dd41
      - ECO on the database of ``emtf_tile_4``, route stopped at 15 GB in its second pass

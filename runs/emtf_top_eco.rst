@@ -121,3 +121,85 @@ does. Route 3 had also unrouted the scan-enable nets before that database was
 written, which the committed stage no longer does. The route removes every
 wire anyway, so a database made by the committed stage can differ only in
 those nets' guides, which was not checked.
+
+5 Result
+========
+
+The fourth route removed 56,864 signal wires and routed the top in 1 h 44 min
+on eleven threads (peak 22.5 GB). Its passes ended with 28,463, 4,801, 3,777,
+139, 1 and 0 markers, as run 7's own route did. The grid reinforcement then
+widened 80 M8 and M9 straps and added 110 M7 strap pieces to VDD and 102 to
+VSS, with 1,438 V6 and 3,014 V7 arrays.
+
+The sign-off configuration ran on the result without bench, coverage,
+mutants, DRC and LVS (run ``top.r8`` at commit 4a35557, 25 checks, ten
+minutes on 14 cores). Routing, the gate-level runs, the RTL check,
+equivalence, crossings, power and the static drop pass. ``goals`` reports an
+error only because the bench, whose figures it reads, was left out of the
+run. The table below compares it with run 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 7 (``top.r7``)
+     - ECO (``top.r8``)
+   * - setup at SS, ``func``
+     - -70.6 ps, 272 endpoints, -5.49 ns
+     - -96.1 ps, 54 endpoints, -1.69 ns
+   * - hold, worst corner
+     - -22.3 ps at SS, 2 endpoints
+     - +0.2 ps at FF
+   * - data slew over 320 ps
+     - 28 (SS), 31 (TT), 34 (FF) pins
+     - 0 (SS), 7 (TT), 27 (FF) pins
+   * - clock slew over 60 ps at TT
+     - 37 pins, 173.0 ps
+     - 26 pins, 157.1 ps
+   * - link port register skew at SS
+     - 109.1 ps, 56 registers over 83.2 ps
+     - 91.2 ps, 5 registers over
+   * - static drop, VDD and VSS
+     - 2.11% and 2.52%
+     - 1.12% and 1.47%
+   * - router markers, routing check
+     - 0, pass
+     - 0, pass
+   * - power at the workload
+     - 85.5 mW
+     - 85.6 mW
+
+.. code-block:: text
+
+   FAIL  slack        setup/func/SS: -0.096096 ns, u_replay/lookup_slot_q[0] to u_replay/g_lookup[3].address_q[5]; 54 of 25124 endpoints miss, by 1.689 ns in all
+   FAIL  clocks       port_skew/func/SS/link_clk: 0.091247 ns (at most 0.083165), u_track_tx/trk_data[63] at 0.4375, mean 0.3463; 5 of 315 port registers over
+   FAIL  clocks       slew/func/TT: 157.11 ps (at most 60), g_cand[3].valid_q/CLK; 26 of 11296 pins over
+   FAIL  electrical   slew/func/FF: 27 pins over; worst u_replay/_17059_/B1 0.3454 ns (at most 0.32)
+   PASS  ir           drop/VSS 1.4707 % (at most 1.8), 10.3 mV at u_image_0/u_macro
+   PASS  ir           drop/VDD 1.1203 % (at most 1.8), 7.84 mV at u_image_2/u_macro
+
+Hold and the static drop are closed. The setup miss is the same path as in
+run 7 and is worse. Repair had sized the lookup slot's buffer to a BUFx16f
+that drives 78 loads, and had estimated its wire. Routed afresh, the wire to
+the far OA22 takes 162 ps, so the stage's estimate of +8.7 ps turned into
+-96.1 ps, while the other groups of setup paths improved (pick key to best
+four from -70.2 to -33.7 ps, the network's lanes from -44.0 to -25.6 ps). The
+fanout of the lookup slot, one register bit to every entry compare of the key
+table, is set by the RTL and would be mended there, with a copy of the slot
+register for each lookup group.
+
+The worst clock slew moved to a delay net that the clock stage placed between
+the weight SRAM's clock pin and a candidate flop 100 um apart (section 4), and
+the link port skew fell to 5 registers over the bar. Both need buffers or
+moved sinks on the clock tree, so a further round means another route of the
+whole top, about two hours, which this run did not have.
+
+6 Not checked
+=============
+
+DRC and LVS of the ECO's GDS, the bench, coverage and mutants were not part
+of run ``top.r8``. The project's own checks were started on its netlist, and
+their figures are in the run record of the own checks where they finished.
+The guides of a database made by the committed stage, without route 3's
+enable nets, were not compared with the database used here.

@@ -14,11 +14,12 @@ The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the design review table is `doc/design_review.rst` and the
 notes for chip integration are in `doc/integration.rst`.
 
-![Top of run emtf_top_7: eight tiles in two rows and the spine between them, cell density shaded, SRAMs and keep-outs outlined](runs/emtf_top_layout.png)
+![Top of run emtf_top_7e: eight tiles in two rows and the spine between them, cell density shaded, SRAMs and keep-outs outlined](runs/emtf_top_layout.png)
 
-The picture is the final GDS of the top of run `emtf_top_7` (commit f42c8df
-with the clock stage of 33c68d9), drawn by `flow/common/picture.py` as cell
-density with faint routing, with the tile's keep-out from its abstract.
+The picture is the final GDS of the top of run `emtf_top_7e`, the ECO stage
+of commit b4cfd6d on run `emtf_top_7` (commit f42c8df with the clock stage of
+33c68d9), drawn by `flow/common/picture.py` as cell density with faint
+routing, with the tile's keep-out from its abstract.
 
 ## Status
 
@@ -31,22 +32,22 @@ a clean export of commit 7703508 (27 checks, run `tile.s5`,
 `runs/emtf_tile_4.rst` section 7, picture `runs/emtf_tile.png`). The
 project's own checks pass on the tile's final layout (`runs/checks.rst`).
 
-The top is not signed off. Its clock tree is now designed to one target
-insertion delay per clock (spec section 2.4): in run `emtf_top_7` the
-medians of ungated and gated `core_clk` flops are equal at 500.2 ps at SS,
-where run 4 had them 167 ps apart, and hold repair after the tree finished
-with 4,993 buffers and no RSZ-0060. Run 7 holds every RTL change made for
-timing and power closure, 51 scan chains and a strengthened grid, and its
-detailed route with the committed settings ended with no marker. Every
-sign-off check but mutants ran on it (run `top.r7`, `runs/emtf_top_7.rst`):
-routing, DRC, LVS, the gate-level runs and the RTL check of the final
-netlist, power, equivalence, crossings, bench and coverage pass, and setup (-70.6 ps),
-hold (-22.3 ps on two scan-port paths), data slew, clock slew and link port
-skew, and the static drop at the image SRAMs (2.11% / 2.52%) stay open. The
-gate-level and RTL failures of run 5 are explained and fixed
-(`runs/emtf_top_gatesim.rst`). The partial-load power ratio is missed
-(57.7% against 40%, `runs/power_ratio.rst`). Every open item stands in
-`signoff/pending`.
+The top is not signed off. Its clock tree is designed to one target
+insertion delay per clock (spec section 2.4), and run `emtf_top_7` holds
+every RTL change made for timing and power closure, 51 scan chains and a
+strengthened grid, routed with no marker (`runs/emtf_top_7.rst`). An ECO
+stage on that routed database (`make eco-top`, `runs/emtf_top_eco.rst`)
+moves two clock sinks, repairs slew, setup and hold with the extracted
+parasitics, routes the top again from its guides and reinforces the grid
+around the image SRAMs. Its result, run `emtf_top_7e`, passes sign-off's
+routing, gate-level runs, RTL check, equivalence, crossings, power and static
+drop (1.12% / 1.47% against 1.8%) and hold (run `top.r8` at 4a35557, without
+bench, coverage, mutants, DRC and LVS). Setup misses by 96.1 ps on 54
+endpoints of the replay's lookup paths, whose 78-load slot register the RTL
+sets, and clock slew (157 ps on 26 pins), data slew at TT and FF and link port
+skew (91.2 ps against 83.2 ps) stay open. The partial-load power ratio is
+missed (57.7% against 40% on run 7's final layout, `runs/checks.rst`). Every
+open item stands in `signoff/pending`.
 
 ## RTL freeze
 
@@ -66,9 +67,9 @@ Each figure below names the run and the commit that produced it. Runs are
 listed in `runs/README.rst`.
 
 The targets below are the requirements' and the specification's. The power
-figures come from run 7's clock-stage database with placement parasitics and
-the routed tile, not from a final top layout, and the SRAMs have only typical
-views, so they are estimates.
+figures come from the own checks on run 7's final layout with its extracted
+parasitics (`runs/checks.rst` section 2), before the ECO, and the SRAMs have
+only typical views, so they are estimates.
 
 | Target | Limit | Measured | Run | Commit | Status |
 |---|---|---|---|---|---|
@@ -76,24 +77,24 @@ views, so they are estimates.
 | Latency after the last hit word | 120 core cycles | 107 (budget 117) | function sign-off run `fn2`, `test=latency` | 7703508 | met |
 | Tile setup at SS, 0.8316 ns | WNS 0 at sign-off, -42 ps at placement | +19.8 ps at sign-off | `emtf_tile_4`, sign-off run `tile.s5` | bfce430 (layout), 7703508 (sign-off) | met |
 | Tile hold at SS and FF | 0 | +4.9 ps at sign-off | same | same | met |
-| Top setup at SS | WNS 0 at sign-off, within about 5% at placement | -70.6 ps at sign-off, 272 endpoints (replay lookup paths); -51.8 ps placed with ideal clocks (`emtf_top_6`), -41.4 ps after the tree | `emtf_top_7` sign-off run `top.r7`; `emtf_top_6` | b23c91b (sign-off), f42c8df (layout); af0d263 | missed |
-| Top hold | 0 | -22.3 ps at SS and -13.9 ps at FF at sign-off, 2 to 5 endpoints on scan ports; 4,993 hold buffers after the tree (goal under 2,000) | `emtf_top_7` run `top.r7` | b23c91b, f42c8df | missed |
-| Link clock, 601.2 MHz | met at sign-off | setup met; port register skew 109.1 ps against 83.2 ps at SS, clock slew 173 ps at TT on 37 pins | `emtf_top_7` run `top.r7` | b23c91b, f42c8df | missed |
+| Top setup at SS | WNS 0 at sign-off, within about 5% at placement | -96.1 ps at sign-off, 54 endpoints (replay lookup paths); run 7 read -70.6 ps on 272; -51.8 ps placed with ideal clocks (`emtf_top_6`), -41.4 ps after the tree | `emtf_top_7e` sign-off run `top.r8`; `emtf_top_7` run `top.r7`; `emtf_top_6` | 4a35557 (sign-off), b4cfd6d (ECO); b23c91b; af0d263 | missed |
+| Top hold | 0 | +0.2 ps at FF and +9.6 ps at SS at sign-off; run 7 read -22.3 ps; 4,993 hold buffers after the tree (goal under 2,000) and 48 in the ECO | `emtf_top_7e` run `top.r8`; `emtf_top_7` | 4a35557, b4cfd6d; f42c8df | met at sign-off; buffer goal missed |
+| Link clock, 601.2 MHz | met at sign-off | setup met; port register skew 91.2 ps against 83.2 ps at SS (5 registers), clock slew 157 ps at TT on 26 pins; run 7 read 109.1 ps and 173 ps | `emtf_top_7e` run `top.r8` | 4a35557, b4cfd6d | missed |
 | Tile cells | 36,000 planned (size check 54,000) | 35,794 synthesized in the signed-off run | `emtf_tile_4` run `tile.s5` | bfce430 | met |
 | Die-area goals | tile 9,500 um2, top 120,000 um2 | tile 9,420.3 um2 (100.548 x 93.690 um); top 118,308 um2 (452.196 x 261.630 um) | `emtf_tile_4` run `tile.s5`; `emtf_top_7` | 7703508; f42c8df | met |
 | Top clock tree | gated and ungated `core_clk` sinks within 50 ps at SS | medians 500.2 and 500.2 ps; gated 444.5 to 553.6 ps, ungated 489.7 to 602.2 ps; end tiles up to 70 ps after the target | `emtf_top_7` clock stage | f42c8df | met by median, not by range |
-| Scan chains | balanced, every chain shifted | 40 tile chains of 1,034 or 1,035, 10 top core chains of 1,029 or 1,030, one link chain of 984 | `emtf_top_7` | f42c8df | chains balanced; shift of run 7 not simulated |
+| Scan chains | balanced, every chain shifted | 40 tile chains of 1,034 or 1,035, 10 top core chains of 1,030 or 1,031, one link chain of 984; the shift simulation passes through all 51 chains (52,668 flops) | `emtf_top_7`, own checks (`runs/checks.rst` section 2) | f42c8df; d946726 (scripts) | met on run 7's final netlist |
 | Top's own cells | 48,000 planned (size check 72,000) | 49,908 synthesized, tiles and SRAMs counted as one cell each | `emtf_top_7` | f42c8df | within the size check |
-| Static IR drop at 1.25 times full load | 3% per rail (tile 0.6%, top 1.8% at full load) | tile 0.28% / 0.27%; top 2.11% / 2.52% (VDD / VSS) at full load by sign-off, worst at the image SRAMs | `emtf_tile_4` run `tile.s5`; `emtf_top_7` run `top.r7` | 7703508; b23c91b | tile met, top share missed |
-| Idle standard-cell power | 15% of full load | 10.7% | `runs/power_ratio.rst`, run `cts7` | f42c8df | met on the clock-stage database |
-| Partial-load standard-cell power | 40% of full load | 57.7% | `runs/power_ratio.rst`, run `cts7` | f42c8df | missed |
-| Flops behind clock gates | at least 92% | 95.4% of the top's own flops (10,780 of 11,305 by the clock stage of run 7); 99.1% of all flops in run v4 | `emtf_top_7`; `runs/power.rst` run `v4` | f42c8df; 5998d79 | met |
-| SRAM enabled in the idle workload | none | none in 780 cycles of the idle window | `runs/power_ratio.rst`, run `cts7` | f42c8df | met on the clock-stage database |
-| SLVT share of cells | at most 35% | 32.0% | `runs/power.rst`, run `v4` | 5998d79 | met on the frozen RTL's netlists; not measured on run 7 |
+| Static IR drop at 1.25 times full load | 3% per rail (tile 0.6%, top 1.8% at full load) | tile 0.27% / 0.27%; top 1.12% / 1.47% (VDD / VSS) at full load by sign-off with the SRAMs' Liberty power, worst at the image SRAMs (run 7 read 2.11% / 2.52%); 1.85% / 1.74% for both levels at 1.25 times full load with the requirements' SRAM power on run 7 | `emtf_tile_4` run `tile.s5`; `emtf_top_7e` run `top.r8`; own checks of run 7 | 7703508; 4a35557; 000f802 | met |
+| Idle standard-cell power | 15% of full load | 10.3% (6.17 of 59.81 mW at TT) | `emtf_top_7`, own checks (`runs/checks.rst` section 2) | f42c8df; 000f802 (script) | met on run 7's final layout |
+| Partial-load standard-cell power | 40% of full load | 57.7% (34.49 of 59.81 mW at TT) | same | same | missed |
+| Flops behind clock gates | at least 92% | 99.0% of all flops, one root gate per tile | same | same | met |
+| SRAM enabled in the idle workload | none | none in 780 cycles of the idle window | same | same | met on run 7's final layout |
+| SLVT share of cells | at most 35% | 24.8% | same | same | met on run 7's final layout; the ECO swapped 773 cells' threshold and was not measured |
 | Tile floorplan (aspect 1.0 to 1.2, 54%, keep-out, pin sides, M1 to M6) | as specified | 100.5 x 93.7 um die, 53.9% at the start and 59.0% routed; the floorplan check passes | `emtf_tile_4`; `runs/checks.rst` | bfce430 | met |
 | Line and branch coverage | 90% each | 100% of lines and branches | function sign-off run `fn2` | 7703508 | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20 (`tile.s5`); top 26 of 30 and 20 of 20, four survivors judged without effect by reading | `tile.s5`; top mutant run at 5264332 (`tb/README.rst`) | 7703508; 5264332 | met, with no margin at the top |
-| Sign-off | SIGNOFF PASS on each level | tile: SIGNOFF PASS, 27 checks; top: no whole run; every check but mutants on run 7, with slack, electrical, clocks and ir open | `emtf_tile_4` run `tile.s5`; `emtf_top_7` run `top.r7` | 7703508; b23c91b | tile met, top missed |
+| Sign-off | SIGNOFF PASS on each level | tile: SIGNOFF PASS, 27 checks; top: no whole run; 25 checks on run 7e with slack, electrical and clocks open | `emtf_tile_4` run `tile.s5`; `emtf_top_7e` run `top.r8` | 7703508; 4a35557 | tile met, top missed |
 
 The tile is above the 26,000-cell estimate at every pattern count tried
 (35,727 at six, 38,347 at eight and 41,825 at ten patterns), and six patterns,
@@ -103,34 +104,50 @@ the count nearest the estimate, are used.
 
 The following are known and not yet answered.
 
-- The top misses setup by 70.6 ps at sign-off on the replay's lookup and
-  address paths, and hold by 22.3 ps on two scan-port paths; 28 data pins and
-  37 clock pins (around the link reset synchronizer) are over their slew
-  limits, and the link's port registers are 109 ps apart. No ECO stage of the
-  top exists yet for these.
+- The top misses setup by 96.1 ps at sign-off of run `emtf_top_7e` on the
+  replay's lookup paths. One lookup slot bit drives 78 entry compares of the
+  key table, and its wire alone takes 162 ps, so the cure is a copy of the
+  slot register for each lookup group in the RTL. The ECO's own estimate
+  (+8.7 ps) rested on estimated wires for the nets it changed.
+- After the ECO, 26 clock pins are over the 60 ps clock slew limit at TT
+  (worst 157 ps, on a delay buffer that the clock stage placed between the
+  weight SRAM's clock pin and a candidate flop 100 um apart), 7 data pins at
+  TT and 27 at FF are over 320 ps on the lookup slot's net, and 5 link port
+  registers are over the port skew bar (91.2 ps against 83.2 ps). The clock
+  stage's grouping of delay buffers is the cause of the first and was not
+  changed, because run 7 was built with it.
+- The top's ECO routes the whole top again from its guides (1 h 44 min on
+  eleven threads), because routes around the old wires stopped on DRT-1231
+  at untouched scan pins. DRC and LVS of the ECO's GDS, and the bench,
+  coverage and mutants at that commit, were not run on it.
+- Flat timing of run 7's final netlists shows hold at FF 6.4 ps short from
+  the top's bus-copy registers into `u_tile_0`, which the tile's timing model
+  does not show, and 5.7 ps short in `shift` (`runs/checks.rst`). The ECO
+  repaired hold against the tile's model only.
 - The end tiles (`u_tile_0`, `u_tile_3`, `u_tile_4`, `u_tile_7`) are clocked
   up to 70 ps after the target, because even the clock port's own net reaches
   their root gates about 190 ps after the port (spec section 2.4). Hold repair
   after the tree needed 4,993 buffers, against a goal of fewer than 2,000.
-- Sign-off reads the top's static drop as 2.11% / 2.52% at the image SRAMs,
-  with their power from the typical Liberty views, while the requirements
-  give 2.5 mW per image SRAM for IR analysis; the own checks were not run on
-  run 7's final layout.
+- Sign-off takes the SRAMs' power from their typical Liberty views (7.5 mW
+  for an image SRAM), three times the requirements' 2.5 mW for IR analysis.
+  The grid reinforcement of the ECO meets the top's share with that power.
 - The partial-load ratio is 57.7% against 40%. The top's network and clock
   trunk draw the same power in every workload and the tiles' root gates stay
   open for their 13-cycle drain, and the levers found add to about 46.5%
   (`runs/power_ratio.rst`). The 240 key-table entry gates now sit at the
   clock root.
 - The tile's ECO stage has not written a routed result. The final tile does
-  not need one, and the router stops on a pin without access (DRT-1231) even
-  on the unchanged database (`runs/emtf_tile_eco.rst`).
+  not need one. Routes around the old wires stopped on DRT-1231 at untouched
+  nets, and the stage is now split as the top's, with a route of the whole
+  tile from its guides in a session of its own (`runs/emtf_tile_eco.rst`).
 - The tile's timing model gives an earliest clock-to-output 16 to 22 ps later
   than the tile's own timing at SS, so the top sees hold from tile outputs up
   to 22 ps better than it is (`doc/integration.rst`).
 - The bench's check on unknown values cannot fail under Verilator, which has
   no unknown state. Unknown outputs after reset are checked on netlists by the
   four-state reset simulation in Icarus.
-- Four drawn mutants survive at the top (26 of 30 at 38c07fd, at the bar),
+- Four drawn mutants survive at the top (26 of 30 at 38c07fd, 5264332 and
+  7b60f01, at the bar),
   each judged without effect at the ports by reading the mutated netlist, and
   two at the tile (97 and 101 in control logic).
 - The interface specification flags a ring overflow when a hit would
@@ -176,6 +193,7 @@ with pytest, and rumur for the protocol models.
 | `make bench-faults` | planted faults in a copy of the RTL, each of which the bench's checks must catch (about 4 minutes) |
 | `make views`     | the hand-off views of both levels from their final databases          |
 | `make final-tile`| the tile from synthesis to GDS                                        |
+| `make eco-top`   | the top to GDS, then its ECO stage on the routed database (about 5 hours) |
 | `make signoff`   | both levels from a clean checkout to GDS, the sign-off runs and the project's own checks (hours) |
 
 `.ci/run` installs what the checks use and calls `make test`.
