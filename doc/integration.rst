@@ -34,14 +34,18 @@ behind them are listed in the following table.
      - the project's own checks on the final layout of run ``emtf_top_7``
        (run record *Own checks on the final layouts*, section 2)
    * - ``emtf_top_7e`` (ECO)
-     - stage of 0a12782, grid of cee1b51, route of b4cfd6d
+     - repair of 2c80820, route of b4cfd6d, grid of cee1b51; sign-off run
+       ``top.r8`` at 4a35557
      - timing, clock and grid ECO on the routed database of run
-       ``emtf_top_7`` (run record *emtf_top ECO of run 7*), being routed
+       ``emtf_top_7`` (run record *emtf_top ECO of run 7: timing, clocks and
+       grid*), routed with no marker; every sign-off check but bench,
+       coverage, mutants, DRC and LVS ran, and slack, electrical and clocks
+       stay open
 
 The top is not signed off. Its figures come from the final layout of run
 ``emtf_top_7``. The top's timing, clock, scan, power and IR tables keep a
 row for run ``emtf_top_7e``, whose sign-off figures are collected in section
-10.2 as they are measured.
+10.2.
 
 2 Tile
 ======
@@ -563,7 +567,7 @@ The link skew of run ``emtf_top_7`` comes from the track output registers,
 which sit behind the output gate and two buffer levels and are clocked about
 110 ps after the lane input registers. At SS the two scan ports that miss
 hold have an input delay that refers to a register clocked about 100 ps before the
-capture flop (run record *emtf_top ECO of run 7*, section 2). At SS the mean
+capture flop (run record *emtf_top ECO of run 7: timing, clocks and grid*, section 2). At SS the mean
 arrival at the port registers is 431.2 ps on ``core_clk`` and 346.5 ps on
 ``link_clk``.
 
@@ -847,8 +851,9 @@ following.
        ECO's GDS)
 
 The tile's views were built on run ``emtf_tile_4`` in 1 min 49 s, each
-session under 1.4 GB. The top's views were last built on run ``emtf_top_5``
-in 1 min 37 s, and they were not built from run ``emtf_top_7`` or its ECO.
+session under 1.4 GB. The top's views were built with ``make top-views`` from the final database
+of run ``emtf_top_7e`` in about 2 minutes, in the run's own folder rather than
+from a clean checkout.
 
 10 Known limitations and open items
 ===================================
@@ -887,10 +892,8 @@ final layout of run ``emtf_top_7`` from the checks run.
        tiles through their models. Hold -5.7 ps in ``shift`` at FF
        (``u_ring_ctl/status_number[2]`` to ``u_ring_ctl/release_q[1]``).
 
-The rows of the top's slack, electrical, clocks and IR drop checks were
-removed from signoff/pending ahead of the sign-off run of the ECO's layout,
-whose figures decide them. Until that run, the figures of run ``emtf_top_7``
-in section 10.2 stand.
+The top's slack, electrical and clocks checks stand in signoff/pending with
+the figures of run ``emtf_top_7e`` (section 10.2). Its static drop passes.
 
 10.2 ECO of run emtf_top_7
 --------------------------
@@ -915,42 +918,50 @@ with the reinforcement added. The figures are given below.
    * - setup, ``func`` SS
      - -70.6 ps, 272 of 25,124 endpoints
      - +8.7 ps (from -70.6 ps)
-     - not measured
+     - -96.1 ps, 54 endpoints, on the lookup slot's 78-load net
    * - hold
      - -22.3 ps at SS, -13.9 ps at FF, on scan ports
      - +5.3 ps (from -30.6 ps)
-     - not measured
+     - +9.6 ps at SS, +0.2 ps at FF, met
    * - data slew
      - 28 pins over 320 ps at SS, worst 355.7 ps
      - 68 violations found, 22 buffers inserted
-     - not measured
+     - none at SS, 7 pins at TT, 27 at FF, worst 345.4 ps
    * - clock slew at TT
      - 173.0 ps against 60 ps, 37 pins
      - not measured
-     - not measured
+     - 157.1 ps, 26 pins (worst ``g_cand[3].valid_q``)
    * - ``link_clk`` port register skew at SS
      - 109.1 ps against 83.2 ps
      - not measured
-     - not measured
+     - 91.2 ps, 5 of 315 registers over
    * - static drop, VDD / VSS
      - 2.11% / 2.52%
      - 1.17% / 1.48% with the grid reinforcement
-     - not measured
+     - 1.12% / 1.47%, met
    * - routing, DRC, LVS
      - pass
      - 976 cells new or resized, 720 nets with changed pins, whole top
        routed again
-     - not measured
+     - routing passes with no marker, DRC and LVS not run
+   * - gate-level runs, RTL check, equivalence, power
+     - pass
+     - not run
+     - pass, 85.6 mW at the workload
    * - own checks (scan, reset, flat timing, power, IR maps)
      - section 10.1 and sections 7 and 8
      - not run
-     - not run
+     - started, see the run record of the own checks
 
 Three routes of the changed nets around run 7's wires stopped on DRT-1231 at
 scan pins of flops that no edit had touched. The ECO therefore removes every
 signal wire and routes the whole top again from the repaired database's
-guides (run record *emtf_top ECO of run 7*, section 4). No routed result of
-the ECO has been signed off yet.
+guides (run record *emtf_top ECO of run 7: timing, clocks and grid*,
+section 4). Sign-off run ``top.r8`` at commit 4a35557 ran every check but
+bench, coverage, mutants, DRC and LVS on the result. The stage's setup
+estimate did not hold on the lookup slot's net, whose wire was estimated in
+the stage and took 162 ps once routed. The cure is a copy of the slot
+register for each lookup group in the RTL (section 5 of that record).
 
 10.3 Limitations
 ----------------
