@@ -91,9 +91,12 @@ $(TILE)/final.done: $(TILE)/keys/final $(TILE)/route.done
 	$(TILE_ORFS) do-finish do-gds
 	touch $@
 
-# ECO on the routed database, finished as the variant eco
-$(TILE)/eco.done: $(TILE)/final.done flow/emtf_tile/eco.tcl
+# ECO on the routed database, finished as the variant eco. The route runs in
+# a session of its own, from the repaired database's guides.
+$(TILE)/eco.done: $(TILE)/final.done flow/emtf_tile/eco.tcl flow/emtf_tile/eco_route.tcl
 	$(TILE_ORFS) run RUN_SCRIPT=flow/emtf_tile/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(TILE_ORFS) run RUN_SCRIPT=flow/emtf_tile/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
+	cp $(TILE)/results/asap7/emtf_tile/eco/6_1_fill.sdc $(TILE)/results/asap7/emtf_tile/eco/6_final.sdc
 	$(TILE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	touch $@
 
