@@ -156,6 +156,15 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - not run
      - 873 after pass 1
      - 5,228 and 74 new cells
+   * - ``emtf_tile_eco_3``
+     - 4a35557
+     - ECO on the database of ``emtf_tile_4`` (74 cells), routed from the guides in a session of its own, clean after pass 7; GDS; slack, electrical, routing and clocks pass (``so_eco``)
+     - +14.8 (sign-off)
+     - 0
+     - +8.7 (sign-off)
+     - not run
+     - 0
+     - 5,228 and 74 new cells
    * - ``emtf_tile_signoff_1`` (record of that name)
      - d7bb708
      - whole sign-off configuration on the database of ``emtf_tile_3``
@@ -278,7 +287,7 @@ The following records give the cause and fix of each run that changed the flow.
    * - ``power_ratio.rst``
      - partial-load and idle power ratios of run 7's netlists, causes and levers
    * - ``emtf_tile_eco.rst``
-     - ECO stage on the signed-off tile, tested on a deliberate hold miss: 74 cells; every route stopped on DRT-1231 at an untouched net; not applied
+     - ECO stage on the signed-off tile, tested on a deliberate hold miss: 74 cells; routes around the old wires stopped on DRT-1231, the whole tile routed clean from the guides in a session of its own; not applied, since the final tile needs no ECO
    * - ``emtf_top_eco.rst``
      - ECO stage on run 7: clock edits, slew, setup and hold repair, grid around the image SRAMs; routes around old wires stopped on DRT-1231, the whole top routed again from guides
    * - ``emtf_tile_signoff_1.rst``
