@@ -360,12 +360,10 @@ Only the four sign-off checks above ran on the variant. DRC, LVS, antennas,
 IR drop, power and the logic checks were not run on it, and neither were flat
 timing at the top nor the tile's views.
 
-The committed ``eco-tile`` make target still runs ``eco.tcl`` alone, which
-now ends at the checkpoint. The run used a copy of the makefile whose recipe
-runs the route session after it and copies the fill stage's SDC to
-``6_final.sdc`` before the final report, as the top's ``eco-top`` does. Until
-the target gains those two lines, ``make eco-tile`` does not reach a routed
-result.
+The run used a copy of the makefile whose ``eco-tile`` recipe runs the
+route session after the repair and copies the fill stage's SDC to
+``6_final.sdc`` before the final report, as the top's ``eco-top`` does. The
+committed target of commit 7473d1e has the same recipe.
 
 The marker stop (``FLW-0916``) and the antenna stop (``FLW-0923``) were not
 seen to fail on a bad input. The guide check (``FLW-0921``) was, on a copy of
