@@ -136,10 +136,12 @@ The following are known and not yet answered.
   open for their 13-cycle drain, and the levers found add to about 46.5%
   (`runs/power_ratio.rst`). The 240 key-table entry gates now sit at the
   clock root.
-- The tile's ECO stage has not written a routed result. The final tile does
-  not need one. Routes around the old wires stopped on DRT-1231 at untouched
-  nets, and the stage is now split as the top's, with a route of the whole
-  tile from its guides in a session of its own (`runs/emtf_tile_eco.rst`).
+- The final tile needs no ECO. The tile's ECO stage is tested on a
+  deliberate hold miss (74 cells, run `emtf_tile_eco_3`): split as the
+  top's, it routed the whole tile from its guides with no marker in 1 h 41
+  min on four threads, and sign-off's slack, electrical, routing and clocks
+  pass on the result (+14.8 ps setup, +8.7 ps hold). DRC, LVS, IR and the
+  logic checks were not run on it (`runs/emtf_tile_eco.rst`).
 - The tile's timing model gives an earliest clock-to-output 16 to 22 ps later
   than the tile's own timing at SS, so the top sees hold from tile outputs up
   to 22 ps better than it is (`doc/integration.rst`).
