@@ -943,7 +943,7 @@ with the reinforcement added. The figures are given below.
      - pass
      - 976 cells new or resized, 720 nets with changed pins, whole top
        routed again
-     - routing passes with no marker, DRC and LVS not run
+     - routing passes with no marker, LVS passes (``top.r8d``), DRC not run
    * - gate-level runs, RTL check, equivalence, power
      - pass
      - not run
@@ -951,7 +951,8 @@ with the reinforcement added. The figures are given below.
    * - own checks (scan, reset, flat timing, power, IR maps)
      - section 10.1 and sections 7 and 8
      - not run
-     - started, see the run record of the own checks
+     - scan shift through 51 chains and reset pass; flat timing fails
+       (setup -96.1 ps, hold -7.2 ps at FF into ``u_tile_0``); power not run
 
 Three routes of the changed nets around run 7's wires stopped on DRT-1231 at
 scan pins of flops that no edit had touched. The ECO therefore removes every

@@ -195,11 +195,31 @@ the link port skew fell to 5 registers over the bar. Both need buffers or
 moved sinks on the clock tree, so a further round means another route of the
 whole top, about two hours, which this run did not have.
 
-6 Not checked
-=============
+6 Own checks and decks
+======================
 
-DRC and LVS of the ECO's GDS, the bench, coverage and mutants were not part
-of run ``top.r8``. The project's own checks were started on its netlist, and
-their figures are in the run record of the own checks where they finished.
-The guides of a database made by the committed stage, without route 3's
-enable nets, were not compared with the database used here.
+LVS passed on the ECO's GDS in a run of its own (``top.r8d``, 7 of 7 items).
+The project's own checks ran on the netlist and parasitics of ``top.r8``
+(``scripts/checks.sh top``), with the results below.
+
+.. code-block:: text
+
+   === scan-top: pass (472 s)
+   === reset-top: pass (81 s)
+   FAIL: setup func SS: worst slack -0.096 ns
+   pass: hold func SS: worst slack 0.007 ns
+   FAIL: hold func FF: worst slack -0.007 ns
+   pass: hold shift FF: worst slack 0.000 ns
+   figure: core_clk func SS insertion delay 351.8 to 589.9 ps, skew 238.1 ps
+
+The scan shift goes through all 51 chains of the ECO's netlist. Flat timing
+gives the same setup miss as sign-off, and hold at FF misses by 7.2 ps from
+the top's bus-copy registers into ``u_tile_0/hit_row_pin[11]``, a path that
+sign-off times through the tile's model and finds met. Run 7 read 6.4 ps on
+the same paths. The ECO's hold repair used the tile's model too.
+
+DRC of the ECO's GDS, the bench, coverage and mutants were not run on it, and
+the power step of the own checks (about an hour) was not run on the ECO's
+layout, so the power ratios are run 7's. The guides of a database made by the
+committed stage, without route 3's enable nets, were not compared with the
+database used here.

@@ -42,7 +42,8 @@ parasitics, routes the top again from its guides and reinforces the grid
 around the image SRAMs. Its result, run `emtf_top_7e`, passes sign-off's
 routing, gate-level runs, RTL check, equivalence, crossings, power and static
 drop (1.12% / 1.47% against 1.8%) and hold (run `top.r8` at 4a35557, without
-bench, coverage, mutants, DRC and LVS). Setup misses by 96.1 ps on 54
+bench, coverage, mutants, DRC and LVS), and LVS passes in a run of its own.
+Setup misses by 96.1 ps on 54
 endpoints of the replay's lookup paths, whose 78-load slot register the RTL
 sets, and clock slew (157 ps on 26 pins), data slew at TT and FF and link port
 skew (91.2 ps against 83.2 ps) stay open. The partial-load power ratio is
@@ -118,12 +119,13 @@ The following are known and not yet answered.
   changed, because run 7 was built with it.
 - The top's ECO routes the whole top again from its guides (1 h 44 min on
   eleven threads), because routes around the old wires stopped on DRT-1231
-  at untouched scan pins. DRC and LVS of the ECO's GDS, and the bench,
-  coverage and mutants at that commit, were not run on it.
-- Flat timing of run 7's final netlists shows hold at FF 6.4 ps short from
+  at untouched scan pins. LVS passes on the ECO's GDS; its DRC, the bench,
+  coverage and mutants at that commit, and the own power step were not run
+  on it.
+- Flat timing of the ECO's final netlists shows hold at FF 7.2 ps short from
   the top's bus-copy registers into `u_tile_0`, which the tile's timing model
-  does not show, and 5.7 ps short in `shift` (`runs/checks.rst`). The ECO
-  repaired hold against the tile's model only.
+  does not show (`runs/emtf_top_eco.rst` section 6). The ECO repaired hold
+  against the tile's model only.
 - The end tiles (`u_tile_0`, `u_tile_3`, `u_tile_4`, `u_tile_7`) are clocked
   up to 70 ps after the target, because even the clock port's own net reaches
   their root gates about 190 ps after the port (spec section 2.4). Hold repair
