@@ -943,7 +943,7 @@ with the reinforcement added. The figures are given below.
      - pass
      - 976 cells new or resized, 720 nets with changed pins, whole top
        routed again
-     - routing passes with no marker, LVS passes (``top.r8d``), DRC not run
+     - routing passes with no marker, DRC and LVS pass (``top.r8d``)
    * - gate-level runs, RTL check, equivalence, power
      - pass
      - not run

@@ -131,7 +131,7 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - 8,593 (top's own cells, synthesized)
    * - ``emtf_top_7e`` (record ``emtf_top_eco.rst``)
      - b4cfd6d (ECO) on ``emtf_top_7``
-     - ECO to GDS; sign-off without bench, coverage, mutants, DRC and LVS (``top.r8`` at 4a35557)
+     - ECO to GDS; sign-off without bench, coverage and mutants (``top.r8`` and ``top.r8d`` at 4a35557)
      - -96.1 (sign-off)
      - -1,689 (sign-off)
      - +0.2 (sign-off, FF)

@@ -42,7 +42,7 @@ parasitics, routes the top again from its guides and reinforces the grid
 around the image SRAMs. Its result, run `emtf_top_7e`, passes sign-off's
 routing, gate-level runs, RTL check, equivalence, crossings, power and static
 drop (1.12% / 1.47% against 1.8%) and hold (run `top.r8` at 4a35557, without
-bench, coverage, mutants, DRC and LVS), and LVS passes in a run of its own.
+bench, coverage, mutants, DRC and LVS), and DRC and LVS pass in a run of their own.
 Setup misses by 96.1 ps on 54
 endpoints of the replay's lookup paths, whose 78-load slot register the RTL
 sets, and clock slew (157 ps on 26 pins), data slew at TT and FF and link port
@@ -119,7 +119,7 @@ The following are known and not yet answered.
   changed, because run 7 was built with it.
 - The top's ECO routes the whole top again from its guides (1 h 44 min on
   eleven threads), because routes around the old wires stopped on DRT-1231
-  at untouched scan pins. LVS passes on the ECO's GDS; its DRC, the bench,
+  at untouched scan pins. DRC and LVS pass on the ECO's GDS; the bench,
   coverage and mutants at that commit, and the own power step were not run
   on it.
 - Flat timing of the ECO's final netlists shows hold at FF 7.2 ps short from
