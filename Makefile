@@ -93,7 +93,7 @@ $(TILE)/final.done: $(TILE)/keys/final $(TILE)/route.done
 
 # ECO on the routed database, finished as the variant eco. The route runs in
 # a session of its own, from the repaired database's guides.
-$(TILE)/eco.done: $(TILE)/final.done flow/emtf_tile/eco.tcl flow/emtf_tile/eco_route.tcl
+$(TILE)/eco.done: $(TILE)/final.done flow/common/eco.tcl flow/emtf_tile/eco.tcl flow/emtf_tile/eco_route.tcl
 	$(TILE_ORFS) run RUN_SCRIPT=flow/emtf_tile/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(TILE_ORFS) run RUN_SCRIPT=flow/emtf_tile/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
 	cp $(TILE)/results/asap7/emtf_tile/eco/6_1_fill.sdc $(TILE)/results/asap7/emtf_tile/eco/6_final.sdc
@@ -225,7 +225,8 @@ $(TOP)/final.done: $(TOP)/keys/final $(TOP)/route.done
 # The route runs in a session of its own, from the repaired database's guides.
 $(TOP)/keys/eco: $(TOP)/keys/final FORCE
 	@$(call top_settings,ECO)
-	$(call digest,$< $@.mk flow/emtf_top/eco.tcl flow/emtf_top/eco_route.tcl flow/emtf_top/eco_grid.tcl,)
+	$(call digest,$< $@.mk flow/common/eco.tcl flow/emtf_top/eco.tcl flow/emtf_top/eco_route.tcl \
+	  flow/emtf_top/eco_grid.tcl,)
 $(TOP)/eco.done: $(TOP)/keys/eco $(TOP)/final.done
 	$(TOP_ORFS) run RUN_SCRIPT=flow/emtf_top/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(TOP_ORFS) run RUN_SCRIPT=flow/emtf_top/eco_route.tcl RUN_LOG_NAME_STEM=eco_route

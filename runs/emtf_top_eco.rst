@@ -222,6 +222,10 @@ the same paths. The ECO's hold repair used the tile's model too.
 
 The bench, coverage and mutants were not run at that commit, and
 the power step of the own checks (about an hour) was not run on the ECO's
-layout, so the power ratios are run 7's. The guides of a database made by the
-committed stage, without route 3's enable nets, were not compared with the
-database used here.
+layout, so the power ratios are run 7's. The repair session of the committed stage
+(flow/common/eco.tcl, commit after 6b3280b) was run again on run 7's database
+and gave the same figures (976 cells new or resized, 720 nets changed, setup
++8.7 ps and hold +5.3 ps by its own estimate). Its route session, with the
+router replaced by a stub, found a guide on every net and removed 57,176
+wires (312 more than here, the enable nets that route 3 had unrouted). Its
+guides were not compared net by net with the database used here.

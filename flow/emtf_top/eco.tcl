@@ -35,34 +35,11 @@ proc driver {net} {
   return ""
 }
 
-# Pin positions of every signal net, to find the nets that an edit touches
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set points {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend points [$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]
-    }
-    dict set pins [$net getName] [lsort $points]
-  }
-  return $pins
-}
-
-proc inst_masters {} {
-  set masters [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  return $masters
-}
+source flow/common/eco.tcl
 
 remove_fillers
-set before  [net_pins]
-set masters [inst_masters]
+set before  [eco_net_pins]
+set masters [eco_inst_masters]
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
@@ -189,47 +166,9 @@ repair_timing -hold -hold_margin $::env(EMTF_ECO_HOLD_MARGIN) -verbose
 report_state "after hold repair"
 
 # -----------------------------------------------------------------------------
-# Legalization of new and resized cells
+# Legalization and checkpoint
 # -----------------------------------------------------------------------------
-# Unchanged cells are locked, so only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-set changed_cells 0
-dict for {name master} [inst_masters] {
-  if {![dict exists $masters $name] || [dict get $masters $name] ne $master} {
-    incr changed_cells
-  }
-}
-utl::info FLW 947 "$changed_cells cells new or resized"
-
-# Nets whose pins were added, removed or moved lose their wires.
-set changed 0
-dict for {name points} [net_pins] {
-  if {![dict exists $before $name] || [dict get $before $name] ne $points} {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr changed
-  }
-}
-utl::info FLW 948 "$changed nets with changed pins"
+eco_legalize $masters
+eco_count_changed_nets $before
 global_route -end_incremental
-
-# Written for the route, which runs in a session of its own
-set outdir [file dirname $::env(RESULTS_DIR)]/eco
-file mkdir $outdir
-write_db $outdir/6_0_eco_placed.odb
-write_sdc -no_timestamp $outdir/6_0_eco_placed.sdc
+eco_write_checkpoint
