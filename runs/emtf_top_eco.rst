@@ -223,7 +223,7 @@ the same paths. The ECO's hold repair used the tile's model too.
 The bench, coverage and mutants were not run at that commit, and
 the power step of the own checks (about an hour) was not run on the ECO's
 layout, so the power ratios are run 7's. The repair session of the committed stage
-(flow/common/eco.tcl, commit after 6b3280b) was run again on run 7's database
+(flow/common/eco.tcl, commit 70cc7c8) was run again on run 7's database
 and gave the same figures (976 cells new or resized, 720 nets changed, setup
 +8.7 ps and hold +5.3 ps by its own estimate). Its route session, with the
 router replaced by a stub, found a guide on every net and removed 57,176
