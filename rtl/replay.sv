@@ -751,18 +751,21 @@ module replay
   // ---------------------------------------------------------------------------
   logic [STATIONS-1:0]   rb_pending_q;
   logic                  rb_clk;
-  logic [XING_SLOTS-1:0] lookup_slot_q;
+  logic [XING_SLOTS-1:0] lookup_slot;
 
   // The readback names its crossing's slot from the cycle before the first
-  // request, so a one-hot copy made here selects the key table, away from
-  // the wires that bring the keys.
-  always_ff @(posedge core_clk) begin
+  // request, so a registered one-hot copy selects the key table, away from
+  // the wires that bring the keys. Each station's lookup has a copy of its
+  // own, kept apart in its own instance: one copy for all four stations
+  // drove 78 loads through a 162 ps wire in the routed top.
+  always_comb begin
     for (int j = 0; j < XING_SLOTS; j++) begin
-      lookup_slot_q[j] <= (rb_slot == 2'(j));
+      lookup_slot[j] = (rb_slot == 2'(j));
     end
   end
 
   for (genvar s = 0; s < STATIONS; s++) begin : g_lookup
+    logic [XING_SLOTS-1:0]  lookup_slot_q;
     logic [KEY_W-1:0]       wanted;
     logic [KEY_W-1:0]       entry [KEY_ENTRIES];
     logic [3:0]             count;
@@ -772,6 +775,13 @@ module replay
     logic                   found;
     logic                   address_clk;
     logic [RING_ADDR_W-1:0] address_q;
+
+    spine_reg #(.WIDTH(XING_SLOTS)) u_slot_copy (
+      .clk   (core_clk),
+      .reset (core_reset),
+      .d     (lookup_slot),
+      .q     (lookup_slot_q)
+    );
 
     assign wanted = {rb_row[s*ROW_W +: ROW_W], rb_tile[s*TILE_W +: TILE_W], rb_col[s*COL_W +: COL_W]};
 
