@@ -392,6 +392,49 @@ estimate_parasitics -placement
 # round, until its mean arrival is within 12 ps of the target. In run 6 a
 # single BUFx2 driving a lane receiver's 64 flops overshot the target by
 # 140 ps, so the steps are taken where one buffer drives one input.
+
+# Sinks within 40 um of each other, chained
+proc clusters {pins} {
+  set places {}
+  foreach pin $pins {
+    lappend places [centre [[$pin getInst] getBBox]]
+  }
+  set limit [expr {40 * $::dbu}]
+  set count [llength $pins]
+  set label {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend label -1
+  }
+  set result {}
+  for {set seed 0} {$seed < $count} {incr seed} {
+    if {[lindex $label $seed] >= 0} {
+      continue
+    }
+    set cluster [llength $result]
+    lset label $seed $cluster
+    set members [list $seed]
+    for {set next 0} {$next < [llength $members]} {incr next} {
+      lassign [lindex $places [lindex $members $next]] x y
+      for {set other 0} {$other < $count} {incr other} {
+        if {[lindex $label $other] >= 0} {
+          continue
+        }
+        lassign [lindex $places $other] other_x other_y
+        if {abs($other_x - $x) + abs($other_y - $y) <= $limit} {
+          lset label $other $cluster
+          lappend members $other
+        }
+      }
+    }
+    set cluster_pins {}
+    foreach member $members {
+      lappend cluster_pins [lindex $pins $member]
+    }
+    lappend result $cluster_pins
+  }
+  return $result
+}
+
 proc delay_ungated {clocks target} {
   set added 0
   for {set round 0} {$round < 12} {incr round} {
@@ -400,6 +443,7 @@ proc delay_ungated {clocks target} {
       lassign [survey $clock] gates groups candidates
       foreach group $groups {
         lassign $group net flops
+
         set arrivals {}
         set xs {}
         set ys {}
@@ -424,6 +468,31 @@ proc delay_ungated {clocks target} {
           lassign [centre [[$source getInst] getBBox]] x y
           insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list [timer_pin $input]] \
             -location [list [expr {$x / $::dbu}] [expr {$y / $::dbu}]] {*}$names
+        } elseif {[llength [set parts [clusters $flops]]] > 1} {
+          # A group spread over the die gets a driver for each cluster. In
+          # run 7 one delay buffer between the weight SRAM's clock pin and a
+          # flop 100 um away gave 157 ps of clock slew at TT.
+          foreach part $parts {
+            set loads {}
+            set xs {}
+            set ys {}
+            foreach pin $part {
+              lappend loads [timer_pin $pin]
+              lassign [centre [[$pin getInst] getBBox]] x y
+              lappend xs $x
+              lappend ys $y
+            }
+            if {[llength $loads] > 1} {
+              set net_option [list -net [get_nets -of_objects [lindex $loads 0]]]
+            } else {
+              set net_option {}
+            }
+            set cell [expr {[llength $loads] > 8 ? "BUFx6f_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+            set location [list [expr {[mean $xs] / $::dbu}] [expr {[mean $ys] / $::dbu}]]
+            insert_buffer -buffer_cell $cell {*}$net_option -load_pins $loads -location $location \
+              -buffer_name emtf_clock_delay_$index -net_name emtf_clock_delay_net_$index
+            set index [incr ::delay_count]
+          }
         } else {
           # Otherwise the group first gets a driver of its own, sized for its load.
           set loads {}
@@ -451,20 +520,82 @@ proc delay_ungated {clocks target} {
   return $added
 }
 
+# -----------------------------------------------------------------------------
+# Early unit gates
+# -----------------------------------------------------------------------------
+# A gate whose flops arrive more than 12 ps before the target gets delay
+# buffers ahead of its clock pin, one a round, since no net of the trunk
+# arrives later than the leaf level. In run 7 the gated flops spread from
+# 444 to 554 ps, and a readback address gate whose flops came about 100 ps
+# early captured from a slot register delayed to the target.
+proc delay_gates {clocks target} {
+  set added 0
+  for {set round 0} {$round < 12} {incr round} {
+    set inserted 0
+    foreach clock $clocks {
+      lassign [survey $clock] gates groups candidates
+      foreach gate $gates {
+        set measured [gate_delay $gate]
+        if {$measured eq ""} {
+          continue
+        }
+        if {[dict get $target $clock] - [mean [lindex $measured 1]] <= 12.0} {
+          continue
+        }
+        set index [incr ::delay_count]
+        set clock_pin [$gate findITerm CLK]
+        lassign [centre [$gate getBBox]] x y
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list [timer_pin $clock_pin]] \
+          -location [list [expr {$x / $::dbu}] [expr {$y / $::dbu}]] \
+          -buffer_name emtf_clock_delay_$index -net_name emtf_clock_delay_net_$index
+        incr added
+        incr inserted
+      }
+    }
+    estimate_parasitics -placement
+    if {!$inserted} {
+      break
+    }
+  }
+  return $added
+}
+
+# -----------------------------------------------------------------------------
+# Track output gate
+# -----------------------------------------------------------------------------
+# The trk_data registers sit behind the output gate and two buffer levels, and
+# in run 7 they were clocked 109 ps after the other link port registers. The
+# gate takes the net above its leaf buffer, and the early-gate step delays it
+# back to the target where that overshoots.
+set gate [$block findInst u_track_tx/u_out_gate/u_icg]
+if {$gate eq "NULL"} {
+  utl::error FLW 944 "no track output gate"
+}
+set clock_pin [$gate findITerm CLK]
+set leaf [driver [$clock_pin getNet]]
+if {$leaf eq "" || ![is_repeater [[$leaf getInst] getMaster]]} {
+  utl::error FLW 945 "the track output gate is not fed by a clock buffer"
+}
+set upper [[[$leaf getInst] findITerm A] getNet]
+utl::info FLW 946 "u_track_tx/u_out_gate moves from [[$clock_pin getNet] getName] to [$upper getName]"
+move_pin $clock_pin $upper
+estimate_parasitics -placement
+
 # The delay buffers and moved root gates load the tree, which moves the gated
-# flops' median, so the target is measured again and both steps repeated.
+# flops' median, so the target is measured again and the steps repeated.
 for {set round 0} {$round < 5} {incr round} {
   foreach clock $clocks {
     dict set target $clock [median [gated_arrivals $clock]]
   }
   set added [delay_ungated $clocks $target]
+  set delayed [delay_gates $clocks $target]
   set moved [place_root_gates $target $tile_latency]
   estimate_parasitics -placement
   repair_clock_nets
   estimate_parasitics -placement
-  utl::info FLW 931 [format "round %d: targets %.1f and %.1f ps, %d delay buffers, %d root gates moved" \
-    $round [dict get $target core_clk] [dict get $target link_clk] $added $moved]
-  if {!$added && !$moved} {
+  utl::info FLW 931 [format "round %d: targets %.1f and %.1f ps, %d delay buffers at flops, %d at gates, %d root gates moved" \
+    $round [dict get $target core_clk] [dict get $target link_clk] $added $delayed $moved]
+  if {!$added && !$delayed && !$moved} {
     break
   }
 }
