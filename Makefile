@@ -197,7 +197,7 @@ $(TOP)/keys/route: $(TOP)/keys/grt FORCE
 	$(call digest,$< $@.mk,)
 $(TOP)/keys/final: $(TOP)/keys/route FORCE
 	@$(call top_settings,Finish)
-	$(call digest,$< $@.mk $(EMTF_TILE_GDS),)
+	$(call digest,$< $@.mk flow/emtf_top/grid.tcl $(EMTF_TILE_GDS),)
 
 $(TOP)/synth.done: $(TOP)/keys/synth
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -215,10 +215,12 @@ $(TOP)/grt.done: $(TOP)/keys/grt $(TOP)/cts.done
 	$(TOP_ORFS) do-grt
 	touch $@
 $(TOP)/route.done: $(TOP)/keys/route $(TOP)/grt.done
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) do-5_2_route
 	touch $@
+
+# Fill takes the grid reinforcement first, so it is redone with the grid step.
 $(TOP)/final.done: $(TOP)/keys/final $(TOP)/route.done
-	$(TOP_ORFS) do-finish do-gds
+	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	touch $@
 
 # ECO on the routed database, finished as the variant eco
@@ -226,7 +228,7 @@ $(TOP)/final.done: $(TOP)/keys/final $(TOP)/route.done
 $(TOP)/keys/eco: $(TOP)/keys/final FORCE
 	@$(call top_settings,ECO)
 	$(call digest,$< $@.mk flow/common/eco.tcl flow/emtf_top/eco.tcl flow/emtf_top/eco_route.tcl \
-	  flow/emtf_top/eco_grid.tcl,)
+	  flow/emtf_top/grid.tcl,)
 $(TOP)/eco.done: $(TOP)/keys/eco $(TOP)/final.done
 	$(TOP_ORFS) run RUN_SCRIPT=flow/emtf_top/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(TOP_ORFS) run RUN_SCRIPT=flow/emtf_top/eco_route.tcl RUN_LOG_NAME_STEM=eco_route

@@ -61,7 +61,8 @@ proc eco_legalize {masters} {
   utl::info FLW 960 "eco: $changed cells new or resized"
 }
 
-# Nets whose pins were added, removed or moved
+# Nets whose pins were added, removed or moved. The count goes into the
+# checkpoint, and with none the route session keeps the routed wires.
 proc eco_count_changed_nets {before} {
   set changed 0
   dict for {name points} [eco_net_pins] {
@@ -70,6 +71,14 @@ proc eco_count_changed_nets {before} {
     }
   }
   utl::info FLW 961 "eco: $changed nets with changed pins"
+  set block [ord::get_db_block]
+  set property [odb::dbIntProperty_find $block emtf_eco_changed_nets]
+  if {$property eq "NULL"} {
+    odb::dbIntProperty_create $block emtf_eco_changed_nets $changed
+  } else {
+    $property setValue $changed
+  }
+  return $changed
 }
 
 proc eco_write_checkpoint {} {
@@ -89,6 +98,14 @@ proc eco_read_checkpoint {} {
 
 proc eco_route_from_guides {} {
   set block [ord::get_db_block]
+  set property [odb::dbIntProperty_find $block emtf_eco_changed_nets]
+  if {$property eq "NULL"} {
+    utl::error FLW 967 "eco: the checkpoint has no count of changed nets"
+  }
+  if {[$property getValue] == 0} {
+    utl::info FLW 968 "eco: no net changed, the routed wires stand"
+    return
+  }
 
   # Guides of every net with two or more pins
   set unguided {}

@@ -118,6 +118,13 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION ?= 64
 
 # -----------------------------------------------------------------------------
+# Finish
+# -----------------------------------------------------------------------------
+# The grid around the image SRAMs is reinforced on the routed database, in
+# tracks that signal routing left free.
+export PRE_FILLCELL_TCL = flow/emtf_top/grid.tcl
+
+# -----------------------------------------------------------------------------
 # ECO
 # -----------------------------------------------------------------------------
 # Repair on the routed database with its extracted parasitics. The setup

@@ -133,37 +133,26 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 943 "$moved_sinks far clock sinks moved"
 
-# -----------------------------------------------------------------------------
-# Track output registers
-# -----------------------------------------------------------------------------
-# The trk_data registers sit behind the output gate and two buffer levels, so
-# at SS they were clocked 109 ps after the mean of the link port registers,
-# against a port skew bar of 5% of the link period. The gate moves one buffer
-# level up the link tree, beside the leaf buffer that fed it.
-set gate [$block findInst u_track_tx/u_out_gate/u_icg]
-if {$gate eq "NULL"} {
-  utl::error FLW 944 "no track output gate"
-}
-set clock_pin [$gate findITerm CLK]
-set leaf [driver [$clock_pin getNet]]
-if {$leaf eq "" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} {
-  utl::error FLW 945 "the track output gate is not fed by a clock buffer"
-}
-set upper [[[$leaf getInst] findITerm A] getNet]
-utl::info FLW 946 "u_track_tx/u_out_gate moves from [[$clock_pin getNet] getName] to [$upper getName]"
-$clock_pin disconnect
-$clock_pin connect $upper
 report_state "after clock edits"
 
 # -----------------------------------------------------------------------------
 # Slew, load and timing repair
 # -----------------------------------------------------------------------------
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-report_state "after repair_design"
-repair_timing -setup -setup_margin $::env(EMTF_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
-report_state "after setup repair"
-repair_timing -hold -hold_margin $::env(EMTF_ECO_HOLD_MARGIN) -verbose
-report_state "after hold repair"
+# Only a database that misses is repaired, because any changed net costs a
+# route of the whole top.
+set misses [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0
+                  || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]
+                  || [sta::max_fanout_violation_count]}]
+if {$misses || $moved_sinks} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  report_state "after repair_design"
+  repair_timing -setup -setup_margin $::env(EMTF_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
+  report_state "after setup repair"
+  repair_timing -hold -hold_margin $::env(EMTF_ECO_HOLD_MARGIN) -verbose
+  report_state "after hold repair"
+} else {
+  utl::info FLW 947 "eco: no timing, slew, load or fanout miss, no repair"
+}
 
 # -----------------------------------------------------------------------------
 # Legalization and checkpoint

@@ -9,6 +9,8 @@ eco_route_from_guides
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-source flow/emtf_top/eco_grid.tcl
+if {[odb::dbBoolProperty_find [ord::get_db_block] emtf_grid_reinforced] eq "NULL"} {
+  source flow/emtf_top/grid.tcl
+}
 
 eco_write_fill

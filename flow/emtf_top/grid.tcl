@@ -1,9 +1,10 @@
 # -----------------------------------------------------------------------------
-# eco_grid.tcl : emtf_top supply reinforcement around the image SRAMs
+# grid.tcl : emtf_top supply reinforcement around the image SRAMs
 # -----------------------------------------------------------------------------
-# Sourced on the routed database, after detailed route and before fill. Only
-# M8 and M9 are widened, and M7 straps go where no signal wire lies within
-# spacing, so no signal wire is touched.
+# Sourced on the routed database ahead of fill. Only M8 and M9 are widened,
+# and M7 straps go where no signal wire lies within spacing, so no signal
+# wire is touched. The ECO's route runs it again only on a database that has
+# not had it.
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
@@ -34,7 +35,7 @@ foreach inst [$block getInsts] {
   lappend sram_y_high [$box yMax]
 }
 if {[llength $sram_x_low] == 0} {
-  error "eco_grid: no fakeregfile_64x64 instance"
+  error "grid: no fakeregfile_64x64 instance"
 }
 set reach    [um $::env(EMTF_BUMP_PITCH)]
 set region_x [list [expr {max([$die xMin], [tcl::mathfunc::min {*}$sram_x_low] - $reach)}] \
@@ -194,7 +195,7 @@ proc grid_via {bottom top width height} {
       return $via
     }
   }
-  error "eco_grid: no $bottom to $top via of $width by $height"
+  error "grid: no $bottom to $top via of $width by $height"
 }
 
 proc strap_via {template width m7_side} {
@@ -362,10 +363,12 @@ foreach band [list [list $band_low $band_high] [list $region_y_low $region_y_hig
   }
 }
 
-puts [format "eco_grid: region %.2f %.2f %.2f %.2f um, %d M8 and M9 straps widened" \
+puts [format "grid: region %.2f %.2f %.2f %.2f um, %d M8 and M9 straps widened" \
   [expr {$region_x_low / double($dbu)}] [expr {$region_y_low / double($dbu)}] \
   [expr {$region_x_high / double($dbu)}] [expr {$region_y_high / double($dbu)}] $widened]
 foreach name {VDD VSS} {
-  puts [format "eco_grid: %s %d M7 strap pieces, %d V6 and %d V7 arrays" $name \
+  puts [format "grid: %s %d M7 strap pieces, %d V6 and %d V7 arrays" $name \
     [dict get $added $name] [dict get $cuts6 $name] [dict get $cuts7 $name]]
 }
+
+odb::dbBoolProperty_create $block emtf_grid_reinforced 1
