@@ -268,10 +268,18 @@ gated flops' median arrival, about 470 to 530 ps at SS, is therefore the
 target, and every other class is moved to it rather than the reverse:
 
 - ungated flops get delay buffers ahead of them on their leaf net, one at a
-  time, until their mean arrival is within 12 ps of the target,
+  time, until their mean arrival is within 12 ps of the target. A group
+  whose sinks lie more than 40 um apart gets a delay buffer for each cluster
+  of sinks, so that no delay buffer drives a long wire,
 - an SRAM clock pin joins the nearest ungated leaf net and is delayed with it,
-- a unit gate whose flops miss the target by more than 45 ps moves to a tree
-  net within 40 um that arrives the gate's subtree delay before the target,
+- a unit gate whose flops are late by more than 45 ps moves to a tree net
+  within 40 um that arrives the gate's subtree delay before the target,
+- a unit gate whose flops are early by more than 12 ps gets delay buffers
+  ahead of its clock pin, one at a time, since no net of the trunk arrives
+  later than the leaf level,
+- the track output gate takes the net above its leaf buffer, because its
+  registers sit behind two buffer levels of their own and are port
+  registers of ``link_clk``,
 - each tile's root gate moves to the tree net that puts the middle of the
   tile's own insertion delay (265 to 330 ps at SS, 298 ps in the middle, from
   its timing model) on the target, with its own delay to the tile pin
@@ -1499,12 +1507,12 @@ The grid is given in the table below.
      - within one bump pitch of the image SRAMs
      - 2.0
      - 6.25
-     - top, ECO stage
+     - top, fill step
    * - M7
      - free tracks within one bump pitch of the image SRAMs
      - 0.16 to 0.544
      - as the tracks allow
-     - top, ECO stage
+     - top, fill step
 
 Sign-off takes each SRAM's power from its Liberty view at the workload's
 activity, which gives 7.5 mW for an image SRAM and 5.4 mW for the weight
@@ -1516,8 +1524,8 @@ beside ``u_image_3``, so each rail reaches half of them only across 50 to
 60 um of the mesh above M6. Analyses in which one layer was given almost no
 resistance showed that the drop builds up there. M7, M8 or M9 alone removed
 8.6 to 9.5 mV of the 17.6 mV, while the SRAMs' M4 pins and V4 accounted for
-2.8 mV and V6 for 0.4 mV. The ECO stage therefore reinforces the grid within
-one bump pitch of the image SRAMs on the routed database. The M8 and M9
+2.8 mV and V6 for 0.4 mV. The grid is therefore reinforced within one bump
+pitch of the image SRAMs on the routed database, ahead of fill. The M8 and M9
 straps there are widened to 2.0 um, the layers' maximum width, and every free
 M7 track takes a strap of 0.16 to 0.544 um, clear of the signal wires and
 joined by V6 and V7 arrays at the grid's cut pitch. M7 coverage in that

@@ -563,22 +563,22 @@ proc delay_gates {clocks target} {
 # -----------------------------------------------------------------------------
 # Track output gate
 # -----------------------------------------------------------------------------
-# The trk_data registers sit behind the output gate and two buffer levels, and
-# in run 7 they were clocked 109 ps after the other link port registers. The
-# gate takes the net above its leaf buffer, and the early-gate step delays it
-# back to the target where that overshoots.
+# The trk_data registers sit behind the output gate and two buffer levels of
+# their own, about 120 ps, and are port registers of link_clk. In run 7 they
+# were clocked 109 ps after the other link port registers, and one level up
+# the tree they were still 80 ps late. The gate therefore takes the link
+# port's own net, as the end tiles' root gates do, and the early-gate step
+# delays it to the target.
 set gate [$block findInst u_track_tx/u_out_gate/u_icg]
 if {$gate eq "NULL"} {
   utl::error FLW 944 "no track output gate"
 }
 set clock_pin [$gate findITerm CLK]
-set leaf [driver [$clock_pin getNet]]
-if {$leaf eq "" || ![is_repeater [[$leaf getInst] getMaster]]} {
-  utl::error FLW 945 "the track output gate is not fed by a clock buffer"
-}
-set upper [[[$leaf getInst] findITerm A] getNet]
-utl::info FLW 946 "u_track_tx/u_out_gate moves from [[$clock_pin getNet] getName] to [$upper getName]"
-move_pin $clock_pin $upper
+set port_net [[$block findBTerm link_clk] getNet]
+utl::info FLW 946 "u_track_tx/u_out_gate moves from [[$clock_pin getNet] getName] to [$port_net getName]"
+move_pin $clock_pin $port_net
+estimate_parasitics -placement
+repair_clock_nets
 estimate_parasitics -placement
 
 # The delay buffers and moved root gates load the tree, which moves the gated
