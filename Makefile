@@ -191,7 +191,7 @@ $(TOP)/keys/cts: $(TOP)/keys/place FORCE
 	$(call digest,$< $@.mk $(TOP_CTS_TCL),)
 $(TOP)/keys/grt: $(TOP)/keys/cts FORCE
 	@$(call top_settings,Global route)
-	$(call digest,$< $@.mk,)
+	$(call digest,$< $@.mk flow/emtf_top/grt_repair.tcl,)
 $(TOP)/keys/route: $(TOP)/keys/grt FORCE
 	@$(call top_settings,Detailed route)
 	$(call digest,$< $@.mk,)

@@ -112,6 +112,11 @@ export EMTF_CTS_REPAIR       ?= 1
 # inserted buffers for 700 passes without moving the one hold endpoint left.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Setup alone is repaired after global route, in run 8 from -50.7 ps on the
+# network's accumulators (hold +0.5 ps).
+export POST_GLOBAL_ROUTE_TCL  = flow/emtf_top/grt_repair.tcl
+export EMTF_GRT_SETUP_MARGIN  = 0
+
 # -----------------------------------------------------------------------------
 # Detailed route
 # -----------------------------------------------------------------------------
