@@ -4,14 +4,17 @@
 include = "signoff/emtf_top.limits.toml"
 design  = "designs/emtf_top.json"
 
-# The tile's views; an early run can name the placed tile's instead.
+# The tile's views; an early run can name the placed tile's instead. The
+# layout is the ECO stage's; a run with -D variant=base judges the routed
+# database ahead of it.
 [vars]
 tile_views = "build/flow/emtf_tile/views"
+variant    = "eco"
 
 [files]
 synth = "build/flow/emtf_top/results/asap7/emtf_top/base/1_2_yosys.v"
-odb   = "build/flow/emtf_top/results/asap7/emtf_top/eco/6_final.odb"
-gds   = "build/flow/emtf_top/results/asap7/emtf_top/eco/6_final.gds"
+odb   = "build/flow/emtf_top/results/asap7/emtf_top/$variant/6_final.odb"
+gds   = "build/flow/emtf_top/results/asap7/emtf_top/$variant/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes

@@ -140,9 +140,9 @@ report_state "after clock edits"
 # -----------------------------------------------------------------------------
 # Only a database that misses is repaired, because any changed net costs a
 # route of the whole top.
+# The fanout count is left out, since it crashes OpenSTA on this database.
 set misses [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0
-                  || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]
-                  || [sta::max_fanout_violation_count]}]
+                  || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}]
 if {$misses || $moved_sinks} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   report_state "after repair_design"
@@ -151,7 +151,7 @@ if {$misses || $moved_sinks} {
   repair_timing -hold -hold_margin $::env(EMTF_ECO_HOLD_MARGIN) -verbose
   report_state "after hold repair"
 } else {
-  utl::info FLW 947 "eco: no timing, slew, load or fanout miss, no repair"
+  utl::info FLW 947 "eco: no timing, slew or load miss, no repair"
 }
 
 # -----------------------------------------------------------------------------
