@@ -613,7 +613,10 @@ module top_back_unit_tb;
       soon_before = track_soon;
 
       // track words in order
-      if (track_valid) begin
+      // A word presented while core_flush is 1 left the network before the
+      // flush and is dropped by the track FIFO, which writes only while the
+      // core runs, so it is not compared.
+      if (track_valid && !core_flush) begin
         if (expected.size() == 0) begin
           $display("ERROR unexpected track word %h at cycle %0d", track_word, cyc);
           errors++;
