@@ -355,7 +355,8 @@ layout.
      - a word was dropped or ignored by a check of section 7
    * - 0
      - ring overflow
-     - a hit was dropped because its ring entry was not yet released
+     - a crossing with hits was dropped because its crossing slot was not
+       yet released (section 7)
 
 The flags are sticky. A status word shows all events since the previous status
 word or the link reset, up to the link cycle before it is sent. The flags then
@@ -718,9 +719,17 @@ is the following. Protocol and frame errors set their status flags (section
        starts with this slot as its slot 0.
    * - No ``link_frame`` at slot 0
      - Frame error. The next crossing starts anyway.
-   * - Hit that would overwrite an unreleased ring entry
-     - Dropped, ring overflow flag. The crossing is processed with the hits it
-       holds. Normal traffic cannot reach this (specification, section 7.2).
+   * - Crossing that starts while its crossing slot (crossing number
+       modulo 4) is not yet released
+     - Dropped whole, ring overflow flag if it holds a hit. None of its hits
+       is written to the ring, and it produces no output. Its configuration
+       words are taken and its number is counted. A crossing holds its slot
+       from its slot 0 until the core releases it: once it is complete if
+       it has no hits, once its best three are known if it has no tracks,
+       and after its readback otherwise. Releases come in crossing order.
+       At most four crossings of up to 15 hits per station therefore hold
+       ring entries, and no hit overwrites an unreleased one. Normal traffic
+       cannot reach this (specification, section 7.2).
    * - Two hits on one strip of one station in a crossing
      - Both set the same bitmap bit. Readback uses the first to arrive.
    * - Status request while a track group leaves
