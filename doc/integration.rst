@@ -991,11 +991,6 @@ Further limitations of the hand-off follow.
   of run ``emtf_tile_4``, which needs no ECO. Hold inside the tile loses 4 to
   6 ps in flat timing at the top (run record *emtf_tile ECO stage on the
   signed-off database*, section 6).
-- The interface specification flags a ring overflow when a hit would
-  overwrite an unreleased ring entry (interface specification, section 7),
-  while the RTL drops a whole crossing whose crossing slot is still busy.
-  The directed case raises the flag under either reading, and the two texts
-  have not been brought together.
 - Each sign-off run's SPEF is one extraction, read for every corner, so the
   FF figures carry the SS wire parasitics (section 9).
 - The tile's abstract obstructs M1 to M6 over the whole tile. A top built

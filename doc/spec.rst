@@ -289,8 +289,8 @@ target, and every other class is moved to it rather than the reverse:
 
 Moving pins loads the tree, so the target is measured again and the steps
 repeated until nothing moves. The clock stage writes the figures of each
-class into its log. The table below gives them for run ``emtf_top_6``
-(commit af0d263) at SS with placement parasitics, before timing repair.
+class into its log. The table below gives them for run ``emtf_top_8``
+(commit 62872df) at SS with placement parasitics, before timing repair.
 
 .. list-table::
    :header-rows: 1
@@ -301,51 +301,48 @@ class into its log. The table below gives them for run ``emtf_top_6``
      - Arrival
      - Median
    * - ``core_clk`` flops behind unit gates
-     - 10,135
-     - 442.6 to 558.0 ps
-     - 486.0 ps
+     - 10,143
+     - 499.7 to 559.5 ps
+     - 513.3 ps
    * - ``core_clk`` ungated flops
-     - 172
-     - 474.2 to 594.8 ps
-     - 485.0 ps
+     - 184
+     - 499.0 to 550.2 ps
+     - 512.5 ps
    * - tile flops, middle of each tile's range
      - 8 tiles
-     - 472.4 to 570.5 ps
+     - 508.4 to 560.4 ps
      -
    * - image SRAM read clocks, weight SRAM
      - 5
-     - 505.7 to 594.8 ps
+     - 512.5 to 550.2 ps
      -
    * - ``link_clk`` flops behind unit gates
      - 637
-     - 365.9 to 502.5 ps
-     - 390.5 ps
+     - 388.6 to 416.1 ps
+     - 399.9 ps
    * - ``link_clk`` ungated flops
      - 353
-     - 387.5 to 531.4 ps
-     - 405.8 ps
+     - 388.9 to 441.1 ps
+     - 399.6 ps
    * - image SRAM write clocks
      - 4
-     - 415.3 to 531.4 ps
+     - 403.9 to 441.1 ps
      -
 
-The end tiles (``u_tile_0``, ``u_tile_3``, ``u_tile_4`` and ``u_tile_7``)
-land up to 85 ps after the target, because even the clock port's own net,
+In run ``emtf_top_7``, built without the early-gate step, the gated flops of
+``core_clk`` spread from 444.5 to 553.6 ps and those of ``link_clk`` from
+368.6 to 514.8 ps. The end tiles (``u_tile_0`` and ``u_tile_7`` the most)
+land up to 60 ps after the target, because even the clock port's own net,
 buffered along the spine, reaches their root gates about 190 ps after the
-port. This skew is left to hold repair on the paths into those tiles. Scan chains keep the flops of one gate together, so
-only the hops between gates see the skew between branches as a hold
-requirement.
+port. This skew is left to hold repair on the paths into those tiles. Scan
+chains keep the flops of one gate together, so only the hops between gates
+see the skew between branches as a hold requirement.
 
-The ECO stage on the routed database makes two more clock edits. A sink of a
-delay buffer's net that lies more than 40 um from every other sink of that net
-moves to the nearest leaf net of its clock. In run ``emtf_top_7`` this was the
-link reset synchronizer's first stage, 148 um from the seven flops that shared
-its buffer, and the eight clock pins of that net reached 173 ps of slew at TT.
-The track output registers sit behind the output gate and two buffer levels,
-so at SS they were clocked 109 ps after the mean of the link port registers,
-against a port skew bar of 5% of the link period (83.2 ps). The output gate
-therefore moves one level up the link tree, beside the leaf buffer that fed
-it.
+The ECO stage on the routed database moves a sink of a delay buffer's net
+that lies more than 40 um from every other sink of that net to the nearest
+leaf net of its clock. In run ``emtf_top_7``, before the clock stage split
+such groups, this was the link reset synchronizer's first stage, 148 um from
+the seven flops that shared its buffer.
 
 3 Data flow of a crossing
 =========================
@@ -763,8 +760,10 @@ crossings as a 3-bit Gray count, which the link side converts with its copy
 of the end pointers. A crossing is released when its ring entries are no
 longer needed, after its readback, and releases come in crossing order. A
 crossing without hits is released as soon as it is announced, and a crossing
-without tracks once its best three is known. A hit that would overwrite an
-entry not yet released is dropped and sets the ring overflow flag.
+without tracks once its best three is known. A crossing that starts while its
+crossing slot (number modulo 4) is not yet released is dropped whole, and sets
+the ring overflow flag if it holds a hit, so no hit overwrites an entry that
+is not yet released.
 
 6.2 Replay, tile banks and key table
 ------------------------------------
