@@ -138,6 +138,15 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - 0
      - 0
      - 9,185 (cell area of the top's own cells)
+   * - ``emtf_top_8`` (record ``emtf_top_8.rst``)
+     - f868178 (c30e555 to placement, 62872df for the clock stage)
+     - GDS before the ECO; sign-off without bench, coverage, mutants and DRC on the routed database (``top.b10`` at e1ab156), LVS passes (``top.b10d``)
+     - -10.2 (sign-off)
+     - -61.5 (sign-off)
+     - -2.8 (sign-off, FF)
+     - 0
+     - 0
+     - top's own cells, not read
    * - ``emtf_tile_eco``
      - 3b0dd41
      - ECO on the database of ``emtf_tile_4``, route stopped at 15 GB in its second pass
@@ -177,6 +186,15 @@ of CI, which start from an empty build folder at every landing, are not listed.
    * - ``tile.s5`` (record ``emtf_tile_4.rst``, section 7)
      - 7703508
      - whole sign-off configuration on the database of ``emtf_tile_4``
+     - +19.8
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 5,228 cells
+   * - ``tile.s7`` (record ``emtf_tile_4.rst``, section 7)
+     - e1ab156
+     - whole sign-off configuration on the database of ``emtf_tile_4`` again, SIGNOFF PASS
      - +19.8
      - 0
      - +4.9

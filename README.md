@@ -14,12 +14,11 @@ The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the design review table is `doc/design_review.rst` and the
 notes for chip integration are in `doc/integration.rst`.
 
-![Top of run emtf_top_7e: eight tiles in two rows and the spine between them, cell density shaded, SRAMs and keep-outs outlined](runs/emtf_top_layout.png)
+![Top of run emtf_top_8: eight tiles in two rows and the spine between them, cell density shaded, SRAMs and keep-outs outlined](runs/emtf_top_layout.png)
 
-The picture is the final GDS of the top of run `emtf_top_7e`, the ECO stage
-of commit b4cfd6d on run `emtf_top_7` (commit f42c8df with the clock stage of
-33c68d9), drawn by `flow/common/picture.py` as cell density with faint
-routing, with the tile's keep-out from its abstract.
+The picture is the routed GDS of the top of run `emtf_top_8` (commit
+f868178, ahead of its ECO stage), drawn by `flow/common/picture.py` as cell
+density with faint routing, with the tile's keep-out from its abstract.
 
 ## Status
 
@@ -28,27 +27,26 @@ The design is not signed off.
 The tile is signed off. Run `emtf_tile_4` took the RTL through a full
 detailed route with no router marker to GDS and its hand-off views, and the
 whole sign-off configuration of the tile gives SIGNOFF PASS on it, last from
-a clean export of commit 7703508 (27 checks, run `tile.s5`,
-`runs/emtf_tile_4.rst` section 7, picture `runs/emtf_tile.png`). The
-project's own checks pass on the tile's final layout (`runs/checks.rst`).
+a clean export of commit e1ab156 (27 checks, run `tile.s7`; first at 7703508,
+run `tile.s5`, `runs/emtf_tile_4.rst` section 7, picture
+`runs/emtf_tile.png`). The project's own checks pass on the tile's final
+layout (`runs/checks.rst`).
 
-The top is not signed off. Its clock tree is designed to one target
-insertion delay per clock (spec section 2.4), and run `emtf_top_7` holds
-every RTL change made for timing and power closure, 51 scan chains and a
-strengthened grid, routed with no marker (`runs/emtf_top_7.rst`). An ECO
-stage on that routed database (`make eco-top`, `runs/emtf_top_eco.rst`)
-moves two clock sinks, repairs slew, setup and hold with the extracted
-parasitics, routes the top again from its guides and reinforces the grid
-around the image SRAMs. Its result, run `emtf_top_7e`, passes sign-off's
-routing, gate-level runs, RTL check, equivalence, crossings, power and static
-drop (1.12% / 1.47% against 1.8%) and hold (run `top.r8` at 4a35557, without
-bench, coverage, mutants, DRC and LVS), and DRC and LVS pass in a run of their own.
-Setup misses by 96.1 ps on 54
-endpoints of the replay's lookup paths, whose 78-load slot register the RTL
-sets, and clock slew (157 ps on 26 pins), data slew at TT and FF and link port
-skew (91.2 ps against 83.2 ps) stay open. The partial-load power ratio is
-missed (57.7% against 40% on run 7's final layout, `runs/checks.rst`). Every
-open item stands in `signoff/pending`.
+The top is not signed off. Run `emtf_top_8` (`runs/emtf_top_8.rst`) holds a
+copy of the readback's lookup slot register per station, a clock stage that
+also delays early unit gates and hangs the track output gate on the link
+port's net, setup repair after global route, and the grid reinforcement
+around the image SRAMs ahead of fill. It routed with no marker. On its routed
+database, ahead of the ECO stage, sign-off run `top.b10` (every check but
+bench, coverage, mutants and DRC, commit e1ab156) passes the gate-level
+runs, equivalence, crossings, routing, power, grid and port skew, and LVS
+passes in `top.b10d`. Setup misses by 10.2 ps on 17 endpoints (run 7e: 96.1
+ps on 54), hold by 2.8 ps on one scan hop at FF, data slew on 47 pins at SS
+and clock slew on 48 pins at TT (144.7 ps). The ECO stage (`make eco-top`)
+repairs setup, hold and slew in the flow's view (+19.9 ps and +5.7 ps), and
+then routes the whole top again, about two hours, which was not run. The
+partial-load power ratio is missed (57.7% against 40% on run 7's final
+layout, `runs/checks.rst`). Every open item stands in `signoff/pending`.
 
 ## RTL freeze
 
@@ -78,12 +76,12 @@ only typical views, so they are estimates.
 | Latency after the last hit word | 120 core cycles | 107 (budget 117) | function sign-off run `fn2`, `test=latency` | 7703508 | met |
 | Tile setup at SS, 0.8316 ns | WNS 0 at sign-off, -42 ps at placement | +19.8 ps at sign-off | `emtf_tile_4`, sign-off run `tile.s5` | bfce430 (layout), 7703508 (sign-off) | met |
 | Tile hold at SS and FF | 0 | +4.9 ps at sign-off | same | same | met |
-| Top setup at SS | WNS 0 at sign-off, within about 5% at placement | -96.1 ps at sign-off, 54 endpoints (replay lookup paths); run 7 read -70.6 ps on 272; -51.8 ps placed with ideal clocks (`emtf_top_6`), -41.4 ps after the tree | `emtf_top_7e` sign-off run `top.r8`; `emtf_top_7` run `top.r7`; `emtf_top_6` | 4a35557 (sign-off), b4cfd6d (ECO); b23c91b; af0d263 | missed |
-| Top hold | 0 | +0.2 ps at FF and +9.6 ps at SS at sign-off; run 7 read -22.3 ps; 4,993 hold buffers after the tree (goal under 2,000) and 48 in the ECO | `emtf_top_7e` run `top.r8`; `emtf_top_7` | 4a35557, b4cfd6d; f42c8df | met at sign-off; buffer goal missed |
-| Link clock, 601.2 MHz | met at sign-off | setup met; port register skew 91.2 ps against 83.2 ps at SS (5 registers), clock slew 157 ps at TT on 26 pins; run 7 read 109.1 ps and 173 ps | `emtf_top_7e` run `top.r8` | 4a35557, b4cfd6d | missed |
+| Top setup at SS | WNS 0 at sign-off, within about 5% at placement | -10.2 ps at sign-off on the routed database, 17 endpoints (replay lookup paths), ahead of the ECO; +0.3 ps after the tree and -50.7 ps at global route, -0.9 ps after repair there; run 7e read -96.1 ps on 54 | `emtf_top_8` sign-off run `top.b10`; `emtf_top_7e` run `top.r8` | e1ab156 (sign-off), f868178 (layout); 4a35557 | missed |
+| Top hold | 0 | -2.8 ps at FF on one scan hop at sign-off on the routed database, ahead of the ECO; 4,559 hold buffers after the tree (goal under 2,000); run 7e read +0.2 ps with 4,993 | `emtf_top_8` run `top.b10`; `emtf_top_7e` run `top.r8` | e1ab156, f868178; 4a35557 | missed by 2.8 ps; buffer goal missed |
+| Link clock, 601.2 MHz | met at sign-off | setup met and port register skew within the bar on the routed database; clock slew 144.7 ps at TT on 48 clock pins of both clocks (worst in `u_ring_ctl`); run 7e read a port skew of 91.2 ps against 83.2 ps and 157 ps of clock slew on 26 pins | `emtf_top_8` run `top.b10`; `emtf_top_7e` run `top.r8` | e1ab156, f868178; 4a35557 | port skew met, clock slew missed |
 | Tile cells | 36,000 planned (size check 54,000) | 35,794 synthesized in the signed-off run | `emtf_tile_4` run `tile.s5` | bfce430 | met |
 | Die-area goals | tile 9,500 um2, top 120,000 um2 | tile 9,420.3 um2 (100.548 x 93.690 um); top 118,308 um2 (452.196 x 261.630 um) | `emtf_tile_4` run `tile.s5`; `emtf_top_7` | 7703508; f42c8df | met |
-| Top clock tree | gated and ungated `core_clk` sinks within 50 ps at SS | medians 500.2 and 500.2 ps; gated 444.5 to 553.6 ps, ungated 489.7 to 602.2 ps; end tiles up to 70 ps after the target | `emtf_top_7` clock stage | f42c8df | met by median, not by range |
+| Top clock tree | gated and ungated `core_clk` sinks within 50 ps at SS | medians 513.3 and 512.5 ps; gated 499.7 to 559.5 ps, ungated 499.0 to 550.2 ps, tiles 508.4 to 560.4 ps (placement parasitics); run 7 spread its gated flops over 444.5 to 553.6 ps | `emtf_top_8` clock stage | 62872df | met by median, not by range |
 | Scan chains | balanced, every chain shifted | 40 tile chains of 1,034 or 1,035, 10 top core chains of 1,030 or 1,031, one link chain of 984; the shift simulation passes through all 51 chains (52,668 flops) | `emtf_top_7`, own checks (`runs/checks.rst` section 2) | f42c8df; d946726 (scripts) | met on run 7's final netlist |
 | Top's own cells | 48,000 planned (size check 72,000) | 49,908 synthesized, tiles and SRAMs counted as one cell each | `emtf_top_7` | f42c8df | within the size check |
 | Static IR drop at 1.25 times full load | 3% per rail (tile 0.6%, top 1.8% at full load) | tile 0.27% / 0.27%; top 1.12% / 1.47% (VDD / VSS) at full load by sign-off with the SRAMs' Liberty power, worst at the image SRAMs (run 7 read 2.11% / 2.52%); 1.85% / 1.74% for both levels at 1.25 times full load with the requirements' SRAM power on run 7 | `emtf_tile_4` run `tile.s5`; `emtf_top_7e` run `top.r8`; own checks of run 7 | 7703508; 4a35557; 000f802 | met |
@@ -94,8 +92,8 @@ only typical views, so they are estimates.
 | SLVT share of cells | at most 35% | 24.8% | same | same | met on run 7's final layout; the ECO swapped 773 cells' threshold and was not measured |
 | Tile floorplan (aspect 1.0 to 1.2, 54%, keep-out, pin sides, M1 to M6) | as specified | 100.5 x 93.7 um die, 53.9% at the start and 59.0% routed; the floorplan check passes | `emtf_tile_4`; `runs/checks.rst` | bfce430 | met |
 | Line and branch coverage | 90% each | 100% of lines and branches | function sign-off run `fn2` | 7703508 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20 (`tile.s5`); top 26 of 30 and 20 of 20, four survivors judged without effect by reading | `tile.s5`; top mutant run at 5264332 (`tb/README.rst`) | 7703508; 5264332 | met, with no margin at the top |
-| Sign-off | SIGNOFF PASS on each level | tile: SIGNOFF PASS, 27 checks; top: no whole run; 25 checks on run 7e with slack, electrical and clocks open | `emtf_tile_4` run `tile.s5`; `emtf_top_7e` run `top.r8` | 7703508; 4a35557 | tile met, top missed |
+| Mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20; top 26 of 30 and 20 of 20; the top's four survivors and the tile's survivor 101 are shown without effect by reading (`tb/README.rst` section 5), the tile's 97 is open | draws at c30e555 (`tb/README.rst`) | c30e555 | met, with no margin at the top |
+| Sign-off | SIGNOFF PASS on each level | tile: SIGNOFF PASS, 27 checks; top: no whole run; on run 8's routed database, slack, electrical and clocks open and every other layout check run passes | `emtf_tile_4` run `tile.s7`; `emtf_top_8` runs `top.b10`, `top.b10d` | e1ab156; e1ab156 | tile met, top missed |
 
 The tile is above the 26,000-cell estimate at every pattern count tried
 (35,727 at six, 38,347 at eight and 41,825 at ten patterns), and six patterns,
@@ -105,23 +103,20 @@ the count nearest the estimate, are used.
 
 The following are known and not yet answered.
 
-- The top misses setup by 96.1 ps at sign-off of run `emtf_top_7e` on the
-  replay's lookup paths. One lookup slot bit drives 78 entry compares of the
-  key table, and its wire alone takes 162 ps, so the cure is a copy of the
-  slot register for each lookup group in the RTL. The ECO's own estimate
-  (+8.7 ps) rested on estimated wires for the nets it changed.
-- After the ECO, 26 clock pins are over the 60 ps clock slew limit at TT
-  (worst 157 ps, on a delay buffer that the clock stage placed between the
-  weight SRAM's clock pin and a candidate flop 100 um apart), 7 data pins at
-  TT and 27 at FF are over 320 ps on the lookup slot's net, and 5 link port
-  registers are over the port skew bar (91.2 ps against 83.2 ps). The clock
-  stage's grouping of delay buffers is the cause of the first and was not
-  changed, because run 7 was built with it.
+- On the routed database of run `emtf_top_8` the top misses setup by
+  10.2 ps on 17 replay lookup paths, even with a slot register copy per
+  station, and hold by 2.8 ps on one scan hop at FF. Setup repair after
+  global route ended at -0.9 ps on its own estimate, with no margin.
+- The same database has 47 data pins over the slew limit at SS, the worst
+  an input port buffer and a scan input in `u_cand_merge`, which were over at
+  global route already and which the flow repairs only in the ECO. 48 clock
+  pins are over 60 ps at TT (144.7 ps at `u_ring_ctl`), and that cause was
+  not traced. The clock stage's clusters are chained at 40 um, so a cluster
+  can still span more than 40 um.
 - The top's ECO routes the whole top again from its guides (1 h 44 min on
-  eleven threads), because routes around the old wires stopped on DRT-1231
-  at untouched scan pins. DRC and LVS pass on the ECO's GDS; the bench,
-  coverage and mutants at that commit, and the own power step were not run
-  on it.
+  eleven threads in run 7e), because routes around the old wires stopped on
+  DRT-1231 at untouched scan pins. On run 8 it would repair the misses
+  above, and its route was not run.
 - Flat timing of the ECO's final netlists shows hold at FF 7.2 ps short from
   the top's bus-copy registers into `u_tile_0`, which the tile's timing model
   does not show (`runs/emtf_top_eco.rst` section 6). The ECO repaired hold
@@ -150,18 +145,19 @@ The following are known and not yet answered.
 - The bench's check on unknown values cannot fail under Verilator, which has
   no unknown state. Unknown outputs after reset are checked on netlists by the
   four-state reset simulation in Icarus.
-- Four drawn mutants survive at the top (26 of 30 at 38c07fd, 5264332 and
-  7b60f01, at the bar),
-  each judged without effect at the ports by reading the mutated netlist, and
-  two at the tile (97 and 101 in control logic).
-- The interface specification flags a ring overflow when a hit would
-  overwrite an unreleased entry, while the RTL drops a whole crossing whose
-  crossing slot is still busy. The directed case raises the flag under either
-  reading, and the two texts have not been brought together.
+- The top's mutant draw (26 of 30 and 20 of 20 at c30e555) meets its bar
+  with no margin. Its four survivors (2, 6, 11 and 16) are each shown by
+  reading the mutated netlist to leave every output unchanged
+  (`tb/README.rst` section 5), so no test can kill them. At the tile (30 of
+  30 and 18 of 20) survivor 101 is shown likewise, and survivor 97, which
+  changes `cand_data` only while `cand_valid` is 0, stays open, because the
+  interface specification leaves that value free. These proofs are by
+  reading, not by a formal tool.
 - IR maps are drawn by two scripts: `scripts/power_checks.py` has its own
   PNG writer beside `flow/common/ir_map.py`, which the grid record used.
-- The unit bench of the top's back end (`tb/unit/top_back_unit_tb.sv`) fails
-  its flush test for seeds 4 and 5. No check runs it.
+- The unit bench of the top's back end (`tb/unit/top_back_unit_tb.sv`)
+  passes seeds 1 to 12 since its flush test was corrected (46591d4). No
+  check runs it.
 
 ## Repository
 
