@@ -869,7 +869,7 @@ apart on the sources (26 of 30 and 20 of 20 at commit 5264332).
 ---------------
 
 The following items stand in signoff/pending, each with the figures of the
-final layout of run ``emtf_top_7`` from the checks run.
+latest layout that the checks ran on.
 
 .. list-table::
    :header-rows: 1
@@ -885,15 +885,23 @@ final layout of run ``emtf_top_7`` from the checks run.
        the levers found add to about 46.5% (run record *Partial-load and
        idle power ratios of top run 7*, section 5).
    * - ``flat_timing``
-     - Setup -70.6 ps in ``func`` at SS on the replay's lookup paths, as in
-       sign-off. Hold -6.4 ps in ``func`` at FF from the top's bus copy
-       registers into the pin registers of ``u_tile_0`` (``cfg_data_pin[0]``,
-       ``hit_row_pin``), which sign-off does not report because it times the
-       tiles through their models. Hold -5.7 ps in ``shift`` at FF
-       (``u_ring_ctl/status_number[2]`` to ``u_ring_ctl/release_q[1]``).
+     - On the routed netlists of run ``emtf_top_8``, setup -10 ps in
+       ``func`` at SS on the replay's lookup paths and hold -2.8 ps at FF on
+       one scan hop in ``g_lane[3].u_lane``, both as in sign-off. The hold
+       miss into the pin registers of ``u_tile_0`` that run 7 (-6.4 ps) and
+       run 7e (-7.2 ps) showed is gone.
 
 The top's slack, electrical and clocks checks stand in signoff/pending with
-the figures of run ``emtf_top_7e`` (section 10.2). Its static drop passes.
+the figures of the routed database of run ``emtf_top_8``, ahead of its ECO
+(run record *emtf_top run 8*, section 5). There setup misses by 10.2 ps on
+17 lookup paths, hold by 2.8 ps on one scan hop at FF, 47 data pins exceed
+the slew limit at SS and 48 clock pins exceed 60 ps at TT, the worst on a
+delay buffer that also drives an image SRAM's write clock. The link port
+register skew passes there, and so do the gate-level runs, equivalence,
+routing, LVS and power. The ECO stage repairs the timing and slew misses in
+the flow's view and then routes the whole top again, which was not run on
+run 8, so the hand-off views of this document remain those of run
+``emtf_top_7e``.
 
 10.2 ECO of run emtf_top_7
 --------------------------

@@ -46,7 +46,7 @@ the tree still left its registers at 470.6 ps against a link target of
 Setup repair after the tree ended at +0.3 ps (run 7: -41.4 ps). Hold repair
 found 2,878 endpoints and inserted 4,559 hold buffers (run 7: 4,993; goal
 under 2,000), ending at +15.0 ps against its 15 ps margin without RSZ-0060.
-Most hold endpoints are scan inputs.
+The endpoints were not sorted by kind in this run.
 
 .. code-block:: text
 
@@ -141,9 +141,16 @@ are below, against run 7e (sign-off run ``top.r8``).
 The lookup paths still set the worst setup path, 86 ps better than with one
 slot register. The two worst slew pins were over at global route already
 (480 and 441 ps in the timing read there), and the repair after global route
-takes only setup and hold, so repair_design belongs in that step too. The
-clock slew pins were not traced in this run. One delay net of
-``u_ring_ctl`` that was read holds nine flops over 36 um behind a BUFx6f.
+takes only setup and hold, so repair_design belongs in that step too.
+
+The worst clock slew pin sits on a delay net of the clock stage, whose BUFx2
+(``emtf_clock_delay_7012720``) drives six flops of ``u_ring_ctl`` and the
+write clock pin of ``u_image_3``. The stage sizes a delay driver by the
+number of its loads (BUFx2 up to eight), while an SRAM clock pin is 25 fF in
+its Liberty view, about forty flop clock pins. Run 7e's worst pin was on a
+delay buffer that drove the weight SRAM's clock pin as well, so the fix is
+to size the driver of any group or cluster that holds an SRAM pin by its
+load, which needs a new clock tree and another route.
 
 6 ECO stage
 ===========
@@ -168,7 +175,19 @@ route was not run in this session, so run 8 has no ECO result.
 The project's scan shift and four-state reset simulations ran on the routed
 netlists of ``top.b10`` and the tile's ``tile.s7``. The shift simulation
 passes through all 51 chains (52,680 scan flops, 11,432 shift cycles), and
-the reset check passes.
+the reset check passes. Flat timing of both levels' netlists with their
+extracted parasitics reads the same misses as sign-off and nothing else. The
+hold miss into ``u_tile_0`` of run 7e (-7.2 ps at FF) is gone.
+
+.. code-block:: text
+
+   FAIL: setup func SS: worst slack -0.010 ns
+   pass: hold func SS: worst slack 0.001 ns
+   pass: setup shift SS: worst slack 5.665 ns
+   pass: hold shift SS: worst slack 0.015 ns
+   FAIL: hold func FF: worst slack -0.003 ns
+   FAIL: hold shift FF: worst slack -0.003 ns
+   flat_timing: 7 passed, 3 failed
 
 8 Not run or not checked
 ========================

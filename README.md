@@ -110,21 +110,23 @@ The following are known and not yet answered.
 - The same database has 47 data pins over the slew limit at SS, the worst
   an input port buffer and a scan input in `u_cand_merge`, which were over at
   global route already and which the flow repairs only in the ECO. 48 clock
-  pins are over 60 ps at TT (144.7 ps at `u_ring_ctl`), and that cause was
-  not traced. The clock stage's clusters are chained at 40 um, so a cluster
-  can still span more than 40 um.
+  pins are over 60 ps at TT (144.7 ps at `u_ring_ctl`), on delay nets of the
+  clock stage whose BUFx2 also drives an SRAM clock pin (25 fF, about forty
+  flop clock pins). The stage sizes its delay drivers by the number of
+  loads, not by their capacitance.
 - The top's ECO routes the whole top again from its guides (1 h 44 min on
   eleven threads in run 7e), because routes around the old wires stopped on
   DRT-1231 at untouched scan pins. On run 8 it would repair the misses
   above, and its route was not run.
-- Flat timing of the ECO's final netlists shows hold at FF 7.2 ps short from
-  the top's bus-copy registers into `u_tile_0`, which the tile's timing model
-  does not show (`runs/emtf_top_eco.rst` section 6). The ECO repaired hold
-  against the tile's model only.
-- The end tiles (`u_tile_0`, `u_tile_3`, `u_tile_4`, `u_tile_7`) are clocked
-  up to 70 ps after the target, because even the clock port's own net reaches
+- Flat timing of run 8's routed netlists shows the same two misses as
+  sign-off and nothing else. The hold miss into `u_tile_0` of run 7e (7.2 ps
+  at FF), which the tile's timing model hid, is gone, but the model still
+  reads the tile's earliest clock-to-output later than its layout does.
+- The end tiles (`u_tile_0` and `u_tile_7` the most) are clocked up to 60 ps
+  after the target in run 8, because even the clock port's own net reaches
   their root gates about 190 ps after the port (spec section 2.4). Hold repair
-  after the tree needed 4,993 buffers, against a goal of fewer than 2,000.
+  after the tree needed 4,559 buffers (run 7: 4,993), against a goal of fewer
+  than 2,000.
 - Sign-off takes the SRAMs' power from their typical Liberty views (7.5 mW
   for an image SRAM), three times the requirements' 2.5 mW for IR analysis.
   The grid reinforcement of the ECO meets the top's share with that power.
