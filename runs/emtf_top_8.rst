@@ -94,7 +94,10 @@ reinforced the same region as in run 7e.
 
 Sign-off run ``top.b10`` (commit e1ab156, ``-D variant=base``) judged the
 routed database ahead of the ECO, with every check but bench, coverage,
-mutants, DRC and LVS. DRC and LVS ran apart in ``top.b10d``. The results
+mutants, DRC and LVS. LVS ran apart in ``top.b10d``. Both runs were stopped
+by mistake with the script that had started them, ``top.b10`` before its
+static drop and ``top.b10d`` before DRC, so static drop ran again in
+``top.b10i`` and DRC in ``top.b10r``. The results
 are below, against run 7e (sign-off run ``top.r8``).
 
 .. list-table::
@@ -122,6 +125,9 @@ are below, against run 7e (sign-off run ``top.r8``).
    * - Gate-level runs, equivalence, crossings, routing, power, grid, SDC
      - pass
      - pass
+   * - Static drop at full load, VDD / VSS
+     - 1.11% / 1.54% (``top.b10i``)
+     - 1.12% / 1.47%
    * - LVS
      - pass (``top.b10d``)
      - pass (``top.r8d``)

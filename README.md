@@ -39,8 +39,9 @@ port's net, setup repair after global route, and the grid reinforcement
 around the image SRAMs ahead of fill. It routed with no marker. On its routed
 database, ahead of the ECO stage, sign-off run `top.b10` (every check but
 bench, coverage, mutants and DRC, commit e1ab156) passes the gate-level
-runs, equivalence, crossings, routing, power, grid and port skew, and LVS
-passes in `top.b10d`. Setup misses by 10.2 ps on 17 endpoints (run 7e: 96.1
+runs, equivalence, crossings, routing, power, grid and port skew, static
+drop passes (1.11% / 1.54% against 1.8%, `top.b10i`), and LVS passes in
+`top.b10d`. Setup misses by 10.2 ps on 17 endpoints (run 7e: 96.1
 ps on 54), hold by 2.8 ps on one scan hop at FF, data slew on 47 pins at SS
 and clock slew on 48 pins at TT (144.7 ps). The ECO stage (`make eco-top`)
 repairs setup, hold and slew in the flow's view (+19.9 ps and +5.7 ps), and
@@ -84,7 +85,7 @@ only typical views, so they are estimates.
 | Top clock tree | gated and ungated `core_clk` sinks within 50 ps at SS | medians 513.3 and 512.5 ps; gated 499.7 to 559.5 ps, ungated 499.0 to 550.2 ps, tiles 508.4 to 560.4 ps (placement parasitics); run 7 spread its gated flops over 444.5 to 553.6 ps | `emtf_top_8` clock stage | 62872df | met by median, not by range |
 | Scan chains | balanced, every chain shifted | 40 tile chains of 1,034 or 1,035, 10 top core chains of 1,030 or 1,031, one link chain of 984; the shift simulation passes through all 51 chains (52,668 flops) | `emtf_top_7`, own checks (`runs/checks.rst` section 2) | f42c8df; d946726 (scripts) | met on run 7's final netlist |
 | Top's own cells | 48,000 planned (size check 72,000) | 49,908 synthesized, tiles and SRAMs counted as one cell each | `emtf_top_7` | f42c8df | within the size check |
-| Static IR drop at 1.25 times full load | 3% per rail (tile 0.6%, top 1.8% at full load) | tile 0.27% / 0.27%; top 1.12% / 1.47% (VDD / VSS) at full load by sign-off with the SRAMs' Liberty power, worst at the image SRAMs (run 7 read 2.11% / 2.52%); 1.85% / 1.74% for both levels at 1.25 times full load with the requirements' SRAM power on run 7 | `emtf_tile_4` run `tile.s5`; `emtf_top_7e` run `top.r8`; own checks of run 7 | 7703508; 4a35557; 000f802 | met |
+| Static IR drop at 1.25 times full load | 3% per rail (tile 0.6%, top 1.8% at full load) | tile 0.27% / 0.27%; top 1.11% / 1.54% (VDD / VSS) at full load by sign-off with the SRAMs' Liberty power on run 8's routed database, with the grid reinforced ahead of fill (run 7e: 1.12% / 1.47%, run 7: 2.11% / 2.52%); 1.85% / 1.74% for both levels at 1.25 times full load with the requirements' SRAM power on run 7 | `emtf_tile_4` run `tile.s5`; `emtf_top_8` run `top.b10i`; own checks of run 7 | 7703508; e1ab156; 000f802 | met |
 | Idle standard-cell power | 15% of full load | 10.3% (6.17 of 59.81 mW at TT) | `emtf_top_7`, own checks (`runs/checks.rst` section 2) | f42c8df; 000f802 (script) | met on run 7's final layout |
 | Partial-load standard-cell power | 40% of full load | 57.7% (34.49 of 59.81 mW at TT) | same | same | missed |
 | Flops behind clock gates | at least 92% | 99.0% of all flops, one root gate per tile | same | same | met |
