@@ -435,6 +435,18 @@ proc clusters {pins} {
   return $result
 }
 
+# Driver of a delay group. An SRAM clock pin is 25 fF, about forty flop clock
+# pins, and in run 8 a BUFx2 that drove one with six flops gave 145 ps of
+# clock slew at TT, so a group with an SRAM pin gets a leaf-sized buffer.
+proc delay_driver {pins} {
+  foreach pin $pins {
+    if {[string match fake* [[[$pin getInst] getMaster] getName]]} {
+      return BUFx12_ASAP7_75t_L
+    }
+  }
+  return [expr {[llength $pins] > 8 ? "BUFx6f_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+}
+
 proc delay_ungated {clocks target} {
   set added 0
   for {set round 0} {$round < 12} {incr round} {
@@ -487,7 +499,7 @@ proc delay_ungated {clocks target} {
             } else {
               set net_option {}
             }
-            set cell [expr {[llength $loads] > 8 ? "BUFx6f_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+            set cell [delay_driver $part]
             set location [list [expr {[mean $xs] / $::dbu}] [expr {[mean $ys] / $::dbu}]]
             insert_buffer -buffer_cell $cell {*}$net_option -load_pins $loads -location $location \
               -buffer_name emtf_clock_delay_$index -net_name emtf_clock_delay_net_$index
@@ -504,7 +516,7 @@ proc delay_ungated {clocks target} {
           } else {
             set net_option {}
           }
-          set cell [expr {[llength $loads] > 8 ? "BUFx6f_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+          set cell [delay_driver $flops]
           set location [list [expr {[mean $xs] / $::dbu}] [expr {[mean $ys] / $::dbu}]]
           insert_buffer -buffer_cell $cell {*}$net_option -load_pins $loads -location $location {*}$names
         }
