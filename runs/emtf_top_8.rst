@@ -156,7 +156,13 @@ number of its loads (BUFx2 up to eight), while an SRAM clock pin is 25 fF in
 its Liberty view, about forty flop clock pins. Run 7e's worst pin was on a
 delay buffer that drove the weight SRAM's clock pin as well, so the fix is
 to size the driver of any group or cluster that holds an SRAM pin by its
-load, which needs a new clock tree and another route.
+load, which needs a new clock tree and another route. In run 8 five of the
+nine SRAM clock pins hung on a BUFx2 delay driver. The clock stage was
+changed after this run (dbfcf10) to give such groups a BUFx12.
+Tried on run 7's placement without timing repair, all nine SRAM clock pins
+came on BUFx12 drivers, at 405 to 529 ps against targets of 500 ps
+(``core_clk``) and 408 ps (``link_clk``). Its clock slew after routing is
+not known.
 
 6 ECO stage
 ===========

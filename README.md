@@ -113,8 +113,9 @@ The following are known and not yet answered.
   global route already and which the flow repairs only in the ECO. 48 clock
   pins are over 60 ps at TT (144.7 ps at `u_ring_ctl`), on delay nets of the
   clock stage whose BUFx2 also drives an SRAM clock pin (25 fF, about forty
-  flop clock pins). The stage sizes its delay drivers by the number of
-  loads, not by their capacitance.
+  flop clock pins). The stage sized its delay drivers by the number of
+  loads, and gives a group with an SRAM pin a BUFx12 since dbfcf10, after
+  run 8 was built; no layout has that change yet.
 - The top's ECO routes the whole top again from its guides (1 h 44 min on
   eleven threads in run 7e), because routes around the old wires stopped on
   DRT-1231 at untouched scan pins. On run 8 it would repair the misses
