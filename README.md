@@ -39,13 +39,16 @@ port's net, setup repair after global route, and the grid reinforcement
 around the image SRAMs ahead of fill. It routed with no marker. On its routed
 database, ahead of the ECO stage, sign-off run `top.b10` (every check but
 bench, coverage, mutants and DRC, commit e1ab156) passes the gate-level
-runs, equivalence, crossings, routing, power, grid and port skew, static
-drop passes (1.11% / 1.54% against 1.8%, `top.b10i`), and LVS passes in
-`top.b10d`. Setup misses by 10.2 ps on 17 endpoints (run 7e: 96.1
+runs, equivalence, crossings, routing, power, grid and port skew. Static
+drop passes there as well (1.11% / 1.54% against 1.8%, `top.b10i`), and so
+does LVS (`top.b10d`). Setup misses by 10.2 ps on 17 endpoints (run 7e: 96.1
 ps on 54), hold by 2.8 ps on one scan hop at FF, data slew on 47 pins at SS
-and clock slew on 48 pins at TT (144.7 ps). The ECO stage (`make eco-top`)
-repairs setup, hold and slew in the flow's view (+19.9 ps and +5.7 ps), and
-then routes the whole top again, about two hours, which was not run. The
+and clock slew on 48 pins at TT (144.7 ps). The own scan shift and reset
+checks pass on its netlists, and flat timing finds the same two misses and
+no other. The ECO stage (`make eco-top`) repairs setup, hold and slew in the
+flow's view (+19.9 ps and +5.7 ps), and then routes the whole top again,
+about two hours, which was not run. The clock stage was changed after run 8
+for the clock slew (dbfcf10). The
 partial-load power ratio is missed (57.7% against 40% on run 7's final
 layout, `runs/checks.rst`). Every open item stands in `signoff/pending`.
 
