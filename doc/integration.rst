@@ -898,7 +898,7 @@ the figures of the routed database of run ``emtf_top_8``, ahead of its ECO
 the slew limit at SS and 48 clock pins exceed 60 ps at TT, the worst on a
 delay buffer that also drives an image SRAM's write clock. The link port
 register skew passes there, and so do the gate-level runs, equivalence,
-routing, LVS and power. The ECO stage repairs the timing and slew misses in
+routing, DRC, LVS, power and static drop. The ECO stage repairs the timing and slew misses in
 the flow's view and then routes the whole top again, which was not run on
 run 8, so the hand-off views of this document remain those of run
 ``emtf_top_7e``.

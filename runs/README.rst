@@ -140,7 +140,7 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - 9,185 (cell area of the top's own cells)
    * - ``emtf_top_8`` (record ``emtf_top_8.rst``)
      - f868178 (c30e555 to placement, 62872df for the clock stage)
-     - GDS before the ECO; sign-off without bench, coverage, mutants and DRC on the routed database (``top.b10`` at e1ab156), LVS passes (``top.b10d``)
+     - GDS before the ECO; sign-off without bench, coverage and mutants on the routed database (``top.b10``, ``top.b10i``, ``top.b10d``, ``top.b10r`` at e1ab156), DRC and LVS pass
      - -10.2 (sign-off)
      - -61.5 (sign-off)
      - -2.8 (sign-off, FF)

@@ -38,10 +38,10 @@ also delays early unit gates and hangs the track output gate on the link
 port's net, setup repair after global route, and the grid reinforcement
 around the image SRAMs ahead of fill. It routed with no marker. On its routed
 database, ahead of the ECO stage, sign-off run `top.b10` (every check but
-bench, coverage, mutants and DRC, commit e1ab156) passes the gate-level
+bench, coverage and mutants, commit e1ab156) passes the gate-level
 runs, equivalence, crossings, routing, power, grid and port skew. Static
 drop passes there as well (1.11% / 1.54% against 1.8%, `top.b10i`), and so
-does LVS (`top.b10d`). Setup misses by 10.2 ps on 17 endpoints (run 7e: 96.1
+do LVS (`top.b10d`) and DRC (`top.b10r`). Setup misses by 10.2 ps on 17 endpoints (run 7e: 96.1
 ps on 54), hold by 2.8 ps on one scan hop at FF, data slew on 47 pins at SS
 and clock slew on 48 pins at TT (144.7 ps). The own scan shift and reset
 checks pass on its netlists, and flat timing finds the same two misses and
@@ -97,7 +97,7 @@ only typical views, so they are estimates.
 | Tile floorplan (aspect 1.0 to 1.2, 54%, keep-out, pin sides, M1 to M6) | as specified | 100.5 x 93.7 um die, 53.9% at the start and 59.0% routed; the floorplan check passes | `emtf_tile_4`; `runs/checks.rst` | bfce430 | met |
 | Line and branch coverage | 90% each | 100% of lines and branches | function sign-off run `fn2` | 7703508 | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20; top 26 of 30 and 20 of 20; the top's four survivors and the tile's survivor 101 are shown without effect by reading (`tb/README.rst` section 5), the tile's 97 is open | draws at c30e555 (`tb/README.rst`) | c30e555 | met, with no margin at the top |
-| Sign-off | SIGNOFF PASS on each level | tile: SIGNOFF PASS, 27 checks; top: no whole run; on run 8's routed database, slack, electrical and clocks open and every other layout check run passes | `emtf_tile_4` run `tile.s7`; `emtf_top_8` runs `top.b10`, `top.b10d` | e1ab156; e1ab156 | tile met, top missed |
+| Sign-off | SIGNOFF PASS on each level | tile: SIGNOFF PASS, 27 checks; top: no whole run; on run 8's routed database slack, electrical and clocks are open and every other layout check passes, DRC and LVS included | `emtf_tile_4` run `tile.s7`; `emtf_top_8` runs `top.b10`, `top.b10i`, `top.b10d`, `top.b10r` | e1ab156; e1ab156 | tile met, top missed |
 
 The tile is above the 26,000-cell estimate at every pattern count tried
 (35,727 at six, 38,347 at eight and 41,825 at ten patterns), and six patterns,
