@@ -201,6 +201,24 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - 0
      - 0
      - 5,228 cells
+   * - ``tile.s6`` (record ``emtf_tile_4.rst``, section 7)
+     - 62872df
+     - whole sign-off configuration on the database of ``emtf_tile_4``, SIGNOFF PASS
+     - +19.8
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 5,228 cells
+   * - clock-stage trials on run 7's placement (record ``emtf_top_8.rst``, sections 2 and 5)
+     - 3d91695, 62872df, dbfcf10
+     - clock stage only; the output gate one level up left its registers 80 ps late, on the port's net on target; SRAM groups on BUFx12
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
    * - all three fixes, ``3_place`` (record ``emtf_top_gatesim.rst``)
      - 59f4f7f with the three fixes
      - placement of the frozen RTL rebuilt; sign-off's rtl (pass) and gatesim (22 of 22) only
