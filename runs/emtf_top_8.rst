@@ -8,7 +8,8 @@ emtf_top run 8: balanced gates, slot copies, grid at fill
 Run 8 took the top from a clean export of commit f868178 to GDS, with the
 routed tile's views and GDS of run ``emtf_tile_4``. Synthesis, floorplan and
 placement ran at commit c30e555 and the clock stage at 62872df; neither
-changed a file that those stages read. Every stage ran on ten threads. Its
+changed a file that those stages read. Every stage up to global route ran
+on ten threads and the detailed route on eleven. Its
 changes against run 7 are the following.
 
 - The replay's lookup slot register has a copy for each station (RTL,
@@ -41,7 +42,9 @@ Against run 7, the gated flops of ``core_clk`` spread over 60 ps instead of
 flops sit at 508 to 560 ps, ``u_tile_7`` the latest. The stage was first
 tried on run 7's placement, where the track output gate moved one level up
 the tree still left its registers at 470.6 ps against a link target of
-407.8 ps, and on the link port's net at 402.5 ps.
+407.8 ps, and on the link port's net at 402.5 ps. A first route of run 8
+with the one-level move was stopped by hand for that reason, before its
+first pass ended.
 
 Setup repair after the tree ended at +0.3 ps (run 7: -41.4 ps). Hold repair
 found 2,878 endpoints and inserted 4,559 hold buffers (run 7: 4,993; goal
