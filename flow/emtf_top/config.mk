@@ -112,10 +112,13 @@ export EMTF_CTS_REPAIR       ?= 1
 # inserted buffers for 700 passes without moving the one hold endpoint left.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Setup alone is repaired after global route, in run 8 from -50.7 ps on the
-# network's accumulators (hold +0.5 ps).
+# Slew, setup and hold are repaired after global route. Run 8 read -50.7 ps
+# of setup there (hold +0.5 ps), repaired to -0.9 ps, and lost 9.4 ps of
+# setup and 3.3 ps of hold on the way to the routed database; the margins
+# below cover that loss.
 export POST_GLOBAL_ROUTE_TCL  = flow/emtf_top/grt_repair.tcl
-export EMTF_GRT_SETUP_MARGIN  = 0
+export EMTF_GRT_SETUP_MARGIN  = 20
+export EMTF_GRT_HOLD_MARGIN   = 6
 
 # -----------------------------------------------------------------------------
 # Detailed route
