@@ -142,6 +142,12 @@ export PRE_FILLCELL_TCL = flow/emtf_top/grid.tcl
 export EMTF_ECO_SETUP_MARGIN = 20
 export EMTF_ECO_HOLD_MARGIN  = 5
 
+# Flavour swaps (R, L, SL), which keep every wire, come first. The flow's
+# view of run 8's routed database equalled sign-off's to 0.1 ps, so small
+# margins serve.
+export EMTF_ECO_VT_SETUP_MARGIN = 5
+export EMTF_ECO_VT_HOLD_MARGIN  = 3
+
 # -----------------------------------------------------------------------------
 # Reports
 # -----------------------------------------------------------------------------

@@ -139,10 +139,26 @@ report_state "after clock edits"
 # Slew, load and timing repair
 # -----------------------------------------------------------------------------
 # Only a database that misses is repaired, because any changed net costs a
-# route of the whole top.
+# route of the whole top. Flavour swaps come first, since they keep every
+# wire: on run 8's routed database they took setup from -10.2 to +5.2 ps and
+# hold from -2.8 to +4.0 ps with 110 swaps. Buffering and sizing follow only
+# for what the swaps leave.
 # The fanout count is left out, since it crashes OpenSTA on this database.
-set misses [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0
-                  || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}]
+proc eco_misses {} {
+  sta::delays_invalid
+  return [expr {[eco_vt_worst max] < 0 || [eco_vt_worst min] < 0
+                || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}]
+}
+set misses [eco_misses]
+if {$misses && !$moved_sinks} {
+  set swaps [eco_vt_swap $::env(EMTF_ECO_VT_SETUP_MARGIN) $::env(EMTF_ECO_VT_HOLD_MARGIN) 3 5]
+  if {[sta::max_slew_violation_count]} {
+    incr swaps [eco_vt_slew $::env(EMTF_ECO_VT_HOLD_MARGIN) 3 3]
+  }
+  utl::info FLW 944 "eco: $swaps flavour swaps"
+  set misses [eco_misses]
+  report_state "after flavour swaps"
+}
 if {$misses || $moved_sinks} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   report_state "after repair_design"
