@@ -187,6 +187,36 @@ route was not run in this session, so run 8 has no ECO result.
    [INFO FLW-0940] eco after setup repair: setup 19.9 ps, hold -13.3 ps, setup TNS 0.0 ps
    [INFO FLW-0940] eco after hold repair: setup 19.9 ps, hold 5.7 ps, setup TNS 0.0 ps
 
+Flavour swaps were then tried on the same routed database, since a swap
+between the kit's R, L and SL flavours of a cell keeps its footprint and its
+pin shapes (the three LEF macros of a cell differ only in the implant
+obstruction) and so leaves every wire in place. The procedure, now the ECO
+stage's first step (``eco_vt_swap`` in ``flow/common/eco.tcl``, 176e3eb),
+moves every cell on a path under a 5 ps setup margin one flavour faster
+unless the hold slack at its output is within 3 ps of the 3 ps hold margin,
+and moves the data-path cells of each path under the hold margin one flavour
+slower, one at a time, keeping a swap only if the endpoint's hold slack rose
+and the cell's setup slack stayed 3 ps above the setup margin. It swaps with
+odb's ``swapMaster``: the resizer's ``replace_cell`` was tried first and left
+the session's worst slack stale (-693 ps in the session against +5.2 ps when
+the written database was read again).
+
+.. code-block:: text
+
+   [INFO FLW-0948] eco: flavour round 1, 99 setup swaps, setup -1.6 ps, hold -2.8 ps
+   [INFO FLW-0948] eco: flavour round 1, 1 hold swaps, setup -1.6 ps, hold 4.0 ps
+   [INFO FLW-0948] eco: flavour round 2, 5 setup swaps, setup 1.7 ps, hold 4.0 ps
+   [INFO FLW-0948] eco: flavour round 3, 5 setup swaps, setup 5.2 ps, hold 4.0 ps
+   [INFO FLW-0949] swaps 110 in 199 s
+
+The written database, read again in a fresh session with the same
+parasitics, gave 5.16 ps of setup and 4.02 ps of hold. The one hold swap is
+the launching flop of the scan hop, ``g_lane[3].u_lane/body_q[37]``, from L to
+R. The slew misses of the flow's view (59 pins, worst ``input608/A`` at
+513 ps, a port's net) are not mended by swaps: one driver could move, and the
+others are ports or already SL. Run 8 therefore still needs the repair and
+the route of the whole top; its ECO stage was stopped at that route.
+
 7 Own checks
 ============
 
