@@ -224,14 +224,17 @@ $(TOP)/final.done: $(TOP)/keys/final $(TOP)/route.done
 	touch $@
 
 # ECO on the routed database, finished as the variant eco
-# The route runs in a session of its own, from the repaired database's guides.
+# The route runs in a session of its own, from the repaired database's guides,
+# and flavour swaps on its extracted wires follow in a third.
 $(TOP)/keys/eco: $(TOP)/keys/final FORCE
 	@$(call top_settings,ECO)
 	$(call digest,$< $@.mk flow/common/eco.tcl flow/emtf_top/eco.tcl flow/emtf_top/eco_route.tcl \
+	  flow/emtf_top/eco_swap.tcl \
 	  flow/emtf_top/grid.tcl,)
 $(TOP)/eco.done: $(TOP)/keys/eco $(TOP)/final.done
 	$(TOP_ORFS) run RUN_SCRIPT=flow/emtf_top/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(TOP_ORFS) run RUN_SCRIPT=flow/emtf_top/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/emtf_top/eco_swap.tcl RUN_LOG_NAME_STEM=eco_swap
 	cp $(TOP)/results/asap7/emtf_top/eco/6_1_fill.sdc $(TOP)/results/asap7/emtf_top/eco/6_final.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	touch $@

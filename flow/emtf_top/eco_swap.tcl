@@ -1,0 +1,39 @@
+# -----------------------------------------------------------------------------
+# eco_swap.tcl : emtf_top flavour swaps on the ECO's routed database
+# -----------------------------------------------------------------------------
+# The ECO's route lays every wire anew, so slack moves by several ps on paths
+# that the repair did not touch (run 9: +14.5 ps of setup at global route,
+# -10.2 ps on the routed database). This session extracts the new wires and
+# mends setup and hold misses by flavour swaps alone, which keep every wire;
+# a slew or load miss is left to sign-off to report.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+
+set ::clock_tree_built 1
+source $::env(EMTF_SDC)
+set_propagated_clock [all_clocks]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file join $::env(RESULTS_DIR) 6_1_fill_swap.spef]
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+source flow/common/eco.tcl
+set setup_margin $::env(EMTF_ECO_VT_SETUP_MARGIN)
+set hold_margin  $::env(EMTF_ECO_VT_HOLD_MARGIN)
+eco_vt_report "routed ECO database"
+utl::info FLW 953 "eco: [sta::max_slew_violation_count] slew and\
+ [sta::max_capacitance_violation_count] load misses on the routed ECO database"
+if {[eco_vt_worst max] < $setup_margin || [eco_vt_worst min] < $hold_margin} {
+  set swaps [eco_vt_swap $setup_margin $hold_margin 3 5]
+  utl::info FLW 954 "eco: $swaps flavour swaps on the routed ECO database"
+  if {$swaps > 0} {
+    write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  }
+} else {
+  utl::info FLW 955 "eco: the routed ECO database keeps its margins, no swap"
+}
+file delete $spef
