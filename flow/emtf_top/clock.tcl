@@ -393,11 +393,24 @@ estimate_parasitics -placement
 # single BUFx2 driving a lane receiver's 64 flops overshot the target by
 # 140 ps, so the steps are taken where one buffer drives one input.
 
+# Place of a sink: an SRAM's clock pin sits on its left edge, far from the
+# macro's centre, so it counts at the pin itself
+proc sink_place {pin} {
+  if {[is_sram_pin $pin]} {
+    return [centre [$pin getBBox]]
+  }
+  return [centre [[$pin getInst] getBBox]]
+}
+
+proc is_sram_pin {pin} {
+  return [string match fake* [[[$pin getInst] getMaster] getName]]
+}
+
 # Sinks within 40 um of each other, chained
 proc clusters {pins} {
   set places {}
   foreach pin $pins {
-    lappend places [centre [[$pin getInst] getBBox]]
+    lappend places [sink_place $pin]
   }
   set limit [expr {40 * $::dbu}]
   set count [llength $pins]
@@ -440,11 +453,32 @@ proc clusters {pins} {
 # clock slew at TT, so a group with an SRAM pin gets a leaf-sized buffer.
 proc delay_driver {pins} {
   foreach pin $pins {
-    if {[string match fake* [[[$pin getInst] getMaster] getName]]} {
+    if {[is_sram_pin $pin]} {
       return BUFx12_ASAP7_75t_L
     }
   }
   return [expr {[llength $pins] > 8 ? "BUFx6f_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+}
+
+# Parts of a delay group, each of which gets a driver: each SRAM clock pin
+# alone, then the flops of each 40 um cluster. In run 9 two BUFx12 drivers
+# each took the clock pins of two image SRAMs (u_image_0 and u_image_1, 50 fF)
+# with 14 flops, and the flops beside the driver read 80.6 ps of clock slew
+# at TT (sign-off run top.b11).
+proc delay_parts {pins} {
+  set parts {}
+  set flops {}
+  foreach pin $pins {
+    if {[is_sram_pin $pin]} {
+      lappend parts [list $pin]
+    } else {
+      lappend flops $pin
+    }
+  }
+  if {[llength $flops]} {
+    lappend parts {*}[clusters $flops]
+  }
+  return $parts
 }
 
 proc delay_ungated {clocks target} {
@@ -461,7 +495,7 @@ proc delay_ungated {clocks target} {
         set ys {}
         foreach pin $flops {
           lappend arrivals [arrival $pin]
-          lassign [centre [[$pin getInst] getBBox]] x y
+          lassign [sink_place $pin] x y
           lappend xs $x
           lappend ys $y
         }
@@ -480,17 +514,18 @@ proc delay_ungated {clocks target} {
           lassign [centre [[$source getInst] getBBox]] x y
           insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list [timer_pin $input]] \
             -location [list [expr {$x / $::dbu}] [expr {$y / $::dbu}]] {*}$names
-        } elseif {[llength [set parts [clusters $flops]]] > 1} {
-          # A group spread over the die gets a driver for each cluster. In
-          # run 7 one delay buffer between the weight SRAM's clock pin and a
-          # flop 100 um away gave 157 ps of clock slew at TT.
+        } elseif {[llength [set parts [delay_parts $flops]]] > 1} {
+          # A group spread over the die gets a driver for each cluster, and
+          # each SRAM clock pin one of its own. In run 7 one delay buffer
+          # between the weight SRAM's clock pin and a flop 100 um away gave
+          # 157 ps of clock slew at TT.
           foreach part $parts {
             set loads {}
             set xs {}
             set ys {}
             foreach pin $part {
               lappend loads [timer_pin $pin]
-              lassign [centre [[$pin getInst] getBBox]] x y
+              lassign [sink_place $pin] x y
               lappend xs $x
               lappend ys $y
             }

@@ -119,6 +119,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL  = flow/emtf_top/grt_repair.tcl
 export EMTF_GRT_SETUP_MARGIN  = 20
 export EMTF_GRT_HOLD_MARGIN   = 6
+# Run 9's spine copy nets gained at least 38% of slew and 26% of load from
+# global route (inside the 20% margins) to the routed database.
+export EMTF_GRT_SLEW_MARGIN   = 40
+export EMTF_GRT_CAP_MARGIN    = 35
 
 # -----------------------------------------------------------------------------
 # Detailed route
