@@ -1,0 +1,85 @@
+==================================================
+emtf_top run 10: a driver for each SRAM clock pin
+==================================================
+
+1 Run
+=====
+
+Run 10 took the top from a clean export of commit 7d15a8b to GDS, with the
+routed tile's views and GDS of run ``emtf_tile_4``. Synthesis, floorplan and
+placement were taken from run 9, whose stage keys are equal at 7d15a8b. The
+clock tree and global route ran on four threads, beside run 9's ECO and its
+sign-off runs, and the detailed route and the later stages on twelve. Its
+changes against run 9 are the following.
+
+- The clock stage gives each SRAM clock pin a delay driver of its own,
+  placed at the pin, apart from the flops of its group (7d15a8b), for run 9's
+  clock slew of 80.6 ps at TT on 17 pins.
+- Slew and load repair after global route keeps 40% and 35% inside the
+  limits instead of 20% (7d15a8b), for run 9's 18 slew pins and one load pin
+  on the spine's copy nets.
+- The ECO stage first swaps cell flavours, which keeps every wire, and
+  swaps again on the extracted wires of its own route (176e3eb, eec9693).
+
+2 Clock tree
+============
+
+The clock stage's figures at SS with placement parasitics, before timing
+repair, are as follows.
+
+.. code-block:: text
+
+   [INFO FLW-0931] round 0: targets 483.9 and 400.9 ps, 298 delay buffers at flops, 195 at gates, 6 root gates moved
+   [INFO FLW-0931] round 4: targets 501.3 and 400.4 ps, 1 delay buffers at flops, 5 at gates, 5 root gates moved
+   [INFO FLW-0934] core_clk ungated flops: 184, 501.4 to 519.4 ps, median 510.3 ps
+   [INFO FLW-0934] core_clk gated flops: 10143, 499.7 to 559.5 ps, median 513.3 ps
+   [INFO FLW-0934] link_clk ungated flops: 353, 388.9 to 409.0 ps, median 398.8 ps
+   [INFO FLW-0934] link_clk gated flops: 637, 388.6 to 416.1 ps, median 400.4 ps
+   [INFO FLW-0936] u_image_0/u_macro/wclk at 393.7 ps
+   [INFO FLW-0936] u_image_0/u_macro/rclk at 518.1 ps
+   [INFO FLW-0936] u_weight/u_macro/clk at 501.5 ps
+
+The ungated flops of both clocks now spread over 18 ps (``core_clk``) and
+20 ps (``link_clk``), against 27 ps in run 9. The image SRAMs' write clocks
+sit at 392.1 to 407.1 ps and their read clocks at 502.1 to 518.1 ps.
+
+Setup repair after the tree found 101 endpoints. Hold repair found 2,838
+endpoints and inserted 4,357 hold buffers (run 9: 4,688; goal under 2,000),
+ending at its 15 ps margin without RSZ-0060. Its progress table shows where
+the buffers go: from iteration 300 to about 2,900 the repair stayed on one
+lane input, ``link_lane0[15]`` through its input buffer to
+``g_lane[0].u_lane/body_q[15]``, at -24.3 ps, and from iteration 1,400 on the
+hold TNS stood at -3,964.4 ps while about 1,300 buffers went in. Run 9's table
+shows the same endpoint at -24.4 ps. Why those buffers moved nothing was not
+found; with ideal clocks the path reads +0.3 ps at FF.
+
+.. code-block:: text
+
+      1400 |  1926 buffers | WNS -24.297 | TNS -3964.358 | g_lane[0].u_lane/body_q[15]$_DFF_P_/D
+      2800 |  3208 buffers | WNS -24.297 | TNS -3964.358 | g_lane[0].u_lane/body_q[15]$_DFF_P_/D
+      3000 |  3818 buffers | WNS -13.450 | TNS  -927.385 | g_lane[1].u_lane/body_q[32]$_DFF_P_/D
+     final |  4357 buffers | WNS  15.000 | TNS     0.000
+
+3 Global route
+==============
+
+Global route had no overflow, with 16.7% of the resources used. With its
+parasitics, setup read -63.7 ps and hold -12.7 ps. The repair step found
+418 slew misses against its 40% margin (2 against the limit itself), which
+``repair_design`` mended with 432 buffers on 360 nets and 116 resized cells.
+Setup repair on 596 endpoints (251 buffers, 1,181 cells resized, 876 of them
+to a lower threshold) stopped short of its 20 ps margin (RSZ-0062), and hold
+repair found 45 endpoints (44 buffers). The step ended at -2.9 ps of setup
+and +4.8 ps of hold, in 23 min 24 s on four threads.
+
+.. code-block:: text
+
+   worst slack max -63.69
+   worst slack min -12.73
+   [INFO FLW-0970] grt: 2 slew and 0 load misses before repair
+   [INFO RSZ-0038] Inserted 432 buffers in 360 nets.
+   [INFO FLW-0971] grt: 0 slew and 0 load misses after repair_design
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0032] Inserted 44 hold buffers.
+   worst slack max -2.88
+   worst slack min 4.78
