@@ -147,6 +147,15 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - 0
      - 0
      - top's own cells, not read
+   * - ``emtf_top_9`` (record ``emtf_top_9.rst``)
+     - a3f2a4c (placement of run 8; ECO stage at 176e3eb)
+     - GDS before the ECO; sign-off without bench, coverage and mutants on the routed database (``top.b11``, ``top.b11d`` at a3f2a4c), DRC and LVS pass; ECO route stopped
+     - -10.2 (sign-off)
+     - -11.7 (sign-off)
+     - -1.8 (sign-off, FF)
+     - 0
+     - 0
+     - 9,207.5 (sign-off's cell area)
    * - ``emtf_tile_eco``
      - 3b0dd41
      - ECO on the database of ``emtf_tile_4``, route stopped at 15 GB in its second pass

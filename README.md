@@ -32,23 +32,22 @@ run `tile.s5`, `runs/emtf_tile_4.rst` section 7, picture
 `runs/emtf_tile.png`). The project's own checks pass on the tile's final
 layout (`runs/checks.rst`).
 
-The top is not signed off. Run `emtf_top_8` (`runs/emtf_top_8.rst`) holds a
-copy of the readback's lookup slot register per station, a clock stage that
-also delays early unit gates and hangs the track output gate on the link
-port's net, setup repair after global route, and the grid reinforcement
-around the image SRAMs ahead of fill. It routed with no marker. On its routed
-database, ahead of the ECO stage, sign-off run `top.b10` (every check but
-bench, coverage and mutants, commit e1ab156) passes the gate-level
-runs, equivalence, crossings, routing, power, grid and port skew. Static
-drop passes there as well (1.11% / 1.54% against 1.8%, `top.b10i`), and so
-do LVS (`top.b10d`) and DRC (`top.b10r`). Setup misses by 10.2 ps on 17 endpoints (run 7e: 96.1
-ps on 54), hold by 2.8 ps on one scan hop at FF, data slew on 47 pins at SS
-and clock slew on 48 pins at TT (144.7 ps). The own scan shift and reset
-checks pass on its netlists, and flat timing finds the same two misses and
-no other. The ECO stage (`make eco-top`) repairs setup, hold and slew in the
-flow's view (+19.9 ps and +5.7 ps), and then routes the whole top again,
-about two hours, which was not run. The clock stage was changed after run 8
-for the clock slew (dbfcf10). The
+The top is not signed off. Run `emtf_top_9` (`runs/emtf_top_9.rst`) gave
+every delay group with an SRAM clock pin a BUFx12 driver and repaired slew,
+setup and hold after global route. It routed with no marker. On its routed
+database, ahead of the ECO stage, sign-off run `top.b11` (every check but
+bench, coverage, mutants, DRC and LVS, commit a3f2a4c) passes the gate-level
+runs, the RTL check, equivalence, crossings, routing, power, grid, static
+drop (1.11% / 1.57% against 1.8%) and port skew, and DRC and LVS pass in
+`top.b11d`. Setup misses by 10.2 ps on 2 endpoints (run 8: 17), hold by
+1.8 ps at FF on a scan input into `u_tile_7`, data slew on 18 pins at SS
+(run 8: 47), load on one pin by 0.4 fF and clock slew on 17 pins at TT
+(80.6 ps; run 8: 48 pins at 144.7 ps). The clock slew sits on two delay
+drivers that each carry two image SRAM clock pins; run `emtf_top_10`
+(`runs/emtf_top_10.rst`) gives each SRAM pin a driver of its own. The ECO
+stage now swaps cell flavours first, which keeps every wire: on run 9 that
+alone took setup to +5.5 ps in the flow's view, but the slew pins still
+needed a route of the whole top, which was stopped for run 10. The
 partial-load power ratio is missed (57.7% against 40% on run 7's final
 layout, `runs/checks.rst`). Every open item stands in `signoff/pending`.
 
@@ -80,15 +79,15 @@ only typical views, so they are estimates.
 | Latency after the last hit word | 120 core cycles | 107 (budget 117) | function sign-off run `fn2`, `test=latency` | 7703508 | met |
 | Tile setup at SS, 0.8316 ns | WNS 0 at sign-off, -42 ps at placement | +19.8 ps at sign-off | `emtf_tile_4`, sign-off run `tile.s5` | bfce430 (layout), 7703508 (sign-off) | met |
 | Tile hold at SS and FF | 0 | +4.9 ps at sign-off | same | same | met |
-| Top setup at SS | WNS 0 at sign-off, within about 5% at placement | -10.2 ps at sign-off on the routed database, 17 endpoints (replay lookup paths), ahead of the ECO; +0.3 ps after the tree and -50.7 ps at global route, -0.9 ps after repair there; run 7e read -96.1 ps on 54 | `emtf_top_8` sign-off run `top.b10`; `emtf_top_7e` run `top.r8` | e1ab156 (sign-off), f868178 (layout); 4a35557 | missed |
-| Top hold | 0 | -2.8 ps at FF on one scan hop at sign-off on the routed database, ahead of the ECO; 4,559 hold buffers after the tree (goal under 2,000); run 7e read +0.2 ps with 4,993 | `emtf_top_8` run `top.b10`; `emtf_top_7e` run `top.r8` | e1ab156, f868178; 4a35557 | missed by 2.8 ps; buffer goal missed |
-| Link clock, 601.2 MHz | met at sign-off | setup met and port register skew within the bar on the routed database; clock slew 144.7 ps at TT on 48 clock pins of both clocks (worst in `u_ring_ctl`); run 7e read a port skew of 91.2 ps against 83.2 ps and 157 ps of clock slew on 26 pins | `emtf_top_8` run `top.b10`; `emtf_top_7e` run `top.r8` | e1ab156, f868178; 4a35557 | port skew met, clock slew missed |
+| Top setup at SS | WNS 0 at sign-off, within about 5% at placement | -10.2 ps at sign-off on the routed database, 2 endpoints (`u_cand_merge`), ahead of the ECO; +14.5 ps after repair at global route; the ECO's flavour swaps read +5.5 ps in the flow's view, its route not run; run 8 read -10.2 ps on 17 | `emtf_top_9` sign-off run `top.b11`; `emtf_top_8` run `top.b10` | a3f2a4c; e1ab156 | missed |
+| Top hold | 0 | -1.8 ps at FF at sign-off on the routed database, ahead of the ECO (`scan_in[35]` into `u_tile_7`); 4,688 hold buffers after the tree (goal under 2,000); run 8 read -2.8 ps with 4,559 | `emtf_top_9` run `top.b11`; `emtf_top_8` run `top.b10` | a3f2a4c; e1ab156 | missed by 1.8 ps; buffer goal missed |
+| Link clock, 601.2 MHz | met at sign-off | setup met and port register skew within the bar on the routed database; clock slew 80.6 ps at TT on 17 clock pins of both clocks (two delay drivers that each carry two image SRAM clock pins); run 8 read 144.7 ps on 48 pins | `emtf_top_9` run `top.b11`; `emtf_top_8` run `top.b10` | a3f2a4c; e1ab156 | port skew met, clock slew missed |
 | Tile cells | 36,000 planned (size check 54,000) | 35,794 synthesized in the signed-off run | `emtf_tile_4` run `tile.s5` | bfce430 | met |
 | Die-area goals | tile 9,500 um2, top 120,000 um2 | tile 9,420.3 um2 (100.548 x 93.690 um); top 118,308 um2 (452.196 x 261.630 um) | `emtf_tile_4` run `tile.s5`; `emtf_top_7` | 7703508; f42c8df | met |
-| Top clock tree | gated and ungated `core_clk` sinks within 50 ps at SS | medians 513.3 and 512.5 ps; gated 499.7 to 559.5 ps, ungated 499.0 to 550.2 ps, tiles 508.4 to 560.4 ps (placement parasitics); run 7 spread its gated flops over 444.5 to 553.6 ps | `emtf_top_8` clock stage | 62872df | met by median, not by range |
+| Top clock tree | gated and ungated `core_clk` sinks within 50 ps at SS | medians 513.3 and 510.3 ps; gated 499.7 to 559.5 ps, ungated 501.4 to 519.4 ps, tiles 508.4 to 560.4 ps (placement parasitics); run 7 spread its gated flops over 444.5 to 553.6 ps | `emtf_top_10` clock stage | 7d15a8b | met by median, not by range |
 | Scan chains | balanced, every chain shifted | 40 tile chains of 1,034 or 1,035, 10 top core chains of 1,030 or 1,031, one link chain of 984; the shift simulation passes through all 51 chains (52,668 flops) | `emtf_top_7`, own checks (`runs/checks.rst` section 2) | f42c8df; d946726 (scripts) | met on run 7's final netlist |
 | Top's own cells | 48,000 planned (size check 72,000) | 49,908 synthesized, tiles and SRAMs counted as one cell each | `emtf_top_7` | f42c8df | within the size check |
-| Static IR drop at 1.25 times full load | 3% per rail (tile 0.6%, top 1.8% at full load) | tile 0.27% / 0.27%; top 1.11% / 1.54% (VDD / VSS) at full load by sign-off with the SRAMs' Liberty power on run 8's routed database, with the grid reinforced ahead of fill (run 7e: 1.12% / 1.47%, run 7: 2.11% / 2.52%); 1.85% / 1.74% for both levels at 1.25 times full load with the requirements' SRAM power on run 7 | `emtf_tile_4` run `tile.s5`; `emtf_top_8` run `top.b10i`; own checks of run 7 | 7703508; e1ab156; 000f802 | met |
+| Static IR drop at 1.25 times full load | 3% per rail (tile 0.6%, top 1.8% at full load) | tile 0.27% / 0.27%; top 1.11% / 1.57% (VDD / VSS) at full load by sign-off with the SRAMs' Liberty power on run 9's routed database, with the grid reinforced ahead of fill (run 8: 1.11% / 1.54%, run 7: 2.11% / 2.52%); 1.85% / 1.74% for both levels at 1.25 times full load with the requirements' SRAM power on run 7 | `emtf_tile_4` run `tile.s5`; `emtf_top_9` run `top.b11`; own checks of run 7 | 7703508; a3f2a4c; 000f802 | met |
 | Idle standard-cell power | 15% of full load | 10.3% (6.17 of 59.81 mW at TT) | `emtf_top_7`, own checks (`runs/checks.rst` section 2) | f42c8df; 000f802 (script) | met on run 7's final layout |
 | Partial-load standard-cell power | 40% of full load | 57.7% (34.49 of 59.81 mW at TT) | same | same | missed |
 | Flops behind clock gates | at least 92% | 99.0% of all flops, one root gate per tile | same | same | met |
@@ -97,7 +96,7 @@ only typical views, so they are estimates.
 | Tile floorplan (aspect 1.0 to 1.2, 54%, keep-out, pin sides, M1 to M6) | as specified | 100.5 x 93.7 um die, 53.9% at the start and 59.0% routed; the floorplan check passes | `emtf_tile_4`; `runs/checks.rst` | bfce430 | met |
 | Line and branch coverage | 90% each | 100% of lines and branches | function sign-off run `fn2` | 7703508 | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20; top 26 of 30 and 20 of 20; the top's four survivors and the tile's survivor 101 are shown without effect by reading (`tb/README.rst` section 5), the tile's 97 is open | draws at c30e555 (`tb/README.rst`) | c30e555 | met, with no margin at the top |
-| Sign-off | SIGNOFF PASS on each level | tile: SIGNOFF PASS, 27 checks; top: no whole run; on run 8's routed database slack, electrical and clocks are open and every other layout check passes, DRC and LVS included | `emtf_tile_4` run `tile.s7`; `emtf_top_8` runs `top.b10`, `top.b10i`, `top.b10d`, `top.b10r` | e1ab156; e1ab156 | tile met, top missed |
+| Sign-off | SIGNOFF PASS on each level | tile: SIGNOFF PASS, 27 checks; top: no whole run; on run 9's routed database slack, electrical and clocks are open and every other check that ran passes, DRC and LVS included | `emtf_tile_4` run `tile.s7`; `emtf_top_9` runs `top.b11`, `top.b11d` | e1ab156; a3f2a4c | tile met, top missed |
 
 The tile is above the 26,000-cell estimate at every pattern count tried
 (35,727 at six, 38,347 at eight and 41,825 at ten patterns), and six patterns,
@@ -107,31 +106,33 @@ the count nearest the estimate, are used.
 
 The following are known and not yet answered.
 
-- On the routed database of run `emtf_top_8` the top misses setup by
-  10.2 ps on 17 replay lookup paths, even with a slot register copy per
-  station, and hold by 2.8 ps on one scan hop at FF. Setup repair after
-  global route ended at -0.9 ps on its own estimate, with no margin.
-- The same database has 47 data pins over the slew limit at SS, the worst
-  an input port buffer and a scan input in `u_cand_merge`, which were over at
-  global route already and which the flow repairs only in the ECO. 48 clock
-  pins are over 60 ps at TT (144.7 ps at `u_ring_ctl`), on delay nets of the
-  clock stage whose BUFx2 also drives an SRAM clock pin (25 fF, about forty
-  flop clock pins). The stage sized its delay drivers by the number of
-  loads, and gives a group with an SRAM pin a BUFx12 since dbfcf10, after
-  run 8 was built; no layout has that change yet.
+- On the routed database of run `emtf_top_9` the top misses setup by
+  10.2 ps on 2 paths in `u_cand_merge`, although repair after global route
+  left +14.5 ps there: global route reads slack 25 ps better than the routed
+  database. Hold misses by 1.8 ps at FF on a scan input into `u_tile_7`.
+- The same database has 18 data pins over the slew limit at SS, outputs of
+  the spine's copy registers and three input port buffers, which were inside
+  the 20% margin at global route; run 10 repairs there with 40%. 17 clock
+  pins are over 60 ps at TT (80.6 ps), on two delay drivers that each carry
+  two image SRAM clock pins (25 fF each) with 14 flops; run 10's clock stage
+  gives each SRAM pin a driver of its own.
 - The top's ECO routes the whole top again from its guides (1 h 44 min on
-  eleven threads in run 7e), because routes around the old wires stopped on
-  DRT-1231 at untouched scan pins. On run 8 it would repair the misses
-  above, and its route was not run.
-- Flat timing of run 8's routed netlists shows the same two misses as
-  sign-off and nothing else. The hold miss into `u_tile_0` of run 7e (7.2 ps
+  eleven threads in run 7e) when it adds or moves a cell, because routes
+  around the old wires stopped on DRT-1231 at untouched scan pins. Flavour
+  swaps (R, L, SL), which keep every wire, now come first and also follow
+  the ECO's route; they cannot mend slew or load misses.
+- Flat timing of run 8's routed netlists showed the same two misses as
+  sign-off and nothing else; it was not run on run 9. The hold miss into `u_tile_0` of run 7e (7.2 ps
   at FF), which the tile's timing model hid, is gone, but the model still
   reads the tile's earliest clock-to-output later than its layout does.
 - The end tiles (`u_tile_0` and `u_tile_7` the most) are clocked up to 60 ps
   after the target in run 8, because even the clock port's own net reaches
   their root gates about 190 ps after the port (spec section 2.4). Hold repair
-  after the tree needed 4,559 buffers (run 7: 4,993), against a goal of fewer
-  than 2,000.
+  after the tree needed 4,688 buffers in run 9 and 4,357 in run 10, against a
+  goal of fewer than 2,000. In both it stayed at -24.3 ps on one lane input
+  (`link_lane0[15]` into `g_lane[0].u_lane/body_q[15]`) for about 1,500
+  iterations while about 1,300 buffers went in without moving its hold TNS;
+  the cause was not found (`runs/emtf_top_10.rst` section 2).
 - Sign-off takes the SRAMs' power from their typical Liberty views (7.5 mW
   for an image SRAM), three times the requirements' 2.5 mW for IR analysis.
   The grid reinforcement of the ECO meets the top's share with that power.
