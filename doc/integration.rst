@@ -889,19 +889,20 @@ latest layout that the checks ran on.
        ``func`` at SS on the replay's lookup paths and hold -2.8 ps at FF on
        one scan hop in ``g_lane[3].u_lane``, both as in sign-off. The hold
        miss into the pin registers of ``u_tile_0`` that run 7 (-6.4 ps) and
-       run 7e (-7.2 ps) showed is gone.
+       run 7e (-7.2 ps) showed is gone. Flat timing was not run on run 9.
 
 The top's slack, electrical and clocks checks stand in signoff/pending with
-the figures of the routed database of run ``emtf_top_8``, ahead of its ECO
-(run record *emtf_top run 8*, section 5). There setup misses by 10.2 ps on
-17 lookup paths, hold by 2.8 ps on one scan hop at FF, 47 data pins exceed
-the slew limit at SS and 48 clock pins exceed 60 ps at TT, the worst on a
-delay buffer that also drives an image SRAM's write clock. The link port
-register skew passes there, and so do the gate-level runs, equivalence,
-routing, DRC, LVS, power and static drop. The ECO stage repairs the timing and slew misses in
-the flow's view and then routes the whole top again, which was not run on
-run 8, so the hand-off views of this document remain those of run
-``emtf_top_7e``.
+the figures of the routed database of run ``emtf_top_9``, ahead of its ECO
+(run record *emtf_top run 9*, section 5). There setup misses by 10.2 ps on
+2 paths in ``u_cand_merge``, hold by 1.8 ps at FF on ``scan_in[35]`` into
+``u_tile_7``, 18 data pins exceed the slew limit at SS, one pin its load
+limit by 0.4 fF, and 17 clock pins exceed 60 ps at TT (80.6 ps), on two
+delay drivers that each carry the clock pins of two image SRAMs. The link
+port register skew passes there, and so do the gate-level runs, the RTL
+check, equivalence, routing, DRC, LVS, power and static drop. Run
+``emtf_top_10`` gives each SRAM clock pin a driver of its own. No ECO result
+of run 8 or run 9 exists, so the hand-off views of this document remain
+those of run ``emtf_top_7e``.
 
 10.2 ECO of run emtf_top_7
 --------------------------
