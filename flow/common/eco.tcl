@@ -345,6 +345,39 @@ proc eco_vt_slew {hold_margin guard rounds} {
   return $swaps
 }
 
+# Signal nets with two or more pins and no wire. A routed database that
+# keeps its wires must have none; the stage stops otherwise.
+proc eco_unwired_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# The routed database's own count is kept as a block property at the
+# stage's start, and no later step may raise it.
+proc eco_check_wires {label} {
+  set block [ord::get_db_block]
+  set names [eco_unwired_nets]
+  set property [odb::dbIntProperty_find $block emtf_unwired_nets]
+  if {$property eq "NULL"} {
+    odb::dbIntProperty_create $block emtf_unwired_nets [llength $names]
+    utl::info FLW 958 "eco: [llength $names] signal nets without wires on the routed database"
+    return
+  }
+  if {[llength $names] > [$property getValue]} {
+    utl::error FLW 956 "eco: [llength $names] nets without wires $label, against\
+ [$property getValue] on the routed database; first [lrange $names 0 4]"
+  }
+  utl::info FLW 957 "eco: [llength $names] signal nets without wires $label, as on the routed database"
+}
+
 # -----------------------------------------------------------------------------
 # Route session
 # -----------------------------------------------------------------------------
@@ -361,6 +394,7 @@ proc eco_route_from_guides {} {
   }
   if {[$property getValue] == 0} {
     utl::info FLW 968 "eco: no net changed, the routed wires stand"
+    eco_check_wires "in the route session"
     return
   }
 

@@ -37,6 +37,33 @@ proc driver {net} {
 
 source flow/common/eco.tcl
 
+# -----------------------------------------------------------------------------
+# Flavour swaps
+# -----------------------------------------------------------------------------
+# Flavour swaps come first, since they keep every wire: on run 8's routed
+# database they took setup from -10.2 to +5.2 ps and hold from -2.8 to
+# +4.0 ps with 110 swaps. They run before the incremental global route
+# starts, because that route removes the wires of every net whose cell
+# changed master: in run 10 a first version swapped inside it and left 60
+# nets without wires (sign-off run top.e12). Buffering and sizing follow
+# only for what the swaps leave.
+# The fanout count is left out, since it crashes OpenSTA on this database.
+proc eco_misses {} {
+  sta::delays_invalid
+  return [expr {[eco_vt_worst max] < 0 || [eco_vt_worst min] < 0
+                || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}]
+}
+eco_check_wires "on the routed database"
+if {[eco_misses]} {
+  set swaps [eco_vt_swap $::env(EMTF_ECO_VT_SETUP_MARGIN) $::env(EMTF_ECO_VT_HOLD_MARGIN) 3 5]
+  if {[sta::max_slew_violation_count]} {
+    incr swaps [eco_vt_slew $::env(EMTF_ECO_VT_HOLD_MARGIN) 3 3]
+  }
+  utl::info FLW 944 "eco: $swaps flavour swaps"
+  report_state "after flavour swaps"
+}
+eco_check_wires "after flavour swaps"
+
 remove_fillers
 set before  [eco_net_pins]
 set masters [eco_inst_masters]
@@ -138,27 +165,9 @@ report_state "after clock edits"
 # -----------------------------------------------------------------------------
 # Slew, load and timing repair
 # -----------------------------------------------------------------------------
-# Only a database that misses is repaired, because any changed net costs a
-# route of the whole top. Flavour swaps come first, since they keep every
-# wire: on run 8's routed database they took setup from -10.2 to +5.2 ps and
-# hold from -2.8 to +4.0 ps with 110 swaps. Buffering and sizing follow only
-# for what the swaps leave.
-# The fanout count is left out, since it crashes OpenSTA on this database.
-proc eco_misses {} {
-  sta::delays_invalid
-  return [expr {[eco_vt_worst max] < 0 || [eco_vt_worst min] < 0
-                || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}]
-}
+# Only a database that misses after the flavour swaps is repaired, because
+# any changed net costs a route of the whole top.
 set misses [eco_misses]
-if {$misses && !$moved_sinks} {
-  set swaps [eco_vt_swap $::env(EMTF_ECO_VT_SETUP_MARGIN) $::env(EMTF_ECO_VT_HOLD_MARGIN) 3 5]
-  if {[sta::max_slew_violation_count]} {
-    incr swaps [eco_vt_slew $::env(EMTF_ECO_VT_HOLD_MARGIN) 3 3]
-  }
-  utl::info FLW 944 "eco: $swaps flavour swaps"
-  set misses [eco_misses]
-  report_state "after flavour swaps"
-}
 if {$misses || $moved_sinks} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   report_state "after repair_design"

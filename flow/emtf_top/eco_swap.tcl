@@ -22,6 +22,7 @@ foreach corner $::env(CORNERS) {
 }
 
 source flow/common/eco.tcl
+eco_check_wires "on the routed ECO database"
 set setup_margin $::env(EMTF_ECO_VT_SETUP_MARGIN)
 set hold_margin  $::env(EMTF_ECO_VT_HOLD_MARGIN)
 eco_vt_report "routed ECO database"
@@ -31,6 +32,7 @@ if {[eco_vt_worst max] < $setup_margin || [eco_vt_worst min] < $hold_margin} {
   set swaps [eco_vt_swap $setup_margin $hold_margin 3 5]
   utl::info FLW 954 "eco: $swaps flavour swaps on the routed ECO database"
   if {$swaps > 0} {
+    eco_check_wires "after the swaps on the routed ECO database"
     write_db $::env(RESULTS_DIR)/6_1_fill.odb
   }
 } else {
