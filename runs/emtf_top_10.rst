@@ -83,3 +83,72 @@ and +4.8 ps of hold, in 23 min 24 s on four threads.
    [INFO RSZ-0032] Inserted 44 hold buffers.
    worst slack max -2.88
    worst slack min 4.78
+
+4 Route and fill
+================
+
+Detailed route ended with no marker after eight passes (28,288, 4,967,
+3,733, 131, 3, 1, 1 and 0 markers) in 1 h 28 min on twelve threads, with a
+peak of 24.1 GB. The grid step ran ahead of fill.
+
+5 Sign-off of the routed database
+=================================
+
+Sign-off run ``top.b12`` (commit 7d15a8b, ``-D variant=base``) judged the
+routed database ahead of the ECO, with every check but bench, coverage,
+mutants, routing, DRC and LVS. Lock, size, placement, structure, crossings,
+design, equivalence, parasitics, corners, grid, macros, power, exceptions,
+constrained, SDC, gate-level runs (24 of 24), RTL check, static drop (1.14%
+VDD and 1.58% VSS against 1.8%) and levels pass. Clocks and electrical pass
+in every item; they fail only because the pending rows of run 9 had nothing
+left under them. Slack is open by little.
+
+.. code-block:: text
+
+   OPEN  slack        39 of 42 items passed
+         fail setup/func/SS: -0.009358 ns (at least 0), u_cand_merge/pick_key[9]$_DFF_P_/QN to u_cand_merge/best[38]$_DFF_P_/D; 2 of 25148 endpoints miss, by 0.01051 ns in all
+         fail hold/func/FF: -0.001649 ns (at least 0), u_ring_ctl/pointer_q[1][4]$_SDFF_PP0_/QN to u_image_1/u_macro/waddr_in[4]; 1 of 25096 endpoints miss, by 0.001649 ns in all
+
+So each SRAM clock pin on a driver of its own closed the clock slew (run 9:
+80.6 ps on 17 pins), and the wider margins of the repair after global route
+closed data slew and load (run 9: 18 and 1 pins). Global route read -2.9 ps
+of setup after its repair and the routed database -9.4 ps.
+
+6 ECO stage
+===========
+
+The ECO stage read the routed database with the flow's extracted parasitics
+(setup -9.4 ps, hold -1.6 ps, no slew or load miss, as sign-off) and swapped
+16 cells' flavours: 9 one flavour faster on the two setup paths and 7 one
+flavour slower on hold paths. No cell was added or moved, so no net changed
+and the routed wires stand. The third session extracted the written database
+again and found the same margins, so it swapped nothing.
+
+.. code-block:: text
+
+   [INFO FLW-0940] eco start: setup -9.4 ps, hold -1.6 ps, setup TNS -10.5 ps
+   [INFO FLW-0958] eco: 0 signal nets without wires on the routed database
+   [INFO FLW-0948] eco: flavour round 1, 9 setup swaps, setup 5.4 ps, hold -1.6 ps
+   [INFO FLW-0948] eco: flavour round 1, 7 hold swaps, setup 5.4 ps, hold 3.2 ps
+   [INFO FLW-0944] eco: 16 flavour swaps
+   [INFO FLW-0957] eco: 0 signal nets without wires after flavour swaps, as on the routed database
+   [INFO FLW-0947] eco: no timing, slew or load miss, no repair
+   [INFO FLW-0968] eco: no net changed, the routed wires stand
+   [INFO FLW-0948] eco: routed ECO database, setup 5.4 ps, hold 3.2 ps
+   [INFO FLW-0953] eco: 0 slew and 0 load misses on the routed ECO database
+   [INFO FLW-0955] eco: the routed ECO database keeps its margins, no swap
+
+A first run of the stage (files of eec9693) swapped inside the incremental
+global route that the repair opens. That route removed the wires of every
+net whose cell changed master, and the stage then counted no changed net by
+pin position and kept the database: sign-off run ``top.e12`` found 60 nets
+without parasitics, and the third session, extracting them as open, read
+-18.8 ps of hold and swapped 16 more cells. The swaps now run before the
+incremental route opens, and each session compares its count of signal nets
+without wires against the routed database's (133176a). The stage was run
+again on the same routed database with those files.
+
+Sign-off's timing, clock and electrical checks on the result (run
+``top.e13``, commit 7d15a8b's configuration) read the same margins as the
+flow: setup +5.4 ps at SS and hold +3.2 ps at FF in both modes, with slack,
+electrical and parasitics passing in every item.
