@@ -119,7 +119,7 @@ of setup after its repair and the routed database -9.4 ps.
 
 The ECO stage read the routed database with the flow's extracted parasitics
 (setup -9.4 ps, hold -1.6 ps, no slew or load miss, as sign-off) and swapped
-16 cells' flavours: 9 one flavour faster on the two setup paths and 7 one
+16 cells' flavours: 9 one flavour faster on paths under its 5 ps setup margin and 7 one
 flavour slower on hold paths. No cell was added or moved, so no net changed
 and the routed wires stand. The third session extracted the written database
 again and found the same margins, so it swapped nothing.
