@@ -14,11 +14,11 @@ The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the design review table is `doc/design_review.rst` and the
 notes for chip integration are in `doc/integration.rst`.
 
-![Top of run emtf_top_8: eight tiles in two rows and the spine between them, cell density shaded, SRAMs and keep-outs outlined](runs/emtf_top_layout.png)
+![Top of run emtf_top_10: eight tiles in two rows and the spine between them, cell density shaded, SRAMs and keep-outs outlined](runs/emtf_top_layout.png)
 
-The picture is the routed GDS of the top of run `emtf_top_8` (commit
-f868178, ahead of its ECO stage), drawn by `flow/common/picture.py` as cell
-density with faint routing, with the tile's keep-out from its abstract.
+The picture is the GDS of the top of run `emtf_top_10` after its ECO stage
+(commit 7d15a8b, ECO stage at 133176a), drawn by `flow/common/picture.py` as
+cell density with faint routing, with the tile's keep-out from its abstract.
 
 ## Status
 
@@ -32,23 +32,21 @@ run `tile.s5`, `runs/emtf_tile_4.rst` section 7, picture
 `runs/emtf_tile.png`). The project's own checks pass on the tile's final
 layout (`runs/checks.rst`).
 
-The top is not signed off. Run `emtf_top_9` (`runs/emtf_top_9.rst`) gave
-every delay group with an SRAM clock pin a BUFx12 driver and repaired slew,
-setup and hold after global route. It routed with no marker. On its routed
-database, ahead of the ECO stage, sign-off run `top.b11` (every check but
-bench, coverage, mutants, DRC and LVS, commit a3f2a4c) passes the gate-level
-runs, the RTL check, equivalence, crossings, routing, power, grid, static
-drop (1.11% / 1.57% against 1.8%) and port skew, and DRC and LVS pass in
-`top.b11d`. Setup misses by 10.2 ps on 2 endpoints (run 8: 17), hold by
-1.8 ps at FF on a scan input into `u_tile_7`, data slew on 18 pins at SS
-(run 8: 47), load on one pin by 0.4 fF and clock slew on 17 pins at TT
-(80.6 ps; run 8: 48 pins at 144.7 ps). The clock slew sits on two delay
-drivers that each carry two image SRAM clock pins; run `emtf_top_10`
-(`runs/emtf_top_10.rst`) gives each SRAM pin a driver of its own. The ECO
-stage now swaps cell flavours first, which keeps every wire: on run 9 that
-alone took setup to +5.5 ps in the flow's view, but the slew pins still
-needed a route of the whole top, which was stopped for run 10. The
-partial-load power ratio is missed (57.7% against 40% on run 7's final
+The top is not signed off yet: its whole sign-off run on run `emtf_top_10`
+had not ended when this was written (see `runs/emtf_top_10.rst`). Run
+`emtf_top_10` gives each SRAM clock pin a clock driver of its own, repairs
+slew and load after global route with 40% and 35% margins, and routed with
+no marker. On its routed database (sign-off run `top.b12`, commit 7d15a8b,
+every check but bench, coverage, mutants, routing, DRC and LVS) only slack
+is open: setup -9.4 ps on 2 paths in `u_cand_merge`, hold -1.6 ps at FF on
+one image SRAM write address. Clock slew, data slew and load pass, as do
+the gate-level runs, the RTL check, equivalence, crossings, power, grid and
+static drop (1.14% / 1.58% against 1.8%). The ECO stage then swapped 16
+cells between the kit's threshold flavours, which keeps every wire, and
+sign-off's timing, electrical and clock checks on the result (`top.e13`)
+pass: setup +5.4 ps at SS and hold +3.2 ps at FF. Run `emtf_top_9`
+(`runs/emtf_top_9.rst`) passed DRC and LVS on its routed GDS (`top.b11d`).
+The partial-load power ratio is missed (57.7% against 40% on run 7's final
 layout, `runs/checks.rst`). Every open item stands in `signoff/pending`.
 
 ## RTL freeze
@@ -79,15 +77,15 @@ only typical views, so they are estimates.
 | Latency after the last hit word | 120 core cycles | 107 (budget 117) | function sign-off run `fn2`, `test=latency` | 7703508 | met |
 | Tile setup at SS, 0.8316 ns | WNS 0 at sign-off, -42 ps at placement | +19.8 ps at sign-off | `emtf_tile_4`, sign-off run `tile.s5` | bfce430 (layout), 7703508 (sign-off) | met |
 | Tile hold at SS and FF | 0 | +4.9 ps at sign-off | same | same | met |
-| Top setup at SS | WNS 0 at sign-off, within about 5% at placement | -10.2 ps at sign-off on the routed database, 2 endpoints (`u_cand_merge`), ahead of the ECO; +14.5 ps after repair at global route; the ECO's flavour swaps read +5.5 ps in the flow's view, its route not run; run 8 read -10.2 ps on 17 | `emtf_top_9` sign-off run `top.b11`; `emtf_top_8` run `top.b10` | a3f2a4c; e1ab156 | missed |
-| Top hold | 0 | -1.8 ps at FF at sign-off on the routed database, ahead of the ECO (`scan_in[35]` into `u_tile_7`); 4,688 hold buffers after the tree (goal under 2,000); run 8 read -2.8 ps with 4,559 | `emtf_top_9` run `top.b11`; `emtf_top_8` run `top.b10` | a3f2a4c; e1ab156 | missed by 1.8 ps; buffer goal missed |
-| Link clock, 601.2 MHz | met at sign-off | setup met and port register skew within the bar on the routed database; clock slew 80.6 ps at TT on 17 clock pins of both clocks (two delay drivers that each carry two image SRAM clock pins); run 8 read 144.7 ps on 48 pins | `emtf_top_9` run `top.b11`; `emtf_top_8` run `top.b10` | a3f2a4c; e1ab156 | port skew met, clock slew missed |
+| Top setup at SS | WNS 0 at sign-off, within about 5% at placement | +5.4 ps at sign-off after the ECO's 16 flavour swaps; -9.4 ps on 2 endpoints (`u_cand_merge`) on the routed database before it; -2.9 ps after repair at global route | `emtf_top_10` sign-off runs `top.e13` and `top.b12` | 7d15a8b (layout and configuration), 133176a (ECO stage) | met in the timing checks; whole run pending |
+| Top hold | 0 | +3.2 ps at FF at sign-off after the ECO; -1.6 ps before it; 4,357 hold buffers after the tree (goal under 2,000; run 9: 4,688) | `emtf_top_10` runs `top.e13`, `top.b12` | 7d15a8b, 133176a | met in the timing checks; buffer goal missed |
+| Link clock, 601.2 MHz | met at sign-off | setup, port register skew and clock slew (within 60 ps at TT on every clock pin) pass on the ECO database; run 9 read 80.6 ps of clock slew on 17 pins | `emtf_top_10` run `top.e13`; `emtf_top_9` run `top.b11` | 7d15a8b, 133176a; a3f2a4c | met in the clock checks |
 | Tile cells | 36,000 planned (size check 54,000) | 35,794 synthesized in the signed-off run | `emtf_tile_4` run `tile.s5` | bfce430 | met |
 | Die-area goals | tile 9,500 um2, top 120,000 um2 | tile 9,420.3 um2 (100.548 x 93.690 um); top 118,308 um2 (452.196 x 261.630 um) | `emtf_tile_4` run `tile.s5`; `emtf_top_7` | 7703508; f42c8df | met |
 | Top clock tree | gated and ungated `core_clk` sinks within 50 ps at SS | medians 513.3 and 510.3 ps; gated 499.7 to 559.5 ps, ungated 501.4 to 519.4 ps, tiles 508.4 to 560.4 ps (placement parasitics); run 7 spread its gated flops over 444.5 to 553.6 ps | `emtf_top_10` clock stage | 7d15a8b | met by median, not by range |
 | Scan chains | balanced, every chain shifted | 40 tile chains of 1,034 or 1,035, 10 top core chains of 1,030 or 1,031, one link chain of 984; the shift simulation passes through all 51 chains (52,668 flops) | `emtf_top_7`, own checks (`runs/checks.rst` section 2) | f42c8df; d946726 (scripts) | met on run 7's final netlist |
 | Top's own cells | 48,000 planned (size check 72,000) | 49,908 synthesized, tiles and SRAMs counted as one cell each | `emtf_top_7` | f42c8df | within the size check |
-| Static IR drop at 1.25 times full load | 3% per rail (tile 0.6%, top 1.8% at full load) | tile 0.27% / 0.27%; top 1.11% / 1.57% (VDD / VSS) at full load by sign-off with the SRAMs' Liberty power on run 9's routed database, with the grid reinforced ahead of fill (run 8: 1.11% / 1.54%, run 7: 2.11% / 2.52%); 1.85% / 1.74% for both levels at 1.25 times full load with the requirements' SRAM power on run 7 | `emtf_tile_4` run `tile.s5`; `emtf_top_9` run `top.b11`; own checks of run 7 | 7703508; a3f2a4c; 000f802 | met |
+| Static IR drop at 1.25 times full load | 3% per rail (tile 0.6%, top 1.8% at full load) | tile 0.27% / 0.27%; top 1.14% / 1.58% (VDD / VSS) at full load by sign-off with the SRAMs' Liberty power on run 10's routed database, with the grid reinforced ahead of fill (run 9: 1.11% / 1.57%, run 7: 2.11% / 2.52%); 1.85% / 1.74% for both levels at 1.25 times full load with the requirements' SRAM power on run 7 | `emtf_tile_4` run `tile.s5`; `emtf_top_10` run `top.b12`; own checks of run 7 | 7703508; 7d15a8b; 000f802 | met |
 | Idle standard-cell power | 15% of full load | 10.3% (6.17 of 59.81 mW at TT) | `emtf_top_7`, own checks (`runs/checks.rst` section 2) | f42c8df; 000f802 (script) | met on run 7's final layout |
 | Partial-load standard-cell power | 40% of full load | 57.7% (34.49 of 59.81 mW at TT) | same | same | missed |
 | Flops behind clock gates | at least 92% | 99.0% of all flops, one root gate per tile | same | same | met |
@@ -96,7 +94,7 @@ only typical views, so they are estimates.
 | Tile floorplan (aspect 1.0 to 1.2, 54%, keep-out, pin sides, M1 to M6) | as specified | 100.5 x 93.7 um die, 53.9% at the start and 59.0% routed; the floorplan check passes | `emtf_tile_4`; `runs/checks.rst` | bfce430 | met |
 | Line and branch coverage | 90% each | 100% of lines and branches | function sign-off run `fn2` | 7703508 | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20; top 26 of 30 and 20 of 20; the top's four survivors and the tile's survivor 101 are shown without effect by reading (`tb/README.rst` section 5), the tile's 97 is open | draws at c30e555 (`tb/README.rst`) | c30e555 | met, with no margin at the top |
-| Sign-off | SIGNOFF PASS on each level | tile: SIGNOFF PASS, 27 checks; top: no whole run; on run 9's routed database slack, electrical and clocks are open and every other check that ran passes, DRC and LVS included | `emtf_tile_4` run `tile.s7`; `emtf_top_9` runs `top.b11`, `top.b11d` | e1ab156; a3f2a4c | tile met, top missed |
+| Sign-off | SIGNOFF PASS on each level | tile: SIGNOFF PASS, 27 checks; top: whole run on run 10's ECO database not yet ended; its timing, clock, electrical and parasitics checks pass (`top.e13`), and every other check that ran on its routed database passes (`top.b12`) | `emtf_tile_4` run `tile.s7`; `emtf_top_10` runs `top.e13`, `top.b12` | e1ab156; 7d15a8b, 133176a | tile met, top not yet |
 
 The tile is above the 26,000-cell estimate at every pattern count tried
 (35,727 at six, 38,347 at eight and 41,825 at ten patterns), and six patterns,
@@ -106,16 +104,10 @@ the count nearest the estimate, are used.
 
 The following are known and not yet answered.
 
-- On the routed database of run `emtf_top_9` the top misses setup by
-  10.2 ps on 2 paths in `u_cand_merge`, although repair after global route
-  left +14.5 ps there: global route reads slack 25 ps better than the routed
-  database. Hold misses by 1.8 ps at FF on a scan input into `u_tile_7`.
-- The same database has 18 data pins over the slew limit at SS, outputs of
-  the spine's copy registers and three input port buffers, which were inside
-  the 20% margin at global route; run 10 repairs there with 40%. 17 clock
-  pins are over 60 ps at TT (80.6 ps), on two delay drivers that each carry
-  two image SRAM clock pins (25 fF each) with 14 flops; run 10's clock stage
-  gives each SRAM pin a driver of its own.
+- Global route reads setup better than the routed database (run 9: +14.5
+  against -10.2 ps, run 10: -2.9 against -9.4 ps), so the routed top misses
+  by about 10 ps and relies on the ECO's flavour swaps, which had 5 ps of
+  margin to give in run 10.
 - The top's ECO routes the whole top again from its guides (1 h 44 min on
   eleven threads in run 7e) when it adds or moves a cell, because routes
   around the old wires stopped on DRT-1231 at untouched scan pins. Flavour
