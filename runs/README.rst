@@ -156,6 +156,15 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - 0
      - 0
      - 9,207.5 (sign-off's cell area)
+   * - ``emtf_top_10`` (record ``emtf_top_10.rst``)
+     - 7d15a8b (placement of run 8; ECO stage at 133176a)
+     - GDS after the ECO (16 flavour swaps, no net changed); sign-off of the routed database (``top.b12``) and timing, clock and electrical checks of the ECO database (``top.e13``)
+     - +5.4 (sign-off, after the ECO; -9.4 before)
+     - 0 (after the ECO; -10.5 before)
+     - +3.2 (sign-off, FF, after the ECO; -1.6 before)
+     - 0
+     - 0
+     - 9,280 (sign-off's cell area, routed database)
    * - ``emtf_tile_eco``
      - 3b0dd41
      - ECO on the database of ``emtf_tile_4``, route stopped at 15 GB in its second pass
