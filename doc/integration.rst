@@ -858,8 +858,9 @@ from a clean checkout.
 10 Known limitations and open items
 ===================================
 
-The top is not signed off. Sign-off run ``top.r7`` ran every check but
-mutants on run ``emtf_top_7``. The gate-level runs, the RTL check, routing,
+The top is not signed off: the whole sign-off run on run ``emtf_top_10``
+had not ended when this section was written. Earlier, sign-off run
+``top.r7`` ran every check but mutants on run ``emtf_top_7``. The gate-level runs, the RTL check, routing,
 DRC, LVS and power failed there only because their pending rows had nothing
 left under them, and those rows were removed. Slack, electrical, clocks and
 IR drop stayed open, and every other check that applies passed. Mutants ran
@@ -891,18 +892,15 @@ latest layout that the checks ran on.
        miss into the pin registers of ``u_tile_0`` that run 7 (-6.4 ps) and
        run 7e (-7.2 ps) showed is gone. Flat timing was not run on run 9.
 
-The top's slack, electrical and clocks checks stand in signoff/pending with
-the figures of the routed database of run ``emtf_top_9``, ahead of its ECO
-(run record *emtf_top run 9*, section 5). There setup misses by 10.2 ps on
-2 paths in ``u_cand_merge``, hold by 1.8 ps at FF on ``scan_in[35]`` into
-``u_tile_7``, 18 data pins exceed the slew limit at SS, one pin its load
-limit by 0.4 fF, and 17 clock pins exceed 60 ps at TT (80.6 ps), on two
-delay drivers that each carry the clock pins of two image SRAMs. The link
-port register skew passes there, and so do the gate-level runs, the RTL
-check, equivalence, routing, DRC, LVS, power and static drop. Run
-``emtf_top_10`` gives each SRAM clock pin a driver of its own. No ECO result
-of run 8 or run 9 exists, so the hand-off views of this document remain
-those of run ``emtf_top_7e``.
+The top's slack, electrical and clocks rows left signoff/pending with run
+``emtf_top_10`` (run record *emtf_top run 10*). On its routed database
+(sign-off run ``top.b12``) clock slew, data slew and load pass, and setup
+missed by 9.4 ps on 2 paths in ``u_cand_merge`` and hold by 1.6 ps at FF on
+one image SRAM write address. Its ECO stage swapped 16 cells between the
+kit's threshold flavours, which changes no wire, and sign-off's timing,
+clock, electrical and parasitics checks on the result (``top.e13``) pass:
+setup +5.4 ps at SS and hold +3.2 ps at FF. The top's hand-off views of
+run 10 are written by ``make top-views`` from that database.
 
 10.2 ECO of run emtf_top_7
 --------------------------
