@@ -271,7 +271,11 @@ target, and every other class is moved to it rather than the reverse:
   time, until their mean arrival is within 12 ps of the target. A group
   whose sinks lie more than 40 um apart gets a delay buffer for each cluster
   of sinks, so that no delay buffer drives a long wire,
-- an SRAM clock pin joins the nearest ungated leaf net and is delayed with it,
+- an SRAM clock pin joins the nearest ungated leaf net and is delayed with
+  it, on a BUFx12 of its own placed at the pin, apart from the flops of its
+  group, since an SRAM clock pin loads about as much as forty flops (25 fF)
+  and two of them on one driver with 14 flops gave 80.6 ps of clock slew at
+  TT in run ``emtf_top_9``,
 - a unit gate whose flops are late by more than 45 ps moves to a tree net
   within 40 um that arrives the gate's subtree delay before the target,
 - a unit gate whose flops are early by more than 12 ps gets delay buffers
@@ -289,8 +293,8 @@ target, and every other class is moved to it rather than the reverse:
 
 Moving pins loads the tree, so the target is measured again and the steps
 repeated until nothing moves. The clock stage writes the figures of each
-class into its log. The table below gives them for run ``emtf_top_8``
-(commit 62872df) at SS with placement parasitics, before timing repair.
+class into its log. The table below gives them for run ``emtf_top_10``
+(commit 7d15a8b) at SS with placement parasitics, before timing repair.
 
 .. list-table::
    :header-rows: 1
@@ -306,27 +310,27 @@ class into its log. The table below gives them for run ``emtf_top_8``
      - 513.3 ps
    * - ``core_clk`` ungated flops
      - 184
-     - 499.0 to 550.2 ps
-     - 512.5 ps
+     - 501.4 to 519.4 ps
+     - 510.3 ps
    * - tile flops, middle of each tile's range
      - 8 tiles
      - 508.4 to 560.4 ps
      -
    * - image SRAM read clocks, weight SRAM
      - 5
-     - 512.5 to 550.2 ps
+     - 501.5 to 518.1 ps
      -
    * - ``link_clk`` flops behind unit gates
      - 637
      - 388.6 to 416.1 ps
-     - 399.9 ps
+     - 400.4 ps
    * - ``link_clk`` ungated flops
      - 353
-     - 388.9 to 441.1 ps
-     - 399.6 ps
+     - 388.9 to 409.0 ps
+     - 398.8 ps
    * - image SRAM write clocks
      - 4
-     - 403.9 to 441.1 ps
+     - 392.1 to 407.1 ps
      -
 
 In run ``emtf_top_7``, built without the early-gate step, the gated flops of
