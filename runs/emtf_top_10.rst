@@ -152,3 +152,24 @@ Sign-off's timing, clock and electrical checks on the result (run
 ``top.e13``, commit 7d15a8b's configuration) read the same margins as the
 flow: setup +5.4 ps at SS and hold +3.2 ps at FF in both modes, with slack,
 electrical and parasitics passing in every item.
+
+7 Own checks
+============
+
+``scripts/checks.sh top`` ran on the ECO database's netlist and the
+parasitics of sign-off run ``top.e13``, with the tile's of ``tile.s7``
+(scripts of commit c406b00, folder /var/cache/milo-emtf/chk10/out). The scan
+shift simulation passes through all 51 chains (52,680 scan flops, 11,432
+shift cycles), the four-state reset check and the utilization check pass,
+and flat timing of both levels' netlists with their extracted parasitics
+passes in every mode and corner:
+
+.. code-block:: text
+
+   pass: setup func SS: worst slack 0.005 ns
+   pass: hold func SS: worst slack 0.003 ns
+   pass: setup shift SS: worst slack 5.699 ns
+   pass: hold shift SS: worst slack 0.034 ns
+   pass: hold func FF: worst slack 0.003 ns
+   pass: hold shift FF: worst slack 0.003 ns
+   flat_timing: 10 passed, 0 failed
