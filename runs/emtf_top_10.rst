@@ -158,7 +158,7 @@ electrical and parasitics passing in every item.
 
 ``scripts/checks.sh top`` ran on the ECO database's netlist and the
 parasitics of sign-off run ``top.e13``, with the tile's of ``tile.s7``
-(scripts of commit c406b00, folder /var/cache/milo-emtf/chk10/out). The scan
+(scripts/ of commit f1de6af, unchanged since; folder /var/cache/milo-emtf/chk10/out). The scan
 shift simulation passes through all 51 chains (52,680 scan flops, 11,432
 shift cycles), the four-state reset check and the utilization check pass,
 and flat timing of both levels' netlists with their extracted parasitics
