@@ -173,3 +173,35 @@ passes in every mode and corner:
    pass: hold func FF: worst slack 0.003 ns
    pass: hold shift FF: worst slack 0.003 ns
    flat_timing: 10 passed, 0 failed
+
+The power step of the own checks (power ratios, idle SRAM enables, IR maps,
+about an hour) was still running when this record was written and has no
+result here; the ratios stand at run 7's figures (``runs/checks.rst``).
+
+8 Whole sign-off
+================
+
+Sign-off run ``emtf_top`` (clean export of commit f1de6af, the whole
+configuration with ``--record``, twelve threads, 29 minutes) judged the ECO
+database of run 10 and gives SIGNOFF PASS: 29 checks pass, and frozen,
+rebuilt, antenna (the kit has no antenna rules), faults (none listed) and
+record (written, not compared) do not apply. Its figures are in
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  slack        setup +5.4 ps at SS, hold +3.2 ps at FF (func and shift)
+   PASS  clocks       clock slew 53.2 ps at TT (at most 60); port skew 19.4 ps core_clk, 23.0 ps link_clk
+   PASS  mutants      26 of 30 caught (86.7%, at least 85), 20 of 20 in control
+   PASS  coverage     1,388 of 1,388 lines, 403 of 403 branches
+   PASS  drc          0 violations in 258 rules (449,983 markers in rules that stock blocks also break)
+   PASS  ir           1.14% VDD, 1.58% VSS at full load
+   SIGNOFF PASS emtf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The slack, clock and drop lines above are read from the run's report; the
+check lines of the log give only pass counts. This run is not the
+clean-checkout ``make signoff`` that the release asks for: synthesis,
+floorplan and placement came from run 8's build, whose stage keys are equal,
+the clock tree and global route ran on four threads and the rest on twelve,
+and the ECO stage ran on twelve with the files of 133176a, which the commit
+of the sign-off run holds.

@@ -19,15 +19,16 @@ emtf_top,bench_cycles_per_crossing,30
 emtf_top,bench_latency_cycles,107
 emtf_top,bench_window_end_ns,1898
 emtf_top,bench_window_start_ns,128
-emtf_top,cell_area_um2,8529.52
+emtf_top,cell_area_um2,9280.02
 emtf_top,core_area_um2,116771
 emtf_top,die_area_um2,118308
 emtf_top,excepted_endpoints,884
 emtf_top,exceptions,10
-emtf_top,hold_slack_ns,-0.16561
+emtf_top,hold_slack_ns,0.003205
 emtf_top,max_delays_ns,12.4949
 emtf_top,period_ns,0.8316
-emtf_top,setup_slack_ns,-0.265023
-emtf_top,synth_cells,48173
-emtf_top,timed_endpoints,48198
-emtf_top,wire_length_um,534872
+emtf_top,power_mw,86.0345
+emtf_top,setup_slack_ns,0.005414
+emtf_top,synth_cells,52633
+emtf_top,timed_endpoints,50520
+emtf_top,wire_length_um,577257
