@@ -22,7 +22,12 @@ cell density with faint routing, with the tile's keep-out from its abstract.
 
 ## Status
 
-The design is not signed off.
+Both levels give SIGNOFF PASS on their final layouts, each from a whole run
+of its sign-off configuration: the tile on run `emtf_tile_4` (run `tile.s7`,
+commit e1ab156) and the top on run `emtf_top_10` (run `emtf_top`, commit
+f1de6af). The design is not released: the partial-load power ratio of the
+own checks is missed, and no single `make signoff` from a clean checkout has
+rebuilt both levels on one commit yet.
 
 The tile is signed off. Run `emtf_tile_4` took the RTL through a full
 detailed route with no router marker to GDS and its hand-off views, and the
@@ -32,22 +37,23 @@ run `tile.s5`, `runs/emtf_tile_4.rst` section 7, picture
 `runs/emtf_tile.png`). The project's own checks pass on the tile's final
 layout (`runs/checks.rst`).
 
-The top is not signed off yet: its whole sign-off run on run `emtf_top_10`
-had not ended when this was written (see `runs/emtf_top_10.rst`). Run
-`emtf_top_10` gives each SRAM clock pin a clock driver of its own, repairs
-slew and load after global route with 40% and 35% margins, and routed with
-no marker. On its routed database (sign-off run `top.b12`, commit 7d15a8b,
-every check but bench, coverage, mutants, routing, DRC and LVS) only slack
-is open: setup -9.4 ps on 2 paths in `u_cand_merge`, hold -1.6 ps at FF on
-one image SRAM write address. Clock slew, data slew and load pass, as do
-the gate-level runs, the RTL check, equivalence, crossings, power, grid and
-static drop (1.14% / 1.58% against 1.8%). The ECO stage then swapped 16
-cells between the kit's threshold flavours, which keeps every wire, and
-sign-off's timing, electrical and clock checks on the result (`top.e13`)
-pass: setup +5.4 ps at SS and hold +3.2 ps at FF. Run `emtf_top_9`
-(`runs/emtf_top_9.rst`) passed DRC and LVS on its routed GDS (`top.b11d`).
-The partial-load power ratio is missed (57.7% against 40% on run 7's final
-layout, `runs/checks.rst`). Every open item stands in `signoff/pending`.
+The top is signed off on run `emtf_top_10` (`runs/emtf_top_10.rst`). The
+run gives each SRAM clock pin a clock driver of its own, repairs slew and
+load after global route with 40% and 35% margins, and routed with no marker.
+On its routed database (sign-off run `top.b12`) only slack was open: setup
+-9.4 ps on 2 paths in `u_cand_merge`, hold -1.6 ps at FF. The ECO stage then
+swapped 16 cells between the kit's threshold flavours, which keeps every
+wire, and the whole sign-off run on the result (run `emtf_top`, clean export
+of commit f1de6af, 29 minutes) gives SIGNOFF PASS with 29 checks: setup
++5.4 ps at SS, hold +3.2 ps at FF, clock slew 53.2 ps at TT, DRC and LVS
+clean, static drop 1.14% / 1.58% against 1.8%, mutants 26 of 30 and 20 of 20.
+Its synthesis, floorplan and placement came from run 8's build, whose stage
+keys are equal. The own checks pass on the same netlists for scan shift
+(51 chains), four-state reset, utilization and flat timing across both
+levels (setup +5 ps, hold +3 ps); their power step had not ended when this
+was written. The partial-load power ratio is missed (57.7% against 40% on
+run 7's final layout, `runs/checks.rst`). Every open item stands in
+`signoff/pending`.
 
 ## RTL freeze
 
@@ -77,9 +83,9 @@ only typical views, so they are estimates.
 | Latency after the last hit word | 120 core cycles | 107 (budget 117) | function sign-off run `fn2`, `test=latency` | 7703508 | met |
 | Tile setup at SS, 0.8316 ns | WNS 0 at sign-off, -42 ps at placement | +19.8 ps at sign-off | `emtf_tile_4`, sign-off run `tile.s5` | bfce430 (layout), 7703508 (sign-off) | met |
 | Tile hold at SS and FF | 0 | +4.9 ps at sign-off | same | same | met |
-| Top setup at SS | WNS 0 at sign-off, within about 5% at placement | +5.4 ps at sign-off after the ECO's 16 flavour swaps; -9.4 ps on 2 endpoints (`u_cand_merge`) on the routed database before it; -2.9 ps after repair at global route | `emtf_top_10` sign-off runs `top.e13` and `top.b12` | 7d15a8b (layout and configuration), 133176a (ECO stage) | met in the timing checks; whole run pending |
-| Top hold | 0 | +3.2 ps at FF at sign-off after the ECO; -1.6 ps before it; 4,357 hold buffers after the tree (goal under 2,000; run 9: 4,688) | `emtf_top_10` runs `top.e13`, `top.b12` | 7d15a8b, 133176a | met in the timing checks; buffer goal missed |
-| Link clock, 601.2 MHz | met at sign-off | setup, port register skew and clock slew (within 60 ps at TT on every clock pin) pass on the ECO database; run 9 read 80.6 ps of clock slew on 17 pins | `emtf_top_10` run `top.e13`; `emtf_top_9` run `top.b11` | 7d15a8b, 133176a; a3f2a4c | met in the clock checks |
+| Top setup at SS | WNS 0 at sign-off, within about 5% at placement | +5.4 ps at sign-off after the ECO's 16 flavour swaps; -9.4 ps on 2 endpoints (`u_cand_merge`) on the routed database before it; -2.9 ps after repair at global route | `emtf_top_10` sign-off runs `emtf_top` (whole), `top.b12` | f1de6af (sign-off), 7d15a8b (layout), 133176a (ECO stage) | met |
+| Top hold | 0 | +3.2 ps at FF at sign-off after the ECO; -1.6 ps before it; 4,357 hold buffers after the tree (goal under 2,000; run 9: 4,688) | `emtf_top_10` runs `emtf_top`, `top.b12` | f1de6af, 7d15a8b, 133176a | met; buffer goal missed |
+| Link clock, 601.2 MHz | met at sign-off | setup and port register skew pass (23.0 ps against 83.2 ps), clock slew 53.2 ps at TT against 60 ps; run 9 read 80.6 ps of clock slew on 17 pins | `emtf_top_10` run `emtf_top`; `emtf_top_9` run `top.b11` | f1de6af; a3f2a4c | met |
 | Tile cells | 36,000 planned (size check 54,000) | 35,794 synthesized in the signed-off run | `emtf_tile_4` run `tile.s5` | bfce430 | met |
 | Die-area goals | tile 9,500 um2, top 120,000 um2 | tile 9,420.3 um2 (100.548 x 93.690 um); top 118,308 um2 (452.196 x 261.630 um) | `emtf_tile_4` run `tile.s5`; `emtf_top_7` | 7703508; f42c8df | met |
 | Top clock tree | gated and ungated `core_clk` sinks within 50 ps at SS | medians 513.3 and 510.3 ps; gated 499.7 to 559.5 ps, ungated 501.4 to 519.4 ps, tiles 508.4 to 560.4 ps (placement parasitics); run 7 spread its gated flops over 444.5 to 553.6 ps | `emtf_top_10` clock stage | 7d15a8b | met by median, not by range |
@@ -93,8 +99,8 @@ only typical views, so they are estimates.
 | SLVT share of cells | at most 35% | 24.8% | same | same | met on run 7's final layout; the ECO swapped 773 cells' threshold and was not measured |
 | Tile floorplan (aspect 1.0 to 1.2, 54%, keep-out, pin sides, M1 to M6) | as specified | 100.5 x 93.7 um die, 53.9% at the start and 59.0% routed; the floorplan check passes | `emtf_tile_4`; `runs/checks.rst` | bfce430 | met |
 | Line and branch coverage | 90% each | 100% of lines and branches | function sign-off run `fn2` | 7703508 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20; top 26 of 30 and 20 of 20; the top's four survivors and the tile's survivor 101 are shown without effect by reading (`tb/README.rst` section 5), the tile's 97 is open | draws at c30e555 (`tb/README.rst`) | c30e555 | met, with no margin at the top |
-| Sign-off | SIGNOFF PASS on each level | tile: SIGNOFF PASS, 27 checks; top: whole run on run 10's ECO database not yet ended; its timing, clock, electrical and parasitics checks pass (`top.e13`), and every other check that ran on its routed database passes (`top.b12`) | `emtf_tile_4` run `tile.s7`; `emtf_top_10` runs `top.e13`, `top.b12` | e1ab156; 7d15a8b, 133176a | tile met, top not yet |
+| Mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20; top 26 of 30 and 20 of 20 (also in the top's whole sign-off run at f1de6af); the top's four survivors and the tile's survivor 101 are shown without effect by reading (`tb/README.rst` section 5), the tile's 97 is open | draws at c30e555 (`tb/README.rst`); run `emtf_top` | c30e555; f1de6af | met, with no margin at the top |
+| Sign-off | SIGNOFF PASS on each level | tile: SIGNOFF PASS, 27 checks; top: SIGNOFF PASS, 29 checks, on run 10's ECO database; neither from one clean-checkout `make signoff` | `emtf_tile_4` run `tile.s7`; `emtf_top_10` run `emtf_top` | e1ab156; f1de6af | met on each level |
 
 The tile is above the 26,000-cell estimate at every pattern count tried
 (35,727 at six, 38,347 at eight and 41,825 at ten patterns), and six patterns,
@@ -106,8 +112,9 @@ The following are known and not yet answered.
 
 - Global route reads setup better than the routed database (run 9: +14.5
   against -10.2 ps, run 10: -2.9 against -9.4 ps), so the routed top misses
-  by about 10 ps and relies on the ECO's flavour swaps, which had 5 ps of
-  margin to give in run 10.
+  by about 10 ps and relies on the ECO's flavour swaps, which left +5.4 ps of
+  setup and +3.2 ps of hold in run 10. The top signs off with that margin
+  only.
 - The top's ECO routes the whole top again from its guides (1 h 44 min on
   eleven threads in run 7e) when it adds or moves a cell, because routes
   around the old wires stopped on DRT-1231 at untouched scan pins. Flavour
