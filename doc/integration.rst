@@ -858,9 +858,14 @@ from a clean checkout.
 10 Known limitations and open items
 ===================================
 
-The top is not signed off: the whole sign-off run on run ``emtf_top_10``
-had not ended when this section was written. Earlier, sign-off run
-``top.r7`` ran every check but mutants on run ``emtf_top_7``. The gate-level runs, the RTL check, routing,
+The top signs off on run ``emtf_top_10``: the whole sign-off run
+``emtf_top`` (commit f1de6af) gives SIGNOFF PASS with 29 checks on its ECO
+database (run record *emtf_top run 10*, section 8). The design is not
+released: the partial-load power ratio below is missed, and both levels
+have not yet been rebuilt and signed off from one clean checkout. The
+figures of sections 3 to 9 that name run ``emtf_top_7`` or ``emtf_top_7e``
+were not measured again on run 10, whose floorplan is the same. Earlier,
+sign-off run ``top.r7`` ran every check but mutants on run ``emtf_top_7``. The gate-level runs, the RTL check, routing,
 DRC, LVS and power failed there only because their pending rows had nothing
 left under them, and those rows were removed. Slack, electrical, clocks and
 IR drop stayed open, and every other check that applies passed. Mutants ran
@@ -869,8 +874,9 @@ apart on the sources (26 of 30 and 20 of 20 at commit 5264332).
 10.1 Open items
 ---------------
 
-The following items stand in signoff/pending, each with the figures of the
-latest layout that the checks ran on.
+The following item stands in signoff/pending, with the figures of the
+latest layout that the check ran on. Flat timing across both levels, open
+until run 9, passes on run 10's ECO database (setup +5 ps, hold +3 ps).
 
 .. list-table::
    :header-rows: 1
@@ -885,12 +891,6 @@ latest layout that the checks ran on.
        trunk 4.0 mW) and the tiles' 13-cycle drain hold the ratio up, and
        the levers found add to about 46.5% (run record *Partial-load and
        idle power ratios of top run 7*, section 5).
-   * - ``flat_timing``
-     - On the routed netlists of run ``emtf_top_8``, setup -10 ps in
-       ``func`` at SS on the replay's lookup paths and hold -2.8 ps at FF on
-       one scan hop in ``g_lane[3].u_lane``, both as in sign-off. The hold
-       miss into the pin registers of ``u_tile_0`` that run 7 (-6.4 ps) and
-       run 7e (-7.2 ps) showed is gone. Flat timing was not run on run 9.
 
 The top's slack, electrical and clocks rows left signoff/pending with run
 ``emtf_top_10`` (run record *emtf_top run 10*). On its routed database
@@ -899,8 +899,10 @@ missed by 9.4 ps on 2 paths in ``u_cand_merge`` and hold by 1.6 ps at FF on
 one image SRAM write address. Its ECO stage swapped 16 cells between the
 kit's threshold flavours, which changes no wire, and sign-off's timing,
 clock, electrical and parasitics checks on the result (``top.e13``) pass:
-setup +5.4 ps at SS and hold +3.2 ps at FF. The top's hand-off views of
-run 10 are written by ``make top-views`` from that database.
+setup +5.4 ps at SS and hold +3.2 ps at FF, as in the whole run. The top's
+hand-off views of run 10 were written by ``make top-views`` from that
+database in its own run folder; the SPEF of the three corners is one file,
+since one set of RC rules serves every corner.
 
 10.2 ECO of run emtf_top_7
 --------------------------
