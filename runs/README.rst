@@ -158,7 +158,7 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - 9,207.5 (sign-off's cell area)
    * - ``emtf_top_10`` (record ``emtf_top_10.rst``)
      - 7d15a8b (placement of run 8; ECO stage at 133176a)
-     - GDS after the ECO (16 flavour swaps, no net changed); sign-off of the routed database (``top.b12``) and timing, clock and electrical checks of the ECO database (``top.e13``)
+     - GDS after the ECO (16 flavour swaps, no net changed); sign-off of the routed database (``top.b12``), timing, clock and electrical checks of the ECO database (``top.e13``), whole sign-off run ``emtf_top`` at f1de6af: SIGNOFF PASS; a first ECO run lost 60 nets' wires (``top.e12``)
      - +5.4 (sign-off, after the ECO; -9.4 before)
      - 0 (after the ECO; -10.5 before)
      - +3.2 (sign-off, FF, after the ECO; -1.6 before)

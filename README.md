@@ -89,8 +89,8 @@ only typical views, so they are estimates.
 | Tile cells | 36,000 planned (size check 54,000) | 35,794 synthesized in the signed-off run | `emtf_tile_4` run `tile.s5` | bfce430 | met |
 | Die-area goals | tile 9,500 um2, top 120,000 um2 | tile 9,420.3 um2 (100.548 x 93.690 um); top 118,308 um2 (452.196 x 261.630 um) | `emtf_tile_4` run `tile.s5`; `emtf_top_7` | 7703508; f42c8df | met |
 | Top clock tree | gated and ungated `core_clk` sinks within 50 ps at SS | medians 513.3 and 510.3 ps; gated 499.7 to 559.5 ps, ungated 501.4 to 519.4 ps, tiles 508.4 to 560.4 ps (placement parasitics); run 7 spread its gated flops over 444.5 to 553.6 ps | `emtf_top_10` clock stage | 7d15a8b | met by median, not by range |
-| Scan chains | balanced, every chain shifted | 40 tile chains of 1,034 or 1,035, 10 top core chains of 1,030 or 1,031, one link chain of 984; the shift simulation passes through all 51 chains (52,668 flops) | `emtf_top_7`, own checks (`runs/checks.rst` section 2) | f42c8df; d946726 (scripts) | met on run 7's final netlist |
-| Top's own cells | 48,000 planned (size check 72,000) | 49,908 synthesized, tiles and SRAMs counted as one cell each | `emtf_top_7` | f42c8df | within the size check |
+| Scan chains | balanced, every chain shifted | 40 tile chains of 1,034 or 1,035, 10 top core chains of 1,030 or 1,031, one link chain of 984; the shift simulation passes through all 51 chains (52,680 scan flops, 11,432 shift cycles) | `emtf_top_10`, own checks (`runs/emtf_top_10.rst` section 7) | 7d15a8b, 133176a (ECO stage); f1de6af (scripts) | met on run 10's final netlist |
+| Top's own cells | 48,000 planned (size check 72,000) | 52,633 synthesized, tiles and SRAMs counted as one cell each | `emtf_top_10`, sign-off run `emtf_top` | f1de6af | within the size check |
 | Static IR drop at 1.25 times full load | 3% per rail (tile 0.6%, top 1.8% at full load) | tile 0.27% / 0.27%; top 1.14% / 1.58% (VDD / VSS) at full load by sign-off with the SRAMs' Liberty power on run 10's routed database, with the grid reinforced ahead of fill (run 9: 1.11% / 1.57%, run 7: 2.11% / 2.52%); 1.85% / 1.74% for both levels at 1.25 times full load with the requirements' SRAM power on run 7 | `emtf_tile_4` run `tile.s5`; `emtf_top_10` run `top.b12`; own checks of run 7 | 7703508; 7d15a8b; 000f802 | met |
 | Idle standard-cell power | 15% of full load | 10.3% (6.17 of 59.81 mW at TT) | `emtf_top_7`, own checks (`runs/checks.rst` section 2) | f42c8df; 000f802 (script) | met on run 7's final layout |
 | Partial-load standard-cell power | 40% of full load | 57.7% (34.49 of 59.81 mW at TT) | same | same | missed |
