@@ -316,10 +316,21 @@ checks:
 
 # Every level rebuilt to GDS and signed off, then the project's own checks.
 # A failing level does not stop the rest, so that one run shows every miss.
+# The tile's sign-off and checks run beside the top's flow up to global route.
+# The top's detailed route waits for them, to keep its memory peak to itself.
 signoff:
-	$(MAKE) final-tile tile-views eco-top
+	$(MAKE) final-tile tile-views
+	@mkdir -p $(SIGNOFF)
 	status=0; \
-	signoff run signoff/emtf_tile.toml || status=1; \
+	( tile_status=0; \
+	  signoff run signoff/emtf_tile.toml || tile_status=1; \
+	  bash scripts/checks.sh tile || tile_status=1; \
+	  exit $$tile_status ) > $(SIGNOFF)/tile.log 2>&1 & \
+	tile=$$!; \
+	$(MAKE) grt-top || status=1; \
+	wait $$tile || status=1; \
+	cat $(SIGNOFF)/tile.log; \
+	$(MAKE) eco-top views || status=1; \
 	signoff run signoff/emtf_top.toml || status=1; \
-	$(MAKE) checks || status=1; \
+	bash scripts/checks.sh top || status=1; \
 	exit $$status

@@ -128,7 +128,7 @@ step_fails flat-spoiled "FAIL: hold" \
 
 step power python3 scripts/power_checks.py --out "$out/power" \
   --top-netlist "$top_netlist" --tile-netlist "$tile_netlist" "${parasitics[@]}" \
-  --tile-odb "$tile_odb" --top-odb "$top_odb"
+  --tile-odb "$tile_odb" --top-odb "$top_odb" --jobs "${CHECK_JOBS:-3}"
 step spoil-power python3 tests/cases/spoil_power.py "$tile_netlist" "$out/tile_spoiled_power.v"
 step_fails power-spoiled "FAIL: SLVT cells" \
   python3 scripts/power_checks.py --out "$out/power_spoiled" --skip-power \
