@@ -237,6 +237,15 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - not run
      - not run
      - not read
+   * - hold trials A and B on run 10's placement (record ``emtf_top_hold.rst``)
+     - 53cacf7 with the kit's hold buffers allowed in the clock stage
+     - clock stage only; A: 2,854 hold buffers at a 15 ps margin, B: 919 at 6 ps (run 10: 4,357)
+     - -0.2 (B, placement parasitics)
+     - not read
+     - +2.8 (B, placement parasitics)
+     - not run
+     - not run
+     - not read
    * - all three fixes, ``3_place`` (record ``emtf_top_gatesim.rst``)
      - 59f4f7f with the three fixes
      - placement of the frozen RTL rebuilt; sign-off's rtl (pass) and gatesim (22 of 22) only

@@ -329,42 +329,61 @@ The figures before the change are the solver's own totals, to three digits.
 The worst drops moved by at most 0.001 point, since the added power sits in
 the clock trees and not at the worst nodes.
 
-3 Before and after
+3 Top, run emtf_top_10
+======================
+
+``scripts/checks.sh top`` was run on the final layout of run
+``emtf_top_10`` after its ECO stage, with the parasitics of sign-off run
+``top.e13`` and the tile's of ``tile.s7`` (scripts of commit f1de6af). Every
+step passed but the partial-load ratio of the power step. The figures and
+the power split are in the run's record (``runs/emtf_top_10.rst``
+section 7). The power step was stopped once during the idle simulation and
+run again with ``--reuse`` on the full and partial simulations of the first
+try.
+
+4 Before and after
 ==================
 
-The top's figures on the final layouts of runs 5 and 7 are given below.
+The top's figures on the final layouts of runs 5, 7 and 10 are given below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 31 23 23 23
 
    * - Figure
      - ``emtf_top_5``
      - ``emtf_top_7``
+     - ``emtf_top_10``
    * - scan chains, scan flops
      - 42, 52,100
      - 51, 52,668
+     - 51, 52,680
    * - flat setup, func SS
      - -265 ps
      - -70.6 ps
+     - +5 ps
    * - flat hold, func SS / FF
      - -161 ps / -106 ps
      - +4.4 ps / -6.4 ps
+     - +3 ps / +3 ps
    * - ``core_clk`` insertion spread, func SS
      - 203 ps
      - 236.2 ps
+     - 176.8 ps
    * - partial / idle ratio
      - not finished
      - 57.7% / 10.3%
+     - 58.0% / 11.3%
    * - top's map at full load, VDD / VSS
      - 2.06% / 2.38%
      - 1.13% / 1.05%
+     - 0.60% / 0.56%
 
 The figures of run 5 came from a netlist whose gate-level bench runs failed.
 Those of run 7 come from a netlist whose gate-level runs pass in sign-off
 run ``top.r7``.
 
-4 Not checked
+5 Not checked
 =============
 
 - The check of the maps' power against the flat report was seen to fail on
@@ -384,4 +403,4 @@ run ``top.r7``.
   sign-off was not traced.
 - The specification sets no utilization for the top, so that step gives
   figures only.
-- The final database with the timing ECO was not checked.
+- The final database of run 7's ECO (run ``emtf_top_7e``) was not checked.

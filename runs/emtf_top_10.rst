@@ -174,9 +174,61 @@ passes in every mode and corner:
    pass: hold shift FF: worst slack 0.003 ns
    flat_timing: 10 passed, 0 failed
 
-The power step of the own checks (power ratios, idle SRAM enables, IR maps,
-about an hour) was still running when this record was written and has no
-result here; the ratios stand at run 7's figures (``runs/checks.rst``).
+The power step ran on the same inputs (``scripts/power_checks.py`` with
+``--jobs 2 --reuse``, after the first try was stopped during the idle
+simulation; the full and partial simulations of that try were kept). It
+passes 22 of its 23 items. The partial-load ratio is missed, as on run 7.
+
+.. code-block:: text
+
+   pass: flops behind clock gates 99.0% (52156 of 52684), at least 92%
+   pass: SLVT cells 24.6% (89010 of 362513), at most 35%
+   figure: full load standard-cell power 60.240 mW, SRAMs enabled in 2008 of 2130 core cycles
+   figure: partial load standard-cell power 34.945 mW, SRAMs enabled in 1987 of 2130 core cycles
+   figure: idle load standard-cell power 6.821 mW, SRAMs enabled in 0 of 780 core cycles
+   pass: no SRAM enabled in the idle workload (0 of 780 cycles)
+   pass: VDD drop at 1.25 times full load 1.19% (top 0.75%, tile 0.43%), at most 3%
+   pass: VSS drop at 1.25 times full load 1.12% (top 0.70%, tile 0.42%), at most 3%
+   pass: idle standard-cell power 11.3% of full load, at most 15%
+   FAIL: partial standard-cell power 58.0% of full load, at most 40%
+
+The split by level, in mW at TT, is given below with run 7's figures
+(``runs/checks.rst`` section 2.3) in parentheses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Group
+     - Full
+     - Partial
+     - Idle
+   * - eight tiles, cells
+     - 18.750 (18.733)
+     - 7.703 (7.696)
+     - 1.332 (1.332)
+   * - eight tiles, clock tree
+     - 21.097 (21.097)
+     - 9.309 (9.309)
+     - 0.113 (0.113)
+   * - top's own, cells
+     - 13.205
+     - 11.168
+     - 0.753
+   * - top's own, clock tree
+     - 7.188
+     - 6.766
+     - 4.623
+
+The tiles draw what they drew in run 7. Against run 7's final layout
+(59.808, 34.490 and 6.172 mW), full load rose by 0.43 mW, partial load by
+0.46 mW and idle by 0.65 mW. The idle rise is in the top's clock tree (4.623
+against 3.971 mW), which runs in every workload, and it was not split
+further. The idle margin fell from 4.7 to 3.7 points. The cause of the
+partial-load miss is unchanged (``runs/power_ratio.rst`` section 4). The IR
+figures of this step take the requirements' SRAM power and the tiles'
+power at their abstracts, so they are estimates beside sign-off's 1.14% and
+1.58% at full load.
 
 8 Whole sign-off
 ================

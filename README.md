@@ -51,8 +51,9 @@ Its synthesis, floorplan and placement came from run 8's build, whose stage
 keys are equal. The own checks pass on the same netlists for scan shift
 (51 chains), four-state reset, utilization and flat timing across both
 levels (setup +5 ps, hold +3 ps); their power step had not ended when this
-was written. The partial-load power ratio is missed (57.7% against 40% on
-run 7's final layout, `runs/checks.rst`). Every open item stands in
+was written; run later, it misses the partial-load power ratio again (58.0%
+against 40%) and passes its other items (`runs/emtf_top_10.rst` section 7).
+Every open item stands in
 `signoff/pending`.
 
 ## RTL freeze
@@ -73,9 +74,9 @@ Each figure below names the run and the commit that produced it. Runs are
 listed in `runs/README.rst`.
 
 The targets below are the requirements' and the specification's. The power
-figures come from the own checks on run 7's final layout with its extracted
-parasitics (`runs/checks.rst` section 2), before the ECO, and the SRAMs have
-only typical views, so they are estimates.
+figures come from the own checks on run 10's final layout with the
+parasitics of its sign-off extraction (`runs/emtf_top_10.rst` section 7), and
+the SRAMs have only typical views, so they are estimates.
 
 | Target | Limit | Measured | Run | Commit | Status |
 |---|---|---|---|---|---|
@@ -91,12 +92,12 @@ only typical views, so they are estimates.
 | Top clock tree | gated and ungated `core_clk` sinks within 50 ps at SS | medians 513.3 and 510.3 ps; gated 499.7 to 559.5 ps, ungated 501.4 to 519.4 ps, tiles 508.4 to 560.4 ps (placement parasitics); run 7 spread its gated flops over 444.5 to 553.6 ps | `emtf_top_10` clock stage | 7d15a8b | met by median, not by range |
 | Scan chains | balanced, every chain shifted | 40 tile chains of 1,034 or 1,035, 10 top core chains of 1,030 or 1,031, one link chain of 984; the shift simulation passes through all 51 chains (52,680 scan flops, 11,432 shift cycles) | `emtf_top_10`, own checks (`runs/emtf_top_10.rst` section 7) | 7d15a8b, 133176a (ECO stage); f1de6af (scripts) | met on run 10's final netlist |
 | Top's own cells | 48,000 planned (size check 72,000) | 52,633 synthesized, tiles and SRAMs counted as one cell each | `emtf_top_10`, sign-off run `emtf_top` | f1de6af | within the size check |
-| Static IR drop at 1.25 times full load | 3% per rail (tile 0.6%, top 1.8% at full load) | tile 0.27% / 0.27%; top 1.14% / 1.58% (VDD / VSS) at full load by sign-off with the SRAMs' Liberty power on run 10's routed database, with the grid reinforced ahead of fill (run 9: 1.11% / 1.57%, run 7: 2.11% / 2.52%); 1.85% / 1.74% for both levels at 1.25 times full load with the requirements' SRAM power on run 7 | `emtf_tile_4` run `tile.s5`; `emtf_top_10` run `top.b12`; own checks of run 7 | 7703508; 7d15a8b; 000f802 | met |
-| Idle standard-cell power | 15% of full load | 10.3% (6.17 of 59.81 mW at TT) | `emtf_top_7`, own checks (`runs/checks.rst` section 2) | f42c8df; 000f802 (script) | met on run 7's final layout |
-| Partial-load standard-cell power | 40% of full load | 57.7% (34.49 of 59.81 mW at TT) | same | same | missed |
+| Static IR drop at 1.25 times full load | 3% per rail (tile 0.6%, top 1.8% at full load) | tile 0.27% / 0.27%; top 1.14% / 1.58% (VDD / VSS) at full load by sign-off with the SRAMs' Liberty power on run 10's routed database, with the grid reinforced ahead of fill (run 9: 1.11% / 1.57%, run 7: 2.11% / 2.52%); 1.19% / 1.12% for both levels at 1.25 times full load with the requirements' SRAM power by the own checks on run 10's final layout (run 7: 1.85% / 1.74%) | `emtf_tile_4` run `tile.s5`; `emtf_top_10` run `top.b12`; own checks of run 10 | 7703508; 7d15a8b; f1de6af (scripts) | met |
+| Idle standard-cell power | 15% of full load | 11.3% (6.82 of 60.24 mW at TT); run 7: 10.3% | `emtf_top_10`, own checks | 7d15a8b, 133176a (ECO stage); f1de6af (scripts) | met on run 10's final layout |
+| Partial-load standard-cell power | 40% of full load | 58.0% (34.95 of 60.24 mW at TT); run 7: 57.7% | same | same | missed |
 | Flops behind clock gates | at least 92% | 99.0% of all flops, one root gate per tile | same | same | met |
-| SRAM enabled in the idle workload | none | none in 780 cycles of the idle window | same | same | met on run 7's final layout |
-| SLVT share of cells | at most 35% | 24.8% | same | same | met on run 7's final layout; the ECO swapped 773 cells' threshold and was not measured |
+| SRAM enabled in the idle workload | none | none in 780 cycles of the idle window | same | same | met on run 10's final layout |
+| SLVT share of cells | at most 35% | 24.6% (89,010 of 362,513); run 7: 24.8% | same | same | met on run 10's final layout |
 | Tile floorplan (aspect 1.0 to 1.2, 54%, keep-out, pin sides, M1 to M6) | as specified | 100.5 x 93.7 um die, 53.9% at the start and 59.0% routed; the floorplan check passes | `emtf_tile_4`; `runs/checks.rst` | bfce430 | met |
 | Line and branch coverage | 90% each | 100% of lines and branches | function sign-off run `fn2` | 7703508 | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20; top 26 of 30 and 20 of 20 (also in the top's whole sign-off run at f1de6af); the top's four survivors and the tile's survivor 101 are shown without effect by reading (`tb/README.rst` section 5), the tile's 97 is open | draws at c30e555 (`tb/README.rst`); run `emtf_top` | c30e555; f1de6af | met, with no margin at the top |
@@ -128,14 +129,17 @@ The following are known and not yet answered.
   after the target in run 8, because even the clock port's own net reaches
   their root gates about 190 ps after the port (spec section 2.4). Hold repair
   after the tree needed 4,688 buffers in run 9 and 4,357 in run 10, against a
-  goal of fewer than 2,000. In both it stayed at -24.3 ps on one lane input
-  (`link_lane0[15]` into `g_lane[0].u_lane/body_q[15]`) for about 1,500
-  iterations while about 1,300 buffers went in without moving its hold TNS;
-  the cause was not found (`runs/emtf_top_10.rst` section 2).
+  goal of fewer than 2,000, most of them on the lane inputs. The flow's cell
+  list leaves out the kit's hold buffers, and the clock stage repairs to a
+  15 ps margin. A trial of the clock stage on run 10's placement with
+  `HB3xp67` and `HB4xp67` allowed and a 6 ps margin inserted 919; it is not
+  yet in the flow and was not routed (`runs/emtf_top_hold.rst`). In every
+  such run the repair also spends buffers on one endpoint whose slack does
+  not move, for a reason not found.
 - Sign-off takes the SRAMs' power from their typical Liberty views (7.5 mW
   for an image SRAM), three times the requirements' 2.5 mW for IR analysis.
   The grid reinforcement of the ECO meets the top's share with that power.
-- The partial-load ratio is 57.7% against 40%. The top's network and clock
+- The partial-load ratio is 58.0% against 40% (run 10). The top's network and clock
   trunk draw the same power in every workload and the tiles' root gates stay
   open for their 13-cycle drain, and the levers found add to about 46.5%
   (`runs/power_ratio.rst`). The 240 key-table entry gates now sit at the
