@@ -637,3 +637,78 @@ with no SRAM enabled and 4.5 mW drawn in all. A second idle session with
 1e-12 W set for the SRAMs in place of 0 W gave the same 1.42%, so the SRAMs'
 own figure is not the cause. The peak memory of the run was
 7.1 GB, in the STA session of the full-load power.
+
+9 Final layout of run 10
+========================
+
+The power step of the own checks ran on the final layout of run
+``emtf_top_10`` after its ECO stage, with the netlists and extracted
+parasitics of the sign-off runs ``top.e13`` and ``tile.s7`` and the script
+of commit f1de6af. Its ratios, the split by level and its log lines are in
+the run's record (``runs/emtf_top_10.rst`` section 7). The standard-cell
+power and the two ratios are given below in mW at TT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Workload
+     - Eight tiles
+     - Top's own
+     - Whole
+     - Ratio
+     - Limit
+   * - full
+     - 39.847
+     - 20.393
+     - 60.240
+     -
+     -
+   * - partial
+     - 17.012
+     - 17.934
+     - 34.945
+     - 58.0%, missed
+     - 40%
+   * - idle
+     - 1.445
+     - 5.376
+     - 6.821
+     - 11.3%, met
+     - 15%
+
+No image or weight SRAM enable is asserted in any of the 780 cycles of the
+idle window. The static drops of the script's maps are given below. The
+top's map takes the tiles' power at their abstracts and the requirements'
+SRAM power, so its figures are estimates. The tile's map is that of the
+tile that draws the most in the workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Map
+     - Tile, VDD / VSS
+     - Top, VDD / VSS
+     - Sum at 1.25 times, VDD / VSS
+   * - full load
+     - 0.35% / 0.34% (``u_tile_7``)
+     - 0.60% / 0.56%
+     - 1.19% / 1.12%, at most 3%
+   * - partial load
+     - 0.24% / 0.24% (``u_tile_2``)
+     - 0.60% / 0.56%
+     -
+   * - idle
+     - 0.00% / 0.00% (``u_tile_7``)
+     - 0.41% / 0.55%
+     -
+
+The top's maps, drawn by the script, are committed as
+``runs/ir_top10_WORKLOAD_RAIL.png`` (full, partial, idle and full at 1.25
+times, VDD and VSS). The worst node of every top map lies at ``u_image_0``,
+the westmost image SRAM (VDD at its macro pin, VSS at a clock delay buffer
+beside it), in the idle map too, where no SRAM is enabled. The idle drop
+there was not traced further. The partial-load map reads as the full-load
+one, and the SRAMs are enabled in nearly the same cycles in both workloads
+(1,987 and 2,008 of 2,130).
