@@ -22,30 +22,41 @@ behind them are listed in the following table.
    * - Run
      - Commit
      - State
-   * - ``emtf_tile_4``, sign-off run ``tile.s5``
-     - bfce430 (layout), 7703508 (sign-off)
-     - tile signed off, SIGNOFF PASS with 27 checks
-   * - ``emtf_top_7``, sign-off run ``top.r7``
-     - f42c8df with the clock stage of 33c68d9 (layout), b23c91b (sign-off)
-     - newest routed top, with no router marker. Every sign-off check but
-       mutants ran, and slack, electrical, clocks and IR drop stay open.
-   * - checks run on ``emtf_top_7``
-     - d946726 (scripts), 000f802 (power step)
-     - the project's own checks on the final layout of run ``emtf_top_7``
-       (run record *Own checks on the final layouts*, section 2)
-   * - ``emtf_top_7e`` (ECO)
-     - repair of 2c80820, route of b4cfd6d, grid of cee1b51; sign-off run
-       ``top.r8`` at 4a35557
-     - timing, clock and grid ECO on the routed database of run
-       ``emtf_top_7`` (run record *emtf_top ECO of run 7: timing, clocks and
-       grid*), routed with no marker; every sign-off check but bench,
-       coverage, mutants, DRC and LVS ran, and slack, electrical and clocks
-       stay open
+   * - ``emtf_tile_4``, sign-off runs ``tile.s5`` and ``tile.s7``
+     - bfce430 (layout), 7703508 and e1ab156 (sign-off)
+     - tile signed off, SIGNOFF PASS with 27 checks in each sign-off run
+   * - ``emtf_top_10``
+     - 7d15a8b (layout, with the synthesis, floorplan and placement of run
+       ``emtf_top_8``), 133176a (ECO stage)
+     - final top, routed with no router marker. Its ECO stage swapped 16
+       cells between the kit's threshold flavours and changed no net (run
+       record *emtf_top run 10: a driver for each SRAM clock pin*, sections
+       4 and 6).
+   * - sign-off runs ``top.b12`` and ``top.e13``
+     - 7d15a8b
+     - ``top.b12`` judged the routed database ahead of the ECO with every
+       check but bench, coverage, mutants, routing, DRC and LVS. ``top.e13``
+       ran the timing, clock, electrical and parasitics checks on the ECO
+       database (sections 5 and 6 of that record).
+   * - whole sign-off run ``emtf_top``
+     - f1de6af
+     - the whole sign-off configuration on the ECO database of run
+       ``emtf_top_10``, SIGNOFF PASS with 29 checks (section 8 of that
+       record)
+   * - checks run on ``emtf_top_10``
+     - f1de6af (scripts)
+     - the project's own checks on the ECO database of run ``emtf_top_10``,
+       with the parasitics of ``top.e13`` and ``tile.s7`` (run record *Own
+       checks on the final layouts*, section 3)
 
-The top is not signed off. Its figures come from the final layout of run
-``emtf_top_7``. The top's timing, clock, scan, power and IR tables keep a
-row for run ``emtf_top_7e``, whose sign-off figures are collected in section
-10.2.
+The top is signed off on run ``emtf_top_10``, and every figure of the top
+below comes from that run and its sign-off and check runs. Where run 10 has
+no figure, the figure of run ``emtf_top_7``, whose floorplan is the same, is
+given and marked as not measured on run 10. The database that the whole
+sign-off run judged was not built from one clean checkout. Its synthesis,
+floorplan and placement came from the build of run ``emtf_top_8``, whose
+stage inputs are the same, and its ECO stage ran with the files of 133176a,
+which commit f1de6af holds. The design is not released (section 10).
 
 2 Tile
 ======
@@ -282,9 +293,9 @@ at the top than flat timing reads it. The script judges each arc against the
 larger of 5 ps and 5% of the layout's figure, and fails at SS on the earliest
 ``cand_`` arc. The script does not compare ``scan_in``, which has no arc in
 ``func``. Flat timing across both levels (``scripts/checks.sh top``) is the
-check that covers these paths. On run ``emtf_top_7`` its worst hold in
-``func`` at FF is -6.4 ps, on a path from the top into a tile's pin register
-(section 10.1).
+check that covers these paths. On the checks run on ``emtf_top_10`` it
+passes in every mode and corner, with a worst hold of +3 ps at FF in both
+modes (section 4.2).
 
 3 Top
 =====
@@ -292,11 +303,12 @@ check that covers these paths. On run ``emtf_top_7`` its worst hold in
 3.1 Outline and placement
 -------------------------
 
-The die is 452.196 x 261.630 um (run ``emtf_top_7``). The spine runs west to
-east through the middle, with tiles 0 to 3 above it in R0 from west to east and
-tiles 4 to 7 below it in R180 from east to west. Channels between tiles are
-10 um. The macros of run ``emtf_top_7`` sit as follows, read from its final
-database in sign-off run ``top.r7``.
+The die is 452.196 x 261.630 um (118,308 um2, within the die-area goal of
+120,000 um2), and its core 450.036 x 259.470 um (sign-off run ``emtf_top``
+on run ``emtf_top_10``). The spine runs west to east through the middle, with
+tiles 0 to 3 above it in R0 from west to east and tiles 4 to 7 below it in
+R180 from east to west. Channels between tiles are 10 um. The macros of run
+``emtf_top_10`` sit as follows, read from its ECO database.
 
 .. list-table::
    :header-rows: 1
@@ -330,24 +342,58 @@ GDS cells of the kit are empty, so the GDS holds their outline only.
 3.2 Pins
 --------
 
-The block's pins are grouped by edge as follows.
+The block has 431 signal ports. They are grouped by edge as follows, read
+from the ECO database of run ``emtf_top_10``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 54 32
+   :widths: 10 50 8 32
 
    * - Edge
      - Pins
-     - Clock
+     - Layer
+     - Span (um)
    * - west
-     - ``link_lane0`` to ``link_lane3``, ``link_frame``, ``core_clk``,
-       ``link_clk``, ``core_rst_n``, ``link_rst_n``, ``scan_en``,
-       ``scan_in``, ``scan_out``
-     - ``link_clk`` for the lanes
+     - ``link_lane0`` to ``link_lane3``, ``link_frame``
+     - M4
+     - y 115.4 to 140.1, on the spine
+   * - west
+     - ``scan_in[40]`` to ``scan_in[43]``, ``scan_in[49]``,
+       ``scan_in[50]``, ``scan_out[40]``, ``scan_out[41]``
+     - M4
+     - y 112.5 to 154.7
    * - east
-     - ``trk_data``, ``trk_valid``
-     - ``link_clk``
+     - ``trk_data``, ``trk_valid``, ``scan_out[49]``, ``scan_out[50]``
+     - M4
+     - y 103.8 to 149.7, on the spine
+   * - north
+     - ``core_clk``, ``core_rst_n``, ``scan_en``
+     - M5
+     - x 221.1 to 231.1, at the centre channel
+   * - north
+     - scan ports of chains 0 to 19 (tiles 0 to 3), ``scan_in[44]``,
+       ``scan_in[45]``, ``scan_in[48]``, ``scan_out[43]``,
+       ``scan_out[44]``, ``scan_out[46]``, ``scan_out[47]``
+     - M5
+     - tile chains above their tiles
+   * - south
+     - ``link_clk``, ``link_rst_n``
+     - M5
+     - x 221.1 and 221.2, at the centre channel
+   * - south
+     - scan ports of chains 20 to 39 (tiles 4 to 7), ``scan_in[46]``,
+       ``scan_in[47]``, ``scan_out[42]``, ``scan_out[45]``,
+       ``scan_out[48]``
+     - M5
+     - tile chains below their tiles
 
+Both clocks and their resets enter through the centre channel between
+``u_tile_1`` and ``u_tile_2``, so that the trunks to both ends of the spine
+are equal. Each tile chain's ports sit on the die edge straight across the
+tile from the tile's scan pins. The pin script puts the inputs of chains 49
+and 50 (the last core chain and the link chain) on the west edge of the spine
+and their outputs on the east edge. It gives chains 40 to 48 no region, so
+their ports lie where the pin placer put them.
 ``scan_in`` and ``scan_out`` are 51 bits wide (``SCAN_CHAINS``). ``trk_`` has
 no flow control, so the serializer must take a word in each link cycle in
 which ``trk_valid`` is 1.
@@ -360,10 +406,12 @@ included, so the nearest bumps of one rail are 70.7 um apart. Each rail is fed
 on the M9 straps under its bumps, taking a 16 um pad. The tile has M1 and M2
 rails and M5 and M6 straps, and its M6 straps are its supply pins. The top adds
 its own M5 straps in the spine and over every SRAM, M7 straps over the whole
-die and M8 and M9 straps beneath the bumps, which carry power only. The ECO
-of run ``emtf_top_7e`` also widens the M8 and M9 straps within one bump pitch
-of the image SRAMs to 2.0 um and puts M7 straps on the free tracks there.
-Widths and pitches are given in the specification, section 10.3.
+die and M8 and M9 straps beneath the bumps, which carry power only. Ahead of
+fill, the flow's grid step widens the M8 and M9 straps within one bump pitch
+of the image SRAMs to 2.0 um and puts M7 straps on the free tracks there. In
+run ``emtf_top_10`` it widened 80 M8 and M9 straps in the region x 0 to
+123.4 um, y 66.9 to 194.9 um, and added 112 M7 strap pieces on VDD and 116
+on VSS. Widths and pitches are given in the specification, section 10.3.
 
 The static drop limit is 3% per rail at 1.25 times full-load power, which is
 2.4% at full-load power, shared as 0.6% for a tile and 1.8% for the top
@@ -385,30 +433,29 @@ measured drops at full load are the following.
    * - tile, share 0.6%
      - 0.27%
      - 0.27%
-     - sign-off run ``tile.s5`` (7703508) on ``emtf_tile_4``, tile fed at
-       its M6 pins
+     - sign-off runs ``tile.s5`` (7703508) and ``tile.s7`` (e1ab156) on
+       ``emtf_tile_4``, tile fed at its M6 pins
    * - top, share 1.8%, sign-off
-     - 2.11%
-     - 2.52%
-     - sign-off run ``top.r7`` (b23c91b) on ``emtf_top_7``, SRAMs at their
-       Liberty power
+     - 1.14%
+     - 1.58%
+     - sign-off run ``emtf_top`` (f1de6af) on ``emtf_top_10``, SRAMs at
+       their Liberty power
    * - top, share 1.8%, own maps
-     - 1.13%
-     - 1.05%
-     - checks run on ``emtf_top_7`` (000f802), SRAMs at the requirements'
+     - 0.60%
+     - 0.56%
+     - checks run on ``emtf_top_10`` (f1de6af), SRAMs at the requirements'
        power, tiles drawn at their abstracts (estimate)
-   * - run ``emtf_top_7e`` (ECO)
-     - see section 10
-     - see section 10
-     -
 
-By the requirements' SRAM power the top is within its share on run
-``emtf_top_7``, and by sign-off's it is not. Both put the worst node at the
-image SRAMs (``u_image_3`` on VDD and ``u_image_1`` on VSS at sign-off, 14.8
-and 17.6 mV). The image SRAMs sit between a VDD bump and a VSS bump at the
+By sign-off's figures the two levels add to 1.41% on VDD and 1.84% on VSS at
+full load, within the 2.4% that the limit leaves at that power. The own
+maps' sum at 1.25 times full load is given in section 8. On run 10 the top is
+within its share by either SRAM power. Both methods put its worst node at the
+image SRAMs. Sign-off reads 7.96 mV at ``u_image_3`` on VDD and 11.0 mV at
+``u_image_0`` on VSS, and the own maps put both rails' worst node at
+``u_image_0``. The image SRAMs sit between a VDD bump and a VSS bump at the
 west end of the spine, so each rail reaches half of them only across 50 to
-60 um of the mesh above M6 (specification, section 10.3). The grid ECO of run
-``emtf_top_7e`` reinforces that region. The maps are described in section 8.
+60 um of the mesh above M6 (specification, section 10.3), and the grid step
+reinforces that region for this reason. The maps are described in section 8.
 
 4 Clocks
 ========
