@@ -463,13 +463,14 @@ reinforces that region for this reason. The maps are described in section 8.
 4.1 Clock ports
 ---------------
 
-``core_clk`` (0.8316 ns) and ``link_clk`` (1.6633 ns) enter as ports on the
-west edge. Their uncertainties are given in the specification, section 2.1.
-No phase relation between them is assumed, but the core clock must run at
-least twice as fast as the link clock, as it does when both are derived from
-the 40.08 MHz bunch-crossing clock as 30 and 15 times its frequency. The
-block generates no clock. In ``shift`` both ports carry the 100 MHz test
-clock as two unrelated clocks, with ``scan_en`` held at 1.
+``core_clk`` (0.8316 ns) enters on the north edge and ``link_clk``
+(1.6633 ns) on the south edge, both at the centre channel (section 3.2).
+Their uncertainties are given in the specification, section 2.1. No phase
+relation between them is assumed, but the core clock must run at least twice
+as fast as the link clock, as it does when both are derived from the
+40.08 MHz bunch-crossing clock as 30 and 15 times its frequency. The block
+generates no clock. In ``shift`` both ports carry the 100 MHz test clock as
+two unrelated clocks, with ``scan_en`` held at 1.
 
 4.2 Insertion delay and skew
 ----------------------------
@@ -477,8 +478,8 @@ clock as two unrelated clocks, with ``scan_en`` held at 1.
 The insertion delay and skew of each clock are given below, from the clock
 port to the register clock pins. The tile's figures are read with extracted
 parasitics and without derates. The top's come from flat timing of both
-levels' final netlists with derates, in ``func``, as the earliest and latest
-register and their difference.
+levels' final netlists with their extracted parasitics and with derates, as
+the earliest and latest register and their difference.
 
 .. list-table::
    :header-rows: 1
@@ -496,39 +497,60 @@ register and their difference.
      - 209.2 (latest)
      - not measured
      - ``emtf_tile_4``
-   * - top ``core_clk``, SS, flat
-     - 353.2 to 589.4
-     - 236.2
-     - checks run on ``emtf_top_7``
-   * - top ``core_clk``, FF, flat
-     - 210.1 to 369.4
-     - 159.3
-     - checks run on ``emtf_top_7``
-   * - top ``link_clk``, SS, flat
-     - 294.1 to 486.2
-     - 192.2
-     - checks run on ``emtf_top_7``
-   * - top ``link_clk``, FF, flat
-     - 178.3 to 311.9
-     - 133.5
-     - checks run on ``emtf_top_7``
-   * - run ``emtf_top_7e`` (ECO)
-     - see section 10
-     - see section 10
-     -
+   * - top ``core_clk``, ``func``, SS
+     - 405.8 to 582.6
+     - 176.8
+     - checks run on ``emtf_top_10``
+   * - top ``core_clk``, ``func``, FF
+     - 243.2 to 368.8
+     - 125.6
+     - checks run on ``emtf_top_10``
+   * - top ``link_clk``, ``func``, SS
+     - 313.5 to 415.6
+     - 102.1
+     - checks run on ``emtf_top_10``
+   * - top ``link_clk``, ``func``, FF
+     - 187.4 to 269.6
+     - 82.2
+     - checks run on ``emtf_top_10``
+   * - top ``core_clk``, ``shift``, SS
+     - 405.8 to 505.9
+     - 100.1
+     - checks run on ``emtf_top_10``
+   * - top ``core_clk``, ``shift``, FF
+     - 246.1 to 304.8
+     - 58.7
+     - checks run on ``emtf_top_10``
+   * - top ``link_clk``, ``shift``, SS
+     - 316.2 to 409.1
+     - 92.9
+     - checks run on ``emtf_top_10``
+   * - top ``link_clk``, ``shift``, FF
+     - 198.0 to 269.6
+     - 71.6
+     - checks run on ``emtf_top_10``
 
-No limit applies to the insertion delay or the spread. The clock stage of
-run ``emtf_top_7`` brought the gated and ungated ``core_clk`` flops to one
-target, with medians of 500.2 ps each at SS and placement parasitics
-(specification, section 2.4). The end tiles (``u_tile_0``, ``u_tile_3``,
-``u_tile_4``, ``u_tile_7``) are clocked up to 70 ps after that target,
-because even the clock port's own net reaches their root gates about 185 to
-215 ps after the port. Hold repair after the tree inserted 4,993 buffers.
+No limit applies to the insertion delay or the spread. In ``shift`` the
+latest ``core_clk`` register reads 76.7 ps earlier at SS than in ``func``,
+and that difference between the modes was not traced.
 
-Sign-off run ``top.r7`` measures the clock slew at every clock pin and the
-skew of the port registers. It reads a clock slew of 173.0 ps against 60 ps
-at TT on 37 of 11,296 clock pins, the worst at the first stage of the link
-reset synchronizer. The port register skew is given in section 5. The top's
+The clock stage of run ``emtf_top_10`` brings every class of sink of a clock
+to one target at SS with placement parasitics (specification, section 2.4).
+Its last round aimed at 501.3 ps on ``core_clk`` and 400.4 ps on
+``link_clk``. Before timing repair the ``core_clk`` flops behind unit gates
+arrived at 499.7 to 559.5 ps (median 513.3 ps) and the ungated ones at 501.4
+to 519.4 ps (median 510.3 ps). The ``link_clk`` flops arrived at 388.6 to
+416.1 ps behind gates and 388.9 to 409.0 ps ungated. The middle of each
+tile's flops lay at 508.4 ps (``u_tile_5``) to 560.4 ps (``u_tile_7``), so
+the end tiles are clocked up to 59 ps after the target. Their root gates
+hang on the clock port's own net, which still reaches them about 180 to
+215 ps after the port. Hold repair after the tree inserted 4,357 buffers
+(section 10.1).
+
+Sign-off run ``emtf_top`` measures the clock slew at every clock pin and the
+skew of the port registers. It reads a worst clock slew of 53.2 ps against
+60 ps at TT (at ``u_readback/feature_value[3]``), with none of the 11,308
+clock pins over. The port register skew is given in section 5. The top's
 tree is built from the tile's insertion delay in its slow timing model, so a
 tile rebuilt with a different tree needs a new top tree.
 
@@ -536,13 +558,13 @@ tile rebuilt with a different tree needs a new top tree.
 --------------
 
 Each tile's clock passes one root gate in the spine (``u_root_gate_0`` to
-``u_root_gate_7``), placed at that tile's clock pin. The gate opens for work
-of its own tile and while the core domain is in reset (specification, section
-10.1), and takes ``scan_en`` on its test enable. Inside the tile each unit and
-stage register group has its own gate. On the final netlists of run
-``emtf_top_7`` (checks run), 99.0% of the flops (52,156 of 52,672) sit behind
-a clock gate and 78.2% behind two or more, with exactly one root gate per
-tile.
+``u_root_gate_7``, each an ICGx4), placed at that tile's clock pin. The gate
+opens for work of its own tile and while the core domain is in reset
+(specification, section 10.1), and takes ``scan_en`` on its test enable.
+Inside the tile each unit and stage register group has its own gate. On the
+final netlists of run ``emtf_top_10`` (checks run), 99.0% of the flops
+(52,156 of 52,684) sit behind a clock gate and 78.2% behind two or more,
+with exactly one root gate per tile.
 
 5 Port budgets and I/O timing
 =============================
@@ -594,29 +616,23 @@ ports are the following.
      - Inputs
      - Outputs
      - Port register skew at SS
-   * - tile, sign-off run ``tile.s5`` (7703508)
+   * - tile, sign-off runs ``tile.s5`` (7703508) and ``tile.s7`` (e1ab156)
      - met, within the +19.8 ps setup and +4.9 ps hold of all paths
      - +63.2 ps setup at SS, +48.1 ps hold at FF
      - 20.7 ps
-   * - top, run ``emtf_top_7``, sign-off run ``top.r7`` (b23c91b)
-     - hold -22.3 ps at SS (``scan_in[43]``, 2 endpoints) and -13.9 ps at
-       FF (``scan_in[20]``, 5 endpoints), setup not measured apart from the
-       inner paths
-     - +71.3 ps setup at SS, +57.6 ps hold at FF
-     - ``core_clk`` 38.2 ps, ``link_clk`` 109.1 ps (56 of 315 port
-       registers over)
-   * - run ``emtf_top_7e`` (ECO)
-     - see section 10
-     - see section 10
-     - see section 10
+   * - top, run ``emtf_top_10``, sign-off run ``emtf_top`` (f1de6af)
+     - met, within the +5.4 ps setup and +3.2 ps hold of all paths. The
+       worst hold at SS, +16.5 ps, starts at ``scan_in[47]``.
+     - +97.3 ps setup at SS (``scan_out[0]``, from ``u_tile_0``), +45.0 ps
+       hold at FF (``trk_data[2]``)
+     - ``core_clk`` 19.4 ps over 20 port registers, ``link_clk`` 23.0 ps
+       over 315, none over the limit
 
-The link skew of run ``emtf_top_7`` comes from the track output registers,
-which sit behind the output gate and two buffer levels and are clocked about
-110 ps after the lane input registers. At SS the two scan ports that miss
-hold have an input delay that refers to a register clocked about 100 ps before the
-capture flop (run record *emtf_top ECO of run 7: timing, clocks and grid*, section 2). At SS the mean
-arrival at the port registers is 431.2 ps on ``core_clk`` and 346.5 ps on
-``link_clk``.
+At SS the mean arrival at the port registers of run ``emtf_top_10`` is
+462.3 ps on ``core_clk`` and 362.0 ps on ``link_clk``. The link skew comes
+from the track output registers, which are clocked 23.0 ps before that mean
+(339.0 ps), since the track output gate hangs on the link port's own net
+(specification, section 2.4).
 
 6 Resets
 ========
@@ -646,7 +662,7 @@ specification, section 6.
 Scan is full. The two flops of each domain's reset synchronizer are the only
 flops off the chains. Each chain stays within one clock domain and shifts on
 that domain's clock port at 100 MHz, with ``scan_en`` at 1. The chains of run
-``emtf_top_7`` are given below, as its flow stitched them and as the shift
+``emtf_top_10`` are given below, as its flow stitched them and as the shift
 simulation of the checks run measured them on its final netlists.
 
 .. list-table::
@@ -660,28 +676,26 @@ simulation of the checks run measured them on its final netlists.
    * - five per tile, 40 in all
      - 0 to 39
      - 1,034 or 1,035 each, 5,172 a tile
-     - ``emtf_tile_4`` (``tile.s5``), in ``emtf_top_7``
+     - ``emtf_tile_4``, in ``emtf_top_10``
    * - top core chains
      - 40 to 49
-     - 1,030 or 1,031 each, 10,308 in all
-     - ``emtf_top_7``
+     - 1,032 each, 10,320 in all
+     - ``emtf_top_10``
    * - top link chain
      - 50
      - 984
-     - ``emtf_top_7``
-   * - run ``emtf_top_7e`` (ECO)
-     - 0 to 50
-     - see section 10
-     -
+     - ``emtf_top_10``
 
 Chain 5k + i is chain i of tile k. The tile chains reach top ports directly,
 and chains 40 to 49 run west to east along the spine. The shift simulation
-(scripts at commit d946726) passed through all 51 chains and 52,668 scan
-flops. It shifted 11,420 cycles, more than any chain needs, and took each
+(scripts at commit f1de6af) passed through all 51 chains and 52,680 scan
+flops. It shifted 11,432 cycles, more than any chain needs, and took each
 chain's length from its output. The tile chains are the longest, so a full
 load or unload takes 1,035 shift cycles, or 10.35 us at 100 MHz. The
-four-state reset simulation of the same run found ``trk_valid``, ``trk_data``
-and the ten SRAM enables known after reset.
+four-state reset simulation of the same run held the resets for the minimum
+lengths of section 6 (12 core and 8 link cycles), ran 640 core cycles after
+them, and found ``trk_valid``, ``trk_data`` and the ten SRAM enables known
+after reset.
 
 8 Power
 =======
