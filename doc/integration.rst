@@ -530,9 +530,11 @@ the earliest and latest register and their difference.
      - 71.6
      - checks run on ``emtf_top_10``
 
-No limit applies to the insertion delay or the spread. In ``shift`` the
-latest ``core_clk`` register reads 76.7 ps earlier at SS than in ``func``,
-and that difference between the modes was not traced.
+No limit applies to the insertion delay or the spread. The same flat timing
+passes setup at SS (+5 ps in ``func``) and hold at SS and FF (worst +3 ps)
+in both modes. In ``shift`` the latest ``core_clk`` register reads 76.7 ps
+earlier at SS than in ``func``, and that difference between the modes was
+not traced.
 
 The clock stage of run ``emtf_top_10`` brings every class of sink of a clock
 to one target at SS with placement parasitics (specification, section 2.4).
@@ -707,12 +709,12 @@ simulation of the workload on the same netlists (specification, section
 and 780 for idle. The standard-cell power of a level is its cells other than
 the SRAMs. The clock tree is every cell that drives a clock, clock gates
 included, and it is part of the standard-cell power. The table below gives
-the final layout of run ``emtf_top_7`` with the tile of sign-off run
-``tile.s5``, in mW, from the power step of the checks run (commit 000f802 of
-the script). The SRAM column is an estimate, because the SRAMs have
-typical-only Liberty views. It takes the requirements' 2.5 mW per image SRAM
-and 2.0 mW for the weight SRAM, scaled by the share of cycles in which each
-is enabled.
+the ECO database of run ``emtf_top_10`` with the parasitics of sign-off run
+``top.e13`` and the tile of sign-off run ``tile.s7``, in mW, from the power
+step of the checks run (script of commit f1de6af). The SRAM column is an
+estimate, because the SRAMs have typical-only Liberty views. It takes the
+requirements' 2.5 mW per image SRAM and 2.0 mW for the weight SRAM, scaled
+by the share of cycles in which each is enabled.
 
 .. list-table::
    :header-rows: 1
@@ -726,28 +728,28 @@ is enabled.
      - Total
    * - full
      - eight tiles
-     - 18.749
+     - 18.750
      - 21.097
      - 0
-     - 39.846
+     - 39.847
    * - full
      - top's own
-     - 13.395
-     - 6.567
+     - 13.205
+     - 7.188
      - 10.757
-     - 30.719
+     - 31.150
    * - partial
      - eight tiles
-     - 7.706
+     - 7.703
      - 9.309
      - 0
-     - 17.015
+     - 17.012
    * - partial
      - top's own
-     - 11.335
-     - 6.141
+     - 11.168
+     - 6.766
      - 10.757
-     - 28.233
+     - 28.691
    * - idle
      - eight tiles
      - 1.332
@@ -756,55 +758,47 @@ is enabled.
      - 1.445
    * - idle
      - top's own
-     - 0.756
-     - 3.971
+     - 0.753
+     - 4.623
      - 0
-     - 4.727
-   * - any
-     - run ``emtf_top_7e`` (ECO)
-     - see section 10
-     - see section 10
-     - see section 10
-     - see section 10
+     - 5.376
 
 The typical-only Liberty views give 23.3 mW for the five SRAMs in every
 workload, idle included, against 10.8 mW by the requirements' figures.
-Sign-off run ``top.r7`` reads 85.5 mW at TT in its workload run, 68.6 mW of
-it in macros, which counts each tile at the 4.133 mW of its own sign-off run
-and each SRAM at its Liberty power. The ratios compare standard-cell power,
-clock tree included and SRAMs left out, against the specification's limits
-as follows.
+Sign-off run ``emtf_top`` reads 86.0 mW at TT in its workload run, 68.5 mW
+of it in macros, which counts each tile at the 4.133 mW of its own sign-off
+run and each SRAM at its Liberty power. The ratios compare standard-cell
+power, clock tree included and SRAMs left out, against the specification's
+limits as follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 28 22
+   :widths: 40 20 40
 
    * - Ratio
      - Limit
-     - Run ``emtf_top_7``
-     - Run ``emtf_top_7e`` (ECO)
+     - Run ``emtf_top_10``
    * - partial load against full load
      - at most 40%
-     - 57.7% (34.490 of 59.808 mW), missed
-     - see section 10
+     - 58.0% (34.945 of 60.240 mW), missed
    * - idle against full load
      - at most 15%
-     - 10.3% (6.172 mW), met
-     - see section 10
+     - 11.3% (6.821 mW), met
    * - SRAM enables in the idle window
      - none
      - none in 780 core cycles, met
-     - see section 10
 
-The clock tree is 46% of full-load standard-cell power and 45% of
-partial-load power. The partial-load ratio is held up by power that does not
-follow the load. On the clock-stage database of the same run (run ``cts7``),
-``pt_net`` drew 5.7 mW in both loads and the top's clock trunk 4.0 mW in
-every workload. Each token held its tile's root gate open for 13 cycles
-after it, and a root gate was open in 65.7% of the partial-load cycles (run
-record *Partial-load and idle power ratios of top run 7*, sections 3 and 4).
-The static drops of run ``emtf_top_7`` at full load, with the tiles in
-place, follow in % of the supply.
+The clock tree is 47% of full-load standard-cell power and 46% of
+partial-load power. The tiles draw what they drew in run ``emtf_top_7``, and
+the top's own clock tree draws 4.623 mW in idle against 3.971 mW there. The
+partial-load ratio is held up by power that does not follow the load. The
+split of that power by unit was not measured on run 10. On the clock-stage
+database of run 7 (run ``cts7``), ``pt_net`` drew 5.7 mW in both loads and
+the top's clock trunk 4.0 mW in every workload. Each token held its tile's
+root gate open for 13 cycles after it, and a root gate was open in 65.7% of
+the partial-load cycles (run record *Partial-load and idle power ratios of
+top run 7*, sections 3 and 4). The static drops of run ``emtf_top_10`` at
+full load, with the tiles in place, follow in % of the supply.
 
 .. list-table::
    :header-rows: 1
@@ -815,20 +809,16 @@ place, follow in % of the supply.
      - VSS
      - Limit
    * - top, full load (estimate)
-     - 1.13
-     - 1.05
+     - 0.60
+     - 0.56
      - 1.8 share
    * - busiest tile (``u_tile_7``), full load
      - 0.35
      - 0.34
      - 0.6 share
    * - sum at 1.25 times full load
-     - 1.85
-     - 1.74
-     - 3.0
-   * - run ``emtf_top_7e`` (ECO)
-     - see section 10
-     - see section 10
+     - 1.19
+     - 1.12
      - 3.0
 
 The top's map takes its own cells' activity, each tile's power from the flat
@@ -837,8 +827,9 @@ power, so it is an estimate. The tile's map takes the activity of its
 busiest instance in the top's full-load workload, which draws 5.06 mW
 against the 4.13 mW of the tile's own sign-off workload, and it reads more
 than the tile's sign-off in section 3.3. In partial load the top reads the
-same 1.13% and 1.05%, and in idle 0.77% and 0.72%, with its worst node at
-the image SRAMs in every workload.
+same 0.60% and 0.56% and the busiest tile (``u_tile_2``) 0.24% on both
+rails. In idle the top reads 0.41% and 0.55%. The top's worst node lies at
+``u_image_0`` in every workload.
 
 ``scripts/power_checks.py`` writes these figures, the IR maps of both rails
 for the three workloads (the top with the tiles in place, and the busiest
@@ -848,8 +839,9 @@ square, from white through yellow to red at 3% of the supply, black above
 it. The static solution is linear in the load, so the maps at 1.25 times
 full-load power are the full-load maps with every drop scaled by 1.25. The
 power behind each map must agree within 2% with the flat report's figure for
-the same cells. On run ``emtf_top_7`` the worst difference is 0.8%, at
-``u_tile_7`` in full load.
+the same cells. On run ``emtf_top_10`` the worst difference is 0.8%, at
+``u_tile_7`` in full load. The top's maps of run 10 are shown in the run
+record *Idle and partial-load power ratios*, section 9.
 
 9 Hand-off views
 ================
@@ -912,32 +904,28 @@ following.
        ECO's GDS)
 
 The tile's views were built on run ``emtf_tile_4`` in 1 min 49 s, each
-session under 1.4 GB. The top's views were built with ``make top-views`` from the final database
-of run ``emtf_top_7e`` in about 2 minutes, in the run's own folder rather than
-from a clean checkout.
+session under 1.4 GB. The top's views named above were built with
+``make top-views`` from the ECO database of run ``emtf_top_10``, in that
+run's own folder rather than from a clean checkout. Their three SPEF files
+are copies of the one extraction of that database.
 
 10 Known limitations and open items
 ===================================
 
-The top signs off on run ``emtf_top_10``: the whole sign-off run
+The top signs off on run ``emtf_top_10``. The whole sign-off run
 ``emtf_top`` (commit f1de6af) gives SIGNOFF PASS with 29 checks on its ECO
-database (run record *emtf_top run 10*, section 8). The design is not
-released: the partial-load power ratio below is missed, and both levels
-have not yet been rebuilt and signed off from one clean checkout. The
-figures of sections 3 to 9 that name run ``emtf_top_7`` or ``emtf_top_7e``
-were not measured again on run 10, whose floorplan is the same. Earlier,
-sign-off run ``top.r7`` ran every check but mutants on run ``emtf_top_7``. The gate-level runs, the RTL check, routing,
-DRC, LVS and power failed there only because their pending rows had nothing
-left under them, and those rows were removed. Slack, electrical, clocks and
-IR drop stayed open, and every other check that applies passed. Mutants ran
-apart on the sources (26 of 30 and 20 of 20 at commit 5264332).
+database, and frozen, rebuilt, antenna (the kit has no antenna rules),
+faults and record do not apply (run record *emtf_top run 10: a driver for
+each SRAM clock pin*, section 8). The design is not released, because the
+partial-load power ratio below is missed and the two levels have not yet
+been rebuilt and signed off from one clean checkout.
 
 10.1 Open items
 ---------------
 
-The following item stands in signoff/pending, with the figures of the
-latest layout that the check ran on. Flat timing across both levels, open
-until run 9, passes on run 10's ECO database (setup +5 ps, hold +3 ps).
+The following items stand in signoff/pending, with the figures of run
+``emtf_top_10``. None of them is a check of the sign-off command, which
+passes.
 
 .. list-table::
    :header-rows: 1
@@ -946,93 +934,95 @@ until run 9, passes on run 10's ECO database (setup +5 ps, hold +3 ps).
    * - Item
      - State
    * - ``power_ratio_partial``
-     - 57.7% of full load against 40% (34.49 of 59.81 mW at TT). The
-       root-gate token rule (848928a, 0c859ab) was the change made for it.
-       The top's same-work power (``pt_net`` 5.7 mW and the top's clock
-       trunk 4.0 mW) and the tiles' 13-cycle drain hold the ratio up, and
-       the levers found add to about 46.5% (run record *Partial-load and
-       idle power ratios of top run 7*, section 5).
+     - 58.0% of full load against 40% (34.945 of 60.240 mW at TT, checks
+       run on run 10), against 57.7% on run 7. The root-gate token rule
+       (848928a, 0c859ab) was the change made for it. The top's power that
+       does not follow the load (``pt_net`` 5.7 mW and the top's clock
+       trunk 4.0 mW, measured on run 7's clock-stage database and not on
+       run 10) and the tiles' 13-cycle drain hold the ratio up, and the
+       levers found add to about 46.5% (run record *Partial-load and idle
+       power ratios of top run 7*, section 5).
+   * - ``hold_buffers``
+     - 4,357 hold buffers after the top's clock tree against the goal of
+       fewer than 2,000 (4,688 in run 9). The lane inputs take most of them,
+       because the flow's cell list leaves out the kit's hold buffers
+       (``HB1xp67`` to ``HB4xp67``) and the clock stage repairs hold to a
+       15 ps margin. A clock-stage trial on run 10's placement with
+       ``HB3xp67`` and ``HB4xp67`` allowed and a 6 ps margin inserted 919.
+       That change is not in the flow, and the trial was not routed (run
+       record *Hold repair at the top's clock stage*, sections 1 to 3).
+   * - ``clock_gated_skew``
+     - In the clock stage of run 10, at SS with placement parasitics, the
+       ``core_clk`` flops behind unit gates arrive at 499.7 to 559.5 ps
+       and the ungated flops at 501.4 to 519.4 ps. The medians (513.3 and
+       510.3 ps) agree, but the latest gated flop arrives 58.1 ps after the
+       earliest ungated one, against a goal of 50 ps between gated and
+       ungated sinks (section 4.2).
 
-The top's slack, electrical and clocks rows left signoff/pending with run
-``emtf_top_10`` (run record *emtf_top run 10*). On its routed database
-(sign-off run ``top.b12``) clock slew, data slew and load pass, and setup
-missed by 9.4 ps on 2 paths in ``u_cand_merge`` and hold by 1.6 ps at FF on
-one image SRAM write address. Its ECO stage swapped 16 cells between the
-kit's threshold flavours, which changes no wire, and sign-off's timing,
-clock, electrical and parasitics checks on the result (``top.e13``) pass:
-setup +5.4 ps at SS and hold +3.2 ps at FF, as in the whole run. The top's
-hand-off views of run 10 were written by ``make top-views`` from that
-database in its own run folder; the SPEF of the three corners is one file,
-since one set of RC rules serves every corner.
+10.2 Sign-off of run emtf_top_10
+--------------------------------
 
-10.2 ECO of run emtf_top_7
---------------------------
-
-Run ``emtf_top_7e`` repairs slew, setup and hold on the routed database of
-run ``emtf_top_7`` with its extracted parasitics, moves the far sink of the
-link reset synchronizer to its nearest leaf net and the track output gate one
-level up the link tree, and reinforces the grid around the image SRAMs
-(specification, sections 2.4 and 10.3). The stage's own figures rest on run
-7's extraction for unchanged nets and on estimates for changed ones. The
-grid figures are those of the sign-off drop method on run 7's routed layout
-with the reinforcement added. The figures are given below.
+Sign-off judged run ``emtf_top_10`` three times: on the routed database
+before the ECO (``top.b12``), on the ECO database with the timing, clock,
+electrical and parasitics checks (``top.e13``), and on the ECO database with
+the whole configuration (``emtf_top``). The figures are given below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 28 26 24
+   :widths: 22 28 22 28
 
    * - Check
-     - Run ``emtf_top_7`` (``top.r7``)
-     - ECO stage, own figures
-     - Run ``emtf_top_7e``, sign-off
+     - Routed database, ``top.b12``
+     - ECO database, ``top.e13``
+     - ECO database, ``emtf_top``
    * - setup, ``func`` SS
-     - -70.6 ps, 272 of 25,124 endpoints
-     - +8.7 ps (from -70.6 ps)
-     - -96.1 ps, 54 endpoints, on the lookup slot's 78-load net
-   * - hold
-     - -22.3 ps at SS, -13.9 ps at FF, on scan ports
-     - +5.3 ps (from -30.6 ps)
-     - +9.6 ps at SS, +0.2 ps at FF, met
-   * - data slew
-     - 28 pins over 320 ps at SS, worst 355.7 ps
-     - 68 violations found, 22 buffers inserted
-     - none at SS, 7 pins at TT, 27 at FF, worst 345.4 ps
+     - -9.4 ps, 2 of 25,148 endpoints, in ``u_cand_merge``
+     - +5.4 ps
+     - +5.4 ps
+   * - hold, FF
+     - -1.6 ps, 1 endpoint (an ``u_image_1`` write address)
+     - +3.2 ps
+     - +3.2 ps
+   * - data slew and load
+     - none over (worst slew 279.4 ps against 320 ps at SS)
+     - none over
+     - none over
    * - clock slew at TT
-     - 173.0 ps against 60 ps, 37 pins
-     - not measured
-     - 157.1 ps, 26 pins (worst ``g_cand[3].valid_q``)
-   * - ``link_clk`` port register skew at SS
-     - 109.1 ps against 83.2 ps
-     - not measured
-     - 91.2 ps, 5 of 315 registers over
+     - 53.2 ps against 60 ps, none of 11,308 pins over
+     - the same
+     - the same
+   * - port register skew at SS
+     - 19.4 ps on ``core_clk``, 23.0 ps on ``link_clk``
+     - the same
+     - the same
    * - static drop, VDD / VSS
-     - 2.11% / 2.52%
-     - 1.17% / 1.48% with the grid reinforcement
-     - 1.12% / 1.47%, met
+     - 1.14% / 1.58%
+     - not run
+     - 1.14% / 1.58%
+   * - gate-level runs, RTL check, equivalence, crossings, power
+     - pass (gate-level 24 of 24, 86.0 mW at the workload)
+     - not run
+     - pass
+   * - bench, coverage, mutants
+     - not run
+     - not run
+     - pass (coverage 1,388 of 1,388 lines and 403 of 403 branches,
+       mutants 26 of 30 and 20 of 20 in control)
    * - routing, DRC, LVS
-     - pass
-     - 976 cells new or resized, 720 nets with changed pins, whole top
-       routed again
-     - routing passes with no marker, DRC and LVS pass (``top.r8d``)
-   * - gate-level runs, RTL check, equivalence, power
-     - pass
      - not run
-     - pass, 85.6 mW at the workload
-   * - own checks (scan, reset, flat timing, power, IR maps)
-     - section 10.1 and sections 7 and 8
      - not run
-     - scan shift through 51 chains and reset pass; flat timing fails
-       (setup -96.1 ps, hold -7.2 ps at FF into ``u_tile_0``); power not run
+     - pass (no open or short, DRC 0 violations in 258 rules, LVS 7 of 7
+       items)
 
-Three routes of the changed nets around run 7's wires stopped on DRT-1231 at
-scan pins of flops that no edit had touched. The ECO therefore removes every
-signal wire and routes the whole top again from the repaired database's
-guides (run record *emtf_top ECO of run 7: timing, clocks and grid*,
-section 4). Sign-off run ``top.r8`` at commit 4a35557 ran every check but
-bench, coverage, mutants, DRC and LVS on the result. The stage's setup
-estimate did not hold on the lookup slot's net, whose wire was estimated in
-the stage and took 162 ps once routed. The cure is a copy of the slot
-register for each lookup group in the RTL (section 5 of that record).
+The ECO stage swapped 16 cells between the kit's threshold flavours, 9 one
+flavour faster on setup paths and 7 one flavour slower on hold paths. A swap
+keeps the cell's footprint and pins, so no wire changed and the routed wires
+of ``top.b12`` stand in the ECO database. A first run of the stage lost the
+wires of 60 nets (sign-off run ``top.e12``) and was discarded. The stage now
+compares its count of signal nets without wires with the routed database's
+before it writes (run record *emtf_top run 10: a driver for each SRAM clock
+pin*, section 6). The project's own checks ran on the ECO database (sections
+4.2, 7 and 8) and pass, apart from the partial-load ratio.
 
 10.3 Limitations
 ----------------
@@ -1046,23 +1036,30 @@ Further limitations of the hand-off follow.
   not include the drop inside the tile and are estimates. The tile's own drop
   is measured on its layout with the activity of the busiest tile.
 - The top's worst node is at the image SRAMs in every workload, idle
-  included, where the top's map reads 0.77% (VDD) and 0.72% (VSS) with no
+  included, where the top's map reads 0.41% (VDD) and 0.55% (VSS) with no
   SRAM enabled. The cause was not traced on the idle map.
 - The tile's model gives an earliest clock-to-output up to 22.4 ps later than
   the layout at SS (section 2.4), which makes hold into and between tiles
-  look better at the top than it is. The flat hold miss into ``u_tile_0``
-  (section 10.1) is not seen by sign-off either, and its cause was not
-  traced. The scan-port hold misses of sign-off do not appear in flat
-  timing, and that difference was not traced.
-- The end tiles are clocked up to 70 ps after the top's target (section 4.2).
-  Hold repair after the tree needed 4,993 buffers.
+  look better at the top than it is. On run 10, flat timing across both
+  levels, which times the tiles' netlists rather than their model, passes
+  hold at +3 ps at FF, as sign-off reads +3.2 ps.
+- The end tiles are clocked up to 59 ps after the top's target (section
+  4.2), and hold repair after the tree needed 4,357 buffers (section 10.1).
 - The tile's ECO stage has written no routed result, since every route
   stopped on DRT-1231 at an untouched net. The hand-off tile is the database
-  of run ``emtf_tile_4``, which needs no ECO. Hold inside the tile loses 4 to
-  6 ps in flat timing at the top (run record *emtf_tile ECO stage on the
-  signed-off database*, section 6).
+  of run ``emtf_tile_4``, which needs no ECO (run record *emtf_tile ECO
+  stage on the signed-off database*, section 6).
 - Each sign-off run's SPEF is one extraction, read for every corner, so the
   FF figures carry the SS wire parasitics (section 9).
+- Sign-off's LVS traces the GDS's metal and vias to the cells' pins, since
+  the kit has no LVS deck, and extracts no device. It takes the SRAMs as
+  their LEF pins and traces the tiles to their pins. Its DRC deck ran on 249
+  of the die's 1,242 windows, and it does not judge the 449,983 markers in
+  the 19 rules that stock blocks also break.
+- Equivalence and the RTL check compare with ``scan_en`` at 0 only, and 58
+  of the RTL check's 36,545 compare points rest on 64 random runs of 20,000
+  cycles rather than a proof. Sign-off's power takes activity from a run
+  without cell delays, so glitch power is left out.
 - The tile's abstract obstructs M1 to M6 over the whole tile. A top built
   with an earlier abstract of the same tile has the same blockages, but not
   the keep-out rectangles and property of section 2.2.
