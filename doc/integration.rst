@@ -342,8 +342,10 @@ GDS cells of the kit are empty, so the GDS holds their outline only.
 3.2 Pins
 --------
 
-The block has 431 signal ports. They are grouped by edge as follows, read
-from the ECO database of run ``emtf_top_10``.
+The block has 429 signal ports and the two supply ports ``VDD`` and
+``VSS``, which lie on M9 beneath the bumps (section 3.3). The signal ports
+are grouped by edge as follows, read from the ECO database of run
+``emtf_top_10``.
 
 .. list-table::
    :header-rows: 1
@@ -393,10 +395,9 @@ are equal. Each tile chain's ports sit on the die edge straight across the
 tile from the tile's scan pins. The pin script puts the inputs of chains 49
 and 50 (the last core chain and the link chain) on the west edge of the spine
 and their outputs on the east edge. It gives chains 40 to 48 no region, so
-their ports lie where the pin placer put them.
-``scan_in`` and ``scan_out`` are 51 bits wide (``SCAN_CHAINS``). ``trk_`` has
-no flow control, so the serializer must take a word in each link cycle in
-which ``trk_valid`` is 1.
+their ports lie where the pin placer put them. ``scan_in`` and ``scan_out``
+are 51 bits wide (``SCAN_CHAINS``). ``trk_`` has no flow control, so the
+serializer must take a word in each link cycle in which ``trk_valid`` is 1.
 
 3.3 Bumps, supply grid and IR drop
 ----------------------------------
@@ -627,14 +628,14 @@ ports are the following.
        worst hold at SS, +16.5 ps, starts at ``scan_in[47]``.
      - +97.3 ps setup at SS (``scan_out[0]``, from ``u_tile_0``), +45.0 ps
        hold at FF (``trk_data[2]``)
-     - ``core_clk`` 19.4 ps over 20 port registers, ``link_clk`` 23.0 ps
-       over 315, none over the limit
+     - ``core_clk`` 19.4 ps (20 port registers), ``link_clk`` 23.0 ps (315
+       port registers), none over the limit
 
 At SS the mean arrival at the port registers of run ``emtf_top_10`` is
 462.3 ps on ``core_clk`` and 362.0 ps on ``link_clk``. The link skew comes
 from the track output registers, which are clocked 23.0 ps before that mean
-(339.0 ps), since the track output gate hangs on the link port's own net
-(specification, section 2.4).
+(339.0 ps). Their gate hangs on the link port's own net (specification,
+section 2.4).
 
 6 Resets
 ========
@@ -980,7 +981,7 @@ the whole configuration (``emtf_top``). The figures are given below.
      - +5.4 ps
      - +5.4 ps
    * - hold, FF
-     - -1.6 ps, 1 endpoint (an ``u_image_1`` write address)
+     - -1.6 ps, 1 endpoint (a write address of ``u_image_1``)
      - +3.2 ps
      - +3.2 ps
    * - data slew and load
@@ -1016,8 +1017,8 @@ the whole configuration (``emtf_top``). The figures are given below.
 
 The ECO stage swapped 16 cells between the kit's threshold flavours, 9 one
 flavour faster on setup paths and 7 one flavour slower on hold paths. A swap
-keeps the cell's footprint and pins, so no wire changed and the routed wires
-of ``top.b12`` stand in the ECO database. A first run of the stage lost the
+keeps the cell's footprint and pins, so no wire changed and the wires of the
+routed database stand in the ECO database. A first run of the stage lost the
 wires of 60 nets (sign-off run ``top.e12``) and was discarded. The stage now
 compares its count of signal nets without wires with the routed database's
 before it writes (run record *emtf_top run 10: a driver for each SRAM clock
