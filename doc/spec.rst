@@ -1309,7 +1309,7 @@ the east end. Each tile's root clock gate sits in the spine at that tile's
 clock pin. The link lanes enter on the west edge and the tracks leave on the
 east edge. The top routes on M1 to M7, and M8 and M9 carry power.
 
-The top is 452.2 x 261.6 um (run ``emtf_top_7``). Its width is four tiles of
+The top is 452.2 x 261.6 um (runs ``emtf_top_7`` to ``emtf_top_10``). Its width is four tiles of
 100.5 um, three channels of 10 um and a 10 um strip at each end, which carries
 the halo ring around the spine ends. Its height is two tiles of 93.7 um, a
 spine of 54 um and a 10 um strip at each edge, rounded to the row height. The spine is set by the 42 um height of the weight SRAM and

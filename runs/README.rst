@@ -237,9 +237,9 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - not run
      - not run
      - not read
-   * - hold trials A and B on run 10's placement (record ``emtf_top_hold.rst``)
+   * - clock-stage trials A, B and C on run 10's placement (record ``emtf_top_10_trials.rst``)
      - 53cacf7 with the kit's hold buffers allowed in the clock stage
-     - clock stage only; A: 2,854 hold buffers at a 15 ps margin, B: 919 at 6 ps (run 10: 4,357)
+     - clock stage only; A: 2,854 hold buffers at a 15 ps margin, B: 919 at 6 ps (run 10: 4,357); C: gate tolerance 20 ps, gated and ungated span 62.5 ps (run 10: 58.1)
      - -0.2 (B, placement parasitics)
      - not read
      - +2.8 (B, placement parasitics)

@@ -168,3 +168,8 @@ the directed case counts as a bench run and mutants reach 30 of 30 and 18 of
          note: survivor 101 (control): rtl/nms.sv:54: u_nms.u_gate.enable stuck at 1
    PASS  goals        1 of 1 items passed, 0 s
    SIGNOFF PASS emtf_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The configuration ran once more on this layout from a clean export of the
+later commit e1ab156 (run ``tile.s7``, 42 minutes). It gave SIGNOFF PASS
+with 27 checks and the figures of ``tile.s5`` (setup +19.8 ps, hold
++4.9 ps, 4.133 mW).

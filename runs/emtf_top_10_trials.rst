@@ -1,9 +1,9 @@
-=========================================
-Hold repair at the top's clock stage
-=========================================
+=============================================
+Clock-stage trials on the placement of run 10
+=============================================
 
-1 Cause
-=======
+1 Hold buffers
+==============
 
 The clock stage of run ``emtf_top_10`` repaired hold with a 15 ps margin on
 placement parasitics. It found 2,838 endpoints and inserted 4,357 buffers,
@@ -26,8 +26,8 @@ In runs 9 and 10 and in both trials below, the repair also spent buffers on
 one endpoint whose slack did not move. Run 10 held ``link_lane0[15]`` into ``g_lane[0].u_lane/body_q[15]``
 at -24.3 ps for about 1,300 buffers. The cause of that was not found.
 
-2 Trials
-========
+2 Hold trials
+=============
 
 Two trials ran the clock stage again on the placement of run 10 (its
 ``3_place.odb``), with the flow files of commit 53cacf7 and one added line in
@@ -77,7 +77,33 @@ for about 160 buffers, then reached its margin.
    run 10   [INFO RSZ-0046] Found 2838 endpoints with hold violations.
             [INFO RSZ-0032] Inserted 4357 hold buffers.
 
-3 Next run
+3 Late gated flops
+==================
+
+The gated and ungated ``core_clk`` flops of run 10's clock stage span 499.7
+to 559.5 ps and 501.4 to 519.4 ps at SS, 58.1 ps in all against the goal of
+50 ps (spec section 2.4). A dump of every clock sink's arrival on run 10's
+clock-stage database, after its repair, finds 1,450 gated flops at 540 ps
+or later, and 1,392 of them sit under three ``cand_merge`` slot gates
+(``g_buffer[0]``, ``[1]`` and ``[3]``, 464 flops each). The clock stage moves a unit gate only when its flops miss
+the target by more than 45 ps, and only to a net within 40 um.
+
+Trial C repeated trial B with that tolerance at 20 ps. It moved 63 gate
+clock pins (run 10: 10) and inserted 948 hold buffers, but the late tail
+stayed, because no net near those gates arrives early enough.
+
+.. code-block:: text
+
+   run 10   [INFO FLW-0934] core_clk ungated flops: 184, 501.4 to 519.4 ps, median 510.3 ps
+            [INFO FLW-0934] core_clk gated flops: 10143, 499.7 to 559.5 ps, median 513.3 ps
+   trial C  [INFO FLW-0934] core_clk ungated flops: 184, 494.9 to 518.7 ps, median 511.6 ps
+            [INFO FLW-0934] core_clk gated flops: 10143, 494.9 to 557.4 ps, median 515.2 ps
+
+The span grew to 62.5 ps, so the tolerance stays at 45 ps. The three slot
+gates need an earlier feed from the trunk, or their 464 flops split over
+more gates, and neither was tried.
+
+4 Next run
 ==========
 
 The kit's hold buffers in the clock stage's repair and a 6 ps margin there,
@@ -86,7 +112,7 @@ stage's hold buffers under the goal of 2,000 in trial B. The change is not
 in the flow yet, because the clean-checkout sign-off run was started on
 commit 53cacf7 before the trials. The next top run is to take it.
 
-Not checked: neither trial was routed, so the buffers that global route's
-repair and the ECO add with trial B's margin are not known. Setup after
-trial B reads 0.4 ps worse than after run 10's clock stage, which the repair
-after global route is expected to take, as it took run 10's -63.7 ps there.
+Not checked: no trial was routed, so the buffers that global route's repair
+and the ECO add with trial B's margin are not known. Setup after trial B
+reads 0.4 ps worse than after run 10's clock stage, which the repair after
+global route is expected to take, as it took run 10's -63.7 ps there.

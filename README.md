@@ -133,7 +133,7 @@ The following are known and not yet answered.
   list leaves out the kit's hold buffers, and the clock stage repairs to a
   15 ps margin. A trial of the clock stage on run 10's placement with
   `HB3xp67` and `HB4xp67` allowed and a 6 ps margin inserted 919; it is not
-  yet in the flow and was not routed (`runs/emtf_top_hold.rst`). In every
+  yet in the flow and was not routed (`runs/emtf_top_10_trials.rst`). In every
   such run the repair also spends buffers on one endpoint whose slack does
   not move, for a reason not found.
 - Sign-off takes the SRAMs' power from their typical Liberty views (7.5 mW
