@@ -136,6 +136,10 @@ The following are known and not yet answered.
   yet in the flow and was not routed (`runs/emtf_top_10_trials.rst`). In every
   such run the repair also spends buffers on one endpoint whose slack does
   not move, for a reason not found.
+- The pin script gives a region to the ports of the last top core chain
+  (49) and the link chain (50) only, so the ports of top core chains 40 to
+  48, added when the top's flops were split into ten chains, lie where the
+  pin placer put them (`doc/integration.rst` section 3.2).
 - Sign-off takes the SRAMs' power from their typical Liberty views (7.5 mW
   for an image SRAM), three times the requirements' 2.5 mW for IR analysis.
   The grid reinforcement of the ECO meets the top's share with that power.
