@@ -910,6 +910,17 @@ session under 1.4 GB. The top's views named above were built with
 run's own folder rather than from a clean checkout. Their three SPEF files
 are copies of the one extraction of that database.
 
+``make signoff`` builds ``make views`` as part of its run. In release run
+``release_1`` (a fresh clone of commit 53cacf7, run record *Release run 1:
+make signoff from a clean clone*) every view of both levels was built from a
+clean checkout, the tile's in 1 min 26 s and the top's in 1 min 18 s. Its
+``compare-views`` step fails as on run ``emtf_tile_4``, on the earliest
+``cand_`` clock-to-output at SS (24.8 ps against 20.8 ps allowed), so
+``make views`` ends with an error after the views are written. The views of
+that run belong to a pair whose flat timing fails (section 10), so the
+figures of this document stay those of runs ``emtf_tile_4`` and
+``emtf_top_10``.
+
 10 Known limitations and open items
 ===================================
 
@@ -918,14 +929,18 @@ The top signs off on run ``emtf_top_10``. The whole sign-off run
 database, and frozen, rebuilt, antenna (the kit has no antenna rules),
 faults and record do not apply (run record *emtf_top run 10: a driver for
 each SRAM clock pin*, section 8). The design is not released, because the
-partial-load power ratio below is missed and the two levels have not yet
-been rebuilt and signed off from one clean checkout.
+partial-load power ratio below is missed, and because the one clean-checkout
+``make signoff`` run so far (release run ``release_1`` at commit 53cacf7)
+gives SIGNOFF PASS at both levels, with ``--release`` too, but fails the
+project's flat timing across both levels (item ``flat_timing`` below).
 
 10.1 Open items
 ---------------
 
-The following items stand in signoff/pending, with the figures of run
-``emtf_top_10``. None of them is a check of the sign-off command, which
+The following items stand in signoff/pending. The table gives the figures
+of run ``emtf_top_10``, and signoff/pending those of release run
+``release_1`` where it has them (4,293 hold buffers and a 59.8 ps span of
+gated and ungated flops). None of them is a check of the sign-off command, which
 passes.
 
 .. list-table::
@@ -951,7 +966,7 @@ passes.
        15 ps margin. A clock-stage trial on run 10's placement with
        ``HB3xp67`` and ``HB4xp67`` allowed and a 6 ps margin inserted 919.
        That change is not in the flow, and the trial was not routed (run
-       record *Hold repair at the top's clock stage*, sections 1 to 3).
+       record *Clock-stage trials on the placement of run 10*, sections 1 to 4).
    * - ``clock_gated_skew``
      - In the clock stage of run 10, at SS with placement parasitics, the
        ``core_clk`` flops behind unit gates arrive at 499.7 to 559.5 ps
@@ -959,6 +974,17 @@ passes.
        510.3 ps) agree, but the latest gated flop arrives 58.1 ps after the
        earliest ungated one, against a goal of 50 ps between gated and
        ungated sinks (section 4.2).
+   * - ``flat_timing``
+     - On release run ``release_1``, flat timing of both levels misses
+       setup by 18.0 ps at SS from the replay's bus copies into the pin
+       gates of ``u_tile_2`` and ``u_tile_5``, and hold by 9.6 ps at SS and
+       7.5 ps at FF from their ``cand_data`` into the top's candidate
+       registers. Sign-off times the tile by its Liberty model, whose
+       earliest ``cand_`` clock-to-output is 24.8 ps later than the layout
+       at SS. The rebuilt tile has less margin (+10.6 ps setup, +0.9 ps
+       hold) than run ``emtf_tile_4``, on whose pair with run 10 flat timing
+       passes (run record *Release run 1: make signoff from a clean clone*,
+       section 3.3).
 
 10.2 Sign-off of run emtf_top_10
 --------------------------------

@@ -165,6 +165,24 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - 0
      - 0
      - 9,280 (sign-off's cell area, routed database)
+   * - ``release_1``, tile (record ``release_1.rst``)
+     - 53cacf7
+     - GDS and views from a clean clone by ``make signoff``; whole sign-off run SIGNOFF PASS (28 checks), ``--release`` SIGNOFF PASS
+     - +10.6 (sign-off)
+     - 0
+     - +0.9 (sign-off, FF)
+     - 0
+     - 0
+     - 5,237 (58.5%)
+   * - ``release_1``, top (record ``release_1.rst``)
+     - 53cacf7
+     - GDS after the ECO (37 flavour swaps, no net changed) and views from a clean clone by ``make signoff``; whole sign-off run SIGNOFF PASS (30 checks)
+     - +11.1 (sign-off, after the ECO; -1.7 before)
+     - 0
+     - +3.1 (sign-off, FF, after the ECO; -1.0 before)
+     - 0
+     - 0
+     - 9,274 (sign-off's cell area)
    * - ``emtf_tile_eco``
      - 3b0dd41
      - ECO on the database of ``emtf_tile_4``, route stopped at 15 GB in its second pass

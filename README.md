@@ -22,39 +22,44 @@ cell density with faint routing, with the tile's keep-out from its abstract.
 
 ## Status
 
-Both levels give SIGNOFF PASS on their final layouts, each from a whole run
-of its sign-off configuration: the tile on run `emtf_tile_4` (run `tile.s7`,
-commit e1ab156) and the top on run `emtf_top_10` (run `emtf_top`, commit
-f1de6af). The design is not released: the partial-load power ratio of the
-own checks is missed, and no single `make signoff` from a clean checkout has
-rebuilt both levels on one commit yet.
+The design is not signed off and not released. Its best state is the
+following.
 
-The tile is signed off. Run `emtf_tile_4` took the RTL through a full
-detailed route with no router marker to GDS and its hand-off views, and the
-whole sign-off configuration of the tile gives SIGNOFF PASS on it, last from
-a clean export of commit e1ab156 (27 checks, run `tile.s7`; first at 7703508,
-run `tile.s5`, `runs/emtf_tile_4.rst` section 7, picture
-`runs/emtf_tile.png`). The project's own checks pass on the tile's final
-layout (`runs/checks.rst`).
+- Both levels give SIGNOFF PASS on their final layouts from whole runs of
+  their sign-off configurations: the tile on run `emtf_tile_4` (run
+  `tile.s7`, commit e1ab156, 27 checks) and the top on run `emtf_top_10`
+  (run `emtf_top`, commit f1de6af, 29 checks: setup +5.4 ps at SS, hold
+  +3.2 ps at FF, clock slew 53.2 ps at TT, DRC and LVS clean, static drop
+  1.14% / 1.58% against 1.8%, mutants 26 of 30 and 20 of 20). The project's
+  own checks pass on that pair (scan shift through 51 chains, four-state
+  reset, utilization, flat timing of both levels at +5 ps setup and +3 ps
+  hold, idle power, gating, threshold mix and IR), except the partial-load
+  power ratio, 58.0% against 40% (`runs/emtf_top_10.rst` section 7). That
+  pair was not built by one `make signoff`: the top's synthesis to placement
+  came from run 8's build, whose stage keys are equal, and its stages ran on
+  four and twelve threads.
+- `make signoff NUM_CORES=12` in a fresh clone of commit 53cacf7 (release
+  run `release_1`, `runs/release_1.rst`) rebuilt both levels from RTL to
+  GDS, the top's ECO stage included, and built the hand-off views. It gives
+  SIGNOFF PASS at both levels, the tile with 28 checks (setup +10.6 ps, hold
+  +0.9 ps) and the top with 30 checks (setup +11.1 ps, hold +3.1 ps), and
+  `signoff run --release` gives SIGNOFF PASS at both levels too. The tile's own checks pass, but
+  the top's flat timing across both levels fails on that pair (setup
+  -18.0 ps into the tiles' pin gates, hold -9.6 ps at SS and -7.5 ps at FF
+  from the tiles' `cand_` outputs), which sign-off, timing the tile by its
+  Liberty model, does not see. The rebuilt tile has less margin than run
+  `emtf_tile_4`, and its model gives the earliest clock-to-output of `cand_`
+  24.8 ps later than its layout (the view comparison fails, as before).
 
-The top is signed off on run `emtf_top_10` (`runs/emtf_top_10.rst`). The
-run gives each SRAM clock pin a clock driver of its own, repairs slew and
-load after global route with 40% and 35% margins, and routed with no marker.
-On its routed database (sign-off run `top.b12`) only slack was open: setup
--9.4 ps on 2 paths in `u_cand_merge`, hold -1.6 ps at FF. The ECO stage then
-swapped 16 cells between the kit's threshold flavours, which keeps every
-wire, and the whole sign-off run on the result (run `emtf_top`, clean export
-of commit f1de6af, 29 minutes) gives SIGNOFF PASS with 29 checks: setup
-+5.4 ps at SS, hold +3.2 ps at FF, clock slew 53.2 ps at TT, DRC and LVS
-clean, static drop 1.14% / 1.58% against 1.8%, mutants 26 of 30 and 20 of 20.
-Its synthesis, floorplan and placement came from run 8's build, whose stage
-keys are equal. The own checks pass on the same netlists for scan shift
-(51 chains), four-state reset, utilization and flat timing across both
-levels (setup +5 ps, hold +3 ps); their power step had not ended when this
-was written; run later, it misses the partial-load power ratio again (58.0%
-against 40%) and passes its other items (`runs/emtf_top_10.rst` section 7).
-Every open item stands in
-`signoff/pending`.
+The misses that stand in `signoff/pending` are the partial-load power ratio,
+flat timing of the release run, 4,293 hold buffers after the top's tree in
+the release run (goal under 2,000) and the 59.8 ps span between gated and
+ungated `core_clk` flops there (goal 50 ps). For the partial-load ratio three
+changes were made (the tile's pin and stage gating, the top's replay gates
+and the root gates' token rule, `runs/power.rst`), and the levers found add
+to about 46.5% (`runs/power_ratio.rst`). A trial of the kit's hold buffers
+at the clock stage brings the hold buffers to 919
+(`runs/emtf_top_10_trials.rst`).
 
 ## RTL freeze
 
