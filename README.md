@@ -47,7 +47,8 @@ following.
   the top's flat timing across both levels fails on that pair (setup
   -18.0 ps into the tiles' pin gates, hold -9.6 ps at SS and -7.5 ps at FF
   from the tiles' `cand_` outputs), which sign-off, timing the tile by its
-  Liberty model, does not see. The rebuilt tile has less margin than run
+  Liberty model, does not see, and its partial-load ratio is 58.1% (idle
+  11.7%). The top's other own checks pass. The rebuilt tile has less margin than run
   `emtf_tile_4`, and its model gives the earliest clock-to-output of `cand_`
   24.8 ps later than its layout (the view comparison fails, as before).
 
@@ -106,7 +107,7 @@ the SRAMs have only typical views, so they are estimates.
 | Tile floorplan (aspect 1.0 to 1.2, 54%, keep-out, pin sides, M1 to M6) | as specified | 100.5 x 93.7 um die, 53.9% at the start and 59.0% routed; the floorplan check passes | `emtf_tile_4`; `runs/checks.rst` | bfce430 | met |
 | Line and branch coverage | 90% each | 100% of lines and branches | function sign-off run `fn2` | 7703508 | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20; top 26 of 30 and 20 of 20 (also in the top's whole sign-off run at f1de6af); the top's four survivors and the tile's survivor 101 are shown without effect by reading (`tb/README.rst` section 5), the tile's 97 is open | draws at c30e555 (`tb/README.rst`); run `emtf_top` | c30e555; f1de6af | met, with no margin at the top |
-| Sign-off | SIGNOFF PASS on each level | tile: SIGNOFF PASS, 27 checks; top: SIGNOFF PASS, 29 checks, on run 10's ECO database; neither from one clean-checkout `make signoff` | `emtf_tile_4` run `tile.s7`; `emtf_top_10` run `emtf_top` | e1ab156; f1de6af | met on each level |
+| Sign-off | SIGNOFF PASS on each level, and the own checks passing, from one clean-checkout `make signoff` | tile: SIGNOFF PASS, 27 checks; top: SIGNOFF PASS, 29 checks, on run 10's ECO database, not from one `make signoff`. Release run `release_1`: SIGNOFF PASS at both levels (28 and 30 checks, `--release` too), own flat timing fails (-18.0 ps setup, -9.6 ps hold) | `emtf_tile_4` run `tile.s7`; `emtf_top_10` run `emtf_top`; `release_1` | e1ab156; f1de6af; 53cacf7 | sign-off met on each level; not signed off |
 
 The tile is above the 26,000-cell estimate at every pattern count tried
 (35,727 at six, 38,347 at eight and 41,825 at ten patterns), and six patterns,
@@ -160,8 +161,12 @@ The following are known and not yet answered.
   pass on the result (+14.8 ps setup, +8.7 ps hold). DRC, LVS, IR and the
   logic checks were not run on it (`runs/emtf_tile_eco.rst`).
 - The tile's timing model gives an earliest clock-to-output 16 to 22 ps later
-  than the tile's own timing at SS, so the top sees hold from tile outputs up
-  to 22 ps better than it is (`doc/integration.rst`).
+  than the tile's own timing at SS (24.8 ps for the tile of release run
+  `release_1`), so sign-off sees hold from tile outputs that much better
+  than it is. On the release run's pair this hides hold misses of up to
+  9.6 ps and, for a reason not traced, setup misses of up to 18.0 ps into
+  the tiles' pin gates, which only the own flat timing finds
+  (`runs/release_1.rst` section 3.3).
 - The bench's check on unknown values cannot fail under Verilator, which has
   no unknown state. Unknown outputs after reset are checked on netlists by the
   four-state reset simulation in Icarus.
