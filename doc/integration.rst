@@ -937,10 +937,11 @@ project's flat timing across both levels (item ``flat_timing`` below).
 10.1 Open items
 ---------------
 
-The following items stand in signoff/pending. The table gives the figures
-of run ``emtf_top_10``, and signoff/pending those of release run
-``release_1`` where it has them (4,293 hold buffers and a 59.8 ps span of
-gated and ungated flops). None of them is a check of the sign-off command, which
+The following items are open. ``power_ratio_partial`` and ``flat_timing``
+stand in signoff/pending, because a project script fails on them. The two
+clock-tree goals are checked by no script and are listed here only. The
+table gives the figures of run ``emtf_top_10``. Release run ``release_1``
+reads 4,293 hold buffers and a 59.8 ps span of gated and ungated flops. None of them is a check of the sign-off command, which
 passes.
 
 .. list-table::
@@ -958,7 +959,7 @@ passes.
        run 10) and the tiles' 13-cycle drain hold the ratio up, and the
        levers found add to about 46.5% (run record *Partial-load and idle
        power ratios of top run 7*, section 5).
-   * - ``hold_buffers``
+   * - hold buffers (goal)
      - 4,357 hold buffers after the top's clock tree against the goal of
        fewer than 2,000 (4,688 in run 9). The lane inputs take most of them,
        because the flow's cell list leaves out the kit's hold buffers
@@ -967,7 +968,7 @@ passes.
        ``HB3xp67`` and ``HB4xp67`` allowed and a 6 ps margin inserted 919.
        That change is not in the flow, and the trial was not routed (run
        record *Clock-stage trials on the placement of run 10*, sections 1 to 4).
-   * - ``clock_gated_skew``
+   * - gated and ungated flops (goal)
      - In the clock stage of run 10, at SS with placement parasitics, the
        ``core_clk`` flops behind unit gates arrive at 499.7 to 559.5 ps
        and the ungated flops at 501.4 to 519.4 ps. The medians (513.3 and

@@ -67,8 +67,9 @@ The stage times are given below, read from the flow's logs.
 
 The tile routed with no marker after four optimization passes. Its whole
 sign-off run (``build/signoff/emtf_tile`` of the run) gives SIGNOFF PASS with
-28 checks, and its own checks pass 12 of 12. The figures differ from those
-of run ``emtf_tile_4``, which ran its stages on fewer threads.
+28 checks, and its own checks pass 12 of 12. Its figures differ from those
+of run ``emtf_tile_4``, and the cause of the
+difference was not traced.
 
 .. list-table::
    :header-rows: 1
@@ -108,6 +109,10 @@ The tile's timing model was compared with the tile's own timing of its
 layout (``make compare-views``). It fails as for run ``emtf_tile_4``, on the
 earliest clock-to-output of ``cand_`` at SS, which the model gives 24.8 ps
 later than the layout (20.8 ps allowed).
+
+The pictures of the run's final GDS (``runs/release_1_tile.png`` and
+``runs/release_1_top.png``) were drawn by ``flow/common/picture.py`` with the
+Makefile's picture settings at 400 and 600 pixels wide.
 
 3 Top
 =====

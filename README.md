@@ -52,14 +52,15 @@ following.
   `emtf_tile_4`, and its model gives the earliest clock-to-output of `cand_`
   24.8 ps later than its layout (the view comparison fails, as before).
 
-The misses that stand in `signoff/pending` are the partial-load power ratio,
-flat timing of the release run, 4,293 hold buffers after the top's tree in
-the release run (goal under 2,000) and the 59.8 ps span between gated and
-ungated `core_clk` flops there (goal 50 ps). For the partial-load ratio three
-changes were made (the tile's pin and stage gating, the top's replay gates
-and the root gates' token rule, `runs/power.rst`), and the levers found add
-to about 46.5% (`runs/power_ratio.rst`). A trial of the kit's hold buffers
-at the clock stage brings the hold buffers to 919
+Two project scripts fail, and their rows stand in `signoff/pending`: the
+partial-load power ratio and flat timing of the release run. For the
+partial-load ratio three changes were made (the tile's pin and stage gating,
+the top's replay gates and the root gates' token rule, `runs/power.rst`),
+and the levers found add to about 46.5% (`runs/power_ratio.rst`). Two goals
+of the top's clock tree, which no script checks, are missed too: 4,293 hold
+buffers after the tree in the release run (goal under 2,000) and a 59.8 ps
+span between gated and ungated `core_clk` flops there (goal 50 ps). A trial
+of the kit's hold buffers at the clock stage brings the hold buffers to 919
 (`runs/emtf_top_10_trials.rst`).
 
 ## RTL freeze
