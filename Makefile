@@ -162,7 +162,7 @@ TOP_FLOORPLAN_TCL = flow/emtf_top/setup.tcl flow/emtf_top/floorplan.tcl flow/com
                     flow/emtf_top/macros.tcl flow/emtf_top/pdn.tcl
 TOP_PLACE_TCL     = flow/emtf_top/stitch.tcl flow/common/scan_stitch.tcl flow/emtf_top/pins.tcl \
                     flow/emtf_top/gates.tcl flow/common/checks.tcl
-TOP_CTS_TCL       = flow/emtf_top/clock_pre.tcl flow/emtf_top/clock.tcl
+TOP_CTS_TCL       = flow/emtf_top/clock_pre.tcl flow/emtf_top/clock.tcl flow/emtf_top/model_margins.tcl
 
 # The tile's hand-off views; the early ones serve until the tile is routed.
 export EMTF_TILE_VIEWS ?= $(TILE)/views

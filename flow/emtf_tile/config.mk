@@ -84,3 +84,10 @@ export PRE_FINAL_REPORT_TCL = flow/emtf_tile/keepout_check.tcl
 # Reports
 # -----------------------------------------------------------------------------
 export SKIP_REPORT_METRICS = 0
+
+# -----------------------------------------------------------------------------
+# Views
+# -----------------------------------------------------------------------------
+# Input transition up to which the timing model's arcs are used, in ps
+# (views.tcl); the top keeps its edges at the tile's inputs within it.
+export EMTF_MODEL_MAX_TRANSITION = 150

@@ -43,8 +43,44 @@ if {[string index $stage 0] >= 4} {
 set_clock_latency -source 0 [all_clocks]
 
 # Timing model
-write_timing_model $outdir/${design}_$view_corner.lib
+set model $outdir/${design}_$view_corner.lib
+write_timing_model $model
 utl::info FLW 910 "timing model of $stage at $view_corner written"
+
+# Input transition limit
+# write_timing_model gives each input's setup and hold arc as one value, taken
+# at the 0 ps edge of a port without a driving cell. A slower edge lengthens
+# the tile's first stages behind the pin: in release run 1 a pin-gate enable
+# behind hit_valid, reached with a slow edge at the top, met setup 63 ps later
+# than the model's arc. The model therefore states the transition up to which
+# its arcs are used, on every input but the clock, and the top keeps its
+# edges within it; the top's setup margin at the tile's clock pin covers the
+# delay that an edge within the limit adds (flow/emtf_top/model_margins.tcl).
+# Hold arcs taken at a 0 ps edge are the earliest, so they need no margin.
+set limit $::env(EMTF_MODEL_MAX_TRANSITION)
+set file [open $model]
+set lines [split [read $file] "\n"]
+close $file
+set out {}
+set pin ""
+set limited 0
+foreach line $lines {
+  if {[regexp {^\s*(pin|bus)\s*\(\s*"?([^")]+)"?\s*\)} $line -> kind name]} {
+    set pin $name
+  }
+  lappend out $line
+  if {[regexp {^(\s*)direction\s*:\s*input\s*;} $line -> indent] && $pin ne "core_clk"} {
+    lappend out "${indent}max_transition : $limit;"
+    incr limited
+  }
+}
+if {$limited == 0} {
+  utl::error FLW 912 "no input pin found in $model for its transition limit"
+}
+set file [open $model w]
+puts -nonewline $file [join $out "\n"]
+close $file
+utl::info FLW 913 "transition limit of $limit ps on $limited input pins and buses of the model"
 
 if {$view_corner ne "slow"} {
   exit

@@ -687,6 +687,13 @@ foreach inst [$block getInsts] {
 # Port budgets move to the mean clock arrival once the tree is built.
 set ::clock_tree_built 1
 source $::env(EMTF_SDC)
+source $::env(EMTF_MODEL_MARGINS)
+
+# The kit's hold buffers HB3xp67 and HB4xp67 are off the platform's list of
+# cells to use, with every other fractional-drive cell. Trial B on run 10's
+# placement (runs/emtf_top_10_trials.rst) repaired hold with 919 buffers with
+# them and a 6 ps margin, against 4,357 with BUFx2 and 15 ps.
+unset_dont_use [get_lib_cells {*/HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 
 estimate_parasitics -placement
 if {$::env(EMTF_CTS_REPAIR)} {

@@ -84,7 +84,9 @@ export CAP_MARGIN                    = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = flow/emtf_top/clock_pre.tcl
 export POST_CTS_TCL           = flow/emtf_top/clock.tcl
-export HOLD_SLACK_MARGIN      = 15
+# 6 ps with the kit's hold buffers (clock.tcl); 15 ps with BUFx2 alone spent
+# 4,293 hold buffers in release run 1.
+export HOLD_SLACK_MARGIN      = 6
 export SETUP_SLACK_MARGIN     = 0
 
 # Strong buffers on the M5 wire estimate keep the insertion delay short;
@@ -94,6 +96,18 @@ export SETUP_SLACK_MARGIN     = 0
 # clock stage brings every sink class to one target instead.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -buf_list BUFx12_ASAP7_75t_L -no_insertion_delay
+
+# Repair margins at the tiles' timing model, over the clock's uncertainty:
+# setup at each tile's clock pin and hold at the registers that capture the
+# tiles' cand_ outputs (model_margins.tcl, sourced by the clock, global-route
+# and ECO stages). The model's setup arcs are taken at a 0 ps input edge and
+# hold within its 150 ps input transition limit; in release run 1 a pin
+# reached with a 164 ps edge met setup 63 ps later than the model, about
+# 0.38 ps per ps of edge, so 150 ps costs about 57 ps. The model gave the
+# earliest cand_ clock-to-output 24.8 ps later than the layout.
+export EMTF_MODEL_MARGINS      = flow/emtf_top/model_margins.tcl
+export EMTF_MODEL_SETUP_MARGIN = 60
+export EMTF_MODEL_HOLD_MARGIN  = 30
 
 # The tile's insertion delay at SS, in ps. Empty takes the middle of the
 # slow view's min and max clock-tree paths, which a view of the placed tile

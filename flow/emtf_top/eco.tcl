@@ -10,6 +10,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 source $::env(EMTF_SDC)
 set_propagated_clock [all_clocks]
+source $::env(EMTF_MODEL_MARGINS)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }

@@ -12,6 +12,7 @@ load_design 6_1_fill.odb 6_1_fill.sdc
 set ::clock_tree_built 1
 source $::env(EMTF_SDC)
 set_propagated_clock [all_clocks]
+source $::env(EMTF_MODEL_MARGINS)
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)

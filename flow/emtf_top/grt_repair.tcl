@@ -13,6 +13,7 @@
 # long copy nets left global route inside 20% and reached 354 ps and
 # 92.6 fF against 320 ps and 92.2 fF once routed in run 9 (sign-off run
 # top.b11).
+source $::env(EMTF_MODEL_MARGINS)
 global_route -start_incremental
 estimate_parasitics -global_routing
 report_worst_slack -max

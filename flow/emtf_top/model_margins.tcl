@@ -1,0 +1,70 @@
+# -----------------------------------------------------------------------------
+# model_margins.tcl : emtf_top repair margins at the tiles' timing model
+# -----------------------------------------------------------------------------
+# The top's flow and sign-off time each tile by its Liberty model. In release
+# run 1 the model gave the earliest cand_ clock-to-output 24.8 ps later than
+# the tile's layout at SS, and the flat timing of both levels read hold on
+# cand_ paths into the top's candidate registers at -9.6 ps (SS) and -7.5 ps
+# (FF), and setup at the tiles' pin-gate enables at -18.0 ps, where the
+# model read both with positive slack. The setup miss came from the slow
+# edge (164 ps) at the tile's pin, which the model's arcs, taken at a 0 ps
+# edge, leave out; the model now limits its input transition to 150 ps
+# (flow/emtf_tile/views.tcl). Repair at the top therefore works to extra
+# margin at those checks:
+#   - setup uncertainty at each tile's core_clk pin, which the model's setup
+#     checks use, is the clock's own plus EMTF_MODEL_SETUP_MARGIN;
+#   - hold uncertainty at the clock pin of every register that a tile's cand_
+#     outputs reach is the clock's own plus EMTF_MODEL_HOLD_MARGIN.
+# A pin's uncertainty replaces the clock's, so the clock's own is read from
+# the clock constraints. These margins are the implementation's only: the
+# sign-off configuration and the own flat timing check read the constraints
+# without them. Sourced by the clock, global-route and ECO stages after the
+# flow constraints.
+
+proc model_margin_clock_uncertainty {kind} {
+  set path constraints/emtf_top/clocks.sdc
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set pattern "set_clock_uncertainty\\s+-$kind\\s+(\\S+)\\s+\\\[get_clocks core_clk\\\]"
+  if {![regexp $pattern $text -> value]} {
+    utl::error FLW 980 "model margins: no $kind uncertainty of core_clk in $path"
+  }
+  return $value
+}
+
+set model_setup [expr {[model_margin_clock_uncertainty setup] + $::env(EMTF_MODEL_SETUP_MARGIN)}]
+set model_hold  [expr {[model_margin_clock_uncertainty hold]  + $::env(EMTF_MODEL_HOLD_MARGIN)}]
+
+set model_tiles [get_cells -quiet -filter "ref_name == emtf_tile" *]
+if {[llength $model_tiles] != 8} {
+  utl::error FLW 981 "model margins: [llength $model_tiles] tile instances, 8 expected"
+}
+
+# Setup at the tiles' input checks
+set model_clock_pins {}
+foreach tile $model_tiles {
+  set pin [get_pins -quiet [get_full_name $tile]/core_clk]
+  if {[llength $pin] != 1} {
+    utl::error FLW 982 "model margins: no core_clk pin on [get_full_name $tile]"
+  }
+  lappend model_clock_pins $pin
+}
+set_clock_uncertainty -setup $model_setup $model_clock_pins
+
+# Hold at the registers that capture cand_: the candidate registers of the
+# spine beside each tile (g_cand[t].data_q and valid_q in the RTL) and their
+# clock gate, whose enable takes cand_valid.
+set model_capture {}
+foreach pin [all_registers -clock_pins] {
+  if {[regexp {^g_cand\\?\[[0-9]+\\?\]\.(data_q|valid_q|u_cand_gate/)} [get_full_name $pin]]} {
+    lappend model_capture $pin
+  }
+}
+if {[llength $model_capture] < 400} {
+  utl::error FLW 984 "model margins: [llength $model_capture] candidate register clock pins found"
+}
+set_clock_uncertainty -hold $model_hold $model_capture
+utl::info FLW 985 [format "model margins: setup uncertainty %s ps at %d tile clock pins,\
+ hold uncertainty %s ps at %d cand_ capture registers" \
+  $model_setup [llength $model_clock_pins] $model_hold [llength $model_capture]]
