@@ -47,6 +47,104 @@ set model $outdir/${design}_$view_corner.lib
 write_timing_model $model
 utl::info FLW 910 "timing model of $stage at $view_corner written"
 
+# Earliest clock-to-output
+# write_timing_model gives each output one clock-to-output arc, the latest
+# path's, so a top read the earliest cand_ output 24.8 ps later than the
+# layout at SS (release run 1), which hides hold misses there. Each output
+# gets a second arc of the same tables less the port's spread between its
+# latest and earliest path at this corner, rise and fall apart, measured
+# here at the constraints' output load without the derates, as the written
+# arcs are. The copy carries an SDF condition of its own, since a timer keeps
+# one of two arcs that are alike in every attribute; with both, it takes the
+# earlier for hold and the later for setup.
+foreach derate_type {cell_delay net_delay} {
+  set_timing_derate -early 1.0 -$derate_type
+  set_timing_derate -late  1.0 -$derate_type
+}
+proc port_arrival {port edge delay} {
+  set ends [find_timing_paths -${edge}_to $port -path_delay $delay -group_path_count 1]
+  if {![llength $ends]} {
+    return ""
+  }
+  return [[[lindex $ends 0] path] arrival]
+}
+set spread [dict create]
+foreach port [all_outputs] {
+  set name [get_name $port]
+  foreach edge {rise fall} {
+    set late  [port_arrival $port $edge max]
+    set early [port_arrival $port $edge min]
+    if {$late eq "" || $early eq ""} {
+      continue
+    }
+    dict set spread $name $edge [expr {max(0.0, ($late - $early) * 1e12)}]
+  }
+}
+if {[dict size $spread] == 0} {
+  utl::error FLW 914 "no clock-to-output path found for the earliest arcs"
+}
+set file [open $model]
+set lines [split [read $file] "\n"]
+close $file
+set out {}
+set pin ""
+set group {}
+set copied 0
+set largest 0.0
+foreach line $lines {
+  if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+    set pin $name
+  }
+  if {$group eq "" && [dict exists $spread $pin] && [regexp {^(\s*)timing\s*\(\s*\)\s*\{} $line -> indent]} {
+    set group [list $line]
+    set group_indent $indent
+    continue
+  }
+  if {$group ne ""} {
+    lappend group $line
+    if {[string trimright $line] eq "${group_indent}\}"} {
+      lappend out {*}$group
+      if {[string match {*rising_edge*} [join $group]]} {
+        set table ""
+        foreach item $group {
+          if {[regexp {^(\s*)timing_type\s*:\s*rising_edge\s*;} $item -> item_indent]} {
+            lappend out $item "${item_indent}sdf_cond : \"EARLIEST\";"
+            continue
+          }
+          if {[regexp {^\s*cell_(rise|fall)\s*\(} $item -> table]} {
+          } elseif {[regexp {^\s*(rise|fall)_transition\s*\(} $item]} {
+            set table ""
+          }
+          if {$table ne "" && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $item -> head values tail]} {
+            set shift 0.0
+            if {[dict exists $spread $pin $table]} {
+              set shift [dict get $spread $pin $table]
+            }
+            set largest [expr {max($largest, $shift)}]
+            set shifted {}
+            foreach value [split $values ","] {
+              lappend shifted [format %.5f [expr {[string trim $value] - $shift}]]
+            }
+            set item "$head[join $shifted ,]$tail"
+          }
+          lappend out $item
+        }
+        incr copied
+      }
+      set group {}
+    }
+    continue
+  }
+  lappend out $line
+}
+if {$copied == 0} {
+  utl::error FLW 915 "no clock-to-output arc found in $model for the earliest arcs"
+}
+set file [open $model w]
+puts -nonewline $file [join $out "\n"]
+close $file
+utl::info FLW 916 [format "earliest arcs on %d outputs, largest spread %.1f ps" $copied $largest]
+
 # Input transition limit
 # write_timing_model gives each input's setup and hold arc as one value, taken
 # at the 0 ps edge of a port without a driving cell. A slower edge lengthens

@@ -103,11 +103,12 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
 # and ECO stages). The model's setup arcs are taken at a 0 ps input edge and
 # hold within its 150 ps input transition limit; in release run 1 a pin
 # reached with a 164 ps edge met setup 63 ps later than the model, about
-# 0.38 ps per ps of edge, so 150 ps costs about 57 ps. The model gave the
-# earliest cand_ clock-to-output 24.8 ps later than the layout.
+# 0.38 ps per ps of edge, so 150 ps costs about 57 ps. The model's earliest
+# clock-to-output arcs now agree with the layout to 7 ps (views.tcl; run 1's
+# model gave cand_ 24.8 ps late), and the hold margin covers what remains.
 export EMTF_MODEL_MARGINS      = flow/emtf_top/model_margins.tcl
 export EMTF_MODEL_SETUP_MARGIN = 60
-export EMTF_MODEL_HOLD_MARGIN  = 30
+export EMTF_MODEL_HOLD_MARGIN  = 10
 
 # The tile's insertion delay at SS, in ps. Empty takes the middle of the
 # slow view's min and max clock-tree paths, which a view of the placed tile

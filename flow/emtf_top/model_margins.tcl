@@ -8,9 +8,10 @@
 # (FF), and setup at the tiles' pin-gate enables at -18.0 ps, where the
 # model read both with positive slack. The setup miss came from the slow
 # edge (164 ps) at the tile's pin, which the model's arcs, taken at a 0 ps
-# edge, leave out; the model now limits its input transition to 150 ps
-# (flow/emtf_tile/views.tcl). Repair at the top therefore works to extra
-# margin at those checks:
+# edge, leave out; the model now limits its input transition to 150 ps, and
+# its earliest clock-to-output arcs follow the layout's earliest paths
+# (flow/emtf_tile/views.tcl). Repair at the top works to extra margin at
+# those checks:
 #   - setup uncertainty at each tile's core_clk pin, which the model's setup
 #     checks use, is the clock's own plus EMTF_MODEL_SETUP_MARGIN;
 #   - hold uncertainty at the clock pin of every register that a tile's cand_
