@@ -128,16 +128,39 @@ straps of its own.
 ----------------
 
 The tile's timing model is written at SS, TT and FF, one session a corner,
-from an SDC without a driving cell on the clock port, because
-``write_timing_model`` adds the driver's delay to every arc. It holds no
-derates. The script ``scripts/compare_views.py`` times the same ports on the
-final netlist with its extracted parasitics and on the model, both from an
-ideal clock edge at ``core_clk`` with 10 fF loads, and compares the worst arc
-of each port group. The table below gives the run on the views of run
-``emtf_tile_4`` (build/flow/emtf_tile/views/compare.txt of that run), the
-layout that sign-off run ``tile.s5`` signed off, in ps.
-Setup and hold are the requirements at the port against the edge at the clock
-port. Negative setup means that data may arrive after that edge.
+by ``flow/emtf_tile/views.tcl``, from an SDC without a driving cell on any
+port, because ``write_timing_model`` adds a driver's delay to every arc. It
+holds no derates. Two edits follow the written model:
+
+- Earliest clock-to-output. ``write_timing_model`` gives each output one
+  arc, taken from the latest path, so the first models gave the earliest
+  ``cand_`` clock-to-output 22.4 to 24.8 ps later than the layout at SS and
+  hid hold misses at the top. Each output now has a second arc with the same
+  tables less the port's spread between its latest and its earliest path at
+  that corner (rise and fall apart, without derates, at the 10 fF load). The
+  second arc carries ``sdf_cond : "EARLIEST"`` so that a timer keeps both
+  arcs; a timer then takes the earlier arc for hold and the later for setup.
+- Input transition limit. Every setup and hold arc is one value, taken at a
+  0 ps edge at the pin. A slower edge lengthens the tile's first stages: in
+  release run 1 a pin-gate enable behind ``hit_valid[2]``, reached with a
+  164 ps edge at the top, met setup 63 ps later than the model's arc. Every
+  input but ``core_clk`` therefore carries ``max_transition : 150`` (ps), and
+  a top must keep its edges at the tile's inputs within it and leave setup
+  margin for the delay that such an edge adds (about 0.38 ps a ps of edge,
+  so up to 57 ps). Hold arcs taken at a 0 ps edge are the earliest that an
+  edge within the limit gives, so hold needs no such margin.
+
+The script ``scripts/compare_views.py`` times the same ports on the final
+netlist with its extracted parasitics and on the model, both from an ideal
+edge at ``core_clk`` and 0 ps edges at the inputs, with 10 fF loads, and
+compares the worst arc of each port group, setup and hold of each input group
+and the latest and earliest clock-to-output of each output group. The table
+below gives the run on the views that validation run ``emtf_top_11`` built
+with this script from the routed tile of release run 1
+(build/flow/emtf_tile/views/compare.txt of that run), in ps; the input
+groups' hold arcs agree within 0.1 ps as well and are left out. Setup and
+hold are the requirements at the port against the edge at the clock port.
+Negative setup means that data may arrive after that edge.
 
 .. list-table::
    :header-rows: 1
@@ -151,151 +174,164 @@ port. Negative setup means that data may arrive after that edge.
      - FF model
      - FF diff
    * - clock insertion delay
-     - 330.2
-     - 330.2
+     - 337.1
+     - 337.1
      - 0.0
-     - 209.2
-     - 209.2
+     - 220.6
+     - 220.6
      - 0.0
    * - ``hit_`` strobes, setup
-     - -7.7
-     - -7.7
+     - 113.2
+     - 113.2
      - 0.0
-     - -27.0
-     - -27.0
+     - 30.6
+     - 30.6
+     - 0.0
+   * - ``hit_`` strobes, hold
+     - 181.3
+     - 181.3
+     - 0.0
+     - 132.1
+     - 132.1
      - 0.0
    * - ``hit_`` payload, setup
-     - -99.6
-     - -99.6
+     - -110.4
+     - -110.4
      - 0.0
-     - -92.1
-     - -92.1
+     - -96.3
+     - -96.3
      - 0.0
    * - ``swp_`` strobes, setup
-     - -58.3
-     - -58.3
+     - 66.1
+     - 66.1
      - 0.0
-     - -54.7
-     - -54.7
+     - -0.1
+     - -0.1
      - 0.0
    * - ``swp_`` payload, setup
-     - -93.9
-     - -93.9
+     - -76.2
+     - -76.2
      - 0.0
-     - -78.3
-     - -78.3
+     - -70.4
+     - -70.4
      - 0.0
    * - ``cfg_valid``, setup
-     - -51.4
-     - -51.4
+     - 40.8
+     - 40.8
      - 0.0
-     - -50.6
-     - -50.6
+     - -10.6
+     - -10.6
      - 0.0
    * - ``cfg_`` payload, setup
-     - -102.6
-     - -102.6
+     - -135.1
+     - -135.1
      - 0.0
-     - -89.9
-     - -89.9
+     - -103.4
+     - -103.4
      - 0.0
    * - ``halo_lo_in``, setup
-     - -114.5
-     - -114.5
+     - -89.0
+     - -89.0
      - 0.0
-     - -99.4
-     - -99.4
+     - -84.7
+     - -84.7
      - 0.0
    * - ``halo_hi_in``, setup
-     - -102.3
-     - -102.3
+     - -107.7
+     - -107.7
      - 0.0
-     - -91.1
-     - -91.1
+     - -92.9
+     - -92.9
      - 0.0
    * - ``tile_id``, setup
-     - -121.4
-     - -121.4
+     - -142.9
+     - -142.9
      - 0.0
-     - -100.9
-     - -100.9
+     - -108.6
+     - -108.6
      - 0.0
    * - ``core_rst_n``, setup
-     - -108.2
-     - -108.2
+     - -117.3
+     - -117.3
      - 0.0
-     - -96.1
-     - -96.1
+     - -101.1
+     - -101.1
      - 0.0
    * - ``cand_``, clock to output, latest
-     - 496.7
-     - 496.1
+     - 509.9
+     - 509.3
      - -0.6
-     - 287.7
-     - 287.3
+     - 299.4
+     - 298.8
      - -0.5
    * - ``cand_``, clock to output, earliest
-     - 392.4
-     - 414.8
-     - +22.4
-     - 237.9
-     - 249.4
-     - +11.6
+     - 415.5
+     - 415.0
+     - -0.4
+     - 253.6
+     - 252.8
+     - -0.8
    * - ``halo_lo_out``, latest
+     - 538.8
      - 538.1
-     - 537.5
-     - -0.7
-     - 309.2
-     - 308.5
+     - -0.6
+     - 313.6
+     - 313.0
      - -0.6
    * - ``halo_lo_out``, earliest
-     - 432.5
-     - 451.7
-     - +19.2
-     - 256.5
-     - 265.6
-     - +9.1
+     - 434.8
+     - 432.3
+     - -2.5
+     - 257.8
+     - 255.7
+     - -2.2
    * - ``halo_hi_out``, latest
-     - 538.8
-     - 533.9
-     - -4.9
-     - 311.9
-     - 307.2
-     - -4.7
+     - 579.6
+     - 577.7
+     - -1.9
+     - 332.9
+     - 331.3
+     - -1.6
    * - ``halo_hi_out``, earliest
-     - 435.9
-     - 454.8
-     - +18.9
-     - 258.5
-     - 266.8
-     - +8.3
+     - 447.4
+     - 444.0
+     - -3.4
+     - 267.3
+     - 263.3
+     - -3.9
    * - ``scan_out``, latest
-     - 486.0
-     - 482.7
-     - -3.3
-     - 287.2
-     - 282.1
-     - -5.1
+     - 482.2
+     - 479.1
+     - -3.2
+     - 283.6
+     - 280.6
+     - -3.0
    * - ``scan_out``, earliest
-     - 423.5
-     - 439.4
-     - +15.9
-     - 257.6
-     - 261.6
-     - +4.0
+     - 419.4
+     - 414.7
+     - -4.7
+     - 253.7
+     - 247.2
+     - -6.6
 
 The insertion delay and every setup and hold arc of the inputs agree within
-0.1 ps. The latest clock-to-output agrees within 5.1 ps. The earliest
-clock-to-output of the model is 15.9 to 22.4 ps later than the layout's at SS
-and 4.0 to 11.6 ps later at FF, so hold on paths from a tile output (into the
-top, and from one tile's halo to its neighbour) is read up to 22 ps better
-at the top than flat timing reads it. The script judges each arc against the
-larger of 5 ps and 5% of the layout's figure, and fails at SS on the earliest
-``cand_`` arc. The script does not compare ``scan_in``, which has no arc in
-``func``. Flat timing across both levels (``scripts/checks.sh top``) is the
-check that covers these paths. On the checks run on ``emtf_top_10`` it
-passes in every mode and corner, with a worst hold of +3 ps at FF in both
-modes (section 4.2).
+0.1 ps, the latest clock-to-output within 3.2 ps and the earliest within
+6.6 ps, the model being the earlier. The script judges each arc against the
+larger of 5 ps and 5% of the layout's figure and passes at both corners
+(3 passed, 0 failed with the abstract check). The models of runs
+``emtf_tile_4`` and release run 1, written before the earliest arcs were
+added, failed it at SS on the earliest ``cand_`` arc (+22.4 and +24.8 ps). The
+script does not compare ``scan_in``, which has no arc in ``func``, and it
+does not vary the edge at the inputs, so the input transition limit rests on
+the one path measured in release run 1.
+
+At the top the flow raises the setup uncertainty at each tile's
+``core_clk`` pin by 60 ps over the clock's own and the hold uncertainty at the
+candidate registers beside each tile by 10 ps
+(``flow/emtf_top/model_margins.tcl``), in the clock, global-route and ECO
+stages. Sign-off reads the constraints without them. Flat timing across both
+levels (``scripts/checks.sh top``) is the check that covers the paths across
+the tile's edge.
 
 3 Top
 =====
@@ -933,6 +969,8 @@ partial-load power ratio below is missed, and because the one clean-checkout
 ``make signoff`` run so far (release run ``release_1`` at commit 53cacf7)
 gives SIGNOFF PASS at both levels, with ``--release`` too, but fails the
 project's flat timing across both levels (item ``flat_timing`` below).
+Validation run ``emtf_top_11``, with the tile model and repair margins of
+section 2.4, passes flat timing but fails two sign-off checks (items below).
 
 10.1 Open items
 ---------------
@@ -961,20 +999,22 @@ passes.
        power ratios of top run 7*, section 5).
    * - hold buffers (goal)
      - 4,357 hold buffers after the top's clock tree against the goal of
-       fewer than 2,000 (4,688 in run 9). The lane inputs take most of them,
-       because the flow's cell list leaves out the kit's hold buffers
-       (``HB1xp67`` to ``HB4xp67``) and the clock stage repairs hold to a
-       15 ps margin. A clock-stage trial on run 10's placement with
-       ``HB3xp67`` and ``HB4xp67`` allowed and a 6 ps margin inserted 919.
-       That change is not in the flow, and the trial was not routed (run
-       record *Clock-stage trials on the placement of run 10*, sections 1 to 4).
+       fewer than 2,000 (4,688 in run 9, 4,293 in release run 1). The lane
+       inputs take most of them, because the flow's cell list left out the
+       kit's hold buffers (``HB1xp67`` to ``HB4xp67``) and the clock stage
+       repaired hold to a 15 ps margin. Since 9995749 the clock stage may
+       use ``HB3xp67`` and ``HB4xp67`` at a 6 ps margin: run ``emtf_top_11``
+       inserted 1,100 and signs off on hold at +0.8 ps at FF (run record
+       *emtf_top run 11*, section 4). The goal is met on run 11 only.
    * - gated and ungated flops (goal)
      - In the clock stage of run 10, at SS with placement parasitics, the
        ``core_clk`` flops behind unit gates arrive at 499.7 to 559.5 ps
        and the ungated flops at 501.4 to 519.4 ps. The medians (513.3 and
        510.3 ps) agree, but the latest gated flop arrives 58.1 ps after the
        earliest ungated one, against a goal of 50 ps between gated and
-       ungated sinks (section 4.2).
+       ungated sinks (section 4.2). Release run 1 reads 59.8 ps and run
+       ``emtf_top_11`` 52.2 ps (gated 492.7 to 544.9 ps, ungated 495.1 to
+       513.0 ps).
    * - ``flat_timing``
      - On release run ``release_1``, flat timing of both levels misses
        setup by 18.0 ps at SS from the replay's bus copies into the pin
@@ -985,7 +1025,25 @@ passes.
        at SS. The rebuilt tile has less margin (+10.6 ps setup, +0.9 ps
        hold) than run ``emtf_tile_4``, on whose pair with run 10 flat timing
        passes (run record *Release run 1: make signoff from a clean clone*,
-       section 3.3).
+       section 3.3). The model now gives the earliest arcs as the layout
+       does and states a 150 ps input transition limit, and the top repairs
+       to margins at the model (section 2.4). On run ``emtf_top_11`` flat
+       timing passes in every mode and corner (setup +11.0 ps at SS, hold
+       +1 ps at FF), as does sign-off's slack check (+11.0 ps, +0.8 ps).
+       The row stays until one ``make signoff`` run passes it.
+   * - tile input edges (run 11)
+     - Sign-off's electrical check of run ``emtf_top_11`` finds three bits
+       of the halo bus from ``u_tile_3`` into ``u_tile_4`` over the model's
+       150 ps input transition limit after the ECO stage's route (worst
+       ``halo_lo_in[47]``, 186.6 ps at SS). The ECO stage had buffered the
+       two bits over the limit on the routed database, and its route of the
+       whole top moved the bus's wires again.
+   * - clock slew (run 11)
+     - Sign-off's clock check of run ``emtf_top_11`` reads 71.8 ps at TT
+       against 60 ps at one pin, ``u_ring_ctl/u_release_sync/meta[0]``, a
+       ``link_clk`` flop that the tree builder hung on a leaf net whose
+       driver stands 127 um away. The ECO stage moves far sinks of the
+       clock stage's delay-buffer nets only.
 
 10.2 Sign-off of run emtf_top_10
 --------------------------------
@@ -1066,13 +1124,16 @@ Further limitations of the hand-off follow.
 - The top's worst node is at the image SRAMs in every workload, idle
   included, where the top's map reads 0.41% (VDD) and 0.55% (VSS) with no
   SRAM enabled. The cause was not traced on the idle map.
-- The tile's model gives an earliest clock-to-output up to 22.4 ps later than
-  the layout at SS (section 2.4), which makes hold into and between tiles
-  look better at the top than it is. On run 10, flat timing across both
-  levels, which times the tiles' netlists rather than their model, passes
-  hold at +3 ps at FF, as sign-off reads +3.2 ps.
+- The tile's model takes its input arcs at a 0 ps edge and is used up to
+  its 150 ps input transition limit; the top's 60 ps setup margin for the
+  delay that such an edge adds rests on one measured path (section 2.4).
+  The models written before 2fe3cf3 (runs ``emtf_tile_4`` and release run
+  1) give an earliest clock-to-output up to 24.8 ps later than the layout
+  at SS, which makes hold into and between tiles look better at the top
+  than it is.
 - The end tiles are clocked up to 59 ps after the top's target (section
-  4.2), and hold repair after the tree needed 4,357 buffers (section 10.1).
+  4.2), and hold repair after the tree needed 4,357 buffers on run 10 and
+  1,100 on run ``emtf_top_11`` (section 10.1).
 - The tile's ECO stage has written no routed result, since every route
   stopped on DRT-1231 at an untouched net. The hand-off tile is the database
   of run ``emtf_tile_4``, which needs no ECO (run record *emtf_tile ECO

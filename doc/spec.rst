@@ -342,6 +342,19 @@ port. This skew is left to hold repair on the paths into those tiles. Scan
 chains keep the flops of one gate together, so only the hops between gates
 see the skew between branches as a hold requirement.
 
+Timing repair follows the tree in the same stage. Hold is repaired 6 ps
+beyond the clock's uncertainty, and the repair may use the kit's hold
+buffers HB3xp67 and HB4xp67, which the platform's list of cells to avoid
+bars with every other fractional-drive cell: on run ``emtf_top_10``'s
+placement they took the hold buffers from 4,357 (BUFx2 alone, 15 ps) to 919
+(``runs/emtf_top_10_trials.rst``). The top times each tile by its timing
+model, whose arcs hold at 0 ps input edges up to its 150 ps input transition
+limit (``doc/integration.rst`` section 2.4), so the clock, global-route and
+ECO stages raise the setup uncertainty at each tile's clock pin by 60 ps,
+which covers the delay that a 150 ps edge adds behind the pin, and the hold
+uncertainty at the candidate registers beside each tile by 10 ps. Sign-off
+and the flat timing check read the constraints without these margins.
+
 The ECO stage on the routed database moves a sink of a delay buffer's net
 that lies more than 40 um from every other sink of that net to the nearest
 leaf net of its clock. In run ``emtf_top_7``, before the clock stage split

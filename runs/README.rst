@@ -183,6 +183,15 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - 0
      - 0
      - 9,274 (sign-off's cell area)
+   * - ``emtf_top_11`` (record ``emtf_top_11.rst``)
+     - d8e2d63 (synthesis and tile of ``release_1``; tile views anew)
+     - GDS after the ECO (20 flavour swaps, 27 cells, whole top routed again) and views; whole sign-off run SIGNOFF FAIL on electrical (3 tile input edges over the model's 150 ps limit) and clocks (one pin at 71.8 ps at TT); own flat timing passes
+     - +11.0 (sign-off, after the ECO; -0.0 in the flow's view with margins before it)
+     - 0
+     - +0.8 (sign-off, FF)
+     - 0
+     - 0
+     - 9,336 (sign-off's cell area)
    * - ``emtf_tile_eco``
      - 3b0dd41
      - ECO on the database of ``emtf_tile_4``, route stopped at 15 GB in its second pass
