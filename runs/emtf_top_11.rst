@@ -216,6 +216,12 @@ Flat timing's worst setup equals sign-off's (+11.0 ps), where release
 run 1's read 29 ps less than sign-off's, and its worst hold at FF (+1 ps)
 is about sign-off's (+0.8 ps).
 
+The picture ``runs/emtf_top_11.png`` is the run's final GDS after the ECO
+stage, drawn by ``flow/common/picture.py`` at 600 pixels wide with the
+tile's abstract and the SRAMs' LEF. ``u_tile_3`` stands at the east end of
+the upper row and ``u_tile_4`` below it, so the halo bus between them
+crosses the spine beside the weight SRAM.
+
 9 Open after run 11
 ===================
 
