@@ -216,6 +216,20 @@ Flat timing's worst setup equals sign-off's (+11.0 ps), where release
 run 1's read 29 ps less than sign-off's, and its worst hold at FF (+1 ps)
 is about sign-off's (+0.8 ps).
 
+The power step had read the full and partial workloads when this record was
+written, and its idle workload, the drop at 1.25 times full load and the
+step's verdict had not finished. Its figures so far, in mW at TT:
+
+.. code-block:: text
+
+   figure: full load standard-cell power 60.706 mW, SRAMs enabled in 2008 of 2130 core cycles
+   figure: partial load standard-cell power 35.242 mW, SRAMs enabled in 1987 of 2130 core cycles
+   pass: full load IR maps of the top, tiles in place (estimate): VDD 0.49%, VSS 0.47% (share 1.8% at full load)
+   pass: full load IR maps of u_tile_7: VDD 0.37%, VSS 0.32% (share 0.6% at full load)
+
+Partial load is 58.1% of full load (release run 1: 58.1%), so the ratio
+stays missed.
+
 The picture ``runs/emtf_top_11.png`` is the run's final GDS after the ECO
 stage, drawn by ``flow/common/picture.py`` at 600 pixels wide with the
 tile's abstract and the SRAMs' LEF. ``u_tile_3`` stands at the east end of
