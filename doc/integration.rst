@@ -138,8 +138,9 @@ holds no derates. Two edits follow the written model:
   hid hold misses at the top. Each output now has a second arc with the same
   tables less the port's spread between its latest and its earliest path at
   that corner (rise and fall apart, without derates, at the 10 fF load). The
-  second arc carries ``sdf_cond : "EARLIEST"`` so that a timer keeps both
-  arcs; a timer then takes the earlier arc for hold and the later for setup.
+  second arc carries ``sdf_cond : "EARLIEST"``, because OpenSTA keeps only
+  one of two arcs that are alike in every attribute; with both, OpenSTA and
+  sign-off take the earlier arc for hold and the later for setup.
 - Input transition limit. Every setup and hold arc is one value, taken at a
   0 ps edge at the pin. A slower edge lengthens the tile's first stages: in
   release run 1 a pin-gate enable behind ``hit_valid[2]``, reached with a
@@ -147,8 +148,9 @@ holds no derates. Two edits follow the written model:
   input but ``core_clk`` therefore carries ``max_transition : 150`` (ps), and
   a top must keep its edges at the tile's inputs within it and leave setup
   margin for the delay that such an edge adds (about 0.38 ps a ps of edge,
-  so up to 57 ps). Hold arcs taken at a 0 ps edge are the earliest that an
-  edge within the limit gives, so hold needs no such margin.
+  so up to 57 ps, estimated from that one path). A 0 ps edge gives the
+  shortest path behind the pin, so the hold arcs ask the most that an edge
+  within the limit can need, and hold needs no such margin.
 
 The script ``scripts/compare_views.py`` times the same ports on the final
 netlist with its extracted parasitics and on the model, both from an ideal
@@ -157,8 +159,9 @@ compares the worst arc of each port group, setup and hold of each input group
 and the latest and earliest clock-to-output of each output group. The table
 below gives the run on the views that validation run ``emtf_top_11`` built
 with this script from the routed tile of release run 1
-(build/flow/emtf_tile/views/compare.txt of that run), in ps; the input
-groups' hold arcs agree within 0.1 ps as well and are left out. Setup and
+(build/flow/emtf_tile/views/compare.txt of that run), in ps; the hold arcs
+of the input groups other than ``hit_`` strobes agree within 0.1 ps as well
+and are left out. Setup and
 hold are the requirements at the port against the edge at the clock port.
 Negative setup means that data may arrive after that edge.
 
@@ -976,11 +979,13 @@ section 2.4, passes flat timing but fails two sign-off checks (items below).
 ---------------
 
 The following items are open. ``power_ratio_partial`` and ``flat_timing``
-stand in signoff/pending, because a project script fails on them. The two
-clock-tree goals are checked by no script and are listed here only. The
-table gives the figures of run ``emtf_top_10``. Release run ``release_1``
-reads 4,293 hold buffers and a 59.8 ps span of gated and ungated flops. None of them is a check of the sign-off command, which
-passes.
+stand in signoff/pending, because a project script fails on them, and so do
+``tile_input_edges`` and ``clock_slew_far_sink``, the two checks of the
+sign-off command that fail on run ``emtf_top_11``. The two clock-tree goals
+are checked by no script and are listed here only. The table gives the
+figures of run ``emtf_top_10`` where it names no other run. Release run
+``release_1`` reads 4,293 hold buffers and a 59.8 ps span of gated and
+ungated flops.
 
 .. list-table::
    :header-rows: 1
@@ -1031,14 +1036,14 @@ passes.
        timing passes in every mode and corner (setup +11.0 ps at SS, hold
        +1 ps at FF), as does sign-off's slack check (+11.0 ps, +0.8 ps).
        The row stays until one ``make signoff`` run passes it.
-   * - tile input edges (run 11)
+   * - ``tile_input_edges`` (run 11)
      - Sign-off's electrical check of run ``emtf_top_11`` finds three bits
        of the halo bus from ``u_tile_3`` into ``u_tile_4`` over the model's
        150 ps input transition limit after the ECO stage's route (worst
        ``halo_lo_in[47]``, 186.6 ps at SS). The ECO stage had buffered the
        two bits over the limit on the routed database, and its route of the
        whole top moved the bus's wires again.
-   * - clock slew (run 11)
+   * - ``clock_slew_far_sink`` (run 11)
      - Sign-off's clock check of run ``emtf_top_11`` reads 71.8 ps at TT
        against 60 ps at one pin, ``u_ring_ctl/u_release_sync/meta[0]``, a
        ``link_clk`` flop that the tree builder hung on a leaf net whose

@@ -348,10 +348,11 @@ buffers HB3xp67 and HB4xp67, which the platform's list of cells to avoid
 bars with every other fractional-drive cell: on run ``emtf_top_10``'s
 placement they took the hold buffers from 4,357 (BUFx2 alone, 15 ps) to 919
 (``runs/emtf_top_10_trials.rst``). The top times each tile by its timing
-model, whose arcs hold at 0 ps input edges up to its 150 ps input transition
-limit (``doc/integration.rst`` section 2.4), so the clock, global-route and
-ECO stages raise the setup uncertainty at each tile's clock pin by 60 ps,
-which covers the delay that a 150 ps edge adds behind the pin, and the hold
+model, whose input arcs are taken at a 0 ps edge and which states a 150 ps
+input transition limit (``doc/integration.rst`` section 2.4), so the clock,
+global-route and ECO stages raise the setup uncertainty at each tile's clock
+pin by 60 ps, which covers the delay that a 150 ps edge adds behind the pin
+(about 57 ps, estimated from one measured path), and the hold
 uncertainty at the candidate registers beside each tile by 10 ps. Sign-off
 and the flat timing check read the constraints without these margins.
 

@@ -41,6 +41,11 @@ The changes against release run 1 are the following.
   HB4xp67, at a 6 ps margin instead of 15 ps (9995749), as in trial B of
   ``runs/emtf_top_10_trials.rst``.
 
+Two earlier starts decided nothing: a ``make signoff NUM_CORES=12`` in a
+clean clone of 9995749 was stopped during the tile's synthesis, and a first
+start of this run's folder at 9995749 was stopped in the top's floorplan,
+both to take in the model's earliest arcs (2fe3cf3) first.
+
 A first start of the clock stage stopped on the margin script's count of
 candidate registers (376 found, 400 assumed, since synthesis keeps 46 of the
 49 data bits of each); d8e2d63 mended the check, and the clock stage ran

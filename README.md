@@ -71,7 +71,8 @@ following.
 
 Two project scripts have failed on a release run, and their rows stand in
 `signoff/pending`: the partial-load power ratio and flat timing, which
-passes on run 11. For the
+passes on run 11. Run 11's two sign-off misses stand there too
+(`tile_input_edges`, `clock_slew_far_sink`). For the
 partial-load ratio three changes were made (the tile's pin and stage gating,
 the top's replay gates and the root gates' token rule, `runs/power.rst`),
 and the levers found add to about 46.5% (`runs/power_ratio.rst`). Two goals
@@ -155,7 +156,10 @@ The following are known and not yet answered.
   release run 1, most of them on the lane inputs, with the kit's hold
   buffers left out and a 15 ps margin. With `HB3xp67` and `HB4xp67` allowed
   and a 6 ps margin (9995749) run 11 needed 1,100, and its routed top still
-  signs off on hold (+0.8 ps at FF), but that margin is small.
+  signs off on hold (+0.8 ps at FF), but that margin is small. In runs 9
+  and 10 the repair also spent buffers on one endpoint whose slack did not
+  move, for a reason not found; run 11's progress table was not read for
+  it.
 - The pin script gives a region to the ports of the last top core chain
   (49) and the link chain (50) only, so the ports of top core chains 40 to
   48, added when the top's flops were split into ten chains, lie where the
@@ -185,7 +189,8 @@ The following are known and not yet answered.
   (`runs/emtf_top_11.rst` sections 6 and 7). Before the limit, release run
   1's pair hid setup misses of up to 18.0 ps and hold misses of up to
   9.6 ps that only the own flat timing found (`runs/release_1.rst` section
-  3.3); on run 11 flat timing and sign-off agree to 0.2 ps.
+  3.3); on run 11 flat timing and sign-off agree within the flat report's
+  1 ps resolution (setup +11.0 ps both, hold +1 and +0.8 ps at FF).
 - On run 11 one clock pin (`u_ring_ctl/u_release_sync/meta[0]`, a
   `link_clk` synchronizer flop) reads 71.8 ps of slew at TT against 60 ps,
   which sign-off's clock check fails; release run 1's worst was 55.5 ps.
