@@ -628,6 +628,94 @@ estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
 
+# -----------------------------------------------------------------------------
+# Far flops of the builder's leaf nets
+# -----------------------------------------------------------------------------
+# The tree builder clusters a clock's sinks by count. In run 11 it hung the
+# link_clk synchronizer flop u_ring_ctl/u_release_sync/meta[0] on a leaf
+# whose driver and other sinks sat 127 um east of it, and sign-off read
+# 71.8 ps of clock slew at TT on that pin (limit 60 ps). A flop more than
+# 40 um from its leaf's driver and from every other sink of that leaf moves
+# to the leaf net of the same tree with the nearest pin, before the delay
+# rounds below balance the groups again.
+proc leaf_root {inst} {
+  if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> root]} {
+    return $root
+  }
+  return ""
+}
+
+proc move_far_flops {} {
+  set limit [expr {40 * $::dbu}]
+  set leaves [dict create]
+  foreach inst [$::block getInsts] {
+    set root [leaf_root $inst]
+    if {$root ne ""} {
+      dict lappend leaves $root [[$inst findITerm Y] getNet]
+    }
+  }
+  set moved 0
+  dict for {root nets} $leaves {
+    foreach net $nets {
+      lassign [centre [[[driver $net] getInst] getBBox]] driver_x driver_y
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend sinks [list $iterm [centre [[$iterm getInst] getBBox]]]
+        }
+      }
+      foreach sink $sinks {
+        lassign $sink iterm place
+        lassign $place x y
+        set master [[$iterm getInst] getMaster]
+        if {![$master isSequential] || [$master getType] eq "BLOCK"
+            || [string match ICG* [$master getName]]} {
+          continue
+        }
+        set nearest [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        foreach other $sinks {
+          lassign $other other_iterm other_place
+          if {$other_iterm ne $iterm} {
+            set distance [expr {abs([lindex $other_place 0] - $x) + abs([lindex $other_place 1] - $y)}]
+            set nearest [expr {min($nearest, $distance)}]
+          }
+        }
+        if {$nearest <= $limit} {
+          continue
+        }
+        set best ""
+        foreach candidate $nets {
+          if {$candidate eq $net} {
+            continue
+          }
+          foreach pin [$candidate getITerms] {
+            lassign [centre [[$pin getInst] getBBox]] pin_x pin_y
+            set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+              set best $candidate
+              set best_distance $distance
+            }
+          }
+        }
+        if {$best eq "" || $best_distance >= $nearest} {
+          utl::warn FLW 938 [format "%s/%s stays on %s, %.1f um from its next pin, with no nearer leaf" \
+            [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] [expr {$nearest / double($::dbu)}]]
+          continue
+        }
+        utl::info FLW 937 [format "%s/%s moves from %s (%.1f um from its next pin) to %s (%.1f um)" \
+          [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] \
+          [expr {$nearest / double($::dbu)}] [$best getName] [expr {$best_distance / double($::dbu)}]]
+        move_pin $iterm $best
+        incr moved
+      }
+    }
+  }
+  return $moved
+}
+
+utl::info FLW 939 "[move_far_flops] far flops moved to a nearer leaf"
+estimate_parasitics -placement
+
 # The delay buffers and moved root gates load the tree, which moves the gated
 # flops' median, so the target is measured again and the steps repeated.
 for {set round 0} {$round < 5} {incr round} {

@@ -138,6 +138,14 @@ export EMTF_GRT_HOLD_MARGIN   = 6
 # global route (inside the 20% margins) to the routed database.
 export EMTF_GRT_SLEW_MARGIN   = 40
 export EMTF_GRT_CAP_MARGIN    = 35
+# A tile input whose driver is more than EMTF_TILE_INPUT_REACH um away gets a
+# buffer of its own EMTF_TILE_INPUT_OFFSET um from the pin, ahead of that
+# repair: in run 11 the routed halo nets of 90 to 125 um read up to 92 ps
+# more transition at the tile pins than global route's estimate, and three
+# went over the model's 150 ps input limit (grt_repair.tcl).
+export EMTF_TILE_INPUT_REACH  = 60
+export EMTF_TILE_INPUT_OFFSET = 10
+export EMTF_TILE_INPUT_BUFFER = BUFx4f_ASAP7_75t_R
 
 # -----------------------------------------------------------------------------
 # Detailed route
