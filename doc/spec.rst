@@ -356,7 +356,22 @@ pin by 60 ps, which covers the delay that a 150 ps edge adds behind the pin
 uncertainty at the candidate registers beside each tile by 10 ps. Sign-off
 and the flat timing check read the constraints without these margins.
 
-The ECO stage on the routed database moves a sink of a delay buffer's net
+The margins hold only while the edges at the tile inputs stay inside the
+model's 150 ps limit. Global route's estimate reads long nets into the tiles
+short of their routed edges: in run ``emtf_top_11`` the inputs driven from
+86 to 125 um away read up to 92 ps more once routed and extracted, and three
+halo bits into ``u_tile_4`` ended over the limit. So the global-route stage
+gives every tile input whose driver lies more than 60 um away a buffer of its
+own 10 um from the pin (``BUFx4f``), ahead of its repairs, and the long wire
+ends at a cell input, whose limit is 320 ps.
+
+The tree builder clusters each clock's sinks by count, and in run
+``emtf_top_11`` it hung one link reset synchronizer flop on a leaf whose
+driver and other sinks stood 127 um away (71.8 ps of clock slew at TT at
+sign-off). The clock stage therefore moves a flop that lies more than 40 um
+from its leaf's driver and from every other sink of that leaf to the leaf of
+the same tree with the nearest pin, before its delay rounds. The ECO stage
+on the routed database moves a sink of a delay buffer's net
 that lies more than 40 um from every other sink of that net to the nearest
 leaf net of its clock. In run ``emtf_top_7``, before the clock stage split
 such groups, this was the link reset synchronizer's first stage, 148 um from

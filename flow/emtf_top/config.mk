@@ -106,8 +106,16 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
 # 0.38 ps per ps of edge, so 150 ps costs about 57 ps. The model's earliest
 # clock-to-output arcs now agree with the layout to 7 ps (views.tcl; run 1's
 # model gave cand_ 24.8 ps late), and the hold margin covers what remains.
+# Since the global-route stage buffers each tile input driven from afar
+# beside its pin, the setup margin covers 65 ps of edge: in the first run
+# with those buffers (at 3f6dccf, with a 60 ps margin) every tile input with
+# under 200 ps of slack at global route had an edge of 23 ps or less, and
+# the largest edges (112 ps, halo bits driven by the neighbouring tile) had
+# over 200 ps. After repair the global-route and ECO stages report each tile
+# input whose edge would cost more than its slack and the margin allow
+# (model_margins.tcl); the flat timing check reads the edges as they are.
 export EMTF_MODEL_MARGINS      = flow/emtf_top/model_margins.tcl
-export EMTF_MODEL_SETUP_MARGIN = 60
+export EMTF_MODEL_SETUP_MARGIN = 25
 export EMTF_MODEL_HOLD_MARGIN  = 10
 
 # The tile's insertion delay at SS, in ps. Empty takes the middle of the

@@ -179,6 +179,7 @@ if {$misses || $moved_sinks} {
 } else {
   utl::info FLW 947 "eco: no timing, slew or load miss, no repair"
 }
+model_margin_edges eco
 
 # -----------------------------------------------------------------------------
 # Legalization and checkpoint

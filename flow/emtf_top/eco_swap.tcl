@@ -39,4 +39,5 @@ if {[eco_vt_worst max] < $setup_margin || [eco_vt_worst min] < $hold_margin} {
 } else {
   utl::info FLW 955 "eco: the routed ECO database keeps its margins, no swap"
 }
+model_margin_edges "routed ECO database"
 file delete $spef

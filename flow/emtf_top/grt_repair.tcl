@@ -95,3 +95,4 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+model_margin_edges grt

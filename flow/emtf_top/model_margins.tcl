@@ -76,3 +76,47 @@ set_clock_uncertainty -hold $model_hold $model_capture
 utl::info FLW 985 [format "model margins: setup uncertainty %s ps at %d tile clock pins,\
  hold uncertainty %s ps at %d cand_ capture registers" \
   $model_setup [llength $model_clock_pins] $model_hold [llength $model_capture]]
+
+# Tile inputs whose edge would cost more setup than their slack and the
+# margin allow, at about 0.385 ps per ps of edge (release run 1: 63 ps behind
+# a 164 ps edge at u_tile_2/hit_valid[2]). Called after repair; a count above
+# zero is a warning, since the flat timing check decides.
+proc model_margin_edges {stage} {
+  set count 0
+  set worst ""
+  foreach pin [get_pins -filter "direction == input" u_tile_*/*] {
+    set name [get_full_name $pin]
+    if {[string match */core_clk $name]} {
+      continue
+    }
+    set edge 0.0
+    foreach value [list [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]] {
+      if {![string is double -strict $value]} {
+        utl::error FLW 987 "model margins: no transition at $name"
+      }
+      set edge [expr {max($edge, $value)}]
+    }
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack]} {
+      continue
+    }
+    set left [expr {$slack + $::env(EMTF_MODEL_SETUP_MARGIN) - 0.385 * $edge}]
+    if {$worst eq "" || $left < [lindex $worst 0]} {
+      set worst [list $left $name $edge $slack]
+    }
+    if {$left < 0} {
+      incr count
+    }
+  }
+  if {$worst eq ""} {
+    utl::error FLW 988 "model margins: no tile input with a slack"
+  }
+  lassign $worst left name edge slack
+  set text [format "%s: %d tile inputs with an edge that costs more than slack and margin; least left %.1f ps at %s (edge %.1f ps, slack %.1f ps)" \
+    $stage $count $left $name $edge $slack]
+  if {$count} {
+    utl::warn FLW 986 $text
+  } else {
+    utl::info FLW 986 $text
+  }
+}
