@@ -329,8 +329,10 @@ does not vary the edge at the inputs, so the input transition limit rests on
 the one path measured in release run 1.
 
 At the top the flow raises the setup uncertainty at each tile's
-``core_clk`` pin by 60 ps over the clock's own and the hold uncertainty at the
-candidate registers beside each tile by 10 ps
+``core_clk`` pin by 25 ps over the clock's own and the hold uncertainty at the
+candidate registers beside each tile by 10 ps, and buffers every tile input
+whose driver stands more than 60 um away 10 um from the pin, so that the
+edges at the tile inputs with little slack stay small
 (``flow/emtf_top/model_margins.tcl``), in the clock, global-route and ECO
 stages. Sign-off reads the constraints without them. Flat timing across both
 levels (``scripts/checks.sh top``) is the check that covers the paths across
@@ -1130,8 +1132,10 @@ Further limitations of the hand-off follow.
   included, where the top's map reads 0.41% (VDD) and 0.55% (VSS) with no
   SRAM enabled. The cause was not traced on the idle map.
 - The tile's model takes its input arcs at a 0 ps edge and is used up to
-  its 150 ps input transition limit; the top's 60 ps setup margin for the
-  delay that such an edge adds rests on one measured path (section 2.4).
+  its 150 ps input transition limit; the cost of an edge (about 0.385 ps
+  of setup per ps) rests on one measured path, and the top's 25 ps setup
+  margin relies on the edges at the tile inputs with little slack staying
+  small (section 2.4).
   The models written before 2fe3cf3 (runs ``emtf_tile_4`` and release run
   1) give an earliest clock-to-output up to 24.8 ps later than the layout
   at SS, which makes hold into and between tiles look better at the top

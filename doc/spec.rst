@@ -351,19 +351,26 @@ placement they took the hold buffers from 4,357 (BUFx2 alone, 15 ps) to 919
 model, whose input arcs are taken at a 0 ps edge and which states a 150 ps
 input transition limit (``doc/integration.rst`` section 2.4), so the clock,
 global-route and ECO stages raise the setup uncertainty at each tile's clock
-pin by 60 ps, which covers the delay that a 150 ps edge adds behind the pin
-(about 57 ps, estimated from one measured path), and the hold
-uncertainty at the candidate registers beside each tile by 10 ps. Sign-off
-and the flat timing check read the constraints without these margins.
+pin by 25 ps and the hold uncertainty at the candidate registers beside each
+tile by 10 ps. An edge costs about 0.385 ps of setup per ps behind the pin
+(63 ps behind a 164 ps edge, on the one path measured), so 25 ps covers a
+65 ps edge. Sign-off and the flat timing check read the constraints without
+these margins.
 
-The margins hold only while the edges at the tile inputs stay inside the
-model's 150 ps limit. Global route's estimate reads long nets into the tiles
+The setup margin holds only where the edges at the tile inputs stay small or
+the slack is large. Global route's estimate reads long nets into the tiles
 short of their routed edges: in run ``emtf_top_11`` the inputs driven from
 86 to 125 um away read up to 92 ps more once routed and extracted, and three
 halo bits into ``u_tile_4`` ended over the limit. So the global-route stage
 gives every tile input whose driver lies more than 60 um away a buffer of its
 own 10 um from the pin (``BUFx4f``), ahead of its repairs, and the long wire
-ends at a cell input, whose limit is 320 ps.
+ends at a cell input, whose limit is 320 ps. With these buffers (first run
+at 3f6dccf, margin then 60 ps) every tile input with less than 200 ps of
+slack at global route had an edge of 23 ps or less, and the largest edges
+(112 ps, halo bits driven by the neighbouring tile) had over 200 ps of
+slack, which is the ground for the 25 ps margin. After their repairs the
+global-route and ECO stages report each tile input whose edge would cost
+more than its slack and the margin allow.
 
 The tree builder clusters each clock's sinks by count, and in run
 ``emtf_top_11`` it hung one link reset synchronizer flop on a leaf whose
