@@ -13,6 +13,14 @@ source constraints/common/derate.sdc
 source constraints/emtf_top/macros.sdc
 
 # Port budgets
+# The flow keeps 10 ps of hold inside the port budgets. Each budget counts
+# from the register whose clock arrives nearest the mean at every corner
+# loaded; the flow loads the slow and fast corners at once and sign-off one
+# at a time, so the two pick different registers. In run emtf_top_12 the
+# flow's core_clk reference arrived 3.3 ps after sign-off's at SS, and
+# sign-off read hold from scan_in[47] at -0.05 ps where the flow read
+# +3.3 ps. At that layout 11 input ports had under 10 ps of hold at FF.
+set port_hold_margin 10
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set link_outside [at_mean_arrival link_clk]

@@ -2,12 +2,18 @@
 # link.sdc : emtf_top lane inputs and track outputs
 # -----------------------------------------------------------------------------
 
+# A flow SDC may set port_hold_margin (ps) to hold the min budgets that much
+# inside; the mode SDCs of sign-off leave it at 0.
+if {![info exists port_hold_margin]} {
+  set port_hold_margin 0
+}
+
 # Lane words and frame marker
 set lane_inputs [get_ports {link_lane* link_frame}]
 set_input_delay {*}$link_outside -max 750 $lane_inputs
-set_input_delay {*}$link_outside -min 0   $lane_inputs
+set_input_delay {*}$link_outside -min [expr {-$port_hold_margin}] $lane_inputs
 
 # Track words to the serializer
 set track_outputs [get_ports {trk_data* trk_valid}]
 set_output_delay {*}$link_outside -max 665 $track_outputs
-set_output_delay {*}$link_outside -min 0   $track_outputs
+set_output_delay {*}$link_outside -min [expr {-$port_hold_margin}] $track_outputs

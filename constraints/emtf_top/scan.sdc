@@ -2,6 +2,12 @@
 # scan.sdc : emtf_top scan chain ports
 # -----------------------------------------------------------------------------
 
+# A flow SDC may set port_hold_margin (ps) to hold the min budgets that much
+# inside; the mode SDCs of sign-off leave it at 0.
+if {![info exists port_hold_margin]} {
+  set port_hold_margin 0
+}
+
 # The last chain holds the link flops and every other chain core flops. Each
 # port keeps 40% of its clock's period outside, since a tile chain port's own
 # budget leaves the rest to the wire across the top (also in func).
@@ -16,12 +22,12 @@ for {set chain 0} {$chain < $link_chain} {incr chain} {
 
 # Core chains
 set_input_delay  {*}$core_outside -max [expr {0.40 * $core_period}] [get_ports $core_scan_inputs]
-set_input_delay  {*}$core_outside -min 0                            [get_ports $core_scan_inputs]
+set_input_delay  {*}$core_outside -min [expr {-$port_hold_margin}] [get_ports $core_scan_inputs]
 set_output_delay {*}$core_outside -max [expr {0.40 * $core_period}] [get_ports $core_scan_outputs]
-set_output_delay {*}$core_outside -min 0                            [get_ports $core_scan_outputs]
+set_output_delay {*}$core_outside -min [expr {-$port_hold_margin}] [get_ports $core_scan_outputs]
 
 # Link chain
 set_input_delay  {*}$link_outside -max [expr {0.40 * $link_period}] [get_ports "scan_in\[$link_chain\]"]
-set_input_delay  {*}$link_outside -min 0                            [get_ports "scan_in\[$link_chain\]"]
+set_input_delay  {*}$link_outside -min [expr {-$port_hold_margin}] [get_ports "scan_in\[$link_chain\]"]
 set_output_delay {*}$link_outside -max [expr {0.40 * $link_period}] [get_ports "scan_out\[$link_chain\]"]
-set_output_delay {*}$link_outside -min 0                            [get_ports "scan_out\[$link_chain\]"]
+set_output_delay {*}$link_outside -min [expr {-$port_hold_margin}] [get_ports "scan_out\[$link_chain\]"]
