@@ -646,8 +646,12 @@ clock arrival at its registers, as the following table gives.
      - 332.6 ps
 
 The strobes keep a smaller share outside because they also enable the tile's
-pin clock gates, which are clocked ahead of the registers. Sign-off times the
-paths through the ports against these budgets. It also requires the clock of
+pin clock gates, which are clocked ahead of the registers. The hold budgets
+of the top's ports are 0 ps against the mean arrival; the top's flow works
+to 10 ps inside them, because the register whose clock stands nearest the
+mean differs between the flow, which loads both corners at once, and
+sign-off, which loads one (3.3 ps apart at SS on run ``emtf_top_12``).
+Sign-off times the paths through the ports against these budgets. It also requires the clock of
 every port register to arrive within 5% of the period of the mean arrival
 (41.6 ps on ``core_clk``, 83.2 ps on ``link_clk``). The worst figures at the
 ports are the following.
