@@ -979,15 +979,17 @@ partial-load power ratio below is missed, and because the one clean-checkout
 gives SIGNOFF PASS at both levels, with ``--release`` too, but fails the
 project's flat timing across both levels (item ``flat_timing`` below).
 Validation run ``emtf_top_11``, with the tile model and repair margins of
-section 2.4, passes flat timing but fails two sign-off checks (items below).
+section 2.4, passes flat timing but fails two sign-off checks; validation
+run ``emtf_top_12`` mends those two and passes flat timing, but fails two
+others (items below).
 
 10.1 Open items
 ---------------
 
 The following items are open. ``power_ratio_partial`` and ``flat_timing``
 stand in signoff/pending, because a project script fails on them, and so do
-``tile_input_edges`` and ``clock_slew_far_sink``, the two checks of the
-sign-off command that fail on run ``emtf_top_11``. The two clock-tree goals
+``port_hold_reference`` and ``router_count_marker``, the two checks of the
+sign-off command that fail on run ``emtf_top_12``. The two clock-tree goals
 are checked by no script and are listed here only. The table gives the
 figures of run ``emtf_top_10`` where it names no other run. Release run
 ``release_1`` reads 4,293 hold buffers and a 59.8 ps span of gated and
@@ -1023,8 +1025,8 @@ ungated flops.
        and the ungated flops at 501.4 to 519.4 ps. The medians (513.3 and
        510.3 ps) agree, but the latest gated flop arrives 58.1 ps after the
        earliest ungated one, against a goal of 50 ps between gated and
-       ungated sinks (section 4.2). Release run 1 reads 59.8 ps and run
-       ``emtf_top_11`` 52.2 ps (gated 492.7 to 544.9 ps, ungated 495.1 to
+       ungated sinks (section 4.2). Release run 1 reads 59.8 ps and runs
+       ``emtf_top_11`` and ``emtf_top_12`` 52.2 ps (gated 492.7 to 544.9 ps, ungated 495.1 to
        513.0 ps).
    * - ``flat_timing``
      - On release run ``release_1``, flat timing of both levels misses
@@ -1038,23 +1040,33 @@ ungated flops.
        passes (run record *Release run 1: make signoff from a clean clone*,
        section 3.3). The model now gives the earliest arcs as the layout
        does and states a 150 ps input transition limit, and the top repairs
-       to margins at the model (section 2.4). On run ``emtf_top_11`` flat
-       timing passes in every mode and corner (setup +11.0 ps at SS, hold
-       +1 ps at FF), as does sign-off's slack check (+11.0 ps, +0.8 ps).
+       to margins at the model (section 2.4). On runs ``emtf_top_11`` and
+       ``emtf_top_12`` flat timing passes in every mode and corner (setup
+       +11.0 and +6 ps at SS, hold +1 ps at FF on both).
        The row stays until one ``make signoff`` run passes it.
-   * - ``tile_input_edges`` (run 11)
-     - Sign-off's electrical check of run ``emtf_top_11`` finds three bits
-       of the halo bus from ``u_tile_3`` into ``u_tile_4`` over the model's
-       150 ps input transition limit after the ECO stage's route (worst
-       ``halo_lo_in[47]``, 186.6 ps at SS). The ECO stage had buffered the
-       two bits over the limit on the routed database, and its route of the
-       whole top moved the bus's wires again.
-   * - ``clock_slew_far_sink`` (run 11)
-     - Sign-off's clock check of run ``emtf_top_11`` reads 71.8 ps at TT
-       against 60 ps at one pin, ``u_ring_ctl/u_release_sync/meta[0]``, a
-       ``link_clk`` flop that the tree builder hung on a leaf net whose
-       driver stands 127 um away. The ECO stage moves far sinks of the
-       clock stage's delay-buffer nets only.
+   * - ``port_hold_reference`` (run 12)
+     - Sign-off's slack check of run ``emtf_top_12`` misses hold by
+       0.05 ps at SS from ``scan_in[47]`` into a scan input of
+       ``u_pt_net``, where the flow read +3.3 ps: the flow, with the slow
+       and fast corners loaded at once, counts the port budgets from a
+       register 3.3 ps later than sign-off, which loads one corner. The
+       flow now keeps 10 ps of hold inside the port budgets (section 5);
+       no layout has been made with that margin.
+   * - ``router_count_marker`` (run 12)
+     - Sign-off's routing check of run ``emtf_top_12`` finds one Corner
+       Spacing marker on M3 between ``hit_row[33]`` and ``net15362``. The
+       router's own count had ended at 0, and the router's checker run on
+       its output finds the marker, so it comes from detailed route. Runs
+       10 and 11 and release run 1 had no such marker. The flow has no
+       step that checks the routed database afresh and reroutes the nets
+       at a marker.
+
+Run ``emtf_top_12`` mended run 11's two sign-off misses, electrical (tile
+input edges over the model's 150 ps limit) and clocks (one far flop at
+71.8 ps of clock slew): global route buffers the tile inputs driven from
+afar beside their pins, and the clock stage moves far flops of the tree
+builder's leaves (specification section 2.4). Its electrical and clock
+checks pass (clock slew 45.2 ps at TT).
 
 10.2 Sign-off of run emtf_top_10
 --------------------------------

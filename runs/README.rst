@@ -192,6 +192,15 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - 0
      - 0
      - 9,336 (sign-off's cell area)
+   * - ``emtf_top_12`` (record ``emtf_top_12.rst``)
+     - e4fb3a7 (placement and tile of ``emtf_top_11``; a first start at 3f6dccf stopped in detailed route)
+     - GDS after the ECO (33 flavour swaps, no second route) and views; whole sign-off run SIGNOFF FAIL on slack (hold -0.05 ps at SS on one scan input port path) and routing (one Corner Spacing marker on M3), and on levels and record for want of the tile's sign-off run in the folder, which pass when run again with it; own flat timing passes
+     - +9.4 (sign-off; -14.1 at global route and -20.7 on the routed database in the flow's view with margins, +5.2 after the swaps)
+     - 0
+     - -0.05 (sign-off, SS); +1 (flat timing, FF)
+     - 0
+     - 0 (router); 1 (sign-off's checker)
+     - 9,339 (sign-off's cell area)
    * - ``emtf_tile_eco``
      - 3b0dd41
      - ECO on the database of ``emtf_tile_4``, route stopped at 15 GB in its second pass

@@ -57,29 +57,39 @@ following.
   an earliest clock-to-output arc that follows the layout, so the view
   comparison passes at SS and FF (where it failed by 24.8 ps), and it states
   a 150 ps input transition limit; the top's repair keeps margins at the
-  model (60 ps of setup at the tiles' clock pins, 10 ps of hold at the
-  candidate registers) and may use the kit's hold buffers. On run 11 the
-  own flat timing of both levels passes (setup +11.0 ps, hold +1 ps at FF),
-  hold repair after the tree inserted 1,100 buffers (goal under 2,000) and
-  the `core_clk` flops span 52.2 ps. Sign-off of run 11 gives setup
-  +11.0 ps and hold +0.8 ps but fails two checks: three bits of the halo bus
-  into `u_tile_4` arrive with up to 186.6 ps edges against the model's new
-  150 ps limit (electrical), and one synchronizer flop's clock pin reads
-  71.8 ps of slew at TT against 60 ps (clocks). Run 11 is not one
-  `make signoff`, and its ECO stage routed the whole top a second time for
-  the halo edges (1 h 35 min).
+  model and may use the kit's hold buffers. On run 11 the own flat timing
+  of both levels passes (setup +11.0 ps, hold +1 ps at FF) and hold repair
+  after the tree inserted 1,100 buffers (goal under 2,000), but sign-off
+  fails electrical (three halo bits into `u_tile_4` at up to 186.6 ps
+  against the 150 ps limit) and clocks (one synchronizer flop at 71.8 ps
+  of clock slew at TT against 60 ps).
+- Validation run `emtf_top_12` (`runs/emtf_top_12.rst`) took the flow of
+  commit e4fb3a7 from the clock tree to sign-off on run 11's placement and
+  tile. The clock stage moves a flop far from its leaf to a nearer leaf,
+  global route buffers every tile input driven from more than 60 um beside
+  its pin, and the setup margin at the tiles' model is 25 ps. Both of run
+  11's misses are mended: sign-off's electrical and clock checks pass
+  (clock slew 45.2 ps at TT), the ECO stage needed 33 flavour swaps and no
+  second route, setup is +9.4 ps at sign-off and +6 ps in the own flat
+  timing, which passes in every mode and corner (hold +1 ps at FF). Sign-off
+  still fails two checks: hold by 0.05 ps at SS on one scan input path,
+  where the flow read +3.3 ps because it counts the port budgets from a
+  different register than sign-off (39fbe71 now keeps 10 ps of hold inside
+  the port budgets in the flow, not yet through a layout), and routing, on
+  one Corner Spacing marker that the router's own count at the end of
+  detailed route did not hold. Run 12 is not one `make signoff`.
 
 Two project scripts have failed on a release run, and their rows stand in
 `signoff/pending`: the partial-load power ratio and flat timing, which
-passes on run 11. Run 11's two sign-off misses stand there too
-(`tile_input_edges`, `clock_slew_far_sink`). For the
+passes on runs 11 and 12. Run 12's two sign-off misses stand there too
+(`port_hold_reference`, `router_count_marker`). For the
 partial-load ratio three changes were made (the tile's pin and stage gating,
 the top's replay gates and the root gates' token rule, `runs/power.rst`),
 and the levers found add to about 46.5% (`runs/power_ratio.rst`). Two goals
 of the top's clock tree, which no script checks, were missed in the release
 run: 4,293 hold buffers after the tree (goal under 2,000) and a 59.8 ps span
-between gated and ungated `core_clk` flops (goal 50 ps). Run 11 meets the
-first (1,100) and misses the second by 2.2 ps (52.2 ps).
+between gated and ungated `core_clk` flops (goal 50 ps). Runs 11 and 12 meet the
+first (1,100 and 1,098) and miss the second by 2.2 ps (52.2 ps).
 
 ## RTL freeze
 
@@ -110,11 +120,11 @@ the SRAMs have only typical views, so they are estimates.
 | Tile setup at SS, 0.8316 ns | WNS 0 at sign-off, -42 ps at placement | +19.8 ps at sign-off | `emtf_tile_4`, sign-off run `tile.s5` | bfce430 (layout), 7703508 (sign-off) | met |
 | Tile hold at SS and FF | 0 | +4.9 ps at sign-off | same | same | met |
 | Top setup at SS | WNS 0 at sign-off, within about 5% at placement | +5.4 ps at sign-off after the ECO's 16 flavour swaps; -9.4 ps on 2 endpoints (`u_cand_merge`) on the routed database before it; -2.9 ps after repair at global route | `emtf_top_10` sign-off runs `emtf_top` (whole), `top.b12` | f1de6af (sign-off), 7d15a8b (layout), 133176a (ECO stage) | met |
-| Top hold | 0 | +3.2 ps at FF at sign-off after the ECO; -1.6 ps before it; 4,357 hold buffers after the tree (goal under 2,000; run 9: 4,688). Run 11 with the kit's hold buffers: 1,100 after the tree, +0.8 ps at FF at sign-off | `emtf_top_10` runs `emtf_top`, `top.b12`; `emtf_top_11` | f1de6af, 7d15a8b, 133176a; d8e2d63 | met; buffer goal met on run 11 only |
+| Top hold | 0 | +3.2 ps at FF at sign-off after the ECO; -1.6 ps before it; 4,357 hold buffers after the tree (goal under 2,000; run 9: 4,688). Run 11 with the kit's hold buffers: 1,100 after the tree, +0.8 ps at FF at sign-off. Run 12: 1,098 after the tree; -0.05 ps at SS at sign-off on one scan input port path (+1 ps at FF in flat timing) | `emtf_top_10` runs `emtf_top`, `top.b12`; `emtf_top_11`; `emtf_top_12` | f1de6af, 7d15a8b, 133176a; d8e2d63; e4fb3a7 | met on run 10; buffer goal met on runs 11 and 12; missed by 0.05 ps on run 12 |
 | Link clock, 601.2 MHz | met at sign-off | setup and port register skew pass (23.0 ps against 83.2 ps), clock slew 53.2 ps at TT against 60 ps; run 9 read 80.6 ps of clock slew on 17 pins | `emtf_top_10` run `emtf_top`; `emtf_top_9` run `top.b11` | f1de6af; a3f2a4c | met |
 | Tile cells | 36,000 planned (size check 54,000) | 35,794 synthesized in the signed-off run | `emtf_tile_4` run `tile.s5` | bfce430 | met |
 | Die-area goals | tile 9,500 um2, top 120,000 um2 | tile 9,420.3 um2 (100.548 x 93.690 um); top 118,308 um2 (452.196 x 261.630 um) | `emtf_tile_4` run `tile.s5`; `emtf_top_7` | 7703508; f42c8df | met |
-| Top clock tree | gated and ungated `core_clk` sinks within 50 ps at SS | medians 513.3 and 510.3 ps; gated 499.7 to 559.5 ps, ungated 501.4 to 519.4 ps, tiles 508.4 to 560.4 ps (placement parasitics); run 7 spread its gated flops over 444.5 to 553.6 ps; run 11: gated 492.7 to 544.9 ps, ungated 495.1 to 513.0 ps | `emtf_top_10` clock stage; `emtf_top_11` | 7d15a8b; d8e2d63 | met by median, not by range (52.2 ps on run 11) |
+| Top clock tree | gated and ungated `core_clk` sinks within 50 ps at SS | medians 513.3 and 510.3 ps; gated 499.7 to 559.5 ps, ungated 501.4 to 519.4 ps, tiles 508.4 to 560.4 ps (placement parasitics); run 7 spread its gated flops over 444.5 to 553.6 ps; runs 11 and 12: gated 492.7 to 544.9 ps, ungated 495.1 to 513.0 ps | `emtf_top_10` clock stage; `emtf_top_11`, `emtf_top_12` | 7d15a8b; d8e2d63, e4fb3a7 | met by median, not by range (52.2 ps on runs 11 and 12) |
 | Scan chains | balanced, every chain shifted | 40 tile chains of 1,034 or 1,035, 10 top core chains of 1,030 or 1,031, one link chain of 984; the shift simulation passes through all 51 chains (52,680 scan flops, 11,432 shift cycles) | `emtf_top_10`, own checks (`runs/emtf_top_10.rst` section 7) | 7d15a8b, 133176a (ECO stage); f1de6af (scripts) | met on run 10's final netlist |
 | Top's own cells | 48,000 planned (size check 72,000) | 52,633 synthesized, tiles and SRAMs counted as one cell each | `emtf_top_10`, sign-off run `emtf_top` | f1de6af | within the size check |
 | Static IR drop at 1.25 times full load | 3% per rail (tile 0.6%, top 1.8% at full load) | tile 0.27% / 0.27%; top 1.14% / 1.58% (VDD / VSS) at full load by sign-off with the SRAMs' Liberty power on run 10's routed database, with the grid reinforced ahead of fill (run 9: 1.11% / 1.57%, run 7: 2.11% / 2.52%); 1.19% / 1.12% for both levels at 1.25 times full load with the requirements' SRAM power by the own checks on run 10's final layout (run 7: 1.85% / 1.74%) | `emtf_tile_4` run `tile.s5`; `emtf_top_10` run `top.b12`; own checks of run 10 | 7703508; 7d15a8b; f1de6af (scripts) | met |
@@ -126,7 +136,7 @@ the SRAMs have only typical views, so they are estimates.
 | Tile floorplan (aspect 1.0 to 1.2, 54%, keep-out, pin sides, M1 to M6) | as specified | 100.5 x 93.7 um die, 53.9% at the start and 59.0% routed; the floorplan check passes | `emtf_tile_4`; `runs/checks.rst` | bfce430 | met |
 | Line and branch coverage | 90% each | 100% of lines and branches | function sign-off run `fn2` | 7703508 | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20; top 26 of 30 and 20 of 20 (also in the top's whole sign-off run at f1de6af); the top's four survivors and the tile's survivor 101 are shown without effect by reading (`tb/README.rst` section 5), the tile's 97 is open | draws at c30e555 (`tb/README.rst`); run `emtf_top` | c30e555; f1de6af | met, with no margin at the top |
-| Sign-off | SIGNOFF PASS on each level, and the own checks passing, from one clean-checkout `make signoff` | tile: SIGNOFF PASS, 27 checks; top: SIGNOFF PASS, 29 checks, on run 10's ECO database, not from one `make signoff`. Release run `release_1`: SIGNOFF PASS at both levels (28 and 30 checks, `--release` too), own flat timing fails (-18.0 ps setup, -9.6 ps hold). Run 11 (flow of d8e2d63, release run 1's tile): own flat timing passes, sign-off fails electrical (3 tile input edges over the model's 150 ps limit) and clocks (one pin at 71.8 ps) | `emtf_tile_4` run `tile.s7`; `emtf_top_10` run `emtf_top`; `release_1`; `emtf_top_11` | e1ab156; f1de6af; 53cacf7; d8e2d63 | sign-off met on each level; not signed off |
+| Sign-off | SIGNOFF PASS on each level, and the own checks passing, from one clean-checkout `make signoff` | tile: SIGNOFF PASS, 27 checks; top: SIGNOFF PASS, 29 checks, on run 10's ECO database, not from one `make signoff`. Release run `release_1`: SIGNOFF PASS at both levels (28 and 30 checks, `--release` too), own flat timing fails (-18.0 ps setup, -9.6 ps hold). Run 11 (flow of d8e2d63, release run 1's tile): own flat timing passes, sign-off fails electrical (3 tile input edges over the model's 150 ps limit) and clocks (one pin at 71.8 ps). Run 12 (flow of e4fb3a7, same tile): own flat timing passes, electrical and clocks pass, sign-off fails slack (hold -0.05 ps on one scan input) and routing (one router marker) | `emtf_tile_4` run `tile.s7`; `emtf_top_10` run `emtf_top`; `release_1`; `emtf_top_11`; `emtf_top_12` | e1ab156; f1de6af; 53cacf7; d8e2d63; e4fb3a7 | sign-off met on each level; not signed off |
 
 The tile is above the 26,000-cell estimate at every pattern count tried
 (35,727 at six, 38,347 at eight and 41,825 at ten patterns), and six patterns,
@@ -179,24 +189,29 @@ The following are known and not yet answered.
   pass on the result (+14.8 ps setup, +8.7 ps hold). DRC, LVS, IR and the
   logic checks were not run on it (`runs/emtf_tile_eco.rst`).
 - The tile's timing model takes every input arc at a 0 ps edge. Since
-  2fe3cf3 it states a 150 ps input transition limit, and the top's repair
-  keeps 60 ps of setup margin at the tiles' clock pins for the delay that
-  such an edge adds behind a pin. That figure rests on one path of release
-  run 1 (63 ps of extra delay behind a 164 ps edge, about 0.38 ps a ps);
-  the comparison of model and layout does not vary the input edge. On run
-  11 three halo bits into `u_tile_4` exceed the limit after the ECO's route
-  (up to 186.6 ps), which sign-off's electrical check fails
-  (`runs/emtf_top_11.rst` sections 6 and 7). Before the limit, release run
-  1's pair hid setup misses of up to 18.0 ps and hold misses of up to
-  9.6 ps that only the own flat timing found (`runs/release_1.rst` section
-  3.3); on run 11 flat timing and sign-off agree within the flat report's
-  1 ps resolution (setup +11.0 ps both, hold +1 and +0.8 ps at FF).
-- On run 11 one clock pin (`u_ring_ctl/u_release_sync/meta[0]`, a
-  `link_clk` synchronizer flop) reads 71.8 ps of slew at TT against 60 ps,
-  which sign-off's clock check fails; release run 1's worst was 55.5 ps.
-  The tree builder hung it on a leaf net whose driver stands 127 um away,
-  and the ECO stage moves far sinks of delay-buffer nets only
-  (`runs/emtf_top_11.rst` section 7).
+  2fe3cf3 it states a 150 ps input transition limit. Since 3f6dccf global
+  route buffers each tile input driven from more than 60 um beside its pin,
+  because the routed edges of such inputs came out up to 92 ps above global
+  route's estimate on run 11, and since e4fb3a7 the top's repair keeps
+  25 ps of setup margin at the tiles' clock pins (60 ps before), which
+  covers a 65 ps edge at about 0.385 ps of delay a ps. That rate rests on
+  one path of release run 1 (63 ps behind a 164 ps edge), and the margin
+  relies on the tile inputs with little slack having small edges (on run
+  12, 25 ps or less); the comparison of model and layout does not vary the
+  input edge. On run 12 flat timing reads setup 3.4 ps below sign-off
+  (+6 and +9.4 ps). Before the limit, release run 1's pair hid setup
+  misses of up to 18.0 ps and hold misses of up to 9.6 ps that only the own
+  flat timing found (`runs/release_1.rst` section 3.3).
+- The router's own marker count can end at 0 while its checker, run afresh
+  by sign-off on the routed database, finds a marker (run 12: one Corner
+  Spacing marker on M3). The flow has no step that checks the routed
+  database afresh and reroutes the nets at such a marker
+  (`runs/emtf_top_12.rst` section 5).
+- The flow loads the slow and fast corners at once and counts the port
+  budgets from a different register than sign-off, which loads one corner
+  (3.3 ps apart at SS on run 12). Since 39fbe71 the flow's constraints
+  keep 10 ps of hold inside the port budgets; no layout has been made with
+  that margin.
 - The bench's check on unknown values cannot fail under Verilator, which has
   no unknown state. Unknown outputs after reset are checked on netlists by the
   four-state reset simulation in Icarus.
