@@ -200,8 +200,22 @@ which times the tiles by their model; run 11 read both at +11.0 ps. The
 on this layout. Flat timing reads hold at SS at +14 ps, where sign-off's
 port path misses by 0.05 ps (section 5).
 
-The power step of the own checks was running when this record was
-written; its figures are added below once it ends.
+The power step ran to its end (2,978 s). It fails only on the partial-load
+ratio, as on every run since run 7; its figures, in mW at TT:
+
+.. code-block:: text
+
+   figure: full load standard-cell power 60.717 mW, SRAMs enabled in 2008 of 2130 core cycles
+   figure: partial load standard-cell power 35.248 mW, SRAMs enabled in 1987 of 2130 core cycles
+   pass: VDD drop at 1.25 times full load 1.08% (top 0.62%, tile 0.46%), at most 3% (estimate: the top's map takes the tiles' power at their abstracts)
+   pass: VSS drop at 1.25 times full load 0.98% (top 0.58%, tile 0.40%), at most 3% (estimate: the top's map takes the tiles' power at their abstracts)
+   pass: idle standard-cell power 11.7% of full load, at most 15%
+   FAIL: partial standard-cell power 58.1% of full load, at most 40%
+   power_checks: 22 passed, 1 failed
+   checks: 7 passed, 1 failed
+
+The tile-input buffers and the far-flop move left full and partial power
+within 0.02 mW of run 11 (60.706 and 35.242 mW).
 
 The picture ``runs/emtf_top_12.png`` is the run's final GDS after the ECO
 stage, drawn by ``flow/common/picture.py`` at 600 pixels wide with the
