@@ -207,6 +207,7 @@ ratio, as on every run since run 7; its figures, in mW at TT:
 
    figure: full load standard-cell power 60.717 mW, SRAMs enabled in 2008 of 2130 core cycles
    figure: partial load standard-cell power 35.248 mW, SRAMs enabled in 1987 of 2130 core cycles
+   figure: idle load standard-cell power 7.117 mW, SRAMs enabled in 0 of 780 core cycles
    pass: VDD drop at 1.25 times full load 1.08% (top 0.62%, tile 0.46%), at most 3% (estimate: the top's map takes the tiles' power at their abstracts)
    pass: VSS drop at 1.25 times full load 0.98% (top 0.58%, tile 0.40%), at most 3% (estimate: the top's map takes the tiles' power at their abstracts)
    pass: idle standard-cell power 11.7% of full load, at most 15%
