@@ -225,7 +225,12 @@ tile's abstract and the SRAMs' LEF.
 7 Open after run 12
 ===================
 
-- The port hold margin (39fbe71) and a repair of markers that the router's
-  count leaves have not run through a layout.
+- The port hold margin (39fbe71) has not run through a layout, and the flow
+  has no repair of markers that the router's count leaves. One trial, the
+  wire of ``net15362`` destroyed on the ECO stage's placed database and the
+  router run again with every other wire kept, spent about 30 min in the
+  router's first pass, which ended at 2,105 markers, and had not ended its
+  second pass when this record was written; a marker repair by a partial
+  route costs about as much as the whole route.
 - The ``core_clk`` span between gated and ungated flops is 52.2 ps (goal
   50 ps).
