@@ -229,8 +229,8 @@ tile's abstract and the SRAMs' LEF.
   has no repair of markers that the router's count leaves. One trial, the
   wire of ``net15362`` destroyed on the ECO stage's placed database and the
   router run again with every other wire kept, spent about 30 min in the
-  router's first pass, which ended at 2,105 markers, and had not ended its
-  second pass when this record was written; a marker repair by a partial
+  router's first pass, which ended at 2,105 markers; its second pass ended
+  at 2,096, and the trial was stopped there. A marker repair by a partial
   route costs about as much as the whole route.
 - The ``core_clk`` span between gated and ungated flops is 52.2 ps (goal
   50 ps).
