@@ -143,7 +143,7 @@ checks fail:
   ``u_pt_net/g_lane[0].product_high[21]`` at 432.9 ps. The data path and
   the capture clock are equal in both reports. 39fbe71 makes the flow's
   constraints hold 10 ps inside the port budgets: on this database that
-  reads the path at -6.7 ps at SS and 12 input ports below 0 at FF, for
+  reads the path at -6.7 ps at SS and 11 input ports below 0 at FF, for
   hold repair to mend. That change has not run through a layout.
 - Routing: the router's checker, run afresh by sign-off, finds one Corner
   Spacing marker on M3 between ``hit_row[33]`` and ``net15362``, which the

@@ -15,7 +15,8 @@ source constraints/emtf_top/electrical.sdc
 source constraints/common/derate.sdc
 source constraints/emtf_top/macros.sdc
 
-# Port budgets
+# Port budgets, with no hold kept inside them
+set port_hold_margin 0
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set link_outside [at_mean_arrival link_clk]

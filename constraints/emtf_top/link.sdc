@@ -2,11 +2,8 @@
 # link.sdc : emtf_top lane inputs and track outputs
 # -----------------------------------------------------------------------------
 
-# A flow SDC may set port_hold_margin (ps) to hold the min budgets that much
-# inside; the mode SDCs of sign-off leave it at 0.
-if {![info exists port_hold_margin]} {
-  set port_hold_margin 0
-}
+# The including SDC sets port_hold_margin, the hold (ps) that the min
+# budgets keep inside: 0 in the mode SDCs, 10 in the flow's.
 
 # Lane words and frame marker
 set lane_inputs [get_ports {link_lane* link_frame}]

@@ -2,11 +2,8 @@
 # scan.sdc : emtf_top scan chain ports
 # -----------------------------------------------------------------------------
 
-# A flow SDC may set port_hold_margin (ps) to hold the min budgets that much
-# inside; the mode SDCs of sign-off leave it at 0.
-if {![info exists port_hold_margin]} {
-  set port_hold_margin 0
-}
+# The including SDC sets port_hold_margin, the hold (ps) that the min
+# budgets keep inside: 0 in the mode SDCs, 10 in the flow's.
 
 # The last chain holds the link flops and every other chain core flops. Each
 # port keeps 40% of its clock's period outside, since a tile chain port's own
