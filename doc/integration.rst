@@ -48,15 +48,26 @@ behind them are listed in the following table.
      - the project's own checks on the ECO database of run ``emtf_top_10``,
        with the parasitics of ``top.e13`` and ``tile.s7`` (run record *Own
        checks on the final layouts*, section 3)
+   * - release run ``release_2``
+     - 61459d2
+     - release 1.0: one ``make signoff`` in a fresh clone, both levels
+       from RTL to GDS, the hand-off views, the whole sign-off run of each
+       level (SIGNOFF PASS, 28 and 30 checks) and the project's own checks
+       (run record *Release run 2: make signoff from a clean clone*)
 
-The top is signed off on run ``emtf_top_10``, and every figure of the top
-below comes from that run and its sign-off and check runs. Where run 10 has
-no figure, the figure of run ``emtf_top_7``, whose floorplan is the same, is
-given and marked as not measured on run 10. The database that the whole
-sign-off run judged was not built from one clean checkout. Its synthesis,
-floorplan and placement came from the build of run ``emtf_top_8``, whose
-stage inputs are the same, and its ECO stage ran with the files of 133176a,
-which commit f1de6af holds. The design is not released (section 10).
+The hand-off is release 1.0, the results of release run ``release_2``: its
+GDS, abstract, timing models, netlists, SPEF and SDC (section 9) are the
+views to integrate, and section 10.2 gives its sign-off figures. Its tile
+is the same layout as the tile of release run ``release_1``, whose timing
+model section 2.4 compares. The figures of the top in sections 3 to 8 come
+from run ``emtf_top_10`` and its sign-off and check runs, which has the
+same RTL, floorplan, grid and pin placement as release run 2, where the
+text names no other run; where run 10 has no figure, the figure of run
+``emtf_top_7``, whose floorplan is the same, is given and marked as not
+measured on run 10. Release run 2's figures of the same kind are given in
+its run record and, for power, in section 8. The design is released with
+one open miss, the partial-load power ratio, and is not signed off in full
+(section 10).
 
 2 Tile
 ======
@@ -159,7 +170,10 @@ compares the worst arc of each port group, setup and hold of each input group
 and the latest and earliest clock-to-output of each output group. The table
 below gives the run on the views that validation run ``emtf_top_11`` built
 with this script from the routed tile of release run 1
-(build/flow/emtf_tile/views/compare.txt of that run), in ps; the hold arcs
+(build/flow/emtf_tile/views/compare.txt of that run), in ps. Release run
+``release_2`` rebuilt the same tile (equal sign-off figures to the last
+digit read) and its ``make compare-views`` passed 3 of 3, with the same FF
+figures as below (its SS lines were not read apart); the hold arcs
 of the input groups other than ``hit_`` strobes agree within 0.1 ps as well
 and are left out. Setup and
 hold are the requirements at the port against the edge at the clock port.
@@ -959,41 +973,33 @@ are copies of the one extraction of that database.
 ``release_1`` (a fresh clone of commit 53cacf7, run record *Release run 1:
 make signoff from a clean clone*) every view of both levels was built from a
 clean checkout, the tile's in 1 min 26 s and the top's in 1 min 18 s. Its
-``compare-views`` step fails as on run ``emtf_tile_4``, on the earliest
-``cand_`` clock-to-output at SS (24.8 ps against 20.8 ps allowed), so
-``make views`` ends with an error after the views are written. The views of
-that run belong to a pair whose flat timing fails (section 10), so the
-figures of this document stay those of runs ``emtf_tile_4`` and
-``emtf_top_10``.
+``compare-views`` step failed as on run ``emtf_tile_4``, on the earliest
+``cand_`` clock-to-output at SS (24.8 ps against 20.8 ps allowed).
+
+The hand-off views of release 1.0 are those of release run ``release_2``
+(a fresh clone of commit 61459d2, run record *Release run 2: make signoff
+from a clean clone*), built by ``make views`` inside its ``make signoff``:
+the tile's GDS, abstract, netlist, SPEF and Liberty model at SS, TT and FF
+and SDC of both modes in about 2 minutes, and the top's netlist, SPEF, SDC
+of both modes and merged GDS from its ECO database in about 2 minutes. Its
+``compare-views`` step passes 3 of 3.
 
 10 Known limitations and open items
 ===================================
 
-The top signs off on run ``emtf_top_10``. The whole sign-off run
-``emtf_top`` (commit f1de6af) gives SIGNOFF PASS with 29 checks on its ECO
-database, and frozen, rebuilt, antenna (the kit has no antenna rules),
-faults and record do not apply (run record *emtf_top run 10: a driver for
-each SRAM clock pin*, section 8). The design is not released, because the
-partial-load power ratio below is missed, and because the one clean-checkout
-``make signoff`` run so far (release run ``release_1`` at commit 53cacf7)
-gives SIGNOFF PASS at both levels, with ``--release`` too, but fails the
-project's flat timing across both levels (item ``flat_timing`` below).
-Validation run ``emtf_top_11``, with the tile model and repair margins of
-section 2.4, passes flat timing but fails two sign-off checks; validation
-run ``emtf_top_12`` mends those two and passes flat timing, but fails two
-others (items below).
+Release 1.0 is commit 61459d2. Release run ``release_2`` built it from a
+clean checkout with one ``make signoff`` and gives SIGNOFF PASS at both
+levels, the tile with 28 checks and the top with 30, and ``signoff run
+--release`` on its results gives SIGNOFF PASS at both levels. The project's
+own checks pass at both levels except the partial-load power ratio, so the
+design is released with that miss open and is not signed off in full.
 
 10.1 Open items
 ---------------
 
-The following items are open. ``power_ratio_partial`` and ``flat_timing``
-stand in signoff/pending, because a project script fails on them, and so do
-``port_hold_reference`` and ``router_count_marker``, the two checks of the
-sign-off command that fail on run ``emtf_top_12``. The two clock-tree goals
-are checked by no script and are listed here only. The table gives the
-figures of run ``emtf_top_10`` where it names no other run. Release run
-``release_1`` reads 4,293 hold buffers and a 59.8 ps span of gated and
-ungated flops.
+``power_ratio_partial`` stands in signoff/pending, because a project script
+fails on it. The two clock-tree goals are checked by no script and are
+listed here only. The table gives the figures of release run ``release_2``.
 
 .. list-table::
    :header-rows: 1
@@ -1002,73 +1008,87 @@ ungated flops.
    * - Item
      - State
    * - ``power_ratio_partial``
-     - 58.0% of full load against 40% (34.945 of 60.240 mW at TT, checks
-       run on run 10), against 57.7% on run 7. The root-gate token rule
-       (848928a, 0c859ab) was the change made for it. The top's power that
-       does not follow the load (``pt_net`` 5.7 mW and the top's clock
-       trunk 4.0 mW, measured on run 7's clock-stage database and not on
-       run 10) and the tiles' 13-cycle drain hold the ratio up, and the
-       levers found add to about 46.5% (run record *Partial-load and idle
-       power ratios of top run 7*, section 5).
-   * - hold buffers (goal)
-     - 4,357 hold buffers after the top's clock tree against the goal of
-       fewer than 2,000 (4,688 in run 9, 4,293 in release run 1). The lane
-       inputs take most of them, because the flow's cell list left out the
-       kit's hold buffers (``HB1xp67`` to ``HB4xp67``) and the clock stage
-       repaired hold to a 15 ps margin. Since 9995749 the clock stage may
-       use ``HB3xp67`` and ``HB4xp67`` at a 6 ps margin: run ``emtf_top_11``
-       inserted 1,100 and signs off on hold at +0.8 ps at FF (run record
-       *emtf_top run 11*, section 4). The goal is met on run 11 only.
+     - 58.1% of full load against 40% (35.255 of 60.718 mW at TT, own checks of release run 2; run 10: 58.0%). Three changes were made for it: the tile's pin and
+       stage gating, the top's replay gates and the root gates' token rule
+       (848928a, 0c859ab). The top's power that does not follow the load
+       (``pt_net`` 5.7 mW and the top's clock trunk 4.0 mW, measured on run
+       7's clock-stage database) and the tiles' 13-cycle drain hold the
+       ratio up, and the levers found add to about 46.5% (run record
+       *Partial-load and idle power ratios of top run 7*, section 5).
    * - gated and ungated flops (goal)
-     - In the clock stage of run 10, at SS with placement parasitics, the
-       ``core_clk`` flops behind unit gates arrive at 499.7 to 559.5 ps
-       and the ungated flops at 501.4 to 519.4 ps. The medians (513.3 and
-       510.3 ps) agree, but the latest gated flop arrives 58.1 ps after the
-       earliest ungated one, against a goal of 50 ps between gated and
-       ungated sinks (section 4.2). Release run 1 reads 59.8 ps and runs
-       ``emtf_top_11`` and ``emtf_top_12`` 52.2 ps (gated 492.7 to 544.9 ps, ungated 495.1 to
-       513.0 ps).
-   * - ``flat_timing``
-     - On release run ``release_1``, flat timing of both levels misses
-       setup by 18.0 ps at SS from the replay's bus copies into the pin
-       gates of ``u_tile_2`` and ``u_tile_5``, and hold by 9.6 ps at SS and
-       7.5 ps at FF from their ``cand_data`` into the top's candidate
-       registers. Sign-off times the tile by its Liberty model, whose
-       earliest ``cand_`` clock-to-output is 24.8 ps later than the layout
-       at SS. The rebuilt tile has less margin (+10.6 ps setup, +0.9 ps
-       hold) than run ``emtf_tile_4``, on whose pair with run 10 flat timing
-       passes (run record *Release run 1: make signoff from a clean clone*,
-       section 3.3). The model now gives the earliest arcs as the layout
-       does and states a 150 ps input transition limit, and the top repairs
-       to margins at the model (section 2.4). On runs ``emtf_top_11`` and
-       ``emtf_top_12`` flat timing passes in every mode and corner (setup
-       +11.0 and +6 ps at SS, hold +1 ps at FF on both).
-       The row stays until one ``make signoff`` run passes it.
-   * - ``port_hold_reference`` (run 12)
-     - Sign-off's slack check of run ``emtf_top_12`` misses hold by
-       0.05 ps at SS from ``scan_in[47]`` into a scan input of
-       ``u_pt_net``, where the flow read +3.3 ps: the flow, with the slow
-       and fast corners loaded at once, counts the port budgets from a
-       register 3.3 ps later than sign-off, which loads one corner. The
-       flow now keeps 10 ps of hold inside the port budgets (section 5);
-       no layout has been made with that margin.
-   * - ``router_count_marker`` (run 12)
-     - Sign-off's routing check of run ``emtf_top_12`` finds one Corner
-       Spacing marker on M3 between ``hit_row[33]`` and ``net15362``. The
-       router's own count had ended at 0, and the router's checker run on
-       its output finds the marker, so it comes from detailed route. Runs
-       10 and 11 and release run 1 had no such marker. The flow has no
-       step that checks the routed database afresh and reroutes the nets
-       at a marker.
+     - In the clock stage, at SS with placement parasitics, the ``core_clk``
+       flops behind unit gates arrive at 492.7 to 544.9 ps and the ungated
+       flops at 495.1 to 513.0 ps (medians 509.4 and 500.1 ps): the latest
+       gated flop arrives 52.2 ps after the earliest ungated one, against a
+       goal of 50 ps (section 4.2). Run 10 read 58.1 ps and release run 1
+       59.8 ps.
+   * - hold buffers (goal)
+     - Met: hold repair after the tree inserted 1,224 buffers, against the
+       goal of fewer than 2,000 (run 10: 4,357; release run 1: 4,293),
+       since the clock stage may use ``HB3xp67`` and ``HB4xp67`` at a 6 ps
+       margin (9995749).
 
-Run ``emtf_top_12`` mended run 11's two sign-off misses, electrical (tile
-input edges over the model's 150 ps limit) and clocks (one far flop at
-71.8 ps of clock slew): global route buffers the tile inputs driven from
-afar beside their pins, and the clock stage moves far flops of the tree
-builder's leaves (specification section 2.4). Its electrical and clock
-checks pass (clock slew 45.2 ps at TT).
+Four items that stood open before release run 2 pass on it. Flat timing of
+both levels, which failed on release run 1 (setup -18.0 ps, hold -9.6 ps
+at SS, from a tile model whose earliest ``cand_`` clock-to-output was
+24.8 ps late), passes in every mode and corner (setup +7 ps at SS, hold
++1 ps at FF). Sign-off's hold on the scan input ports, missed by 0.05 ps at
+SS on validation run ``emtf_top_12`` because the flow counted the port
+budgets from a different register than sign-off, reads +18.2 ps at SS with
+the 10 ps hold margin that the flow's constraints now keep inside the port
+budgets (section 5). The routed top has no router marker, where run 12 had
+one Corner Spacing marker that the router's own count missed; the flow
+still has no step that would find and mend such a marker. The view
+comparison of section 2.4 passes.
 
-10.2 Sign-off of run emtf_top_10
+10.2 Sign-off of release run 2
+------------------------------
+
+The whole sign-off runs of release run ``release_2`` (commit 61459d2) give
+the following figures (run record *Release run 2: make signoff from a clean
+clone*, sections 2 and 3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - tile
+     - top
+   * - setup, ``func`` SS
+     - +10.6 ps
+     - +6.9 ps
+   * - hold, FF (SS)
+     - +0.9 ps (+23.9 ps)
+     - +3.1 ps (+18.2 ps)
+   * - clock slew at TT, against 60 ps
+     - 27.0 ps
+     - 45.3 ps, none of 11,308 pins over
+   * - port register skew at SS
+     - 26.9 ps
+     - 20.8 ps on ``core_clk``, 22.4 ps on ``link_clk``
+   * - data slew and load
+     - none over
+     - none over (worst 116.9 ps at ``u_tile_2/hit_bank`` against the
+       tile's 150 ps limit)
+   * - static drop, VDD / VSS at full load
+     - 0.29% (worse rail), against 0.6%
+     - 1.15% / 1.40%, against 1.8%
+   * - power in sign-off's workload
+     - 4.130 mW
+     - 86.512 mW (SRAMs 68.5 mW, each tile 4.13 mW)
+   * - bench, coverage, mutants
+     - pass (30 of 30, 18 of 20)
+     - pass (1,388 of 1,388 lines, 403 of 403 branches, 26 of 30 and
+       20 of 20)
+   * - routing, DRC, LVS
+     - pass
+     - pass (no router marker, DRC 0 judged violations, LVS 7 of 7 items)
+   * - ECO
+     - none needed
+     - 33 flavour swaps, no net changed
+
+10.3 Sign-off of run emtf_top_10
 --------------------------------
 
 Sign-off judged run ``emtf_top_10`` three times: on the routed database
@@ -1133,7 +1153,7 @@ before it writes (run record *emtf_top run 10: a driver for each SRAM clock
 pin*, section 6). The project's own checks ran on the ECO database (sections
 4.2, 7 and 8) and pass, apart from the partial-load ratio.
 
-10.3 Limitations
+10.4 Limitations
 ----------------
 
 Further limitations of the hand-off follow.
@@ -1157,11 +1177,13 @@ Further limitations of the hand-off follow.
   at SS, which makes hold into and between tiles look better at the top
   than it is.
 - The end tiles are clocked up to 59 ps after the top's target (section
-  4.2), and hold repair after the tree needed 4,357 buffers on run 10 and
-  1,100 on run ``emtf_top_11`` (section 10.1).
-- The tile's ECO stage has written no routed result, since every route
-  stopped on DRT-1231 at an untouched net. The hand-off tile is the database
-  of run ``emtf_tile_4``, which needs no ECO (run record *emtf_tile ECO
+  4.2; on release run 2, ``u_tile_7`` at about 554.5 ps against a target of
+  505.3 ps in the clock stage), and hold repair after the tree needed 4,357
+  buffers on run 10 and 1,224 on release run 2 (section 10.1).
+- The tile's ECO stage has written a routed result only on a deliberate
+  hold miss (run ``emtf_tile_eco_3``), routing the whole tile again from its
+  guides. The hand-off tile is the routed database of release run 2, which
+  needs no ECO, as the tile of run ``emtf_tile_4`` needed none (run record *emtf_tile ECO
   stage on the signed-off database*, section 6).
 - Each sign-off run's SPEF is one extraction, read for every corner, so the
   FF figures carry the SS wire parasitics (section 9).

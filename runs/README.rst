@@ -201,6 +201,24 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - 0
      - 0 (router); 1 (sign-off's checker)
      - 9,339 (sign-off's cell area)
+   * - ``release_2``, tile (record ``release_2.rst``)
+     - 61459d2
+     - GDS and views from a clean clone by ``make signoff``; whole sign-off run SIGNOFF PASS (28 checks), ``--release`` SIGNOFF PASS; view comparison 3 of 3; own checks 12 of 12
+     - +10.6 (sign-off)
+     - 0
+     - +0.9 (sign-off, FF)
+     - 0
+     - 0
+     - 5,237 (58.5%)
+   * - ``release_2``, top (record ``release_2.rst``)
+     - 61459d2
+     - GDS after the ECO (33 flavour swaps, no net changed) and views from a clean clone by ``make signoff``; whole sign-off run SIGNOFF PASS (30 checks); own checks pass but the partial-load ratio
+     - +6.9 (sign-off, after the ECO; -0.7 before it and -26.1 at global route, in the flow's view with margins)
+     - 0
+     - +3.1 (sign-off, FF, after the ECO; +0.2 before)
+     - 0
+     - 0
+     - 9,346 (sign-off's cell area)
    * - ``emtf_tile_eco``
      - 3b0dd41
      - ECO on the database of ``emtf_tile_4``, route stopped at 15 GB in its second pass

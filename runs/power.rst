@@ -712,3 +712,95 @@ beside it), in the idle map too, where no SRAM is enabled. The idle drop
 there was not traced further. The partial-load map reads as the full-load
 one, and the SRAMs are enabled in nearly the same cycles in both workloads
 (1,987 and 2,008 of 2,130).
+
+10 Final layout of release run 2
+================================
+
+The power step of the own checks (``scripts/checks.sh top``) ran inside
+release run ``release_2``, a ``make signoff`` of commit 61459d2 in a fresh
+clone, on the final layouts of both levels with the netlists and extracted
+parasitics of that run's sign-off runs ``emtf_tile`` and ``emtf_top``. This
+is the layout and netlist of release 1.0. The standard-cell power and the
+two ratios are given below in mW at TT, with the split that the script
+prints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 24 12 12 12
+
+   * - Workload
+     - Eight tiles: cells + clock tree
+     - Top's own: cells + clock tree
+     - Whole
+     - Ratio
+     - Limit
+   * - full
+     - 18.499 + 21.256 = 39.755
+     - 13.525 + 7.438 = 20.963
+     - 60.718
+     -
+     -
+   * - partial
+     - 7.545 + 9.342 = 16.887
+     - 11.350 + 7.018 = 18.368
+     - 35.255
+     - 58.1%, missed
+     - 40%
+   * - idle
+     - 1.324 + 0.115 = 1.439
+     - 0.763 + 4.907 = 5.670
+     - 7.109
+     - 11.7%, met
+     - 15%
+
+The SRAMs draw 10.757 mW in full and partial load and 0 mW in idle by the
+specification's figures, and about 23.3 mW in every workload by their
+typical-only Liberty views; both are estimates and neither counts in the
+ratios, which the requirements set on standard-cell power. No image or
+weight SRAM enable is asserted in any of the 780 cycles of the idle window;
+in full and partial load the SRAMs are enabled in 2,008 and 1,987 of 2,130
+cycles.
+
+The static drops of the script's maps are given below. The top's map takes
+the tiles' power at their abstracts and the requirements' SRAM power, so its
+figures are estimates. The tile's map is that of the tile that draws the
+most in the workload, and each map's power agrees with the flat report
+within 1%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Map
+     - Tile, VDD / VSS
+     - Top, VDD / VSS
+     - Sum at 1.25 times, VDD / VSS
+   * - full load
+     - 0.37% / 0.32% (``u_tile_7``)
+     - 0.48% / 0.46%
+     - 1.06% / 0.98%, at most 3%
+   * - partial load
+     - 0.25% / 0.22% (``u_tile_2``)
+     - 0.48% / 0.46%
+     -
+   * - idle
+     - 0.00% / 0.00% (``u_tile_7``)
+     - 0.48% / 0.33%
+     -
+
+The top's maps are committed as ``runs/ir_rel2_WORKLOAD_RAIL.png`` (full,
+partial, idle and full at 1.25 times, VDD and VSS), drawn by the script.
+
+.. code-block:: text
+
+   figure: full load standard-cell power 60.718 mW, SRAMs enabled in 2008 of 2130 core cycles
+   figure: partial load standard-cell power 35.255 mW, SRAMs enabled in 1987 of 2130 core cycles
+   figure: idle load standard-cell power 7.109 mW, SRAMs enabled in 0 of 780 core cycles
+   pass: no SRAM enabled in the idle workload (0 of 780 cycles)
+   pass: VDD drop at 1.25 times full load 1.06% (top 0.61%, tile 0.46%), at most 3% (estimate: the top's map takes the tiles' power at their abstracts)
+   pass: VSS drop at 1.25 times full load 0.98% (top 0.58%, tile 0.40%), at most 3% (estimate: the top's map takes the tiles' power at their abstracts)
+   pass: idle standard-cell power 11.7% of full load, at most 15%
+   FAIL: partial standard-cell power 58.1% of full load, at most 40%
+
+The figures differ from those of run ``emtf_top_10`` (section 9) by less
+than 1 mW in each workload, and the ratios by 0.1 and 0.4 points.

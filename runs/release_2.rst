@@ -14,7 +14,9 @@ twelve threads. The tile's sign-off and checks ran beside the top's flow
 from synthesis to global route, as the Makefile arranges. Commit 61459d2
 holds the flow of validation run ``emtf_top_12`` (e4fb3a7) and the ports'
 hold margin in the flow's constraints (39fbe71, 61459d2). The run started
-at 15:14.
+at 15:14 and ended at 20:25 (5 h 11 min), with ``make signoff`` ending in an
+error because the top's own checks fail the partial-load ratio (section
+3.3).
 
 The stage times are given below, read from the flow's logs.
 
@@ -53,6 +55,14 @@ The stage times are given below, read from the flow's logs.
    * - views
      - 2 min
      - 2 min
+     -
+   * - whole sign-off run
+     - 8 min
+     - 25 min
+     -
+   * - own checks
+     - 3 min 30 s
+     - 1 h 12 min (power step 46 min)
      -
 
 2 Tile
@@ -213,3 +223,77 @@ with 10 ps of hold kept inside the port budgets in the flow's constraints,
 hold at SS is +18.2 ps. The routed database has no router marker, so run
 12's lone Corner Spacing marker did not recur; the flow still has no step
 that would find and mend one.
+
+3.3 Own checks
+--------------
+
+The top's own checks ran on the run's final netlists and on the parasitics
+of its two sign-off runs, and pass 7 of 8 steps. Scan shift passes through
+all 51 chains (52,680 scan flops in 11,432 shift cycles), the four-state
+reset and utilization pass, and every spoiled input fails as it must. Flat
+timing of both levels passes in every mode and corner, where it failed on
+release run 1.
+
+.. code-block:: text
+
+   pass: setup func SS: worst slack 0.007 ns
+   pass: hold func SS: worst slack 0.018 ns
+   pass: setup shift SS: worst slack 5.679 ns
+   pass: hold shift SS: worst slack 0.022 ns
+   pass: hold func FF: worst slack 0.001 ns
+   pass: hold shift FF: worst slack 0.005 ns
+   flat_timing: 10 passed, 0 failed
+
+Flat setup at SS (+7 ps) agrees with sign-off's (+6.9 ps), which times the
+tiles by their Liberty model; hold at FF is +1 ps flat against +3.1 ps at
+sign-off. The power step passes every item but the partial-load ratio:
+flops behind clock gates 99.0% (52,156 of 52,684), one root gate per tile,
+SLVT cells 24.6% (89,044 of 362,209), no SRAM enabled in the 780 cycles of
+the idle window, idle at 11.7% of full load and the IR maps at 1.06% (VDD)
+and 0.98% (VSS) for both levels at 1.25 times full load. Partial load is
+58.1% against 40%. Its figures, split by level, and its maps are in
+``runs/power.rst`` section 10.
+
+.. code-block:: text
+
+   figure: full load standard-cell power 60.718 mW, SRAMs enabled in 2008 of 2130 core cycles
+   figure: partial load standard-cell power 35.255 mW, SRAMs enabled in 1987 of 2130 core cycles
+   figure: idle load standard-cell power 7.109 mW, SRAMs enabled in 0 of 780 core cycles
+   pass: idle standard-cell power 11.7% of full load, at most 15%
+   FAIL: partial standard-cell power 58.1% of full load, at most 40%
+   checks: 7 passed, 1 failed
+
+4 Release
+=========
+
+``signoff run NAME.toml --release`` on the run's results, each in an output
+folder of its own, gives SIGNOFF PASS at both levels: the tile with 28
+checks (started beside the top's clock stage) and the top with 30 checks
+(on six cores, beside the top's own checks, 50 minutes). A first ``--release``
+run of the top, started beside the top's plain sign-off run, was stopped
+for memory, and a second one, beside the own checks and a sign-off run of
+the tile with ``--record``, lost its mutant step to the kernel's
+out-of-memory killer (Yosys ended while reading the RTL); neither gives a
+verdict, and the third run named above stands.
+
+``runs/signoff.csv`` was renewed from the run in sign-off runs of their own
+with ``--record``: the whole configuration of the tile, and the checks
+placement, parasitics, slack, power and routing of the top, whose figures
+are the ones that differ from run 10's record (setup and hold slack, power,
+cell area, wire length).
+
+Commit 61459d2 is release 1.0. Both levels give SIGNOFF PASS from this one
+``make signoff`` of a clean clone, with and without ``--release``, and the
+project's own checks pass except the partial-load power ratio, which three
+changes have left at 58.1% (``signoff/pending``). The design is therefore
+released with that miss open and is not signed off in full.
+
+5 Commands as a new user
+========================
+
+``.ci/run`` (which runs ``make test``, with mutants left out) passed 21 of
+21 steps in 983 s on two threads in a fresh clone of commit 61459d2 with an
+empty HOME, run beside the top's detailed route. ``make signoff`` is this
+run, and ``make views``, ``make top-picture`` and ``make tile-picture`` ran
+in its clone (the pictures in about 40 seconds). Nothing was found that
+does not work as the README describes.

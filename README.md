@@ -14,82 +14,53 @@ The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the design review table is `doc/design_review.rst` and the
 notes for chip integration are in `doc/integration.rst`.
 
-![Top of run emtf_top_10: eight tiles in two rows and the spine between them, cell density shaded, SRAMs and keep-outs outlined](runs/emtf_top_layout.png)
+![Top of release run release_2: eight tiles in two rows and the spine between them, cell density shaded, SRAMs and keep-outs outlined](runs/emtf_top_layout.png)
 
-The picture is the GDS of the top of run `emtf_top_10` after its ECO stage
-(commit 7d15a8b, ECO stage at 133176a), drawn by `flow/common/picture.py` as
-cell density with faint routing, with the tile's keep-out from its abstract.
+The picture is the GDS of the top of release run `release_2` after its ECO
+stage (commit 61459d2), drawn by `flow/common/picture.py` (`make
+top-picture`) as cell density with faint routing, with the tile's keep-out
+from its abstract.
 
 ## Status
 
-The design is not signed off and not released. Its best state is the
-following.
+Release 1.0 is commit 61459d2. `make signoff NUM_CORES=12` in a fresh
+clone of it (release run `release_2`, `runs/release_2.rst`) rebuilt both
+levels from RTL to GDS, the top's ECO stage included, built the hand-off
+views and gives SIGNOFF PASS at both levels:
 
-- Both levels give SIGNOFF PASS on their final layouts from whole runs of
-  their sign-off configurations: the tile on run `emtf_tile_4` (run
-  `tile.s7`, commit e1ab156, 27 checks) and the top on run `emtf_top_10`
-  (run `emtf_top`, commit f1de6af, 29 checks: setup +5.4 ps at SS, hold
-  +3.2 ps at FF, clock slew 53.2 ps at TT, DRC and LVS clean, static drop
-  1.14% / 1.58% against 1.8%, mutants 26 of 30 and 20 of 20). The project's
-  own checks pass on that pair (scan shift through 51 chains, four-state
-  reset, utilization, flat timing of both levels at +5 ps setup and +3 ps
-  hold, idle power, gating, threshold mix and IR), except the partial-load
-  power ratio, 58.0% against 40% (`runs/emtf_top_10.rst` section 7). That
-  pair was not built by one `make signoff`: the top's synthesis to placement
-  came from run 8's build, whose stage keys are equal, and its stages ran on
-  four and twelve threads.
-- `make signoff NUM_CORES=12` in a fresh clone of commit 53cacf7 (release
-  run `release_1`, `runs/release_1.rst`) rebuilt both levels from RTL to
-  GDS, the top's ECO stage included, and built the hand-off views. It gives
-  SIGNOFF PASS at both levels, the tile with 28 checks (setup +10.6 ps, hold
-  +0.9 ps) and the top with 30 checks (setup +11.1 ps, hold +3.1 ps), and
-  `signoff run --release` gives SIGNOFF PASS at both levels too. The tile's own checks pass, but
-  the top's flat timing across both levels fails on that pair (setup
-  -18.0 ps into the tiles' pin gates, hold -9.6 ps at SS and -7.5 ps at FF
-  from the tiles' `cand_` outputs), which sign-off, timing the tile by its
-  Liberty model, does not see, and its partial-load ratio is 58.1% (idle
-  11.7%). The top's other own checks pass. The rebuilt tile has less margin than run
-  `emtf_tile_4`, and its model gives the earliest clock-to-output of `cand_`
-  24.8 ps later than its layout (the view comparison fails, as before).
-- Validation run `emtf_top_11` (`runs/emtf_top_11.rst`) took the flow of
-  commit d8e2d63 from the top's floorplan to sign-off, with release run
-  1's tile and new tile views. The tile's timing model now gives each output
-  an earliest clock-to-output arc that follows the layout, so the view
-  comparison passes at SS and FF (where it failed by 24.8 ps), and it states
-  a 150 ps input transition limit; the top's repair keeps margins at the
-  model and may use the kit's hold buffers. On run 11 the own flat timing
-  of both levels passes (setup +11.0 ps, hold +1 ps at FF) and hold repair
-  after the tree inserted 1,100 buffers (goal under 2,000), but sign-off
-  fails electrical (three halo bits into `u_tile_4` at up to 186.6 ps
-  against the 150 ps limit) and clocks (one synchronizer flop at 71.8 ps
-  of clock slew at TT against 60 ps).
-- Validation run `emtf_top_12` (`runs/emtf_top_12.rst`) took the flow of
-  commit e4fb3a7 from the clock tree to sign-off on run 11's placement and
-  tile. The clock stage moves a flop far from its leaf to a nearer leaf,
-  global route buffers every tile input driven from more than 60 um beside
-  its pin, and the setup margin at the tiles' model is 25 ps. Both of run
-  11's misses are mended: sign-off's electrical and clock checks pass
-  (clock slew 45.2 ps at TT), the ECO stage needed 33 flavour swaps and no
-  second route, setup is +9.4 ps at sign-off and +6 ps in the own flat
-  timing, which passes in every mode and corner (hold +1 ps at FF). Sign-off
-  still fails two checks: hold by 0.05 ps at SS on one scan input path,
-  where the flow read +3.3 ps because it counts the port budgets from a
-  different register than sign-off (39fbe71 now keeps 10 ps of hold inside
-  the port budgets in the flow, not yet through a layout), and routing, on
-  one Corner Spacing marker that the router's own count at the end of
-  detailed route did not hold. Run 12 is not one `make signoff`.
+- the tile with 28 checks: setup +10.6 ps at SS, hold +0.9 ps at FF,
+  clock slew 27.0 ps, static drop 0.29%; its own checks pass 12 of 12, and
+  its timing model agrees with its layout at SS, TT and FF;
+- the top with 30 checks: setup +6.9 ps at SS, hold +3.1 ps at FF, clock
+  slew 45.3 ps at TT, port register skew 20.8 and 22.4 ps, static drop
+  1.15% (VDD) and 1.40% (VSS) against 1.8%, no router marker, DRC and LVS
+  clean, mutants 26 of 30 and 20 of 20. Its ECO stage swapped 33 cells
+  between threshold flavours and changed no net.
 
-Two project scripts have failed on a release run, and their rows stand in
-`signoff/pending`: the partial-load power ratio and flat timing, which
-passes on runs 11 and 12. Run 12's two sign-off misses stand there too
-(`port_hold_reference`, `router_count_marker`). For the
-partial-load ratio three changes were made (the tile's pin and stage gating,
-the top's replay gates and the root gates' token rule, `runs/power.rst`),
-and the levers found add to about 46.5% (`runs/power_ratio.rst`). Two goals
-of the top's clock tree, which no script checks, were missed in the release
-run: 4,293 hold buffers after the tree (goal under 2,000) and a 59.8 ps span
-between gated and ungated `core_clk` flops (goal 50 ps). Runs 11 and 12 meet the
-first (1,100 and 1,098) and miss the second by 2.2 ps (52.2 ps).
+`signoff run NAME.toml --release` on the run's results gives SIGNOFF PASS
+at both levels. The top's own checks pass scan shift through all 51
+chains, the four-state reset, utilization and flat timing of both levels
+in both modes (setup +7 ps at SS, hold +1 ps at FF), and the idle ratio (11.7%, with no SRAM enabled in the 780 cycles of
+the idle window), clock gating (99.0% of flops), the SLVT share (24.6%)
+and the IR maps (1.06% and 0.98% for both levels at 1.25 times full
+load).
+
+The design is not signed off in full, because one own check misses its
+limit: the partial-load power ratio, 58.1% against 40%. Three
+changes were made for it (the tile's pin and stage gating, the top's
+replay gates, the root gates' token rule, `runs/power.rst`), and the
+levers found add to about 46.5% (`runs/power_ratio.rst`). It stands in
+`signoff/pending` with its cause. Two goals of the top's clock tree, which
+no script checks, stand as follows: hold repair after the tree inserted
+1,224 buffers (goal under 2,000, met) and gated and ungated `core_clk`
+flops span 52.2 ps at SS with placement parasitics (goal 50 ps, missed by
+2.2 ps).
+
+Earlier runs are in `runs/README.rst`. Release run `release_1` (53cacf7)
+signed off at both levels but failed the own flat timing (setup -18.0 ps,
+hold -9.6 ps into and out of the tiles), which the tile's model hid;
+validation runs `emtf_top_11` and `emtf_top_12` mended that and the
+sign-off misses that followed it, each in a run of its own.
 
 ## RTL freeze
 
@@ -106,37 +77,40 @@ the coverage check in its function sign-off runs.
 ## Targets
 
 Each figure below names the run and the commit that produced it. Runs are
-listed in `runs/README.rst`.
+listed in `runs/README.rst`. Release run `release_2` is one `make signoff`
+of commit 61459d2 in a fresh clone (`runs/release_2.rst`); its sign-off runs
+are `emtf_tile` and `emtf_top` in that clone's build folder.
 
 The targets below are the requirements' and the specification's. The power
-figures come from the own checks on run 10's final layout with the
-parasitics of its sign-off extraction (`runs/emtf_top_10.rst` section 7), and
-the SRAMs have only typical views, so they are estimates.
+figures come from the own checks on the release run's final layout with the
+parasitics of its sign-off extraction, and the SRAMs have only typical
+views, so they are estimates.
 
 | Target | Limit | Measured | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Throughput | 30 core cycles a crossing | 30 | function sign-off run `fn2` (design, bench, coverage), `test=workload` | 7703508 | met |
-| Latency after the last hit word | 120 core cycles | 107 (budget 117) | function sign-off run `fn2`, `test=latency` | 7703508 | met |
-| Tile setup at SS, 0.8316 ns | WNS 0 at sign-off, -42 ps at placement | +19.8 ps at sign-off | `emtf_tile_4`, sign-off run `tile.s5` | bfce430 (layout), 7703508 (sign-off) | met |
-| Tile hold at SS and FF | 0 | +4.9 ps at sign-off | same | same | met |
-| Top setup at SS | WNS 0 at sign-off, within about 5% at placement | +5.4 ps at sign-off after the ECO's 16 flavour swaps; -9.4 ps on 2 endpoints (`u_cand_merge`) on the routed database before it; -2.9 ps after repair at global route | `emtf_top_10` sign-off runs `emtf_top` (whole), `top.b12` | f1de6af (sign-off), 7d15a8b (layout), 133176a (ECO stage) | met |
-| Top hold | 0 | +3.2 ps at FF at sign-off after the ECO; -1.6 ps before it; 4,357 hold buffers after the tree (goal under 2,000; run 9: 4,688). Run 11 with the kit's hold buffers: 1,100 after the tree, +0.8 ps at FF at sign-off. Run 12: 1,098 after the tree; -0.05 ps at SS at sign-off on one scan input port path (+1 ps at FF in flat timing) | `emtf_top_10` runs `emtf_top`, `top.b12`; `emtf_top_11`; `emtf_top_12` | f1de6af, 7d15a8b, 133176a; d8e2d63; e4fb3a7 | met on run 10; buffer goal met on runs 11 and 12; missed by 0.05 ps on run 12 |
-| Link clock, 601.2 MHz | met at sign-off | setup and port register skew pass (23.0 ps against 83.2 ps), clock slew 53.2 ps at TT against 60 ps; run 9 read 80.6 ps of clock slew on 17 pins | `emtf_top_10` run `emtf_top`; `emtf_top_9` run `top.b11` | f1de6af; a3f2a4c | met |
-| Tile cells | 36,000 planned (size check 54,000) | 35,794 synthesized in the signed-off run | `emtf_tile_4` run `tile.s5` | bfce430 | met |
-| Die-area goals | tile 9,500 um2, top 120,000 um2 | tile 9,420.3 um2 (100.548 x 93.690 um); top 118,308 um2 (452.196 x 261.630 um) | `emtf_tile_4` run `tile.s5`; `emtf_top_7` | 7703508; f42c8df | met |
-| Top clock tree | gated and ungated `core_clk` sinks within 50 ps at SS | medians 513.3 and 510.3 ps; gated 499.7 to 559.5 ps, ungated 501.4 to 519.4 ps, tiles 508.4 to 560.4 ps (placement parasitics); run 7 spread its gated flops over 444.5 to 553.6 ps; runs 11 and 12: gated 492.7 to 544.9 ps, ungated 495.1 to 513.0 ps | `emtf_top_10` clock stage; `emtf_top_11`, `emtf_top_12` | 7d15a8b; d8e2d63, e4fb3a7 | met by median, not by range (52.2 ps on runs 11 and 12) |
-| Scan chains | balanced, every chain shifted | 40 tile chains of 1,034 or 1,035, 10 top core chains of 1,030 or 1,031, one link chain of 984; the shift simulation passes through all 51 chains (52,680 scan flops, 11,432 shift cycles) | `emtf_top_10`, own checks (`runs/emtf_top_10.rst` section 7) | 7d15a8b, 133176a (ECO stage); f1de6af (scripts) | met on run 10's final netlist |
-| Top's own cells | 48,000 planned (size check 72,000) | 52,633 synthesized, tiles and SRAMs counted as one cell each | `emtf_top_10`, sign-off run `emtf_top` | f1de6af | within the size check |
-| Static IR drop at 1.25 times full load | 3% per rail (tile 0.6%, top 1.8% at full load) | tile 0.27% / 0.27%; top 1.14% / 1.58% (VDD / VSS) at full load by sign-off with the SRAMs' Liberty power on run 10's routed database, with the grid reinforced ahead of fill (run 9: 1.11% / 1.57%, run 7: 2.11% / 2.52%); 1.19% / 1.12% for both levels at 1.25 times full load with the requirements' SRAM power by the own checks on run 10's final layout (run 7: 1.85% / 1.74%) | `emtf_tile_4` run `tile.s5`; `emtf_top_10` run `top.b12`; own checks of run 10 | 7703508; 7d15a8b; f1de6af (scripts) | met |
-| Idle standard-cell power | 15% of full load | 11.3% (6.82 of 60.24 mW at TT); run 7: 10.3% | `emtf_top_10`, own checks | 7d15a8b, 133176a (ECO stage); f1de6af (scripts) | met on run 10's final layout |
-| Partial-load standard-cell power | 40% of full load | 58.0% (34.95 of 60.24 mW at TT); run 7: 57.7% | same | same | missed |
-| Flops behind clock gates | at least 92% | 99.0% of all flops, one root gate per tile | same | same | met |
-| SRAM enabled in the idle workload | none | none in 780 cycles of the idle window | same | same | met on run 10's final layout |
-| SLVT share of cells | at most 35% | 24.6% (89,010 of 362,513); run 7: 24.8% | same | same | met on run 10's final layout |
-| Tile floorplan (aspect 1.0 to 1.2, 54%, keep-out, pin sides, M1 to M6) | as specified | 100.5 x 93.7 um die, 53.9% at the start and 59.0% routed; the floorplan check passes | `emtf_tile_4`; `runs/checks.rst` | bfce430 | met |
-| Line and branch coverage | 90% each | 100% of lines and branches | function sign-off run `fn2` | 7703508 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20; top 26 of 30 and 20 of 20 (also in the top's whole sign-off run at f1de6af); the top's four survivors and the tile's survivor 101 are shown without effect by reading (`tb/README.rst` section 5), the tile's 97 is open | draws at c30e555 (`tb/README.rst`); run `emtf_top` | c30e555; f1de6af | met, with no margin at the top |
-| Sign-off | SIGNOFF PASS on each level, and the own checks passing, from one clean-checkout `make signoff` | tile: SIGNOFF PASS, 27 checks; top: SIGNOFF PASS, 29 checks, on run 10's ECO database, not from one `make signoff`. Release run `release_1`: SIGNOFF PASS at both levels (28 and 30 checks, `--release` too), own flat timing fails (-18.0 ps setup, -9.6 ps hold). Run 11 (flow of d8e2d63, release run 1's tile): own flat timing passes, sign-off fails electrical (3 tile input edges over the model's 150 ps limit) and clocks (one pin at 71.8 ps). Run 12 (flow of e4fb3a7, same tile): own flat timing passes, electrical and clocks pass, sign-off fails slack (hold -0.05 ps on one scan input) and routing (one router marker) | `emtf_tile_4` run `tile.s7`; `emtf_top_10` run `emtf_top`; `release_1`; `emtf_top_11`; `emtf_top_12` | e1ab156; f1de6af; 53cacf7; d8e2d63; e4fb3a7 | sign-off met on each level; not signed off |
+| Throughput | 30 core cycles a crossing | 30 | `release_2`, bench check of both sign-off runs | 61459d2 | met |
+| Latency after the last hit word | 120 core cycles | 107 (budget 117) | same | 61459d2 | met |
+| Tile setup at SS, 0.8316 ns | WNS 0 at sign-off, -42 ps at placement | +10.6 ps at sign-off (run `emtf_tile_4`: +19.8 ps) | `release_2`, sign-off run `emtf_tile` | 61459d2 | met |
+| Tile hold at SS and FF | 0 | +0.9 ps at FF, +23.9 ps at SS | same | 61459d2 | met |
+| Top setup at SS | WNS 0 at sign-off, within about 5% at placement | +6.9 ps at sign-off after the ECO's 33 flavour swaps; -0.7 ps on the routed database before them and -26.1 ps after repair at global route, both in the flow's view with 25 ps of extra margin at the tiles' clock pins | `release_2`, sign-off run `emtf_top`; flow logs | 61459d2 | met |
+| Top hold | 0 | +3.1 ps at FF, +18.2 ps at SS at sign-off; 1,224 hold buffers after the tree (goal under 2,000) | same | 61459d2 | met |
+| Flat timing of both levels | setup and hold met in func and shift at SS and FF | setup +7 ps at SS, hold +18 ps at SS and +1 ps at FF (func) | `release_2`, own checks | 61459d2 | met |
+| Link clock, 601.2 MHz | met at sign-off | setup met; port register skew 22.4 ps against 83.2 ps; clock slew 45.3 ps at TT against 60 ps (both clocks) | `release_2`, sign-off run `emtf_top` | 61459d2 | met |
+| Tile cells | 36,000 planned (size check 54,000) | 35,794 synthesized | `release_2`, sign-off run `emtf_tile` | 61459d2 | met |
+| Die-area goals | tile 9,500 um2, top 120,000 um2 | tile 9,420.3 um2 (100.548 x 93.690 um); top 118,308 um2 (452.196 x 261.630 um) | `release_2`, both sign-off runs | 61459d2 | met |
+| Top clock tree | gated and ungated `core_clk` sinks within 50 ps at SS | gated 492.7 to 544.9 ps, ungated 495.1 to 513.0 ps (medians 509.4 and 500.1 ps), placement parasitics: a span of 52.2 ps | `release_2`, clock stage log | 61459d2 | met by median, missed by range (2.2 ps) |
+| Scan chains | balanced, every chain shifted | 40 tile chains of 1,034 or 1,035, 10 top core chains of 1,032, one link chain of 984; the shift simulation passes through all 51 chains (52,680 scan flops, 11,432 shift cycles) | `release_2`, own checks | 61459d2 | met |
+| Top's own cells | 48,000 planned (size check 72,000) | 48,790 in sign-off's size count (buffers and ties aside); 52,633 synthesized, tiles and SRAMs counted as one cell each | `release_2`, sign-off run `emtf_top` | 61459d2 | within the size check |
+| Static IR drop | 3% per rail at 1.25 times full load (tile 0.6%, top 1.8% at full load) | tile 0.29%; top 1.15% / 1.40% (VDD / VSS) at full load by sign-off with the SRAMs' Liberty power; 1.06% / 0.98% for both levels at 1.25 times full load with the requirements' SRAM power by the own checks | `release_2`, both sign-off runs and own checks | 61459d2 | met |
+| Idle standard-cell power | 15% of full load | 11.7% (7.109 of 60.718 mW at TT) | `release_2`, own checks | 61459d2 | met |
+| Partial-load standard-cell power | 40% of full load | 58.1% (35.255 of 60.718 mW at TT; run 10: 58.0%) | same | 61459d2 | missed |
+| Flops behind clock gates | at least 92% | 99.0% of all flops (52,156 of 52,684), one root gate per tile | same | 61459d2 | met |
+| SRAM enabled in the idle workload | none | none in 780 cycles of the idle window | same | 61459d2 | met |
+| SLVT share of cells | at most 35% | 24.6% (89,044 of 362,209) | same | 61459d2 | met |
+| Tile floorplan (aspect 1.0 to 1.2, 54%, keep-out, pin sides, M1 to M6) | as specified | 100.5 x 93.7 um die, 53.9% at the start and 59.1% routed (fill and taps aside); the floorplan check passes in `make test` | `release_2`, own checks; CI | 61459d2 | met |
+| Line and branch coverage | 90% each | 100% of lines (1,388) and branches (403) | `release_2`, sign-off run `emtf_top` | 61459d2 | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20; top 26 of 30 and 20 of 20; the top's four survivors and the tile's survivor 101 are shown without effect by reading (`tb/README.rst` section 5), the tile's 97 is open | `release_2`, both sign-off runs | 61459d2 | met, with no margin at the top |
+| Sign-off | SIGNOFF PASS on each level, and the own checks passing, from one clean-checkout `make signoff` | SIGNOFF PASS at both levels (28 and 30 checks), with `--release` both levels; own checks: tile 12 of 12, top all but the partial-load ratio | `release_2` | 61459d2 | sign-off met on each level; not signed off in full (partial-load ratio) |
 
 The tile is above the 26,000-cell estimate at every pattern count tried
 (35,727 at six, 38,347 at eight and 41,825 at ten patterns), and six patterns,
@@ -146,27 +120,24 @@ the count nearest the estimate, are used.
 
 The following are known and not yet answered.
 
-- Global route reads setup better than the routed database (run 9: +14.5
-  against -10.2 ps, run 10: -2.9 against -9.4 ps), so the routed top misses
-  by about 10 ps and relies on the ECO's flavour swaps, which left +5.4 ps of
-  setup and +3.2 ps of hold in run 10. The top signs off with that margin
-  only.
+- Global route's setup estimate and the routed database differ by 10 to
+  25 ps in either direction (run 10: -2.9 against -9.4 ps; release run 2:
+  -26.1 against -0.7 ps in the flow's view with margins). The routed top has
+  relied on the ECO's flavour swaps in every run since run 9, and release
+  run 2 signs off with +6.9 ps of setup and +3.1 ps of hold after 33 swaps.
 - The top's ECO routes the whole top again from its guides (1 h 44 min on
   eleven threads in run 7e) when it adds or moves a cell, because routes
   around the old wires stopped on DRT-1231 at untouched scan pins. Flavour
   swaps (R, L, SL), which keep every wire, now come first and also follow
   the ECO's route; they cannot mend slew or load misses.
-- Flat timing of run 8's routed netlists showed the same two misses as
-  sign-off and nothing else; it was not run on run 9. The hold miss into `u_tile_0` of run 7e (7.2 ps
-  at FF), which the tile's timing model hid, is gone.
 - The end tiles (`u_tile_0` and `u_tile_7` the most) are clocked up to 60 ps
   after the target in run 8, because even the clock port's own net reaches
   their root gates about 190 ps after the port (spec section 2.4). Hold repair
   after the tree needed 4,688 buffers in run 9, 4,357 in run 10 and 4,293 in
   release run 1, most of them on the lane inputs, with the kit's hold
   buffers left out and a 15 ps margin. With `HB3xp67` and `HB4xp67` allowed
-  and a 6 ps margin (9995749) run 11 needed 1,100, and its routed top still
-  signs off on hold (+0.8 ps at FF), but that margin is small. In runs 9
+  and a 6 ps margin (9995749) run 11 needed 1,100 and release run 2 1,224,
+  and release run 2 signs off on hold with +3.1 ps at FF, a small margin. In runs 9
   and 10 the repair also spent buffers on one endpoint whose slack did not
   move, for a reason not found; run 11's progress table was not read for
   it.
@@ -177,7 +148,7 @@ The following are known and not yet answered.
 - Sign-off takes the SRAMs' power from their typical Liberty views (7.5 mW
   for an image SRAM), three times the requirements' 2.5 mW for IR analysis.
   The grid reinforcement of the ECO meets the top's share with that power.
-- The partial-load ratio is 58.0% against 40% (run 10). The top's network and clock
+- The partial-load ratio is 58.1% against 40% (release run 2). The top's network and clock
   trunk draw the same power in every workload and the tiles' root gates stay
   open for their 13-cycle drain, and the levers found add to about 46.5%
   (`runs/power_ratio.rst`). The 240 key-table entry gates now sit at the
@@ -197,25 +168,27 @@ The following are known and not yet answered.
   covers a 65 ps edge at about 0.385 ps of delay a ps. That rate rests on
   one path of release run 1 (63 ps behind a 164 ps edge), and the margin
   relies on the tile inputs with little slack having small edges (on run
-  12, 25 ps or less); the comparison of model and layout does not vary the
-  input edge. On run 12 flat timing reads setup 3.4 ps below sign-off
-  (+6 and +9.4 ps). Before the limit, release run 1's pair hid setup
+  12 and release run 2, 25 ps or less); the comparison of model and layout
+  does not vary the input edge. On run 12 flat timing read setup 3.4 ps
+  below sign-off (+6 and +9.4 ps); on release run 2 the two agree (+7 and
+  +6.9 ps). Before the limit, release run 1's pair hid setup
   misses of up to 18.0 ps and hold misses of up to 9.6 ps that only the own
   flat timing found (`runs/release_1.rst` section 3.3).
 - The router's own marker count can end at 0 while its checker, run afresh
   by sign-off on the routed database, finds a marker (run 12: one Corner
-  Spacing marker on M3). The flow has no step that checks the routed
-  database afresh and reroutes the nets at such a marker
-  (`runs/emtf_top_12.rst` section 5).
+  Spacing marker on M3; release runs 1 and 2 and runs 10 and 11 had none).
+  The flow has no step that checks the routed database afresh and reroutes
+  the nets at such a marker (`runs/emtf_top_12.rst` section 5).
 - The flow loads the slow and fast corners at once and counts the port
   budgets from a different register than sign-off, which loads one corner
   (3.3 ps apart at SS on run 12). Since 39fbe71 the flow's constraints
-  keep 10 ps of hold inside the port budgets; no layout has been made with
-  that margin.
+  keep 10 ps of hold inside the port budgets instead; release run 2, the
+  first layout with that margin, reads +18.2 ps of hold at SS at
+  sign-off.
 - The bench's check on unknown values cannot fail under Verilator, which has
   no unknown state. Unknown outputs after reset are checked on netlists by the
   four-state reset simulation in Icarus.
-- The top's mutant draw (26 of 30 and 20 of 20 at c30e555) meets its bar
+- The top's mutant draw (26 of 30 and 20 of 20 at c30e555 and 61459d2) meets its bar
   with no margin. Its four survivors (2, 6, 11 and 16) are each shown by
   reading the mutated netlist to leave every output unchanged
   (`tb/README.rst` section 5), so no test can kill them. At the tile (30 of
