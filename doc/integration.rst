@@ -833,20 +833,28 @@ limits as follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 28 16 28 28
 
    * - Ratio
      - Limit
      - Run ``emtf_top_10``
+     - Release run ``release_2``
    * - partial load against full load
      - at most 40%
      - 58.0% (34.945 of 60.240 mW), missed
+     - 58.1% (35.255 of 60.718 mW), missed
    * - idle against full load
      - at most 15%
      - 11.3% (6.821 mW), met
+     - 11.7% (7.109 mW), met
    * - SRAM enables in the idle window
      - none
      - none in 780 core cycles, met
+     - none in 780 core cycles, met
+
+The split of release run 2's power by level and workload, with its IR maps,
+is in run record *Idle and partial-load power ratios*, section 10; its figures lie within 0.5 mW
+of run 10's in every workload.
 
 The clock tree is 47% of full-load standard-cell power and 46% of
 partial-load power. The tiles draw what they drew in run ``emtf_top_7``, and
