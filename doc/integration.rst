@@ -28,7 +28,7 @@ behind them are listed in the following table.
    * - ``emtf_top_10``
      - 7d15a8b (layout, with the synthesis, floorplan and placement of run
        ``emtf_top_8``), 133176a (ECO stage)
-     - final top, routed with no router marker. Its ECO stage swapped 16
+     - top of the figures of sections 3 to 8, routed with no router marker. Its ECO stage swapped 16
        cells between the kit's threshold flavours and changed no net (run
        record *emtf_top run 10: a driver for each SRAM clock pin*, sections
        4 and 6).
