@@ -172,8 +172,8 @@ below gives the run on the views that validation run ``emtf_top_11`` built
 with this script from the routed tile of release run 1
 (build/flow/emtf_tile/views/compare.txt of that run), in ps. Release run
 ``release_2`` rebuilt the same tile (equal sign-off figures to the last
-digit read) and its ``make compare-views`` passed 3 of 3, with the same FF
-figures as below (its SS lines were not read apart); the hold arcs
+digit read) and its ``make compare-views`` passed 3 of 3, with the same SS
+and FF figures as below; the hold arcs
 of the input groups other than ``hit_`` strobes agree within 0.1 ps as well
 and are left out. Setup and
 hold are the requirements at the port against the edge at the clock port.

@@ -39,7 +39,7 @@ The stage times are given below, read from the flow's logs.
    * - global route and repair
      - 4 min 1 s
      - 17 min 19 s
-     - 3.4 GB
+     - 3.2 GB
    * - detailed route
      - 33 min 59 s
      - 1 h 32 min
@@ -108,12 +108,16 @@ output folder ``build/signoff/emtf_tile.release``, started while the top's
 clock stage ran) gives SIGNOFF PASS with the same 28 checks and figures.
 
 The tile's timing model was compared with the tile's own timing of its
-layout (``make compare-views``, inside ``make views``). It passes at SS, TT
-and FF (3 of 3), where release run 1 failed by 24.8 ps on the earliest
-clock-to-output of ``cand_``: the model now gives earliest arcs as the
-layout does (d8e2d63). At FF the largest difference is 0.0 ps on the setup
-of the ``hit_`` strobes, and the earliest ``cand_`` clock-to-output is
-253.6 ps in the model and 252.8 ps in the layout.
+layout (``make compare-views``, inside ``make views``). It passes 3 of 3
+(the abstract, and the model at SS and at FF; TT is not compared), where
+release run 1 failed by 24.8 ps on the earliest clock-to-output of
+``cand_``: the model now gives earliest arcs as the layout does (d8e2d63).
+At both corners every input arc and the insertion delay agree within
+0.1 ps, and no clock-to-output arc of the model is later than the layout's;
+the model is earlier by up to 4.7 ps at SS and 6.6 ps at FF, both on the
+earliest ``scan_out`` arc. The earliest ``cand_`` clock-to-output is
+415.5 ps in the layout and 415.0 ps in the model at SS, 253.6 and 252.8 ps
+at FF.
 
 3 Top
 =====
@@ -274,7 +278,9 @@ run of the top, started beside the top's plain sign-off run, was stopped
 for memory, and a second one, beside the own checks and a sign-off run of
 the tile with ``--record``, lost its mutant step to the kernel's
 out-of-memory killer (Yosys ended while reading the RTL); neither gives a
-verdict, and the third run named above stands.
+verdict, and the third run named above stands. One start with both
+``--release`` and ``--record`` was refused by the command, which compares a
+release with the record and writes the record only in a run of its own.
 
 ``runs/signoff.csv`` was renewed from the run in sign-off runs of their own
 with ``--record``: the whole configuration of the tile, and the checks

@@ -30,7 +30,8 @@ views and gives SIGNOFF PASS at both levels:
 
 - the tile with 28 checks: setup +10.6 ps at SS, hold +0.9 ps at FF,
   clock slew 27.0 ps, static drop 0.29%; its own checks pass 12 of 12, and
-  its timing model agrees with its layout at SS, TT and FF;
+  its timing model agrees with its layout at SS and FF, the corners that
+  the comparison reads;
 - the top with 30 checks: setup +6.9 ps at SS, hold +3.1 ps at FF, clock
   slew 45.3 ps at TT, port register skew 20.8 and 22.4 ps, static drop
   1.15% (VDD) and 1.40% (VSS) against 1.8%, no router marker, DRC and LVS
@@ -40,10 +41,10 @@ views and gives SIGNOFF PASS at both levels:
 `signoff run NAME.toml --release` on the run's results gives SIGNOFF PASS
 at both levels. The top's own checks pass scan shift through all 51
 chains, the four-state reset, utilization and flat timing of both levels
-in both modes (setup +7 ps at SS, hold +1 ps at FF), and the idle ratio (11.7%, with no SRAM enabled in the 780 cycles of
-the idle window), clock gating (99.0% of flops), the SLVT share (24.6%)
-and the IR maps (1.06% and 0.98% for both levels at 1.25 times full
-load).
+in both modes (setup +7 ps at SS, hold +1 ps at FF), the idle ratio
+(11.7%, with no SRAM enabled in the 780 cycles of the idle window), clock
+gating (99.0% of flops), the SLVT share (24.6%) and the IR maps (1.06% and
+0.98% for both levels at 1.25 times full load).
 
 The design is not signed off in full, because one own check misses its
 limit: the partial-load power ratio, 58.1% against 40%. Three
@@ -168,7 +169,8 @@ The following are known and not yet answered.
   covers a 65 ps edge at about 0.385 ps of delay a ps. That rate rests on
   one path of release run 1 (63 ps behind a 164 ps edge), and the margin
   relies on the tile inputs with little slack having small edges (on run
-  12 and release run 2, 25 ps or less); the comparison of model and layout
+  12, 25 ps or less; on release run 2 the input with the least margin left
+  had a 22.0 ps edge and 27.1 ps to spare); the comparison of model and layout
   does not vary the input edge. On run 12 flat timing read setup 3.4 ps
   below sign-off (+6 and +9.4 ps); on release run 2 the two agree (+7 and
   +6.9 ps). Before the limit, release run 1's pair hid setup
@@ -182,7 +184,7 @@ The following are known and not yet answered.
 - The flow loads the slow and fast corners at once and counts the port
   budgets from a different register than sign-off, which loads one corner
   (3.3 ps apart at SS on run 12). Since 39fbe71 the flow's constraints
-  keep 10 ps of hold inside the port budgets instead; release run 2, the
+  keep 10 ps of hold inside the port budgets; release run 2, the
   first layout with that margin, reads +18.2 ps of hold at SS at
   sign-off.
 - The bench's check on unknown values cannot fail under Verilator, which has
