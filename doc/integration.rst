@@ -360,10 +360,10 @@ the tile's edge.
 
 The die is 452.196 x 261.630 um (118,308 um2, within the die-area goal of
 120,000 um2), and its core 450.036 x 259.470 um (sign-off run ``emtf_top``
-on run ``emtf_top_10``). The spine runs west to east through the middle, with
+of release run 2). The spine runs west to east through the middle, with
 tiles 0 to 3 above it in R0 from west to east and tiles 4 to 7 below it in
-R180 from east to west. Channels between tiles are 10 um. The macros of run
-``emtf_top_10`` sit as follows, read from its ECO database.
+R180 from east to west. Channels between tiles are 10 um. The macros of
+release run 2 sit as follows, read from its ECO database.
 
 .. list-table::
    :header-rows: 1
@@ -399,8 +399,8 @@ GDS cells of the kit are empty, so the GDS holds their outline only.
 
 The block has 429 signal ports and the two supply ports ``VDD`` and
 ``VSS``, which lie on M9 beneath the bumps (section 3.3). The signal ports
-are grouped by edge as follows, read from the ECO database of run
-``emtf_top_10``.
+are grouped by edge as follows, read from the ECO database of release
+run 2.
 
 .. list-table::
    :header-rows: 1
@@ -465,9 +465,9 @@ its own M5 straps in the spine and over every SRAM, M7 straps over the whole
 die and M8 and M9 straps beneath the bumps, which carry power only. Ahead of
 fill, the flow's grid step widens the M8 and M9 straps within one bump pitch
 of the image SRAMs to 2.0 um and puts M7 straps on the free tracks there. In
-run ``emtf_top_10`` it widened 80 M8 and M9 straps in the region x 0 to
-123.4 um, y 66.9 to 194.9 um, and added 112 M7 strap pieces on VDD and 116
-on VSS. Widths and pitches are given in the specification, section 10.3.
+release run 2 it widened 80 M8 and M9 straps in the region x 0 to 123.4 um,
+y 66.9 to 194.9 um, and added 101 M7 strap pieces on VDD and 104 on VSS.
+Widths and pitches are given in the specification, section 10.3.
 
 The static drop limit is 3% per rail at 1.25 times full-load power, which is
 2.4% at full-load power, shared as 0.6% for a tile and 1.8% for the top
@@ -487,31 +487,32 @@ measured drops at full load are the following.
      - VSS
      - Run
    * - tile, share 0.6%
-     - 0.27%
-     - 0.27%
-     - sign-off runs ``tile.s5`` (7703508) and ``tile.s7`` (e1ab156) on
-       ``emtf_tile_4``, tile fed at its M6 pins
+     - 0.29%
+     - 0.26%
+     - sign-off run ``emtf_tile`` of release run 2 (61459d2), tile fed at
+       its M6 pins
    * - top, share 1.8%, sign-off
-     - 1.14%
-     - 1.58%
-     - sign-off run ``emtf_top`` (f1de6af) on ``emtf_top_10``, SRAMs at
+     - 1.15%
+     - 1.40%
+     - sign-off run ``emtf_top`` of release run 2 (61459d2), SRAMs at
        their Liberty power
    * - top, share 1.8%, own maps
-     - 0.60%
-     - 0.56%
-     - checks run on ``emtf_top_10`` (f1de6af), SRAMs at the requirements'
+     - 0.48%
+     - 0.46%
+     - checks run of release run 2 (61459d2), SRAMs at the requirements'
        power, tiles drawn at their abstracts (estimate)
 
-By sign-off's figures the two levels add to 1.41% on VDD and 1.84% on VSS at
+By sign-off's figures the two levels add to 1.44% on VDD and 1.65% on VSS at
 full load, within the 2.4% that the limit leaves at that power. The own
-maps' sum at 1.25 times full load is given in section 8. On run 10 the top is
-within its share by either SRAM power. Both methods put its worst node at the
-image SRAMs. Sign-off reads 7.96 mV at ``u_image_3`` on VDD and 11.0 mV at
-``u_image_0`` on VSS, and the own maps put both rails' worst node at
-``u_image_0``. The image SRAMs sit between a VDD bump and a VSS bump at the
-west end of the spine, so each rail reaches half of them only across 50 to
-60 um of the mesh above M6 (specification, section 10.3), and the grid step
-reinforces that region for this reason. The maps are described in section 8.
+maps' sum at 1.25 times full load is given in section 8. On release run 2
+the top is within its share by either SRAM power. Both methods put its worst
+node at the image SRAMs. Sign-off reads 8.02 mV at ``u_image_3`` on VDD and
+9.79 mV at ``u_image_0`` on VSS. The own maps put the worst VDD node at a
+clock buffer beside ``u_image_0`` and the worst VSS node at ``u_image_2``.
+The image SRAMs sit between a VDD bump and a VSS bump at the west end of the
+spine, so each rail reaches half of them only across 50 to 60 um of the mesh
+above M6 (specification, section 10.3), and the grid step reinforces that
+region for this reason. The maps are described in section 8.
 
 4 Clocks
 ========
@@ -546,51 +547,51 @@ the earliest and latest register and their difference.
      - Skew (ps)
      - Run
    * - tile ``core_clk``, SS
-     - 265.1 to 330.2
-     - 65.1
-     - ``emtf_tile_4``
+     - 259.6 to 337.1
+     - 77.4
+     - release run 2, checks run of the tile
    * - tile ``core_clk``, FF
-     - 209.2 (latest)
-     - not measured
-     - ``emtf_tile_4``
+     - 156.0 to 220.6
+     - 64.6
+     - release run 2, view comparison
    * - top ``core_clk``, ``func``, SS
-     - 405.8 to 582.6
-     - 176.8
-     - checks run on ``emtf_top_10``
+     - 405.2 to 589.0
+     - 183.8
+     - release run 2, checks run
    * - top ``core_clk``, ``func``, FF
-     - 243.2 to 368.8
-     - 125.6
-     - checks run on ``emtf_top_10``
+     - 243.3 to 382.9
+     - 139.6
+     - release run 2, checks run
    * - top ``link_clk``, ``func``, SS
-     - 313.5 to 415.6
-     - 102.1
-     - checks run on ``emtf_top_10``
+     - 321.6 to 420.3
+     - 98.7
+     - release run 2, checks run
    * - top ``link_clk``, ``func``, FF
-     - 187.4 to 269.6
-     - 82.2
-     - checks run on ``emtf_top_10``
+     - 199.3 to 261.3
+     - 62.0
+     - release run 2, checks run
    * - top ``core_clk``, ``shift``, SS
-     - 405.8 to 505.9
-     - 100.1
-     - checks run on ``emtf_top_10``
+     - 412.2 to 506.3
+     - 94.1
+     - release run 2, checks run
    * - top ``core_clk``, ``shift``, FF
-     - 246.1 to 304.8
-     - 58.7
-     - checks run on ``emtf_top_10``
+     - 252.0 to 302.8
+     - 50.8
+     - release run 2, checks run
    * - top ``link_clk``, ``shift``, SS
-     - 316.2 to 409.1
-     - 92.9
-     - checks run on ``emtf_top_10``
+     - 321.6 to 404.8
+     - 83.2
+     - release run 2, checks run
    * - top ``link_clk``, ``shift``, FF
-     - 198.0 to 269.6
-     - 71.6
-     - checks run on ``emtf_top_10``
+     - 200.4 to 261.3
+     - 60.9
+     - release run 2, checks run
 
 No limit applies to the insertion delay or the spread. The same flat timing
-passes setup at SS (+5 ps in ``func``) and hold at SS and FF (worst +3 ps)
-in both modes. In ``shift`` the latest ``core_clk`` register reads 76.7 ps
-earlier at SS than in ``func``, and that difference between the modes was
-not traced.
+passes setup at SS (+7 ps in ``func``) and hold at SS and FF (worst +1 ps,
+at FF in ``func``) in both modes. In ``shift`` the latest ``core_clk``
+register reads 82.7 ps earlier at SS than in ``func``, and that difference
+between the modes was not traced.
 
 The clock stage of run ``emtf_top_10`` brings every class of sink of a clock
 to one target at SS with placement parasitics (specification, section 2.4).
@@ -620,7 +621,7 @@ Each tile's clock passes one root gate in the spine (``u_root_gate_0`` to
 opens for work of its own tile and while the core domain is in reset
 (specification, section 10.1), and takes ``scan_en`` on its test enable.
 Inside the tile each unit and stage register group has its own gate. On the
-final netlists of run ``emtf_top_10`` (checks run), 99.0% of the flops
+final netlists of release run 2 (checks run), 99.0% of the flops
 (52,156 of 52,684) sit behind a clock gate and 78.2% behind two or more,
 with exactly one root gate per tile.
 
@@ -678,23 +679,25 @@ ports are the following.
      - Inputs
      - Outputs
      - Port register skew at SS
-   * - tile, sign-off runs ``tile.s5`` (7703508) and ``tile.s7`` (e1ab156)
-     - met, within the +19.8 ps setup and +4.9 ps hold of all paths
-     - +63.2 ps setup at SS, +48.1 ps hold at FF
-     - 20.7 ps
-   * - top, run ``emtf_top_10``, sign-off run ``emtf_top`` (f1de6af)
-     - met, within the +5.4 ps setup and +3.2 ps hold of all paths. The
-       worst hold at SS, +16.5 ps, starts at ``scan_in[47]``.
-     - +97.3 ps setup at SS (``scan_out[0]``, from ``u_tile_0``), +45.0 ps
-       hold at FF (``trk_data[2]``)
-     - ``core_clk`` 19.4 ps (20 port registers), ``link_clk`` 23.0 ps (315
+   * - tile, release run 2, sign-off run ``emtf_tile`` (61459d2)
+     - met, within the +10.6 ps setup and +0.9 ps hold of all paths
+     - +27.2 ps setup at SS (``halo_hi_out[7]``), +60.4 ps hold at FF
+       (``cand_data[29]``)
+     - 26.9 ps
+   * - top, release run 2, sign-off run ``emtf_top`` (61459d2)
+     - met, within the +6.9 ps setup and +3.1 ps hold of all paths. The
+       worst hold at SS, +25.0 ps, starts at ``scan_in[47]``.
+     - +109.2 ps setup at SS (``scan_out[37]``, from ``u_tile_7``),
+       +57.9 ps hold at FF (``trk_data[36]``)
+     - ``core_clk`` 20.8 ps (20 port registers), ``link_clk`` 22.4 ps (315
        port registers), none over the limit
 
-At SS the mean arrival at the port registers of run ``emtf_top_10`` is
-462.3 ps on ``core_clk`` and 362.0 ps on ``link_clk``. The link skew comes
-from the track output registers, which are clocked 23.0 ps before that mean
-(339.0 ps). Their gate hangs on the link port's own net (specification,
-section 2.4).
+At SS the mean arrival at the port registers of release run 2 is 461.9 ps
+on ``core_clk`` and 367.5 ps on ``link_clk``. The link skew comes from a
+register of the lane receivers (``g_lane[0].u_lane/body_q[26]``), which is
+clocked 22.4 ps before that mean (345.0 ps), and the core skew from a
+register of the network (``u_pt_net/g_lane[1].product_high[7]``), clocked
+20.8 ps before it (441.1 ps).
 
 6 Resets
 ========
@@ -723,9 +726,9 @@ specification, section 6.
 
 Scan is full. The two flops of each domain's reset synchronizer are the only
 flops off the chains. Each chain stays within one clock domain and shifts on
-that domain's clock port at 100 MHz, with ``scan_en`` at 1. The chains of run
-``emtf_top_10`` are given below, as its flow stitched them and as the shift
-simulation of the checks run measured them on its final netlists.
+that domain's clock port at 100 MHz, with ``scan_en`` at 1. The chains of
+release run 2 are given below, as its flow stitched them and as the shift
+simulation of its checks run measured them on its final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -738,19 +741,19 @@ simulation of the checks run measured them on its final netlists.
    * - five per tile, 40 in all
      - 0 to 39
      - 1,034 or 1,035 each, 5,172 a tile
-     - ``emtf_tile_4``, in ``emtf_top_10``
+     - release run 2, tile and top
    * - top core chains
      - 40 to 49
      - 1,032 each, 10,320 in all
-     - ``emtf_top_10``
+     - release run 2
    * - top link chain
      - 50
      - 984
-     - ``emtf_top_10``
+     - release run 2
 
 Chain 5k + i is chain i of tile k. The tile chains reach top ports directly,
 and chains 40 to 49 run west to east along the spine. The shift simulation
-(scripts at commit f1de6af) passed through all 51 chains and 52,680 scan
+(scripts at commit 61459d2) passed through all 51 chains and 52,680 scan
 flops. It shifted 11,432 cycles, more than any chain needs, and took each
 chain's length from its output. The tile chains are the longest, so a full
 load or unload takes 1,035 shift cycles, or 10.35 us at 100 MHz. The
@@ -769,12 +772,12 @@ simulation of the workload on the same netlists (specification, section
 and 780 for idle. The standard-cell power of a level is its cells other than
 the SRAMs. The clock tree is every cell that drives a clock, clock gates
 included, and it is part of the standard-cell power. The table below gives
-the ECO database of run ``emtf_top_10`` with the parasitics of sign-off run
-``top.e13`` and the tile of sign-off run ``tile.s7``, in mW, from the power
-step of the checks run (script of commit f1de6af). The SRAM column is an
-estimate, because the SRAMs have typical-only Liberty views. It takes the
-requirements' 2.5 mW per image SRAM and 2.0 mW for the weight SRAM, scaled
-by the share of cycles in which each is enabled.
+the final layouts of release run 2 (the top's ECO database and the tile)
+with the parasitics of its sign-off runs ``emtf_top`` and ``emtf_tile``, in
+mW, from the power step of its checks run (scripts of commit 61459d2). The
+SRAM column is an estimate, because the SRAMs have typical-only Liberty
+views. It takes the requirements' 2.5 mW per image SRAM and 2.0 mW for the
+weight SRAM, scaled by the share of cycles in which each is enabled.
 
 .. list-table::
    :header-rows: 1
@@ -788,85 +791,83 @@ by the share of cycles in which each is enabled.
      - Total
    * - full
      - eight tiles
-     - 18.750
-     - 21.097
+     - 18.499
+     - 21.256
      - 0
-     - 39.847
+     - 39.755
    * - full
      - top's own
-     - 13.205
-     - 7.188
+     - 13.525
+     - 7.438
      - 10.757
-     - 31.150
+     - 31.720
    * - partial
      - eight tiles
-     - 7.703
-     - 9.309
+     - 7.545
+     - 9.342
      - 0
-     - 17.012
+     - 16.887
    * - partial
      - top's own
-     - 11.168
-     - 6.766
+     - 11.350
+     - 7.018
      - 10.757
-     - 28.691
+     - 29.125
    * - idle
      - eight tiles
-     - 1.332
-     - 0.113
+     - 1.324
+     - 0.115
      - 0
-     - 1.445
+     - 1.439
    * - idle
      - top's own
-     - 0.753
-     - 4.623
+     - 0.763
+     - 4.907
      - 0
-     - 5.376
+     - 5.670
 
 The typical-only Liberty views give 23.3 mW for the five SRAMs in every
 workload, idle included, against 10.8 mW by the requirements' figures.
-Sign-off run ``emtf_top`` reads 86.0 mW at TT in its workload run, 68.5 mW
-of it in macros, which counts each tile at the 4.133 mW of its own sign-off
-run and each SRAM at its Liberty power. The ratios compare standard-cell
-power, clock tree included and SRAMs left out, against the specification's
-limits as follows.
+Sign-off run ``emtf_top`` of release run 2 reads 86.5 mW at TT in its
+workload run, 68.5 mW of it in macros, which counts each tile at the
+4.130 mW of its own sign-off run and each SRAM at its Liberty power. The
+ratios compare standard-cell power, clock tree included and SRAMs left out,
+against the specification's limits as follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 16 28 28
+   :widths: 34 22 44
 
    * - Ratio
      - Limit
-     - Run ``emtf_top_10``
-     - Release run ``release_2``
+     - Release run 2, checks run
    * - partial load against full load
      - at most 40%
-     - 58.0% (34.945 of 60.240 mW), missed
      - 58.1% (35.255 of 60.718 mW), missed
    * - idle against full load
      - at most 15%
-     - 11.3% (6.821 mW), met
      - 11.7% (7.109 mW), met
    * - SRAM enables in the idle window
      - none
      - none in 780 core cycles, met
-     - none in 780 core cycles, met
 
-The split of release run 2's power by level and workload, with its IR maps,
-is in run record *Idle and partial-load power ratios*, section 10; its figures lie within 0.5 mW
-of run 10's in every workload.
+Run ``emtf_top_10``, which has the same RTL, floorplan, grid and pins, gave
+58.0% and 11.3%, and its standard-cell power lies within 0.5 mW of release
+run 2's in every workload (run record *Idle and partial-load power ratios*,
+sections 9 and 10).
 
 The clock tree is 47% of full-load standard-cell power and 46% of
-partial-load power. The tiles draw what they drew in run ``emtf_top_7``, and
-the top's own clock tree draws 4.623 mW in idle against 3.971 mW there. The
-partial-load ratio is held up by power that does not follow the load. The
-split of that power by unit was not measured on run 10. On the clock-stage
-database of run 7 (run ``cts7``), ``pt_net`` drew 5.7 mW in both loads and
-the top's clock trunk 4.0 mW in every workload. Each token held its tile's
-root gate open for 13 cycles after it, and a root gate was open in 65.7% of
-the partial-load cycles (run record *Partial-load and idle power ratios of
-top run 7*, sections 3 and 4). The static drops of run ``emtf_top_10`` at
-full load, with the tiles in place, follow in % of the supply.
+partial-load power. The eight tiles draw within 0.2 mW of what they drew in
+run ``emtf_top_7`` in every workload, and the top's own clock tree draws
+4.907 mW in idle against 3.971 mW there. The partial-load ratio is held up
+by power that does not follow the load. The split of that power by unit was
+not measured on release run 2. On the clock-stage database of run 7 (run
+``cts7``), ``pt_net`` drew 5.7 mW in both loads and the top's clock trunk
+4.0 mW in every workload. Each token held its tile's root gate open for 13
+cycles after it, and a root gate was open in 65.7% of the partial-load
+cycles (run record *Partial-load and idle power ratios of top run 7*,
+sections 3 and 4). The static drops of release run 2 at full load, with the
+tiles in place, follow in % of the supply.
 
 .. list-table::
    :header-rows: 1
@@ -877,27 +878,29 @@ full load, with the tiles in place, follow in % of the supply.
      - VSS
      - Limit
    * - top, full load (estimate)
-     - 0.60
-     - 0.56
+     - 0.48
+     - 0.46
      - 1.8 share
    * - busiest tile (``u_tile_7``), full load
-     - 0.35
-     - 0.34
+     - 0.37
+     - 0.32
      - 0.6 share
    * - sum at 1.25 times full load
-     - 1.19
-     - 1.12
+     - 1.06
+     - 0.98
      - 3.0
 
 The top's map takes its own cells' activity, each tile's power from the flat
 report drawn over the tile's abstract, and each SRAM at the requirements'
 power, so it is an estimate. The tile's map takes the activity of its
-busiest instance in the top's full-load workload, which draws 5.06 mW
+busiest instance in the top's full-load workload, which draws 5.05 mW
 against the 4.13 mW of the tile's own sign-off workload, and it reads more
 than the tile's sign-off in section 3.3. In partial load the top reads the
-same 0.60% and 0.56% and the busiest tile (``u_tile_2``) 0.24% on both
-rails. In idle the top reads 0.41% and 0.55%. The top's worst node lies at
-``u_image_0`` in every workload.
+same 0.48% and 0.46% and the busiest tile (``u_tile_2``) 0.25% (VDD) and
+0.22% (VSS). In idle the top reads 0.48% and 0.33%. In every workload the
+top's worst VDD node lies at a clock buffer beside ``u_image_0``. Its worst
+VSS node lies at ``u_image_2`` in full and partial load and at
+``u_image_3`` in idle.
 
 ``scripts/power_checks.py`` writes these figures, the IR maps of both rails
 for the three workloads (the top with the tiles in place, and the busiest
@@ -907,9 +910,9 @@ square, from white through yellow to red at 3% of the supply, black above
 it. The static solution is linear in the load, so the maps at 1.25 times
 full-load power are the full-load maps with every drop scaled by 1.25. The
 power behind each map must agree within 2% with the flat report's figure for
-the same cells. On run ``emtf_top_10`` the worst difference is 0.8%, at
-``u_tile_7`` in full load. The top's maps of run 10 are shown in the run
-record *Idle and partial-load power ratios*, section 9.
+the same cells. On release run 2 the worst difference is 0.9%, at
+``u_tile_7`` in full load. The top's maps of release run 2 are shown in the
+run record *Idle and partial-load power ratios*, section 10.
 
 9 Hand-off views
 ================
