@@ -126,6 +126,15 @@ step_fails flat-spoiled "FAIL: hold" \
   python3 scripts/flat_timing.py --out "$out/flat_spoiled" --extra-sdc tests/cases/spoil_timing.sdc \
   --top-netlist "$top_netlist" --tile-netlist "$tile_netlist" "${parasitics[@]}" --jobs "${CHECK_JOBS:-2}"
 
+# Clock arrival by sink class at SS: gated against ungated core_clk flops
+step clock-classes python3 scripts/flat_timing.py --out "$out/classes" --classes-only \
+  --top-netlist "$top_netlist" --tile-netlist "$tile_netlist" "${parasitics[@]}"
+# Every clock gate six times slower: the flops behind the top's unit gates
+# arrive far after the ungated ones
+step_fails classes-spoiled "FAIL: gated and ungated core_clk flops" \
+  python3 scripts/flat_timing.py --out "$out/classes_spoiled" --classes-only --extra-sdc tests/cases/spoil_gates.sdc \
+  --top-netlist "$top_netlist" --tile-netlist "$tile_netlist" "${parasitics[@]}"
+
 step power python3 scripts/power_checks.py --out "$out/power" \
   --top-netlist "$top_netlist" --tile-netlist "$tile_netlist" "${parasitics[@]}" \
   --tile-odb "$tile_odb" --top-odb "$top_odb" --jobs "${CHECK_JOBS:-3}"

@@ -2,7 +2,9 @@
 # flat_timing.py : timing across both levels in one sta session
 # -----------------------------------------------------------------------------
 # Usage: python3 scripts/flat_timing.py --out DIR --top-netlist V --tile-netlist V
-#            --top-spef DIR --tile-spef DIR [--no-parasitics]
+#            --top-spef DIR --tile-spef DIR [--no-parasitics] [--classes-only]
+# --classes-only reads the clock arrival of the top's sink classes at SS and
+# judges gated against ungated core_clk flops; --tile-only the tile's insertion delay.
 import argparse
 import os
 import re
@@ -40,7 +42,70 @@ foreach delay {{max min}} {{
   report_checks -path_delay $delay -group_path_count 3 -format full_clock_expanded -digits 1
 }}
 report_clock_latency -digits 1
+{classes}
 """
+
+# Clock arrival at each register clock pin of the top, by sink class: flops
+# behind a unit clock gate (the first cell other than a buffer or inverter
+# on the way back to the clock port is a clock gate), ungated flops, and SRAM
+# clock pins. Tile flops are counted as one class of their own. Read with the
+# mode's derates, then again without them.
+CLASSES = """\
+proc emtf_sink_class {pin} {
+  set name [get_full_name $pin]
+  if {[string match "u_tile_*" $name]} { return tile }
+  if {[string match "fake*" [get_property [get_cells -of_objects $pin] ref_name]]} { return sram }
+  set net [get_nets -of_objects $pin]
+  for {set hop 0} {$hop < 64} {incr hop} {
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $drivers]} { return ungated }
+    set cell [get_cells -of_objects [lindex $drivers 0]]
+    set ref [get_property $cell ref_name]
+    if {[string match "ICG*" $ref]} { return "gated [get_full_name $cell]" }
+    if {![regexp {^(BUF|INV|HB|CKINV)} $ref]} { return "other $ref" }
+    set net [get_nets -of_objects [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]]
+  }
+  return "other deep"
+}
+proc emtf_classes {tag} {
+  foreach clock {core_clk link_clk} {
+    set arrivals [dict create]
+    set gates [dict create]
+    foreach pin [get_pins [all_registers -clock $clock -clock_pins]] {
+      set class [emtf_sink_class $pin]
+      set value [get_property $pin arrival_max_rise]
+      if {![string is double -strict $value]} { set class unread }
+      dict lappend arrivals [lindex $class 0] $value
+      if {[lindex $class 0] eq "gated"} { dict lappend gates [lindex $class 1] $value }
+    }
+    dict for {class values} $arrivals {
+      if {$class eq "unread"} {
+        puts "CLASS $tag $clock unread [llength $values] - - -"
+        continue
+      }
+      set sorted [lsort -real $values]
+      set count [llength $sorted]
+      puts [format "CLASS %s %s %s %d %.1f %.1f %.1f" $tag $clock $class $count \
+        [lindex $sorted 0] [lindex $sorted end] [lindex $sorted [expr {$count / 2}]]]
+    }
+    set latest {}
+    dict for {gate values} $gates {
+      set sorted [lsort -real $values]
+      lappend latest [list $gate [llength $sorted] [lindex $sorted end] [lindex $sorted [expr {[llength $sorted] / 2}]]]
+    }
+    foreach entry [lrange [lsort -real -decreasing -index 2 $latest] 0 4] {
+      puts [format "LATEGATE %s %s %s %d %.1f %.1f" $tag $clock {*}$entry]
+    }
+  }
+}
+emtf_classes derated
+unset_timing_derate
+emtf_classes nominal
+"""
+
+# Goal of the clock-tree design: at SS, no flop behind a unit gate of
+# core_clk is clocked more than 50 ps before or after an ungated one.
+CLASS_GOAL = 50.0
 
 
 # The tile's insertion delay in its own session, as its timing model was
@@ -78,8 +143,8 @@ def spef_file(folder, corner):
     return os.path.join(folder, found[0])
 
 
-def run(args, corner, mode):
-    name = f"{mode}_{corner}"
+def run(args, corner, mode, classes=False):
+    name = f"{mode}_{corner}" + ("_classes" if classes else "")
     libraries = liberty_files(corner) + [f"{PLATFORM}/lib/NLDM/{path}" for path in MACRO_LIBERTY]
     if args.no_parasitics:
         parasitics = "# no parasitics: development run on netlists before layout"
@@ -90,9 +155,13 @@ def run(args, corner, mode):
     script = os.path.join(args.out, f"{name}.tcl")
     with open(script, "w") as out:
         extra = f"source {args.extra_sdc}" if args.extra_sdc else ""
-        out.write(SCRIPT.format(libraries=" ".join(libraries), tile_netlist=args.tile_netlist,
-                                top_netlist=args.top_netlist, parasitics=parasitics, mode=mode,
-                                extra=extra))
+        script_text = SCRIPT.format(libraries=" ".join(libraries), tile_netlist=args.tile_netlist,
+                                    top_netlist=args.top_netlist, parasitics=parasitics, mode=mode,
+                                    extra=extra, classes="{classes}")
+        if classes:
+            # The sink classes alone: no path report
+            script_text = re.sub(r"^foreach delay .*?^}\n", "", script_text, flags=re.M | re.S)
+        out.write(script_text.replace("{classes}", CLASSES if classes else ""))
     log = os.path.join(args.out, f"{name}.log")
     with open(log, "w") as output:
         subprocess.run(["sta", "-no_init", "-no_splash", "-exit", script], stdout=output,
@@ -103,6 +172,42 @@ def run(args, corner, mode):
     clocks = re.findall(r"^Clock (\S+)\nrise -> rise\n.*?^\s*(\S+)\s+(\S+) latency\n\s*(\S+) skew",
                         text, re.M | re.S)
     return name, slacks, clocks, log
+
+
+def judge_classes(log):
+    """Skew between gated and ungated core_clk flops, from a classes run."""
+    text = open(log).read()
+    found = {}
+    for tag, clock, kind, count, low, high, middle in re.findall(
+            r"^CLASS (\S+) (\S+) (\S+) (\d+) (\S+) (\S+) (\S+)$", text, re.M):
+        found[(tag, clock, kind)] = (int(count), low, high, middle)
+    lines = []
+    for key, (count, low, high, middle) in sorted(found.items()):
+        lines.append(f"figure: {key[1]} func SS {key[0]} {key[2]} sinks: {count}, "
+                     f"{low} to {high} ps, median {middle} ps")
+    for tag, clock, gate, count, high, middle in re.findall(
+            r"^LATEGATE (\S+) (\S+) (\S+) (\d+) (\S+) (\S+)$", text, re.M):
+        if clock == "core_clk":
+            lines.append(f"figure: core_clk func SS {tag} late gate {gate}: {count} flops, "
+                         f"latest {high} ps, median {middle} ps")
+    for (tag, clock, kind), (count, *_rest) in found.items():
+        if kind in ("unread", "other"):
+            return False, lines, f"{count} {clock} clock pins of class {kind} ({tag}), see {log}"
+    skews = {}
+    for tag in ("derated", "nominal"):
+        gated = found.get((tag, "core_clk", "gated"))
+        ungated = found.get((tag, "core_clk", "ungated"))
+        if not gated or not ungated:
+            return False, lines, f"no gated or no ungated core_clk flops read ({tag}), see {log}"
+        try:
+            g_low, g_high = float(gated[1]), float(gated[2])
+            u_low, u_high = float(ungated[1]), float(ungated[2])
+        except ValueError:
+            return False, lines, f"unparsed arrival of core_clk flops ({tag}), see {log}"
+        skews[tag] = max(g_high - u_low, u_high - g_low)
+    text = (f"gated and ungated core_clk flops up to {skews['derated']:.1f} ps apart at SS "
+            f"with the mode's derates ({skews['nominal']:.1f} ps without), goal {CLASS_GOAL:.0f} ps")
+    return skews["derated"] <= CLASS_GOAL, lines, text
 
 
 def model_insertion(view):
@@ -156,6 +261,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--tile-view", help="the tile's slow timing model, for its insertion delay")
     parser.add_argument("--tile-only", action="store_true", help="the tile's insertion delay alone")
+    parser.add_argument("--classes-only", action="store_true",
+                        help="the clock arrivals of the top's sink classes alone")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
@@ -177,9 +284,18 @@ def main():
         print(f"{'pass' if good else 'FAIL'}: {text}")
     elif args.tile_only:
         raise CheckError("--tile-only needs --tile-view")
-    runs = [] if args.tile_only else [(corner, mode) for corner in CHECKS for mode in MODES]
+    runs = [] if args.tile_only or args.classes_only else [(corner, mode) for corner in CHECKS for mode in MODES]
+    sessions = [(corner, mode, False) for corner, mode in runs]
+    if args.classes_only:
+        sessions.append(("SS", "func", True))
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = list(pool.map(lambda item: run(args, *item), runs))
+        results = list(pool.map(lambda item: run(args, *item), sessions))
+    if args.classes_only:
+        good, lines, text = judge_classes(results.pop()[3])
+        print("\n".join(lines))
+        passed += good
+        failed += not good
+        print(f"{'pass' if good else 'FAIL'}: {text}")
 
     if args.no_parasitics:
         print("note: no parasitics were read, so the slacks are for development only")
