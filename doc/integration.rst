@@ -28,7 +28,9 @@ behind them are listed in the following table.
    * - ``emtf_top_10``
      - 7d15a8b (layout, with the synthesis, floorplan and placement of run
        ``emtf_top_8``), 133176a (ECO stage)
-     - top of the figures of sections 3 to 8, routed with no router marker. Its ECO stage swapped 16
+     - an earlier top with the same RTL, floorplan, grid and pins as
+       release run 2, named where a figure is its own; routed with no
+       router marker. Its ECO stage swapped 16
        cells between the kit's threshold flavours and changed no net (run
        record *emtf_top run 10: a driver for each SRAM clock pin*, sections
        4 and 6).
@@ -60,12 +62,9 @@ GDS, abstract, timing models, netlists, SPEF and SDC (section 9) are the
 views to integrate, and section 10.2 gives its sign-off figures. Its tile
 is the same layout as the tile of release run ``release_1``, whose timing
 model section 2.4 compares. The figures of the top in sections 3 to 8 come
-from run ``emtf_top_10`` and its sign-off and check runs, which has the
-same RTL, floorplan, grid and pin placement as release run 2, where the
-text names no other run; where run 10 has no figure, the figure of run
-``emtf_top_7``, whose floorplan is the same, is given and marked as not
-measured on run 10. Release run 2's figures of the same kind are given in
-its run record and, for power, in section 8. The design is released with
+from release run 2, its sign-off runs and its checks run, where the text
+names no other run; figures of runs ``emtf_top_10`` and ``emtf_top_7``,
+whose floorplan is the same, are named as theirs. The design is released with
 one open miss, the partial-load power ratio, and is not signed off in full
 (section 10).
 
@@ -593,25 +592,73 @@ at FF in ``func``) in both modes. In ``shift`` the latest ``core_clk``
 register reads 82.7 ps earlier at SS than in ``func``, and that difference
 between the modes was not traced.
 
-The clock stage of run ``emtf_top_10`` brings every class of sink of a clock
-to one target at SS with placement parasitics (specification, section 2.4).
-Its last round aimed at 501.3 ps on ``core_clk`` and 400.4 ps on
+The clock stage of release run 2 brings every class of sink of a clock to
+one target at SS with placement parasitics (specification, section 2.4).
+Its last round aimed at 506.6 ps on ``core_clk`` and 415.0 ps on
 ``link_clk``. Before timing repair the ``core_clk`` flops behind unit gates
-arrived at 499.7 to 559.5 ps (median 513.3 ps) and the ungated ones at 501.4
-to 519.4 ps (median 510.3 ps). The ``link_clk`` flops arrived at 388.6 to
-416.1 ps behind gates and 388.9 to 409.0 ps ungated. The middle of each
-tile's flops lay at 508.4 ps (``u_tile_5``) to 560.4 ps (``u_tile_7``), so
-the end tiles are clocked up to 59 ps after the target. Their root gates
-hang on the clock port's own net, which still reaches them about 180 to
-215 ps after the port. Hold repair after the tree inserted 4,357 buffers
-(section 10.1).
+arrived at 492.7 to 544.9 ps (median 509.4 ps) and the ungated ones at 495.1
+to 513.0 ps (median 500.1 ps). The ``link_clk`` flops arrived at 404.9 to
+440.9 ps behind gates and 402.9 to 421.4 ps ungated. The middle of each
+tile's flops lay at 507.3 ps (``u_tile_2``) to 554.5 ps (``u_tile_7``), so
+the end tiles are clocked up to 48 ps after the target. Their root gates
+hang on the clock port's own net, which still reaches them late. Hold repair
+after the tree inserted 1,224 buffers (section 10.1).
 
-Sign-off run ``emtf_top`` measures the clock slew at every clock pin and the
-skew of the port registers. It reads a worst clock slew of 53.2 ps against
-60 ps at TT (at ``u_readback/feature_value[3]``), with none of the 11,308
-clock pins over. The port register skew is given in section 5. The top's
-tree is built from the tile's insertion delay in its slow timing model, so a
-tile rebuilt with a different tree needs a new top tree.
+On the final layout the flat timing check reads the clock arrival at every
+register clock pin of the top by sink class, at SS in ``func`` with both
+levels' extracted parasitics (checks run of commit 12f5f8f on release run
+2's sign-off netlists and parasitics; ``scripts/flat_timing.py``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 27 27
+
+   * - Sinks
+     - Count
+     - Arrival with derates (ps)
+     - Arrival without derates (ps)
+   * - ``core_clk`` flops behind unit gates
+     - 10,143
+     - 469.2 to 530.1 (median 492.5)
+     - 446.9 to 504.8 (median 469.1)
+   * - ``core_clk`` ungated flops
+     - 179
+     - 472.5 to 506.3 (median 488.5)
+     - 450.0 to 482.2 (median 465.2)
+   * - image SRAM read clocks, weight SRAM
+     - 5
+     - 478.1 to 504.4
+     - 455.4 to 480.4
+   * - tile flops
+     - 41,376
+     - 480.9 to 589.0 (median 528.4)
+     - 458.0 to 561.0 (median 503.3)
+   * - ``link_clk`` flops behind unit gates
+     - 637
+     - 380.9 to 420.3 (median 392.9)
+     - 362.8 to 400.3 (median 374.2)
+   * - ``link_clk`` ungated flops
+     - 349
+     - 368.4 to 404.8 (median 386.7)
+     - 350.9 to 385.5 (median 368.3)
+
+A flop behind a unit gate of ``core_clk`` and an ungated one are up to
+57.6 ps apart with derates (54.8 ps without), against the goal of 50 ps
+(section 10.1). The latest gated flops are those of the candidate merge's
+four slot gates, each of which clocks 464 flops spread over about 115 um of
+the spine: their medians lie 26 to 31 ps after the median of all gated
+flops (without derates). The earliest ungated flops are the core reset
+synchronizer's (450.0 ps without derates) and four control registers of
+the replay (452.6 ps). The clock stage moves a gate only to a tree net
+within 40 um, and none near the slot gates arrives early enough; it
+balances an ungated group by its mean arrival.
+
+Sign-off run ``emtf_top`` of release run 2 measures the clock slew at every
+clock pin and the skew of the port registers. It reads a worst clock slew of
+45.3 ps against 60 ps at TT (at ``u_readback/feature_value[103]``), with none
+of the 11,308 clock pins over. The port register skew is given in section 5.
+The top's tree is built from the tile's insertion delay in its slow timing
+model, so a tile rebuilt with a different tree needs a new top tree.
 
 4.3 Root gates
 --------------
@@ -1027,12 +1074,16 @@ listed here only. The table gives the figures of release run ``release_2``.
        ratio up, and the levers found add to about 46.5% (run record
        *Partial-load and idle power ratios of top run 7*, section 5).
    * - gated and ungated flops (goal)
-     - In the clock stage, at SS with placement parasitics, the ``core_clk``
-       flops behind unit gates arrive at 492.7 to 544.9 ps and the ungated
-       flops at 495.1 to 513.0 ps (medians 509.4 and 500.1 ps): the latest
-       gated flop arrives 52.2 ps after the earliest ungated one, against a
-       goal of 50 ps (section 4.2). Run 10 read 58.1 ps and release run 1
-       59.8 ps.
+     - Missed. On the final layout of release run 2, at SS with both
+       levels' extracted parasitics and the mode's derates, a ``core_clk``
+       flop behind a unit gate and an ungated one are up to 57.6 ps apart
+       (54.8 ps without derates), against a goal of 50 ps; the own check
+       ``clock-classes`` (12f5f8f) fails on it (section 4.2). The latest
+       gated flops are those of the candidate merge's four slot gates, 26 to
+       31 ps after the gated median. The clock stage, with placement
+       parasitics, had read 49.8 ps between the classes (gated 492.7 to
+       544.9 ps, ungated 495.1 to 513.0 ps), and the gated flops alone then
+       spanned 52.2 ps.
    * - hold buffers (goal)
      - Met: hold repair after the tree inserted 1,224 buffers, against the
        goal of fewer than 2,000 (run 10: 4,357; release run 1: 4,293),
@@ -1045,7 +1096,8 @@ at SS, from a tile model whose earliest ``cand_`` clock-to-output was
 24.8 ps late), passes in every mode and corner (setup +7 ps at SS, hold
 +1 ps at FF). Sign-off's hold on the scan input ports, missed by 0.05 ps at
 SS on validation run ``emtf_top_12`` because the flow counted the port
-budgets from a different register than sign-off, reads +18.2 ps at SS with
+budgets from a different register than sign-off, reads +25.0 ps at SS on
+the same path (``scan_in[47]``), the worst of the input ports, with
 the 10 ps hold margin that the flow's constraints now keep inside the port
 budgets (section 5). The routed top has no router marker, where run 12 had
 one Corner Spacing marker that the router's own count missed; the flow

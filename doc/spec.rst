@@ -291,6 +291,12 @@ target, and every other class is moved to it rather than the reverse:
   drive a tile's clock pin. Where no net nearby arrives early enough, as at
   the ends of the spine, the root gate takes the clock port's own net.
 
+The goal for the finished tree is that no ``core_clk`` flop behind a unit
+gate is clocked more than 50 ps before or after an ungated one at SS, read
+on the final layout with both levels' extracted parasitics and the mode's
+derates; the own check ``clock-classes`` reads it (``runs/checks.rst``
+section 5).
+
 Moving pins loads the tree, so the target is measured again and the steps
 repeated until nothing moves. The clock stage writes the figures of each
 class into its log. The table below gives them for run ``emtf_top_10``

@@ -383,7 +383,37 @@ The figures of run 5 came from a netlist whose gate-level bench runs failed.
 Those of run 7 come from a netlist whose gate-level runs pass in sign-off
 run ``top.r7``.
 
-5 Not checked
+5 Clock arrival by sink class, release run 2
+============================================
+
+The step ``clock-classes`` (``scripts/flat_timing.py --classes-only``,
+commit 12f5f8f) reads the clock arrival at every register clock pin of the
+top in one session at SS in ``func``, with both levels' netlists and
+extracted parasitics, first with the mode's derates and then without them.
+It sorts each pin by the first cell other than a buffer or an inverter on
+the way back to the clock port: a clock gate (flops behind unit gates), the
+port (ungated flops), and SRAM and tile pins apart. It fails where a
+``core_clk`` flop behind a unit gate and an ungated one are more than 50 ps
+apart with derates, which is the clock-tree goal of the specification's
+clocking section. It was run by hand on release run 2's sign-off netlists
+and parasitics (the release ran before the step existed), in 4 min:
+
+.. code-block:: text
+
+   figure: core_clk func SS derated gated sinks: 10143, 469.2 to 530.1 ps, median 492.5 ps
+   figure: core_clk func SS derated ungated sinks: 179, 472.5 to 506.3 ps, median 488.5 ps
+   figure: core_clk func SS nominal gated sinks: 10143, 446.9 to 504.8 ps, median 469.1 ps
+   figure: core_clk func SS nominal ungated sinks: 179, 450.0 to 482.2 ps, median 465.2 ps
+   figure: core_clk func SS nominal late gate u_cand_merge/g_buffer[2].u_slot_gate/u_icg: 464 flops, latest 504.8 ps, median 500.0 ps
+   FAIL: gated and ungated core_clk flops up to 57.6 ps apart at SS with the mode's derates (54.8 ps without), goal 50 ps
+
+The other classes are in ``doc/integration.rst`` section 4.2. The clock
+stage counts the five SRAM clock pins with the ungated flops (184 there,
+179 here). With ``tests/cases/spoil_gates.sdc`` (every clock gate six times
+slower on late paths) the step reads 197.4 ps with derates and fails, as
+``classes-spoiled`` expects.
+
+6 Not checked
 =============
 
 - The check of the maps' power against the flat report was seen to fail on

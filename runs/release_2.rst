@@ -128,8 +128,12 @@ at FF.
 Synthesis gave the same netlist size as release run 1 and run 12, and the
 clock stage's arrivals at SS with placement parasitics are those of runs 11
 and 12: ungated and gated ``core_clk`` flops at 495.1 to 513.0 ps and 492.7
-to 544.9 ps (medians 500.1 and 509.4 ps, a span of 52.2 ps against the goal
-of 50 ps), ``link_clk`` flops at 402.9 to 440.9 ps. One far synchronizer
+to 544.9 ps (medians 500.1 and 509.4 ps; the latest gated flop 49.8 ps
+after the earliest ungated one, and the gated flops alone spanning
+52.2 ps), ``link_clk`` flops at 402.9 to 440.9 ps. On the final layout the
+own check ``clock-classes``, added afterwards (12f5f8f), reads the two
+``core_clk`` classes up to 57.6 ps apart at SS with derates (54.8 ps
+without), against the goal of 50 ps (``doc/integration.rst`` section 4.2). One far synchronizer
 flop moved to a nearer leaf, as in run 12. Hold repair after the tree found
 1,070 endpoints and inserted 1,224 buffers (goal under 2,000; run 12:
 1,098, whose constraints had no hold margin at the ports).
@@ -224,7 +228,10 @@ given below beside those of release run 1 and validation run 12.
 
 The hold miss of run 12 on a scan input port (-0.05 ps at SS) is gone:
 with 10 ps of hold kept inside the port budgets in the flow's constraints,
-hold at SS is +18.2 ps. The routed database has no router marker, so run
+the same path (``scan_in[47]`` to a ``u_pt_net`` register's scan input)
+reads +25.0 ps at SS, the worst hold of any input port there; the worst
+hold at SS, +18.2 ps, is on a register-to-register scan path in
+``u_replay`` (the sign-off run's timing table for ``func`` at SS). The routed database has no router marker, so run
 12's lone Corner Spacing marker did not recur; the flow still has no step
 that would find and mend one.
 

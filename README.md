@@ -51,11 +51,16 @@ limit: the partial-load power ratio, 58.1% against 40%. Three
 changes were made for it (the tile's pin and stage gating, the top's
 replay gates, the root gates' token rule, `runs/power.rst`), and the
 levers found add to about 46.5% (`runs/power_ratio.rst`). It stands in
-`signoff/pending` with its cause. Two goals of the top's clock tree, which
-no script checks, stand as follows: hold repair after the tree inserted
-1,224 buffers (goal under 2,000, met) and gated and ungated `core_clk`
-flops span 52.2 ps at SS with placement parasitics (goal 50 ps, missed by
-2.2 ps).
+`signoff/pending` with its cause. Two goals of the top's clock tree stand
+as follows: hold repair after the tree inserted 1,224 buffers (goal under
+2,000, met), and a flop behind a unit gate of `core_clk` and an ungated
+one are up to 57.6 ps apart at SS on the final layout (54.8 ps without
+derates; goal 50 ps, missed). The own check `clock-classes` (12f5f8f),
+added after the release, reads this from both levels' extracted
+parasitics and fails on release run 2. The clock stage's own figures, with
+placement parasitics, had put the two classes 49.8 ps apart; the latest
+flops are those of the candidate merge's four slot gates
+(`doc/integration.rst` section 4.2).
 
 Earlier runs are in `runs/README.rst`. Release run `release_1` (53cacf7)
 signed off at both levels but failed the own flat timing (setup -18.0 ps,
@@ -99,7 +104,7 @@ views, so they are estimates.
 | Link clock, 601.2 MHz | met at sign-off | setup met; port register skew 22.4 ps against 83.2 ps; clock slew 45.3 ps at TT against 60 ps (both clocks) | `release_2`, sign-off run `emtf_top` | 61459d2 | met |
 | Tile cells | 36,000 planned (size check 54,000) | 35,794 synthesized | `release_2`, sign-off run `emtf_tile` | 61459d2 | met |
 | Die-area goals | tile 9,500 um2, top 120,000 um2 | tile 9,420.3 um2 (100.548 x 93.690 um); top 118,308 um2 (452.196 x 261.630 um) | `release_2`, both sign-off runs | 61459d2 | met |
-| Top clock tree | gated and ungated `core_clk` sinks within 50 ps at SS | gated 492.7 to 544.9 ps, ungated 495.1 to 513.0 ps (medians 509.4 and 500.1 ps), placement parasitics: a span of 52.2 ps | `release_2`, clock stage log | 61459d2 | met by median, missed by range (2.2 ps) |
+| Top clock tree | gated and ungated `core_clk` sinks within 50 ps at SS | final layout, flat timing at SS with derates: gated 469.2 to 530.1 ps, ungated 472.5 to 506.3 ps, up to 57.6 ps apart (54.8 ps without derates); the clock stage, with placement parasitics, read 49.8 ps | `release_2`, own check `clock-classes` (script 12f5f8f) | 61459d2 | missed by 7.6 ps |
 | Scan chains | balanced, every chain shifted | 40 tile chains of 1,034 or 1,035, 10 top core chains of 1,032, one link chain of 984; the shift simulation passes through all 51 chains (52,680 scan flops, 11,432 shift cycles) | `release_2`, own checks | 61459d2 | met |
 | Top's own cells | 48,000 planned (size check 72,000) | 48,790 in sign-off's size count (buffers and ties aside); 52,633 synthesized, tiles and SRAMs counted as one cell each | `release_2`, sign-off run `emtf_top` | 61459d2 | within the size check |
 | Static IR drop | 3% per rail at 1.25 times full load (tile 0.6%, top 1.8% at full load) | tile 0.29%; top 1.15% / 1.40% (VDD / VSS) at full load by sign-off with the SRAMs' Liberty power; 1.06% / 0.98% for both levels at 1.25 times full load with the requirements' SRAM power by the own checks | `release_2`, both sign-off runs and own checks | 61459d2 | met |
@@ -111,7 +116,7 @@ views, so they are estimates.
 | Tile floorplan (aspect 1.0 to 1.2, 54%, keep-out, pin sides, M1 to M6) | as specified | 100.5 x 93.7 um die, 53.9% at the start and 59.1% routed (fill and taps aside); the floorplan check passes in `make test` | `release_2`, own checks; CI | 61459d2 | met |
 | Line and branch coverage | 90% each | 100% of lines (1,388) and branches (403) | `release_2`, sign-off run `emtf_top` | 61459d2 | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20; top 26 of 30 and 20 of 20; the top's four survivors and the tile's survivor 101 are shown without effect by reading (`tb/README.rst` section 5), the tile's 97 is open | `release_2`, both sign-off runs | 61459d2 | met, with no margin at the top |
-| Sign-off | SIGNOFF PASS on each level, and the own checks passing, from one clean-checkout `make signoff` | SIGNOFF PASS at both levels (28 and 30 checks), with `--release` both levels; own checks: tile 12 of 12, top all but the partial-load ratio | `release_2` | 61459d2 | sign-off met on each level; not signed off in full (partial-load ratio) |
+| Sign-off | SIGNOFF PASS on each level, and the own checks passing, from one clean-checkout `make signoff` | SIGNOFF PASS at both levels (28 and 30 checks), with `--release` both levels; own checks: tile 12 of 12, top all but the partial-load ratio (and `clock-classes`, added after the release at 12f5f8f, which fails at 57.6 ps) | `release_2` | 61459d2 | sign-off met on each level; not signed off in full (partial-load ratio) |
 
 The tile is above the 26,000-cell estimate at every pattern count tried
 (35,727 at six, 38,347 at eight and 41,825 at ten patterns), and six patterns,
@@ -185,8 +190,9 @@ The following are known and not yet answered.
   budgets from a different register than sign-off, which loads one corner
   (3.3 ps apart at SS on run 12). Since 39fbe71 the flow's constraints
   keep 10 ps of hold inside the port budgets; release run 2, the
-  first layout with that margin, reads +18.2 ps of hold at SS at
-  sign-off.
+  first layout with that margin, reads +25.0 ps of hold at SS at
+  sign-off on the path of run 12's miss (`scan_in[47]`, the worst of the
+  input ports).
 - The bench's check on unknown values cannot fail under Verilator, which has
   no unknown state. Unknown outputs after reset are checked on netlists by the
   four-state reset simulation in Icarus.
