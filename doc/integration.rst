@@ -1083,7 +1083,10 @@ listed here only. The table gives the figures of release run ``release_2``.
        31 ps after the gated median. The clock stage, with placement
        parasitics, had read 49.8 ps between the classes (gated 492.7 to
        544.9 ps, ungated 495.1 to 513.0 ps), and the gated flops alone then
-       spanned 52.2 ps.
+       spanned 52.2 ps. A changed clock stage (d569898, run record *emtf_top
+       run 13: slot gates moved to earlier nets in the clock stage*) met the
+       goal on its routed top (40.8 ps) but missed flat hold at FF by 5.8 ps
+       into ``u_tile_7``, and was reverted.
    * - hold buffers (goal)
      - Met: hold repair after the tree inserted 1,224 buffers, against the
        goal of fewer than 2,000 (run 10: 4,357; release run 1: 4,293),

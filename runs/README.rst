@@ -219,6 +219,24 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - 0
      - 0
      - 9,346 (sign-off's cell area)
+   * - clock-stage trials A, B, C and E on release run 2's placement (record ``emtf_top_13.rst``, section 3)
+     - 12f5f8f with one clock-stage change each
+     - clock stage only; gated against ungated ``core_clk`` flops at most 49.8 ps apart in release run 2, A stopped, B 63.4 ps (stronger gates), C 72.9 ps (gates split), E 36.6 ps with 1,024 hold buffers (d569898)
+     - +0.1 (E, after the stage's repair)
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+   * - ``emtf_top_13`` (record ``emtf_top_13.rst``)
+     - d569898 (tile, synthesis, floorplan and placement of ``release_2``, unchanged)
+     - ``make signoff``: tile sign-off and checks pass again; top routed clean, ECO repaired setup and hold (26 hold buffers, 35 cells) and routed again clean from its guides; ``clock-classes`` 40.8 ps (passes), sign-off's slack passes, own flat timing misses hold at FF by 5.8 ps into ``u_tile_7``; whole sign-off run ended with the session; change reverted (e3bf269)
+     - -15.3 (global route, flow's view with margins); -18.2 on the routed database before the ECO, +20.0 after its repair (flow's view)
+     - -34.5 (global route)
+     - +2.5 (global route); +5.0 after the ECO's repair (flow's view)
+     - 0
+     - 0 (first route)
+     - not read
    * - ``emtf_tile_eco``
      - 3b0dd41
      - ECO on the database of ``emtf_tile_4``, route stopped at 15 GB in its second pass
@@ -407,5 +425,7 @@ The following records give the cause and fix of each run that changed the flow.
      - ECO stage on the signed-off tile, tested on a deliberate hold miss: 74 cells; routes around the old wires stopped on DRT-1231, the whole tile routed clean from the guides in a session of its own; not applied, since the final tile needs no ECO
    * - ``emtf_top_eco.rst``
      - ECO stage on run 7: clock edits, slew, setup and hold repair, grid around the image SRAMs; routes around old wires stopped on DRT-1231, the whole top routed again from guides
+   * - ``emtf_top_13.rst``
+     - gated and ungated clock sinks 57.6 ps apart on release run 2's final layout, traced to the slot gates; clock-stage trials; the chosen rule routed, 40.8 ps apart, but flat hold missed into the latest tile, so reverted
    * - ``emtf_tile_signoff_1.rst``
      - first full sign-off run of the tile on the capped route: 19 checks pass

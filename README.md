@@ -62,6 +62,18 @@ placement parasitics, had put the two classes 49.8 ps apart; the latest
 flops are those of the candidate merge's four slot gates
 (`doc/integration.rst` section 4.2).
 
+After the release, commit d569898 changed the clock stage so that a late
+unit gate may take the tree net nearest its wanted time and late gates are
+moved again in each delay round. Run `emtf_top_13` (`runs/emtf_top_13.rst`)
+ran `make signoff` at that commit in a build folder holding release run 2's
+results, so that the top restarted at its clock stage. The top routed with
+no marker, its ECO stage repaired setup and hold and routed it again, and on
+the final layout `clock-classes` reads 40.8 ps (goal met) and sign-off's
+slack passes (setup +13.9 ps, hold +1.0 ps at FF); but the own flat timing
+misses hold at FF by 5.8 ps into `u_tile_7`, which the changed tree clocks
+latest. The change was therefore reverted (e3bf269): the flow at HEAD is
+release 1.0's.
+
 Earlier runs are in `runs/README.rst`. Release run `release_1` (53cacf7)
 signed off at both levels but failed the own flat timing (setup -18.0 ps,
 hold -9.6 ps into and out of the tiles), which the tile's model hid;
@@ -104,7 +116,7 @@ views, so they are estimates.
 | Link clock, 601.2 MHz | met at sign-off | setup met; port register skew 22.4 ps against 83.2 ps; clock slew 45.3 ps at TT against 60 ps (both clocks) | `release_2`, sign-off run `emtf_top` | 61459d2 | met |
 | Tile cells | 36,000 planned (size check 54,000) | 35,794 synthesized | `release_2`, sign-off run `emtf_tile` | 61459d2 | met |
 | Die-area goals | tile 9,500 um2, top 120,000 um2 | tile 9,420.3 um2 (100.548 x 93.690 um); top 118,308 um2 (452.196 x 261.630 um) | `release_2`, both sign-off runs | 61459d2 | met |
-| Top clock tree | gated and ungated `core_clk` sinks within 50 ps at SS | final layout, flat timing at SS with derates: gated 469.2 to 530.1 ps, ungated 472.5 to 506.3 ps, up to 57.6 ps apart (54.8 ps without derates); the clock stage, with placement parasitics, read 49.8 ps | `release_2`, own check `clock-classes` (script 12f5f8f) | 61459d2 | missed by 7.6 ps |
+| Top clock tree | gated and ungated `core_clk` sinks within 50 ps at SS | final layout, flat timing at SS with derates: gated 469.2 to 530.1 ps, ungated 472.5 to 506.3 ps, up to 57.6 ps apart (54.8 ps without derates); the clock stage, with placement parasitics, read 49.8 ps; run `emtf_top_13` (d569898, reverted) read 40.8 ps but missed flat hold by 5.8 ps | `release_2`, own check `clock-classes` (script 12f5f8f) | 61459d2 | missed by 7.6 ps |
 | Scan chains | balanced, every chain shifted | 40 tile chains of 1,034 or 1,035, 10 top core chains of 1,032, one link chain of 984; the shift simulation passes through all 51 chains (52,680 scan flops, 11,432 shift cycles) | `release_2`, own checks | 61459d2 | met |
 | Top's own cells | 48,000 planned (size check 72,000) | 48,790 in sign-off's size count (buffers and ties aside); 52,633 synthesized, tiles and SRAMs counted as one cell each | `release_2`, sign-off run `emtf_top` | 61459d2 | within the size check |
 | Static IR drop | 3% per rail at 1.25 times full load (tile 0.6%, top 1.8% at full load) | tile 0.29%; top 1.15% / 1.40% (VDD / VSS) at full load by sign-off with the SRAMs' Liberty power; 1.06% / 0.98% for both levels at 1.25 times full load with the requirements' SRAM power by the own checks | `release_2`, both sign-off runs and own checks | 61459d2 | met |
