@@ -230,7 +230,7 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - not read
    * - ``emtf_top_13`` (record ``emtf_top_13.rst``)
      - d569898 (tile, synthesis, floorplan and placement of ``release_2``, unchanged)
-     - ``make signoff``: tile sign-off and checks pass again; top routed clean, ECO repaired setup and hold (26 hold buffers, 35 cells) and routed again clean from its guides; ``clock-classes`` 40.8 ps (passes), sign-off's slack passes, own flat timing misses hold at FF by 5.8 ps into ``u_tile_7``; whole sign-off run ended with the session; change reverted (e3bf269)
+     - ``make signoff``: tile sign-off and checks pass again; top routed clean, ECO repaired setup and hold (26 hold buffers, 35 cells) and routed again clean from its guides; ``clock-classes`` 40.8 ps (passes), sign-off's slack passes, own flat timing misses hold at FF by 5.8 ps into ``u_tile_7``; whole sign-off run SIGNOFF FAIL with 29 checks passed, its routing rules item killed (exit -9) beside the flat timing sessions; change reverted (e3bf269)
      - -15.3 (global route, flow's view with margins); -18.2 on the routed database before the ECO, +20.0 after its repair (flow's view)
      - -34.5 (global route)
      - +2.5 (global route); +5.0 after the ECO's repair (flow's view)

@@ -208,13 +208,15 @@ read for SS and FF) and the tile's sign-off netlist and parasitics:
   changed tree clocks latest (section 3), and the flow times the tile by
   its model, in which this input meets hold.
 
-Make's whole sign-off run of the top started on the same database. Up to
-the time of this record it had passed lock, size, placement, structure,
-design, equiv, crossings, grid, parasitics, electrical, slack (42 of 42:
-setup +13.9 ps at SS, hold +1.0 ps at FF and +21.7 ps at SS), corners,
-bench, macros, clocks, constrained, sdc and routing; coverage, mutants,
-gate-level simulation, rtl, power, ir, DRC, LVS and the own checks had not
-finished, and the run was ended with the session.
+Make's whole sign-off run of the top, on the same database, ended SIGNOFF
+FAIL with 29 checks passed and one failed: slack (42 of 42: setup +13.9 ps
+at SS, hold +1.0 ps at FF and +21.7 ps at SS), clocks (16 of 16), electrical,
+equiv, rtl, gatesim (24 of 24), ir, DRC, LVS, bench, coverage and mutants
+among them. The routing check passed 5 of its 6 items; its rules item
+stopped when its OpenROAD session was killed (exit -9) while the flat timing
+sessions above ran beside it, so the routed top's rules went unjudged in
+this run. Make's own checks had started (scan shift) when the run was ended
+with the session.
 
 7 Outcome
 =========
