@@ -235,7 +235,7 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - -34.5 (global route)
      - +2.5 (global route); +5.0 after the ECO's repair (flow's view)
      - 0
-     - 0 (first route)
+     - 0 (both routes)
      - not read
    * - ``emtf_tile_eco``
      - 3b0dd41

@@ -215,8 +215,25 @@ equiv, rtl, gatesim (24 of 24), ir, DRC, LVS, bench, coverage and mutants
 among them. The routing check passed 5 of its 6 items; its rules item
 stopped when its OpenROAD session was killed (exit -9) while the flat timing
 sessions above ran beside it, so the routed top's rules went unjudged in
-this run. Make's own checks had started (scan shift) when the run was ended
-with the session.
+this run. Make's own checks had started (scan shift) when the run was stopped
+before this record was landed.
+
+The lines these figures rest on:
+
+.. code-block:: text
+
+   pass: gated and ungated core_clk flops up to 40.8 ps apart at SS with the mode's derates (38.9 ps without), goal 50 ps
+   FAIL: hold func FF: worst slack -0.006 ns
+   ERROR routing      5 of 6 items passed, 432 s
+           error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 107 STEP 2428 ;; see build/signoff/emtf_top/routing/tile17.log
+   SIGNOFF FAIL emtf_top (not signed off): 29 passed; failed: routing; not applicable: frozen, antenna, rebuilt, faults
+
+.. image:: emtf_top_13.png
+   :alt: Final GDS of run emtf_top_13 after its ECO stage: eight tiles, the spine, SRAMs and keep-outs outlined
+
+The picture is the final GDS of this run after its ECO stage, drawn by
+``flow/common/picture.py`` with the arguments of ``make top-picture``. Its
+floorplan and placement are release run 2's.
 
 7 Outcome
 =========
