@@ -72,6 +72,12 @@ chain_short() {
   grep -qF "FAIL: the chains shift through" "$1"
 }
 
+# A spoiled RTL copy must fail the back end's flush test and the tile bench
+unit_caught() {
+  grep -qE '^FAIL +top_back_unit_tb +\+test=flush .*UNIT FAIL' "$1" &&
+    grep -qE '^FAIL +emtf_tile_unit_tb .*BENCH FAIL' "$1"
+}
+
 # Step started in the background and collected by finish; TEST_PARALLEL=no
 # runs it at once, for trial runs on a share of the machine.
 declare -A status ended
@@ -152,7 +158,12 @@ start function-tile signoff run signoff/emtf_tile.toml --only "$function_checks"
   --out build/signoff/test.emtf_tile.function
 start function-top signoff run signoff/emtf_top.toml --only "$function_checks" \
   --out build/signoff/test.emtf_top.function
+start unit-benches scripts/unit_benches.sh
 step place-tile make place-tile
+
+# The spoiled unit benches start after the clean ones to stay on two threads.
+finish unit-benches
+start unit-spoiled scripts/unit_benches.sh spoiled
 
 # The top's synthesis reads the tile's Liberty, so it waits for the views of
 # the placed tile. Both names are given, because make test has already
@@ -201,6 +212,7 @@ finish scan-tile
 finish scan-spoiled chain_short fails
 finish reset-tile
 finish reset-top
+finish unit-spoiled unit_caught fails
 step spoil-reset python3 tests/cases/spoil_reset.py "$tile/1_2_yosys.v" core_rst_n "$checks/tile_spoiled_reset.v"
 step_fails reset-spoiled "FAIL: " "unknown values on control outputs after reset" -- \
   python3 scripts/reset_xsim.py --top emtf_tile --out "$checks/reset_spoiled" "$checks/tile_spoiled_reset.v"
