@@ -218,9 +218,14 @@ The following are known and not yet answered.
   reading, not by a formal tool.
 - IR maps are drawn by two scripts: `scripts/power_checks.py` has its own
   PNG writer beside `flow/common/ir_map.py`, which the grid record used.
-- The unit bench of the top's back end (`tb/unit/top_back_unit_tb.sv`)
-  passes seeds 1 to 12 since its flush test was corrected (46591d4). No
-  check runs it.
+- The unit benches of the top's back end and of the tile ring
+  (`tb/unit/`) run in `make test` (`scripts/unit_benches.sh`), but count
+  for neither coverage nor mutants. At 4f42031 (RTL of fbdaa49) the back
+  end's sustained, mixed and flush tests and the tile ring pass for seeds 1
+  to 12 (48 runs, 174 s on two threads). On the spoiled RTL copy the flush
+  test fails for 11 of 12 seeds, seed 4 passing with the network ignoring
+  `core_flush`, and the tile ring fails for all 12 (`tb/README.rst`
+  section 8.1).
 
 ## Repository
 
