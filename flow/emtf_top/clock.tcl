@@ -243,9 +243,13 @@ foreach clock $clocks {
 # -----------------------------------------------------------------------------
 # A gate whose flops miss the target by more than 45 ps moves to a net whose
 # driver lies within 40 um and arrives at the target less the gate's subtree
-# delay, within 10 ps. Gates move once and only locally: a move onto a far
-# net of the trunk adds its wire and load to every branch below that net.
-proc place_gates {clocks target} {
+# delay, within 10 ps, or to the net nearest that time if it halves the miss.
+# Gates move only locally: a move onto a far net of the trunk adds its wire
+# and load to every branch below that net. Each round of the delay steps
+# below moves the gates whose flops are more than 15 ps late in the same way,
+# once the delay buffers and root gates have loaded the tree; early gates
+# get delay buffers instead.
+proc place_gates {clocks target {limit 45.0} {late_only 0}} {
   set moved 0
   foreach clock $clocks {
     lassign [survey $clock] gates groups candidates
@@ -257,7 +261,8 @@ proc place_gates {clocks target} {
       set delay [lindex $measured 0]
       set clock_pin [$gate findITerm CLK]
       set wanted [expr {[dict get $target $clock] - $delay}]
-      if {abs([arrival $clock_pin] - $wanted) <= 45.0} {
+      set error [expr {[arrival $clock_pin] - $wanted}]
+      if {abs($error) <= $limit || ($late_only && $error < 0)} {
         continue
       }
       # A pin on a net arrives a few ps after the net's driver.
@@ -269,10 +274,21 @@ proc place_gates {clocks target} {
           lappend near $candidate
         }
       }
+      # The net nearest in time serves if it lands within 10 ps or halves
+      # the miss: in release run 2 the slot gates' clock pins arrived 47 to
+      # 50 ps late, and the nearest net in time was 15 ps short of the window.
       set best [pick_net $near [expr {$wanted - 5.0}] $location 10.0]
-      if {$best eq "" || abs([lindex $best 1] + 5.0 - $wanted) > 10.0 || [lindex $best 0] eq [$clock_pin getNet]} {
+      if {$best eq "" || [lindex $best 0] eq [$clock_pin getNet]} {
         continue
       }
+      set miss [expr {[lindex $best 1] + 5.0 - $wanted}]
+      if {abs($miss) > 10.0 && abs($miss) > abs($error) / 2.0} {
+        utl::info FLW 947 [format "%s %.1f ps off, %d flops: stays, nearest net in time at %.1f ps" \
+          [$gate getName] $error [llength [lindex $measured 1]] [lindex $best 1]]
+        continue
+      }
+      utl::info FLW 948 [format "%s %.1f ps off, %d flops, subtree %.1f ps: to a net at %.1f ps" \
+        [$gate getName] $error [llength [lindex $measured 1]] $delay [lindex $best 1]]
       move_pin $clock_pin [lindex $best 0]
       incr moved
     }
@@ -728,7 +744,15 @@ for {set round 0} {$round < 5} {incr round} {
   estimate_parasitics -placement
   repair_clock_nets
   estimate_parasitics -placement
-  utl::info FLW 931 [format "round %d: targets %.1f and %.1f ps, %d delay buffers at flops, %d at gates, %d root gates moved" \
+  # Late gates again, once the delays and root gates have loaded the tree
+  set late [place_gates $clocks $target 15.0 1]
+  if {$late} {
+    incr moved $late
+    estimate_parasitics -placement
+    repair_clock_nets
+    estimate_parasitics -placement
+  }
+  utl::info FLW 931 [format "round %d: targets %.1f and %.1f ps, %d delay buffers at flops, %d at gates, %d root and unit gates moved" \
     $round [dict get $target core_clk] [dict get $target link_clk] $added $delayed $moved]
   if {!$added && !$delayed && !$moved} {
     break

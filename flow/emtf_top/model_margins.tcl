@@ -15,7 +15,18 @@
 #   - setup uncertainty at each tile's core_clk pin, which the model's setup
 #     checks use, is the clock's own plus EMTF_MODEL_SETUP_MARGIN;
 #   - hold uncertainty at the clock pin of every register that a tile's cand_
-#     outputs reach is the clock's own plus EMTF_MODEL_HOLD_MARGIN.
+#     outputs reach is the clock's own plus EMTF_MODEL_HOLD_MARGIN;
+#   - hold uncertainty at each tile's core_clk pin, which the model's hold
+#     checks at the tile's inputs use, is the clock's own plus
+#     EMTF_MODEL_INPUT_HOLD_MARGIN.
+# The timer applies no clock uncertainty to the model's hold checks unless
+# the tile's clock pin has one of its own: on run emtf_top_13's final
+# database at FF, u_tile_7/scan_in[3] read +6.3 ps of hold without it and
+# the clock's 8 ps was missing. The model's arcs also leave out the derates
+# on the tile's own clock and input paths, which the flat timing applies:
+# at u_tile_7/hit_col[9] the model read +16.2 ps and the flat timing of
+# both levels -5.8 ps, 8 ps of uncertainty and 14 ps of derate (5% of the
+# tile's 192 ps clock path and 66 ps input path at FF).
 # A pin's uncertainty replaces the clock's, so the clock's own is read from
 # the clock constraints. These margins are the implementation's only: the
 # sign-off configuration and the own flat timing check read the constraints
@@ -36,6 +47,7 @@ proc model_margin_clock_uncertainty {kind} {
 
 set model_setup [expr {[model_margin_clock_uncertainty setup] + $::env(EMTF_MODEL_SETUP_MARGIN)}]
 set model_hold  [expr {[model_margin_clock_uncertainty hold]  + $::env(EMTF_MODEL_HOLD_MARGIN)}]
+set model_input_hold [expr {[model_margin_clock_uncertainty hold] + $::env(EMTF_MODEL_INPUT_HOLD_MARGIN)}]
 
 set model_tiles [get_cells -quiet -filter "ref_name == emtf_tile" *]
 if {[llength $model_tiles] != 8} {
@@ -52,6 +64,9 @@ foreach tile $model_tiles {
   lappend model_clock_pins $pin
 }
 set_clock_uncertainty -setup $model_setup $model_clock_pins
+
+# Hold at the tiles' input checks
+set_clock_uncertainty -hold $model_input_hold $model_clock_pins
 
 # Hold at the registers that capture cand_: the candidate registers of the
 # spine beside each tile (g_cand[t].data_q and valid_q in the RTL; synthesis
@@ -73,9 +88,9 @@ for {set tile 0} {$tile < 8} {incr tile} {
   }
 }
 set_clock_uncertainty -hold $model_hold $model_capture
-utl::info FLW 985 [format "model margins: setup uncertainty %s ps at %d tile clock pins,\
+utl::info FLW 985 [format "model margins: setup uncertainty %s ps and hold uncertainty %s ps at %d tile clock pins,\
  hold uncertainty %s ps at %d cand_ capture registers" \
-  $model_setup [llength $model_clock_pins] $model_hold [llength $model_capture]]
+  $model_setup $model_input_hold [llength $model_clock_pins] $model_hold [llength $model_capture]]
 
 # Tile inputs whose edge would cost more setup than their slack and the
 # margin allow, at about 0.385 ps per ps of edge (release run 1: 63 ps behind
