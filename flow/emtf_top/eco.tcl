@@ -172,7 +172,14 @@ set misses [eco_misses]
 if {$misses || $moved_sinks} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   report_state "after repair_design"
-  repair_timing -setup -setup_margin $::env(EMTF_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
+  # Rebuffering builds each net's tree from the incremental global route,
+  # which on run emtf_top_14 reached 2 of a net's 4 sinks and stopped the
+  # repair (RSZ-0074). Sizing and swaps then carry on without buffering.
+  if {[catch {repair_timing -setup -setup_margin $::env(EMTF_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose} message]} {
+    report_state "after setup repair stopped ($message)"
+    utl::warn FLW 949 "eco: setup repair stopped on $message, repeated without buffering"
+    repair_timing -setup -setup_margin $::env(EMTF_ECO_SETUP_MARGIN) -skip_buffer_removal -skip_buffering -verbose
+  }
   report_state "after setup repair"
   repair_timing -hold -hold_margin $::env(EMTF_ECO_HOLD_MARGIN) -verbose
   report_state "after hold repair"
