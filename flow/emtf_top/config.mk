@@ -118,9 +118,9 @@ export EMTF_MODEL_MARGINS      = flow/emtf_top/model_margins.tcl
 export EMTF_MODEL_SETUP_MARGIN = 25
 export EMTF_MODEL_HOLD_MARGIN  = 10
 # Hold at the tiles' inputs: the model's hold arcs leave out the derates on
-# the tile's own clock and input paths, 14 ps at FF in run emtf_top_13
-# (model_margins.tcl), and the timer gives those checks no uncertainty of
-# the clock's own unless the tile's clock pin carries one.
+# the tile's own clock and input paths, 14 ps at FF in run emtf_top_13, and
+# the setup margin's uncertainty on the tile's clock pin replaces the
+# clock's hold uncertainty there (model_margins.tcl).
 export EMTF_MODEL_INPUT_HOLD_MARGIN = 15
 
 # The tile's insertion delay at SS, in ps. Empty takes the middle of the

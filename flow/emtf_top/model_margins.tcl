@@ -19,19 +19,17 @@
 #   - hold uncertainty at each tile's core_clk pin, which the model's hold
 #     checks at the tile's inputs use, is the clock's own plus
 #     EMTF_MODEL_INPUT_HOLD_MARGIN.
-# The timer applies no clock uncertainty to the model's hold checks unless
-# the tile's clock pin has one of its own: on run emtf_top_13's final
-# database at FF, u_tile_7/scan_in[3] read +6.3 ps of hold without it and
-# the clock's 8 ps was missing. The model's arcs also leave out the derates
-# on the tile's own clock and input paths, which the flat timing applies:
-# at u_tile_7/hit_col[9] the model read +16.2 ps and the flat timing of
-# both levels -5.8 ps, 8 ps of uncertainty and 14 ps of derate (5% of the
-# tile's 192 ps clock path and 66 ps input path at FF).
-# A pin's uncertainty replaces the clock's, so the clock's own is read from
-# the clock constraints. These margins are the implementation's only: the
-# sign-off configuration and the own flat timing check read the constraints
-# without them. Sourced by the clock, global-route and ECO stages after the
-# flow constraints.
+# A pin's uncertainty replaces the clock's for both checks, so the setup
+# margin alone left the model's input hold checks with none: on run
+# emtf_top_13's final database at FF, u_tile_7/hit_col[9] read +16.2 ps of
+# hold in the flow and -5.8 ps in the flat timing of both levels, 8 ps for
+# the missing uncertainty and 14 ps for the derates on the tile's own clock
+# and input paths (about 5% of 192 ps and 66 ps at FF), which the model's arcs
+# leave out. The clock's own uncertainty is read from the clock
+# constraints. These margins are the implementation's only: the sign-off
+# configuration and the own flat timing check read the constraints without
+# them. Sourced by the clock, global-route and ECO stages after the flow
+# constraints.
 
 proc model_margin_clock_uncertainty {kind} {
   set path constraints/emtf_top/clocks.sdc
