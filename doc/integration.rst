@@ -160,7 +160,18 @@ holds no derates. Two edits follow the written model:
   margin for the delay that such an edge adds (about 0.38 ps a ps of edge,
   so up to 57 ps, estimated from that one path). A 0 ps edge gives the
   shortest path behind the pin, so the hold arcs ask the most that an edge
-  within the limit can need, and hold needs no such margin.
+  within the limit can need, and hold needs no such margin for the edge.
+
+A top timed with the mode's 5% derates applies them to its own cells only,
+so the tile's clock and input paths inside the hold arcs go without them.
+In OpenSTA a clock uncertainty set on the tile's ``core_clk`` pin
+replaces the clock's for hold as well as setup. On run ``emtf_top_13`` the
+flat timing of both levels read hold at ``u_tile_7/hit_col[9]`` at FF
+22 ps worse than the top's flow, which kept a setup margin on that pin:
+8 ps of clock uncertainty that the pin's own had replaced and 14 ps of
+derates (run record *emtf_top run 14: hold margin at the tiles' inputs*,
+section 2). A top timed with the model needs that hold margin at the
+tile's inputs.
 
 The script ``scripts/compare_views.py`` times the same ports on the final
 netlist with its extracted parasitics and on the model, both from an ideal
@@ -1086,7 +1097,11 @@ listed here only. The table gives the figures of release run ``release_2``.
        spanned 52.2 ps. A changed clock stage (d569898, run record *emtf_top
        run 13: slot gates moved to earlier nets in the clock stage*) met the
        goal on its routed top (40.8 ps) but missed flat hold at FF by 5.8 ps
-       into ``u_tile_7``, and was reverted.
+       into ``u_tile_7``, and was reverted. With 23 ps of hold uncertainty
+       at the tiles' clock pins (6481f43, merged after the release) run
+       ``emtf_top_14`` met it (45.0 ps) with flat timing and sign-off's
+       slack passing (run record *emtf_top run 14: hold margin at the
+       tiles' inputs*); no release run has been made with it.
    * - hold buffers (goal)
      - Met: hold repair after the tree inserted 1,224 buffers, against the
        goal of fewer than 2,000 (run 10: 4,357; release run 1: 4,293),

@@ -237,6 +237,15 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - 0
      - 0 (both routes)
      - not read
+   * - ``emtf_top_14`` (record ``emtf_top_14.rst``)
+     - 6481f43, ECO stage b58d5e5 (build folder of ``emtf_top_13``)
+     - ``make signoff``: tile sign-off and checks pass again; clock stage as run 13 with 23 ps of hold uncertainty at the tiles' clock pins; top routed clean; before the ECO ``clock-classes`` 49.2 ps (passes) and no tile input among the worst hold paths at FF; ECO stopped on RSZ-0074, mended (b58d5e5), repaired setup and hold (88 hold buffers, 96 cells) and routed again from its guides, clean; on the final layout ``clock-classes`` 45.0 ps (passes), own flat timing passes (setup +9 ps at SS, hold +1 ps at FF), sign-off's slack, clocks, electrical and parasitics pass (setup +9.2, hold +3.9 ps at FF); whole sign-off run and the other own checks not run; merged (0e733e8)
+     - -13.0 (global route, flow's view); -6.4 on the routed database, +9.2 on the routed ECO database (flow's view and sign-off)
+     - -40.5 (global route)
+     - -8.1 (global route, after legalization); -18.9 on the routed database, +3.9 at FF on the routed ECO database (flow's view and sign-off)
+     - 0
+     - 0 (both routes)
+     - not read
    * - ``emtf_tile_eco``
      - 3b0dd41
      - ECO on the database of ``emtf_tile_4``, route stopped at 15 GB in its second pass
@@ -427,5 +436,7 @@ The following records give the cause and fix of each run that changed the flow.
      - ECO stage on run 7: clock edits, slew, setup and hold repair, grid around the image SRAMs; routes around old wires stopped on DRT-1231, the whole top routed again from guides
    * - ``emtf_top_13.rst``
      - gated and ungated clock sinks 57.6 ps apart on release run 2's final layout, traced to the slot gates; clock-stage trials; the chosen rule routed, 40.8 ps apart, but flat hold missed into the latest tile, so reverted
+   * - ``emtf_top_14.rst``
+     - why the flow read hold at the tiles' inputs 22 ps better than flat timing; run 13's clock rule with a hold margin there, through route and ECO
    * - ``emtf_tile_signoff_1.rst``
      - first full sign-off run of the tile on the capped route: 19 checks pass

@@ -1,0 +1,216 @@
+=====================================================================
+emtf_top run 14: hold margin at the tiles' inputs
+=====================================================================
+
+1 Purpose
+=========
+
+Run 13 (``emtf_top_13.rst``) brought gated and ungated ``core_clk`` flops
+within 40.8 ps of each other on its final layout with the clock-stage rule
+of commit d569898, but the own flat timing missed hold at FF by 5.8 ps into
+``u_tile_7/hit_col_pin[9]``, where the flow had read the same input with
+margin. This run finds why the flow missed it, takes the same clock-stage
+rule with a hold margin at the tiles' inputs through route and ECO, and
+gives the figures on the result.
+
+2 Cause
+=======
+
+The input's hold check was read on run 13's final database at FF, once in
+the flow's view (the tile's timing model and the flow's constraints with
+the model margins) and once by the flat timing of both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - ``u_tile_7/hit_col[9]``, hold at FF, func
+     - Flow's view
+     - Flat timing
+   * - clock uncertainty
+     - 0 ps
+     - 8.0 ps
+   * - slack
+     - +16.2 ps
+     - -5.8 ps
+
+Two causes add up to the 22 ps between the two readings:
+
+- The flow keeps its setup margin at the tiles' inputs as a clock
+  uncertainty on each tile's ``core_clk`` pin. A pin's uncertainty replaces
+  the clock's for both checks, so the model's hold checks at the tiles'
+  inputs had none, where the clock's own is 8 ps. A three-instance case
+  (one Liberty cell with setup and hold arcs, clock uncertainty 8 ps for
+  hold and 25 ps for setup) shows it in OpenSTA: the hold slack at the
+  middle cell reads 2.0 ps, and 10.0 ps once its clock pin has a setup
+  uncertainty of its own.
+- The model's arcs leave out the mode's derates on the tile's own clock
+  and input paths, which the flat timing applies. At FF the tile's clock
+  path to this flop is 192 ps and its input path 66 ps without derates,
+  and 5% of each gives 12.9 ps of the remaining 14 ps.
+
+Release run 2 passed the flat timing at FF (+1 ps) with the same blind
+spot, because its tree clocked ``u_tile_7`` about 9 ps earlier.
+
+3 Change
+========
+
+Commit 6481f43 takes the clock-stage rule of d569898 again and gives each
+tile's ``core_clk`` pin a hold uncertainty of the clock's 8 ps plus
+``EMTF_MODEL_INPUT_HOLD_MARGIN`` (15 ps), so the clock, global-route and
+ECO stages repair the tiles' inputs to 23 ps in the flow's view. The sign-off
+configuration and the flat timing read the constraints without it.
+
+Commit b58d5e5 mends the ECO stage, which stopped in this run (section 4).
+
+4 Run
+=====
+
+``make signoff NUM_CORES=12`` ran at 6481f43 in a checkout whose build
+folder held run 13's results, which hold release run 2's synthesis,
+floorplan and placement. The tile's views came out byte-identical again,
+so the top restarted at its clock stage. The tile's whole sign-off run and
+own checks ran again beside it: SIGNOFF PASS with 28 checks, and 12 of 12
+checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - Run 13 (d569898)
+     - Run 14 (6481f43)
+   * - clock stage: tree and tile middles at SS
+     - 36.6 ps apart; 487.6 to 563.8 ps
+     - the same tree, to the ps
+   * - clock stage: hold endpoints repaired, hold cells in the database
+     - 832; 817
+     - 878; 837
+   * - global route: setup, hold after legalization (flow's view)
+     - -15.3 ps, +2.5 ps
+     - -13.0 ps, -8.1 ps
+   * - global route: hold cells in the database
+     - 864
+     - 879
+   * - detailed route: markers by pass, time
+     - 27,557 to 0 in six passes, 1 h 37 min
+     - 28,200, 4,607, 3,596, 109, 0 in 1 h 54 min
+   * - ECO start: setup, hold (flow's view)
+     - -18.2 ps, -19.9 ps
+     - -6.4 ps, -18.9 ps
+   * - ECO after flavour swaps
+     - +5.5 ps, -14.7 ps (53 swaps)
+     - +6.1 ps, -14.7 ps (102 swaps)
+
+Hold cells are counted by name in the saved databases; run 13's log gave
+1,024 buffers inserted at its clock stage, a figure that this run's log
+does not give, because the repair's own count restarted part way. The
+route of this run shared the machine with other jobs for its first hour.
+
+The ECO stage then stopped in its setup repair, which was working to the
+stage's 20 ps margin:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_pt_net/issue_second\[2\]\[0\]$_SDFF_PP0_/QN' and net 'net9271' at grid (227715, 130815): found route to 2 pins, expected 4
+
+The net has a driver and four sinks within 2 um, and its tree from the
+incremental global route reached two of them. Commit b58d5e5 catches the
+error, reports it and repeats setup repair without buffering. With it the
+stage took setup to +14.2 ps before the stop and +20.4 ps after it, and
+hold repair inserted 88 buffers to +5.0 ps: 96 cells new or resized and
+200 nets with changed pins, so the stage routed the top again from its
+guides.
+
+5 Routed top before the ECO
+===========================
+
+The own checks read the routed database ahead of the ECO (``6_final.v``
+and ``6_final.spef`` of the flow's own extraction, one SPEF for SS and FF)
+with the tile's sign-off netlist and parasitics:
+
+- ``clock-classes`` passes: gated ``core_clk`` flops at 456.9 to 511.4 ps
+  and ungated ones at 462.2 to 499.7 ps with derates, at most 49.2 ps apart
+  (46.8 ps without derates), against 43.3 ps in run 13 at the same point.
+  The latest gated flops are a key-table entry gate's (511.4 ps).
+- Flat timing misses setup in ``func`` at SS by 6.1 ps (into
+  ``u_tile_3/u_own_hit_gate`` from a replay bus copy) and hold at FF by
+  4.5 ps (inside a link lane) and 1.2 ps (``u_image_3``'s address),
+  paths that the ECO repairs in the flow's view. No tile input is among
+  the worst ``core_clk`` hold paths at FF, the third of which reads
+  +0.9 ps, so every tile input meets hold there by at least that (run 13's
+  final layout: -5.8 ps).
+
+6 Final layout
+==============
+
+The ECO's route from the guides ended with no marker after five passes
+(28,495, 4,667, 3,314, 127 and 0) in 2 h 1 min, sharing the machine
+with other jobs for about half an hour. On the routed ECO database, with its own
+extraction, the flow's view reads +9.2 ps of setup and +3.9 ps of hold with
+no slew or load miss, so the stage's last session made no flavour swap.
+
+The own checks and four sign-off checks then read the hand-off views of
+this database (netlist and SPEF at SS and FF) with the tile's sign-off
+netlist and parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 13, final layout
+     - Run 14, final layout
+   * - ``clock-classes``: gated and ungated ``core_clk`` flops, most apart
+     - 40.8 ps (38.9 ps without derates)
+     - 45.0 ps (42.8 ps without derates)
+   * - flat timing, setup in ``func`` at SS
+     - +11 ps
+     - +9 ps
+   * - flat timing, hold in ``func`` at FF
+     - -5.8 ps (into ``u_tile_7``)
+     - +1 ps
+   * - flat timing, hold at SS and in ``shift``
+     - pass
+     - pass (+17 ps at SS, +5 ps in ``shift`` at FF)
+   * - sign-off's slack: setup at SS, hold at FF and SS
+     - +13.9, +1.0 and +21.7 ps
+     - +9.2, +3.9 and +17.0 ps
+
+Flat timing passes all ten of its checks and ``clock-classes`` passes
+against the goal of 50 ps. Sign-off's ``slack`` (42 of 42), ``clocks``
+(16 of 16), ``electrical`` (13 of 13) and ``parasitics`` (3 of 3) pass in a
+run of their own
+(build/signoff/r14.timing of the run's checkout). The ECO stage inserted
+88 hold buffers on top of the 879 hold cells of the global-route database.
+
+.. code-block:: text
+
+   pass: gated and ungated core_clk flops up to 45.0 ps apart at SS with the mode's derates (42.8 ps without), goal 50 ps
+   pass: setup func SS: worst slack 0.009 ns
+   pass: hold func FF: worst slack 0.001 ns
+   flat_timing: 10 passed, 0 failed
+   PASS  slack        42 of 42 items passed, 192 s
+
+.. image:: emtf_top_14.png
+   :alt: Final GDS of run emtf_top_14 after its ECO stage: eight tiles, the spine, SRAMs and keep-outs outlined
+
+The picture is the final GDS of this run after its ECO stage, drawn by
+``flow/common/picture.py`` with the arguments of ``make top-picture``.
+
+Not run on this layout: the whole sign-off run (routing, DRC, LVS,
+IR, power, gatesim, rtl, equiv and the rest) and the own checks other than
+flat timing and ``clock-classes`` (scan shift, reset, power ratios, IR
+maps, utilization). The build folder started from run 13's results rather
+than from a clean checkout.
+
+7 Outcome
+=========
+
+The hold margin at the tiles' inputs keeps the clock-stage rule's gain and
+removes the flat hold miss that made run 13 revert it: on the final layout
+the gated and ungated ``core_clk`` flops are 45.0 ps apart, and flat timing
+and sign-off's slack pass. The merge of commits 6481f43, b58d5e5 and
+8790041 carries both changes into the flow. A release run from a clean
+checkout, with the whole sign-off run and every own check, has not yet been
+made with them; release 1.0 (61459d2) stays the signed-off state.

@@ -65,14 +65,23 @@ flops are those of the candidate merge's four slot gates
 After the release, commit d569898 changed the clock stage so that a late
 unit gate may take the tree net nearest its wanted time and late gates are
 moved again in each delay round. Run `emtf_top_13` (`runs/emtf_top_13.rst`)
-ran `make signoff` at that commit in a build folder holding release run 2's
-results, so that the top restarted at its clock stage. The top routed with
-no marker, its ECO stage repaired setup and hold and routed it again, and on
-the final layout `clock-classes` reads 40.8 ps (goal met) and sign-off's
-slack passes (setup +13.9 ps, hold +1.0 ps at FF); but the own flat timing
-misses hold at FF by 5.8 ps into `u_tile_7`, which the changed tree clocks
-latest. The change was therefore reverted (e3bf269): the flow at HEAD is
-release 1.0's.
+took it through route and ECO: `clock-classes` reads 40.8 ps on its final
+layout (goal met) and sign-off's slack passes, but the own flat timing
+misses hold at FF by 5.8 ps into `u_tile_7`. Run `emtf_top_14`
+(`runs/emtf_top_14.rst`) found why the flow had read that input 22 ps
+better: the flow's setup margin at the tiles' clock pins replaced the
+clock's 8 ps of hold uncertainty there, and the tile's model leaves out
+14 ps of derate. It took the same clock stage with 23 ps of hold
+uncertainty at the tiles' clock pins (6481f43) through route, and its ECO
+stage was mended where setup repair stopped on a net's global route
+(b58d5e5). On run 14's final layout `clock-classes` reads 45.0 ps (goal
+met), the own flat timing passes in both modes at SS and FF (setup +9 ps,
+hold +1 ps at FF), and sign-off's slack, clocks, electrical and
+parasitics checks pass (setup +9.2 ps, hold +3.9 ps at FF). The three commits are merged
+(0e733e8), so the flow at HEAD differs from release 1.0's in the clock
+stage, the tiles' input hold margin and the ECO stage. A release run at
+HEAD, with the whole sign-off run and every own check, has not been made,
+and run 14 started from run 13's build folder rather than a clean one.
 
 Earlier runs are in `runs/README.rst`. Release run `release_1` (53cacf7)
 signed off at both levels but failed the own flat timing (setup -18.0 ps,
@@ -116,7 +125,7 @@ views, so they are estimates.
 | Link clock, 601.2 MHz | met at sign-off | setup met; port register skew 22.4 ps against 83.2 ps; clock slew 45.3 ps at TT against 60 ps (both clocks) | `release_2`, sign-off run `emtf_top` | 61459d2 | met |
 | Tile cells | 36,000 planned (size check 54,000) | 35,794 synthesized | `release_2`, sign-off run `emtf_tile` | 61459d2 | met |
 | Die-area goals | tile 9,500 um2, top 120,000 um2 | tile 9,420.3 um2 (100.548 x 93.690 um); top 118,308 um2 (452.196 x 261.630 um) | `release_2`, both sign-off runs | 61459d2 | met |
-| Top clock tree | gated and ungated `core_clk` sinks within 50 ps at SS | final layout, flat timing at SS with derates: gated 469.2 to 530.1 ps, ungated 472.5 to 506.3 ps, up to 57.6 ps apart (54.8 ps without derates); the clock stage, with placement parasitics, read 49.8 ps; run `emtf_top_13` (d569898, reverted) read 40.8 ps but missed flat hold by 5.8 ps | `release_2`, own check `clock-classes` (script 12f5f8f) | 61459d2 | missed by 7.6 ps |
+| Top clock tree | gated and ungated `core_clk` sinks within 50 ps at SS | final layout, flat timing at SS with derates: gated 469.2 to 530.1 ps, ungated 472.5 to 506.3 ps, up to 57.6 ps apart (54.8 ps without derates); the clock stage, with placement parasitics, read 49.8 ps; run `emtf_top_13` (d569898, reverted) read 40.8 ps but missed flat hold by 5.8 ps; run `emtf_top_14` (6481f43 and b58d5e5, merged) reads 45.0 ps (42.8 ps without derates) with flat timing passing | `release_2`, own check `clock-classes` (script 12f5f8f); run `emtf_top_14`, the same check on its final layout | 61459d2; 0e733e8 | missed by 7.6 ps at the release; met on run 14, not yet in a release run |
 | Scan chains | balanced, every chain shifted | 40 tile chains of 1,034 or 1,035, 10 top core chains of 1,032, one link chain of 984; the shift simulation passes through all 51 chains (52,680 scan flops, 11,432 shift cycles) | `release_2`, own checks | 61459d2 | met |
 | Top's own cells | 48,000 planned (size check 72,000) | 48,790 in sign-off's size count (buffers and ties aside); 52,633 synthesized, tiles and SRAMs counted as one cell each | `release_2`, sign-off run `emtf_top` | 61459d2 | within the size check |
 | Static IR drop | 3% per rail at 1.25 times full load (tile 0.6%, top 1.8% at full load) | tile 0.29%; top 1.15% / 1.40% (VDD / VSS) at full load by sign-off with the SRAMs' Liberty power; 1.06% / 0.98% for both levels at 1.25 times full load with the requirements' SRAM power by the own checks | `release_2`, both sign-off runs and own checks | 61459d2 | met |
@@ -147,7 +156,10 @@ The following are known and not yet answered.
   eleven threads in run 7e) when it adds or moves a cell, because routes
   around the old wires stopped on DRT-1231 at untouched scan pins. Flavour
   swaps (R, L, SL), which keep every wire, now come first and also follow
-  the ECO's route; they cannot mend slew or load misses.
+  the ECO's route; they cannot mend slew or load misses. In run 14 the
+  ECO's setup repair stopped on a net whose incremental global route
+  reached 2 of its 4 sinks (RSZ-0074); since b58d5e5 the stage repeats the
+  repair without buffering there, which this run's ECO used once.
 - The end tiles (`u_tile_0` and `u_tile_7` the most) are clocked up to 60 ps
   after the target in run 8, because even the clock port's own net reaches
   their root gates about 190 ps after the port (spec section 2.4). Hold repair
@@ -192,7 +204,14 @@ The following are known and not yet answered.
   below sign-off (+6 and +9.4 ps); on release run 2 the two agree (+7 and
   +6.9 ps). Before the limit, release run 1's pair hid setup
   misses of up to 18.0 ps and hold misses of up to 9.6 ps that only the own
-  flat timing found (`runs/release_1.rst` section 3.3).
+  flat timing found (`runs/release_1.rst` section 3.3). The model's hold
+  arcs also leave out the derates on the tile's own paths, 14 ps at FF on
+  one input of run 13, and in release 1.0's flow the setup margin's
+  uncertainty on the tiles' clock pins replaced the clock's 8 ps of hold
+  uncertainty there. Release run 2's flat timing passes hold at FF by
+  +1 ps with both in place; since 6481f43 (merged after the release) the
+  flow keeps 23 ps of hold uncertainty on those pins (`runs/emtf_top_14.rst`
+  section 2).
 - The router's own marker count can end at 0 while its checker, run afresh
   by sign-off on the routed database, finds a marker (run 12: one Corner
   Spacing marker on M3; release runs 1 and 2 and runs 10 and 11 had none).
