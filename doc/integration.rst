@@ -1067,8 +1067,8 @@ design is released with that miss open and is not signed off in full.
 ---------------
 
 ``power_ratio_partial`` stands in signoff/pending, because a project script
-fails on it. The two clock-tree goals are checked by no script and are
-listed here only. The table gives the figures of release run ``release_2``.
+fails on it. The two clock-tree goals are listed here only; the own check
+``clock-classes`` reads the first of them. The table gives the figures of release run ``release_2``.
 
 .. list-table::
    :header-rows: 1
