@@ -82,6 +82,9 @@ parasitics checks pass (setup +9.2 ps, hold +3.9 ps at FF). The three commits ar
 stage, the tiles' input hold margin and the ECO stage. A release run at
 HEAD, with the whole sign-off run and every own check, has not been made,
 and run 14 started from run 13's build folder rather than a clean one.
+Its ECO stage repaired hold at 88 endpoints and routed the whole top again
+(2 h 1 min), which release run 2's ECO did not need, so `make signoff` at
+HEAD takes about two hours longer than release run 2's 5 h 11 min.
 
 Earlier runs are in `runs/README.rst`. Release run `release_1` (53cacf7)
 signed off at both levels but failed the own flat timing (setup -18.0 ps,
