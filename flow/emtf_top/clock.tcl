@@ -283,11 +283,11 @@ proc place_gates {clocks target {limit 45.0} {late_only 0}} {
       }
       set miss [expr {[lindex $best 1] + 5.0 - $wanted}]
       if {abs($miss) > 10.0 && abs($miss) > abs($error) / 2.0} {
-        utl::info FLW 947 [format "%s %.1f ps off, %d flops: stays, nearest net in time at %.1f ps" \
+        utl::info FLW 945 [format "%s %.1f ps off, %d flops: stays, nearest net in time at %.1f ps" \
           [$gate getName] $error [llength [lindex $measured 1]] [lindex $best 1]]
         continue
       }
-      utl::info FLW 948 [format "%s %.1f ps off, %d flops, subtree %.1f ps: to a net at %.1f ps" \
+      utl::info FLW 950 [format "%s %.1f ps off, %d flops, subtree %.1f ps: to a net at %.1f ps" \
         [$gate getName] $error [llength [lindex $measured 1]] $delay [lindex $best 1]]
       move_pin $clock_pin [lindex $best 0]
       incr moved

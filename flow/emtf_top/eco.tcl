@@ -175,7 +175,10 @@ if {$misses || $moved_sinks} {
   # Rebuffering builds each net's tree from the incremental global route,
   # which on run emtf_top_14 reached 2 of a net's 4 sinks and stopped the
   # repair (RSZ-0074). Sizing and swaps then carry on without buffering.
-  if {[catch {repair_timing -setup -setup_margin $::env(EMTF_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose} message]} {
+  if {[catch {repair_timing -setup -setup_margin $::env(EMTF_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose} message options]} {
+    if {![string match *RSZ-0074* $message]} {
+      return -options $options $message
+    }
     report_state "after setup repair stopped ($message)"
     utl::warn FLW 949 "eco: setup repair stopped on $message, repeated without buffering"
     repair_timing -setup -setup_margin $::env(EMTF_ECO_SETUP_MARGIN) -skip_buffer_removal -skip_buffering -verbose
