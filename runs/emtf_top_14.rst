@@ -116,7 +116,8 @@ stage's 20 ps margin:
 
 The net has a driver and four sinks within 2 um, and its tree from the
 incremental global route reached two of them. Commit b58d5e5 catches the
-error, reports it and repeats setup repair without buffering. With it the
+error, reports it and repeats setup repair without buffering (since
+2d122bc only on RSZ-0074; any other error still stops the stage). With it the
 stage took setup to +14.2 ps before the stop and +20.4 ps after it, and
 hold repair inserted 88 buffers to +5.0 ps: 96 cells new or resized and
 200 nets with changed pins, so the stage routed the top again from its
