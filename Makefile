@@ -224,16 +224,18 @@ $(TOP)/final.done: $(TOP)/keys/final $(TOP)/route.done
 	touch $@
 
 # ECO on the routed database, finished as the variant eco
-# The route runs in a session of its own, from the repaired database's guides,
-# and flavour swaps on its extracted wires follow in a third.
+# The route runs in a session of its own, from the repaired database's guides;
+# supply via stacks that face a signal shape too closely are then removed, and
+# flavour swaps on the extracted wires follow in a session of their own.
 $(TOP)/keys/eco: $(TOP)/keys/final FORCE
 	@$(call top_settings,ECO)
 	$(call digest,$< $@.mk flow/common/eco.tcl flow/emtf_top/eco.tcl flow/emtf_top/eco_route.tcl \
-	  flow/emtf_top/eco_swap.tcl \
+	  flow/emtf_top/supply_vias.py flow/emtf_top/eco_swap.tcl \
 	  flow/emtf_top/grid.tcl,)
 $(TOP)/eco.done: $(TOP)/keys/eco $(TOP)/final.done
 	$(TOP_ORFS) run RUN_SCRIPT=flow/emtf_top/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(TOP_ORFS) run RUN_SCRIPT=flow/emtf_top/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/emtf_top/supply_vias.py RUN_LOG_NAME_STEM=eco_vias
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/emtf_top/eco_swap.tcl RUN_LOG_NAME_STEM=eco_swap
 	cp $(TOP)/results/asap7/emtf_top/eco/6_1_fill.sdc $(TOP)/results/asap7/emtf_top/eco/6_final.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
@@ -316,8 +318,11 @@ checks:
 
 # Every level rebuilt to GDS and signed off, then the project's own checks.
 # A failing level does not stop the rest, so that one run shows every miss.
-# The tile's sign-off and checks run beside the top's flow up to global route.
-# The top's detailed route waits for them, to keep its memory peak to itself.
+# The tile's sign-off and checks run beside the top's flow, and the top's
+# sign-off waits for them. From an empty build folder they end during the
+# top's placement (at fdf0c34: during its global placement), ahead of its
+# detailed route, which peaks at about 24 GB; when the top resumes at its ECO
+# stage they run beside that stage's route.
 signoff:
 	$(MAKE) final-tile tile-views
 	@mkdir -p $(SIGNOFF)
@@ -327,10 +332,9 @@ signoff:
 	  bash scripts/checks.sh tile || tile_status=1; \
 	  exit $$tile_status ) > $(SIGNOFF)/tile.log 2>&1 & \
 	tile=$$!; \
-	$(MAKE) grt-top || status=1; \
+	$(MAKE) eco-top views || status=1; \
 	wait $$tile || status=1; \
 	cat $(SIGNOFF)/tile.log; \
-	$(MAKE) eco-top views || status=1; \
 	signoff run signoff/emtf_top.toml || status=1; \
 	bash scripts/checks.sh top || status=1; \
 	exit $$status

@@ -188,6 +188,11 @@ export EMTF_ECO_HOLD_MARGIN  = 5
 export EMTF_ECO_VT_SETUP_MARGIN = 5
 export EMTF_ECO_VT_HOLD_MARGIN  = 3
 
+# Supply via stacks removed after the ECO's route where a pad faces a signal
+# shape too closely (supply_vias.py): run emtf_top_14's final database had one.
+# More than this many stop the stage.
+export EMTF_SUPPLY_VIA_LIMIT = 20
+
 # -----------------------------------------------------------------------------
 # Reports
 # -----------------------------------------------------------------------------
