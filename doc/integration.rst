@@ -1101,7 +1101,9 @@ fails on it. The two clock-tree goals are listed here only; the own check
        at the tiles' clock pins (6481f43, merged after the release) run
        ``emtf_top_14`` met it (45.0 ps) with flat timing and sign-off's
        slack passing (run record *emtf_top run 14: hold margin at the
-       tiles' inputs*); no release run has been made with it.
+       tiles' inputs*); its whole sign-off run fails routing and DRC at one
+       supply via stack, which the ECO stage removes since 88ec3aa, and no
+       release run has been made with it.
    * - hold buffers (goal)
      - Met: hold repair after the tree inserted 1,224 buffers, against the
        goal of fewer than 2,000 (run 10: 4,357; release run 1: 4,293),
@@ -1118,9 +1120,13 @@ budgets from a different register than sign-off, reads +25.0 ps at SS on
 the same path (``scan_in[47]``), the worst of the input ports, with
 the 10 ps hold margin that the flow's constraints now keep inside the port
 budgets (section 5). The routed top has no router marker, where run 12 had
-one Corner Spacing marker that the router's own count missed; the flow
-still has no step that would find and mend such a marker. The view
-comparison of section 2.4 passes.
+one Corner Spacing marker between two signal nets that the router's own
+count missed, and run ``emtf_top_14``'s ECO route left a patch on M4 12 nm
+under the pad of a VSS via stack (run record *emtf_top run 14*, section 8).
+Since 88ec3aa the ECO stage removes a supply via stack whose pad faces a
+signal shape too closely; a marker between two signal nets still has no
+step that would find and mend it. The view comparison of section 2.4
+passes.
 
 10.2 Sign-off of release run 2
 ------------------------------

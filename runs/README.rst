@@ -239,12 +239,39 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - not read
    * - ``emtf_top_14`` (record ``emtf_top_14.rst``)
      - 6481f43, ECO stage b58d5e5 (build folder of ``emtf_top_13``)
-     - ``make signoff``: tile sign-off and checks pass again; clock stage as run 13 with 23 ps of hold uncertainty at the tiles' clock pins; top routed clean; before the ECO ``clock-classes`` 49.2 ps (passes) and no tile input among the worst hold paths at FF; ECO stopped on RSZ-0074, mended (b58d5e5), repaired setup and hold (88 hold buffers, 96 cells) and routed again from its guides, clean; on the final layout ``clock-classes`` 45.0 ps (passes), own flat timing passes (setup +9 ps at SS, hold +1 ps at FF), sign-off's slack, clocks, electrical and parasitics pass (setup +9.2, hold +3.9 ps at FF); whole sign-off run and the other own checks not run; merged (0e733e8)
+     - ``make signoff``: tile sign-off and checks pass again; clock stage as run 13 with 23 ps of hold uncertainty at the tiles' clock pins; top routed clean; before the ECO ``clock-classes`` 49.2 ps (passes) and no tile input among the worst hold paths at FF; ECO stopped on RSZ-0074, mended (b58d5e5), repaired setup and hold (88 hold buffers, 96 cells) and routed again from its guides, clean; on the final layout ``clock-classes`` 45.0 ps (passes), own flat timing passes (setup +9 ps at SS, hold +1 ps at FF), sign-off's slack, clocks, electrical and parasitics pass (setup +9.2, hold +3.9 ps at FF); whole sign-off run SIGNOFF FAIL with 28 checks passed, routing and DRC failing at one VSS via stack that a router patch on M4 faces at 12 nm; own checks pass but the partial-load ratio (57.7%); merged (0e733e8)
      - -13.0 (global route, flow's view); -6.4 on the routed database, +9.2 on the routed ECO database (flow's view and sign-off)
      - -40.5 (global route)
      - -8.1 (global route, after legalization); -18.9 on the routed database, +3.9 at FF on the routed ECO database (flow's view and sign-off)
      - 0
-     - 0 (both routes)
+     - 0 by the router (both routes); sign-off's routing check: 0 on the route ahead of the ECO, 2 rules at one place on the ECO's route
+     - not read
+   * - ``emtf_top_14`` with the supply-stack step (record ``emtf_top_14.rst`` section 10)
+     - 88ec3aa's ``supply_vias.py`` on run 14's final database, then the ECO stage's swap, report and GDS steps
+     - one VSS stack removed; no flavour swap; sign-off with ``-D variant=fix``: routing, DRC, LVS, grid, power (86.03 mW) and IR (1.36%) pass
+     - +9.2 (run 14, unchanged)
+     - 0
+     - +3.9 (run 14, FF, unchanged)
+     - 0
+     - 0 (sign-off's routing check)
+     - not read
+   * - ``release_3``, tile
+     - fdf0c34
+     - GDS and views from a clean clone by ``make signoff``, byte-identical to ``release_2``'s views; whole sign-off run SIGNOFF PASS (28 checks); own checks 12 of 12
+     - +10.6 (sign-off)
+     - 0
+     - +0.9 (sign-off, FF)
+     - 0
+     - 0
+     - 5,237 (58.5%)
+   * - ``release_3``, top
+     - fdf0c34
+     - synthesis to GDS ahead of the ECO in the same clone; placement, clock tree and routed database byte-identical to run 14's (route markers by pass 28,200, 4,607, 3,596, 109 and 0 in 2 h 9 min, beside other jobs); stopped before its ECO stage, which 88ec3aa changes, to be taken up at a later commit
+     - -13.0 (global route, flow's view)
+     - -40.5 (global route)
+     - -8.1 (global route, after legalization)
+     - 0
+     - 0 (router); the routed database is run 14's, which passes sign-off's routing check
      - not read
    * - ``emtf_tile_eco``
      - 3b0dd41
@@ -437,6 +464,6 @@ The following records give the cause and fix of each run that changed the flow.
    * - ``emtf_top_13.rst``
      - gated and ungated clock sinks 57.6 ps apart on release run 2's final layout, traced to the slot gates; clock-stage trials; the chosen rule routed, 40.8 ps apart, but flat hold missed into the latest tile, so reverted
    * - ``emtf_top_14.rst``
-     - why the flow read hold at the tiles' inputs 22 ps better than flat timing; run 13's clock rule with a hold margin there, through route and ECO
+     - why the flow read hold at the tiles' inputs 22 ps better than flat timing; run 13's clock rule with a hold margin there, through route and ECO; whole sign-off run and own checks on the final layout; a router patch against a supply via stack, and the ECO step that removes such stacks
    * - ``emtf_tile_signoff_1.rst``
      - first full sign-off run of the tile on the capped route: 19 checks pass

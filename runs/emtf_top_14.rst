@@ -199,11 +199,9 @@ run of their own
 The picture is the final GDS of this run after its ECO stage, drawn by
 ``flow/common/picture.py`` with the arguments of ``make top-picture``.
 
-Not run on this layout: the whole sign-off run (routing, DRC, LVS,
-IR, power, gatesim, rtl, equiv and the rest) and the own checks other than
-flat timing and ``clock-classes`` (scan shift, reset, power ratios, IR
-maps, utilization). The build folder started from run 13's results rather
-than from a clean checkout.
+The build folder started from run 13's results rather than from a clean
+checkout. Sections 8 and 9 give the whole sign-off run and the other own
+checks on this layout.
 
 7 Outcome
 =========
@@ -212,6 +210,159 @@ The hold margin at the tiles' inputs keeps the clock-stage rule's gain and
 removes the flat hold miss that made run 13 revert it: on the final layout
 the gated and ungated ``core_clk`` flops are 45.0 ps apart, and flat timing
 and sign-off's slack pass. The merge of commits 6481f43, b58d5e5 and
-8790041 carries both changes into the flow. A release run from a clean
-checkout, with the whole sign-off run and every own check, has not yet been
-made with them; release 1.0 (61459d2) stays the signed-off state.
+8790041 carries both changes into the flow. The whole sign-off run on the
+final layout fails routing and DRC at one supply via stack (section 8),
+which the ECO stage removes since 88ec3aa (section 10). A release run from
+a clean checkout, with the whole sign-off run and every own check, has not
+yet been made with these changes; release 1.0 (61459d2) stays the
+signed-off state.
+
+8 Whole sign-off run on the final layout
+========================================
+
+``signoff run signoff/emtf_top.toml -j 3`` then read the same layout
+(build/signoff/r14.full of the run's checkout; 2 h 17 min, beside other
+jobs): SIGNOFF FAIL, with 28 checks passed and two failed, both at one
+place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Check
+     - Result
+   * - ``routing``
+     - FAIL: Lef58EolKeepOut and Metal Spacing on M4 between VSS and
+       net15100 at (241.731, 153.342) um; no open, no short
+   * - ``drc``
+     - FAIL: M4.S.1 (vertical spacing of M4 at least 24 nm), two markers at
+       (241.73, 153.35) and (241.73, 153.34) um
+   * - ``slack``, ``clocks``, ``electrical``, ``parasitics``, ``corners``
+     - pass: setup +9.2 ps at SS, hold +3.9 ps at FF; clock slew 44.3 ps at
+       TT; port register skew 19.2 ps (``core_clk``) and 31.8 ps
+       (``link_clk``) at SS
+   * - ``power``, ``ir``
+     - pass: 86.03 mW at TT; static drop 1.36% (VSS) and 1.11% (VDD)
+       against 1.8%
+   * - ``lvs``, ``equiv``, ``rtl``, ``gatesim``
+     - pass (gatesim 24 of 24)
+   * - ``bench``, ``coverage``, ``mutants``
+     - pass: lines and branches 100%; mutants 26 of 30 and 20 of 20 in
+       control
+   * - the other checks
+     - pass, or not applicable as in release run 2
+
+The VSS shape is the M4 pad of the stack of vias that joins an M2 rail to
+an M5 strap: the pad of VIA45 at (241.680, 153.360) um spans 241.628 to
+241.732 um in x and 153.348 to 153.372 um in y. net15100, a scan connection
+from ``place15112`` to the SI pin of ``g_cand[1].data_q[29]``, runs on the
+M4 track at y = 153.324 um, 36 nm below the rail, and steps round the pad
+through M3 and M2. At the step the router's two patch rectangles on M4
+extend the wire from its via at x = 241.821 um to x = 241.731 um, so the
+patch's top edge (153.336 um) lies 12 nm under the pad over a run of 1 nm.
+The router's last pass of the ECO's route reported no marker. Read with the
+router's checker (``drt::check_drc``) in a 12 um window, the pair is on the
+final database and not on the routed database ahead of the ECO, and
+sign-off's routing check passes on that routed database as a whole
+(``-D variant=base --only routing``).
+
+Three probes looked for a repair short of another route of the whole top
+(about two hours), on copies of this run's databases:
+
+- The ECO's route with the wires of the 60,168 unchanged nets held as fixed
+  and only the 200 changed nets to route: the router's first pass still
+  visited the whole die and had reached 10% after about 20 minutes on four
+  threads, so it was stopped.
+- The router in single-step mode on the final database, with passes that
+  rip up only at markers: the router held no marker of its own, so the
+  passes changed nothing; the checker's markers go to the database, not to
+  the router.
+- ``detailed_route -repair_pdn_vias`` removes supply vias that signals
+  meet, but only at the markers of the router's own passes, which held
+  none here.
+
+9 Own checks on the final layout
+================================
+
+The remaining steps of ``scripts/checks.sh`` ran on the same hand-off
+netlist and parasitics (build/signoff/checks.r14 of the run's checkout):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - scan shift, four-state reset, utilization
+     - pass
+   * - flops behind clock gates, root gates, SLVT share
+     - pass: 99.0% (52,156 of 52,684), one root gate per tile, 24.6%
+       (88,981 of 361,806)
+   * - IR maps at full load
+     - pass: tile 0.37% (VDD) and 0.32% (VSS); top with the tiles in place
+       0.52% and 0.47%
+   * - power ratios
+     - partial load 57.7% of full load (34.765 of 60.228 mW at TT, limit
+       40%): FAIL, as in release run 2 (58.1%); idle 11.0% (6.639 mW):
+       pass; no SRAM enabled in the 780 cycles of the idle window
+
+10 Supply stacks clear of signal shapes
+=======================================
+
+``flow/emtf_top/supply_vias.py`` runs in the ECO stage after its route and
+before its flavour swaps. It reads every signal shape on M3 and M4 (wires
+and vias from the wire paths, patches from a DEF of the nets) and every pad
+of a supply stack below M5, and removes a stack (its vias and the short
+bars inside its outline) whose pad overlaps a signal shape or faces one
+over a positive run at less than the layer's spacing; corner and
+end-of-line distances are not tested. A rail keeps its stacks on the
+neighbouring straps, 2.7 um away. More than ``EMTF_SUPPLY_VIA_LIMIT`` (20)
+removals stop the stage.
+
+.. code-block:: text
+
+   [INFO FLW-0990] supply vias: 47467 supply stacks below M5 read
+   [INFO FLW-0990] supply vias: 1233276 signal path shapes and 102376 patches read
+   [INFO FLW-0990] supply vias: VSS stack at (241.680, 153.360) um: net15100 patch on M4 (241.731, 153.312) to (241.768, 153.336) um, gaps -1.0 and 12.0 nm, spacing 24.0 nm
+   [INFO FLW-0990] supply vias: VSS stack at (241.680, 153.360) um: 3 vias and 1 bars removed
+   [INFO FLW-0990] supply vias: 1 supply stacks removed
+
+On this run's final database it found that stack and no other (55 s); on
+the routed database ahead of the ECO and on its own result it found none;
+with a limit of 0 on the final database it stopped with FLW-0991 and left
+the database as it was. A first version removed the vias only, and the
+flow's final report then stopped on the M3 bar left behind (PSM-0069,
+VSS not connected), which is why the bars inside a stack's outline go
+with it.
+
+The ECO stage's later steps then ran on the repaired database as a variant
+of its own in the run's checkout: the flavour-swap session (no miss, no
+swap), the final report (its supply check finds both nets connected) and
+the GDS. Sign-off read that layout with ``-D variant=fix``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Check
+     - Result on the repaired layout
+   * - ``routing``
+     - pass, 6 of 6 items: no rule marker, no open, no short
+       (build/signoff/r14.fix)
+   * - ``lvs``, ``grid``
+     - pass, 7 of 7 items each
+   * - ``power``, ``ir``
+     - pass with run 14's figures: 86.03 mW; static drop 1.36% (VSS) and
+       1.11% (VDD) (build/signoff/r14.fixdrc)
+   * - ``drc``
+     - pass, 3 of 3 items: no marker in a judged rule on the deck's 249
+       windows, among them the window that holds the place
+       (build/signoff/r14.fixdrc)
+
+The deck's window that holds the place (window 61 of the 249 that the
+check draws), run by hand on the repaired GDS with sign-off's deck, has no
+M4.S.1 item there; the M4.S.5 items between the patch and the same net's
+wire below it remain, in a rule that stock blocks break too and that
+sign-off does not judge. The other checks read nothing that the removal
+changes (timing, netlist, logic and bench) and were not run again on this
+layout.

@@ -79,12 +79,28 @@ met), the own flat timing passes in both modes at SS and FF (setup +9 ps,
 hold +1 ps at FF), and sign-off's slack, clocks, electrical and
 parasitics checks pass (setup +9.2 ps, hold +3.9 ps at FF). The three commits are merged
 (0e733e8), so the flow at HEAD differs from release 1.0's in the clock
-stage, the tiles' input hold margin and the ECO stage. A release run at
-HEAD, with the whole sign-off run and every own check, has not been made,
-and run 14 started from run 13's build folder rather than a clean one.
-Its ECO stage repaired hold at 88 endpoints and routed the whole top again
-(2 h 1 min), which release run 2's ECO did not need, so `make signoff` at
-HEAD takes about two hours longer than release run 2's 5 h 11 min.
+stage, the tiles' input hold margin and the ECO stage. Run 14 started from
+run 13's build folder rather than a clean one. The whole sign-off run on
+its final layout passes 28 checks and fails two, routing and DRC, at one
+place: a patch that the router laid on M4 in the ECO's route ends 12 nm
+under the M4 pad of a VSS via stack, and the router's last pass did not see
+it. The other own checks pass on run 14 except the partial-load ratio
+(57.7%). Since 88ec3aa the ECO stage removes a supply stack whose pad faces
+a signal shape too closely (`flow/emtf_top/supply_vias.py`); on run 14's
+final database it removed that one stack, and sign-off's routing, DRC,
+LVS, grid, power and IR checks pass on the result (`runs/emtf_top_14.rst`
+sections 8 to 10).
+
+A release run at HEAD has not been made. Run 14's ECO stage repaired hold
+at 88 endpoints and routed the whole top again (2 h 1 min), which release
+run 2's ECO did not need, so `make signoff` at HEAD takes about seven hours
+from an empty build folder. A `make signoff` of fdf0c34 in a
+fresh clone (`release_3`) built the tile (SIGNOFF PASS, 12 of 12 own
+checks, views byte-identical to release run 2's) and the top through its
+detailed route, whose database is byte-identical to run 14's, and was
+stopped before the ECO stage; since the later commits change only the top's
+ECO stage and the order of `make signoff`, a `make signoff` of HEAD in that
+clone takes those stages up by their content keys and starts at the ECO.
 
 Earlier runs are in `runs/README.rst`. Release run `release_1` (53cacf7)
 signed off at both levels but failed the own flat timing (setup -18.0 ps,
@@ -128,7 +144,7 @@ views, so they are estimates.
 | Link clock, 601.2 MHz | met at sign-off | setup met; port register skew 22.4 ps against 83.2 ps; clock slew 45.3 ps at TT against 60 ps (both clocks) | `release_2`, sign-off run `emtf_top` | 61459d2 | met |
 | Tile cells | 36,000 planned (size check 54,000) | 35,794 synthesized | `release_2`, sign-off run `emtf_tile` | 61459d2 | met |
 | Die-area goals | tile 9,500 um2, top 120,000 um2 | tile 9,420.3 um2 (100.548 x 93.690 um); top 118,308 um2 (452.196 x 261.630 um) | `release_2`, both sign-off runs | 61459d2 | met |
-| Top clock tree | gated and ungated `core_clk` sinks within 50 ps at SS | final layout, flat timing at SS with derates: gated 469.2 to 530.1 ps, ungated 472.5 to 506.3 ps, up to 57.6 ps apart (54.8 ps without derates); the clock stage, with placement parasitics, read 49.8 ps; run `emtf_top_13` (d569898, reverted) read 40.8 ps but missed flat hold by 5.8 ps; run `emtf_top_14` (6481f43 and b58d5e5, merged) reads 45.0 ps (42.8 ps without derates) with flat timing passing | `release_2`, own check `clock-classes` (script 12f5f8f); run `emtf_top_14`, the same check on its final layout | 61459d2; 0e733e8 | missed by 7.6 ps at the release; met on run 14, not yet in a release run |
+| Top clock tree | gated and ungated `core_clk` sinks within 50 ps at SS | final layout, flat timing at SS with derates: gated 469.2 to 530.1 ps, ungated 472.5 to 506.3 ps, up to 57.6 ps apart (54.8 ps without derates); the clock stage, with placement parasitics, read 49.8 ps; run `emtf_top_13` (d569898, reverted) read 40.8 ps but missed flat hold by 5.8 ps; run `emtf_top_14` (6481f43 and b58d5e5, merged) reads 45.0 ps (42.8 ps without derates) with flat timing passing | `release_2`, own check `clock-classes` (script 12f5f8f); run `emtf_top_14`, the same check on its final layout | 61459d2; 0e733e8 | missed by 7.6 ps at the release; met on run 14, whose whole sign-off run fails routing and DRC at one supply via stack (removed by the ECO stage since 88ec3aa); not yet in a release run |
 | Scan chains | balanced, every chain shifted | 40 tile chains of 1,034 or 1,035, 10 top core chains of 1,032, one link chain of 984; the shift simulation passes through all 51 chains (52,680 scan flops, 11,432 shift cycles) | `release_2`, own checks | 61459d2 | met |
 | Top's own cells | 48,000 planned (size check 72,000) | 48,790 in sign-off's size count (buffers and ties aside); 52,633 synthesized, tiles and SRAMs counted as one cell each | `release_2`, sign-off run `emtf_top` | 61459d2 | within the size check |
 | Static IR drop | 3% per rail at 1.25 times full load (tile 0.6%, top 1.8% at full load) | tile 0.29%; top 1.15% / 1.40% (VDD / VSS) at full load by sign-off with the SRAMs' Liberty power; 1.06% / 0.98% for both levels at 1.25 times full load with the requirements' SRAM power by the own checks | `release_2`, both sign-off runs and own checks | 61459d2 | met |
@@ -217,9 +233,18 @@ The following are known and not yet answered.
   section 2).
 - The router's own marker count can end at 0 while its checker, run afresh
   by sign-off on the routed database, finds a marker (run 12: one Corner
-  Spacing marker on M3; release runs 1 and 2 and runs 10 and 11 had none).
-  The flow has no step that checks the routed database afresh and reroutes
-  the nets at such a marker (`runs/emtf_top_12.rst` section 5).
+  Spacing marker on M3 between two signal nets; run 14: a patch on M4 12 nm
+  under a VSS via stack's pad, in the ECO's route; release runs 1 and 2 and
+  runs 10 and 11 had none, and run 14's route ahead of its ECO passes
+  sign-off's routing check). Since 88ec3aa the ECO stage removes supply
+  stacks that face a signal shape too closely, testing overlap and
+  parallel-run spacing on M3 and M4 only. A marker between two signal nets
+  has no repair: this OpenROAD routes the whole top again even when all
+  other nets are held fixed, and its passes that rip up at markers see only
+  their own (`runs/emtf_top_14.rst` section 8). The supply-stack step is
+  tested on run 14's database (one stack found; none on its result or on
+  the route ahead of the ECO; a limit of 0 stops it) and has no committed
+  test case.
 - The flow loads the slow and fast corners at once and counts the port
   budgets from a different register than sign-off, which loads one corner
   (3.3 ps apart at SS on run 12). Since 39fbe71 the flow's constraints
