@@ -46,7 +46,9 @@ def fail(text):
 
 results = os.environ["RESULTS_DIR"]
 database = os.path.join(results, "6_1_fill.odb")
-limit = int(os.environ.get("EMTF_SUPPLY_VIA_LIMIT", "20"))
+if "EMTF_SUPPLY_VIA_LIMIT" not in os.environ:
+    fail("EMTF_SUPPLY_VIA_LIMIT is not set (flow/emtf_top/config.mk)")
+limit = int(os.environ["EMTF_SUPPLY_VIA_LIMIT"])
 
 tech = Tech()
 design = Design(tech)
@@ -73,8 +75,10 @@ for name in LAYERS:
 # Pads of the supply stacks, binned
 # -----------------------------------------------------------------------------
 # A stack is every supply via of one net at one point whose layers lie within
-# M2 to M5.
+# M2 to M5, one of them on the M2 rail; vias that join M4 pins of the SRAMs to
+# their M5 straps touch no M2 and are left alone.
 stacks = {}
+stack_layers = {}
 footprints = {}
 pads = {}
 pieces = {}
@@ -99,6 +103,7 @@ for net in block.getNets():
             x, y = box.getViaXY()
             key = (net.getName(), x, y)
             stacks.setdefault(key, []).append(box)
+            stack_layers.setdefault(key, set()).update(names)
             for b in via_boxes:
                 corner = (b.xMin() + x, b.yMin() + y, b.xMax() + x, b.yMax() + y)
                 old = footprints.get(key, corner)
@@ -111,6 +116,8 @@ for net in block.getNets():
                 for bx in range(rect[0] // BIN, rect[2] // BIN + 1):
                     for by in range(rect[1] // BIN, rect[3] // BIN + 1):
                         pads.setdefault((name, bx, by), []).append((rect, key))
+for key in [key for key, names in stack_layers.items() if "M2" not in names]:
+    del stacks[key]
 if not stacks:
     fail("no supply via stack below M5 in the database")
 say(f"{len(stacks)} supply stacks below M5 read")
@@ -123,6 +130,8 @@ def conflicts(layer, rect):
     for bx in range((rect[0] - space) // BIN, (rect[2] + space) // BIN + 1):
         for by in range((rect[1] - space) // BIN, (rect[3] + space) // BIN + 1):
             for pad, key in pads.get((layer, bx, by), ()):
+                if key not in stacks:
+                    continue
                 gap_x = max(pad[0] - rect[2], rect[0] - pad[2])
                 gap_y = max(pad[1] - rect[3], rect[1] - pad[3])
                 if (gap_x < 0 and gap_y < space) or (gap_y < 0 and gap_x < space):
