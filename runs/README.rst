@@ -255,7 +255,7 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - 0
      - 0 (sign-off's routing check)
      - not read
-   * - ``release_3``, tile
+   * - ``release_3``, tile (record ``release_3.rst``)
      - fdf0c34
      - GDS and views from a clean clone by ``make signoff``, byte-identical to ``release_2``'s views; whole sign-off run SIGNOFF PASS (28 checks); own checks 12 of 12
      - +10.6 (sign-off)
@@ -264,7 +264,7 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - 0
      - 0
      - 5,237 (58.5%)
-   * - ``release_3``, top
+   * - ``release_3``, top (record ``release_3.rst``)
      - fdf0c34
      - synthesis to GDS ahead of the ECO in the same clone; placement, clock tree and routed database byte-identical to run 14's (route markers by pass 28,200, 4,607, 3,596, 109 and 0 in 2 h 9 min, beside other jobs); stopped before its ECO stage, which 88ec3aa changes, to be taken up at a later commit
      - -13.0 (global route, flow's view)
@@ -465,5 +465,7 @@ The following records give the cause and fix of each run that changed the flow.
      - gated and ungated clock sinks 57.6 ps apart on release run 2's final layout, traced to the slot gates; clock-stage trials; the chosen rule routed, 40.8 ps apart, but flat hold missed into the latest tile, so reverted
    * - ``emtf_top_14.rst``
      - why the flow read hold at the tiles' inputs 22 ps better than flat timing; run 13's clock rule with a hold margin there, through route and ECO; whole sign-off run and own checks on the final layout; a router patch against a supply via stack, and the ECO step that removes such stacks
+   * - ``release_3.rst``
+     - first part of release run 3 (fdf0c34): tile signed off, top through a route byte-identical to run 14's, stopped before its ECO stage
    * - ``emtf_tile_signoff_1.rst``
      - first full sign-off run of the tile on the capped route: 19 checks pass

@@ -321,13 +321,17 @@ removals stop the stage.
 
 .. code-block:: text
 
-   [INFO FLW-0990] supply vias: 47467 supply stacks below M5 read
+   [INFO FLW-0990] supply vias: 45403 supply stacks below M5 read
    [INFO FLW-0990] supply vias: 1233276 signal path shapes and 102376 patches read
    [INFO FLW-0990] supply vias: VSS stack at (241.680, 153.360) um: net15100 patch on M4 (241.731, 153.312) to (241.768, 153.336) um, gaps -1.0 and 12.0 nm, spacing 24.0 nm
    [INFO FLW-0990] supply vias: VSS stack at (241.680, 153.360) um: 3 vias and 1 bars removed
    [INFO FLW-0990] supply vias: 1 supply stacks removed
 
-On this run's final database it found that stack and no other (55 s); on
+The lines are those of the step as committed after 88ec3aa, which counts
+only stacks that reach an M2 rail and so leaves the vias between the SRAMs'
+M4 supply pins and their straps alone (88ec3aa read 47,467 stacks, those
+included); both versions removed the same stack and wrote the same
+database. On this run's final database it found that stack and no other (55 s); on
 the routed database ahead of the ECO and on its own result it found none;
 with a limit of 0 on the final database it stopped with FLW-0991 and left
 the database as it was. A first version removed the vias only, and the
@@ -358,6 +362,15 @@ the GDS. Sign-off read that layout with ``-D variant=fix``:
      - pass, 3 of 3 items: no marker in a judged rule on the deck's 249
        windows, among them the window that holds the place
        (build/signoff/r14.fixdrc)
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 1132 s
+   PASS  lvs          7 of 7 items passed, 518 s
+   PASS  grid         7 of 7 items passed, 270 s
+   PASS  power        4 of 4 items passed, 440 s
+   PASS  ir           2 of 2 items passed, 876 s
+   PASS  drc          3 of 3 items passed, 1893 s
 
 The deck's window that holds the place (window 61 of the 249 that the
 check draws), run by hand on the repaired GDS with sign-off's deck, has no

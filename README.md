@@ -95,7 +95,7 @@ A release run at HEAD has not been made. Run 14's ECO stage repaired hold
 at 88 endpoints and routed the whole top again (2 h 1 min), which release
 run 2's ECO did not need, so `make signoff` at HEAD takes about seven hours
 from an empty build folder. A `make signoff` of fdf0c34 in a
-fresh clone (`release_3`) built the tile (SIGNOFF PASS, 12 of 12 own
+fresh clone (`release_3`, `runs/release_3.rst`) built the tile (SIGNOFF PASS, 12 of 12 own
 checks, views byte-identical to release run 2's) and the top through its
 detailed route, whose database is byte-identical to run 14's, and was
 stopped before the ECO stage; since the later commits change only the top's
