@@ -163,7 +163,7 @@ module track_tx
       read_q           <= '0;
       groups_read_q    <= '0;
     end else begin
-      status_pending_q <= (status_pending_q && !send_status) || status_request;
+      status_pending_q <= (status_pending_q || status_request) && !send_status;
       if (emit) begin
         after_status_q <= send_status;
       end
