@@ -775,8 +775,14 @@ low. The sequence at power-up is the following:
 
 The minimum lengths and the first crossing after a reset of one domain alone
 (13 link cycles after a link reset, 12 after a core reset) are given in the
-interface specification, section 6.3, and derived in the specification,
-section 8.3. The effect of each reset at the ports is given in the interface
+interface specification, section 6.3, and derived in the specification, section
+8.3. A minimum length is a time with the clock running: 12 core periods at any
+phase, which can hold only 11 rising edges, and 8 link periods likewise. A
+``link_frame`` n link cycles after a rise is one sampled at the n-th rising
+edge of ``link_clk`` after the rise, or later. With ``link_clk`` slower than
+half the ``core_clk`` frequency, a core reset must not fall before the first
+crossing processed in full after the previous core reset (specification,
+section 8.2). The effect of each reset at the ports is given in the interface
 specification, section 6.
 
 7 Test access

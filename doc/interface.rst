@@ -194,7 +194,8 @@ The link side keeps a slot counter and takes no word before the first
 later crossing increments the 12-bit crossing number, which wraps.
 
 Each lane carries the hits of its station first, sorted by zone and strip,
-and then idle or configuration words. The order of the hits is not checked.
+and then idle or configuration words. The order of the hits is not checked,
+and hits in any order give the same tracks.
 Any word whose kind is not hit is a non-hit word, and a lane's hit section in
 a crossing ends at its first non-hit word. A crossing is complete at the first
 link cycle in which every lane has shown a non-hit word in that crossing, or at
@@ -343,7 +344,8 @@ layout.
      - 10
    * - 59:48
      - crossing
-     - number of the latest crossing started on the link side
+     - number of the latest crossing whose slot 0 was presented two or more
+       link cycles before the word leaves
    * - 3
      - configuration FIFO overflow
      - a configuration word was dropped with the FIFO full
@@ -359,11 +361,13 @@ layout.
        yet released (section 7)
 
 The flags are sticky. A status word shows all events since the previous status
-word or the link reset, up to the link cycle before it is sent. The flags then
-clear, and an event in the link cycle that sends the word is kept for the next
-one. The status word leaves within 6 link cycles of the link edge that
-presents the request, or right after the last word of a track group that is
-leaving at that time.
+word or the link reset, and the flags then clear. A status word launched at
+link edge F shows the events of words presented up to edge F-2. An event
+presented at F-1 or later is kept for the next word. The status word leaves
+within 6 link cycles of the link edge that presents the request, or right
+after the last word of a track group that is leaving at that time. A status
+request does not enter the configuration FIFO, so its word keeps this bound
+when the FIFO is full or a weight write waits.
 
 4.3 Output rules
 ----------------
@@ -382,7 +386,8 @@ word.
 
 ``emtf_tile`` has the following ports. Each input is registered at its pin and
 each output leaves a register. All ports except ``tile_id`` are on
-``core_clk``.
+``core_clk``. The tile takes hits, tokens and configuration from the first
+edge at which it samples ``core_rst_n`` at 1.
 
 .. list-table::
    :header-rows: 1
@@ -512,7 +517,9 @@ rows to decode.
 A sweep presents one row token per cycle for rows 0 to 27 in order. ``swp_row``
 and ``swp_bank`` name the row and the bank, ``swp_valid`` is 0 in a bubble and
 ``swp_enable`` is 0 whenever ``swp_valid`` is 0. ``swp_zone_end`` is 1 with the
-token of row 7z+6 of each zone z that the sweep covers, bubble or not.
+token of row 7z+6 of each zone z in which some tile is enabled in some row,
+bubble or not. A zone-end token for a zone without an enabled row gives four
+cycles with ``cand_valid`` = 0.
 ``swp_start`` is 1 with the token of row 0. Sweeps start at least 29 cycles
 apart.
 
@@ -543,8 +550,11 @@ pins at least one cycle after it.
 5.4 Candidate output
 --------------------
 
-``TILE_CAND_DEPTH`` cycles after a zone-end token at the pins, the tile sends
-its four candidates of the zone on four consecutive cycles, best first.
+The tile launches the first of its four candidates of a zone at the ninth
+``core_clk`` edge after the edge at which its pins sample the zone-end token,
+and the other three at the next three edges, best first, in every tile. The
+package constant ``TILE_CAND_DEPTH`` (10) counts from the edge that samples
+the token to the edge at which the top samples the first candidate.
 ``cand_valid`` is 1 for each candidate that exists and 0 for the rest, and is 0
 outside these four cycles. ``cand_data`` has no meaning while ``cand_valid``
 is 0. The candidate word has the following layout.
@@ -584,8 +594,9 @@ is 0. The candidate word has the following layout.
 Bit 15s + i of a halo bus is station s, edge strip i, in increasing strip
 order. ``halo_lo_out`` carries columns 0 to 14 and ``halo_hi_out`` columns 33
 to 47, both after masking. The output valid bit is 1 when the row token was
-valid and the tile's stage enable was set. Outputs for a row leave at a fixed
-stage after its row token, the same in all tiles.
+valid and the tile's stage enable was set. A row's halo outputs are launched
+at the second ``core_clk`` edge after the edge that samples its row token, in
+every tile.
 
 In the top, tile k's ``halo_hi_out`` drives tile k+1's ``halo_lo_in``, and tile
 k+1's ``halo_lo_out`` drives tile k's ``halo_hi_in``, with k+1 taken modulo 8.
@@ -599,9 +610,9 @@ The pair between tiles 7 and 0 closes the ring.
 
 While either domain is in reset, or the handshake after a reset of one domain
 runs, no word is taken from the lanes, whether hit, configuration or status
-request. While ``link_rst_n`` is low, ``trk_valid`` and ``trk_data`` are 0 from
-the first rising edge of ``link_clk`` after it falls. No other port of
-``emtf_top`` has a reset value.
+request. Words that are not taken raise no flag. While ``link_rst_n`` is low,
+``trk_valid`` and ``trk_data`` are 0 from the first rising edge of ``link_clk``
+after it falls. No other port of ``emtf_top`` has a reset value.
 
 Each reset must be held low for at least its minimum length with its clock
 running. The minimum lengths are derived in the specification, section 8.3,
@@ -636,10 +647,12 @@ The effect of each reset is the following.
 
 At a link reset alone, a configuration word that the core has taken before the
 reset request reaches it is applied, and words still in the configuration FIFO
-are dropped. A link reset
+are dropped. A core reset drops the words still in the configuration FIFO and a
+weight write still waiting for the SRAM. A track group can still start up to 4
+link cycles after ``core_rst_n`` falls, and is then sent whole. A link reset
 that falls inside a track group ends the group, and the words already sent
-stand. Any other crossing in flight at a reset is dropped whole. The two
-resets can overlap in any way.
+stand. Any other crossing in flight at a reset is dropped whole. The two resets
+can overlap in any way.
 
 6.3 First transfer after a reset
 --------------------------------
@@ -671,8 +684,15 @@ specification, section 8.3.
 After a link reset the link side takes the first ``link_frame`` presented 4 or
 more link cycles after ``link_rst_n`` rises, and an earlier frame may be
 missed. That frame starts crossing 0. Crossings that start before the
-handshake has completed are counted but produce no output, and configuration
-words are taken from the first crossing processed in full.
+handshake has completed are counted but produce no output. Configuration
+words and status requests presented after the release and before the first
+crossing processed in full may or may not be taken, and a crossing that
+starts there may or may not produce its group.
+
+A ``link_frame`` n link cycles after a rise is one sampled at the n-th rising
+edge of ``link_clk`` after the rise, or later. A minimum length is a time with
+the clock running: 12 core periods at any phase, which can hold only 11 rising
+edges, and 8 link periods likewise.
 
 7 Conflicts and errors
 ======================
@@ -697,7 +717,8 @@ is the following. Protocol and frame errors set their status flags (section
      - The run keeps the set it started with.
    * - Mask or threshold written during a sweep
      - The sweep keeps the old value, and the next sweep uses the new one.
-   * - Configuration word while the configuration FIFO is full
+   * - Configuration word other than a status request while the
+       configuration FIFO is full
      - Dropped, configuration FIFO overflow flag.
    * - Configuration words on two or more lanes in one link cycle
      - The lowest lane's word is taken and the others are dropped, protocol
@@ -716,7 +737,8 @@ is the following. Protocol and frame errors set their status flags (section
        from the lanes.
    * - ``link_frame`` at a slot other than 0
      - Frame error. The current crossing is complete, and a new crossing
-       starts with this slot as its slot 0.
+       starts with this slot as its slot 0. Later crossings can leave late or
+       be dropped (specification, section 3.3).
    * - No ``link_frame`` at slot 0
      - Frame error. The next crossing starts anyway.
    * - Crossing that starts while its crossing slot (crossing number

@@ -432,9 +432,11 @@ zone and strip upstream, followed by idle or configuration words.
 3.2 Latency budget
 ------------------
 
-Latency is counted in core cycles from the link edge that presents a
-crossing's last hit word to the link edge that presents its last track word.
-The limit is 120 cycles. The budget follows, with the running total.
+Latency is counted in core cycles from the link edge that samples a
+crossing's last hit word to the link edge that launches its last track word.
+The limit is 120 cycles. At the other clock ratios of the integration notes,
+section 4.1, the limits are the same times: 120 and 117 periods of the rated
+core clock. The budget follows, with the running total.
 
 .. list-table::
    :header-rows: 1
@@ -491,7 +493,8 @@ The limit is 120 cycles. The budget follows, with the running total.
 
 The tile's timing is given by the package constants ``TILE_DECODE_DEPTH``,
 ``TILE_CAND_DEPTH`` and ``TILE_DRAIN``, and the readback port's by
-``RB_LATENCY``. The latency run measures the total.
+``RB_LATENCY``. The latency run measures 107 cycles, and 109 cycles to the
+link edge at which the receiver samples the last track word.
 
 Every tile's ``cand_`` outputs pass one register in the spine beside the
 tile before they reach ``cand_merge`` at the centre of the spine, because the
@@ -514,9 +517,28 @@ therefore starts no later than it would for a crossing whose last hit is in
 slot 14. A network run that starts late passes its delay on to the next run,
 but by the budget no run starts later than it would for a crossing that ends
 in slot 14 and waits the full three cycles behind readback. The 120-cycle
-limit applies to a crossing that does not wait behind its predecessor. A crossing that ends early after one that ended late waits for
-the 29-cycle spacing, but by the budget its tracks still leave within 117
-cycles of the link edge that presents its 15th slot.
+limit applies to a crossing that does not wait behind its predecessor. A
+crossing that ends early after one that ended late waits for the 29-cycle
+spacing, but by the budget its tracks still leave within 117 cycles of the
+link edge that presents its 15th slot. A status word sent just ahead of a
+waiting group delays it by one link cycle beyond these bounds.
+
+These bounds hold for crossings 15 link cycles apart. After a frame error that
+cuts a crossing with tracks to k slots, later runs start up to 30 - 2k cycles
+late until a crossing without tracks. The next crossing ends 2k core cycles
+after the short one at a 2:1 clock ratio, but its network run waits the 30
+cycles of the short crossing's run, and each later run again takes one
+crossing period, so the delay passes from run to run unchanged. With
+``core_clk`` at exactly twice ``link_clk`` and three tracks in every crossing,
+a crossing's last track word leaves 106 core cycles after its last hit word
+before such an error, and 106 + (30 - 2k) cycles after it from then on. A cut
+to fewer than four slots, or two or three short crossings in a row, brings the
+next crossings onto unreleased slots instead, and they are dropped with the
+ring overflow flag (section 7.2), so the worst case is k = 4, with 128 core
+cycles. The first crossing without tracks ends the delay. At a core faster
+than twice the link, the delay drains by each crossing's excess over 30 core
+cycles. The requirements bound the latency of a crossing without contention,
+which these cases are not.
 
 4 Geometry
 ==========
@@ -1001,8 +1023,9 @@ them. Configuration words are applied in arrival order, so a word behind a
 waiting weight write waits too. The configuration FIFO of eight words takes a
 burst of eight words at the link rate in any case. A configuration word that
 arrives while the FIFO is full is dropped and sets the configuration FIFO
-overflow flag. Weights are best changed in service by writing an inactive set
-and then selecting it.
+overflow flag. A status request does not enter the FIFO, so it never waits
+behind a weight write and is never dropped by a full FIFO. Weights are best
+changed in service by writing an inactive set and then selecting it.
 
 6.8 Track output
 ----------------
@@ -1065,7 +1088,9 @@ The main storage sizes and their derivation are the following.
        entries are released about 106 core cycles after its slot 0 (28 to its
        last hit word, 72 to the end of readback, about 6 for the release
        count to reach the link side), before crossing n+4 begins at 120.
-       Overflow therefore needs a stalled core.
+       Overflow therefore needs a stalled core, or crossings shortened by
+       frame errors, which can also bring a crossing onto an unreleased slot
+       (section 3.3).
    * - Crossing slots
      - 4
      - The same lifetime spans at most four crossings, so the crossing number
@@ -1153,10 +1178,15 @@ it sees neither bit of the other side, so a bit that resolves wrongly for one
 cycle never starts it. The protocol models found the following rules, which
 the design keeps.
 
-- A reset must last until the other side has seen its request and the other
-  side's answer has crossed back. A shorter core reset that falls just after
-  an earlier handshake ends lets the core act on the link's old acknowledge,
-  restart, and read a crossing-table entry that the link has just cleared.
+- A side in reset holds its request, and does not run, until the other
+  side's answer to that request has crossed back, however short the reset.
+  The answer must not be left from an earlier handshake. A core reset that
+  ends while the link's old acknowledge can still be seen lets the core act
+  on it, restart, and read a crossing-table entry that the link has just
+  cleared. With ``link_clk`` at half the ``core_clk`` frequency the minimum
+  lengths of section 8.3 cover the whole round trip, so this cannot occur. At
+  a slower link it is excluded only by a core reset that falls after the
+  first crossing processed in full after the previous core reset.
 - The replay routes each ring entry by the crossing number it carries. An
   entry of the next crossing can arrive before the completed-crossing count,
   and the replay leaves it at the head until the count and the end pointer
@@ -1225,7 +1255,13 @@ answer is seen within three more edges of the reset's clock.
      - 12 core cycles and 8 link cycles
 
 The handshake term is the longer one in every case, so each minimum is the
-round trip rounded up, with one cycle of margin. The clocks must run while a
+round trip rounded up, with one cycle of margin. The round trip of a core
+reset counts the link side's three edges as six core cycles, which holds for
+``link_clk`` at exactly half the ``core_clk`` frequency. At a slower link
+(integration notes, section 4.1) a core reset of 12 core cycles ends before
+the link side has seen the request. The design still restarts correctly,
+because the core holds its request until the acknowledge returns (section
+8.2). The clocks must run while a
 reset is low. A reset that overlaps the other in any way needs each length on
 its own port.
 
