@@ -72,10 +72,15 @@ chain_short() {
   grep -qF "FAIL: the chains shift through" "$1"
 }
 
-# A spoiled RTL copy must fail the back end's flush test and the tile bench
+# A spoiled RTL copy must fail the back end's flush test, the tile bench and
+# every run of the track output bench on its status word count
 unit_caught() {
+  local track_runs
+  track_runs=$(grep -E '^(pass|FAIL) +track_tx_unit_tb ' "$1")
   grep -qE '^FAIL +top_back_unit_tb +\+test=flush .*UNIT FAIL' "$1" &&
-    grep -qE '^FAIL +emtf_tile_unit_tb .*BENCH FAIL' "$1"
+    grep -qE '^FAIL +emtf_tile_unit_tb .*BENCH FAIL' "$1" &&
+    [ -n "$track_runs" ] &&
+    ! grep -qvE '^FAIL .*UNIT FAIL.* status words, expected' <<<"$track_runs"
 }
 
 # Step started in the background and collected by finish; TEST_PARALLEL=no

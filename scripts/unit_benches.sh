@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
 # -----------------------------------------------------------------------------
-# unit_benches.sh : unit benches of the tile ring and back end
+# unit_benches.sh : unit benches of tiles, back end and track output
 # -----------------------------------------------------------------------------
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# The spoiled mode builds both benches on a copy of the RTL with one planted
+# The spoiled mode builds every bench on a copy of the RTL with one planted
 # fault for each bench, and every bench must then fail.
 mode=${1:-clean}
 case "$mode" in
@@ -47,6 +47,9 @@ if [ "$mode" = spoiled ]; then
   cp -r rtl "$rtl"
   spoil "$rtl/pt_net.sv" "assign clear = core_reset | core_flush;" "assign clear = core_reset;"
   spoil "$rtl/nms.sv" "(quality[k] >= quality[k+1])" "(quality[k] > quality[k+1])"
+  spoil "$rtl/track_tx.sv" \
+    "status_pending_q <= (status_pending_q || status_request) && !send_status;" \
+    "status_pending_q <= (status_pending_q && !send_status) || status_request;"
   diff -u rtl "$rtl"
 fi
 
@@ -88,12 +91,14 @@ build() {
 
 build top_back_unit_tb
 build emtf_tile_unit_tb
+build track_tx_unit_tb
 
 # -----------------------------------------------------------------------------
 # Runs
 # -----------------------------------------------------------------------------
-declare -A pass_line=([top_back_unit_tb]="UNIT PASS" [emtf_tile_unit_tb]="BENCH PASS")
-declare -A run_seconds=([top_back_unit_tb]=60 [emtf_tile_unit_tb]=300)
+declare -A pass_line=([top_back_unit_tb]="UNIT PASS" [emtf_tile_unit_tb]="BENCH PASS"
+  [track_tx_unit_tb]="UNIT PASS")
+declare -A run_seconds=([top_back_unit_tb]=60 [emtf_tile_unit_tb]=300 [track_tx_unit_tb]=30)
 
 runs=()
 for seed in $(seq 1 12); do
@@ -101,6 +106,7 @@ for seed in $(seq 1 12); do
     runs+=("top_back_unit_tb +test=$test +seed=$seed")
   done
   runs+=("emtf_tile_unit_tb +seed=$seed")
+  runs+=("track_tx_unit_tb +seed=$seed")
 done
 
 log_name() {
