@@ -372,8 +372,8 @@ def traffic(rng, zones=(0, 1, 3), stations=TRACK_STATIONS):
     return hits
 
 
-def status_crossing(stream, parts, label):
-    first = stream.crossing(configs=[(0, 0, ADDR_STATUS, 0)])
+def status_crossing(stream, parts, label, slots=(0,)):
+    first = stream.crossing(configs=[(slot, 0, ADDR_STATUS, 0) for slot in slots])
     parts[label] = [first]
 
 
@@ -452,7 +452,8 @@ def protocol_case():
     for _ in range(5):
         stream.crossing()
     status_crossing(stream, parts, "protocol.status_fifo")
-    status_crossing(stream, parts, "protocol.status_clear")
+    status_crossing(stream, parts, "protocol.status_clear", slots=(0, 1))
+    parts["protocol.status_pair"] = parts["protocol.status_clear"]
 
     # link_frame in slot 5 while lane 0 is still sending hits
     stream.crossing()

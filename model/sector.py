@@ -346,12 +346,20 @@ def status_entries(parsed, fifo_overflow_lines, sweep_log, core_resets, complain
     errors.sort()
     entries = []
     last_status = {}
+    requests = {}
     for write in parsed.writes:
         if write.address != ADDR_STATUS:
             continue
         t = write.line
         if any(e.line + CORE_RESET_SEEN <= t < e.line + e.link_cycles_min for e in core_resets):
             continue
+        # A request one line after another shares that request's word. Later,
+        # until the word has certainly left, it may or may not get its own.
+        earlier = requests.setdefault(write.epoch, [])
+        if any(2 <= t - line < STATUS_BEFORE for line in earlier):
+            complain(f"status request at line {t} may or may not get a status word of its own")
+        merged = t - 1 in earlier
+        earlier.append(t)
         if any(e.line - 2 <= t <= e.restart for e in core_resets):
             complain(f"status request at line {t} may or may not be taken near a core reset")
         crossing = next(c for c in reversed(parsed.crossings)
@@ -370,6 +378,8 @@ def status_entries(parsed, fifo_overflow_lines, sweep_log, core_resets, complain
                 complain(f"error at line {line} too close to the status request at line {t}")
             if start <= line < t:
                 flags |= flag
+        if merged:
+            continue
         last_status[write.epoch] = t
         entries.append(Entry(t, [status_word(crossing.number, flags)]))
     return entries

@@ -68,6 +68,11 @@ FAULTS = [
           "sending_q     <= 1'b1;",
           "+test=workload",
           ("watchdog after",)),
+    Fault("status_kept_pending", "rtl/track_tx.sv",
+          "status_pending_q <= (status_pending_q || status_request) && !send_status;",
+          "status_pending_q <= (status_pending_q && !send_status) || status_request;",
+          "+test=protocol",
+          ("is 8028000000000000; expected",)),
 ]
 
 SELECT = """\

@@ -415,6 +415,29 @@ def test_status_flags_clear():
     assert words == [status_word(7, 0b0010), status_word(8, 0)]
 
 
+def status_requests(*offsets):
+    """Requests at these offsets from crossing 7's first line, a protocol error in crossing 0."""
+    stream = Stream()
+    stream.start()
+    stream.crossing()
+    stream.put(stream.line - 10, 2, reserved_word(2))
+    for _ in range(9):
+        stream.crossing()
+    for offset in offsets:
+        stream.put(FIRST_FRAME + 7 * 15 + offset, 0, config_word(0, 0xFFF, 0))
+    stream.finish()
+    return stream.frozen()
+
+
+def test_status_request_pair():
+    assert sector.run(status_requests(0, 1)).words() == [status_word(7, 0b0010)]
+    assert sector.run(status_requests(1, 2)).words() == [status_word(7, 0b0010)]
+    assert sector.run(status_requests(0, 1, 16)).words() == [status_word(7, 0b0010), status_word(8, 0)]
+    for offsets in ((0, 2), (1, 15), (2, 15)):
+        with pytest.raises(link.StimulusError, match="status word of its own"):
+            sector.run(status_requests(*offsets))
+
+
 def test_reset_marks():
     stream, first = sparse_stream()
     stream.reset(first + 1, link.CORE_RESET, 40)
