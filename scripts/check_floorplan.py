@@ -1,7 +1,11 @@
 # -----------------------------------------------------------------------------
-# check_floorplan.py : placed tile held to its floorplan and scan targets
+# check_floorplan.py : floorplan and scan targets of either level
 # -----------------------------------------------------------------------------
 # Usage: openroad -python -exit scripts/check_floorplan.py RESULTS_DIR
+#        openroad -python -exit scripts/check_floorplan.py --level emtf_top
+#                 [--place-pins] [--config CONFIG_MK] ODB
+import argparse
+import os
 import re
 import sys
 import tomllib
@@ -9,7 +13,7 @@ import tomllib
 import odb
 
 # -----------------------------------------------------------------------------
-# Settings
+# Tile settings
 # -----------------------------------------------------------------------------
 CONFIG = "flow/emtf_tile/config.mk"
 LIMITS = "signoff/emtf_tile.limits.toml"
@@ -38,12 +42,13 @@ SUPPLY_PIN_LAYER = "M6"
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 
-def flow_settings(path):
-    settings = {}
+# A conditional assignment (?=) keeps an earlier value, as in make
+def flow_settings(path, settings=None):
+    settings = {} if settings is None else settings
     for line in open(path):
-        match = re.match(r"\s*export\s+(\w+)\s*=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+        match = re.match(r"\s*export\s+(\w+)\s*(\??)=\s*(.*?)\s*$", line)
+        if match and not (match.group(2) and match.group(1) in settings):
+            settings[match.group(1)] = match.group(3)
     return settings
 
 
@@ -121,7 +126,7 @@ def chain_successor(net):
     return None, None
 
 
-def main(results):
+def check_tile(results):
     settings = flow_settings(CONFIG)
     limits = tomllib.load(open(LIMITS, "rb"))
     report = Report()
@@ -245,4 +250,257 @@ def main(results):
     return 1 if report.failed else 0
 
 
-sys.exit(main(sys.argv[1]))
+# -----------------------------------------------------------------------------
+# Top settings
+# -----------------------------------------------------------------------------
+TOP_CONFIG = "flow/emtf_top/config.mk"
+TOP_LIMITS = "signoff/emtf_top.limits.toml"
+CHANNEL_MAX = 12.0
+
+# place_macro moves each tile onto its pins' tracks, so R0 and R180 tiles of
+# one column differ by a few tens of nm.
+COLUMN_TOLERANCE = 0.1
+
+# Rows from west to east: tiles 0 to 3 north in R0, tiles 7 to 4 south in R180
+ROWS = {
+    "north": (["u_tile_0", "u_tile_1", "u_tile_2", "u_tile_3"], "R0"),
+    "south": (["u_tile_7", "u_tile_6", "u_tile_5", "u_tile_4"], "R180"),
+}
+IMAGES = ["u_image_0", "u_image_1", "u_image_2", "u_image_3"]
+SRAM_ORIENT = {"u_image_0": "MY", "u_image_1": "MY", "u_image_2": "MY", "u_image_3": "MY", "u_weight": "R0"}
+MACRO_OWNER = re.compile(r"^(u_tile_\d|u_image_\d|u_weight)\b")
+TILE_SPINE_PINS = ("hit_", "swp_", "cfg_", "cand_")
+
+# Pin rules. Clocks and resets enter at the centre channel, between u_tile_1
+# and u_tile_2. Of the top's own chains only the last core chain and the link
+# chain (the last two) have a region.
+PIN_RULES = {
+    "lanes": "link lane pins on the west edge beside the spine",
+    "tracks": "track pins on the east edge beside the spine",
+    "core clock": "core clock, reset and scan enable on the north edge at the centre channel",
+    "link clock": "link clock and reset on the south edge at the centre channel",
+    "tile chains": "tile chain pins on their row's die edge across their tile",
+    "spine chains": "last core chain and link chain inputs on the west edge and outputs on the east edge",
+    "other chains": "other top chain pins on a die edge",
+}
+CORE_CLOCK_PINS = ["core_clk", "core_rst_n", "scan_en"]
+LINK_CLOCK_PINS = ["link_clk", "link_rst_n"]
+
+
+def setting(settings, name, source):
+    if name not in settings:
+        raise SystemExit(f"FAIL: no {name} in {source}\ncheck_floorplan: 0 passed, 1 failed")
+    return settings[name]
+
+
+def gaps(boxes):
+    """Free space between neighbours listed west to east, in dbu."""
+    return [right.xMin() - left.xMax() for left, right in zip(boxes, boxes[1:])]
+
+
+def centre(box):
+    return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+
+
+# Tile that a port reaches, directly or through buffers that repair inserted
+def port_tile(term):
+    pending = [term.getNet()] if term.getNet() is not None else []
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            if inst.getMaster().getName() == "emtf_tile":
+                return MACRO_OWNER.match(inst.getName()).group(1)
+            if re.match(r"(BUF|HB)", inst.getMaster().getName()):
+                for other in inst.getITerms():
+                    if other.getSigType() not in ("POWER", "GROUND") and other.getNet() is not None:
+                        pending.append(other.getNet())
+    return None
+
+
+def check_top(path, config, place_pins):
+    from openroad import Design, Tech
+
+    platform = setting(flow_settings(config), "PLATFORM", config)
+    platform_config = f"{os.environ.get('FLOW_HOME', '')}/platforms/{platform}/config.mk"
+    if not os.path.exists(platform_config):
+        raise SystemExit(f"FAIL: no platform settings {platform_config}\ncheck_floorplan: 0 passed, 1 failed")
+    settings = flow_settings(config, flow_settings(platform_config))
+    limits = tomllib.load(open(TOP_LIMITS, "rb"))
+    report = Report()
+
+    if not os.path.exists(path):
+        raise SystemExit(f"FAIL: missing database {path}\ncheck_floorplan: 0 passed, 1 failed")
+    # The session's database belongs to its Tech, which must outlive the Design
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(path)
+    block = design.getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    core = block.getCoreArea()
+
+    # Macros by owner
+    macros = {}
+    for inst in block.getInsts():
+        match = MACRO_OWNER.match(inst.getName())
+        if inst.getMaster().isBlock() and match:
+            macros[match.group(1)] = inst
+    expected = [name for row, _ in ROWS.values() for name in row] + list(SRAM_ORIENT)
+    missing = [name for name in expected if name not in macros]
+    report.check(not missing, f"tiles and SRAMs present {missing}")
+    if missing:
+        print(f"check_floorplan: {report.passed} passed, {report.failed} failed")
+        return 1
+    box = {name: macros[name].getBBox() for name in expected}
+
+    # Tile rows
+    for row, (tiles, orient) in ROWS.items():
+        turned = [f"{name} {macros[name].getOrient()}" for name in tiles
+                  if macros[name].getOrient() != orient]
+        report.check(not turned, f"{row} row {tiles[0]} to {tiles[-1]} in {orient} {turned}")
+        lines = {box[name].yMin() for name in tiles}
+        order = [box[name].xMin() for name in tiles]
+        report.check(len(lines) == 1 and order == sorted(set(order)),
+                     f"{row} row on one line, west to east {', '.join(tiles)}")
+    north, south = ROWS["north"][0], ROWS["south"][0]
+    spine_low = max(box[name].yMax() for name in south)
+    spine_high = min(box[name].yMin() for name in north)
+    report.check(spine_high > spine_low,
+                 f"north row above the spine and south row below it "
+                 f"({spine_low / dbu:.3f} to {spine_high / dbu:.3f} um)")
+    offsets = [abs(box[upper].xMin() - box[lower].xMin()) / dbu for upper, lower in zip(north, south)]
+    report.check(max(offsets) <= COLUMN_TOLERANCE,
+                 f"south row tiles in the north row's columns (largest offset {max(offsets):.3f} um)")
+
+    # A tile faces the spine when its spine pins lie in its half nearer the spine
+    away = []
+    for row, (tiles, _) in ROWS.items():
+        for name in tiles:
+            pins = [iterm.getBBox() for iterm in macros[name].getITerms()
+                    if iterm.getMTerm().getName().startswith(TILE_SPINE_PINS)]
+            middle = (box[name].yMin() + box[name].yMax()) / 2
+            pin_y = sum(centre(pin)[1] for pin in pins) / len(pins) if pins else middle
+            if not pins or (pin_y >= middle if row == "north" else pin_y <= middle):
+                away.append(name)
+    report.check(not away, f"every tile's spine edge faces the spine {away}")
+
+    # Channels
+    channel = float(setting(settings, "EMTF_CHANNEL", config))
+    report.check(0 < channel <= CHANNEL_MAX, f"flow channel EMTF_CHANNEL {channel:g} um within {CHANNEL_MAX:g} um")
+    for label, names in [("north row", north), ("south row", south), ("image SRAM", IMAGES)]:
+        widths = [gap / dbu for gap in gaps([box[name] for name in names])]
+        report.check(all(0 < width <= CHANNEL_MAX for width in widths),
+                     f"{label} channels within {CHANNEL_MAX:g} um {[round(width, 3) for width in widths]}")
+
+    # SRAMs
+    turned = [f"{name} {macros[name].getOrient()}" for name, orient in SRAM_ORIENT.items()
+              if macros[name].getOrient() != orient]
+    report.check(not turned, f"image SRAMs in MY and the weight SRAM in R0 {turned}")
+    centre_west = box[north[1]].xMax()
+    centre_east = box[north[2]].xMin()
+    in_spine = [name for name in SRAM_ORIENT
+                if box[name].yMin() < spine_low or box[name].yMax() > spine_high]
+    report.check(not in_spine, f"SRAMs within the spine {in_spine}")
+    report.check(all(box[name].xMax() <= centre_west for name in IMAGES) and box["u_weight"].xMin() >= centre_east,
+                 "image SRAMs at the west end and the weight SRAM at the east end")
+
+    # Macros in the core and apart
+    outside = [name for name in expected if not covers(core, box[name])]
+    report.check(not outside, f"every macro inside the core {outside}")
+    overlapping = [f"{first} {second}" for index, first in enumerate(expected)
+                   for second in expected[index + 1:] if overlaps(box[first], box[second])]
+    report.check(not overlapping, f"no macros overlap {overlapping[:3]}")
+
+    # Pins are placed in the place stage. On an earlier database they are placed
+    # here with the flow's own constraints and io placer layers.
+    if place_pins:
+        pins_tcl = setting(settings, "PRE_IO_PLACEMENT_TCL", config)
+        command = (f"place_pins -hor_layers {setting(settings, 'IO_PLACER_H', platform_config)}"
+                   f" -ver_layers {setting(settings, 'IO_PLACER_V', platform_config)}"
+                   f" {settings.get('PLACE_PINS_ARGS', '')}").strip()
+        status = design.evalTclString(f"catch {{source {{{pins_tcl}}}; {command}}} message")
+        message = f"({design.evalTclString('set message')})" if status != "0" else ""
+        report.check(status == "0", f"pins placed in this session by {pins_tcl} and {command} {message}".rstrip())
+
+    # Pins by rule
+    centre_channel = (box[north[1]].xMax(), box[north[2]].xMin())
+    spine = (spine_low, spine_high)
+    die_span = (min(die.xMin(), die.yMin()), max(die.xMax(), die.yMax()))
+    chains = len([term for term in block.getBTerms() if term.getName().startswith("scan_in[")])
+    spine_chains = {f"scan_in[{chains - 2}]", f"scan_in[{chains - 1}]",
+                    f"scan_out[{chains - 2}]", f"scan_out[{chains - 1}]"}
+    misplaced = {rule: [] for rule in PIN_RULES}
+    unruled = []
+    unplaced = []
+    high_pins = []
+    top_layer = limits["routing"]["top_layer"]
+    for term in block.getBTerms():
+        name = term.getName()
+        if term.getSigType() in ("POWER", "GROUND"):
+            continue
+        tile = port_tile(term) if name.startswith("scan_") and name != "scan_en" else None
+        if name.startswith(("link_lane", "link_frame")):
+            rule, edge, span = "lanes", "west", spine
+        elif name.startswith("trk_"):
+            rule, edge, span = "tracks", "east", spine
+        elif name in CORE_CLOCK_PINS:
+            rule, edge, span = "core clock", "north", centre_channel
+        elif name in LINK_CLOCK_PINS:
+            rule, edge, span = "link clock", "south", centre_channel
+        elif tile is not None:
+            rule, edge = "tile chains", "north" if tile in north else "south"
+            span = (box[tile].xMin(), box[tile].xMax())
+        elif name in spine_chains:
+            rule, edge, span = "spine chains", "west" if name.startswith("scan_in") else "east", spine
+        elif name.startswith(("scan_in[", "scan_out[")):
+            rule, edge, span = "other chains", None, die_span
+        else:
+            unruled.append(name)
+            continue
+        boxes = [pin_box for pin in term.getBPins() for pin_box in pin.getBoxes()]
+        if not boxes or not any(pin.getPlacementStatus() in ("PLACED", "FIRM", "LOCKED", "COVER")
+                                for pin in term.getBPins()):
+            unplaced.append(name)
+            continue
+        pin_box = boxes[0]
+        side = pin_edge(pin_box, die)
+        x, y = centre(pin_box)
+        along = y if edge in ("west", "east") else x
+        wrong_edge = side == "inside" or (edge is not None and side != edge)
+        if wrong_edge or not span[0] <= along <= span[1]:
+            misplaced[rule].append(f"{name} on {side} at {x / dbu:.2f},{y / dbu:.2f}")
+        if LAYERS.index(pin_box.getTechLayer().getName()) > LAYERS.index(top_layer):
+            high_pins.append(name)
+    report.check(not unruled, f"every signal port has a pin rule {unruled[:4]}")
+    report.check(not unplaced, f"every signal pin placed ({len(unplaced)} unplaced) {unplaced[:4]}")
+    for rule, text in PIN_RULES.items():
+        pins = misplaced[rule]
+        report.check(not pins, f"{text} ({len(pins)} misplaced) {pins[:4]}")
+    report.check(not high_pins, f"signal pins at or below {top_layer} {high_pins[:3]}")
+
+    # Routing layers
+    max_layer = setting(settings, "MAX_ROUTING_LAYER", config)
+    report.check(max_layer == top_layer, f"flow routes up to {max_layer}, the specification's {top_layer}")
+
+    print(f"check_floorplan: {report.passed} passed, {report.failed} failed")
+    return 1 if report.failed else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", choices=("emtf_tile", "emtf_top"), default="emtf_tile")
+    parser.add_argument("--config", default=TOP_CONFIG, help="flow settings of the top")
+    parser.add_argument("--place-pins", action="store_true", help="place the top's pins first")
+    parser.add_argument("path", help="tile results folder, or the top's database")
+    args = parser.parse_args()
+    if args.level == "emtf_tile":
+        return check_tile(args.path)
+    return check_top(args.path, args.config, args.place_pins)
+
+
+sys.exit(main())

@@ -26,6 +26,7 @@ tile_spef=${CHECKS_TILE_SPEF:-$tile_run/parasitics}
 top_spef=${CHECKS_TOP_SPEF:-$top_run/parasitics}
 tile_results=${CHECKS_TILE_RESULTS:-build/flow/emtf_tile/results/asap7/emtf_tile/base}
 top_results=${CHECKS_TOP_RESULTS:-build/flow/emtf_top/results/asap7/emtf_top/base}
+top_place=${CHECKS_TOP_PLACE:-$top_results/3_place.odb}
 tile_view=${CHECKS_TILE_VIEW:-build/flow/emtf_tile/views/emtf_tile_slow.lib}
 parasitics=(--tile-spef "$tile_spef" --top-spef "$top_spef")
 if [ "${CHECKS_NO_PARASITICS:-no}" = yes ]; then
@@ -110,12 +111,13 @@ if [ "$level" = tile ]; then
 fi
 
 # -----------------------------------------------------------------------------
-# Top: scan shift and four-state reset
+# Top: scan shift, four-state reset, utilization and floorplan
 # -----------------------------------------------------------------------------
 step scan-top python3 scripts/scan_shift.py --top emtf_top --out "$out/scan_top" "$top_netlist" "$tile_netlist"
 step reset-top python3 scripts/reset_xsim.py --top emtf_top --out "$out/reset_top" "$top_netlist" "$tile_netlist"
 step utilization-top openroad -python -exit scripts/utilization.py emtf_top \
   "$top_results/2_1_floorplan.odb" "$top_odb"
+step floorplan-top openroad -python -exit scripts/check_floorplan.py --level emtf_top "$top_place"
 
 # -----------------------------------------------------------------------------
 # Flat timing, clock gating, threshold mix and workload power

@@ -206,6 +206,7 @@ start reset-tile python3 scripts/reset_xsim.py --top emtf_tile --out "$checks/re
 signoff_step early-tile run signoff/emtf_tile.toml --early "$tile/3_place.odb" \
   --out build/signoff/test.emtf_tile.early
 finish synth-top
+start floorplan-stage-top make floorplan-top EMTF_TILE_VIEWS=$early_views EMTF_TILE_LEF=$early_views/emtf_tile.lef
 finish function-tile verdict_ok
 finish function-top verdict_ok
 start reset-top python3 scripts/reset_xsim.py --top emtf_top --out "$checks/reset_top" \
@@ -231,6 +232,26 @@ step_fails floorplan-spoiled \
   "FAIL: no cell in the keep-out" "FAIL: every signal pin on its edge" \
   "FAIL: every scan flop on one chain" -- \
   openroad -python -exit scripts/check_floorplan.py "$logs/spoiled_floorplan"
+
+# The top's pins are placed in its place stage, so the check places them on
+# the floorplan database with the flow's own pin script and layers.
+finish floorplan-stage-top
+step floorplan-top openroad -python -exit scripts/check_floorplan.py --level emtf_top --place-pins \
+  "$top/2_floorplan.odb"
+spoiled_top=$logs/spoiled_floorplan_top
+step spoil-floorplan-top openroad -python -exit tests/cases/spoil_floorplan_top.py \
+  "$top/2_floorplan.odb" "$spoiled_top"
+step_fails floorplan-top-spoiled \
+  "FAIL: south row u_tile_7 to u_tile_4 in R180" "FAIL: south row tiles in the north row's columns" \
+  "FAIL: every tile's spine edge faces the spine" \
+  "FAIL: north row channels within 12 um" "FAIL: flow channel EMTF_CHANNEL 14 um within 12 um" \
+  "FAIL: image SRAMs in MY and the weight SRAM in R0" \
+  "FAIL: link lane pins on the west edge beside the spine" \
+  "FAIL: last core chain and link chain inputs on the west edge" \
+  "FAIL: tile chain pins on their row's die edge across their tile" \
+  "FAIL: flow routes up to M8, the specification's M7" -- \
+  openroad -python -exit scripts/check_floorplan.py --level emtf_top --place-pins \
+  --config "$spoiled_top/config.mk" "$spoiled_top/2_floorplan.odb"
 
 # -----------------------------------------------------------------------------
 # Summary

@@ -302,7 +302,7 @@ with pytest, and rumur for the protocol models.
 
 | Command          | What it does                                                          |
 |------------------|-----------------------------------------------------------------------|
-| `make test`      | the test command: bench and sign-off checks of the sources, tile flow to placement, early sign-off of both levels, floorplan and scan checks |
+| `make test`      | the test command: bench and sign-off checks of the sources, tile flow to placement, top flow to its floorplan, early sign-off of both levels, floorplan checks of both levels and scan checks |
 | `make model`     | the Murphi protocol models (outside CI)                               |
 | `make bench`     | the top-level bench under `signoff`                                   |
 | `make bench-faults` | planted faults in a copy of the RTL, each of which the bench's checks must catch (about 4 minutes) |
