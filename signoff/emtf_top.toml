@@ -373,8 +373,9 @@ scheme = "synchroniser"
 from   = ["u_config_rx.read_gray_q", "u_config_rx.read_q[3]", "u_config_rx.write_gray_q",
           "u_config_rx.write_q[3]", "u_replay.core_ack", "u_replay.core_req", "u_replay.release_gray",
           "u_replay.release_q[2]", "u_ring_ctl.completed_gray", "u_ring_ctl.completed_q[2]",
-          "u_ring_ctl.link_ack", "u_ring_ctl.link_req", "u_ring_ctl.pointer_gray_q", "u_ring_ctl.pointer_q",
-          "u_ring_ctl.started_gray", "u_ring_ctl.started_q[2]", "u_track_tx.groups_gray_q",
+          "u_ring_ctl.link_ack", "u_ring_ctl.link_req", "u_ring_ctl.pointer_gray_q",
+          "u_ring_ctl.pointer_q[0][6]", "u_ring_ctl.pointer_q[1][6]", "u_ring_ctl.pointer_q[2][6]",
+          "u_ring_ctl.pointer_q[3][6]", "u_ring_ctl.started_gray", "u_ring_ctl.started_q[2]", "u_track_tx.groups_gray_q",
           "u_track_tx.groups_q[2]"]
 reason = "Gray counts and a request and acknowledge pair into sync_2ff; the top bit of each Gray count is its binary count's top bit, which synthesis merges"
 
@@ -393,6 +394,9 @@ reason = "end-pointer table entries, read on core_clk once the synchronized comp
 [[crossing]]
 scheme = "qualified"
 from   = ["u_config_rx.g_entry[*].entry_q"]
+to     = ["u_config_rx.stage_addr", "u_config_rx.stage_data", "u_config_rx.stage_valid",
+          "u_config_rx.weight_write_addr", "u_config_rx.weight_write_data", "u_config_rx.weight_write_valid",
+          "u_config_rx.weight_set", "u_config_rx.u_stage_gate.u_icg", "u_config_rx.u_weight_gate.u_icg"]
 reason = "configuration FIFO words, read on core_clk once the synchronized write pointer shows them written"
 
 [[crossing]]
