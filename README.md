@@ -23,6 +23,18 @@ from its abstract.
 
 ## Status
 
+The RTL changed after every layout below: since a89b871 a status request
+presented in the link cycle in which a status word is launched is answered
+by that word, so two requests one link cycle apart give one status word
+(interface specification, section 7). Before it, such a pair gave two. The
+unit bench of `track_tx` and the protocol case of the system bench test
+this, and both fail on the earlier line. No layout of this RTL has been
+signed off yet. Release run `release_4` (`runs/release_4.rst`) is a
+`make signoff` of it in a fresh clone and had built the tile to its views
+and started the top's flow when this was written; the figures of this
+README are those of release 1.0 and of runs 13 and 14, whose RTL gives the
+second status word.
+
 Release 1.0 is commit 61459d2. `make signoff NUM_CORES=12` in a fresh
 clone of it (release run `release_2`, `runs/release_2.rst`) rebuilt both
 levels from RTL to GDS, the top's ECO stage included, built the hand-off
@@ -116,8 +128,9 @@ and a reset defect, each change with its report named in its commit message:
 gate enables registered a cycle ahead (22886ba), the key table behind one
 gate level (6229b70), a candidate register per tile (eb02d60), the spine
 buses copied per row of tiles (226e98e), the root gates' token rule (848928a,
-0c859ab), the output gate's reset term (49c821a) and the top's scan chain
-count (a0e57eb). Line and branch coverage stays at 100% and `make test` runs
+0c859ab), the output gate's reset term (49c821a), the top's scan chain
+count (a0e57eb) and the merge of a status request that arrives as its word
+is launched (a89b871). Line and branch coverage stays at 100% and `make test` runs
 the coverage check in its function sign-off runs.
 
 ## Targets
@@ -154,6 +167,7 @@ views, so they are estimates.
 | SRAM enabled in the idle workload | none | none in 780 cycles of the idle window | same | 61459d2 | met |
 | SLVT share of cells | at most 35% | 24.6% (89,044 of 362,209) | same | 61459d2 | met |
 | Tile floorplan (aspect 1.0 to 1.2, 54%, keep-out, pin sides, M1 to M6) | as specified | 100.5 x 93.7 um die, 53.9% at the start and 59.1% routed (fill and taps aside); the floorplan check passes in `make test` | `release_2`, own checks; CI | 61459d2 | met |
+| Top floorplan (two rows of four tiles facing the spine, north R0 and south R180, channels within 12 um, image SRAMs MY and weight SRAM R0, lanes west and tracks east, M1 to M7) | as specified | channels of 9.948 to 10.044 um between tiles and 10.0 um between image SRAMs, columns within 0.036 um, every pin rule met with the pins placed by the flow's pin script; the spoiled floorplan fails 10 items | CI emulation (`.ci/run` in a fresh clone, empty HOME), step `floorplan-top` on the top's floorplan with the tile's early views | f047329 | met at the floorplan; the placed and final top of this commit not yet checked |
 | Line and branch coverage | 90% each | 100% of lines (1,388) and branches (403) | `release_2`, sign-off run `emtf_top` | 61459d2 | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20; top 26 of 30 and 20 of 20; the top's four survivors and the tile's survivor 101 are shown without effect by reading (`tb/README.rst` section 5), the tile's 97 is open | `release_2`, both sign-off runs | 61459d2 | met, with no margin at the top |
 | Sign-off | SIGNOFF PASS on each level, and the own checks passing, from one clean-checkout `make signoff` | SIGNOFF PASS at both levels (28 and 30 checks), with `--release` both levels; own checks: tile 12 of 12, top all but the partial-load ratio (and `clock-classes`, added after the release at 12f5f8f, which fails at 57.6 ps) | `release_2` | 61459d2 | sign-off met on each level; not signed off in full (partial-load ratio) |
@@ -265,6 +279,20 @@ The following are known and not yet answered.
   reading, not by a formal tool.
 - IR maps are drawn by two scripts: `scripts/power_checks.py` has its own
   PNG writer beside `flow/common/ir_map.py`, which the grid record used.
+- Two status requests on consecutive link edges are tested in the system
+  bench once, with no track group leaving (protocol case); around groups
+  they are tested only in the unit bench of `track_tx`, which drives
+  `track_tx` alone at a 2:1 clock ratio.
+- At a link slower than half the core frequency, the rule of the
+  specification, section 8.2, that a core reset must not fall before the
+  first crossing processed in full after the previous one rests on reading
+  the handshake. The protocol models assume resets that last the whole
+  round trip, and no bench runs another clock ratio.
+- The top's floorplan check in `make test` places the pins on the
+  floorplan database in its own session, with the flow's pin script and
+  the platform's pin layers, so it judges their edges and regions but not
+  the flow's exact positions; the placed database is judged by `make
+  checks`.
 - The unit benches of the top's back end and of the tile ring
   (`tb/unit/`) run in `make test` (`scripts/unit_benches.sh`), but count
   for neither coverage nor mutants. At 4f42031 (RTL of fbdaa49) the back
