@@ -273,6 +273,24 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - 0
      - 0 (router); the routed database is run 14's, which passes sign-off's routing check
      - not read
+   * - ``release_4``, tile (record ``release_4.rst``)
+     - 477bb73 (stages), 301bf0a (sign-off)
+     - GDS and views from a clean clone; whole sign-off run SIGNOFF PASS (28 checks), figures equal to ``release_2``'s; own checks 12 of 12
+     - +10.6 (sign-off)
+     - 0
+     - +0.9 (sign-off, FF)
+     - 0
+     - 0
+     - 5,237 (58.5%)
+   * - ``release_4``, top (record ``release_4.rst``)
+     - 301bf0a
+     - synthesis to GDS ahead of the ECO, route markers by pass 28,434, 4,683, 3,633, 112, 1 and 0 in 2 h 0 min; ECO repair session (79 cells new or resized, setup +20.1 ps and hold +5.0 ps in the flow's view); its route of the whole top ended with the session, unfinished
+     - -18.5 (global route, flow's view); +2.0 (routed, flow's view)
+     - -44.7 (global route)
+     - -0.7 (global route); -24.5 (routed, flow's view)
+     - 0
+     - 0 (router)
+     - not read
    * - ``emtf_tile_eco``
      - 3b0dd41
      - ECO on the database of ``emtf_tile_4``, route stopped at 15 GB in its second pass
@@ -467,5 +485,7 @@ The following records give the cause and fix of each run that changed the flow.
      - why the flow read hold at the tiles' inputs 22 ps better than flat timing; run 13's clock rule with a hold margin there, through route and ECO; whole sign-off run and own checks on the final layout; a router patch against a supply via stack, and the ECO step that removes such stacks
    * - ``release_3.rst``
      - first part of release run 3 (fdf0c34): tile signed off, top through a route byte-identical to run 14's, stopped before its ECO stage
+   * - ``release_4.rst``
+     - first part of release run 4, the RTL of a89b871: tile signed off again, top through its route and the ECO's repair session, ECO route unfinished
    * - ``emtf_tile_signoff_1.rst``
      - first full sign-off run of the tile on the capped route: 19 checks pass

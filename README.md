@@ -29,11 +29,15 @@ by that word, so two requests one link cycle apart give one status word
 (interface specification, section 7). Before it, such a pair gave two. The
 unit bench of `track_tx` and the protocol case of the system bench test
 this, and both fail on the earlier line. No layout of this RTL has been
-signed off yet. Release run `release_4` (`runs/release_4.rst`) is a
-`make signoff` of it in a fresh clone and had built the tile to its views
-and started the top's flow when this was written; the figures of this
-README are those of release 1.0 and of runs 13 and 14, whose RTL gives the
-second status word.
+signed off yet. Release run `release_4` (`runs/release_4.rst`) builds it
+in a fresh clone from an empty build folder: the tile signs off again
+(SIGNOFF PASS, 28 checks, own checks 12 of 12, the figures of release 1.0),
+and the top of the new RTL was routed with no router marker and passed its
+ECO stage's repair session (setup +20.1 ps, hold +5.0 ps in the flow's
+view), whose route of the whole top, the top's views, sign-off and own
+checks were not reached. The top's figures of this README are therefore
+those of release 1.0 and of runs 13 and 14, whose RTL gives the second
+status word.
 
 Release 1.0 is commit 61459d2. `make signoff NUM_CORES=12` in a fresh
 clone of it (release run `release_2`, `runs/release_2.rst`) rebuilt both
@@ -167,7 +171,7 @@ views, so they are estimates.
 | SRAM enabled in the idle workload | none | none in 780 cycles of the idle window | same | 61459d2 | met |
 | SLVT share of cells | at most 35% | 24.6% (89,044 of 362,209) | same | 61459d2 | met |
 | Tile floorplan (aspect 1.0 to 1.2, 54%, keep-out, pin sides, M1 to M6) | as specified | 100.5 x 93.7 um die, 53.9% at the start and 59.1% routed (fill and taps aside); the floorplan check passes in `make test` | `release_2`, own checks; CI | 61459d2 | met |
-| Top floorplan (two rows of four tiles facing the spine, north R0 and south R180, channels within 12 um, image SRAMs MY and weight SRAM R0, lanes west and tracks east, M1 to M7) | as specified | channels of 9.948 to 10.044 um between tiles and 10.0 um between image SRAMs, columns within 0.036 um, every pin rule met with the pins placed by the flow's pin script; the spoiled floorplan fails 10 items | CI emulation (`.ci/run` in a fresh clone, empty HOME), step `floorplan-top` on the top's floorplan with the tile's early views | f047329 | met at the floorplan; the placed and final top of this commit not yet checked |
+| Top floorplan (two rows of four tiles facing the spine, north R0 and south R180, channels within 12 um, image SRAMs MY and weight SRAM R0, lanes west and tracks east, M1 to M7) | as specified | channels of 9.948 to 10.044 um between tiles and 10.0 um between image SRAMs, columns within 0.036 um, every pin rule met with the pins placed by the flow's pin script; the spoiled floorplan fails 10 items | CI emulation (`.ci/run` in a fresh clone, empty HOME), step `floorplan-top` on the top's floorplan with the tile's early views | f047329 | met at the floorplan and on the placed top of `release_4` (28 of 28 items); the final top not yet checked |
 | Line and branch coverage | 90% each | 100% of lines (1,388) and branches (403) | `release_2`, sign-off run `emtf_top` | 61459d2 | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20; top 26 of 30 and 20 of 20; the top's four survivors and the tile's survivor 101 are shown without effect by reading (`tb/README.rst` section 5), the tile's 97 is open | `release_2`, both sign-off runs | 61459d2 | met, with no margin at the top |
 | Sign-off | SIGNOFF PASS on each level, and the own checks passing, from one clean-checkout `make signoff` | SIGNOFF PASS at both levels (28 and 30 checks), with `--release` both levels; own checks: tile 12 of 12, top all but the partial-load ratio (and `clock-classes`, added after the release at 12f5f8f, which fails at 57.6 ps) | `release_2` | 61459d2 | sign-off met on each level; not signed off in full (partial-load ratio) |
