@@ -401,12 +401,12 @@ def check_top(path, config, place_pins):
     turned = [f"{name} {macros[name].getOrient()}" for name, orient in SRAM_ORIENT.items()
               if macros[name].getOrient() != orient]
     report.check(not turned, f"image SRAMs in MY and the weight SRAM in R0 {turned}")
-    centre_west = box[north[1]].xMax()
-    centre_east = box[north[2]].xMin()
+    centre_channel = (box[north[1]].xMax(), box[north[2]].xMin())
     in_spine = [name for name in SRAM_ORIENT
                 if box[name].yMin() < spine_low or box[name].yMax() > spine_high]
     report.check(not in_spine, f"SRAMs within the spine {in_spine}")
-    report.check(all(box[name].xMax() <= centre_west for name in IMAGES) and box["u_weight"].xMin() >= centre_east,
+    report.check(all(box[name].xMax() <= centre_channel[0] for name in IMAGES)
+                 and box["u_weight"].xMin() >= centre_channel[1],
                  "image SRAMs at the west end and the weight SRAM at the east end")
 
     # Macros in the core and apart
@@ -428,7 +428,6 @@ def check_top(path, config, place_pins):
         report.check(status == "0", f"pins placed in this session by {pins_tcl} and {command} {message}".rstrip())
 
     # Pins by rule
-    centre_channel = (box[north[1]].xMax(), box[north[2]].xMin())
     spine = (spine_low, spine_high)
     die_span = (min(die.xMin(), die.yMin()), max(die.xMax(), die.yMax()))
     chains = len([term for term in block.getBTerms() if term.getName().startswith("scan_in[")])
