@@ -291,6 +291,15 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - 0
      - 0 (router)
      - not read
+   * - top placement for the floorplan check (record ``release_4.rst``, section 4)
+     - 477bb73, with the tile's early views
+     - placement, on two threads; floorplan check 29 items on the floorplan and 28 on the placement, crossing check alone 7 of 7
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
    * - ``emtf_tile_eco``
      - 3b0dd41
      - ECO on the database of ``emtf_tile_4``, route stopped at 15 GB in its second pass

@@ -122,7 +122,20 @@ The picture below is the routed top ahead of the ECO stage (base
 
 .. image:: release_4_top_route.png
 
-4 What was not run
+4 Placement for the floorplan check
+===================================
+
+Beside this run, a second clone of 477bb73 built the tile to placement and
+its early views, and the top with those views through synthesis, floorplan
+and placement, on two threads (the top's placement took 957 s), to develop
+the top's floorplan check of a1dcc47. The check passed 29 items on that
+floorplan, with the pins placed in its own session, and 28 on the
+placement, and the spoiled floorplan failed 10 of 29. Sign-off's crossing
+check, run alone on that placement with the narrowed entries of f047329,
+passed 7 of 7 with no unlisted crossing. No timing of that placement was
+read.
+
+5 What was not run
 ==================
 
 The top's ECO route, the supply-stack, swap, report and GDS steps of its

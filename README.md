@@ -174,7 +174,7 @@ views, so they are estimates.
 | Top floorplan (two rows of four tiles facing the spine, north R0 and south R180, channels within 12 um, image SRAMs MY and weight SRAM R0, lanes west and tracks east, M1 to M7) | as specified | channels of 9.948 to 10.044 um between tiles and 10.0 um between image SRAMs, columns within 0.036 um, every pin rule met with the pins placed by the flow's pin script; the spoiled floorplan fails 10 items | CI emulation (`.ci/run` in a fresh clone, empty HOME), step `floorplan-top` on the top's floorplan with the tile's early views | f047329 | met at the floorplan and on the placed top of `release_4` (28 of 28 items); the final top not yet checked |
 | Line and branch coverage | 90% each | 100% of lines (1,388) and branches (403) | `release_2`, sign-off run `emtf_top` | 61459d2 | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20; top 26 of 30 and 20 of 20; the top's four survivors and the tile's survivor 101 are shown without effect by reading (`tb/README.rst` section 5), the tile's 97 is open | `release_2`, both sign-off runs | 61459d2 | met, with no margin at the top |
-| Sign-off | SIGNOFF PASS on each level, and the own checks passing, from one clean-checkout `make signoff` | SIGNOFF PASS at both levels (28 and 30 checks), with `--release` both levels; own checks: tile 12 of 12, top all but the partial-load ratio (and `clock-classes`, added after the release at 12f5f8f, which fails at 57.6 ps) | `release_2` | 61459d2 | sign-off met on each level; not signed off in full (partial-load ratio) |
+| Sign-off | SIGNOFF PASS on each level, and the own checks passing, from one clean-checkout `make signoff` | SIGNOFF PASS at both levels (28 and 30 checks), with `--release` both levels; own checks: tile 12 of 12, top all but the partial-load ratio (and `clock-classes`, added after the release at 12f5f8f, which fails at 57.6 ps) | `release_2` | 61459d2 | sign-off met on each level at 61459d2; not signed off in full (partial-load ratio); the RTL since a89b871 not yet signed off (`release_4` reached the top's ECO route) |
 
 The tile is above the 26,000-cell estimate at every pattern count tried
 (35,727 at six, 38,347 at eight and 41,825 at ten patterns), and six patterns,
@@ -297,7 +297,7 @@ The following are known and not yet answered.
   the platform's pin layers, so it judges their edges and regions but not
   the flow's exact positions; the placed database is judged by `make
   checks`.
-- The unit benches of the top's back end and of the tile ring
+- The unit benches of the top's back end, the tile ring and `track_tx`
   (`tb/unit/`) run in `make test` (`scripts/unit_benches.sh`), but count
   for neither coverage nor mutants. At 4f42031 (RTL of fbdaa49) the back
   end's sustained, mixed and flush tests and the tile ring pass for seeds 1
