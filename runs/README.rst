@@ -284,7 +284,7 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - 5,237 (58.5%)
    * - ``release_4``, top (record ``release_4.rst``)
      - 301bf0a
-     - synthesis to GDS ahead of the ECO, route markers by pass 28,434, 4,683, 3,633, 112, 1 and 0 in 2 h 0 min; ECO repair session (79 cells new or resized, setup +20.1 ps and hold +5.0 ps in the flow's view); its route of the whole top ended with the session, unfinished
+     - synthesis to GDS ahead of the ECO, route markers by pass 28,434, 4,683, 3,633, 112, 1 and 0 in 2 h 0 min; ECO repair session (79 cells new or resized, setup +20.1 ps and hold +5.0 ps in the flow's view); its route of the whole top ended with the session, and again at b324a52 in pass 2 (28,638 and 4,776 markers after passes 0 and 1) by a stop of the machine
      - -18.5 (global route, flow's view); +2.0 (routed, flow's view)
      - -44.7 (global route)
      - -0.7 (global route); -24.5 (routed, flow's view)
@@ -495,6 +495,6 @@ The following records give the cause and fix of each run that changed the flow.
    * - ``release_3.rst``
      - first part of release run 3 (fdf0c34): tile signed off, top through a route byte-identical to run 14's, stopped before its ECO stage
    * - ``release_4.rst``
-     - first part of release run 4, the RTL of a89b871: tile signed off again, top through its route and the ECO's repair session, ECO route unfinished
+     - release run 4, the RTL of a89b871: tile signed off again, top through its route and the ECO's repair session, ECO route unfinished in two sessions
    * - ``emtf_tile_signoff_1.rst``
      - first full sign-off run of the tile on the capped route: 19 checks pass

@@ -147,3 +147,37 @@ later commit with the same flow inputs resumes at the ECO stage, whose
 repair session takes about 4 minutes before its route, if that folder is
 still there. From an empty build folder ``make signoff``
 takes about seven hours.
+
+6 Resumed ECO stage
+===================
+
+The clone was moved to b324a52 in the next session and ``make signoff
+NUM_CORES=12`` was started again at 03:51. No input of the top's stages up
+to its final stage had changed, so make resumed at the ECO stage. Its repair
+session repeated the lines of section 3 (setup +20.1 ps, hold +5.0 ps, 70
+hold buffers, 79 cells new or resized). The route of the whole top counted
+the following markers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Pass
+     - Markers
+     - Time
+   * - 0
+     - 28,638
+     - 28 min
+   * - 1
+     - 4,776
+     - about 30 min
+   * - 2
+     - not reached
+     - started at 05:20
+
+The machine was stopped at about 05:30, during pass 2, and its build
+folders were lost with it. The tile's whole sign-off run at b324a52, beside
+the route, gave SIGNOFF PASS with 28 checks, and the tile's own checks
+passed 12 of 12. The route, the top's views, its sign-off run and its own
+checks were not reached. Release run ``release_5`` repeats the whole build
+from an empty folder.
