@@ -194,8 +194,9 @@ The link side keeps a slot counter and takes no word before the first
 later crossing increments the 12-bit crossing number, which wraps.
 
 Each lane carries the hits of its station first, sorted by zone and strip,
-and then idle or configuration words. The order of the hits is not checked,
-and hits in any order give the same tracks.
+and then idle or configuration words. The order of the hits is not checked.
+Hits in any order give the same tracks, except that of two hits on one strip
+of one station readback uses the first to arrive (section 7).
 Any word whose kind is not hit is a non-hit word, and a lane's hit section in
 a crossing ends at its first non-hit word. A crossing is complete at the first
 link cycle in which every lane has shown a non-hit word in that crossing, or at

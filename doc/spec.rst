@@ -524,21 +524,26 @@ link edge that presents its 15th slot. A status word sent just ahead of a
 waiting group delays it by one link cycle beyond these bounds.
 
 These bounds hold for crossings 15 link cycles apart. After a frame error that
-cuts a crossing with tracks to k slots, later runs start up to 30 - 2k cycles
-late until a crossing without tracks. The next crossing ends 2k core cycles
-after the short one at a 2:1 clock ratio, but its network run waits the 30
-cycles of the short crossing's run, and each later run again takes one
-crossing period, so the delay passes from run to run unchanged. With
-``core_clk`` at exactly twice ``link_clk`` and three tracks in every crossing,
-a crossing's last track word leaves 106 core cycles after its last hit word
-before such an error, and 106 + (30 - 2k) cycles after it from then on. A cut
-to fewer than four slots, or two or three short crossings in a row, brings the
-next crossings onto unreleased slots instead, and they are dropped with the
-ring overflow flag (section 7.2), so the worst case is k = 4, with 128 core
-cycles. The first crossing without tracks ends the delay. At a core faster
-than twice the link, the delay drains by each crossing's excess over 30 core
-cycles. The requirements bound the latency of a crossing without contention,
-which these cases are not.
+cuts a crossing with hits to k slots, later runs start up to 30 - 2k cycles
+late until a crossing without hits, and the delays of short crossings in a
+row add up. A crossing cut short leaves within 117 cycles of the link edge at
+which its 15th slot would have come, plus the delay left by the short
+crossings before it. The next crossing ends 2k core cycles after the short
+one at a 2:1 clock ratio, but its sweep and its network run wait for the
+short crossing's sweep and its 30-cycle run, and each later sweep and run
+again takes one crossing period, so the delay passes from run to run
+unchanged. With ``core_clk`` at exactly twice ``link_clk`` and three tracks in
+every crossing, a crossing's last track word leaves 106 core cycles after its
+last hit word before such an error, and 106 + (30 - 2k) cycles after it from
+then on. A cut to fewer than four slots, or two or three short crossings in a
+row, can bring the next crossings onto unreleased slots instead, and they are
+dropped with the ring overflow flag (section 7.2), so for the crossings after
+the short one the worst case is k = 4, with 128 core cycles. A crossing with
+hits but without tracks is still swept, and sweeps catch up by only one cycle
+per crossing, so the first crossing without hits ends the delay. At a core
+faster than twice the link, the delay drains by each crossing's excess over
+30 core cycles. The requirements bound the latency of a crossing without
+contention, which these cases are not.
 
 4 Geometry
 ==========
