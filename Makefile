@@ -224,20 +224,27 @@ $(TOP)/final.done: $(TOP)/keys/final $(TOP)/route.done
 	touch $@
 
 # ECO on the routed database, finished as the variant eco
-# The route runs in a session of its own, from the repaired database's guides;
-# supply via stacks that face a signal shape too closely are then removed, and
+# The route runs in a session of its own, from the repaired database's guides,
+# and its database is kept, so that the steps after it can run again alone.
+# Supply via stacks that face a signal shape too closely are then removed, and
 # flavour swaps on the extracted wires follow in a session of their own.
-$(TOP)/keys/eco: $(TOP)/keys/final FORCE
+$(TOP)/keys/eco_route: $(TOP)/keys/final FORCE
 	@$(call top_settings,ECO)
 	$(call digest,$< $@.mk flow/common/eco.tcl flow/emtf_top/eco.tcl flow/emtf_top/eco_route.tcl \
-	  flow/emtf_top/supply_vias.py flow/emtf_top/eco_swap.tcl \
 	  flow/emtf_top/grid.tcl,)
-$(TOP)/eco.done: $(TOP)/keys/eco $(TOP)/final.done
+$(TOP)/eco_route.done: $(TOP)/keys/eco_route $(TOP)/final.done
 	$(TOP_ORFS) run RUN_SCRIPT=flow/emtf_top/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(TOP_ORFS) run RUN_SCRIPT=flow/emtf_top/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
+	cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_route.odb
+	touch $@
+$(TOP)/keys/eco: $(TOP)/keys/eco_route FORCE
+	$(call digest,$< flow/emtf_top/supply_vias.py flow/emtf_top/eco_extract.tcl flow/emtf_top/eco_swap.tcl,)
+$(TOP)/eco.done: $(TOP)/keys/eco $(TOP)/eco_route.done
+	cp $(TOP_RESULTS)/6_1_route.odb $(TOP_RESULTS)/6_1_fill.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/emtf_top/supply_vias.py RUN_LOG_NAME_STEM=eco_vias
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/emtf_top/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/emtf_top/eco_swap.tcl RUN_LOG_NAME_STEM=eco_swap
-	cp $(TOP)/results/asap7/emtf_top/eco/6_1_fill.sdc $(TOP)/results/asap7/emtf_top/eco/6_final.sdc
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	touch $@
 

@@ -161,6 +161,241 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 943 "$moved_sinks far clock sinks moved"
 
+# -----------------------------------------------------------------------------
+# Port registers behind late gates
+# -----------------------------------------------------------------------------
+# The clock stage aims each gate's flops at the median of the gated flops,
+# within 45 ps, and sign-off holds the registers on port paths within 5% of
+# the period of their mean. Scan chains can end on gated flops, and in
+# release run 5 the first flop of one chain sat behind an overloaded delay
+# buffer and was clocked 57 ps after the core clock's port registers (41.6 ps
+# allowed). A gate whose port register is late by more than 3% of the period
+# moves to a tree net within 40 um whose driver arrives that much earlier.
+# Only flops that a port reaches through buffers alone are counted.
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+# The database names carry escapes that a pattern would not match, so cells
+# are looked up through the timer's own list.
+set timer_cells [dict create]
+foreach cell [get_cells *] {
+  dict set timer_cells [[sta::sta_to_db_inst $cell] getName] $cell
+}
+
+proc timer_pin {iterm} {
+  set name [[$iterm getInst] getName]
+  if {![dict exists $::timer_cells $name]} {
+    return ""
+  }
+  set pin_name [[$iterm getMTerm] getName]
+  foreach pin [get_pins -of_objects [dict get $::timer_cells $name]] {
+    if {[get_property $pin lib_pin_name] eq $pin_name} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+proc arrival {iterm} {
+  set pin [timer_pin $iterm]
+  if {$pin eq ""} {
+    utl::error FLW 974 "no timer pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set value [get_property $pin arrival_max_rise]
+  if {![string is double -strict $value]} {
+    utl::error FLW 974 "no arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return $value
+}
+
+proc is_flop {inst} {
+  return [regexp {^(DFF|SDF|ASYNC_DFF)} [[$inst getMaster] getName]]
+}
+
+proc clock_pin {inst} {
+  return [$inst findITerm CLK]
+}
+
+# Clock port above a clock pin, through buffers, inverters and gates
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    foreach term [$net getBTerms] {
+      return [$term getName]
+    }
+    set source [driver $net]
+    if {$source eq ""} {
+      return ""
+    }
+    set above [$source getInst]
+    set input [expr {[string match ICG* [[$above getMaster] getName]] ? "CLK" : "A"}]
+    if {![regexp {^(BUF|HB|INV|ICG)} [[$above getMaster] getName]]} {
+      return ""
+    }
+    set net [[$above findITerm $input] getNet]
+  }
+  return ""
+}
+
+proc port_flops {} {
+  set flops [dict create]
+  foreach term [[ord::get_db_block] getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$term getSigType] ne "SIGNAL"
+        || [$term getName] in {core_clk link_clk core_rst_n link_rst_n}} {
+      continue
+    }
+    if {[$term getIoType] eq "INPUT"} {
+      set nets [list $net]
+      while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          if {[is_buffer $inst]} {
+            lappend nets [[$inst findITerm Y] getNet]
+          } elseif {[is_flop $inst] && [[$iterm getMTerm] getName] in {D SI}} {
+            dict set flops [$inst getName] $inst
+          }
+        }
+      }
+    } else {
+      for {set depth 0} {$depth < 20} {incr depth} {
+        set source [driver $net]
+        if {$source eq ""} {
+          break
+        }
+        set inst [$source getInst]
+        if {[is_buffer $inst]} {
+          set net [[$inst findITerm A] getNet]
+          continue
+        }
+        if {[is_flop $inst]} {
+          dict set flops [$inst getName] $inst
+        }
+        break
+      }
+    }
+  }
+  return [dict values $flops]
+}
+
+# Clock gate above a flop, through the buffers of its branch
+proc gate_of {inst} {
+  set net [[clock_pin $inst] getNet]
+  for {set depth 0} {$depth < 10} {incr depth} {
+    set source [driver $net]
+    if {$source eq ""} {
+      return ""
+    }
+    set above [$source getInst]
+    if {[string match ICG* [[$above getMaster] getName]]} {
+      return $above
+    }
+    if {![is_buffer $above]} {
+      return ""
+    }
+    set net [[$above findITerm A] getNet]
+  }
+  return ""
+}
+
+# Nets of the ungated tree below a clock port, through buffers alone
+proc buffer_tree_nets {clock} {
+  set nets {}
+  set queue [list [[[ord::get_db_block] findBTerm $clock] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_buffer $inst]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+set gate_reach [expr {40 * $dbu}]
+set moved_gates 0
+foreach clock {core_clk link_clk} {
+  set limit [expr {0.03 * [get_property [get_clocks $clock] period]}]
+  set candidates {}
+  foreach net [lrange [buffer_tree_nets $clock] 1 end] {
+    set source [driver $net]
+    lappend candidates [list $net [arrival $source] [centre [[$source getInst] getBBox]]]
+  }
+  for {set round 1} {$round <= 2} {incr round} {
+    sta::delays_invalid
+    set flops {}
+    foreach inst [port_flops] {
+      if {[clock_root [clock_pin $inst]] eq $clock} {
+        lappend flops [list $inst [arrival [clock_pin $inst]]]
+      }
+    }
+    if {![llength $flops]} {
+      break
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap f $flops {lindex $f 1}]] / double([llength $flops])}]
+    utl::info FLW 975 [format "%s round %d: %d port registers, mean arrival %.1f ps, latest %.1f ps" \
+      $clock $round [llength $flops] $mean [tcl::mathfunc::max {*}[lmap f $flops {lindex $f 1}]]]
+    set moved 0
+    set done {}
+    foreach flop [lsort -real -decreasing -index 1 $flops] {
+      lassign $flop inst time
+      set excess [expr {$time - $mean}]
+      if {$excess <= $limit} {
+        break
+      }
+      set gate [gate_of $inst]
+      if {$gate eq "" || [lsearch $done [$gate getName]] >= 0} {
+        utl::warn FLW 976 [format "%s is %.1f ps late and has no gate to move" [$inst getName] $excess]
+        continue
+      }
+      lappend done [$gate getName]
+      set gate_pin [$gate findITerm CLK]
+      set wanted [expr {[arrival $gate_pin] - $excess}]
+      lassign [centre [$gate getBBox]] gate_x gate_y
+      set best ""
+      foreach candidate $candidates {
+        lassign $candidate net net_time place
+        if {$net eq [$gate_pin getNet]} {
+          continue
+        }
+        set distance [expr {abs([lindex $place 0] - $gate_x) + abs([lindex $place 1] - $gate_y)}]
+        if {$distance > $gate_reach} {
+          continue
+        }
+        set miss [expr {abs($net_time - $wanted)}]
+        set score [expr {$miss <= 10.0 ? $distance : 1e12 + $miss}]
+        if {$best eq "" || $score < $best_score} {
+          set best $candidate
+          set best_score $score
+          set best_miss $miss
+        }
+      }
+      if {$best eq "" || $best_miss > $excess / 2.0} {
+        utl::warn FLW 976 [format "%s is %.1f ps late, and no net within reach halves it" [$inst getName] $excess]
+        continue
+      }
+      utl::info FLW 977 [format "%s moves from %s to %s for %s, %.1f ps late" \
+        [$gate getName] [[$gate_pin getNet] getName] [[lindex $best 0] getName] [$inst getName] $excess]
+      $gate_pin disconnect
+      $gate_pin connect [lindex $best 0]
+      incr moved
+    }
+    incr moved_gates $moved
+    if {$moved == 0} {
+      break
+    }
+  }
+}
+utl::info FLW 978 "$moved_gates gates of port registers moved"
+
 report_state "after clock edits"
 
 # -----------------------------------------------------------------------------
@@ -169,9 +404,27 @@ report_state "after clock edits"
 # Only a database that misses after the flavour swaps is repaired, because
 # any changed net costs a route of the whole top.
 set misses [eco_misses]
-if {$misses || $moved_sinks} {
+if {$misses || $moved_sinks || $moved_gates} {
+  set before_design [eco_inst_masters]
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   report_state "after repair_design"
+
+  # The session judges new nets on the global route's estimate. In release
+  # run 5 the one buffer that repair_design added, a BUFx2 into a BUFx12f,
+  # reached 331 ps of slew at SS once routed (320 ps allowed), so the buffers
+  # it adds are at least BUFx4f.
+  set upsized 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $before_design [$inst getName]]} {
+      continue
+    }
+    if {[regexp {^BUFx(2|3|4)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> size flavour]} {
+      eco_vt_swap_cell $inst BUFx4f_ASAP7_75t_$flavour
+      incr upsized
+    }
+  }
+  utl::info FLW 979 "eco: $upsized buffers of repair_design raised to BUFx4f"
+  report_state "after the buffers are raised"
   # Rebuffering builds each net's tree from the incremental global route,
   # which on run emtf_top_14 reached 2 of a net's 4 sinks and stopped the
   # repair (RSZ-0074). Sizing and swaps then carry on without buffering.
