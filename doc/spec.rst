@@ -390,6 +390,17 @@ leaf net of its clock. In run ``emtf_top_7``, before the clock stage split
 such groups, this was the link reset synchronizer's first stage, 148 um from
 the seven flops that shared its buffer.
 
+Sign-off holds the registers on port paths within 5% of the period of their
+mean arrival, and the first and last flops of a scan chain can sit behind a
+clock gate that the clock stage left up to 45 ps after its target. The ECO
+stage therefore moves the gate of every port register that arrives more
+than 3% of the period after the port registers' mean to a net of the
+ungated tree within 40 um whose driver arrives that much earlier, ahead of
+its timing repair. Only flops that a port reaches through buffers alone are
+counted. In release run ``release_5`` the first flop of one chain arrived
+65.2 ps after the mean of the core clock's 20 port registers in the flow's
+view, and four gates moved.
+
 3 Data flow of a crossing
 =========================
 

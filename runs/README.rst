@@ -300,6 +300,24 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - not run
      - not run
      - not read
+   * - ``release_5``, tile (record ``release_5.rst``)
+     - b324a52
+     - GDS and views from a clean clone; whole sign-off run SIGNOFF PASS (28 checks), ``--release`` SIGNOFF PASS, figures equal to ``release_2``'s; own checks 12 of 12
+     - +10.6 (sign-off)
+     - 0
+     - +0.9 (sign-off, FF)
+     - 0
+     - 0
+     - 5,237 (58.5%)
+   * - ``release_5``, top (record ``release_5.rst``)
+     - b324a52
+     - synthesis to GDS, route markers by pass 28,434, 4,683, 3,633, 112, 1, 1 and 0 in 2 h 16 min; ECO route 28,638, 4,776, 3,954, 177 and 0 in 1 h 50 min; whole sign-off run SIGNOFF FAIL (routing, DRC and LVS from patches dropped by the ECO's last session, port skew 56.7 ps, one slew 331 ps, record); second ECO stage at c499328 running when recorded
+     - -18.5 (global route, flow's view); +20.1 (ECO repair, flow's view); +8.7 (sign-off)
+     - -44.7 (global route)
+     - -0.7 (global route); +5.0 (ECO repair, flow's view); +2.7 (sign-off)
+     - 0
+     - 30,494 minimum-area markers on M2 and others (sign-off)
+     - not read
    * - ``emtf_tile_eco``
      - 3b0dd41
      - ECO on the database of ``emtf_tile_4``, route stopped at 15 GB in its second pass
@@ -496,5 +514,7 @@ The following records give the cause and fix of each run that changed the flow.
      - first part of release run 3 (fdf0c34): tile signed off, top through a route byte-identical to run 14's, stopped before its ECO stage
    * - ``release_4.rst``
      - release run 4, the RTL of a89b871: tile signed off again, top through its route and the ECO's repair session, ECO route unfinished in two sessions
+   * - ``release_5.rst``
+     - release run 5, ``make signoff`` of b324a52 from an empty build folder: tile signed off with and without ``--release``; the top's first sign-off failed on three faults of its ECO stage, mended in c499328, whose ECO stage then ran again
    * - ``emtf_tile_signoff_1.rst``
      - first full sign-off run of the tile on the capped route: 19 checks pass

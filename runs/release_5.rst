@@ -1,0 +1,193 @@
+=============================================================
+Release run 5: the RTL of a89b871 from an empty build folder
+=============================================================
+
+1 Run
+=====
+
+Release run ``release_5`` runs the steps of ``make signoff NUM_CORES=12``
+in a fresh clone of commit b324a52, with an empty build folder, on the RTL
+of a89b871. It was started at 05:56:48. The steps are those of the
+Makefile's ``signoff`` target, run by a shell script outside the
+repository so that each step's end is logged: the tile's flow and views,
+then the tile's whole sign-off run and its own checks beside the top's
+flow, ECO stage and views, then the top's whole sign-off run and its own
+checks. ``signoff run signoff/emtf_tile.toml --release``, in an output
+folder of its own, ran beside the top's clock stage and global route on
+three jobs. Nothing else ran on the machine.
+
+The stage times are given below, read from the flow's logs and the stage
+markers of the build folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - Tile
+     - Top
+   * - synthesis, floorplan and placement
+     - 11 min 32 s
+     - 25 min 9 s (global placement 12 min 24 s)
+   * - clock tree and repair
+     - 3 min 18 s
+     - 22 min 8 s
+   * - global route and repair
+     - 5 min 34 s
+     - 27 min 8 s
+   * - detailed route
+     - 47 min 2 s, peak 15.0 GB
+     - 2 h 16 min 7 s, peak 24.1 GB
+   * - fill, report, GDS and views
+     - 6 min 17 s
+     - 9 min 12 s (views follow the ECO stage)
+
+2 Tile
+======
+
+The tile routed with no marker after five passes (18,111, 3,518, 3,053,
+109 and 0 markers), as in release run 4. Its whole sign-off run
+(``build/signoff/emtf_tile`` of the clone, 07:10:38 to 07:21:15) gives
+SIGNOFF PASS with 28 checks, and its own checks pass 12 of 12 (07:26:33).
+The figures equal those of release runs 2 and 4 to the last digit read.
+``signoff run signoff/emtf_tile.toml --release`` (about 40 min beside the top's
+flow) gives SIGNOFF PASS with the same 28 checks and figures, and its
+record check reads them within the recorded bounds (18 of 18).
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=5237.4 ... power_mw=4.1303 period_ns=0.8316
+     setup_slack_ns=0.010639 hold_slack_ns=0.000865 timed_endpoints=21246
+   SIGNOFF PASS emtf_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   checks: 12 passed, 0 failed
+
+3 Top
+=====
+
+The top's stages up to global route repeat release run 4. Hold repair after
+the tree found 1,233 endpoints below its margin and inserted 3 hold
+buffers. Global route ended with no overflow, and its repair buffered 388
+tile inputs beside their pins, inserted 285 hold buffers and left setup at
+-18.5 ps and hold at -0.7 ps in the flow's view.
+
+.. code-block:: text
+
+   [INFO FLW-0972] grt: 388 tile inputs buffered beside the pin
+   [INFO RSZ-0046] Found 218 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 285 hold buffers.
+   worst slack max -18.50
+   worst slack min -0.68
+
+Detailed route ended with no marker after seven passes (28,434, 4,683,
+3,633, 112, 1, 1 and 0 markers). Release run 4's record gives six passes
+for the same route (one pass with 1 marker), and its other counts are the
+same. The final stage ended at 10:50:42.
+
+The ECO stage's repair session (about 4 minutes) repeated release run 4's
+lines exactly.
+
+.. code-block:: text
+
+   [INFO FLW-0940] eco start: setup 2.0 ps, hold -24.5 ps, setup TNS 0.0 ps
+   [INFO FLW-0944] eco: 67 flavour swaps
+   [INFO FLW-0940] eco after setup repair: setup 20.1 ps, hold -19.7 ps, setup TNS 0.0 ps
+   [INFO RSZ-0046] Found 51 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 70 hold buffers.
+   [INFO FLW-0940] eco after hold repair: setup 20.1 ps, hold 5.0 ps, setup TNS 0.0 ps
+   [INFO FLW-0986] eco: 0 tile inputs with an edge that costs more than slack and margin; least left 37.9 ps at u_tile_4/hit_valid[0] (edge 18.9 ps, slack 20.1 ps)
+   [INFO FLW-0960] eco: 79 cells new or resized, 8 flavour swaps
+   [INFO FLW-0961] eco: 148 nets with changed pins
+
+Since 148 nets changed, the stage removed 61,577 signal wires and started
+the route of the whole top from the repaired database's guides at 10:54:31.
+
+4 ECO route and first sign-off of the top
+========================================
+
+The ECO's route of the whole top ended with no marker after five passes
+(28,638, 4,776, 3,954, 177 and 0 markers) in 1 h 49 min 51 s, with a peak
+of 23.9 GB. The supply via step read 103,682 patches on the routed database
+and removed no stack. The swap session then extracted the new wires and
+found setup at -55.1 ps in the flow's view, one slew miss and no load miss.
+Seven flavour swaps took setup to -16.3 ps, and the session wrote the
+database. The top's views followed, and the whole sign-off run of the top
+(13:01 to 13:42) failed.
+
+.. code-block:: text
+
+   FAIL  electrical   fail slew/func/SS: 1 pins over; worst place14300/A 0.3306 ns (at most 0.32)
+   FAIL  clocks       fail port_skew/func/SS/core_clk: 0.056669 ns (at most 0.04158),
+                      u_replay/g_fetch[2].consumed_count_q[5]$_SDFF_PP0_/CLK at 0.5022, mean 0.4455;
+                      2 of 20 port registers over
+   FAIL  lvs          fail gds/wires: 20 wires, vias or pins of the database are missing from the GDS
+   FAIL  routing      rules/Min_Area/M2: 30494, rules/Corner_Spacing/M3: 5319, ... 
+                      note: no wire has a patch: extract_parasitics drops them, so write the
+                      database and the DEF before it
+   FAIL  drc          rule/V1.M2.EN.2: 44110, rule/M3.S.6: 4355, rule/M2.S.6: 613, ...
+   FAIL  record       fail wire_length_um: 5.8509e+05, recorded as 5.7053e+05 (within 1.14e+04)
+   figures: ... setup_slack_ns=0.00871 hold_slack_ns=0.002729 power_mw=87.123 ...
+   SIGNOFF FAIL emtf_top (not signed off): 24 passed; failed: routing, drc, lvs, clocks, electrical, record
+
+Setup and hold passed at every corner, and so did the bench, gate-level
+simulation, equivalence, crossings, mutants (2 of 2), coverage, grid, power
+and IR checks. The machine stopped during the top's own checks, after their
+first step.
+
+The routing, DRC and LVS failures have one cause. The swap session wrote the
+database after ``extract_parasitics``, which drops the router's patches:
+the final DEF holds 41 patches, against 105,797 in the DEF of the route
+ahead of the ECO. The swap sessions of runs 13 and 14 found no miss and
+wrote no database, so those runs kept their patches. The extraction now runs in a
+session of its own, ``eco_extract.tcl``, which writes only the SPEF that the
+swap session reads.
+
+The two port registers over the bar are first and last flops of scan
+chains behind clock gates. The clock stage aims each gate's flops at the
+median of the gated flops within 45 ps, and these two gates hang on a
+delay buffer (BUFx2) that drives ten gates, 100 to 131 ps at SS in the
+flow's view. In the flow's view the core clock's 20 port registers had a
+mean arrival of 483.3 ps, and the latest was 65.2 ps after it. The ECO's
+repair session now moves the gate of each port register that is later than
+3% of the period after the mean to a tree net within 40 um whose driver
+arrives that much earlier, ahead of its timing repair.
+
+The slew miss is on a net that the ECO's ``repair_design`` made. It added
+one BUFx2 (``wire19938``) between a tile input's driver and a BUFx12f, whose
+input reached 331 ps at SS once routed, against 275 ps on the route ahead of
+the ECO. Buffers that ``repair_design`` adds in the ECO are now at least
+BUFx4f, and the swap session also runs the flavour swaps for slew.
+
+The fixes are in c499328, which also keeps the ECO route's database
+(``6_1_route.odb``) and keys the steps after it apart.
+
+5 Second ECO stage at c499328
+=============================
+
+The clone was moved to c499328 and the top's ECO stage, views, sign-off run
+and own checks were run again from the final database of section 3, started
+at 15:51:39. The repair session moved four gates and then repaired timing.
+
+.. code-block:: text
+
+   [INFO FLW-0975] core_clk round 1: 20 port registers, mean arrival 483.3 ps, latest 548.6 ps
+   [INFO FLW-0977] u_replay/g_fetch\[2\].u_fetch_gate/u_icg moves from ...emtf_clock_delay_net_43316309
+                   to clknet_leaf_33_core_clk for ...consumed_count_q\[5\]$_SDFF_PP0_, 65.2 ps late
+   [INFO FLW-0975] core_clk round 2: 20 port registers, mean arrival 472.0 ps, latest 487.0 ps
+   [INFO FLW-0975] link_clk round 1: 250 port registers, mean arrival 481.4 ps, latest 520.4 ps
+   [INFO FLW-0978] 4 gates of port registers moved
+   [INFO FLW-0979] eco: 1 buffers of repair_design raised to BUFx4f
+   [INFO FLW-0940] eco after hold repair: setup 20.1 ps, hold 5.0 ps, setup TNS 0.0 ps
+   [INFO FLW-0960] eco: 99 cells new or resized, 8 flavour swaps
+   [INFO FLW-0961] eco: 193 nets with changed pins
+
+The link clock's latest port register was 39.0 ps after the mean, inside
+3% of its period (49.9 ps), so no link gate moved. The step counts only
+flops that a port reaches through buffers alone: 250 link registers, where
+sign-off counts 315.
+
+6 Not yet reached
+=================
+
+This part of the record was written while the second ECO route ran. Its
+outcome, the top's views, its whole sign-off run and its own checks were not
+reached when it was written.

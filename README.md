@@ -28,16 +28,28 @@ presented in the link cycle in which a status word is launched is answered
 by that word, so two requests one link cycle apart give one status word
 (interface specification, section 7). Before it, such a pair gave two. The
 unit bench of `track_tx` and the protocol case of the system bench test
-this, and both fail on the earlier line. No layout of this RTL has been
-signed off yet. Release run `release_4` (`runs/release_4.rst`) builds it
-in a fresh clone from an empty build folder: the tile signs off again
-(SIGNOFF PASS, 28 checks, own checks 12 of 12, the figures of release 1.0),
-and the top of the new RTL was routed with no router marker and passed its
-ECO stage's repair session (setup +20.1 ps, hold +5.0 ps in the flow's
-view), whose route of the whole top, the top's views, sign-off and own
-checks were not reached. The top's figures of this README are therefore
-those of release 1.0 and of runs 13 and 14, whose RTL gives the second
-status word.
+this, and both fail on the earlier line. The tile signs off on
+it, and the top does not yet. Release run `release_5`
+(`runs/release_5.rst`) runs `make signoff NUM_CORES=12` on it from an
+empty build folder at b324a52. The tile gives SIGNOFF PASS with 28 checks,
+with and without `--release`, and its own checks pass 12 of 12, with the
+figures of release 1.0, since no input of the tile changed. The top routed
+with no router marker, and its ECO stage repaired hold and routed the
+whole top again with no marker, but the top's sign-off run on that layout
+failed. The ECO's last session wrote the database after extracting it,
+which drops the router's patches (30,494 minimum-area markers on M2), two
+scan chain ends behind clock gates missed port skew (56.7 ps against
+41.6 ps at SS), and one net that the ECO buffered missed slew (331 ps
+against 320 ps). Setup and hold passed at every corner. Commit c499328
+mends all three in the ECO stage, and the clone runs that stage, the top's
+views, sign-off run and own checks again from the same final database.
+These had not ended when this status was written. The top's figures of
+this README are therefore those of release 1.0 and of runs 13 and 14,
+whose RTL gives the second status word. From an empty build folder `make
+signoff` takes about eight and a half hours on twelve threads (release run
+5: tile 1 h 14 min, top through its final stage 3 h 40 min, ECO route
+1 h 50 min, then the top's views, sign-off run and own checks, about
+1 h 40 min).
 
 Release 1.0 is commit 61459d2. `make signoff NUM_CORES=12` in a fresh
 clone of it (release run `release_2`, `runs/release_2.rst`) rebuilt both
@@ -107,10 +119,10 @@ final database it removed that one stack, and sign-off's routing, DRC,
 LVS, grid, power and IR checks pass on the result (`runs/emtf_top_14.rst`
 sections 8 to 10).
 
-A release run at HEAD has not been made. Run 14's ECO stage repaired hold
+No release run at HEAD has ended yet. Run 14's ECO stage repaired hold
 at 88 endpoints and routed the whole top again (2 h 1 min), which release
-run 2's ECO did not need, so `make signoff` at HEAD takes about seven hours
-from an empty build folder. A `make signoff` of fdf0c34 in a
+run 2's ECO did not need, so `make signoff` at HEAD takes longer than
+release 1.0's (release run 5 above). A `make signoff` of fdf0c34 in a
 fresh clone (`release_3`, `runs/release_3.rst`) built the tile (SIGNOFF PASS, 12 of 12 own
 checks, views byte-identical to release run 2's) and the top through its
 detailed route, whose database is byte-identical to run 14's, and was
@@ -174,7 +186,7 @@ views, so they are estimates.
 | Top floorplan (two rows of four tiles facing the spine, north R0 and south R180, channels within 12 um, image SRAMs MY and weight SRAM R0, lanes west and tracks east, M1 to M7) | as specified | channels of 9.948 to 10.044 um between tiles and 10.0 um between image SRAMs, columns within 0.036 um, every pin rule met with the pins placed by the flow's pin script; the spoiled floorplan fails 10 items | CI emulation (`.ci/run` in a fresh clone, empty HOME), step `floorplan-top` on the top's floorplan with the tile's early views | f047329 | met at the floorplan and on the placed top of `release_4` (28 of 28 items); the final top not yet checked |
 | Line and branch coverage | 90% each | 100% of lines (1,388) and branches (403) | `release_2`, sign-off run `emtf_top` | 61459d2 | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20; top 26 of 30 and 20 of 20; the top's four survivors and the tile's survivor 101 are shown without effect by reading (`tb/README.rst` section 5), the tile's 97 is open | `release_2`, both sign-off runs | 61459d2 | met, with no margin at the top |
-| Sign-off | SIGNOFF PASS on each level, and the own checks passing, from one clean-checkout `make signoff` | SIGNOFF PASS at both levels (28 and 30 checks), with `--release` both levels; own checks: tile 12 of 12, top all but the partial-load ratio (and `clock-classes`, added after the release at 12f5f8f, which fails at 57.6 ps) | `release_2` | 61459d2 | sign-off met on each level at 61459d2; not signed off in full (partial-load ratio); the RTL since a89b871 not yet signed off (`release_4` reached the top's ECO route) |
+| Sign-off | SIGNOFF PASS on each level, and the own checks passing, from one clean-checkout `make signoff` | SIGNOFF PASS at both levels (28 and 30 checks), with `--release` both levels; own checks: tile 12 of 12, top all but the partial-load ratio (and `clock-classes`, added after the release at 12f5f8f, which fails at 57.6 ps) | `release_2` | 61459d2 | sign-off met on each level at 61459d2; not signed off in full (partial-load ratio); the RTL since a89b871 signed off at the tile (`release_5`, b324a52), not yet at the top (`release_5`'s first top sign-off failed routing, DRC, LVS, port skew and one slew; mended in c499328) |
 
 The tile is above the 26,000-cell estimate at every pattern count tried
 (35,727 at six, 38,347 at eight and 41,825 at ten patterns), and six patterns,
