@@ -309,15 +309,24 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - 0
      - 0
      - 5,237 (58.5%)
-   * - ``release_5``, top (record ``release_5.rst``)
+   * - ``release_5``, top, first ECO (record ``release_5.rst``)
      - b324a52
-     - synthesis to GDS, route markers by pass 28,434, 4,683, 3,633, 112, 1, 1 and 0 in 2 h 16 min; ECO route 28,638, 4,776, 3,954, 177 and 0 in 1 h 50 min; whole sign-off run SIGNOFF FAIL (routing, DRC and LVS from patches dropped by the ECO's last session, port skew 56.7 ps, one slew 331 ps, record); second ECO stage at c499328 running when recorded
+     - synthesis to GDS, route markers by pass 28,434, 4,683, 3,633, 112, 1, 1 and 0 in 2 h 16 min; ECO route 28,638, 4,776, 3,954, 177 and 0 in 1 h 50 min; whole sign-off run SIGNOFF FAIL (routing, DRC and LVS from patches dropped by the ECO's last session, port skew 56.7 ps, one slew 331 ps, record)
      - -18.5 (global route, flow's view); +20.1 (ECO repair, flow's view); +8.7 (sign-off)
      - -44.7 (global route)
      - -0.7 (global route); +5.0 (ECO repair, flow's view); +2.7 (sign-off)
      - 0
      - 30,494 minimum-area markers on M2 and others (sign-off)
      - not read
+   * - ``release_5``, top, second ECO (record ``release_5.rst``)
+     - c499328
+     - ECO stage again from the same final database: 4 port registers' gates moved, ECO route 28,370, 4,892, 3,683, 151 and 0 in 1 h 46 min; SIGNOFF PASS with ``--record`` (29 checks) and with ``--release`` (30 checks); own checks 9 of 11 (partial load 58.5%, ``clock-classes`` 98.9 ps)
+     - +13.9 (sign-off)
+     - 0
+     - +3.1 (sign-off, FF)
+     - 0
+     - 0
+     - 9,458 (23.6%)
    * - ``emtf_tile_eco``
      - 3b0dd41
      - ECO on the database of ``emtf_tile_4``, route stopped at 15 GB in its second pass
@@ -515,6 +524,6 @@ The following records give the cause and fix of each run that changed the flow.
    * - ``release_4.rst``
      - release run 4, the RTL of a89b871: tile signed off again, top through its route and the ECO's repair session, ECO route unfinished in two sessions
    * - ``release_5.rst``
-     - release run 5, ``make signoff`` of b324a52 from an empty build folder: tile signed off with and without ``--release``; the top's first sign-off failed on three faults of its ECO stage, mended in c499328, whose ECO stage then ran again
+     - release run 5, ``make signoff`` of b324a52 from an empty build folder: tile signed off with and without ``--release``; the top's first sign-off failed on three faults of its ECO stage, mended in c499328, whose ECO stage then ran again, and the top signed off with and without ``--release``
    * - ``emtf_tile_signoff_1.rst``
      - first full sign-off run of the tile on the capped route: 19 checks pass

@@ -185,9 +185,140 @@ The link clock's latest port register was 39.0 ps after the mean, inside
 flops that a port reaches through buffers alone: 250 link registers, where
 sign-off counts 315.
 
-6 Not yet reached
-=================
+The second ECO route ended with no marker after five passes (28,370, 4,892,
+3,683, 151 and 0 markers) in 1 h 46 min 22 s, with a peak of 23.6 GB. The
+supply via step read 103,750 patches and removed no stack. The swap session,
+now on the SPEF of ``eco_extract.tcl``, found setup at -11.3 ps in the
+flow's view and no slew or load miss, and four flavour swaps took setup to
++13.9 ps. The final DEF holds 105,945 patches. The flow and views ended at
+17:54:27.
 
-This part of the record was written while the second ECO route ran. Its
-outcome, the top's views, its whole sign-off run and its own checks were not
-reached when it was written.
+6 Sign-off of the top
+=====================
+
+The whole sign-off run of the top on this layout ran with ``--record``,
+because the new layout moves the recorded figures (wire length 585,202 um
+against 570,527 um), and gives SIGNOFF PASS (17:54 to 18:24). The record
+check is not applicable in a run that writes the record.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=9457.7 wire_length_um=5.852e+05 power_mw=87.133
+     setup_slack_ns=0.013947 hold_slack_ns=0.003125 ...
+   SIGNOFF PASS emtf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The following table compares the first and the second sign-off run of the
+top in this release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - First ECO (b324a52)
+     - Second ECO (c499328)
+   * - setup at SS
+     - +8.7 ps
+     - +13.9 ps
+   * - hold at FF
+     - +2.7 ps
+     - +3.1 ps
+   * - port skew, ``core_clk`` at SS
+     - 56.7 ps (2 of 20 over)
+     - 19.6 ps
+   * - port skew, ``link_clk`` at SS
+     - 46.2 ps
+     - 47.5 ps
+   * - worst slew at SS
+     - 331 ps at ``place14300/A``
+     - within the limits
+   * - routing, DRC and LVS
+     - fail (patches dropped)
+     - pass
+   * - wire length
+     - 585,090 um
+     - 585,202 um
+   * - power at TT, full load
+     - 87.12 mW
+     - 87.13 mW
+
+Static IR drop is 1.13% on VDD and 1.45% on VSS (1.8% allowed), line and
+branch coverage 100%, and mutants 26 of 30 and 20 of 20 in control, as in
+release run 2. The clock slew at TT is 40.4 ps. ``signoff run
+signoff/emtf_top.toml --release`` on the same layout, in an output folder
+of its own (19:00 to 19:28), gives SIGNOFF PASS with 30 checks, and its
+record check reads the renewed figures within their bounds (19 of 19). A
+plain run without
+``--record`` on the layout, started beside the own checks, was killed by
+the kernel's out-of-memory killer at 18:44 (its Python process at 16.4 GB,
+beside the checks' and two development runs of the clock-class step) and
+gives no verdict.
+
+7 Own checks of the top
+=======================
+
+The own checks of the top ran on copies of the sign-off run's netlist,
+database and parasitics, taken once its parasitics check had passed, so
+that they could start 27 minutes early. The copies equal the files that
+the run left (``cmp`` and ``diff -r``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Check
+     - Figure
+     - Result
+   * - ``scan-top``
+     - 51 chains, 52,680 scan flops, 11,432 shift cycles
+     - pass
+   * - ``reset-top``
+     - 12 control outputs known after reset
+     - pass
+   * - ``floorplan-top``
+     - every item of the floorplan check on the final top
+     - pass
+   * - ``flat-timing``
+     - setup +11 ps at SS, hold +14 ps at SS and +1 ps at FF (func)
+     - pass
+   * - ``clock-classes``
+     - gated and ungated ``core_clk`` flops up to 98.9 ps apart at SS
+       (94.1 ps without derates), goal 50 ps
+     - fail
+   * - ``power``
+     - idle 12.3%, partial load 58.5% of full load (61.380 mW);
+       SLVT 24.4%; flops behind gates 99.0%; IR 1.16% / 1.09% at 1.25
+       times full load
+     - fail (partial load)
+
+Each spoiled step failed as it must. The own checks pass 9 of 11, and the
+two misses stand in ``signoff/pending``. The partial-load ratio was 58.1% in
+release run 2.
+
+The clock classes were 57.6 ps apart in release run 2 and 45.0 ps in run
+``emtf_top_14``, whose clock stage is the one used here. The same check,
+run on this release run's layout ahead of the ECO stage with the flow's own
+extraction, reads 102.5 ps, and on the final layout with the flow's
+extraction 98.9 ps, so the ECO's gate moves did not cause it. The latest
+flops are those behind the first key entry gate of station 0 in each of
+the four key slots (558 to 560 ps with derates, the gated median 474.6 ps).
+The clock stage's own log lists no move of these gates. The cause was not
+found in this run, and a mend in the clock stage needs the top's tree,
+route and ECO again.
+
+8 Not run
+=========
+
+The release run's second part ran the top's steps from the ECO stage on in
+the same clone at c499328, from the final database of section 3, and was
+not a second ``make signoff`` from an empty folder. No CI emulation was run
+at c499328 or later, since those commits change only the ECO stage, which
+CI does not run, and documents; ``make -n`` of the CI's flow targets was
+read to check that the Makefile still parses.

@@ -19,16 +19,16 @@ emtf_top,bench_cycles_per_crossing,30
 emtf_top,bench_latency_cycles,107
 emtf_top,bench_window_end_ns,1898
 emtf_top,bench_window_start_ns,128
-emtf_top,cell_area_um2,9345.56
+emtf_top,cell_area_um2,9457.71
 emtf_top,core_area_um2,116771
 emtf_top,die_area_um2,118308
 emtf_top,excepted_endpoints,884
 emtf_top,exceptions,10
-emtf_top,hold_slack_ns,0.003086
+emtf_top,hold_slack_ns,0.003125
 emtf_top,max_delays_ns,12.4949
 emtf_top,period_ns,0.8316
-emtf_top,power_mw,86.5117
-emtf_top,setup_slack_ns,0.006903
-emtf_top,synth_cells,52633
+emtf_top,power_mw,87.1328
+emtf_top,setup_slack_ns,0.013947
+emtf_top,synth_cells,52662
 emtf_top,timed_endpoints,50520
-emtf_top,wire_length_um,570527
+emtf_top,wire_length_um,585202

@@ -14,42 +14,45 @@ The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the design review table is `doc/design_review.rst` and the
 notes for chip integration are in `doc/integration.rst`.
 
-![Top of release run release_2: eight tiles in two rows and the spine between them, cell density shaded, SRAMs and keep-outs outlined](runs/emtf_top_layout.png)
+![Top of release run release_5: eight tiles in two rows and the spine between them, cell density shaded, SRAMs and keep-outs outlined](runs/emtf_top_layout.png)
 
-The picture is the GDS of the top of release run `release_2` after its ECO
-stage (commit 61459d2), drawn by `flow/common/picture.py` (`make
+The picture is the GDS of the top of release run `release_5` after its
+second ECO stage (commit c499328), drawn by `flow/common/picture.py` (`make
 top-picture`) as cell density with faint routing, with the tile's keep-out
 from its abstract.
 
 ## Status
 
-The RTL changed after every layout below: since a89b871 a status request
+The RTL changed after release 1.0 and runs 13 and 14: since a89b871 a status request
 presented in the link cycle in which a status word is launched is answered
 by that word, so two requests one link cycle apart give one status word
 (interface specification, section 7). Before it, such a pair gave two. The
 unit bench of `track_tx` and the protocol case of the system bench test
-this, and both fail on the earlier line. The tile signs off on
-it, and the top does not yet. Release run `release_5`
-(`runs/release_5.rst`) runs `make signoff NUM_CORES=12` on it from an
-empty build folder at b324a52. The tile gives SIGNOFF PASS with 28 checks,
-with and without `--release`, and its own checks pass 12 of 12, with the
-figures of release 1.0, since no input of the tile changed. The top routed
-with no router marker, and its ECO stage repaired hold and routed the
-whole top again with no marker, but the top's sign-off run on that layout
-failed. The ECO's last session wrote the database after extracting it,
-which drops the router's patches (30,494 minimum-area markers on M2), two
-scan chain ends behind clock gates missed port skew (56.7 ps against
-41.6 ps at SS), and one net that the ECO buffered missed slew (331 ps
-against 320 ps). Setup and hold passed at every corner. Commit c499328
-mends all three in the ECO stage, and the clone runs that stage, the top's
-views, sign-off run and own checks again from the same final database.
-These had not ended when this status was written. The top's figures of
-this README are therefore those of release 1.0 and of runs 13 and 14,
-whose RTL gives the second status word. From an empty build folder `make
-signoff` takes about eight and a half hours on twelve threads (release run
-5: tile 1 h 14 min, top through its final stage 3 h 40 min, ECO route
-1 h 50 min, then the top's views, sign-off run and own checks, about
-1 h 40 min).
+this, and both fail on the earlier line. Both levels sign off
+on it. Release run `release_5` (`runs/release_5.rst`) ran `make signoff
+NUM_CORES=12` on it from an empty build folder at b324a52. The tile gives
+SIGNOFF PASS with 28 checks, with and without `--release`, and its own
+checks pass 12 of 12, with the figures of release 1.0, since no input of the
+tile changed. The top's first sign-off run failed on three faults of the
+ECO stage: its last session wrote the database after extracting it, which
+drops the router's patches (30,494 minimum-area markers on M2), two scan
+chain ends behind clock gates missed port skew (56.7 ps against 41.6 ps at
+SS), and one net that the ECO buffered missed slew (331 ps against
+320 ps). Commit c499328 mends all three in the ECO stage, whose second run
+from the same final database routed the whole top with no marker. On that
+layout the top gives SIGNOFF PASS with 30 checks under `--release` and
+29 checks in the run that renewed `runs/signoff.csv`. Its own checks
+pass except the partial-load ratio and `clock-classes`, which reads
+98.9 ps (goal 50 ps, 102.5 ps ahead of the ECO stage), since four late
+key entry gates of station 0 are left about 85 ps after the gated median by
+the clock stage on this placement. Both stand in `signoff/pending`, so the
+design is not signed off in full. From an empty build folder `make signoff`
+takes about eight and a half hours on twelve threads (release run 5: tile
+1 h 14 min, top through its final stage 3 h 40 min, ECO route 1 h 46 min,
+then the top's views, sign-off run and own checks, about 1 h 40 min). The
+release run's second part ran the top's steps from the ECO stage on at
+c499328 in the same clone, and was not a second `make signoff` from an
+empty folder.
 
 Release 1.0 is commit 61459d2. `make signoff NUM_CORES=12` in a fresh
 clone of it (release run `release_2`, `runs/release_2.rst`) rebuilt both
@@ -119,16 +122,15 @@ final database it removed that one stack, and sign-off's routing, DRC,
 LVS, grid, power and IR checks pass on the result (`runs/emtf_top_14.rst`
 sections 8 to 10).
 
-No release run at HEAD has ended yet. Run 14's ECO stage repaired hold
-at 88 endpoints and routed the whole top again (2 h 1 min), which release
-run 2's ECO did not need, so `make signoff` at HEAD takes longer than
-release 1.0's (release run 5 above). A `make signoff` of fdf0c34 in a
-fresh clone (`release_3`, `runs/release_3.rst`) built the tile (SIGNOFF PASS, 12 of 12 own
-checks, views byte-identical to release run 2's) and the top through its
-detailed route, whose database is byte-identical to run 14's, and was
-stopped before the ECO stage; since the later commits change only the top's
-ECO stage and the order of `make signoff`, a `make signoff` of HEAD in that
-clone takes those stages up by their content keys and starts at the ECO.
+Release run `release_5` above is the latest at the flow of HEAD (commits
+after c499328 change records and documents only). Run 14's ECO stage
+repaired hold at 88 endpoints and routed the whole top again (2 h 1 min),
+which release run 2's ECO did not need, so `make signoff` takes longer
+than release 1.0's. Release run `release_3` (`runs/release_3.rst`), a
+`make signoff` of fdf0c34 in a fresh clone, built the tile (SIGNOFF PASS,
+12 of 12 own checks, views byte-identical to release run 2's) and the top
+through its detailed route, whose database is byte-identical to run 14's,
+and was stopped before the ECO stage.
 
 Earlier runs are in `runs/README.rst`. Release run `release_1` (53cacf7)
 signed off at both levels but failed the own flat timing (setup -18.0 ps,
@@ -163,30 +165,30 @@ views, so they are estimates.
 
 | Target | Limit | Measured | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Throughput | 30 core cycles a crossing | 30 | `release_2`, bench check of both sign-off runs | 61459d2 | met |
-| Latency after the last hit word | 120 core cycles | 107 (budget 117) | same | 61459d2 | met |
-| Tile setup at SS, 0.8316 ns | WNS 0 at sign-off, -42 ps at placement | +10.6 ps at sign-off (run `emtf_tile_4`: +19.8 ps) | `release_2`, sign-off run `emtf_tile` | 61459d2 | met |
-| Tile hold at SS and FF | 0 | +0.9 ps at FF, +23.9 ps at SS | same | 61459d2 | met |
-| Top setup at SS | WNS 0 at sign-off, within about 5% at placement | +6.9 ps at sign-off after the ECO's 33 flavour swaps; -0.7 ps on the routed database before them and -26.1 ps after repair at global route, both in the flow's view with 25 ps of extra margin at the tiles' clock pins | `release_2`, sign-off run `emtf_top`; flow logs | 61459d2 | met |
-| Top hold | 0 | +3.1 ps at FF, +18.2 ps at SS at sign-off; 1,224 hold buffers after the tree (goal under 2,000) | same | 61459d2 | met |
-| Flat timing of both levels | setup and hold met in func and shift at SS and FF | setup +7 ps at SS, hold +18 ps at SS and +1 ps at FF (func) | `release_2`, own checks | 61459d2 | met |
-| Link clock, 601.2 MHz | met at sign-off | setup met; port register skew 22.4 ps against 83.2 ps; clock slew 45.3 ps at TT against 60 ps (both clocks) | `release_2`, sign-off run `emtf_top` | 61459d2 | met |
-| Tile cells | 36,000 planned (size check 54,000) | 35,794 synthesized | `release_2`, sign-off run `emtf_tile` | 61459d2 | met |
-| Die-area goals | tile 9,500 um2, top 120,000 um2 | tile 9,420.3 um2 (100.548 x 93.690 um); top 118,308 um2 (452.196 x 261.630 um) | `release_2`, both sign-off runs | 61459d2 | met |
-| Top clock tree | gated and ungated `core_clk` sinks within 50 ps at SS | final layout, flat timing at SS with derates: gated 469.2 to 530.1 ps, ungated 472.5 to 506.3 ps, up to 57.6 ps apart (54.8 ps without derates); the clock stage, with placement parasitics, read 49.8 ps; run `emtf_top_13` (d569898, reverted) read 40.8 ps but missed flat hold by 5.8 ps; run `emtf_top_14` (6481f43 and b58d5e5, merged) reads 45.0 ps (42.8 ps without derates) with flat timing passing | `release_2`, own check `clock-classes` (script 12f5f8f); run `emtf_top_14`, the same check on its final layout | 61459d2; 0e733e8 | missed by 7.6 ps at the release; met on run 14, whose whole sign-off run fails routing and DRC at one supply via stack (removed by the ECO stage since 88ec3aa); not yet in a release run |
-| Scan chains | balanced, every chain shifted | 40 tile chains of 1,034 or 1,035, 10 top core chains of 1,032, one link chain of 984; the shift simulation passes through all 51 chains (52,680 scan flops, 11,432 shift cycles) | `release_2`, own checks | 61459d2 | met |
-| Top's own cells | 48,000 planned (size check 72,000) | 48,790 in sign-off's size count (buffers and ties aside); 52,633 synthesized, tiles and SRAMs counted as one cell each | `release_2`, sign-off run `emtf_top` | 61459d2 | within the size check |
-| Static IR drop | 3% per rail at 1.25 times full load (tile 0.6%, top 1.8% at full load) | tile 0.29%; top 1.15% / 1.40% (VDD / VSS) at full load by sign-off with the SRAMs' Liberty power; 1.06% / 0.98% for both levels at 1.25 times full load with the requirements' SRAM power by the own checks | `release_2`, both sign-off runs and own checks | 61459d2 | met |
-| Idle standard-cell power | 15% of full load | 11.7% (7.109 of 60.718 mW at TT) | `release_2`, own checks | 61459d2 | met |
-| Partial-load standard-cell power | 40% of full load | 58.1% (35.255 of 60.718 mW at TT; run 10: 58.0%) | same | 61459d2 | missed |
-| Flops behind clock gates | at least 92% | 99.0% of all flops (52,156 of 52,684), one root gate per tile | same | 61459d2 | met |
-| SRAM enabled in the idle workload | none | none in 780 cycles of the idle window | same | 61459d2 | met |
-| SLVT share of cells | at most 35% | 24.6% (89,044 of 362,209) | same | 61459d2 | met |
+| Throughput | 30 core cycles a crossing | 30 | `release_5`, bench check of both sign-off runs | b324a52 (tile), c499328 (top) | met |
+| Latency after the last hit word | 120 core cycles | 107 (budget 117) | same | b324a52 (tile), c499328 (top) | met |
+| Tile setup at SS, 0.8316 ns | WNS 0 at sign-off, -42 ps at placement | +10.6 ps at sign-off (run `emtf_tile_4`: +19.8 ps), as in `release_2` | `release_5`, sign-off run `emtf_tile` | b324a52 | met |
+| Tile hold at SS and FF | 0 | +0.9 ps at FF, +23.9 ps at SS | same | b324a52 | met |
+| Top setup at SS | WNS 0 at sign-off, within about 5% at placement | +13.9 ps at sign-off after 4 flavour swaps on the ECO's route; -11.3 ps on that route before them and -18.5 ps after repair at global route, both in the flow's view with 25 ps of extra margin at the tiles' clock pins | `release_5`, sign-off run `emtf_top` (second ECO); flow logs | c499328 | met |
+| Top hold | 0 | +3.1 ps at FF, +13.6 ps at SS at sign-off; hold buffers: 3 after the tree (1,233 endpoints, the rest resized; goal under 2,000), 285 at global route, 90 in the ECO | same | c499328 | met |
+| Flat timing of both levels | setup and hold met in func and shift at SS and FF | setup +11 ps at SS, hold +14 ps at SS and +1 ps at FF (func); shift hold +14 ps at SS and +3 ps at FF | `release_5`, own checks | c499328 | met |
+| Link clock, 601.2 MHz | met at sign-off | setup met; port register skew 47.5 ps against 83.2 ps; clock slew 40.4 ps at TT against 60 ps (both clocks); `core_clk` port register skew 19.6 ps against 41.6 ps | `release_5`, sign-off run `emtf_top` | c499328 | met |
+| Tile cells | 36,000 planned (size check 54,000) | 35,794 synthesized | `release_5`, sign-off run `emtf_tile` | b324a52 | met |
+| Die-area goals | tile 9,500 um2, top 120,000 um2 | tile 9,420.3 um2 (100.548 x 93.690 um); top 118,308 um2 (452.196 x 261.630 um) | `release_5`, both sign-off runs | b324a52 (tile), c499328 (top) | met |
+| Top clock tree | gated and ungated `core_clk` sinks within 50 ps at SS | final layout, flat timing at SS with derates: gated 435.5 to 560.4 ps, ungated 461.5 to 508.2 ps, up to 98.9 ps apart (94.1 ps without derates; 102.5 ps ahead of the ECO stage), the latest behind the first key entry gate of station 0 in each key slot; `release_2` read 57.6 ps and run `emtf_top_14` 45.0 ps | `release_5`, own check `clock-classes` | c499328 | missed (in `signoff/pending`) |
+| Scan chains | balanced, every chain shifted | 40 tile chains of 1,034 or 1,035, 10 top core chains, one link chain; the shift simulation passes through all 51 chains (52,680 scan flops, 11,432 shift cycles) | `release_5`, own checks | c499328 | met |
+| Top's own cells | 48,000 planned (size check 72,000) | 48,815 in sign-off's size count (buffers and ties aside); 52,662 synthesized, tiles and SRAMs counted as one cell each | `release_5`, sign-off run `emtf_top` | c499328 | within the size check |
+| Static IR drop | 3% per rail at 1.25 times full load (tile 0.6%, top 1.8% at full load) | tile 0.29%; top 1.13% / 1.45% (VDD / VSS) at full load by sign-off with the SRAMs' Liberty power; 1.16% / 1.09% for both levels at 1.25 times full load with the requirements' SRAM power by the own checks | `release_5`, both sign-off runs and own checks | c499328 | met |
+| Idle standard-cell power | 15% of full load | 12.3% (7.554 of 61.380 mW at TT) | `release_5`, own checks | c499328 | met |
+| Partial-load standard-cell power | 40% of full load | 58.5% (35.879 of 61.380 mW at TT; `release_2`: 58.1%) | same | c499328 | missed |
+| Flops behind clock gates | at least 92% | 99.0% of all flops (52,156 of 52,684), one root gate per tile | same | c499328 | met |
+| SRAM enabled in the idle workload | none | none in 780 cycles of the idle window | same | c499328 | met |
+| SLVT share of cells | at most 35% | 24.4% (88,550 of 363,332) | same | c499328 | met |
 | Tile floorplan (aspect 1.0 to 1.2, 54%, keep-out, pin sides, M1 to M6) | as specified | 100.5 x 93.7 um die, 53.9% at the start and 59.1% routed (fill and taps aside); the floorplan check passes in `make test` | `release_2`, own checks; CI | 61459d2 | met |
-| Top floorplan (two rows of four tiles facing the spine, north R0 and south R180, channels within 12 um, image SRAMs MY and weight SRAM R0, lanes west and tracks east, M1 to M7) | as specified | channels of 9.948 to 10.044 um between tiles and 10.0 um between image SRAMs, columns within 0.036 um, every pin rule met with the pins placed by the flow's pin script; the spoiled floorplan fails 10 items | CI emulation (`.ci/run` in a fresh clone, empty HOME), step `floorplan-top` on the top's floorplan with the tile's early views | f047329 | met at the floorplan and on the placed top of `release_4` (28 of 28 items); the final top not yet checked |
-| Line and branch coverage | 90% each | 100% of lines (1,388) and branches (403) | `release_2`, sign-off run `emtf_top` | 61459d2 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20; top 26 of 30 and 20 of 20; the top's four survivors and the tile's survivor 101 are shown without effect by reading (`tb/README.rst` section 5), the tile's 97 is open | `release_2`, both sign-off runs | 61459d2 | met, with no margin at the top |
-| Sign-off | SIGNOFF PASS on each level, and the own checks passing, from one clean-checkout `make signoff` | SIGNOFF PASS at both levels (28 and 30 checks), with `--release` both levels; own checks: tile 12 of 12, top all but the partial-load ratio (and `clock-classes`, added after the release at 12f5f8f, which fails at 57.6 ps) | `release_2` | 61459d2 | sign-off met on each level at 61459d2; not signed off in full (partial-load ratio); the RTL since a89b871 signed off at the tile (`release_5`, b324a52), not yet at the top (`release_5`'s first top sign-off failed routing, DRC, LVS, port skew and one slew; mended in c499328) |
+| Top floorplan (two rows of four tiles facing the spine, north R0 and south R180, channels within 12 um, image SRAMs MY and weight SRAM R0, lanes west and tracks east, M1 to M7) | as specified | channels of 9.948 to 10.044 um between tiles and 10.0 um between image SRAMs, columns within 0.036 um, every pin rule met with the pins placed by the flow's pin script; the spoiled floorplan fails 10 items | CI emulation (`.ci/run` in a fresh clone, empty HOME), step `floorplan-top` on the top's floorplan with the tile's early views; `release_5`, own checks | f047329; c499328 | met at the floorplan, on the placed top of `release_4` (28 of 28 items) and on the final top of `release_5` (own check `floorplan-top`) |
+| Line and branch coverage | 90% each | 100% of lines (1,388) and branches (403) | `release_5`, sign-off run `emtf_top` | c499328 | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20; top 26 of 30 and 20 of 20; the top's four survivors and the tile's survivor 101 are shown without effect by reading (`tb/README.rst` section 5), the tile's 97 is open | `release_2`, both sign-off runs; `release_5`, the top's sign-off run (the same four survivors) | 61459d2; c499328 | met, with no margin at the top |
+| Sign-off | SIGNOFF PASS on each level, and the own checks passing, from one clean-checkout `make signoff` | tile: SIGNOFF PASS (28 checks) with and without `--release`, own checks 12 of 12; top: SIGNOFF PASS with `--release` (30 checks, record 19 of 19) and in the run with `--record` (29 checks), own checks 9 of 11 (partial-load ratio and `clock-classes` missed) | `release_5` | b324a52 (tile), c499328 (top) | sign-off met on each level for the RTL since a89b871; not signed off in full (partial-load ratio, `clock-classes`); the top's part after the first ECO ran in the same clone at c499328, not from an empty folder |
 
 The tile is above the 26,000-cell estimate at every pattern count tried
 (35,727 at six, 38,347 at eight and 41,825 at ten patterns), and six patterns,
@@ -227,11 +229,19 @@ The following are known and not yet answered.
 - Sign-off takes the SRAMs' power from their typical Liberty views (7.5 mW
   for an image SRAM), three times the requirements' 2.5 mW for IR analysis.
   The grid reinforcement of the ECO meets the top's share with that power.
-- The partial-load ratio is 58.1% against 40% (release run 2). The top's network and clock
+- The partial-load ratio is 58.5% against 40% (release run 5; release run 2: 58.1%). The top's network and clock
   trunk draw the same power in every workload and the tiles' root gates stay
   open for their 13-cycle drain, and the levers found add to about 46.5%
   (`runs/power_ratio.rst`). The 240 key-table entry gates now sit at the
   clock root.
+- On release run 5's top the gated and ungated `core_clk` flops are up to
+  98.9 ps apart at SS (goal 50 ps), against 45.0 ps on run 14 with the same
+  clock stage and the RTL before a89b871. The flops behind the first key
+  entry gate of station 0 in each key slot arrive about 85 ps after the
+  gated median. Why the clock stage left these gates late on the new
+  placement was not found, and its mend needs the top's tree, route and
+  ECO again (about 5 hours). The ECO stage's move of port registers' gates
+  takes only the gates of port registers.
 - The final tile needs no ECO. The tile's ECO stage is tested on a
   deliberate hold miss (74 cells, run `emtf_tile_eco_3`): split as the
   top's, it routed the whole tile from its guides with no marker in 1 h 41
