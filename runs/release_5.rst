@@ -318,7 +318,7 @@ route and ECO again.
 
 The release run's second part ran the top's steps from the ECO stage on in
 the same clone at c499328, from the final database of section 3, and was
-not a second ``make signoff`` from an empty folder. No CI emulation was run
-at c499328 or later, since those commits change only the ECO stage, which
-CI does not run, and documents; ``make -n`` of the CI's flow targets was
-read to check that the Makefile still parses.
+not a second ``make signoff`` from an empty folder. A CI emulation
+(``.ci/run`` in a fresh clone of 677e950 with an empty HOME, run after the
+release run) passed 27 of 27 steps in 1,340 s. CI does not run the ECO
+stage.
