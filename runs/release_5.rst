@@ -141,11 +141,11 @@ wrote no database, so those runs kept their patches. The extraction now runs in 
 session of its own, ``eco_extract.tcl``, which writes only the SPEF that the
 swap session reads.
 
-The two port registers over the bar are first and last flops of scan
-chains behind clock gates. The clock stage aims each gate's flops at the
-median of the gated flops within 45 ps, and these two gates hang on a
-delay buffer (BUFx2) that drives ten gates, 100 to 131 ps at SS in the
-flow's view. In the flow's view the core clock's 20 port registers had a
+The two port registers over the bar are the first flops of two scan
+chains, each behind a clock gate. The clock stage aims each gate's flops at
+the median of the gated flops within 45 ps. The later one's gate
+(``u_replay/g_fetch[2]``) hangs on a delay buffer (BUFx2) that drives ten
+gates, 100 to 131 ps at SS in the flow's view. In the flow's view the core clock's 20 port registers had a
 mean arrival of 483.3 ps, and the latest was 65.2 ps after it. The ECO's
 repair session now moves the gate of each port register that is later than
 3% of the period after the mean to a tree net within 40 um whose driver
@@ -309,9 +309,22 @@ extraction, reads 102.5 ps, and on the final layout with the flow's
 extraction 98.9 ps, so the ECO's gate moves did not cause it. The latest
 flops are those behind the first key entry gate of station 0 in each of
 the four key slots (558 to 560 ps with derates, the gated median 474.6 ps).
-The clock stage's own log lists no move of these gates. The cause was not
-found in this run, and a mend in the clock stage needs the top's tree,
-route and ECO again.
+The clock stage's log shows these four gates moved in every delay round,
+alternately late and early: for ``g_key_slot[0]`` 64.1 ps off in round 0,
+17.1 ps in round 1, 61.4 ps in round 2 and 135.1 ps in round 4, each time
+to another net. Round 4 is the last, so its move is not measured again, and
+the stage's own closing figures already put the gated ``core_clk`` flops at
+469.3 to 589.4 ps against 491.5 to 515.0 ps for the ungated ones.
+
+.. code-block:: text
+
+   [INFO FLW-0950] u_replay/g_key_slot\[0\].g_key_station\[0\].g_key_entry\[0\].u_entry_gate/u_icg 135.1 ps off, 20 flops, subtree 113.3 ps: to a net at 396.1 ps
+   [INFO FLW-0931] round 4: targets 497.2 and 489.1 ps, 0 delay buffers at flops, 21 at gates, 68 root and unit gates moved
+   [INFO FLW-0934] core_clk ungated flops: 184, 491.5 to 515.0 ps, median 499.8 ps
+   [INFO FLW-0934] core_clk gated flops: 10143, 469.3 to 589.4 ps, median 502.6 ps
+
+Why these gates swing from round to round was not traced further in this
+run. A mend in the clock stage needs the top's tree, route and ECO again.
 
 8 Not run
 =========

@@ -184,7 +184,7 @@ views, so they are estimates.
 | Flops behind clock gates | at least 92% | 99.0% of all flops (52,156 of 52,684), one root gate per tile | same | c499328 | met |
 | SRAM enabled in the idle workload | none | none in 780 cycles of the idle window | same | c499328 | met |
 | SLVT share of cells | at most 35% | 24.4% (88,550 of 363,332) | same | c499328 | met |
-| Tile floorplan (aspect 1.0 to 1.2, 54%, keep-out, pin sides, M1 to M6) | as specified | 100.5 x 93.7 um die, 53.9% at the start and 59.1% routed (fill and taps aside); the floorplan check passes in `make test` | `release_2`, own checks; CI | 61459d2 | met |
+| Tile floorplan (aspect 1.0 to 1.2, 54%, keep-out, pin sides, M1 to M6) | as specified | 100.5 x 93.7 um die, 53.9% at the start and 59.1% routed (fill and taps aside); the floorplan check passes in `make test` | `release_5`, own checks; CI | b324a52 | met |
 | Top floorplan (two rows of four tiles facing the spine, north R0 and south R180, channels within 12 um, image SRAMs MY and weight SRAM R0, lanes west and tracks east, M1 to M7) | as specified | channels of 9.948 to 10.044 um between tiles and 10.0 um between image SRAMs, columns within 0.036 um, every pin rule met with the pins placed by the flow's pin script; the spoiled floorplan fails 10 items | CI emulation (`.ci/run` in a fresh clone, empty HOME), step `floorplan-top` on the top's floorplan with the tile's early views; `release_5`, own checks | f047329; c499328 | met at the floorplan, on the placed top of `release_4` (28 of 28 items) and on the final top of `release_5` (own check `floorplan-top`) |
 | Line and branch coverage | 90% each | 100% of lines (1,388) and branches (403) | `release_5`, sign-off run `emtf_top` | c499328 | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20; top 26 of 30 and 20 of 20; the top's four survivors and the tile's survivor 101 are shown without effect by reading (`tb/README.rst` section 5), the tile's 97 is open | `release_2`, both sign-off runs; `release_5`, the top's sign-off run (the same four survivors) | 61459d2; c499328 | met, with no margin at the top |
@@ -238,10 +238,12 @@ The following are known and not yet answered.
   98.9 ps apart at SS (goal 50 ps), against 45.0 ps on run 14 with the same
   clock stage and the RTL before a89b871. The flops behind the first key
   entry gate of station 0 in each key slot arrive about 85 ps after the
-  gated median. Why the clock stage left these gates late on the new
-  placement was not found, and its mend needs the top's tree, route and
-  ECO again (about 5 hours). The ECO stage's move of port registers' gates
-  takes only the gates of port registers.
+  gated median. The clock stage moved these gates in every delay round,
+  late and early in turn, and its last round moved them from 135 ps late
+  with no round after it to measure the result (`runs/release_5.rst`
+  section 7). A mend there needs the top's tree, route and ECO again (about
+  5 hours). The ECO stage moves only the gates of late port registers, so
+  it does not mend this.
 - The final tile needs no ECO. The tile's ECO stage is tested on a
   deliberate hold miss (74 cells, run `emtf_tile_eco_3`): split as the
   top's, it routed the whole tile from its guides with no marker in 1 h 41
