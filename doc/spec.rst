@@ -536,22 +536,24 @@ waiting group delays it by one link cycle beyond these bounds.
 
 These bounds hold for crossings 15 link cycles apart. After a frame error that
 cuts a crossing with hits to k slots, later runs start up to 30 - 2k cycles
-late until a crossing without hits, and the delays of short crossings in a
-row add up. A crossing cut short leaves within 117 cycles of the link edge at
-which its 15th slot would have come, plus the delay left by the short
-crossings before it. The next crossing ends 2k core cycles after the short
+late until two crossings without hits in a row, and the delay of each later
+short crossing adds to it. A crossing cut short leaves within 117 cycles of
+the link edge at which its 15th slot would have come, plus the delay left by
+the short crossings before it. The next crossing ends 2k core cycles after the short
 one at a 2:1 clock ratio, but its sweep and its network run wait for the
 short crossing's sweep and its 30-cycle run, and each later sweep and run
 again takes one crossing period, so the delay passes from run to run
 unchanged. With ``core_clk`` at exactly twice ``link_clk`` and three tracks in
 every crossing, a crossing's last track word leaves 106 core cycles after its
 last hit word before such an error, and 106 + (30 - 2k) cycles after it from
-then on. A cut to fewer than four slots, or two or three short crossings in a
-row, can bring the next crossings onto unreleased slots instead, and they are
-dropped with the ring overflow flag (section 7.2), so for the crossings after
-the short one the worst case is k = 4, with 128 core cycles. A crossing with
-hits but without tracks is still swept, and sweeps catch up by only one cycle
-per crossing, so the first crossing without hits ends the delay. At a core
+then on. A cut to fewer than four slots, two or three short crossings in a
+row, or a short crossing while an earlier delay lasts, can bring the next
+crossings onto unreleased slots instead, and they are dropped with the ring
+overflow flag (section 7.2), so after a single short crossing with no earlier
+delay the worst case is k = 4, with 128 core cycles. A crossing with hits but
+without tracks is still swept, and sweeps catch up by only one cycle per
+crossing. A crossing without hits frees only the tile bank of its own parity,
+so one can leave part of the delay, which passes on as before. At a core
 faster than twice the link, the delay drains by each crossing's excess over
 30 core cycles. The requirements bound the latency of a crossing without
 contention, which these cases are not.
