@@ -268,7 +268,10 @@ gated flops' median arrival, about 470 to 530 ps at SS, is therefore the
 target, and every other class is moved to it rather than the reverse:
 
 - ungated flops get delay buffers ahead of them on their leaf net, one at a
-  time, until their mean arrival is within 12 ps of the target. A group
+  time, until their mean arrival is within 12 ps of their own target, the
+  middle of the gated flops' range where that is later than the median. The
+  slot gates' flops stay 30 to 40 ps after the median, and every gated flop
+  is to be within 50 ps of every ungated one (see the goal below). A group
   whose sinks lie more than 40 um apart gets a delay buffer for each cluster
   of sinks, so that no delay buffer drives a long wire,
 - an SRAM clock pin joins the nearest ungated leaf net and is delayed with
@@ -277,7 +280,10 @@ target, and every other class is moved to it rather than the reverse:
   and two of them on one driver with 14 flops gave 80.6 ps of clock slew at
   TT in run ``emtf_top_9``,
 - a unit gate whose flops are late by more than 45 ps moves to a tree net
-  within 40 um that arrives the gate's subtree delay before the target,
+  within 40 um that arrives the gate's subtree delay before the target. Only
+  nets of the tree builder and of the clock net repair qualify, never a delay
+  buffer's net, and a net takes at most four gates in one pass, since its
+  arrival was measured without them,
 - a unit gate whose flops are early by more than 12 ps gets delay buffers
   ahead of its clock pin, one at a time, since no net of the trunk arrives
   later than the leaf level,
@@ -298,7 +304,14 @@ derates; the own check ``clock-classes`` reads it (``runs/checks.rst``
 section 5).
 
 Moving pins loads the tree, so the target is measured again and the steps
-repeated until nothing moves. The clock stage writes the figures of each
+are repeated in rounds until nothing moves, at most six. Each round moves
+unit gates whose flops are more than 15 ps late again, and a move is
+measured in the next round. A unit gate that lands more than 5 ps further
+from its wanted time than on the best net measured for it goes back to that
+net and stays there, and no unit gate takes more than three new nets. In
+the last round gates may only go back, so the stage never ends on a move
+that it has not measured. Delay buffers left without a load by a move are
+removed before each round. The clock stage writes the figures of each
 class into its log. The table below gives them for run ``emtf_top_10``
 (commit 7d15a8b) at SS with placement parasitics, before timing repair.
 

@@ -4,9 +4,10 @@
 # The tree builder runs with -no_insertion_delay and balances each net on its
 # own. Every sink class is then brought to one target arrival per clock: the
 # median arrival of the flops behind unit gates. Ungated flops and SRAM clock
-# pins get delay buffers ahead of them, a unit gate far off the target moves
-# to a nearby net that arrives its subtree delay before it, and each tile
-# root gate to the net that puts the tile's flops on the target. Method and
+# pins get delay buffers ahead of them, up to the middle of the gated flops'
+# range where that is later, a unit gate far off the target moves to a
+# nearby net that arrives its subtree delay before it, and each tile root
+# gate to the net that puts the tile's flops on the target. Method and
 # figures are in the specification's clocking section.
 
 set ::block [ord::get_db_block]
@@ -21,6 +22,12 @@ proc centre {box} {
 
 proc is_repeater {master} {
   return [regexp {^(BUF|INV|CKINV)} [$master getName]]
+}
+
+# Delay buffers of this stage. insert_buffer puts a new buffer in the
+# hierarchy of the pins that it drives, so the name is matched at its end.
+proc is_delay_buffer {inst} {
+  return [regexp {(^|/)emtf_clock_delay_\d+$} [$inst getName]]
 }
 
 # Timer pin of a database pin. The database names carry escapes that a
@@ -135,7 +142,7 @@ proc survey {clock} {
     }
     set source [driver $net]
     if {$source ne "" && [is_repeater [[$source getInst] getMaster]]
-        && ![string match emtf_clock_delay* [[$source getInst] getName]]} {
+        && ![is_delay_buffer [$source getInst]]} {
       lappend candidates [list $net [arrival $source] [centre [[$source getInst] getBBox]]]
     }
   }
@@ -191,6 +198,54 @@ proc move_pin {iterm net} {
 }
 
 # -----------------------------------------------------------------------------
+# Measured positions of moved gates
+# -----------------------------------------------------------------------------
+# A move is judged in the next round, once the tree has been loaded and
+# repaired again. Every unit gate keeps the net on which it was measured
+# nearest its wanted time. A gate that has moved and lands more than 5 ps
+# further off than there goes back to that net and moves no more, and no
+# gate takes more than three new nets. In the last round moved gates may
+# only go back, so no move is left unmeasured. Root gates sit on nets that
+# the clock net repair rebuilds in every round, so a net measured earlier is
+# not the same place later, and they keep no record.
+set ::gate_best       [dict create]
+set ::gate_moves      [dict create]
+set ::gate_move_limit 3
+set ::gate_moves_open 1
+
+proc record_position {inst clock_pin error} {
+  set name [$inst getName]
+  if {![dict exists $::gate_best $name] || abs($error) < abs([lindex [dict get $::gate_best $name] 1])} {
+    dict set ::gate_best $name [list [[$clock_pin getNet] getName] $error]
+  }
+}
+
+# 1: the gate went back to its best net; 0: it may move; -1: it stays
+proc settle {inst clock_pin error} {
+  set name [$inst getName]
+  if {![dict exists $::gate_moves $name]} {
+    return [expr {$::gate_moves_open ? 0 : -1}]
+  }
+  lassign [dict get $::gate_best $name] best_name best_error
+  set best_net [$::block findNet $best_name]
+  if {abs($error) > abs($best_error) + 5.0 && $best_net ne "NULL" && $best_net ne [$clock_pin getNet]} {
+    utl::info FLW 952 [format "%s %.1f ps off after %d moves: back to %s, measured %.1f ps off there" \
+      $name $error [dict get $::gate_moves $name] $best_name $best_error]
+    move_pin $clock_pin $best_net
+    dict set ::gate_moves $name $::gate_move_limit
+    return 1
+  }
+  if {!$::gate_moves_open || [dict get $::gate_moves $name] >= $::gate_move_limit} {
+    return -1
+  }
+  return 0
+}
+
+proc count_move {inst} {
+  dict incr ::gate_moves [$inst getName]
+}
+
+# -----------------------------------------------------------------------------
 # Tile insertion delay
 # -----------------------------------------------------------------------------
 # The tile's flops are clocked between the slow view's min and max
@@ -229,6 +284,7 @@ foreach cell [get_cells *] {
 
 set clocks {core_clk link_clk}
 set target [dict create]
+set ungated_target [dict create]
 set ::delay_count 0
 foreach clock $clocks {
   lassign [survey $clock] gates groups candidates
@@ -245,12 +301,17 @@ foreach clock $clocks {
 # driver lies within 40 um and arrives at the target less the gate's subtree
 # delay, within 10 ps, or to the net nearest that time if it halves the miss.
 # Gates move only locally: a move onto a far net of the trunk adds its wire
-# and load to every branch below that net. Each round of the delay steps
+# and load to every branch below that net. A net takes at most four gates in
+# one pass, since its arrival was measured without them and dozens of gates
+# within 40 um can pick the same net. Delay buffers never take a gate: a
+# BUFx2 with eleven gates on it gives them about 180 ps of clock slew and
+# puts their flops about 90 ps after the target. Each round of the delay steps
 # below moves the gates whose flops are more than 15 ps late in the same way,
 # once the delay buffers and root gates have loaded the tree; early gates
 # get delay buffers instead.
 proc place_gates {clocks target {limit 45.0} {late_only 0}} {
   set moved 0
+  set taken [dict create]
   foreach clock $clocks {
     lassign [survey $clock] gates groups candidates
     foreach gate $gates {
@@ -262,7 +323,15 @@ proc place_gates {clocks target {limit 45.0} {late_only 0}} {
       set clock_pin [$gate findITerm CLK]
       set wanted [expr {[dict get $target $clock] - $delay}]
       set error [expr {[arrival $clock_pin] - $wanted}]
+      record_position $gate $clock_pin $error
       if {abs($error) <= $limit || ($late_only && $error < 0)} {
+        continue
+      }
+      set state [settle $gate $clock_pin $error]
+      if {$state > 0} {
+        incr moved
+      }
+      if {$state} {
         continue
       }
       # A pin on a net arrives a few ps after the net's driver.
@@ -270,6 +339,9 @@ proc place_gates {clocks target {limit 45.0} {late_only 0}} {
       set near {}
       foreach candidate $candidates {
         set place [lindex $candidate 2]
+        if {[dict exists $taken [lindex $candidate 0]] && [dict get $taken [lindex $candidate 0]] >= 4} {
+          continue
+        }
         if {abs([lindex $place 0] - [lindex $location 0]) + abs([lindex $place 1] - [lindex $location 1]) <= 40 * $::dbu} {
           lappend near $candidate
         }
@@ -290,6 +362,8 @@ proc place_gates {clocks target {limit 45.0} {late_only 0}} {
       utl::info FLW 950 [format "%s %.1f ps off, %d flops, subtree %.1f ps: to a net at %.1f ps" \
         [$gate getName] $error [llength [lindex $measured 1]] $delay [lindex $best 1]]
       move_pin $clock_pin [lindex $best 0]
+      count_move $gate
+      dict incr taken [lindex $best 0]
       incr moved
     }
   }
@@ -337,7 +411,7 @@ proc place_root_gates {target tile_latency} {
     set gate_delay [expr {[arrival $tile_pin] - [arrival $clock_pin]}]
     set wanted [expr {[dict get $target core_clk] - $tile_latency - $gate_delay}]
     set error [expr {[arrival $clock_pin] - $wanted}]
-    if {abs($error) <= 15.0} {
+    if {abs($error) <= 15.0 || !$::gate_moves_open} {
       continue
     }
     # Only nets within 60 um serve: a far net of the trunk brings its wire
@@ -734,11 +808,61 @@ estimate_parasitics -placement
 
 # The delay buffers and moved root gates load the tree, which moves the gated
 # flops' median, so the target is measured again and the steps repeated.
-for {set round 0} {$round < 5} {incr round} {
-  foreach clock $clocks {
-    dict set target $clock [median [gated_arrivals $clock]]
+# A gate that moves leaves the delay buffers ahead of its old clock pin
+# without a load. They are removed before each measurement.
+proc remove_idle_delays {} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$::block getInsts] {
+      if {![is_delay_buffer $inst]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      set loads 0
+      if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr loads
+          }
+        }
+      }
+      if {$loads} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set found 1
+    }
   }
-  set added [delay_ungated $clocks $target]
+  return $removed
+}
+
+# The last round only returns moved gates to their best nets, so every move
+# of a gate to a new net is measured in a later round.
+set rounds 6
+for {set round 0} {$round < $rounds} {incr round} {
+  set ::gate_moves_open [expr {$round < $rounds - 1}]
+  set idle [remove_idle_delays]
+  if {$idle} {
+    utl::info FLW 955 "round $round: $idle delay buffers without a load removed"
+    estimate_parasitics -placement
+  }
+  # Ungated flops and SRAM clock pins aim at the middle of the gated flops'
+  # range where that is later than their median. The candidate merge's slot
+  # gates, whose subtrees take about 165 ps, stay 30 to 40 ps after the
+  # median, and every gated flop is to be within 50 ps of every ungated one.
+  foreach clock $clocks {
+    set gated [gated_arrivals $clock]
+    dict set target $clock [median $gated]
+    set middle [expr {([tcl::mathfunc::min {*}$gated] + [tcl::mathfunc::max {*}$gated]) / 2.0}]
+    dict set ungated_target $clock [expr {max($middle, [dict get $target $clock])}]
+  }
+  set added [delay_ungated $clocks $ungated_target]
   set delayed [delay_gates $clocks $target]
   set moved [place_root_gates $target $tile_latency]
   estimate_parasitics -placement
@@ -752,12 +876,20 @@ for {set round 0} {$round < 5} {incr round} {
     repair_clock_nets
     estimate_parasitics -placement
   }
-  utl::info FLW 931 [format "round %d: targets %.1f and %.1f ps, %d delay buffers at flops, %d at gates, %d root and unit gates moved" \
-    $round [dict get $target core_clk] [dict get $target link_clk] $added $delayed $moved]
+  utl::info FLW 931 [format "round %d: targets %.1f and %.1f ps (ungated %.1f and %.1f ps), %d delay buffers at flops, %d at gates, %d root and unit gates moved" \
+    $round [dict get $target core_clk] [dict get $target link_clk] \
+    [dict get $ungated_target core_clk] [dict get $ungated_target link_clk] $added $delayed $moved]
   if {!$added && !$delayed && !$moved} {
     break
   }
 }
+if {$round == $rounds} {
+  set added [delay_ungated $clocks $ungated_target]
+  set delayed [delay_gates $clocks $target]
+  utl::info FLW 931 [format "closing: %d delay buffers at flops, %d at gates" $added $delayed]
+}
+set idle [remove_idle_delays]
+utl::info FLW 955 "closing: $idle delay buffers without a load removed"
 
 # -----------------------------------------------------------------------------
 # Tree figures
@@ -776,6 +908,22 @@ foreach clock $clocks {
     if {[llength $values]} {
       utl::info FLW 934 [format "%s %s flops: %d, %.1f to %.1f ps, median %.1f ps" $clock $name \
         [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [median $values]]
+    }
+  }
+}
+foreach clock $clocks {
+  lassign [survey $clock] gates groups candidates
+  foreach gate $gates {
+    set measured [gate_delay $gate]
+    if {$measured eq ""} {
+      continue
+    }
+    set error [expr {[mean [lindex $measured 1]] - [dict get $target $clock]}]
+    if {abs($error) > 25.0} {
+      set name [$gate getName]
+      set moves [expr {[dict exists $::gate_moves $name] ? [dict get $::gate_moves $name] : 0}]
+      utl::info FLW 954 [format "%s flops %.1f ps off the target after %d moves, clock pin on %s" \
+        $name $error $moves [[[$gate findITerm CLK] getNet] getName]]
     }
   }
 }

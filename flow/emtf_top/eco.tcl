@@ -108,7 +108,7 @@ proc clock_of {net} {
 set far_limit [expr {40 * $dbu}]
 set moved_sinks 0
 foreach inst [$block getInsts] {
-  if {![string match emtf_clock_delay_* [$inst getName]]} {
+  if {![regexp {(^|/)emtf_clock_delay_\d+$} [$inst getName]]} {
     continue
   }
   set net [[$inst findITerm Y] getNet]
