@@ -327,6 +327,15 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - 0
      - 0
      - 9,458 (23.6%)
+   * - clock-stage trials 1 to 4 on ``release_5``'s placement (record ``release_6.rst``, section 2)
+     - 919fe91 and trial edits
+     - clock tree without repair; gated and ungated ``core_clk`` flops 38.6, 55.7, 40.2 and 51.6 ps apart at the stage (97.9 ps in ``release_5``); trial 3 is 919fe91
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
    * - ``emtf_tile_eco``
      - 3b0dd41
      - ECO on the database of ``emtf_tile_4``, route stopped at 15 GB in its second pass
@@ -525,5 +534,7 @@ The following records give the cause and fix of each run that changed the flow.
      - release run 4, the RTL of a89b871: tile signed off again, top through its route and the ECO's repair session, ECO route unfinished in two sessions
    * - ``release_5.rst``
      - release run 5, ``make signoff`` of b324a52 from an empty build folder: tile signed off with and without ``--release``; the top's first sign-off failed on three faults of its ECO stage, mended in c499328, whose ECO stage then ran again, and the top signed off with and without ``--release``
+   * - ``release_6.rst``
+     - the top's clock stage left gated and ungated flops 98.9 ps apart because late gates took delay buffers' nets; four clock-stage trials on release run 5's placement; release run 6 of the mended stage
    * - ``emtf_tile_signoff_1.rst``
      - first full sign-off run of the tile on the capped route: 19 checks pass

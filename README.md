@@ -235,15 +235,14 @@ The following are known and not yet answered.
   (`runs/power_ratio.rst`). The 240 key-table entry gates now sit at the
   clock root.
 - On release run 5's top the gated and ungated `core_clk` flops are up to
-  98.9 ps apart at SS (goal 50 ps), against 45.0 ps on run 14 with the same
-  clock stage and the RTL before a89b871. The flops behind the first key
-  entry gate of station 0 in each key slot arrive about 85 ps after the
-  gated median. The clock stage moved these gates in every delay round,
-  late and early in turn, and its last round moved them from 135 ps late
-  with no round after it to measure the result (`runs/release_5.rst`
-  section 7). A mend there needs the top's tree, route and ECO again (about
-  5 hours). The ECO stage moves only the gates of late port registers, so
-  it does not mend this.
+  98.9 ps apart at SS (goal 50 ps). The clock stage's list of nets that a
+  late gate may take left out its own delay buffers by a name that most of
+  them do not carry, so late gates took the nets of BUFx2 delay buffers,
+  ten or eleven on one, and its last round moved them with nothing to
+  measure the move (`runs/release_6.rst` section 1). The clock stage of
+  919fe91 mends this and reads 40.2 ps at the stage on release run 5's
+  placement, against 97.9 ps before; its final layout and
+  `clock-classes` on it come from release run 6, which has not finished.
 - The final tile needs no ECO. The tile's ECO stage is tested on a
   deliberate hold miss (74 cells, run `emtf_tile_eco_3`): split as the
   top's, it routed the whole tile from its guides with no marker in 1 h 41
