@@ -549,8 +549,8 @@ waiting group delays it by one link cycle beyond these bounds.
 
 These bounds hold for crossings 15 link cycles apart. After a frame error that
 cuts a crossing with hits to k slots, later runs start up to 30 - 2k cycles
-late until two crossings without hits in a row, and the delay of each later
-short crossing adds to it. A crossing cut short leaves within 117 cycles of
+late until two crossings of 15 slots without hits in a row, and the delay of
+each later short crossing adds to it. A crossing cut short leaves within 117 cycles of
 the link edge at which its 15th slot would have come, plus the delay left by
 the short crossings before it. The next crossing ends 2k core cycles after the short
 one at a 2:1 clock ratio, but its sweep and its network run wait for the
