@@ -648,6 +648,22 @@ def review_case():
         stream.crossing()
         part("review.late_rows", muon(3, zone_strip(3 + tile_index % 3, tile_index, 24), 1, (0, 1, 2, 3),
                                       details(rng, 4), BANK))
+
+    # bank reuse behind delayed sweeps: a crossing ending in slot 14, one with
+    # a single hit, one cut to four slots, one with muons in zones 2 and 3
+    # only, an empty one, and one whose replay reuses the bank of the zone 2
+    # and 3 muons while their sweep, held back by the spacing, still reads it
+    stream.crossing()
+    late = traffic(rng) + [HitSpec(0, 2, zone_strip(k % 7, 4 + k // 7, 30), *details(rng, 1)[0])
+                           for k in range(SLOTS - 1)]
+    part("review.bank_cut", late)
+    part("review.bank_cut", [HitSpec(1, 0, zone_strip(3, 3, 20), *details(rng, 1)[0])])
+    part("review.bank_cut", traffic(rng), slots=4)
+    part("review.bank_cut", muon(3, zone_strip(5, 2, 24), 0, (0, 1, 2, 3), details(rng, 4), BANK)
+         + muon(3, zone_strip(6, 6, 24), 1, (0, 1, 2, 3), details(rng, 4), BANK)
+         + muon(2, zone_strip(6, 4, 24), 2, (0, 1, 2, 3), details(rng, 4), BANK))
+    stream.crossing()
+    part("review.bank_cut", traffic(rng))
     stream.finish()
     return Case("review", stream, parts=parts)
 
@@ -926,6 +942,8 @@ def reset_case(name, plans, seed):
     'chain K'     a link reset in slot 5 and a core reset K link cycles after
                   the link reset rises, where the handshake ends
     'overlap D'   a link reset in slot 5 and a core reset D link cycles later
+    'dropped N'   slot N of a crossing, with a changing write in the reset's
+                  own line, which reaches the core with the reset request
     """
     rng = random.Random(seed)
     stream = Stream()
@@ -943,7 +961,7 @@ def reset_case(name, plans, seed):
         else:
             span = (length or LINK_RESET_MIN) + FRAME_AFTER_RESET
         second = None
-        if place.startswith("slot") or place.startswith("lane"):
+        if place.split()[0] in ("slot", "lane", "dropped"):
             line = stream.line + int(place.split()[1])
         elif place.split()[0] in ("chain", "overlap"):
             line = stream.line + 5
@@ -979,15 +997,17 @@ def reset_case(name, plans, seed):
             while stream.line < resume:
                 stream.idle(1)
             del stream.lines[resume:]
+            if place.startswith("dropped"):
+                stream.put(line, 0, config_word(0, ADDR_THRESHOLD + 1, RESET_THRESHOLD))
         access = stream.crossing(access_hits(), configs=access_configs)
-        label = place.split()[0] if quick or place.startswith("quiet") else place.replace(" ", "_")
+        label = place.split()[0] if quick or place.split()[0] in ("quiet", "dropped") else place.replace(" ", "_")
         parts.setdefault(f"{name}.{label}", []).append(access)
         if quick:
             parts[f"{name}.{label}"].append(stream.crossing(traffic(rng)))
             continue
         for _ in range(3):
             parts[f"{name}.{label}"].append(stream.crossing(traffic(rng)))
-        if place.startswith("quiet"):
+        if place.split()[0] in ("quiet", "dropped"):
             stream.crossing(configs=[(7, 0, ADDR_THRESHOLD + 1, 16)])
         full = full_load(rng, track_shapes(rng), range(ROWS))
         check_full_load(full, range(ROWS))
@@ -1011,7 +1031,8 @@ def build_cases():
                                        (LINK_RESET, LINK_RESET_MIN, "slot 7")]
                         + [(LINK_RESET, 0, f"transfer {k}") for k in LINK_TRANSFERS]
                         + [(LINK_RESET, 0, f"lane {k}") for k in range(SLOTS)]
-                        + [(LINK_RESET, 0, f"chain {k}") for k in range(9, 17)], 31),
+                        + [(LINK_RESET, 0, f"chain {k}") for k in range(9, 17)]
+                        + [(LINK_RESET, 0, "dropped 6"), (LINK_RESET, LINK_LENGTH, "dropped 12")], 31),
              reset_case("reset_core", [(CORE_RESET, 0, "sweep"), (CORE_RESET, CORE_LENGTH, "next"),
                                        (CORE_RESET, 0, "network"), (CORE_RESET, 64, "output"),
                                        (CORE_RESET, CORE_RESET_MIN, "next")]
@@ -1029,7 +1050,8 @@ STRESS_FAULTS = {
 }
 
 RESET_LINK_FAULTS = {
-    "reset_link.quiet": {"writes_lost_at_link_reset"},
+    "reset_link.quiet":   {"writes_lost_at_link_reset"},
+    "reset_link.dropped": {"word_at_link_reset_taken"},
 }
 
 CHECKS = {"config": CONFIG_FAULTS, "protocol": PROTOCOL_FAULTS, "review": REVIEW_FAULTS,

@@ -157,6 +157,12 @@ def parse(lines, events=(), faults=frozenset()):
     for line, (frame, lanes) in enumerate(lines):
         if line in reset_at:
             event = reset_at[line]
+            if "word_at_link_reset_taken" in faults:
+                for lane, word in enumerate(lanes):
+                    if word_field(word, 63, 62) == KIND_CONFIG and word_field(word, 61, 60) == lane:
+                        writes.append(ConfigWrite(line, epoch, lane, word_field(word, 59, 48),
+                                                  word_field(word, 31, 0)))
+                        break
             if side.crossing is not None and side.crossing.complete_line < 0:
                 side.crossing.truncated = True
             side.close(line - 1)
