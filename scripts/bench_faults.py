@@ -73,6 +73,16 @@ FAULTS = [
           "status_pending_q <= (status_pending_q && !send_status) || status_request;",
           "+test=protocol",
           ("is 8028000000000000; expected",)),
+    Fault("bank_reused_early", "rtl/replay.sv",
+          "bank_busy_q[b] <= 1'b1;",
+          "bank_busy_q[b] <= 1'b0;",
+          "+test=review +link_step_ps=50",
+          ("; expected 409edfe220f1f000",)),
+    Fault("running_at_link_restart", "rtl/replay.sv",
+          "assign core_running = running_q && !core_clear;",
+          "assign core_running = running_q || !core_clear;",
+          "+test=reset_link",
+          ("; expected 50014c5921672000",)),
 ]
 
 SELECT = """\

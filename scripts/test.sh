@@ -164,6 +164,7 @@ start function-tile signoff run signoff/emtf_tile.toml --only "$function_checks"
 start function-top signoff run signoff/emtf_top.toml --only "$function_checks" \
   --out build/signoff/test.emtf_top.function
 start unit-benches scripts/unit_benches.sh
+start bench-faults python3 scripts/bench_faults.py --out build/bench_faults -j 2
 step place-tile make place-tile
 
 # The spoiled unit benches start after the clean ones to stay on two threads.
@@ -219,6 +220,7 @@ finish scan-spoiled chain_short fails
 finish reset-tile
 finish reset-top
 finish unit-spoiled unit_caught fails
+finish bench-faults
 step spoil-reset python3 tests/cases/spoil_reset.py "$tile/1_2_yosys.v" core_rst_n "$checks/tile_spoiled_reset.v"
 step_fails reset-spoiled "FAIL: " "unknown values on control outputs after reset" -- \
   python3 scripts/reset_xsim.py --top emtf_tile --out "$checks/reset_spoiled" "$checks/tile_spoiled_reset.v"
