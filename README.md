@@ -310,6 +310,13 @@ The following are known and not yet answered.
   bench once, with no track group leaving (protocol case); around groups
   they are tested only in the unit bench of `track_tx`, which drives
   `track_tx` alone at a 2:1 clock ratio.
+- A configuration word presented in the link cycle in which a link reset
+  asserts reaches the core together with the reset request, because its
+  write pointer and the request cross through synchronizers of the same
+  depth, and is dropped. In silicon either synchronizer can settle a cycle
+  later, so the word can also be applied. The bench's `reset_link.dropped`
+  part, which catches a core that runs on in the request's first cycle,
+  relies on the outcome of the zero-delay simulations.
 - At a link slower than half the core frequency, the rule of the
   specification, section 8.2, that a core reset must not fall before the
   first crossing processed in full after the previous one rests on reading
@@ -357,7 +364,7 @@ with pytest, and rumur for the protocol models.
 
 | Command          | What it does                                                          |
 |------------------|-----------------------------------------------------------------------|
-| `make test`      | the test command: bench and sign-off checks of the sources, tile flow to placement, top flow to its floorplan, early sign-off of both levels, floorplan checks of both levels and scan checks |
+| `make test`      | the test command: bench and sign-off checks of the sources, the bench's planted faults, tile flow to placement, top flow to its floorplan, early sign-off of both levels, floorplan checks of both levels and scan checks |
 | `make model`     | the Murphi protocol models (outside CI)                               |
 | `make bench`     | the top-level bench under `signoff`                                   |
 | `make bench-faults` | planted faults in a copy of the RTL, each of which the bench's checks must catch (about 4 minutes) |
