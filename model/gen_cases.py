@@ -372,6 +372,12 @@ def traffic(rng, zones=(0, 1, 3), stations=TRACK_STATIONS):
     return hits
 
 
+def late_hits(rng):
+    """Traffic plus 14 station 0 singles, so that lane 0 carries hits to slot 14."""
+    return traffic(rng) + [HitSpec(0, 2, zone_strip(k % 7, 4 + k // 7, 30), *details(rng, 1)[0])
+                           for k in range(SLOTS - 1)]
+
+
 def status_crossing(stream, parts, label, slots=(0,)):
     first = stream.crossing(configs=[(slot, 0, ADDR_STATUS, 0) for slot in slots])
     parts[label] = [first]
@@ -566,9 +572,7 @@ def review_case():
     stream.crossing()
 
     # R8 late-ending crossing, early-ending crossing, weight write pending
-    late = traffic(rng) + [HitSpec(0, 2, zone_strip(k % 7, 4 + k // 7, 30), *details(rng, 1)[0])
-                           for k in range(15 - 1)]
-    late_first = part("review.r8_late_early", late)
+    late_first = part("review.r8_late_early", late_hits(rng))
     part("review.r8_late_early", traffic(rng), slots=SLOTS)
     for _ in range(12):
         stream.crossing()
@@ -622,9 +626,7 @@ def review_case():
     # followed at once by two more that reuse and clear the banks
     bank_first = stream.line
     for _ in range(3):
-        late = traffic(rng) + [HitSpec(0, 2, zone_strip(k % 7, 4 + k // 7, 30), *details(rng, 1)[0])
-                               for k in range(SLOTS - 1)]
-        part("review.bank_wait", late)
+        part("review.bank_wait", late_hits(rng))
     part("review.bank_wait", muon(3, zone_strip(5, 4, 24), 0, (0, 1, 2, 3), details(rng, 4), BANK)
          + muon(3, zone_strip(6, 1, 20), 2, (1, 2, 3), details(rng, 3), BANK))
     part("review.bank_wait", traffic(rng))
@@ -654,9 +656,7 @@ def review_case():
     # only, an empty one, and one whose replay reuses the bank of the zone 2
     # and 3 muons while their sweep, held back by the spacing, still reads it
     stream.crossing()
-    late = traffic(rng) + [HitSpec(0, 2, zone_strip(k % 7, 4 + k // 7, 30), *details(rng, 1)[0])
-                           for k in range(SLOTS - 1)]
-    part("review.bank_cut", late)
+    part("review.bank_cut", late_hits(rng))
     part("review.bank_cut", [HitSpec(1, 0, zone_strip(3, 3, 20), *details(rng, 1)[0])])
     part("review.bank_cut", traffic(rng), slots=4)
     part("review.bank_cut", muon(3, zone_strip(5, 2, 24), 0, (0, 1, 2, 3), details(rng, 4), BANK)

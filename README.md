@@ -165,8 +165,8 @@ views, so they are estimates.
 
 | Target | Limit | Measured | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Throughput | 30 core cycles a crossing | 30 | `release_5`, bench check of both sign-off runs | b324a52 (tile), c499328 (top) | met |
-| Latency after the last hit word | 120 core cycles | 107 (budget 117) | same | b324a52 (tile), c499328 (top) | met |
+| Throughput | 30 core cycles a crossing | 30 | `release_5`, bench check of both sign-off runs; the top's present bench, sign-off run `i42.top.function` | b324a52 (tile), c499328 (top); aa5bf8e | met |
+| Latency after the last hit word | 120 core cycles | 107 (budget 117) | same | b324a52 (tile), c499328 (top); aa5bf8e | met |
 | Tile setup at SS, 0.8316 ns | WNS 0 at sign-off, -42 ps at placement | +10.6 ps at sign-off (run `emtf_tile_4`: +19.8 ps), as in `release_2` | `release_5`, sign-off run `emtf_tile` | b324a52 | met |
 | Tile hold at SS and FF | 0 | +0.9 ps at FF, +23.9 ps at SS | same | b324a52 | met |
 | Top setup at SS | WNS 0 at sign-off, within about 5% at placement | +13.9 ps at sign-off after 4 flavour swaps on the ECO's route; -11.3 ps on that route before them and -18.5 ps after repair at global route, both in the flow's view with 25 ps of extra margin at the tiles' clock pins | `release_5`, sign-off run `emtf_top` (second ECO); flow logs | c499328 | met |
@@ -186,8 +186,8 @@ views, so they are estimates.
 | SLVT share of cells | at most 35% | 24.4% (88,550 of 363,332) | same | c499328 | met |
 | Tile floorplan (aspect 1.0 to 1.2, 54%, keep-out, pin sides, M1 to M6) | as specified | 100.5 x 93.7 um die, 53.9% at the start and 59.1% routed (fill and taps aside); the floorplan check passes in `make test` | `release_5`, own checks; CI | b324a52 | met |
 | Top floorplan (two rows of four tiles facing the spine, north R0 and south R180, channels within 12 um, image SRAMs MY and weight SRAM R0, lanes west and tracks east, M1 to M7) | as specified | channels of 9.948 to 10.044 um between tiles and 10.0 um between image SRAMs, columns within 0.036 um, every pin rule met with the pins placed by the flow's pin script; the spoiled floorplan fails 10 items | CI emulation (`.ci/run` in a fresh clone, empty HOME), step `floorplan-top` on the top's floorplan with the tile's early views; `release_5`, own checks | f047329; c499328 | met at the floorplan, on the placed top of `release_4` (28 of 28 items) and on the final top of `release_5` (own check `floorplan-top`) |
-| Line and branch coverage | 90% each | 100% of lines (1,388) and branches (403) | `release_5`, sign-off run `emtf_top` | c499328 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20; top 26 of 30 and 20 of 20; the top's four survivors and the tile's survivor 101 are shown without effect by reading (`tb/README.rst` section 5), the tile's 97 is open | `release_2`, both sign-off runs; `release_5`, the top's sign-off run (the same four survivors) | 61459d2; c499328 | met, with no margin at the top |
+| Line and branch coverage | 90% each | 100% of lines (1,388) and branches (403) | `release_5`, sign-off run `emtf_top`; 100% of both with the present bench, sign-off run `i42.top.function` | c499328; aa5bf8e | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20; top 26 of 30 and 20 of 20; the top's four survivors and the tile's survivor 101 are shown without effect by reading (`tb/README.rst` section 5), the tile's 97 is open | `release_2`, both sign-off runs; `release_5`, the top's sign-off run (the same four survivors); the top's present bench, sign-off run `i42.top.function` (26 of 30 and 20 of 20, the same four survivors) | 61459d2; c499328; aa5bf8e | met, with no margin at the top |
 | Sign-off | SIGNOFF PASS on each level, and the own checks passing, from one clean-checkout `make signoff` | tile: SIGNOFF PASS (28 checks) with and without `--release`, own checks 12 of 12; top: SIGNOFF PASS with `--release` (30 checks, record 19 of 19) and in the run with `--record` (29 checks), own checks 9 of 11 (partial-load ratio and `clock-classes` missed) | `release_5` | b324a52 (tile), c499328 (top) | sign-off met on each level for the RTL since a89b871; not signed off in full (partial-load ratio, `clock-classes`); the top's part after the first ECO ran in the same clone at c499328, not from an empty folder |
 
 The tile is above the 26,000-cell estimate at every pattern count tried
@@ -296,7 +296,7 @@ The following are known and not yet answered.
 - The bench's check on unknown values cannot fail under Verilator, which has
   no unknown state. Unknown outputs after reset are checked on netlists by the
   four-state reset simulation in Icarus.
-- The top's mutant draw (26 of 30 and 20 of 20 at c30e555 and 61459d2) meets its bar
+- The top's mutant draw (26 of 30 and 20 of 20 at c30e555, 61459d2 and aa5bf8e) meets its bar
   with no margin. Its four survivors (2, 6, 11 and 16) are each shown by
   reading the mutated netlist to leave every output unchanged
   (`tb/README.rst` section 5), so no test can kill them. At the tile (30 of
