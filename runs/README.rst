@@ -327,6 +327,15 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - 0
      - 0
      - 9,458 (23.6%)
+   * - ``release_6`` (record ``release_6.rst``, section 3)
+     - 46a16d2
+     - tile to views and top to its clock tree from a clean clone (arrivals equal to trial 3's); stopped by the end of the session during the top's route, logs lost with the machine
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
    * - clock-stage trials 1 to 4 on ``release_5``'s placement (record ``release_6.rst``, section 2)
      - 919fe91 and trial edits
      - clock tree without repair; gated and ungated ``core_clk`` flops 38.6, 55.7, 40.2 and 51.6 ps apart at the stage (97.9 ps in ``release_5``); trial 3 is 919fe91

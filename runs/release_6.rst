@@ -114,10 +114,64 @@ layout with derates, and release run 5 97.9 and 98.9 ps.
 3 Release run 6
 ===============
 
-Release run ``release_6`` runs in a fresh clone with an empty build folder.
-``make final-tile tile-views place-top NUM_CORES=12`` ran first at commit
-303a00d, from 21:46:14, while the trials above ran. None of these stages
-reads the clock stage's scripts, and their inputs are the same at 919fe91.
-The clone then moved to the head of main, and ``make signoff
-NUM_CORES=12`` ran from there, with make's digests finding the tile and
-the top through placement unchanged.
+Release run ``release_6`` ran ``make signoff NUM_CORES=12`` in a fresh clone
+of 46a16d2 with an empty build folder, on a machine that came up without the
+build cache, so the tile was rebuilt too. It started with ``make final-tile
+tile-views`` beside ``make synth-top``, which stopped at the top's synthesis
+because that reads the tile's slow Liberty view. ``make signoff`` redid it.
+The stage markers were logged at the following times (2026-12-29, UTC).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30
+
+   * - Stage
+     - Marker
+   * - tile synthesis, floorplan, place
+     - 06:59, 07:00, 07:06
+   * - tile clock tree, global route
+     - 07:08, 07:13
+   * - tile route and final stage
+     - 07:58
+   * - tile views
+     - 07:58
+   * - top synthesis, floorplan
+     - 08:01, 08:03
+   * - top place
+     - 08:20
+   * - top clock tree
+     - 08:34
+
+The top's clock stage log (``4_1_cts.log``) gave exactly the figures of
+trial 3, so the placement reproduced ``release_5``'s. It reported these
+arrivals at SS in the stage's own view:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 35
+
+   * - Class
+     - Flops
+     - Arrival, ps (median)
+   * - ``core_clk`` ungated
+     - 184
+     - 487.4 to 506.8 (496.3)
+   * - ``core_clk`` gated
+     - 10,143
+     - 469.6 to 527.6 (483.3)
+   * - ``link_clk`` ungated
+     - 353
+     - 476.8 to 495.1 (490.3)
+   * - ``link_clk`` gated
+     - 637
+     - 477.6 to 494.4 (489.1)
+
+The session that started the run ended during the top's global or detailed
+route, which stopped the run. Nothing later was logged, and the build folder
+and its logs were lost with the machine. The tile's sign-off run, which ran
+beside the top's flow, left no verdict that was read. No final layout of the
+mended clock stage exists, and ``clock-classes`` on a final layout was not
+read, so the figure of ``release_5`` (98.9 ps) stands in ``signoff/pending``.
+From an empty build folder ``make signoff`` takes about nine hours, longer
+than a session, so a release run needs a build folder that survives the
+session or a resume from the last stage marker.

@@ -242,7 +242,8 @@ The following are known and not yet answered.
   measure the move (`runs/release_6.rst` section 1). The clock stage of
   919fe91 mends this and reads 40.2 ps at the stage on release run 5's
   placement, against 97.9 ps before; its final layout and
-  `clock-classes` on it come from release run 6, which has not finished.
+  `clock-classes` on it were not reached: release run 6 stopped during the
+  top's route (`runs/release_6.rst` section 3).
 - The final tile needs no ECO. The tile's ECO stage is tested on a
   deliberate hold miss (74 cells, run `emtf_tile_eco_3`): split as the
   top's, it routed the whole tile from its guides with no marker in 1 h 41
