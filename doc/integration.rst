@@ -68,6 +68,13 @@ whose floorplan is the same, are named as theirs. The design is released with
 one open miss, the partial-load power ratio, and is not signed off in full
 (section 10).
 
+The RTL changed after release 1.0 in one place (a89b871): a status request
+presented in the link cycle in which a status word is launched is answered
+by that word (interface specification, section 7). The last finished layout
+with that RTL is release run ``release_5`` (c499328). It gives SIGNOFF PASS
+at both levels, but its clock tree misses the goal of section 4.2 by more
+than release 1.0's, so it does not replace release 1.0 (section 10.1).
+
 2 Tile
 ======
 
@@ -662,7 +669,8 @@ flops (without derates). The earliest ungated flops are the core reset
 synchronizer's (450.0 ps without derates) and four control registers of
 the replay (452.6 ps). The clock stage moves a gate only to a tree net
 within 40 um, and none near the slot gates arrives early enough; it
-balances an ungated group by its mean arrival.
+balances an ungated group by its mean arrival. The flow at HEAD builds the
+top's tree differently (section 10.1).
 
 Sign-off run ``emtf_top`` of release run 2 measures the clock slew at every
 clock pin and the skew of the port registers. It reads a worst clock slew of
@@ -1072,9 +1080,11 @@ design is released with that miss open and is not signed off in full.
 10.1 Open items
 ---------------
 
-``power_ratio_partial`` stands in signoff/pending, because a project script
-fails on it. The two clock-tree goals are listed here only; the own check
-``clock-classes`` reads the first of them. The table gives the figures of release run ``release_2``.
+``power_ratio_partial`` and ``clock_classes`` stand in signoff/pending,
+because a project script fails on each on the last finished layout. The
+hold-buffer goal is listed here only. The table gives the figures of
+release run ``release_2`` (release 1.0) and of release run ``release_5``
+(c499328, the RTL of a89b871).
 
 .. list-table::
    :header-rows: 1
@@ -1083,56 +1093,37 @@ fails on it. The two clock-tree goals are listed here only; the own check
    * - Item
      - State
    * - ``power_ratio_partial``
-     - 58.1% of full load against 40% (35.255 of 60.718 mW at TT, own checks of release run 2; run 10: 58.0%). Three changes were made for it: the tile's pin and
-       stage gating, the top's replay gates and the root gates' token rule
+     - 58.1% of full load against 40% on release 1.0's layout (35.255 of
+       60.718 mW at TT, own checks of release run 2) and 58.5% on release
+       run 5's. Three changes were made for it: the tile's pin and stage
+       gating, the top's replay gates and the root gates' token rule
        (848928a, 0c859ab). The top's power that does not follow the load
        (``pt_net`` 5.7 mW and the top's clock trunk 4.0 mW, measured on run
        7's clock-stage database) and the tiles' 13-cycle drain hold the
        ratio up, and the levers found add to about 46.5% (run record
        *Partial-load and idle power ratios of top run 7*, section 5).
    * - gated and ungated flops (goal)
-     - Missed. On the final layout of release run 2, at SS with both
-       levels' extracted parasitics and the mode's derates, a ``core_clk``
-       flop behind a unit gate and an ungated one are up to 57.6 ps apart
-       (54.8 ps without derates), against a goal of 50 ps; the own check
-       ``clock-classes`` (12f5f8f) fails on it (section 4.2). The latest
-       gated flops are those of the candidate merge's four slot gates, 26 to
-       31 ps after the gated median. The clock stage, with placement
-       parasitics, had read 49.8 ps between the classes (gated 492.7 to
-       544.9 ps, ungated 495.1 to 513.0 ps), and the gated flops alone then
-       spanned 52.2 ps. A changed clock stage (d569898, run record *emtf_top
-       run 13: slot gates moved to earlier nets in the clock stage*) met the
-       goal on its routed top (40.8 ps) but missed flat hold at FF by 5.8 ps
-       into ``u_tile_7``, and was reverted. With 23 ps of hold uncertainty
-       at the tiles' clock pins (6481f43, merged after the release) run
-       ``emtf_top_14`` met it (45.0 ps) with flat timing and sign-off's
-       slack passing (run record *emtf_top run 14: hold margin at the
-       tiles' inputs*); its whole sign-off run fails routing and DRC at one
-       supply via stack, which the ECO stage removes since 88ec3aa, and no
-       release run has been made with it.
+     - Missed. At SS with both levels' extracted parasitics and the mode's
+       derates, a ``core_clk`` flop behind a unit gate and an ungated one
+       are up to 57.6 ps apart on release 1.0's layout (54.8 ps without
+       derates) and up to 98.9 ps on release run 5's (94.1 ps without),
+       against a goal of 50 ps. The own check ``clock-classes`` reads this
+       figure. On release 1.0 the latest gated flops are those of the candidate merge's
+       four slot gates (section 4.2). On release run 5 they are those behind
+       the first key entry gate of station 0 in each key slot, which its
+       clock stage put on the nets of its own BUFx2 delay buffers, up to
+       eleven gates on one, and moved in its last round with no round after
+       it (run record *Release run 6: the top's clock stage mended for gated
+       and ungated flops*, section 1). The clock stage of 919fe91 mends this
+       for every gate and reads 40.2 ps at the stage on release run 5's
+       placement, with placement parasitics. No final layout of it has been
+       read yet.
    * - hold buffers (goal)
-     - Met: hold repair after the tree inserted 1,224 buffers, against the
-       goal of fewer than 2,000 (run 10: 4,357; release run 1: 4,293),
+     - Met: hold repair after the tree inserted 1,224 buffers on release
+       1.0's layout and 3 on release run 5's, which mended its 1,233
+       endpoints mostly by resizing, against the goal of fewer than 2,000,
        since the clock stage may use ``HB3xp67`` and ``HB4xp67`` at a 6 ps
        margin (9995749).
-
-Four items that stood open before release run 2 pass on it. Flat timing of
-both levels, which failed on release run 1 (setup -18.0 ps, hold -9.6 ps
-at SS, from a tile model whose earliest ``cand_`` clock-to-output was
-24.8 ps late), passes in every mode and corner (setup +7 ps at SS, hold
-+1 ps at FF). Sign-off's hold on the scan input ports, missed by 0.05 ps at
-SS on validation run ``emtf_top_12`` because the flow counted the port
-budgets from a different register than sign-off, reads +25.0 ps at SS on
-the same path (``scan_in[47]``), the worst of the input ports, with
-the 10 ps hold margin that the flow's constraints now keep inside the port
-budgets (section 5). The routed top has no router marker, where run 12 had
-one Corner Spacing marker between two signal nets that the router's own
-count missed, and run ``emtf_top_14``'s ECO route left a patch on M4 12 nm
-under the pad of a VSS via stack (run record *emtf_top run 14*, section 8).
-Since 88ec3aa the ECO stage removes a supply via stack whose pad faces a
-signal shape too closely; a marker between two signal nets still has no
-step that would find and mend it. The view comparison of section 2.4
-passes.
 
 10.2 Sign-off of release run 2
 ------------------------------

@@ -23,120 +23,41 @@ from its abstract.
 
 ## Status
 
-The RTL changed after release 1.0 and runs 13 and 14: since a89b871 a status request
-presented in the link cycle in which a status word is launched is answered
-by that word, so two requests one link cycle apart give one status word
-(interface specification, section 7). Before it, such a pair gave two. The
-unit bench of `track_tx` and the protocol case of the system bench test
-this, and both fail on the earlier line. Both levels sign off
-on it. Release run `release_5` (`runs/release_5.rst`) ran `make signoff
-NUM_CORES=12` on it from an empty build folder at b324a52. The tile gives
-SIGNOFF PASS with 28 checks, with and without `--release`, and its own
-checks pass 12 of 12, with the figures of release 1.0, since no input of the
-tile changed. The top's first sign-off run failed on three faults of the
-ECO stage: its last session wrote the database after extracting it, which
-drops the router's patches (30,494 minimum-area markers on M2), two scan
-chain ends behind clock gates missed port skew (56.7 ps against 41.6 ps at
-SS), and one net that the ECO buffered missed slew (331 ps against
-320 ps). Commit c499328 mends all three in the ECO stage, whose second run
-from the same final database routed the whole top with no marker. On that
-layout the top gives SIGNOFF PASS with 30 checks under `--release` and
-29 checks in the run that renewed `runs/signoff.csv`. Its own checks
-pass except the partial-load ratio and `clock-classes`, which reads
-98.9 ps (goal 50 ps, 102.5 ps ahead of the ECO stage), since four late
-key entry gates of station 0 are left about 85 ps after the gated median by
-the clock stage on this placement. Both stand in `signoff/pending`, so the
-design is not signed off in full. From an empty build folder `make signoff`
-takes about eight and a half hours on twelve threads (release run 5: tile
-1 h 14 min, top through its final stage 3 h 40 min, ECO route 1 h 46 min,
-then the top's views, sign-off run and own checks, about 1 h 40 min). The
-release run's second part ran the top's steps from the ECO stage on at
-c499328 in the same clone, and was not a second `make signoff` from an
-empty folder.
+The design is not signed off in full. The last finished layout is that of
+release run `release_5` (`runs/release_5.rst`), built by `make signoff
+NUM_CORES=12` from an empty build folder at b324a52, whose top ECO stage and
+sign-off ran again at c499328 in the same clone. It carries the RTL of
+a89b871, the last RTL change.
 
-Release 1.0 is commit 61459d2. `make signoff NUM_CORES=12` in a fresh
-clone of it (release run `release_2`, `runs/release_2.rst`) rebuilt both
-levels from RTL to GDS, the top's ECO stage included, built the hand-off
-views and gives SIGNOFF PASS at both levels:
+| Level | Sign-off | Own checks |
+|---|---|---|
+| `emtf_tile` | SIGNOFF PASS, 28 checks, with and without `--release` | 12 of 12 |
+| `emtf_top` | SIGNOFF PASS, 30 checks with `--release` (record 19 of 19) | 9 of 11 |
 
-- the tile with 28 checks: setup +10.6 ps at SS, hold +0.9 ps at FF,
-  clock slew 27.0 ps, static drop 0.29%; its own checks pass 12 of 12, and
-  its timing model agrees with its layout at SS and FF, the corners that
-  the comparison reads;
-- the top with 30 checks: setup +6.9 ps at SS, hold +3.1 ps at FF, clock
-  slew 45.3 ps at TT, port register skew 20.8 and 22.4 ps, static drop
-  1.15% (VDD) and 1.40% (VSS) against 1.8%, no router marker, DRC and LVS
-  clean, mutants 26 of 30 and 20 of 20. Its ECO stage swapped 33 cells
-  between threshold flavours and changed no net.
+The top's own checks miss two limits, and both stand in `signoff/pending`.
+The partial-load power ratio is 58.5% against 40%. On the final layout a
+`core_clk` flop behind a unit gate and an ungated one are up to 98.9 ps
+apart at SS, against the goal of 50 ps (`clock-classes`).
 
-`signoff run NAME.toml --release` on the run's results gives SIGNOFF PASS
-at both levels. The top's own checks pass scan shift through all 51
-chains, the four-state reset, utilization and flat timing of both levels
-in both modes (setup +7 ps at SS, hold +1 ps at FF), the idle ratio
-(11.7%, with no SRAM enabled in the 780 cycles of the idle window), clock
-gating (99.0% of flops), the SLVT share (24.6%) and the IR maps (1.06% and
-0.98% for both levels at 1.25 times full load).
+The flow at HEAD differs from that of `release_5` by one commit (919fe91).
+It mends the cause of the second miss in the top's clock stage, and the ECO
+stage finds the clock stage's delay buffers by the same name rule. On
+release run 5's placement the mended stage puts the two classes 40.2 ps
+apart. No final layout of
+that clock stage exists yet. Release run `release_7` (`runs/release_7.rst`)
+builds one with `make signoff NUM_CORES=12` in a fresh clone of d490d81.
 
-The design is not signed off in full, because one own check misses its
-limit: the partial-load power ratio, 58.1% against 40%. Three
-changes were made for it (the tile's pin and stage gating, the top's
-replay gates, the root gates' token rule, `runs/power.rst`), and the
-levers found add to about 46.5% (`runs/power_ratio.rst`). It stands in
-`signoff/pending` with its cause. Two goals of the top's clock tree stand
-as follows: hold repair after the tree inserted 1,224 buffers (goal under
-2,000, met), and a flop behind a unit gate of `core_clk` and an ungated
-one are up to 57.6 ps apart at SS on the final layout (54.8 ps without
-derates; goal 50 ps, missed). The own check `clock-classes` (12f5f8f),
-added after the release, reads this from both levels' extracted
-parasitics and fails on release run 2. The clock stage's own figures, with
-placement parasitics, had put the two classes 49.8 ps apart; the latest
-flops are those of the candidate merge's four slot gates
-(`doc/integration.rst` section 4.2).
+From an empty build folder `make signoff` takes about nine hours on twelve
+threads: the tile about 1 h, the top through its final stage about 3.5 h,
+its ECO route 1 h 46 min, and the top's views, sign-off run and own checks
+about 1 h 40 min.
 
-After the release, commit d569898 changed the clock stage so that a late
-unit gate may take the tree net nearest its wanted time and late gates are
-moved again in each delay round. Run `emtf_top_13` (`runs/emtf_top_13.rst`)
-took it through route and ECO: `clock-classes` reads 40.8 ps on its final
-layout (goal met) and sign-off's slack passes, but the own flat timing
-misses hold at FF by 5.8 ps into `u_tile_7`. Run `emtf_top_14`
-(`runs/emtf_top_14.rst`) found why the flow had read that input 22 ps
-better: the flow's setup margin at the tiles' clock pins replaced the
-clock's 8 ps of hold uncertainty there, and the tile's model leaves out
-14 ps of derate. It took the same clock stage with 23 ps of hold
-uncertainty at the tiles' clock pins (6481f43) through route, and its ECO
-stage was mended where setup repair stopped on a net's global route
-(b58d5e5). On run 14's final layout `clock-classes` reads 45.0 ps (goal
-met), the own flat timing passes in both modes at SS and FF (setup +9 ps,
-hold +1 ps at FF), and sign-off's slack, clocks, electrical and
-parasitics checks pass (setup +9.2 ps, hold +3.9 ps at FF). The three commits are merged
-(0e733e8), so the flow at HEAD differs from release 1.0's in the clock
-stage, the tiles' input hold margin and the ECO stage. Run 14 started from
-run 13's build folder rather than a clean one. The whole sign-off run on
-its final layout passes 28 checks and fails two, routing and DRC, at one
-place: a patch that the router laid on M4 in the ECO's route ends 12 nm
-under the M4 pad of a VSS via stack, and the router's last pass did not see
-it. The other own checks pass on run 14 except the partial-load ratio
-(57.7%). Since 88ec3aa the ECO stage removes a supply stack whose pad faces
-a signal shape too closely (`flow/emtf_top/supply_vias.py`); on run 14's
-final database it removed that one stack, and sign-off's routing, DRC,
-LVS, grid, power and IR checks pass on the result (`runs/emtf_top_14.rst`
-sections 8 to 10).
-
-Release run `release_5` above is the latest at the flow of HEAD (commits
-after c499328 change records and documents only). Run 14's ECO stage
-repaired hold at 88 endpoints and routed the whole top again (2 h 1 min),
-which release run 2's ECO did not need, so `make signoff` takes longer
-than release 1.0's. Release run `release_3` (`runs/release_3.rst`), a
-`make signoff` of fdf0c34 in a fresh clone, built the tile (SIGNOFF PASS,
-12 of 12 own checks, views byte-identical to release run 2's) and the top
-through its detailed route, whose database is byte-identical to run 14's,
-and was stopped before the ECO stage.
-
-Earlier runs are in `runs/README.rst`. Release run `release_1` (53cacf7)
-signed off at both levels but failed the own flat timing (setup -18.0 ps,
-hold -9.6 ps into and out of the tiles), which the tile's model hid;
-validation runs `emtf_top_11` and `emtf_top_12` mended that and the
-sign-off misses that followed it, each in a run of its own.
+Release 1.0 is commit 61459d2, built by release run `release_2`
+(`runs/release_2.rst`) before the last RTL change, and is the hand-off that
+the integration notes describe. It gives SIGNOFF PASS at both levels, and
+its own checks pass except the partial-load ratio. Its gated and ungated
+`core_clk` flops are up to 57.6 ps apart. Every run is listed in
+`runs/README.rst`.
 
 ## RTL freeze
 
@@ -175,7 +96,7 @@ views, so they are estimates.
 | Link clock, 601.2 MHz | met at sign-off | setup met; port register skew 47.5 ps against 83.2 ps; clock slew 40.4 ps at TT against 60 ps (both clocks); `core_clk` port register skew 19.6 ps against 41.6 ps | `release_5`, sign-off run `emtf_top` | c499328 | met |
 | Tile cells | 36,000 planned (size check 54,000) | 35,794 synthesized | `release_5`, sign-off run `emtf_tile` | b324a52 | met |
 | Die-area goals | tile 9,500 um2, top 120,000 um2 | tile 9,420.3 um2 (100.548 x 93.690 um); top 118,308 um2 (452.196 x 261.630 um) | `release_5`, both sign-off runs | b324a52 (tile), c499328 (top) | met |
-| Top clock tree | gated and ungated `core_clk` sinks within 50 ps at SS | final layout, flat timing at SS with derates: gated 435.5 to 560.4 ps, ungated 461.5 to 508.2 ps, up to 98.9 ps apart (94.1 ps without derates; 102.5 ps ahead of the ECO stage), the latest behind the first key entry gate of station 0 in each key slot; `release_2` read 57.6 ps and run `emtf_top_14` 45.0 ps | `release_5`, own check `clock-classes` | c499328 | missed (in `signoff/pending`) |
+| Top clock tree | gated and ungated `core_clk` sinks within 50 ps at SS | final layout, flat timing at SS with derates: gated 435.5 to 560.4 ps, ungated 461.5 to 508.2 ps, up to 98.9 ps apart (94.1 ps without derates), the latest behind the first key entry gate of station 0 in each key slot; `release_2` read 57.6 ps | `release_5`, own check `clock-classes` | c499328 | missed (in `signoff/pending`) |
 | Scan chains | balanced, every chain shifted | 40 tile chains of 1,034 or 1,035, 10 top core chains, one link chain; the shift simulation passes through all 51 chains (52,680 scan flops, 11,432 shift cycles) | `release_5`, own checks | c499328 | met |
 | Top's own cells | 48,000 planned (size check 72,000) | 48,815 in sign-off's size count (buffers and ties aside); 52,662 synthesized, tiles and SRAMs counted as one cell each | `release_5`, sign-off run `emtf_top` | c499328 | within the size check |
 | Static IR drop | 3% per rail at 1.25 times full load (tile 0.6%, top 1.8% at full load) | tile 0.29%; top 1.13% / 1.45% (VDD / VSS) at full load by sign-off with the SRAMs' Liberty power; 1.16% / 1.09% for both levels at 1.25 times full load with the requirements' SRAM power by the own checks | `release_5`, both sign-off runs and own checks | c499328 | met |
@@ -235,15 +156,12 @@ The following are known and not yet answered.
   (`runs/power_ratio.rst`). The 240 key-table entry gates now sit at the
   clock root.
 - On release run 5's top the gated and ungated `core_clk` flops are up to
-  98.9 ps apart at SS (goal 50 ps). The clock stage's list of nets that a
-  late gate may take left out its own delay buffers by a name that most of
-  them do not carry, so late gates took the nets of BUFx2 delay buffers,
-  ten or eleven on one, and its last round moved them with nothing to
-  measure the move (`runs/release_6.rst` section 1). The clock stage of
-  919fe91 mends this and reads 40.2 ps at the stage on release run 5's
-  placement, against 97.9 ps before; its final layout and
-  `clock-classes` on it were not reached: release run 6 stopped during the
-  top's route (`runs/release_6.rst` section 3).
+  98.9 ps apart at SS (goal 50 ps). Its clock stage let late gates take the
+  nets of its own BUFx2 delay buffers, up to eleven gates on one buffer, and
+  its last round moved them with no round after it to measure the move
+  (`runs/release_6.rst` section 1). The clock stage of 919fe91 mends this
+  for every gate and reads 40.2 ps at the stage on the same placement. The
+  final layout of that stage has not yet been read.
 - The final tile needs no ECO. The tile's ECO stage is tested on a
   deliberate hold miss (74 cells, run `emtf_tile_eco_3`): split as the
   top's, it routed the whole tile from its guides with no marker in 1 h 41
