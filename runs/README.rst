@@ -336,6 +336,24 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - not read
      - not read
      - not read
+   * - ``release_7`` (record ``release_7.rst``)
+     - d490d81
+     - tile to views, SIGNOFF PASS (28 checks), own checks 12 of 12; top to its final stage from a clean clone (clock stage's arrivals equal to trial 3's, route markers by pass 27,775, 4,622, 3,656, 118, 5 and 0 in 1 h 48 min); stopped by the end of the session during the ECO stage, logs lost with the machine
+     - -1.22 (global route, flow's view)
+     - not read
+     - -9.50 (global route, flow's view)
+     - 0
+     - 0 (router)
+     - not read
+   * - ``release_8`` (record ``release_8.rst``)
+     - cc1fd6c
+     - ``make signoff NUM_CORES=12`` from an empty build folder, flow of d490d81; in progress
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
    * - clock-stage trials 1 to 4 on ``release_5``'s placement (record ``release_6.rst``, section 2)
      - 919fe91 and trial edits
      - clock tree without repair; gated and ungated ``core_clk`` flops 38.6, 55.7, 40.2 and 51.6 ps apart at the stage (97.9 ps in ``release_5``); trial 3 is 919fe91
@@ -545,5 +563,9 @@ The following records give the cause and fix of each run that changed the flow.
      - release run 5, ``make signoff`` of b324a52 from an empty build folder: tile signed off with and without ``--release``; the top's first sign-off failed on three faults of its ECO stage, mended in c499328, whose ECO stage then ran again, and the top signed off with and without ``--release``
    * - ``release_6.rst``
      - the top's clock stage left gated and ungated flops 98.9 ps apart because late gates took delay buffers' nets; four clock-stage trials on release run 5's placement; release run 6 of the mended stage
+   * - ``release_7.rst``
+     - release run 7, ``make signoff`` of d490d81 from an empty build folder: tile signed off again, top to its final stage with the mended clock stage, stopped during the ECO stage
+   * - ``release_8.rst``
+     - release run 8, ``make signoff`` of cc1fd6c (the flow of d490d81) from an empty build folder
    * - ``emtf_tile_signoff_1.rst``
      - first full sign-off run of the tile on the capped route: 19 checks pass

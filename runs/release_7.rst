@@ -33,6 +33,8 @@ were written at the following times (UTC).
      - 05:58, 06:00, 06:18
    * - top clock tree, global route
      - 06:34, 06:53
+   * - top route, final stage
+     - 08:41, 08:48
 
 2 Tile
 ======
@@ -71,3 +73,15 @@ under 2,000; release run 5: 3). Global route ended with no overflow, a
 worst setup slack of -1.22 ps and a worst hold slack of -9.50 ps in the
 flow's view with its margins (release run 5: -18.5 and -0.7 ps), after 256
 buffers of setup repair and 137 of hold repair.
+
+4 Top route and end of the run
+==============================
+
+The top's detailed route left 27,775, 4,622, 3,656, 118, 5 and 0 markers
+after its passes, from 06:53 to 08:41 (1 h 48 min), and the final stage
+ended at 08:48. The last reading of the run, after 08:48, found the ECO
+stage running. The end of the session then stopped the run, and its build
+folder and logs were lost with the machine. ``clock-classes`` was not read on this run's final
+layout, ahead of the ECO or after it. The top's views, its sign-off run and
+its own checks did not run. Release run ``release_8`` (run record *Release
+run 8: the mended clock stage from empty, again*) repeats the run.

@@ -44,8 +44,9 @@ It mends the cause of the second miss in the top's clock stage, and the ECO
 stage finds the clock stage's delay buffers by the same name rule. On
 release run 5's placement the mended stage puts the two classes 40.2 ps
 apart. No final layout of
-that clock stage exists yet. Release run `release_7` (`runs/release_7.rst`)
-builds one with `make signoff NUM_CORES=12` in a fresh clone of d490d81.
+that clock stage exists yet. Release run `release_8` (`runs/release_8.rst`)
+builds one with `make signoff NUM_CORES=12` in a fresh clone of cc1fd6c,
+whose flow is that of d490d81.
 
 From an empty build folder `make signoff` takes about nine hours on twelve
 threads: the tile about 1 h, the top through its final stage about 3.5 h,
