@@ -23,3 +23,68 @@ following times (UTC).
      - Marker
    * - started
      - 06:34
+   * - tile synthesis, floorplan, place
+     - 06:39, 06:42, 06:53
+   * - tile clock tree, global route
+     - 06:59, 07:09
+   * - tile route, final stage
+     - 08:38, 08:44
+   * - tile views
+     - 08:47
+   * - top synthesis, floorplan, place
+     - 08:53, 08:57, 09:25
+   * - top clock tree
+     - 09:49
+
+The stages took about 1.9 times as long as in release run ``release_7``:
+the tile's detailed route took 1 h 29 min against 47 min, with the same
+markers by pass. The machine of this run has 15 cores of a 2.0 GHz Xeon.
+
+2 Tile
+======
+
+The tile routed with no marker after five passes (18,111, 3,518, 3,053,
+109 and 0 markers), as in release runs ``release_4`` and ``release_5``.
+Its whole sign-off run, beside the top's placement, gives SIGNOFF PASS with
+28 checks, and its record check reads its figures within their bounds (18
+of 18). Its own checks pass 12 of 12. Its figures equal those of release
+runs ``release_2``, ``release_5`` and ``release_7``.
+
+.. code-block:: text
+
+   figures: ... synth_cells=35794 die_area_um2=9420.3 cell_area_um2=5237.4
+     wire_length_um=2.167e+05 power_mw=4.1303 setup_slack_ns=0.010639
+     hold_slack_ns=0.000865 ...
+   SIGNOFF PASS emtf_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   checks: 12 passed, 0 failed
+
+3 Top clock tree
+================
+
+The top's clock stage gave the arrivals of release run ``release_7``, line
+for line, and so those of trial 3 of release run 6 (run record *Release
+run 6: the top's clock stage mended for gated and ungated flops*, section
+2), at SS in its own view, with placement parasitics and before timing
+repair.
+
+.. code-block:: text
+
+   [INFO FLW-0931] round 5: targets 483.3 and 489.1 ps (ungated 498.3 and 489.1 ps), 0 delay buffers at flops, 3 at gates, 0 root and unit gates moved
+   [INFO FLW-0931] closing: 0 delay buffers at flops, 0 at gates
+   [INFO FLW-0934] core_clk ungated flops: 184, 487.4 to 506.8 ps, median 496.3 ps
+   [INFO FLW-0934] core_clk gated flops: 10143, 469.6 to 527.6 ps, median 483.3 ps
+   [INFO FLW-0934] link_clk ungated flops: 353, 476.8 to 495.1 ps, median 490.3 ps
+   [INFO FLW-0934] link_clk gated flops: 637, 477.6 to 494.4 ps, median 489.1 ps
+
+Hold repair after the tree inserted 236 buffers at 1,089 endpoints, as in
+release run 7.
+
+The own check's sink classes were also read on the clock stage's database
+after its repair (``4_cts.odb``), in a development session of the top's
+flow with the slow corner alone, the mode's constraints and derates, and
+placement parasitics; the check itself reads the final layout with
+extracted parasitics, so this is an estimate. Gated ``core_clk`` flops
+arrive at 470.1 to 528.2 ps and the ungated ones (179; the check counts the
+five SRAM clock pins apart) at 490.0 to 510.6 ps, up to 40.5 ps apart
+(38.6 ps without derates). The latest gated flops are behind the four slot
+gates of ``u_cand_merge`` (464 flops each, latest 524.2 to 528.2 ps).
