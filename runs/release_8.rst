@@ -33,12 +33,18 @@ following times (UTC).
      - 08:47
    * - top synthesis, floorplan, place
      - 08:53, 08:57, 09:25
-   * - top clock tree
-     - 09:49
+   * - top clock tree, global route
+     - 09:49, 10:24
 
 The stages took about 1.9 times as long as in release run ``release_7``:
 the tile's detailed route took 1 h 29 min against 47 min, with the same
 markers by pass. The machine of this run has 15 cores of a 2.0 GHz Xeon.
+
+The top's detailed route, which took 1 h 48 min in release run 7, could
+not end before the end of the session at this speed. The run was therefore
+stopped at 10:30, 6 minutes into that route, with its stage markers up to
+the top's global route kept in its build folder. The same ``make signoff``
+of cc1fd6c goes on from the top's detailed route.
 
 2 Tile
 ======
@@ -88,3 +94,29 @@ arrive at 470.1 to 528.2 ps and the ungated ones (179; the check counts the
 five SRAM clock pins apart) at 490.0 to 510.6 ps, up to 40.5 ps apart
 (38.6 ps without derates). The latest gated flops are behind the four slot
 gates of ``u_cand_merge`` (464 flops each, latest 524.2 to 528.2 ps).
+
+4 Top global route
+==================
+
+Global route ended with no overflow and 686,838 um of wire, as in release
+run 7. Its repair buffered 388 tile inputs beside the pin, inserted 628
+buffers for slew, 256 for setup and 137 for hold, and left a worst setup
+slack of -1.22 ps and a worst hold slack of -9.50 ps in the flow's view
+with its margins, the figures of release run 7.
+
+The sink classes were read again on the global-route database
+(``5_1_grt.odb``) as in section 3, with global-route parasitics. Gated
+``core_clk`` flops arrive at 486.7 to 556.2 ps and ungated ones at 506.8 to
+535.5 ps, up to 49.4 ps apart (47.1 ps without derates). The latest are
+again the flops behind the four slot gates of ``u_cand_merge`` (548.2 to
+556.2 ps), and the earliest gated ones are behind key entry gates of
+station 1 (486.7 ps). Gate by gate against the placement estimate, the
+subtree below a gate (mean flop arrival less the gate's clock pin) grew by
+a median of 3.4 ps, while the arrival at the gates' clock pins grew by 12
+to 36 ps depending on the branch of the trunk: by 13 to 15 ps at key entry
+gates of station 1 and by 33 to 36 ps at key entry gates of station 3. The
+spread between the classes thus comes from the trunk's wires, which the
+clock stage measures with placement estimates. Neither reading is the own
+check, which reads the final layout with extracted parasitics; in release
+run 2 the extracted arrivals were lower than the clock stage's estimates
+(run record *emtf_top run 13: slot gates moved to earlier nets in the clock stage*, section 2).

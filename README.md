@@ -44,14 +44,20 @@ It mends the cause of the second miss in the top's clock stage, and the ECO
 stage finds the clock stage's delay buffers by the same name rule. On
 release run 5's placement the mended stage puts the two classes 40.2 ps
 apart. No final layout of
-that clock stage exists yet. Release run `release_8` (`runs/release_8.rst`)
-builds one with `make signoff NUM_CORES=12` in a fresh clone of cc1fd6c,
-whose flow is that of d490d81.
+that clock stage exists yet. Release run `release_8` (`runs/release_8.rst`),
+`make signoff NUM_CORES=12` in a fresh clone of cc1fd6c, whose flow is that
+of d490d81, has signed off the tile again and has taken the top through its
+global route; it goes on from there. On its global-route database, with
+global-route parasitics, the two classes read up to 49.4 ps apart; the own
+check reads the final layout with extracted parasitics.
 
 From an empty build folder `make signoff` takes about nine hours on twelve
-threads: the tile about 1 h, the top through its final stage about 3.5 h,
-its ECO route 1 h 46 min, and the top's views, sign-off run and own checks
-about 1 h 40 min.
+threads of the machine of release runs `release_5` and `release_7`: the
+tile about 1 h 15 min and the top through its final stage about 2 h 50 min
+(`release_7`), the top's ECO stage about 2 h and its views, sign-off run
+and own checks about 1 h 40 min (`release_5`). The machine of release run
+`release_8` (15 cores of a 2.0 GHz Xeon) takes 1.5 to 1.9 times as long
+for each stage.
 
 Release 1.0 is commit 61459d2, built by release run `release_2`
 (`runs/release_2.rst`) before the last RTL change, and is the hand-off that
