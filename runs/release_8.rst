@@ -116,7 +116,58 @@ a median of 3.4 ps, while the arrival at the gates' clock pins grew by 12
 to 36 ps depending on the branch of the trunk: by 13 to 15 ps at key entry
 gates of station 1 and by 33 to 36 ps at key entry gates of station 3. The
 spread between the classes thus comes from the trunk's wires, which the
-clock stage measures with placement estimates. Neither reading is the own
+clock stage measures with placement estimates.
+
+The clock paths to three gates were read stage by stage with both
+parasitics: a late key entry gate of station 3 (slot 2, entry 7), an early
+one of station 1 (slot 2, entry 8) and the first slot gate of
+``u_cand_merge``. Down to the third level of the builder's tree, the
+global-route reading is 7 to 10 ps later on every path, evenly. The gates
+part at the nets of the third level's second buffers, which drive 18 or 24
+loads (48 to 57 fF). The wire from ``clkbuf_3_1_1_core_clk`` to
+``clkbuf_leaf_17_core_clk``, ahead of the station 3 gate, takes 6.3 ps
+estimated from placement and 20.1 ps on global route (slew 65.0 against
+90.5 ps at the leaf buffer), and the leaf buffer then takes 4.5 ps more;
+the wire from the same net to ``clkbuf_leaf_54_core_clk``, ahead of the
+station 1 gate, takes 4.7 and 6.5 ps. The slot gate hangs on such a net
+itself (``clkbuf_3_7_1_core_clk``, 18 loads): its wire takes 19.4 and
+22.9 ps.
+
+.. code-block:: text
+
+   placement   global route   pin
+     6.3 ps      20.1 ps      clkbuf_leaf_17_core_clk/A  (from clkbuf_3_1_1, 24 loads)
+    41.5 ps      46.0 ps      clkbuf_leaf_17_core_clk/Y
+     4.7 ps       6.5 ps      clkbuf_leaf_54_core_clk/A  (from clkbuf_3_1_1, 24 loads)
+    19.4 ps      22.9 ps      u_cand_merge/g_buffer[0].u_slot_gate/u_icg/CLK (from clkbuf_3_7_1, 18 loads) Neither reading is the own
 check, which reads the final layout with extracted parasitics; in release
 run 2 the extracted arrivals were lower than the clock stage's estimates
 (run record *emtf_top run 13: slot gates moved to earlier nets in the clock stage*, section 2).
+
+5 Trial: the clock stage measured on global-route parasitics
+============================================================
+
+Section 4 shows the classes 40.5 ps apart with placement estimates and
+49.4 ps apart with global-route parasitics on the same tree, the spread
+coming from the trunk's wires. Read the same way on the clock-stage
+database after a full global route of it in a development session (one
+thread), they are 50.1 ps apart (gated 486.8 to 553.8 ps, ungated 505.2 to
+536.9 ps), so a global route of the clock-stage database gives the global
+route stage's figure within 1 ps.
+
+One trial ran the clock stage (``do-cts`` with ``EMTF_CTS_REPAIR=0``, 12
+threads) on a copy of this run's placement, in a clone of cc1fd6c outside
+the build folder, with every measurement of the stage taken on
+global-route parasitics: a full global route with the platform's layer
+adjustment and clock layers (M4 to M7) at the first measurement (3 min),
+then an incremental global route of the changed nets before each later
+one, and the clock nets' own repair on placement estimates. The first
+global route and the first placement of the unit gates ran; after the
+stage's first detailed placement, which moves cells across the die, each
+incremental global route took about 18 minutes on one thread. The trial
+was stopped before its first delay round, and it gave no arrivals. It is
+not part of the flow.
+
+Whether the final layout of this run meets the goal is not known: the own
+check reads it with extracted parasitics, which the clock stage's
+placement estimates and the global-route parasitics both differ from.
