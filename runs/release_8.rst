@@ -168,6 +168,12 @@ incremental global route took about 18 minutes on one thread. The trial
 was stopped before its first delay round, and it gave no arrivals. It is
 not part of the flow.
 
+The platform routes clock nets on M4 to M7, while the top's estimates take
+clock wires at M5's values. A global route of this run's clock-stage
+database with the clock nets held to M5 to M7 (a development session, six
+threads) read the classes 82.7 ps apart (gated 474.5 to 580.4 ps, ungated
+497.7 to 529.1 ps), so that layer range is no mend.
+
 Whether the final layout of this run meets the goal is not known: the own
 check reads it with extracted parasitics, which the clock stage's
 placement estimates and the global-route parasitics both differ from.
