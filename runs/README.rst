@@ -347,12 +347,12 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - not read
    * - ``release_8`` (record ``release_8.rst``)
      - cc1fd6c
-     - ``make signoff NUM_CORES=12`` from an empty build folder, flow of d490d81; in progress
+     - ``make signoff NUM_CORES=12`` from an empty build folder, flow of d490d81: tile to views, SIGNOFF PASS (28 checks), own checks 12 of 12; top to its global route (clock stage's arrivals equal to release_7's; sink classes 49.4 ps apart with global-route parasitics); stopped 6 minutes into the top's detailed route, which could not end in the session, and goes on from that marker
+     - -1.22 (global route, flow's view)
      - not read
-     - not read
-     - not read
-     - not read
-     - not read
+     - -9.50 (global route, flow's view)
+     - 0
+     - not run
      - not read
    * - clock-stage trials 1 to 4 on ``release_5``'s placement (record ``release_6.rst``, section 2)
      - 919fe91 and trial edits
@@ -566,6 +566,6 @@ The following records give the cause and fix of each run that changed the flow.
    * - ``release_7.rst``
      - release run 7, ``make signoff`` of d490d81 from an empty build folder: tile signed off again, top to its final stage with the mended clock stage, stopped during the ECO stage
    * - ``release_8.rst``
-     - release run 8, ``make signoff`` of cc1fd6c (the flow of d490d81) from an empty build folder
+     - release run 8, ``make signoff`` of cc1fd6c (the flow of d490d81) from an empty build folder: tile signed off again, top to its global route; the classes' spread at global route traced to the trunk's third-level nets; a trial of the clock stage on global-route parasitics, stopped
    * - ``emtf_tile_signoff_1.rst``
      - first full sign-off run of the tile on the capped route: 19 checks pass

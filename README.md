@@ -43,11 +43,11 @@ The flow at HEAD differs from that of `release_5` by one commit (919fe91).
 It mends the cause of the second miss in the top's clock stage, and the ECO
 stage finds the clock stage's delay buffers by the same name rule. On
 release run 5's placement the mended stage puts the two classes 40.2 ps
-apart. No final layout of
-that clock stage exists yet. Release run `release_8` (`runs/release_8.rst`),
-`make signoff NUM_CORES=12` in a fresh clone of cc1fd6c, whose flow is that
-of d490d81, has signed off the tile again and has taken the top through its
-global route; it goes on from there. On its global-route database, with
+apart. No final layout of that clock stage exists yet. Release run
+`release_8` (`runs/release_8.rst`), `make signoff NUM_CORES=12` in a fresh
+clone of cc1fd6c, whose flow is that of d490d81, has signed off the tile
+again and has taken the top through its global route; it goes on from
+there. On its global-route database, with
 global-route parasitics, the two classes read up to 49.4 ps apart; the own
 check reads the final layout with extracted parasitics.
 
