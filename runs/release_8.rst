@@ -36,9 +36,9 @@ following times (UTC).
    * - top clock tree, global route
      - 09:49, 10:24
 
-The stages took about 1.9 times as long as in release run ``release_7``:
-the tile's detailed route took 1 h 29 min against 47 min, with the same
-markers by pass. The machine of this run has 15 cores of a 2.0 GHz Xeon.
+The stages took 1.5 to 1.9 times as long as in release run ``release_7``
+(top placement 28 against 18 minutes, the tile's detailed route 1 h 29 min
+against 47 min, with the same markers by pass). The machine of this run has 15 cores of a 2.0 GHz Xeon.
 
 The top's detailed route, which took 1 h 48 min in release run 7, could
 not end before the end of the session at this speed. The run was therefore
