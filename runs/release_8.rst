@@ -139,10 +139,12 @@ itself (``clkbuf_3_7_1_core_clk``, 18 loads): its wire takes 19.4 and
      6.3 ps      20.1 ps      clkbuf_leaf_17_core_clk/A  (from clkbuf_3_1_1, 24 loads)
     41.5 ps      46.0 ps      clkbuf_leaf_17_core_clk/Y
      4.7 ps       6.5 ps      clkbuf_leaf_54_core_clk/A  (from clkbuf_3_1_1, 24 loads)
-    19.4 ps      22.9 ps      u_cand_merge/g_buffer[0].u_slot_gate/u_icg/CLK (from clkbuf_3_7_1, 18 loads) Neither reading is the own
-check, which reads the final layout with extracted parasitics; in release
-run 2 the extracted arrivals were lower than the clock stage's estimates
-(run record *emtf_top run 13: slot gates moved to earlier nets in the clock stage*, section 2).
+    19.4 ps      22.9 ps      u_cand_merge/g_buffer[0].u_slot_gate/u_icg/CLK (from clkbuf_3_7_1, 18 loads)
+
+Neither reading is the own check, which reads the final layout with
+extracted parasitics; in release run 2 the extracted arrivals were lower
+than the clock stage's estimates (run record *emtf_top run 13: slot gates
+moved to earlier nets in the clock stage*, section 2).
 
 5 Trial: the clock stage measured on global-route parasitics
 ============================================================
