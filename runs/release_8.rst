@@ -176,6 +176,15 @@ database with the clock nets held to M5 to M7 (a development session, six
 threads) read the classes 82.7 ps apart (gated 474.5 to 580.4 ps, ungated
 497.7 to 529.1 ps), so that layer range is no mend.
 
+A second trial ran the clock stage the same way with the stage's clock net
+repair limited to wires of 60 um (``repair_clock_nets -max_wire_length
+60``, once after the builder and in every later repair), so that the
+trunk has no long wire whose estimate could fall short. It buffered 17
+nets with 31 buffers, and its rounds did not settle: the fifth round moved
+110 gates, the sixth raised the target to 561.4 ps, and the stage ended
+with gated ``core_clk`` flops at 558.3 to 649.9 ps and ungated ones at
+602.8 to 641.1 ps, 82.8 ps apart with placement estimates. It is no mend.
+
 Whether the final layout of this run meets the goal is not known: the own
 check reads it with extracted parasitics, which the clock stage's
 placement estimates and the global-route parasitics both differ from.
