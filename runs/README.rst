@@ -566,6 +566,6 @@ The following records give the cause and fix of each run that changed the flow.
    * - ``release_7.rst``
      - release run 7, ``make signoff`` of d490d81 from an empty build folder: tile signed off again, top to its final stage with the mended clock stage, stopped during the ECO stage
    * - ``release_8.rst``
-     - release run 8, ``make signoff`` of cc1fd6c (the flow of d490d81) from an empty build folder: tile signed off again, top to its global route; the classes' spread at global route traced to the trunk's third-level nets; a trial of the clock stage on global-route parasitics, stopped
+     - release run 8, ``make signoff`` of cc1fd6c (the flow of d490d81) from an empty build folder: tile signed off again, top to its global route; the classes' spread at global route traced to the trunk's third-level nets; clock-stage trials on global-route parasitics (stopped) and with 60 um clock wires (no mend)
    * - ``emtf_tile_signoff_1.rst``
      - first full sign-off run of the tile on the capped route: 19 checks pass

@@ -146,8 +146,8 @@ extracted parasitics; in release run 2 the extracted arrivals were lower
 than the clock stage's estimates (run record *emtf_top run 13: slot gates
 moved to earlier nets in the clock stage*, section 2).
 
-5 Trial: the clock stage measured on global-route parasitics
-============================================================
+5 Trials on this run's clock-stage inputs
+===========================================
 
 Section 4 shows the classes 40.5 ps apart with placement estimates and
 49.4 ps apart with global-route parasitics on the same tree, the spread
