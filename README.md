@@ -168,7 +168,11 @@ The following are known and not yet answered.
   its last round moved them with no round after it to measure the move
   (`runs/release_6.rst` section 1). The clock stage of 919fe91 mends this
   for every gate and reads 40.2 ps at the stage on the same placement. The
-  final layout of that stage has not yet been read.
+  final layout of that stage has not yet been read. On release run 8's
+  global-route database the classes read 49.4 ps apart with global-route
+  parasitics, within 1 ps of the goal; the spread comes from long wires of
+  the tree builder's third-level nets, which the stage measures with
+  placement estimates (`runs/release_8.rst` section 4).
 - The final tile needs no ECO. The tile's ECO stage is tested on a
   deliberate hold miss (74 cells, run `emtf_tile_eco_3`): split as the
   top's, it routed the whole tile from its guides with no marker in 1 h 41
