@@ -354,6 +354,15 @@ of CI, which start from an empty build folder at every landing, are not listed.
      - 0
      - not run
      - not read
+   * - clock-stage trials on ``release_8``'s placement (record ``release_8.rst``, section 5)
+     - cc1fd6c and trial edits
+     - clock tree without repair: every measurement on global-route parasitics (stopped before its first delay round, incremental global route about 18 minutes a step on one thread); clock wires limited to 60 um (rounds did not settle, classes 82.8 ps apart at the stage); a global route of ``release_8``'s clock-stage database with clock nets on M5 to M7 (82.7 ps apart, 50.1 ps on the platform's M4 to M7)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
    * - clock-stage trials 1 to 4 on ``release_5``'s placement (record ``release_6.rst``, section 2)
      - 919fe91 and trial edits
      - clock tree without repair; gated and ungated ``core_clk`` flops 38.6, 55.7, 40.2 and 51.6 ps apart at the stage (97.9 ps in ``release_5``); trial 3 is 919fe91

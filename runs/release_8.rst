@@ -149,11 +149,9 @@ moved to earlier nets in the clock stage*, section 2).
 5 Trials on this run's clock-stage inputs
 ===========================================
 
-Section 4 shows the classes 40.5 ps apart with placement estimates and
-49.4 ps apart with global-route parasitics on the same tree, the spread
-coming from the trunk's wires. Read the same way on the clock-stage
-database after a full global route of it in a development session (one
-thread), they are 50.1 ps apart (gated 486.8 to 553.8 ps, ungated 505.2 to
+Read as in sections 3 and 4 on the clock-stage database after a full
+global route of it in a development session (two threads), the classes
+are 50.1 ps apart (gated 486.8 to 553.8 ps, ungated 505.2 to
 536.9 ps), so a global route of the clock-stage database gives the global
 route stage's figure within 1 ps.
 

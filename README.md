@@ -47,9 +47,7 @@ apart. No final layout of that clock stage exists yet. Release run
 `release_8` (`runs/release_8.rst`), `make signoff NUM_CORES=12` in a fresh
 clone of cc1fd6c, whose flow is that of d490d81, has signed off the tile
 again and has taken the top through its global route; it goes on from
-there. On its global-route database, with
-global-route parasitics, the two classes read up to 49.4 ps apart; the own
-check reads the final layout with extracted parasitics.
+there.
 
 From an empty build folder `make signoff` takes about nine hours on twelve
 threads of the machine of release runs `release_5` and `release_7`: the
